@@ -1,13 +1,22 @@
 Specification
 =============
 
+The normalizer sits between the connection tracker and the inspection engine of one 200 GbE port, and the intrusion-prevention ASIC carries eight of them. It takes TCP segments as they arrive, removes bytes that were already delivered, and holds out-of-order segments until the gap before them is filled. Every retransmitted byte that overlaps buffered data is compared with it, the destination host's policy decides which copy stands, and every segment leaves with a verdict descriptor.
+
+The block is built in ASAP7 and runs at 893 MHz. A minimum-size frame at 297.6 Mpps then takes three cycles, and one 32-byte beat moves each way in every cycle. The design has two levels. ``tsn_top`` holds the input stage, the dispatcher, the policy table, the release arbiter with its staging buffer and the register port, and it places four copies of the flow bank ``tsn_bank``. Each bank holds 256 of the 1,024 flow slots with their tables, payload buffer and compare logic.
+
+Interfaces
+----------
+
+You will find the ports of both levels, the segment and verdict descriptors, the verdict flags, the register map and the outcome wherever two requests meet on one address or resource on the Interface page. This page gives the behaviour behind those ports and the implementation that carries it. What the neighbouring blocks and the chip must do is stated in the integration notes.
+
 Operation
 ---------
 
 Slot state
 ~~~~~~~~~~
 
-Each of the 1,024 flow slots (256 in each bank) holds a valid bit, the next expected sequence number N, three 8-bit event counters, and up to four buffered ranges. A range has a start sequence number r, a length M of 1 to 1023 bytes, and a run of payload-buffer beats. Byte x of a range is stored in lane ``x mod 32`` of beat ``first + (x >> 5) - (r >> 5)``, so a range of M bytes takes ``((r mod 32) + M + 31) / 32`` beats. The ranges of a slot never overlap each other and every range lies wholly above N, that is ``(r - N) mod 2^32`` is between 1 and ``2^31 - 1``.
+Each of the 1,024 flow slots (256 in each bank) holds a valid bit, the next expected sequence number N, three 8-bit event counters, and up to four buffered ranges. A range has a start sequence number r, a length M of 1 to 1023 bytes, and a run of payload-buffer beats. Byte x of a range is stored in lane ``x mod 32`` of beat ``first + (((x - r) mod 2^32 + (r mod 32)) >> 5)``, which also holds for a range that crosses 2^32, so a range of M bytes takes ``((r mod 32) + M + 31) / 32`` beats. The ranges of a slot never overlap each other and every range lies wholly above N, that is ``(r - N) mod 2^32`` is between 1 and ``2^31 - 1``.
 
 All sequence arithmetic is modulo 2^32. The offset of x from y is ``(x - y) mod 2^32`` read as a signed 32-bit number. A segment X = [s, s + L) overlaps a range R = [r, r + M) when ``(s - r) mod 2^32 < M`` or ``(r - s) mod 2^32 < L``.
 
@@ -48,6 +57,281 @@ Slot commands
 Slot commands are written through the register port, and the dispatcher inserts each one into its bank's operations in place of a segment. Open sets the slot valid with N equal to CMD_SEQ, frees all of its ranges and clears its counters. Close clears the valid bit, frees all ranges and clears the counters. Neither produces a verdict. ``reg_ack`` rises only after the bank has written the slot's row.
 
 Verdicts
-~~~~~~~~
+--------
 
 Every segment accepted on the segment bus produces exactly one verdict of its own, each release of a buffered range produces one more, and a segment with a framing error produces one extra verdict of length 0 with FRAMING, its own seq and slot. The extra verdict is decided right after the segment, so it follows the segment's own verdict and any releases that the segment started. Verdicts of one bank leave in the order in which the bank decided them.
+
+The table lists every kind of verdict with the fields and flags that it can carry. The slot field is always the segment's slot, and s is the segment's seq. OVERLAP, MISMATCH and FAVOR_NEW follow the rules of section Operation, and MISMATCH or FAVOR_NEW never appears without OVERLAP.
+
+================================  ===  ======  =========================  =====================================
+Verdict                           seq  length  Always set                 Can also be set
+================================  ===  ======  =========================  =====================================
+Segment of length 0               s    0       EMPTY                      none
+Segment that opens a closed slot  s    L       OPENED                     none
+Duplicate                         s    0       DUPLICATE                  none
+In-order segment                  N    L       none                       TRIMMED, OVERLAP, MISMATCH, FAVOR_NEW
+Stored segment                    s    0       BUFFERED                   OVERLAP, MISMATCH, FAVOR_NEW
+Dropped segment                   s    0       DROP_RANGES or DROP_SPACE  none
+Release of a buffered range       r    M       RELEASE_BUF                none
+Framing report                    s    0       FRAMING                    none
+================================  ===  ======  =========================  =====================================
+
+For an in-order segment, N and L are the values after trimming. A segment that opens its slot carries no other flag, because the slot then has N equal to the segment's seq and holds no range. A verdict of length 0 is sent as one beat of zeros.
+
+Pipeline
+--------
+
+Units
+~~~~~
+
+========================  =====  ============================================================================================
+Unit                      Level  Contents
+========================  =====  ============================================================================================
+Input stage               top    Pin registers, spacing of segment starts to three cycles, beat count against length
+Dispatcher                top    Bank select, policy read, insertion of slot commands, spine registers above each bank
+Policy table              top    One 256x32 macro, register access in free cycles
+Release arbiter           top    Spine registers, round robin over the banks, descriptor queue, staging buffer, pin registers
+Register port             top    Four-phase handshake, synchronizers, control and status, bank register sideband
+Context table             bank   One 256x64 macro with N, the valid bit and the slot counters
+Interval table            bank   Two 256x128 macros, four range entries of 64 bits for each slot
+Overlap unit              bank   Offset compares of a segment against N and four ranges, classification, new row
+Buffer allocator          bank   256-bit occupancy bitmap in flops, next-fit search
+Payload buffer            bank   Two 256x128 macros, 256 beats
+Byte aligner and compare  bank   Funnel to sequence alignment, overlap compare and merge by policy, funnel back to lane 0
+Release scheduler         bank   Ordered queue of cut-through segments and buffer releases
+========================  =====  ============================================================================================
+
+A range entry holds the start (32 bits), the length (10 bits), the first beat (8 bits) and a valid bit. Its beat count follows from the start's lane and the length, as in section Slot state. The compare width ``CMP_BYTES`` may be 16 or 32 bytes a cycle and is planned at 32. It is set after the first synthesis to bring the bank nearest its planned size. Macros, bitmap, tables and pipeline depth do not depend on it.
+
+Cycles and latency
+~~~~~~~~~~~~~~~~~~
+
+Latency is counted from the handshake of a segment's first beat on the segment bus to the handshake of its first released beat on the release bus. Each row of the table is one register stage. The first beat enters the stage of a row at the clock edge of that row, where edge 0 is the edge of its handshake, and the work column names the logic in front of the stage.
+
+====  =====  =========================================================
+Edge  Level  Work
+====  =====  =========================================================
+0     top    Input pin registers
+1     top    Decode, bank select, policy read
+2     top    Spine register above the bank
+3     bank   Port registers
+4     bank   Context and interval rows read
+5     bank   Compares on the macro outputs
+6     bank   Decision, row write-back, release command
+7     bank   Byte aligner
+8     bank   Port registers
+9     top    Spine register above the bank
+10    top    Arbiter and cut-through mux into the output pin registers
+====  =====  =========================================================
+
+The output pin registers take the first released beat at edge 10. With ``rel_ready`` high its handshake falls on edge 11. An in-order segment without overlap or contention therefore leaves 11 cycles after it arrived, one cycle inside the bound of 12 in the requirements, section Known risks. If you add a stage to this path, it uses up the spare cycle.
+
+Table loop
+~~~~~~~~~~
+
+A slot's rows are read at edge 4, the compares on the macro outputs are registered at edge 5, and the decision writes the rows back at edge 6. A segment of the same slot that starts three cycles later reads at edge 7, after the write. The loop therefore closes through the macros and needs no bypass.
+
+The bank holds its table reads at least three cycles apart where it issues them. Spacing at the input stage alone is not enough, because the skid registers of the spine and port stages close the gaps while the bank holds ``in_ready`` low. Every update that must read a row before writing it is carried as an operation on the bank's input channel and takes a segment start in the loop. These are the slot commands and the framing reports (``in_kind``), which the dispatcher inserts between segments. The cycles between a read and its write-back carry only plain reads, which are the CONTEXT window of the register port and, after reset, the sweep, when no segment flows.
+
+The compare at edge 5 tests the segment's start offset from N and its overlap with four ranges, each a 32-bit subtract against a 10-bit length, and classifies the segment. It is the longest path of the design and is budgeted in section Budgets. If the read path must be registered later for timing, the loop becomes four stages, and the row being written must then be forwarded into the next compare.
+
+Payload buffer
+~~~~~~~~~~~~~~
+
+Each bank's payload buffer holds 256 beats in two 256x128 macros. One holds lanes 0 to 15 of every beat and the other lanes 16 to 31, and each macro has its own address. Buffered data is stored sequence-aligned, with byte x in lane ``x mod 32``, so trimming a range changes only its bounds and the compare runs lane by lane.
+
+For a whole beat both macros take the same address, and the buffer moves one beat a cycle. A short segment that straddles a beat boundary touches the upper half of one beat and the lower half of the next. With separate addresses both halves are read in one cycle and written in the next, and a short favor-new overlap fits the three-cycle spacing. A segment of up to 17 bytes touches each macro at one address at most, and the payload of a minimum-size frame is far shorter.
+
+Each macro has a single port, which reads and writes share.
+
+=======================================  =================  ================================
+Case                                     Reads              Writes
+=======================================  =================  ================================
+In-order segment without overlap         none               none
+In-order overlap, either policy          overlapped beats   none
+Stored segment without overlap           none               its new range
+Stored segment inside one range          overlapped beats   overlapped beats, favor-new only
+Stored segment that becomes a new range  overlapped beats   its new range
+Release of a buffered range              the range's beats  none
+=======================================  =================  ================================
+
+A read and a write of one beat take two cycles, so a stored segment that must both read and write the buffer, such as an out-of-order favor-new overlap, runs at half rate. With ``CMP_BYTES`` at 16, every overlapped beat takes two cycles. Releases from the buffer and stores into it contend for the port, and the bank stalls its input while they do. All other traffic keeps one beat a cycle.
+
+Release path
+~~~~~~~~~~~~
+
+The bank returns beats and descriptors on separate channels. A descriptor is final at the decision for a segment without overlap and after the last compared beat otherwise. The release arbiter serves the banks round robin, one whole release at a time. It keeps beats in the staging buffer until their descriptor is final, and it cuts through to the output pin registers when the staging buffer is empty and the descriptor is ready. The staging buffer holds 128 beats in two 64x256 macros, one for even and one for odd beat addresses, so that a write and a read can proceed in the same cycle.
+
+Throughput figures
+~~~~~~~~~~~~~~~~~~
+
+The workload run of the testbench prints three figures, which are held to the goals of the requirements, section Function and section Known risks.
+
+==========================  =============  =====================================================================================================================================
+Figure                      Goal           Measured over
+==========================  =============  =====================================================================================================================================
+``inorder_beat_rate_pct``   at least 99.5  Released beats per cycle, in percent, over a steady window of in-order segments of 3 to 32 beats on all banks with ``rel_ready`` high
+``min_segment_rate_pct``    at least 99.5  Accepted one-beat segments per three cycles, in percent, over back-to-back one-beat segments that include runs on one slot
+``inorder_latency_cycles``  at most 12     The largest latency of an in-order segment without overlap or contention, on every bank
+==========================  =============  =====================================================================================================================================
+
+Memories
+--------
+
+===================  =====  =====  ===========================================  ============  =========
+Macro                Count  Level  Use                                          Size (um)     Power
+===================  =====  =====  ===========================================  ============  =========
+``fakeram7_256x32``  1      top    Policy table                                 8.36 x 42.0   4 mW
+``fakeram7_64x256``  2      top    Staging buffer, even and odd beats           33.25 x 46.8  4 mW each
+``fakeram_256x64``   4      bank   Context table                                16.72 x 42.0  4 mW each
+``fakeram_256x128``  16     bank   Interval table and payload buffer, two each  16.72 x 84.0  6 mW each
+===================  =====  =====  ===========================================  ============  =========
+
+All 23 are single-port ASAP7 fakeram macros with every pin on M4 along one edge, which is the west edge in R0. The power column is the assumption for static IR drop in the requirements, section Targets. The kit gives each macro a typical view only, with a 218 ps read and 50 ps of setup and hold at every corner. Timing applies a 10% derate to them (a 240 ps read), and every timing figure that rests on them is an estimate. The kit ships no model of ``fakeram7_64x256``, and the project writes one. Each macro is instantiated behind a wrapper.
+
+Clocks, resets, modes and scan
+------------------------------
+
+Clocks
+~~~~~~
+
+============  ===================================  =========  ======================================
+Clock         ``func``                             ``shift``  Clocks
+============  ===================================  =========  ======================================
+``core_clk``  1.1198 ns (893 MHz)                  10 ns      everything outside the register domain
+``reg_clk``   10 ns, asynchronous to ``core_clk``  10 ns      the register port's handshake logic
+============  ===================================  =========  ======================================
+
+The two domains meet only in the register port. Request and acknowledge cross through two-flop synchronizers, and the handshake holds address and data stable while they cross. Read data is captured in the register domain when the synchronized acknowledge rises. Clock gates are ICG cells behind a wrapper, on the data pipelines, the staging buffer and the counters.
+
+Resets
+~~~~~~
+
+Each of ``core_rst_n`` and ``reg_rst_n`` enters each domain through a synchronizer of its own. The synchronizer has two flops that the reset clears asynchronously, followed by two plain flops. The plain flops retime the assertion, which can land anywhere in a cycle, before any synchronous logic reads it. The logic behind a synchronizer takes the reset within three clock periods of assertion, and it runs again no earlier than four clock periods after release. All other flops reset synchronously or not at all, because no ASAP7 scan flop has an asynchronous reset. Every clock gate is held open while its domain is in reset. The core reset reaches the banks through registered stages, which delay it but never shorten it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Clears
+     - Seen at the ports
+   * - ``core_rst_n`` alone
+     - The whole core domain, including CMD_SEQ, CMD and every counter, and the register half of the handshake. After release each bank sweeps its context and interval tables, and the top sweeps the policy table back to its reset value, in 256 cycles.
+     - ``seg_ready`` is 0 from assertion until the sweep has finished, and ``rel_valid`` is 0 during reset. STATUS bit 0 reads 0 until the sweep has finished. An access in flight is completed whole or not at all, and one issued during the sweep is acknowledged after it.
+   * - ``reg_rst_n`` alone
+     - The register half of the handshake and, through its ``core_clk`` synchronizer, the core half. Tables, slots, counters and pipelines keep their state.
+     - ``reg_ack`` is 0 and traffic continues. After release the port ignores ``reg_req`` until it has sampled it low once. An access in flight has taken effect or not, and software reads back its target to tell which.
+   * - Both
+     - As ``core_rst_n`` alone.
+     - As ``core_rst_n`` alone.
+
+Both resets must be asserted for at least 30 ns. The bound comes from the register handshake, which either reset must clear in both domains. Take ``reg_rst_n`` alone. The register half takes the reset within three ``reg_clk`` periods, which is at most 30 ns, and only then drops the request that it holds toward the core. The low request reaches the core half's logic through the two-flop synchronizer within four ``core_clk`` periods, one of them for a metastable first sample. The core half's own copy of the reset keeps it in reset for at least four ``core_clk`` periods after release. The four core periods on each side cancel, which leaves three ``reg_clk`` periods. A shorter reset could let the core half leave reset while a request from before the reset still stood at its synchronizer, and the core half would then execute that access a second time.
+
+The same holds for ``core_rst_n``, whose ``reg_clk`` synchronizer also clears the register half within three periods. The acknowledge that crosses the other way enters a domain that stays in reset for at least four ``reg_clk`` periods after release, and sets no tighter bound. The core flops take the reset a few ``core_clk`` periods after assertion, the banks' flops after the registered stages, and the pipelines need far less than 30 ns.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+=========  ============  ===========  ===========  =============
+Mode       ``core_clk``  ``reg_clk``  ``scan_en``  ``scan_mode``
+=========  ============  ===========  ===========  =============
+``func``   893 MHz       100 MHz      0            0
+``shift``  100 MHz       100 MHz      1            1
+=========  ============  ===========  ===========  =============
+
+In ``shift`` every clock gate is open through its test enable. The design has full scan in 20 chains, and no chain mixes domains.
+
+=========================  =========================  ============
+Chains (``scan_in`` bits)  Flops                      Clock
+=========================  =========================  ============
+4b to 4b + 3               bank b, its chains 0 to 3  ``core_clk``
+16 to 18                   the top's core flops       ``core_clk``
+19                         the register domain        ``reg_clk``
+=========================  =========================  ============
+
+The asynchronously cleared flops of the reset synchronizers are kept off the chains, and no chain ends on the first flop of a synchronizer.
+
+Partitions and floorplan
+------------------------
+
+The bank is hardened once and placed four times, all in orientation R0, in one row across the south of the top. The top's own logic and its three macros lie in a band along the north edge, the spine, and each bank faces it with its port edge. The outlines below are estimates, and the spine height will be set from the first congestion map of the top.
+
+=======  =========  ===============================================================================================
+Outline  Size (um)  Derivation
+=======  =========  ===============================================================================================
+Bank     150 x 120  6,320 um² of macros and about 3,300 um² of cells (22,000 at about 0.15 um²), at 53% utilization
+Spine    640 x 85   about 1,150 horizontal wires beside macros that block M1 to M4 (section Budgets)
+Top      640 x 215  630 um of banks and channels across and 205 um of banks and spine up, with 5 um margins
+=======  =========  ===============================================================================================
+
+Bank
+~~~~
+
+All 709 ports of the bank lie on its north edge, on M5 and M3. The five macros stand along the south edge in orientation R0 or MY, paired so that two pin edges face one channel. The two interval macros form one pair and the two payload macros another, and the context macro stands back to back with the interval pair with its pins facing east. The ports of the input channel, the register sideband and scan lie west of the payload channel, and those of the output channel east of it. The logic lies in a band between the macros and the port edge, about 36 um deep above the 84 um macros.
+
+Top
+~~~
+
+Every signal pin of the top sits on the north edge. From west to east the groups are the register port and scan, the segment bus, the clocks and resets, and the release bus. Fields run in ascending bit order from west to east, which is the bit order of the packet-pipeline partition across the channel. The integration notes give the full pin order.
+
+The input stage and the policy macro sit under the segment pins, and the release arbiter and the staging pair under the release pins. Each bank's spine registers sit directly above its port edge. The release returns of banks 0 and 1 are merged west of the centre and those of banks 2 and 3 east of it, so that one return bus comes from each side.
+
+Macros are placed only in R0, MX, MY or R180. A quarter turn is not allowed, because the transistor gates of a FinFET process must all run in one direction. The staging pair stands with its pin edges facing east or west onto a channel beside the release registers. The floorplan script checks the orientation of every macro.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Banks route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power and no signal. The bank's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top's grid adds M7 straps that land on the banks' M6 pins and an M8 and M9 mesh, which is fed at the bump positions that the power-grid script lists.
+
+The static IR drop of 3% a rail is shared out as 1.0% in the bank and 2.0% at the top, because the drops of the two levels add. The bank's drop is computed with its supplies fed at the points where the top's M7 straps land, so that no stretch of M6 between landings goes uncounted.
+
+Clock trees
+~~~~~~~~~~~
+
+Both levels build their clock trees to 110 ps of transition at the slow corner in the base, because the ECO may not touch the trees. A script of the project reads the slew at each pin of each tree in all corners and modes on the final layout and fails ``make signoff`` above that limit. SRAM clock pins are hung about 40 ps early on the tree, which lowers the hold buffering at their inputs and gives the time to the read-to-compare path.
+
+The bank's clock insertion delay at the slow and fast corners is taken from its routed run and published with its views. The top's tree pulls the four bank clock pins early by that delay, so that a spine register and the bank port register that it feeds are clocked within 10 ps of each other at the fast corner. The bank's constraints give its ports a minimum input delay, so that the bank's own hold repair takes part of the boundary margin. The bank's timing model is written from the routed bank, one corner a session, from constraints without a clock driver.
+
+Budgets
+-------
+
+==========================  ======================  =========================================================
+Item                        Figure                  Derivation or source
+==========================  ======================  =========================================================
+Core period                 1119.8 ps               893 MHz in ``func``
+Register and shift clocks   10 ns                   100 MHz
+Uncertainty                 34 ps setup, 5 ps hold  10 ps hold after the ECO
+Pin to first register       582 ps                  1119.8 - 504 input delay - 34
+Last register to pin        638 ps                  1119.8 - 448 output delay - 34
+Register and scan pins      5 ns in and out         on their own 10 ns clocks
+Table-loop compare          about 810 ps            of 1125.8 ps, which is 1119.8 + 40 early SRAM clock - 34
+In-order latency            11 cycles               12 allowed, handshake to handshake
+Bank boundary skew          10 ps                   spine register against bank port register, fast corner
+Max transition              150 ps                  110 ps after the ECO, and on the clock trees in the base
+Cells                       103,000 placed          4 x 22,000 in the banks and 15,000 of the top's own
+Bank utilization            53%                     9,600 um² of cells and macros over 18,100 um² of core
+Channels between banks      10 um                   at most 12 um
+Spine tracks                about 1,600 usable      against about 1,150 wires
+Static IR drop              1.0% and 2.0%           in the bank and at the top, which add up to the 3% a rail
+SLVT                        at most 25% of cells    LVT first, SLVT only where a path needs it
+Hold buffers after the ECO  under 10% of cell area  at both levels
+==========================  ======================  =========================================================
+
+The segment and release buses count their delays from the mean clock arrival at the registers, and ``seg_ready`` and ``rel_ready`` take the budget of the bus that they belong to. The input and output pin registers sit next to their pins, and each side of a pin budget is then a register and a wire. Each bank port is registered next to its pin for the same reason.
+
+The table-loop compare starts at the macro clock with a derated read of 240 ps. It then subtracts each range start from the segment start, compares the offsets with the range lengths, and classifies the segment. The estimate of about 810 ps leaves about 310 ps for the capture flop's setup and the spread of the placement. It will be checked against the slow-corner report after the first placement.
+
+The spine is sized by its wires, not by its cells. Beside a staging macro, which is 46.8 um tall and blocks M1 to M4, an 85 um spine keeps 38 um of M4 and its full height of M6. At pitches of 48 nm and 64 nm that gives about 800 and 1,330 tracks. With a quarter held back for blockages and vias, about 1,600 remain against about 1,150 wires. M2 is left to the cells' own wiring.
+
+At the bank boundary a spine register drives a bank port register over 10 to 20 um of wire, about 35 ps at the fast corner. Without the early bank clock, the bank's own tree of about 100 ps at the fast corner would fail hold there by up to 120 ps on each input port, and only the top could repair it.
+
+A utilization of 53% keeps free sites near every register, so the ECO can add hold buffers and resize cells while it moves at most 3% of the cells.
+
+The ECO
+-------
+
+The base database is taped as the engineering sample. The production revision adopts the foundry's revised hold margin and slew limit, which were issued after netlist freeze, and both revisions are delivered. The ECO is a script on each level's routed database. It meets 10 ps of hold uncertainty and 110 ps of maximum transition by resizing and adding cells, moves at most 3% of the standard cells, and leaves the clock trees, macros and pins as they are. The RTL and the base scripts stay unchanged, and ``make`` rebuilds the base database before the ECO runs on it.
+
+The ECO revision has its own sign-off configuration with the same locked limits, a ``[frozen]`` table for the trees, macros and pins, and targets of its own. Its netlist is proved equivalent to the base netlist. Its report gives the hold-buffer share of cell area against 10% and the count of moved cells against 3%, and setup must still be met.
+

@@ -1,0 +1,93 @@
+Integration notes
+=================
+
+The normalizer ``tsn_top`` takes TCP segments from the connection tracker on its segment bus and returns normalized payload with a verdict for each segment to the inspection engine on its release bus. A register master on ``reg_clk`` sets the host policies, opens and closes flow slots and reads the counters. This page states what you must do around the block when you place it in the chip. The Interface page gives the ports, descriptors and register map, and the specification gives the behaviour behind them.
+
+Connection tracker
+------------------
+
+The tracker gives every TCP segment of a connection the same flow slot, and the slot's top two bits select one of the four banks. A descriptor's length is at most 1023 bytes. You must split a longer segment into pieces of at most 1023 bytes with consecutive sequence numbers and send them in order on the same slot. Each piece carries the number of beats that the Interface page gives for its length, and ``seg_last`` marks the last of them. The block recovers from a beat count that disagrees with the length, but it flags and counts the segment as a framing error of the tracker.
+
+You may pass segments of length 0 (a pure acknowledge, a keepalive, a FIN or a SYN without payload) to the block. They change no slot state and return a verdict of length 0 with the EMPTY flag. In particular a SYN does not open the slot and a FIN does not close it.
+
+Opening and closing slots
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is opened in one of two ways:
+
+* You write the initial sequence number plus one to CMD_SEQ and then the open command to CMD, and wait for ``reg_ack`` before sending the connection's first segment. This is the normal case when the tracker has seen the handshake.
+* You send the first segment with payload to a closed slot, and the slot opens at that segment's sequence number. Use this only to pick up a connection in mid-stream. Bytes that arrive later below that number are treated as already delivered.
+
+You must close a slot with the close command when its connection ends or times out. Closing is the only way to free data that is buffered behind a gap that never fills. A slot that is never closed holds its payload beats and range entries, and other slots of the same bank then see DROP_SPACE and DROP_RANGES verdicts. An open command on a slot that is still open also frees everything that the slot holds, so you can reuse a slot for a new connection without closing it first.
+
+A slot command is ordered against the segment bus. Segments that you send after ``reg_ack`` has risen are decided after the command, and segments accepted before ``reg_req`` rose are decided before it.
+
+Inspection engine
+-----------------
+
+The specification, section Verdicts, lists the verdicts that you receive, and the Interface page gives their format and their order. Note that one segment can return more than one verdict, because releases of buffered data and framing reports have verdicts of their own.
+
+You may hold ``rel_ready`` low at any time. The block then stalls its release arbiter, its banks and finally the segment bus, where ``seg_ready`` falls.
+
+Resets
+------
+
+Both ``core_rst_n`` and ``reg_rst_n`` must be asserted for at least 30 ns, and both clocks must run while either is asserted. The specification, section Resets, derives the figure and states what each reset clears.
+
+A core reset loses every slot, every buffered byte and the policy table. After the release the block sweeps its tables for 256 core cycles, and STATUS bit 0 reads 1 once the sweep has finished. ``seg_ready`` stays 0 until then.
+
+Framing restart
+~~~~~~~~~~~~~~~
+
+The block restarts its framing with the core reset, and its neighbours must do the same. Otherwise a beat from the middle of a segment is taken as a first beat, and its payload is read as a descriptor.
+
+* The tracker must restart with ``core_rst_n``. After the reset its first beat must be the first beat of a segment, with a valid descriptor. A segment that the reset cut off must be sent again whole or dropped, never resumed. All slots are closed after the reset, so the tracker also reopens the connections that it keeps.
+* The inspection engine must restart with ``core_rst_n``. It discards a release that the reset cut off and takes the next beat on the release bus as the first beat of a release.
+
+Register master
+~~~~~~~~~~~~~~~
+
+You must lower ``reg_req`` while ``reg_rst_n`` is asserted. After the release the port ignores ``reg_req`` until it has sampled it low once, so that a request held through the reset is never executed a second time.
+
+An access that a reset interrupted has either taken effect or not. You must read back its target to tell which. For a policy write you read the POLICY word. For a slot command you read the slot's two CONTEXT words, and you hold back that slot's segments until you have read them, because a segment could otherwise move N before you look. An open has taken effect when the valid bit is 1, N equals CMD_SEQ and the counters are 0, and a close when the valid bit is 0. Where the values cannot tell, you can issue the command again, because with the slot's segments held back a second open or close leaves the same state. Reading CMD tells you only the last value written, not whether the command ran.
+
+Pin order
+---------
+
+Every signal pin of ``tsn_top`` lies on the north edge, facing the packet-pipeline partition across the channel, whose bit order it follows. The groups run from west to east in the order of the table. Within a group the ports follow in the order given, and each bus field runs in ascending bit order from west to east, from bit 0 to its top bit.
+
+=====  =================  =================================================================================================================  ====
+Order  Group              Ports from west to east                                                                                            Pins
+=====  =================  =================================================================================================================  ====
+1      Register port      ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr`` (12 bits), ``reg_wdata`` (32 bits), ``reg_rdata`` (32 bits)  79
+2      Scan               ``scan_en``, ``scan_mode``, ``scan_in`` (20 bits), ``scan_out`` (20 bits)                                          42
+3      Segment bus        ``seg_valid``, ``seg_ready``, ``seg_last``, ``seg_desc`` (64 bits), ``seg_data`` (256 bits)                        323
+4      Clocks and resets  ``reg_clk``, ``reg_rst_n``, ``core_rst_n``, ``core_clk``                                                           4
+5      Release bus        ``rel_valid``, ``rel_ready``, ``rel_last``, ``rel_desc`` (64 bits), ``rel_data`` (256 bits)                        323
+=====  =================  =================================================================================================================  ====
+
+The register port and scan lie at the west end, the segment bus over the western middle, the clocks and resets at the centre and the release bus over the eastern middle. The top's LEF view gives the position and layer of each pin.
+
+Power
+-----
+
+The top's grid ends in an M8 and M9 mesh, which is fed from VDD and VSS bumps. The bump positions come from the top's power-grid script, which lists them. The chip's bump plan must place its bumps at these positions, because the static IR-drop figures of both levels assume supplies fed there and nowhere else. Those figures cover the drop inside the block, 3% a rail in all, and leave out the drop above the bumps. M8 and M9 belong to the block's grid, so chip-level signals do not cross the block.
+
+Clocks and timing
+-----------------
+
+``core_clk`` runs at 893 MHz and ``reg_clk`` at 100 MHz, asynchronous to it. In scan shift both run at 100 MHz. The port budgets are in the specification, section Budgets, and count from the mean clock arrival at the port registers.
+
+Each bank's clock insertion delay is published from the routed bank with its views, one figure for the slow corner and one for the fast corner. The top's clock tree pulls the bank clock pins early by this delay. It is not yet measured, because no routed bank exists yet.
+
+========================  ==========================
+Corner                    Bank clock insertion delay
+========================  ==========================
+Slow (SS, 0.63 V, 100 C)  not yet measured
+Fast (FF)                 not yet measured
+========================  ==========================
+
+Views
+-----
+
+Two revisions are delivered. The base revision is the engineering sample, and the ECO revision, with the foundry's revised hold margin and slew limit, is the production stepping. Each revision comes with the GDS, the LEF abstract, Liberty timing models for each corner, the netlist, the SPEF and the SDC of both levels, and with the pin order above. Timing figures in these views rest on SRAM models with a typical view only and are estimates.
