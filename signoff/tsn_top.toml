@@ -28,3 +28,52 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# Segment, release and register ports in shift, at their functional budgets
+[[timing.port]]
+name = ["seg_*", "rel_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.504]
+output_ns = [0.0, 0.448]
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan pins in functional mode, where the chains are idle
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched on the placed database, and the top's own scan_out bits are tied low in the RTL"
+
+# Register handshake between reg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.xfer_req", "u_reg_core.xfer_ack"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop tsn_sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["policy_index", "policy_wdata", "policy_write", "u_reg_core.is_context", "u_reg_core.xfer_addr"]
+reason = "address, direction and write data stay frozen in the register half from the request until the acknowledge, and the core reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.xfer_rdata"]
+to = ["reg_rdata"]
+reason = "read data stays frozen in the core from the acknowledge until the request falls, and reg_rdata takes it only after the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "both resets assert asynchronously and release through tsn_reset_sync in each domain"
