@@ -1,0 +1,4 @@
+# Write the netlist of a placed database
+
+read_db $::env(ODB)
+write_verilog $::env(NETLIST)
