@@ -8,19 +8,31 @@
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "tsn_tb",
-    "files": ["rtl/top/*.sv", "tb/tsn_ref_pkg.sv", "tb/tsn_tb.sv"],
+    "files": ["rtl/top/*.sv", "tb/tsn_ref_pkg.sv", "tb/tsn_tb_pkg.sv", "tb/tsn_tb.sv"],
     "instance": "dut.u_bank0",
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=reorder +seed=1",
+      "+test=reorder +seed=2",
+      "+test=empty",
+      "+test=command",
+      "+test=stall",
+      "+test=framing",
+      "+test=reset",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/tsn_ref_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/tsn_bank.mk", "sdc": ["constraints/tsn_bank.sdc"]},
+  "flow": {"config": "mk/pnr.mk", "sdc": ["constraints/tsn_bank.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

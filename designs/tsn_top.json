@@ -10,18 +10,30 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tsn_tb",
-    "files": ["tb/tsn_ref_pkg.sv", "tb/tsn_tb.sv"],
+    "files": ["tb/tsn_ref_pkg.sv", "tb/tsn_tb_pkg.sv", "tb/tsn_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=reorder +seed=1",
+      "+test=reorder +seed=2",
+      "+test=empty",
+      "+test=command",
+      "+test=stall",
+      "+test=framing",
+      "+test=reset",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/tsn_ref_pkg.sv",
   "macros": ["fakeram7_256x32", "fakeram7_64x256", "fakeram_256x64", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/tsn_top.mk", "sdc": ["constraints/tsn_top.sdc"]},
+  "flow": {"config": "mk/pnr.mk", "sdc": ["constraints/tsn_top.sdc"]},
   "goal": {"figure": "bench_inorder_beat_rate_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
