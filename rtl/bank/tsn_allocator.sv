@@ -15,7 +15,7 @@ module tsn_allocator (
   // Update at the decision
   input  logic            update,
   input  logic [3:0]      free_valid,
-  input  logic [3:0][7:0] free_low,
+  input  logic [3:0][8:0] free_low,
   input  logic [3:0][8:0] free_high,
   input  logic [3:0][5:0] free_size,
   input  logic            take_valid,
@@ -31,7 +31,7 @@ module tsn_allocator (
   logic         fits_clk;
   logic         result_clk;
 
-  // Free runs of 1, 2, 4, 8, 16 and 32 beats starting at each beat
+  // Find free runs of 1, 2, 4, 8, 16 and 32 beats at each beat
   logic [5:0][255:0] power_run;
 
   assign power_run[0] = ~used;
@@ -41,7 +41,7 @@ module tsn_allocator (
     assign power_run[b] = power_run[b-1] & (power_run[b-1] >> STEP);
   end
 
-  // Two overlapping power runs cover any length from 1 to 33, and the
+  // Cover a run of 1 to 33 beats with two overlapping power runs; the
   // second starts at most 15 beats after the first
   logic [2:0]   run_order;
   logic [3:0]   run_shift;
@@ -82,7 +82,7 @@ module tsn_allocator (
     fits_q <= fits;
   end
 
-  // Lowest fitting start at or above the pointer, else the lowest one
+  // Take the lowest start at or above the pointer, else the lowest one
   logic [255:0] above_pointer;
   logic         above_found;
   logic [7:0]   above_index;
@@ -115,7 +115,7 @@ module tsn_allocator (
     run_start <= above_found ? above_index : any_index;
   end
 
-  // Beats from position upwards, decoded in two levels
+  // Decode the beats from a position upwards, in two levels
   function automatic logic [255:0] from_beat(input logic [8:0] position);
     logic [15:0] upper_after;
     logic [15:0] upper_equal;
@@ -130,6 +130,30 @@ module tsn_allocator (
     end
   endfunction
 
+  // Decode the beats from low up to high, exclusive, by groups of 16: the
+  // groups between the first and the last are whole, the two end groups
+  // are cut by lane
+  function automatic logic [255:0] run_mask(input logic [8:0] low, input logic [8:0] high);
+    logic [7:0]  last;
+    logic [15:0] group_in;
+    logic [15:0] group_first;
+    logic [15:0] group_last;
+    logic [15:0] lane_from;
+    logic [15:0] lane_to;
+    last = 8'(high - 9'd1);
+    for (int n = 0; n < 16; n++) begin
+      group_in[n]    = high > low && 4'(n) >= low[7:4] && 4'(n) <= last[7:4];
+      group_first[n] = 4'(n) == low[7:4];
+      group_last[n]  = 4'(n) == last[7:4];
+      lane_from[n]   = 4'(n) >= low[3:0];
+      lane_to[n]     = 4'(n) <= last[3:0];
+    end
+    for (int i = 0; i < 256; i++) begin
+      run_mask[i] = group_in[i / 16] && (!group_first[i / 16] || lane_from[i % 16])
+                 && (!group_last[i / 16] || lane_to[i % 16]);
+    end
+  endfunction
+
   logic [255:0] release_mask;
   logic [255:0] take_mask;
   logic [8:0]   take_end;
@@ -140,12 +164,12 @@ module tsn_allocator (
     release_mask = '0;
     for (int r = 0; r < 4; r++) begin
       if (free_valid[r]) begin
-        release_mask = release_mask | (from_beat({1'b0, free_low[r]}) & ~from_beat(free_high[r]));
+        release_mask = release_mask | run_mask(free_low[r], free_high[r]);
       end
     end
   end
 
-  assign take_mask = take_valid ? from_beat({1'b0, run_start}) & ~from_beat(take_end) : '0;
+  assign take_mask = take_valid ? run_mask({1'b0, run_start}, take_end) : '0;
 
   // Apply frees and the new run at the decision
   always_ff @(posedge clk) begin

@@ -48,14 +48,14 @@ module tsn_bank
   assign clk   = core_clk;
   assign rst_n = core_rst_n;
 
-  // Chains are stitched in the layout, and the host index was resolved
-  // into the policy bits by the top
+  // Tie off scan, whose chains are stitched in the layout; the top has
+  // already turned the host index into the policy bits
   logic unused_inputs;
 
   assign unused_inputs = scan_en ^ (^scan_in) ^ (^in_desc[HOST_MSB:HOST_LSB]);
-  assign scan_out    = 4'd0;
+  assign scan_out      = 4'd0;
 
-  // Input port registers
+  // Register the input port
   logic         port_valid;
   logic [1:0]   port_kind;
   logic [51:0]  port_desc;
@@ -87,7 +87,7 @@ module tsn_bank
     port_last   <= in_last;
   end
 
-  // Framing: the first beat of an operation carries its descriptor
+  // Track the first beat of each operation, which carries its descriptor
   logic expect_first;
   logic store_beats;
   logic first_stores;
@@ -110,7 +110,7 @@ module tsn_bank
     end
   end
 
-  // Payload beats wait here for their decision
+  // Hold payload beats until their operation is decided
   logic [255:0] head_beat;
   logic [2:0]   beat_count;
   logic         beat_pop;
@@ -132,8 +132,8 @@ module tsn_bank
 
   assign beat_count_next = beat_count + 3'(beat_push) - 3'(beat_pop);
 
-  // Ready when a beat taken next cycle still finds room, counting the
-  // beat that may be taken in this one
+  // Raise ready only when a beat taken next cycle still finds room, counting
+  // the beat that may be taken in this one
   logic [2:0] op_count;
   logic       sweep_done;
 
@@ -147,7 +147,7 @@ module tsn_bank
     end
   end
 
-  // Register sideband: one read outstanding
+  // Serve the register sideband, one read at a time
   logic        command_done;
   logic        rb_read_q;
   logic [9:0]  rb_addr_q;
@@ -196,7 +196,7 @@ module tsn_bank
     end
   end
 
-  // Table loop
+  // Run the table loop
   logic [8:0]        occupancy;
   logic [1:0]        job_count;
   logic              job_push;
@@ -262,7 +262,7 @@ module tsn_bank
     .occupancy        (occupancy)
   );
 
-  // Release scheduler and payload path
+  // Schedule releases over the payload path
   logic [4:0]        input_select;
   logic [5:0]        direct_count;
   logic              window_load;
@@ -390,7 +390,7 @@ module tsn_bank
     .read_data     (stored)
   );
 
-  // Output port registers; room is counted by the scheduler instead
+  // Register the output ports; the scheduler counts their room
   logic [1:0] unused_beat_count;
   logic [1:0] unused_verdict_count;
 
@@ -425,7 +425,7 @@ module tsn_bank
     .count      (unused_verdict_count)
   );
 
-  // Counters
+  // Count verdicts
   tsn_bank_counters u_counters (
     .clk           (clk),
     .rst_n         (rst_n),

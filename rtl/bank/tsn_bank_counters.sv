@@ -38,7 +38,7 @@ module tsn_bank_counters
 
   assign counted = event_q[BCNT_VERDICTS];
 
-  // Counters tick only with a verdict
+  // Clock the counters only with a verdict
   tsn_clock_gate u_count_gate (
     .clk         (clk),
     .enable      (counted || !rst_n),

@@ -36,14 +36,14 @@ module tsn_byte_aligner #(
   output logic [255:0]      beat_data
 );
 
-  // Bytes below the count, the rest zero
+  // Keep the bytes below the count, zero the rest
   function automatic logic [255:0] keep_bytes(input logic [255:0] data, input logic [5:0] count);
     for (int l = 0; l < 32; l++) begin
       keep_bytes[8*l +: 8] = (6'(l) < count) ? data[8*l +: 8] : 8'd0;
     end
   endfunction
 
-  // Previous input beat of the segment; its first byte is never needed
+  // Hold the previous input beat; its first byte is never needed
   logic [247:0] held_beat;
   logic         held_clk;
   logic [255:0] window;
@@ -66,7 +66,7 @@ module tsn_byte_aligner #(
     .window (window)
   );
 
-  // Segment window; a window that takes several reads gathers here
+  // Hold the segment window; a window that takes several reads gathers here
   logic [255:0] segment;
   logic         segment_clk;
   logic [255:0] merged;
@@ -100,7 +100,7 @@ module tsn_byte_aligner #(
     .mismatch   (step_mismatch)
   );
 
-  // Merged window, kept for the write-back and the next released beat
+  // Keep the merged window for the write-back and the next released beat
   logic [255:0] current;
   logic         current_clk;
   logic [311:0] by_8;
@@ -121,7 +121,7 @@ module tsn_byte_aligner #(
 
   assign write_data = merged_parity ? {current[127:0], current[255:128]} : current;
 
-  // Released beat starts release_select bytes into the previous window
+  // Start the released beat release_select bytes into the previous window
   assign by_8     = release_select[3] ? {merged[119:0], current[255:64]} : {merged[55:0], current};
   assign by_4     = release_select[2] ? by_8[32 +: 280] : by_8[0 +: 280];
   assign by_2     = release_select[1] ? by_4[16 +: 264] : by_4[0 +: 264];

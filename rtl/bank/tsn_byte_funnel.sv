@@ -7,9 +7,9 @@ module tsn_byte_funnel (
   output logic [255:0] window
 );
 
-  // Window starts at byte select of {high, low}, where low holds bytes 1-31
-  // of the earlier beat; the longest shift
-  // comes first so that each level carries only the bytes still needed
+  // Start the window at byte select of {high, low}, where low holds bytes
+  // 1-31 of the earlier beat. Shift the longest step first, so that each
+  // level carries only the bytes still needed.
   logic [375:0] by_16;
   logic [311:0] by_8;
   logic [279:0] by_4;

@@ -15,13 +15,13 @@ module tsn_comparator #(
   output logic              mismatch
 );
 
-  // Buffer halves in window order
+  // Put the buffer halves in window order
   logic [255:0] window;
 
   assign window = parity ? {stored[0], stored[1]} : {stored[1], stored[0]};
 
-  // Bytes read now replace the window unless new bytes win; the segment
-  // register already holds what earlier reads of this window merged.
+  // Take the bytes read now unless new bytes win. The segment register
+  // already holds what earlier reads of this window merged.
   for (genvar l = 0; l < 32; l++) begin : g_lane
     logic keep_new;
 

@@ -46,7 +46,7 @@ module tsn_out_queue #(
     .count     (skid_count)
   );
 
-  // Port register
+  // Load the port register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
@@ -62,7 +62,7 @@ module tsn_out_queue #(
     .gated_clk   (port_clk)
   );
 
-  // The top FLAGS bits are control and reset to zero
+  // Reset the top FLAGS bits, which are control
   localparam logic [WIDTH-1:0] RESET_MASK = ~({WIDTH{1'b1}} >> FLAGS);
 
   always_ff @(posedge port_clk) begin

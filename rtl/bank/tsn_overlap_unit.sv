@@ -26,7 +26,7 @@ module tsn_overlap_unit (
   output logic [3:0][5:0]   tail_beats
 );
 
-  // Offset of the segment from the next expected number
+  // Place the segment against the next expected number
   logic [31:0] ahead_by;
   logic [31:0] behind_by;
   logic        behind;
@@ -38,7 +38,7 @@ module tsn_overlap_unit (
   assign ahead     = slot_valid && !ahead_by[31] && ahead_by != '0;
   assign trim      = (behind && !duplicate) ? behind_by[9:0] : 10'd0;
 
-  // Each range against the segment, by offsets only
+  // Place each range against the segment, by offsets only
   for (genvar i = 0; i < 4; i++) begin : g_range
     logic [31:0]        to_range;
     logic [31:0]        from_range;
@@ -68,7 +68,7 @@ module tsn_overlap_unit (
     assign seq_offset[i]   = from_range[9:0];
     assign range_end[i]    = range_start[i] + 32'(range_length[i]);
 
-    // Beat counts of the run and of its trimmed parts
+    // Count the beats of the run and of its trimmed parts
     assign lane          = 11'(range_start[i][4:0]);
     assign head_lane     = 11'(seg_seq[4:0]);
     assign run_beats[i]  = 6'((lane + 11'(range_length[i]) + 11'd31) >> 5);
@@ -76,8 +76,9 @@ module tsn_overlap_unit (
     assign tail_beats[i] = 6'((lane + 11'(from_range[9:0]) + 11'd31) >> 5);
   end
 
-  // Range j starts where range i ends. The test r_i + M_i + ~r_j == -1 is
-  // made on the carry-save sum, so that no carry ripples through 32 bits.
+  // Find where range j starts at the end of range i. Test r_i + M_i + ~r_j
+  // against all ones on the carry-save sum, so that no carry ripples through
+  // 32 bits on the compare path.
   for (genvar i = 0; i < 4; i++) begin : g_from
     for (genvar j = 0; j < 4; j++) begin : g_to
       if (i == j) begin : g_self

@@ -10,7 +10,7 @@ module tsn_payload_buffer (
   output logic [1:0][127:0] read_data
 );
 
-  // Half 0 holds lanes 0-15 of each beat, half 1 lanes 16-31
+  // Keep lanes 0-15 of each beat in half 0, lanes 16-31 in half 1
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic [127:0] half_read;
 

@@ -15,7 +15,7 @@ module tsn_reg_fifo #(
   output logic [COUNT_BITS-1:0] count
 );
 
-  // One-hot pointers, so that the read is a plain AND-OR
+  // Use one-hot pointers, so that the read is a plain AND-OR
   logic [DEPTH-1:0]            write_pointer;
   logic [DEPTH-1:0]            read_pointer;
   logic [DEPTH-1:0][WIDTH-1:0] entry;

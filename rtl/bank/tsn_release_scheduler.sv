@@ -78,6 +78,7 @@ module tsn_release_scheduler
 
   localparam logic [1:0] JOB_VERDICT = 2'd0;
   localparam logic [1:0] JOB_PASS    = 2'd1;
+  localparam logic [1:0] JOB_BUFFER  = 2'd2;
 
   typedef struct packed {
     logic [1:0]       kind;
@@ -101,35 +102,18 @@ module tsn_release_scheduler
     logic [3:0][7:0]  chain_first;
   } job_t;
 
-  // Queue of decided operations, the head is being worked on
+  // Queue decided operations; the head is the one being worked on
   job_t incoming;
   job_t head;
   logic head_valid;
   logic queue_pop;
 
-  assign incoming = '{
-    kind:         job_kind,
-    verdict:      job_verdict,
-    pops:         job_pops,
-    offset:       job_offset,
-    parity:       job_parity,
-    span_low:     job_span_low,
-    span_high:    job_span_high,
-    release_out:  job_release,
-    favor_new:    job_favor_new,
-    compare:      job_compare,
-    read_valid:   job_read_valid,
-    read_low:     job_read_low,
-    read_high:    job_read_high,
-    read_base:    job_read_base,
-    write:        job_write,
-    write_base:   job_write_base,
-    chain_count:  job_chain_count,
-    chain_length: job_chain_length,
-    chain_first:  job_chain_first
-  };
+  // Pack the fields in the order of job_t
+  assign incoming = {job_kind, job_verdict, job_pops, job_offset, job_parity, job_span_low, job_span_high,
+                     job_release, job_favor_new, job_compare, job_read_valid, job_read_low, job_read_high,
+                     job_read_base, job_write, job_write_base, job_chain_count, job_chain_length, job_chain_first};
 
-  // The head entry sits in a register of its own, ahead of the others
+  // Keep the head entry in a register of its own, ahead of the others
   tsn_out_queue #(
     .WIDTH (($bits(job_t))),
     .DEPTH (QUEUE_DEPTH)
@@ -145,7 +129,7 @@ module tsn_release_scheduler
     .count      (job_count)
   );
 
-  // A unit is the operation itself, then each released range of its chain
+  // Work on units: the operation itself, then each released range of its chain
   logic [2:0]       phase;
   logic [31:0]      chain_seq;
   logic             unit_main;
@@ -165,16 +149,19 @@ module tsn_release_scheduler
   logic [5:0]       unit_pops;
   logic [10:0]      unit_skip;
   logic             unit_last;
-  logic [11:0]      chain_flags;
+  logic [3:0][9:0]  chain_lengths;
+  logic [3:0][7:0]  chain_firsts;
+  logic [9:0]       chain_length;
 
   assign unit_main   = phase == 3'd0;
   assign chain_index = 2'(phase - 3'd1);
   assign unit_last   = phase == head.chain_count;
 
-  always_comb begin
-    chain_flags                   = '0;
-    chain_flags[FLAG_RELEASE_BUF] = 1'b1;
-  end
+  localparam logic [11:0] CHAIN_FLAGS = 12'(1) << FLAG_RELEASE_BUF;
+
+  assign chain_lengths = head.chain_length;
+  assign chain_firsts  = head.chain_first;
+  assign chain_length  = chain_lengths[chain_index];
 
   always_comb begin
     unit_kind       = head.kind;
@@ -191,28 +178,28 @@ module tsn_release_scheduler
     unit_write      = head.write;
     unit_pops       = head.pops;
     if (!unit_main) begin
-      unit_kind         = 2'd2;
-      unit_verdict      = {chain_flags, head.verdict[SLOT_MSB:SLOT_LSB], head.chain_length[chain_index], chain_seq};
+      unit_kind         = JOB_BUFFER;
+      unit_verdict      = {CHAIN_FLAGS, head.verdict[SLOT_MSB:SLOT_LSB], chain_length, chain_seq};
       unit_parity       = chain_seq[4];
       unit_span_low     = chain_seq[3:0];
-      unit_span_high    = 11'(chain_seq[3:0]) + 11'(head.chain_length[chain_index]);
+      unit_span_high    = 11'(chain_seq[3:0]) + 11'(chain_length);
       unit_release      = 1'b1;
       unit_input        = 1'b0;
       unit_read_valid   = 4'b0001;
       unit_read_low[0]  = 11'(chain_seq[3:0]);
       unit_read_high[0] = unit_span_high;
-      unit_read_base[0] = head.chain_first[chain_index];
+      unit_read_base[0] = chain_firsts[chain_index];
       unit_write        = 1'b0;
       unit_pops         = '0;
     end
   end
 
-  // Beats skipped before the first window, and the input funnel select
+  // Skip beats before the first window and select the input funnel
   assign unit_skip    = head.offset + 11'd31;
   assign input_select = unit_skip[4:0];
 
-  // Progress of the unit; fresh means beat counts at their start values,
-  // the other counters return to zero when a unit finishes
+  // Track the unit; fresh means beat counts at their start values, and the
+  // other counters return to zero when a unit finishes
   logic            fresh;
   logic [5:0]      skip_left;
   logic [5:0]      pops_left;
@@ -221,27 +208,21 @@ module tsn_release_scheduler
   logic            emitted;
   logic [5:0]      skip_now;
   logic [5:0]      pops_now;
-  logic [5:0]      step_now;
-  logic [1:0][3:0] done_now;
-  logic            emitted_now;
 
   assign skip_now    = fresh ? ((unit_main && unit_kind != JOB_VERDICT) ? unit_skip[10:5] : 6'd0) : skip_left;
   assign pops_now    = fresh ? unit_pops : pops_left;
-  assign step_now    = step;
-  assign done_now    = done;
-  assign emitted_now = emitted;
 
-  // Steps of the unit
+  // Count the steps of the unit
   logic [10:0] release_bytes;
   logic [5:0]  unit_steps;
   logic        last_step;
 
   assign release_bytes = unit_span_high - 11'(unit_span_low);
-  assign unit_steps    = (unit_kind == 2'd2 && unit_release) ? 6'((release_bytes + 11'd31) >> 5) + 6'd1
+  assign unit_steps    = (unit_kind == JOB_BUFFER && unit_release) ? 6'((release_bytes + 11'd31) >> 5) + 6'd1
                                                              : 6'((unit_span_high + 11'd31) >> 5);
-  assign last_step     = step_now == unit_steps - 6'd1;
+  assign last_step     = step == unit_steps - 6'd1;
 
-  // Ranges touched by each half of the window; one read per half a cycle
+  // Find the ranges under each half of the window; one read per half a cycle
   logic [10:0]      window_base;
   logic [1:0][3:0]  pending;
   logic [1:0][3:0]  pick;
@@ -251,7 +232,7 @@ module tsn_release_scheduler
   logic [1:0]       half_written;
   logic [1:0][7:0]  half_write_address;
 
-  assign window_base = {step_now, 5'd0};
+  assign window_base = {step, 5'd0};
 
   function automatic logic [4:0] clamp_lane(input logic signed [12:0] value, input logic [4:0] limit);
     if (value < 0) begin
@@ -274,10 +255,10 @@ module tsn_release_scheduler
                      && 12'(unit_read_high[j]) > position;
     end
 
-    assign pending[h] = touch & ~done_now[h];
+    assign pending[h] = touch & ~done[h];
   end
 
-  // With a 16-byte comparator the two halves of a window are read in turn
+  // Read the two halves of a window in turn with a 16-byte comparator
   logic [1:0][3:0] first_pending;
   logic            defer_upper;
 
@@ -291,12 +272,12 @@ module tsn_release_scheduler
   assign more[0]     = (pending[0] & ~pick[0]) != '0;
   assign more[1]     = (pending[1] & ~pick[1]) != '0;
 
-  // Beat of each range under each half of the window
+  // Address the beat of each range under each half of the window
   logic [1:0][3:0][7:0] range_address;
 
   for (genvar h = 0; h < 2; h++) begin : g_address
     for (genvar j = 0; j < 4; j++) begin : g_range
-      assign range_address[h][j] = unit_read_base[j] + 8'(step_now) + 8'(unit_parity && h == 1);
+      assign range_address[h][j] = unit_read_base[j] + 8'(step) + 8'(unit_parity && h == 1);
     end
   end
 
@@ -333,39 +314,39 @@ module tsn_release_scheduler
 
     assign half_written[h]       = unit_write && 12'(unit_span_low) < position + 12'd16
                                 && 12'(unit_span_high) > position;
-    assign half_write_address[h] = head.write_base + 8'(step_now) + 8'(carry);
+    assign half_write_address[h] = head.write_base + 8'(step) + 8'(carry);
   end
 
-  // Lanes of the window inside the unit
+  // Mark the lanes of the window inside the unit
   logic [3:0]  span_first;
   logic [11:0] span_left;
   logic [5:0]  span_last;
   logic [31:0] window_span;
 
-  assign span_first  = step_now == '0 ? unit_span_low : 4'd0;
+  assign span_first  = step == '0 ? unit_span_low : 4'd0;
   assign span_left   = 12'(unit_span_high) - 12'(window_base);
   assign span_last   = span_left[11] ? 6'd0 : span_left > 12'd32 ? 6'd32 : 6'(span_left);
   assign window_span = (32'hFFFF_FFFF << span_first) & 32'((33'd1 << span_last) - 33'd1);
 
-  // Pipeline registers of the payload port
-  logic             x2_valid;
-  logic             x2_last;
-  logic [1:0]       x2_write;
-  logic [1:0][7:0]  x2_write_address;
-  logic             x2_emit;
-  logic             x2_beat_last;
-  logic             x2_verdict_emit;
-  logic [63:0]      x2_verdict;
-  logic             x3_valid;
-  logic [1:0]       x3_write;
-  logic [1:0][7:0]  x3_write_address;
+  // Declare the merge and write-back stages
+  logic             merge_valid;
+  logic             merge_last;
+  logic [1:0]       merge_write;
+  logic [1:0][7:0]  merge_write_address;
+  logic             merge_emit;
+  logic             merge_beat_last;
+  logic             merge_verdict_emit;
+  logic [63:0]      merge_verdict;
+  logic             writeback_valid;
+  logic [1:0]       writeback_write;
+  logic [1:0][7:0]  writeback_address;
   logic             mismatch_seen;
-  logic             pipe_busy;
+  logic             merge_busy;
 
-  assign pipe_busy = x2_valid;
+  assign merge_busy = merge_valid;
 
-  // Reads must not meet a write on the same half, nor read a beat that a
-  // store ahead of them has not written yet. Each range's address is
+  // Hold a read that meets a write on its half, or that would read a beat
+  // which a store ahead of it has not written yet. Each range's address is
   // compared in parallel with the pick, to keep the pick off the long path.
   logic [1:0] read_half;
   logic [1:0] blocked;
@@ -378,17 +359,17 @@ module tsn_release_scheduler
     assign physical = unit_parity ^ 1'(h);
 
     for (genvar j = 0; j < 4; j++) begin : g_range
-      assign same_beat[j] = range_address[h][j] == x2_write_address[physical];
+      assign same_beat[j] = range_address[h][j] == merge_write_address[physical];
     end
 
     assign read_half[h] = pick[h] != '0;
-    assign blocked[h]   = read_half[h] && ((x3_valid && x3_write[physical])
-                       || (x2_valid && x2_write[physical] && (pick[h] & same_beat) != '0));
+    assign blocked[h]   = read_half[h] && ((writeback_valid && writeback_write[physical])
+                       || (merge_valid && merge_write[physical] && (pick[h] & same_beat) != '0));
   end
 
   assign hazard = blocked != '0;
 
-  // Room in the output queues, counted from the decision to the port
+  // Count room in the output queues from the step to the port
   logic [2:0] beats_held;
   logic [2:0] verdicts_held;
   logic       beat_room;
@@ -397,7 +378,7 @@ module tsn_release_scheduler
   assign beat_room    = beats_held < 3'(BEAT_SLOTS);
   assign verdict_room = verdicts_held < 3'(DESC_SLOTS);
 
-  // What the unit does this cycle
+  // Decide what the unit does this cycle
   logic        skipping;
   logic        skip_pop;
   logic        completing;
@@ -414,7 +395,7 @@ module tsn_release_scheduler
   assign skip_pop      = head_valid && skipping && beat_ready;
   assign completing    = more == '0;
   assign needs_beat    = pops_now != '0;
-  assign emits_beat    = completing && (unit_release ? step_now != '0 : last_step);
+  assign emits_beat    = completing && (unit_release ? step != '0 : last_step);
   assign emits_verdict = completing && last_step;
   assign pass_left     = 12'(unit_span_high) - 12'(window_base);
 
@@ -428,15 +409,15 @@ module tsn_release_scheduler
     if (head_valid) begin
       case (unit_kind)
         JOB_VERDICT: begin
-          direct_go      = !emitted_now && !pipe_busy && beat_room && verdict_room;
+          direct_go      = !emitted && !merge_busy && beat_room && verdict_room;
           direct_verdict = direct_go;
           beat_pop       = needs_beat && beat_ready;
-          finish         = (emitted_now || direct_go) && pops_now == 6'(beat_pop);
+          finish         = (emitted || direct_go) && pops_now == 6'(beat_pop);
         end
         JOB_PASS: begin
-          direct_go      = !skipping && (!needs_beat || beat_ready) && !pipe_busy && beat_room
-                        && (step_now != '0 || verdict_room);
-          direct_verdict = direct_go && step_now == '0;
+          direct_go      = !skipping && (!needs_beat || beat_ready) && !merge_busy && beat_room
+                        && (step != '0 || verdict_room);
+          direct_verdict = direct_go && step == '0;
           beat_pop       = skip_pop || (direct_go && needs_beat);
           direct_count   = pass_left > 12'd32 ? 6'd32 : 6'(pass_left);
           finish         = direct_go && last_step;
@@ -451,7 +432,7 @@ module tsn_release_scheduler
     end
   end
 
-  assign window_load  = step_go && done_now == '0;
+  assign window_load  = step_go && done == '0;
   assign read_enable  = step_go ? (unit_parity ? {read_half[0], read_half[1]} : read_half) : 2'b00;
 
   always_comb begin
@@ -463,7 +444,7 @@ module tsn_release_scheduler
     end
   end
 
-  // Unit progress
+  // Advance the unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh     <= 1'b1;
@@ -478,116 +459,116 @@ module tsn_release_scheduler
       fresh     <= finish;
       skip_left <= skip_now - 6'(skip_pop);
       pops_left <= pops_now - 6'(beat_pop);
-      step      <= finish ? 6'd0 : step_now + 6'((direct_go && unit_kind == JOB_PASS) || (step_go && completing));
-      done      <= (step_go && !completing) ? done_now | pick : (step_go ? '0 : done_now);
-      emitted   <= !finish && (emitted_now || direct_go);
+      step      <= finish ? 6'd0 : step + 6'((direct_go && unit_kind == JOB_PASS) || (step_go && completing));
+      done      <= (step_go && !completing) ? done | pick : (step_go ? '0 : done);
+      emitted   <= !finish && (emitted || direct_go);
       if (finish) begin
         phase     <= unit_last ? 3'd0 : phase + 3'd1;
         chain_seq <= unit_main ? unit_verdict[SEQ_MSB:SEQ_LSB] + 32'(unit_verdict[LEN_MSB:LEN_LSB])
-                               : chain_seq + 32'(head.chain_length[chain_index]);
+                               : chain_seq + 32'(chain_length);
       end
     end
   end
 
   assign queue_pop = finish && unit_last;
 
-  // Beat emitted by a step: its index, byte count and whether it ends the release
+  // Size the beat that a step releases, and tell whether it ends the release
   logic [5:0]  beat_index;
   logic [11:0] release_left;
   logic [5:0]  step_count;
   logic        step_beat_last;
 
-  assign beat_index     = step_now - 6'd1;
+  assign beat_index     = step - 6'd1;
   assign release_left   = 12'(release_bytes) - {1'b0, beat_index, 5'd0};
   assign step_count     = !unit_release ? 6'd0 : (release_left > 12'd32 ? 6'd32 : 6'(release_left));
   assign step_beat_last = !unit_release || release_left <= 12'd32;
 
-  // Second stage: merge, compare and release
-  logic x2_clk;
-  logic x2_done;
+  // Merge, compare and release
+  logic merge_clk;
+  logic merge_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      x2_valid <= 1'b0;
-      x3_valid <= 1'b0;
+      merge_valid <= 1'b0;
+      writeback_valid <= 1'b0;
     end else begin
-      x2_valid <= step_go;
-      x3_valid <= x2_done;
+      merge_valid <= step_go;
+      writeback_valid <= merge_done;
     end
   end
 
-  tsn_clock_gate u_x2_gate (
+  tsn_clock_gate u_merge_gate (
     .clk         (clk),
     .enable      (step_go || !rst_n),
     .test_enable (test_mode),
-    .gated_clk   (x2_clk)
+    .gated_clk   (merge_clk)
   );
 
-  always_ff @(posedge x2_clk) begin
+  always_ff @(posedge merge_clk) begin
     step_complete   <= completing;
-    x2_last         <= finish;
+    merge_last         <= finish;
     step_parity     <= unit_parity;
     step_input      <= unit_input;
     step_favor_new  <= head.favor_new;
     step_compare    <= head.compare && unit_main;
     step_cover      <= {half_cover[1], half_cover[0]};
     step_span       <= window_span;
-    x2_emit         <= emits_beat;
+    merge_emit         <= emits_beat;
     release_count   <= step_count;
-    x2_beat_last    <= step_beat_last;
+    merge_beat_last    <= step_beat_last;
     release_select  <= unit_span_low;
-    x2_verdict_emit <= emits_verdict;
-    x2_verdict      <= unit_verdict;
+    merge_verdict_emit <= emits_verdict;
+    merge_verdict      <= unit_verdict;
     for (int h = 0; h < 2; h++) begin
-      x2_write[unit_parity ^ 1'(h)]         <= completing && half_written[h];
-      x2_write_address[unit_parity ^ 1'(h)] <= half_write_address[h];
+      merge_write[unit_parity ^ 1'(h)]         <= completing && half_written[h];
+      merge_write_address[unit_parity ^ 1'(h)] <= half_write_address[h];
     end
   end
 
-  assign step_valid = x2_valid;
-  assign x2_done    = x2_valid && step_complete;
+  assign step_valid = merge_valid;
+  assign merge_done    = merge_valid && step_complete;
 
-  // Third stage: write-back
-  logic x3_clk;
+  // Write back
+  logic writeback_clk;
 
-  tsn_clock_gate u_x3_gate (
+  tsn_clock_gate u_writeback_gate (
     .clk         (clk),
-    .enable      (x2_done || !rst_n),
+    .enable      (merge_done || !rst_n),
     .test_enable (test_mode),
-    .gated_clk   (x3_clk)
+    .gated_clk   (writeback_clk)
   );
 
-  always_ff @(posedge x3_clk) begin
+  always_ff @(posedge writeback_clk) begin
     merged_parity    <= step_parity;
-    x3_write         <= x2_write;
-    x3_write_address <= x2_write_address;
+    writeback_write         <= merge_write;
+    writeback_address <= merge_write_address;
   end
 
-  assign write_enable  = x3_valid ? x3_write : 2'b00;
-  assign write_address = x3_write_address;
+  assign write_enable  = writeback_valid ? writeback_write : 2'b00;
+  assign write_address = writeback_address;
 
-  // Mismatches of a unit gather until its verdict leaves
+  // Gather the mismatches of a unit until its verdict leaves
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mismatch_seen <= 1'b0;
-    end else if (x2_valid) begin
-      mismatch_seen <= !(x2_done && x2_last) && (mismatch_seen || step_mismatch);
+    end else if (merge_valid) begin
+      mismatch_seen <= !(merge_done && merge_last) && (mismatch_seen || step_mismatch);
     end
   end
 
-  // Release channels
+  // Drive the release channels
   logic [63:0] final_verdict;
   logic        release_verdict;
 
   always_comb begin
-    final_verdict = x2_verdict;
+    final_verdict = merge_verdict;
     final_verdict[FLAG_LSB + FLAG_MISMATCH] = mismatch_seen || step_mismatch;
   end
 
-  assign beat_from_release = x2_done && x2_emit;
-  assign release_verdict   = x2_done && x2_verdict_emit;
+  assign beat_from_release = merge_done && merge_emit;
+  assign release_verdict   = merge_done && merge_verdict_emit;
   assign beat_push         = beat_from_release || direct_go;
-  assign beat_last         = beat_from_release ? x2_beat_last : (unit_kind == JOB_VERDICT || last_step);
+  assign beat_last         = beat_from_release ? merge_beat_last : (unit_kind == JOB_VERDICT || last_step);
   assign verdict_push      = release_verdict || direct_verdict;
   assign verdict           = release_verdict ? final_verdict : unit_verdict;
 

@@ -46,7 +46,7 @@ module tsn_slot_decision
 
   // Allocator update
   output logic [3:0]        free_valid,
-  output logic [3:0][7:0]   free_low,
+  output logic [3:0][8:0]   free_low,
   output logic [3:0][8:0]   free_high,
   output logic [3:0][5:0]   free_size,
   output logic              take_valid,
@@ -78,7 +78,7 @@ module tsn_slot_decision
   localparam logic [1:0] JOB_PASS    = 2'd1;
   localparam logic [1:0] JOB_BUFFER  = 2'd2;
 
-  // Per-slot counters
+  // Split the per-slot counters
   logic [7:0] duplicates;
   logic [7:0] buffered;
   logic [7:0] drops;
@@ -156,7 +156,7 @@ module tsn_slot_decision
 
   assign job_chain_count = 3'(link[0] != '0) + 3'(link[1] != '0) + 3'(link[2] != '0) + 3'(link[3] != '0);
 
-  // Context row
+  // Build the context row
   logic        clear_counts;
   logic        next_valid;
   logic [31:0] next_number;
@@ -172,7 +172,7 @@ module tsn_slot_decision
   assign next_drops      = clear_counts ? 8'd0 : drops + 8'(drop_ranges || drop_space);
   assign new_context     = {next_drops, next_buffered, next_duplicates, 7'd0, next_valid, next_number};
 
-  // Range entries: freed, trimmed or newly taken
+  // Free, trim or fill the range entries
   logic [3:0] freed;
   logic [3:0] kept;
   logic [3:0] head_trim;
@@ -213,9 +213,9 @@ module tsn_slot_decision
 
     assign new_ranges[64*i +: 64] = entry;
 
-    // Beats that the decision frees
+    // Free the beats that the range no longer holds
     assign free_valid[i] = freed[i] || head_trim[i] || tail_trim[i];
-    assign free_low[i]   = tail_trim[i] ? range_first[i] + 8'(tail_beats[i]) : range_first[i];
+    assign free_low[i]   = {1'b0, range_first[i]} + 9'(tail_trim[i] ? tail_beats[i] : 6'd0);
     assign free_high[i]  = {1'b0, range_first[i]} + 9'(head_trim[i] ? head_beats[i] : run_beats[i]);
     assign free_size[i]  = head_trim[i] ? head_beats[i]
                          : tail_trim[i] ? run_beats[i] - tail_beats[i]
@@ -224,7 +224,7 @@ module tsn_slot_decision
 
   assign take_valid = takes_run;
 
-  // Verdict of the operation itself
+  // Form the verdict of the operation itself
   logic [11:0] flags;
   logic [9:0]  release_length;
   logic [31:0] verdict_seq;
@@ -253,7 +253,7 @@ module tsn_slot_decision
                    : JOB_VERDICT;
   assign job_pops  = has_payload ? seg_beats : 6'd0;
 
-  // Window geometry, relative to the 16-byte boundary below the first byte
+  // Place the windows on the 16-byte boundary below the first byte
   logic [4:0]  first_lane;
   logic [3:0]  span_low;
   logic [10:0] span_high;
@@ -281,7 +281,8 @@ module tsn_slot_decision
     assign range_high = range_low + $signed(12'(range_length[i]));
     assign beat_point = $signed({7'd0, job_parity, 4'd0}) + range_low;
 
-    // A write-back inside a range reads whole halves, to keep the bytes around the segment
+    // Read whole halves for a write-back inside a range, so that the bytes
+    // around the segment are written back unchanged
     assign job_read_low[i]  = inside_one ? 11'd0 : starts_inside[i] ? 11'(range_low) : 11'(span_low);
     assign job_read_high[i] = inside_one ? {span_high[10:4] + 7'(span_high[3:0] != '0), 4'd0}
                             : range_high > $signed({1'b0, span_high}) ? span_high
@@ -304,7 +305,7 @@ module tsn_slot_decision
     end
   end
 
-  // Ranges released after the operation, in sequence order
+  // List the ranges released after the operation, in sequence order
   for (genvar n = 0; n < 4; n++) begin : g_chain
     logic [9:0] length;
     logic [7:0] first;

@@ -51,24 +51,24 @@ module tsn_table_loop
   output logic [8:0]        occupancy
 );
 
-  // Operations wait here while the loop is busy
+  // Queue operations while the loop is busy
   logic [55:0] queued_op;
   logic        queued;
   logic        candidate_valid;
   logic [55:0] candidate;
   logic        credit;
   logic        issue;
-  logic        s4_valid;
-  logic        s5_valid;
-  logic        s6_valid;
+  logic        read_stage;
+  logic        compare_stage;
+  logic        decide_stage;
   logic        sweep_active;
   logic [7:0]  sweep_address;
 
   assign queued          = op_count != '0;
   assign candidate_valid = queued || op_valid;
   assign candidate       = queued ? queued_op : {op_policy, op_kind, op_desc};
-  assign credit          = 3'(job_count) + 3'(s6_valid) < 3'(QUEUE_DEPTH);
-  assign issue           = candidate_valid && !sweep_active && !s4_valid && !s5_valid && credit;
+  assign credit          = 3'(job_count) + 3'(decide_stage) < 3'(QUEUE_DEPTH);
+  assign issue           = candidate_valid && !sweep_active && !read_stage && !compare_stage && credit;
 
   tsn_reg_fifo #(
     .WIDTH (56),
@@ -84,27 +84,28 @@ module tsn_table_loop
     .count     (op_count)
   );
 
-  // Reads of the tables are issued at least three cycles apart, so that a
-  // second operation on a slot reads after the first one has written back.
+  // Issue table reads at least three cycles apart, so that a second
+  // operation on a slot reads after the first one has written back. The
+  // stages ahead of the bank can close the gaps between operations.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s4_valid <= 1'b0;
-      s5_valid <= 1'b0;
-      s6_valid <= 1'b0;
+      read_stage <= 1'b0;
+      compare_stage <= 1'b0;
+      decide_stage <= 1'b0;
     end else begin
-      s4_valid <= issue;
-      s5_valid <= s4_valid;
-      s6_valid <= s5_valid;
+      read_stage <= issue;
+      compare_stage <= read_stage;
+      decide_stage <= compare_stage;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && s4_valid) begin
-      read_spacing : assert (!s5_valid && !s6_valid);
+    if (rst_n && read_stage) begin
+      read_spacing : assert (!compare_stage && !decide_stage);
     end
   end
 
-  // Operation registers, held from the read to the decision
+  // Hold the operation from the read to the decision
   logic [1:0]  op_kind_q;
   logic [31:0] op_seq_q;
   logic [9:0]  op_length_q;
@@ -144,7 +145,7 @@ module tsn_table_loop
 
   assign sweep_done = !sweep_active;
 
-  // Table ports: loop read, write-back, sweep, and plain reads in free cycles
+  // Share the table ports: loop read, write-back, sweep, plain reads in free cycles
   logic        table_write;
   logic [7:0]  table_address;
   logic [63:0] context_row;
@@ -152,16 +153,16 @@ module tsn_table_loop
   logic [255:0] range_row;
   logic [255:0] new_ranges;
 
-  assign table_write   = s6_valid || sweep_active;
-  assign context_issue = context_request && !s4_valid && !table_write;
+  assign table_write   = decide_stage || sweep_active;
+  assign context_issue = context_request && !read_stage && !table_write;
   assign table_address = sweep_active ? sweep_address
-                       : (s4_valid || s6_valid) ? op_slot_q[7:0]
+                       : (read_stage || decide_stage) ? op_slot_q[7:0]
                        : context_slot;
   assign context_data  = context_row;
 
   tsn_sram_256x64 u_context (
     .clk          (clk),
-    .chip_enable  (s4_valid || table_write || context_issue),
+    .chip_enable  (read_stage || table_write || context_issue),
     .write_enable (table_write),
     .address      (table_address),
     .write_data   (sweep_active ? 64'd0 : new_context),
@@ -170,7 +171,7 @@ module tsn_table_loop
 
   tsn_sram_256x128 u_ranges_low (
     .clk          (clk),
-    .chip_enable  (s4_valid || table_write),
+    .chip_enable  (read_stage || table_write),
     .write_enable (table_write),
     .address      (table_address),
     .write_data   (sweep_active ? 128'd0 : new_ranges[127:0]),
@@ -179,14 +180,14 @@ module tsn_table_loop
 
   tsn_sram_256x128 u_ranges_high (
     .clk          (clk),
-    .chip_enable  (s4_valid || table_write),
+    .chip_enable  (read_stage || table_write),
     .write_enable (table_write),
     .address      (table_address),
     .write_data   (sweep_active ? 128'd0 : new_ranges[255:128]),
     .read_data    (range_row[255:128])
   );
 
-  // Fields of the rows as read; the top 13 bits of each range are spare
+  // Split the rows into fields; the top 13 bits of each range are spare
   logic              unused_spare;
   logic [3:0]        range_valid;
   logic [3:0][31:0]  range_start;
@@ -202,7 +203,7 @@ module tsn_table_loop
     assign range_valid[i]  = range_row[64*i+50];
   end
 
-  // Compares on the macro outputs
+  // Compare on the macro outputs
   logic              duplicate;
   logic              ahead;
   logic [9:0]        trim;
@@ -244,7 +245,7 @@ module tsn_table_loop
     .tail_beats     (tail_beats)
   );
 
-  // Compare results for the decision
+  // Register the compare results for the decision
   logic              slot_valid_q;
   logic [31:0]       next_seq_q;
   logic [23:0]       slot_counts_q;
@@ -271,7 +272,7 @@ module tsn_table_loop
 
   tsn_clock_gate u_compare_gate (
     .clk         (clk),
-    .enable      (s5_valid || !rst_n),
+    .enable      (compare_stage || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (compare_clk)
   );
@@ -301,11 +302,11 @@ module tsn_table_loop
     tail_beats_q     <= tail_beats;
   end
 
-  // Free runs are searched during the read and compare cycles
+  // Search for a free run during the read and compare cycles
   logic            run_found;
   logic [7:0]      run_start;
   logic [3:0]      free_valid;
-  logic [3:0][7:0] free_low;
+  logic [3:0][8:0] free_low;
   logic [3:0][8:0] free_high;
   logic [3:0][5:0] free_size;
   logic            take_valid;
@@ -316,12 +317,12 @@ module tsn_table_loop
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
-    .search_start  (s4_valid),
-    .search_finish (s5_valid),
+    .search_start  (read_stage),
+    .search_finish (compare_stage),
     .search_beats  (op_run_q),
     .run_found     (run_found),
     .run_start     (run_start),
-    .update        (s6_valid),
+    .update        (decide_stage),
     .free_valid    (free_valid),
     .free_low      (free_low),
     .free_high     (free_high),
@@ -331,7 +332,7 @@ module tsn_table_loop
     .occupancy     (occupancy)
   );
 
-  // Decision and write-back
+  // Decide and write back
   tsn_slot_decision u_decision (
     .kind             (op_kind_q),
     .seg_seq          (op_seq_q),
@@ -393,7 +394,7 @@ module tsn_table_loop
     .job_chain_first  (job_chain_first)
   );
 
-  assign job_push     = s6_valid && job_valid;
-  assign command_done = s6_valid && command;
+  assign job_push     = decide_stage && job_valid;
+  assign command_done = decide_stage && command;
 
 endmodule
