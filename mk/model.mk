@@ -19,7 +19,7 @@ model: model-tool
 	  rumur --threads 2 --deadlock-detection stuck -o $(MODEL_DIR)/$$m.c model/$$m.m || exit 1; \
 	  cc -O2 -mcx16 -o $(MODEL_DIR)/$$m $(MODEL_DIR)/$$m.c -lpthread || exit 1; \
 	  timeout $(MODEL_SECONDS) $(MODEL_DIR)/$$m > $(MODEL_DIR)/$$m.log 2>&1; \
-	  tail -n 4 $(MODEL_DIR)/$$m.log; \
+	  grep -E "No error found|error\(s\) found|states, .* rules fired" $(MODEL_DIR)/$$m.log; \
 	  grep -q "No error found" $(MODEL_DIR)/$$m.log || { echo "model: $$m FAILED, see $(MODEL_DIR)/$$m.log"; exit 1; }; \
 	done
 
@@ -32,6 +32,6 @@ model-faults: model-tool
 	  rumur --threads 2 --deadlock-detection stuck -o $(MODEL_DIR)/$${m}_fault$$f.c $(MODEL_DIR)/$${m}_fault$$f.m || exit 1; \
 	  cc -O2 -mcx16 -o $(MODEL_DIR)/$${m}_fault$$f $(MODEL_DIR)/$${m}_fault$$f.c -lpthread || exit 1; \
 	  timeout $(MODEL_SECONDS) $(MODEL_DIR)/$${m}_fault$$f > $(MODEL_DIR)/$${m}_fault$$f.log 2>&1; \
-	  grep -m1 -E "failed|Assertion|liveness property" $(MODEL_DIR)/$${m}_fault$$f.log; \
+	  grep -E "failed|violated|states, .* rules fired" $(MODEL_DIR)/$${m}_fault$$f.log; \
 	  grep -q "error(s) found" $(MODEL_DIR)/$${m}_fault$$f.log || { echo "model: $$m fault $$f was NOT caught"; exit 1; }; \
 	done

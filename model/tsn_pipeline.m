@@ -3,6 +3,8 @@
 -- Sizes as in the message model, with segments of up to 2 bytes, a buffer of
 -- 3 beats and one favor-new flow slot. A stale row that is written back shows
 -- as a beat owned twice or by no range, so a second slot adds no new case.
+-- The sender sends four segments and the register port writes one command,
+-- which is enough for a store, a hole fill, its chain and a racing input.
 const
   SEQ_SPACE: 8;
   HALF: 4;
@@ -14,6 +16,8 @@ const
   SPACING: 3;
   QUEUE: 2;
   PAYLOAD_WORK: 2;
+  SEGMENTS: 4;
+  COMMANDS: 1;
 
   -- Fault switch for the broken variants, 0 for the specification.
   -- 1 issues table reads without the three-cycle spacing,
@@ -99,12 +103,15 @@ var
   pointer: beat_t;
 
   -- Input stage, spine skid register and bank port register
-  input_gap: 0..SPACING;
+  input_gap: 1..SPACING;
   spine: op_t;
   port: op_t;
 
-  -- Row read (cycle 4) lands in compare (cycle 5), then decide (cycle 6)
-  since_read: 0..SPACING;
+  -- Row read (cycle 4) lands in compare (cycle 5), then decide (cycle 6).
+  -- The gap counters are 1 in the cycle after a start, so that two starts
+  -- can be exactly SPACING cycles apart.
+  since_read: 1..SPACING;
+  starved: 0..SPACING;
   compare: stage_t;
   decide: stage_t;
   chain_pending: boolean;
@@ -113,10 +120,13 @@ var
   payload_busy: 0..PAYLOAD_WORK;
   queue: 0..QUEUE;
 
-  -- Register port: one slot command and one plain read at a time
+  -- Register port: one slot command at a time
   command_state: command_state_t;
   command: op_t;
-  read_pending: boolean;
+
+  -- Operations that the sender and the register port have left
+  segments_left: 0..SEGMENTS;
+  commands_left: 0..COMMANDS;
 
   -- Receiver
   expected: array [slot_t] of seq_t;
@@ -798,6 +808,7 @@ var read: boolean;
 var chain_first: boolean;
 var op: op_t;
 var in_ready: boolean;
+var room: boolean;
 begin
   wrote := decide.op.valid;
   if wrote then
@@ -808,11 +819,12 @@ begin
 
   -- Pick the row read of this cycle
   clear_op(op);
+  room := queue + (decide.op.valid ? 1 : 0) < QUEUE;
   chain_first := chain_pending & (FAULT != 3 | !port.valid);
   if FAULT = 4 then
     chain_first := chain_pending & !port.valid;
   end;
-  if (since_read >= SPACING | FAULT = 1) & queue + (decide.op.valid ? 1 : 0) < QUEUE then
+  if (since_read >= SPACING | FAULT = 1) & room then
     if chain_first then
       op.valid := true;
       op.kind := CHAIN;
@@ -826,23 +838,29 @@ begin
   end;
   read := op.valid;
   assert !(read & wrote) "table read and write in one cycle";
+
+  -- Bound the cycles in which an operation waits while the queue has room.
+  -- This stands in for a liveness property, because Rumur's liveness proof
+  -- does not finish in the time limit at this size.
+  if read | !room | !(port.valid | chain_pending) then
+    starved := 0;
+  else
+    starved := starved + 1;
+    assert starved < SPACING "an operation waits for the table with the queue free";
+  end;
   if read then
     compare.op := op;
     compare.stale := false;
-    since_read := 0;
+    since_read := 1;
   elsif since_read < SPACING then
     since_read := since_read + 1;
   end;
 
-  -- Free cycle: plain read, or a command done in place under fault 2
-  if !read & !wrote then
-    if FAULT = 2 & command_state = WAITING then
-      before_write(command.slot);
-      apply_command(table[command.slot], command);
-      scrub();
-    elsif read_pending then
-      read_pending := false;
-    end;
+  -- Free cycle carries plain reads, or a command done in place under fault 2
+  if !read & !wrote & FAULT = 2 & command_state = WAITING then
+    before_write(command.slot);
+    apply_command(table[command.slot], command);
+    scrub();
   end;
 
   -- Port register and spine skid register
@@ -856,10 +874,10 @@ begin
   if !spine.valid & input_gap >= SPACING & FAULT != 2 & command_state = WAITING then
     spine := command;
     command_state := INSERTED;
-    input_gap := 0;
+    input_gap := 1;
   elsif !spine.valid & input_gap >= SPACING & offered.valid then
     spine := offered;
-    input_gap := 0;
+    input_gap := 1;
   elsif input_gap < SPACING then
     input_gap := input_gap + 1;
   end;
@@ -897,6 +915,7 @@ begin
   clear_op(spine);
   clear_op(port);
   since_read := SPACING;
+  starved := 0;
   clear_stage(compare);
   clear_stage(decide);
   chain_pending := false;
@@ -905,7 +924,8 @@ begin
   queue := 0;
   command_state := IDLE;
   clear_op(command);
-  read_pending := false;
+  segments_left := SEGMENTS;
+  commands_left := COMMANDS;
   undefine outbox;
   outbox.count := 0;
 end;
@@ -923,10 +943,12 @@ end;
 -- and overlap
 ruleset slot: slot_t; delta: delta_t; length: 1..MAX_LENGTH; value: byte_t do
   rule "cycle with a segment"
-    !spine.valid & input_gap >= SPACING & (isundefined(expected[slot]) -> delta = 0)
+    segments_left > 0 & !spine.valid & input_gap >= SPACING
+    & !(command_state = WAITING & FAULT != 2) & (isundefined(expected[slot]) -> delta = 0)
   ==>
   var op: op_t;
   begin
+    segments_left := segments_left - 1;
     op.valid := true;
     op.kind := SEGMENT;
     op.slot := slot;
@@ -947,10 +969,11 @@ end;
 -- Register port writes a slot command at any time
 ruleset slot: slot_t; delta: delta_t; kind: kind_t do
   rule "slot command"
-    command_state = IDLE & (kind = OPEN | kind = CLOSE)
+    commands_left > 0 & command_state = IDLE & (kind = OPEN | kind = CLOSE)
     & ((kind = CLOSE | isundefined(expected[slot])) -> delta = 0)
   ==>
   begin
+    commands_left := commands_left - 1;
     command.valid := true;
     command.kind := kind;
     command.slot := slot;
@@ -960,13 +983,6 @@ ruleset slot: slot_t; delta: delta_t; kind: kind_t do
     command_state := WAITING;
   end;
 endruleset;
-
-rule "context read"
-  !read_pending
-==>
-begin
-  read_pending := true;
-end;
 
 function chain_open(t: slot_t): boolean;
 begin
@@ -1025,6 +1041,3 @@ invariant "order"
     & (table[t].valid -> table[t].next = expected[t])
   end;
 
-liveness "loop drains"
-  !spine.valid & !port.valid & !compare.op.valid & !decide.op.valid & !chain_pending
-  & queue = 0 & command_state = IDLE & !read_pending;
