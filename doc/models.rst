@@ -134,7 +134,7 @@ With the input ahead of the chain, the duplicate is decided between the fill and
 Findings against the specification
 ----------------------------------
 
-Findings 1 and 2 have been taken into section Operation of the specification, and the message model follows the amended text. Finding 3 is open.
+Findings 1 and 2 have been taken into section Operation of the specification, and the message model follows the amended text. Finding 3 is answered in section Table loop of the specification: the bank decides a whole chain in one pass, and a re-entering loop would need the priority that the model gives.
 
 **1. A trimmed range can start past the signed window and is then freed.** The specification stated that every range starts between 1 and 2^31 - 1 above N, but a stored segment near the top of the window that overlaps the head of a range moves that range's start up to 2^31 + 1021 above N. Read as a signed offset, the range is then below N, and the next in-order segment frees it under the words "every range that now lies wholly below N", so its bytes are lost. The specification now frees, in section Segments, every range that starts inside X and ends at or below the new N, and states in section Slot state that ``(r - N) mod 2^32`` lies between 1 and 2^31 + 1022. The bench case, with the slot opened at N = 0 and favor-new:
 

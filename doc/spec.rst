@@ -133,6 +133,8 @@ A slot's rows are read at edge 4, the compares on the macro outputs are register
 
 The bank holds its table reads at least three cycles apart where it issues them. Spacing at the input stage alone is not enough, because the skid registers of the spine and port stages close the gaps while the bank holds ``in_ready`` low. Every update that must read a row before writing it is carried as an operation on the bank's input channel and takes a segment start in the loop. These are the slot commands and the framing reports (``in_kind``), which the dispatcher inserts between segments. The cycles between a read and its write-back carry only plain reads, which are the CONTEXT window of the register port and, after reset, the sweep, when no segment flows.
 
+The bank decides a whole release chain in the pass of the operation that starts it, so no later operation reads the slot's row before the chain has ended. A loop that re-entered for each released range would instead have to give a pending chain step the next table read ahead of the port register, which the pipeline model checks.
+
 The compare at edge 5 tests the segment's start offset from N and its overlap with four ranges, each a 32-bit subtract against a 10-bit length, and classifies the segment. It is the longest path of the design and is budgeted in section Budgets. If the read path must be registered later for timing, the loop becomes four stages, and the row being written must then be forwarded into the next compare.
 
 Payload buffer
