@@ -132,4 +132,44 @@ Review of later changes
 Findings from implementation
 ----------------------------
 
-Faults found in later work are added here with the same columns. None has been recorded so far.
+Faults found in later work are added here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F-1
+     - Slot at N = 0, favor-new. A stored segment at 0x7FFFFFFF of 1023 bytes is followed by one at 0x7FFFFFFE of 1023 bytes, which trims the head of the first range to 0x800003FD. That start is more than 2^31 above N, so a signed test read the range as lying below N, and the next in-order byte at 0 freed it with its data.
+     - Serious
+     - Ranges may start up to 2^31 + 1022 above N. An in-order segment frees only the ranges that start inside it and end at or below the new N.
+     - Message model (its broken variant 5 fails on the old rule), and the testbench case of section Findings of the models page.
+   * - F-2
+     - A range trimmed at its head or tail kept its whole run of beats, so the beats it no longer touched were never freed and the buffer leaked.
+     - Serious
+     - A trimmed range frees every beat that it no longer touches at the decision that trims it.
+     - Message model (broken variant 1), the OCCUPANCY checks of the testbench.
+   * - F-3
+     - A segment that needed a fifth range when the allocator also had no run could carry either drop flag.
+     - Minor
+     - DROP_RANGES wins and is the only flag.
+     - Testbench drop cases.
+   * - F-4
+     - The interface required ``seg_ready`` to fall at the assertion of ``core_rst_n``, but the reset reaches synchronous logic only after its synchronizer and two retiming flops. Gating the pin with the raw reset would put an asynchronous path onto an output.
+     - Moderate
+     - ``seg_ready`` falls within four ``core_clk`` cycles of the assertion, and the interface says so.
+     - Testbench reset runs, the four-state check.
+   * - F-5
+     - Both levels synthesize to about twice their planned cells (bank about 48,000 against 22,000, the top's own logic about 26,000 against 15,000), so the planned outlines (bank 150 x 120 um, top 640 x 215 um) are too small at 53% utilization.
+     - Moderate
+     - The outlines follow the netlists (bank 175.0 x 139.6 um, top 734.3 x 226.8 um). The design is neither padded nor cut, and the cell counts stay open against the estimate. ``CMP_BYTES`` stays at 32, which gives the smaller bank.
+     - Synthesis and placement records in runs/.
+   * - F-6
+     - Synthesis merges the four identical bank reset stages of the top into one flop, so a single register drives the resets of all four banks across the die.
+     - Minor
+     - Open. Placement buffers the net; a stage per bank needs distinct registers that synthesis keeps.
+     - Top placement timing.

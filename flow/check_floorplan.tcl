@@ -153,11 +153,11 @@ verdict [expr {$scan_flops > 0 && $scan_flops == $flops}] "$scan_flops of $flops
 # port or a block's scan input, searched through buffers and inverters
 proc next_in_chain {net} {
   set front [list $net]
-  set seen {}
-  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+  set seen [dict create $net 1]
+  # A long wire to a port can hold dozens of repair buffers in a row
+  for {set depth 0} {$depth < 256 && [llength $front]} {incr depth} {
     set relays {}
     foreach net $front {
-      lappend seen $net
       foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
           return [list port [$bterm getName]]
@@ -178,7 +178,8 @@ proc next_in_chain {net} {
         }
         if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
           set out [[$inst findITerm Y] getNet]
-          if {$out ne "NULL" && [lsearch -exact $seen $out] < 0} {
+          if {$out ne "NULL" && ![dict exists $seen $out]} {
+            dict set seen $out 1
             lappend relays $out
           }
         }
@@ -237,18 +238,14 @@ verdict [expr {$chains == $::env(SCAN_CHAIN_COUNT) && $chained == $scan_flops}] 
   "$chains chains of $::env(SCAN_CHAIN_COUNT) hold $chained of $scan_flops scan flops"
 verdict [expr {[llength $broken] == 0}] "no broken chain [lrange $broken 0 4]"
 
-# Chains of the hardened blocks: each block's scan ports reach the top's
+# Chains of the hardened blocks: each block's scan outputs reach the top's
 set block_chains 0
 foreach inst $macros {
   foreach iterm [$inst getITerms] {
-    if {[string match scan_out* [[$iterm getMTerm] getName]]} {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-          if {[string match scan_out* [$bterm getName]]} {
-            incr block_chains
-          }
-        }
+    if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lassign [next_in_chain [$iterm getNet]] kind item
+      if {$kind eq "port"} {
+        incr block_chains
       }
     }
   }

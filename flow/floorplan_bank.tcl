@@ -38,8 +38,8 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core for the target utilization at the planned aspect ratio.
-# Rows are 0.27 um and the top lands its M7 straps on a 0.576 um grid, so
-# both sides are rounded up to those steps.
+# The height is rounded up to whole rows, the width to 0.576 um, a common
+# multiple of the M3 to M7 track pitches.
 set utilization [expr {$::env(UTILIZATION) / 100.0}]
 set aspect $::env(ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
@@ -61,6 +61,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # Keep the bank's wires below M7, which belongs to the top
 set_routing_layers -signal M2-M6 -clock M4-M6
+
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ly [expr {[$core yMin] / double($dbu)}]
@@ -91,20 +92,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     lappend payload $inst
   }
 }
-if {[llength $interval] != 2} {
-  # Fall back on names if synthesis split the shared address
-  set interval {}
-  set payload {}
-  foreach inst $wide {
-    if {[string match -nocase {*interval*} [$inst getName]]} {
-      lappend interval $inst
-    } else {
-      lappend payload $inst
-    }
-  }
-}
 if {[llength $interval] != 2 || [llength $payload] != 2} {
-  error "floorplan: cannot tell the interval table from the payload buffer"
+  error "floorplan: no two 256x128 macros share the context table's row address"
 }
 
 # Record each macro's role for the later stages
@@ -130,7 +119,8 @@ set placement [list \
 foreach {inst orient gap} $placement {
   place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation $orient
   set box [$inst getBBox]
-  puts "floorplan: [$inst getName] ([[$inst getMaster] getName]) $orient at [format %.3f [expr {[$box xMin] / double($dbu)}]] [format %.3f [expr {[$box yMin] / double($dbu)}]]"
+  puts "floorplan: [$inst getName] ([[$inst getMaster] getName]) $orient\
+    at [format %.3f [expr {[$box xMin] / double($dbu)}]] [format %.3f [expr {[$box yMin] / double($dbu)}]]"
   set x [expr {[$box xMax] / double($dbu) + $gap}]
   $inst setPlacementStatus FIRM
 }

@@ -72,8 +72,8 @@ set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
-# Report the placement of a macro
-proc report_macro {inst} {
+# Fix a placed macro and report where it stands
+proc fix_macro {inst} {
   set box [$inst getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   puts "floorplan: [$inst getName] ([[$inst getMaster] getName]) [$inst getOrient]\
@@ -86,7 +86,7 @@ set bank_x {}
 set x $core_lx
 foreach inst $banks {
   place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation R0
-  report_macro $inst
+  fix_macro $inst
   set box [$inst getBBox]
   lappend bank_x [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
   set x [expr {[$box xMax] / double($dbu) + $channel}]
@@ -113,7 +113,7 @@ set policy_width [expr {[[$policy getMaster] getWidth] / double($dbu)}]
 set policy_height [expr {[[$policy getMaster] getHeight] / double($dbu)}]
 place_macro -macro_name [$policy getName] -orientation MY \
   -location [list [expr {$segment_middle - $policy_width - $::env(POLICY_GAP)}] [expr {$core_uy - $policy_height - 0.5}]]
-report_macro $policy
+fix_macro $policy
 
 # Place the staging pair under the release pins, pin edges facing each other
 # across the channel that holds the release registers
@@ -127,7 +127,7 @@ place_macro -macro_name [[lindex $staging 0] getName] -orientation MY \
 place_macro -macro_name [[lindex $staging 1] getName] -orientation R0 \
   -location [list [expr {$release_middle + $staging_channel / 2.0}] $staging_y]
 foreach inst $staging {
-  report_macro $inst
+  fix_macro $inst
 }
 
 # Cut rows out of the keep-outs, then add taps and end caps

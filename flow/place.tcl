@@ -27,6 +27,13 @@ source $platform_dir/setRC.tcl
 # LVT has had its turn
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 
+# Give every tied pin a tie cell of its own, because synthesis leaves one
+# cell for the whole block and the repair skips constant nets
+foreach {cell port} [concat $tie_low $tie_high] {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # Place globally, timing driven
 set density $::env(PLACE_DENSITY)
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
@@ -35,12 +42,25 @@ global_placement -timing_driven -routability_driven -density $density -pad_left 
 source flow/scan.tcl
 stitch_scan_chains $block $::env(SCAN_CHAINS)
 
-# Repair slew, capacitance and fanout, then setup with LVT alone. Case
-# analysis hides the scan enable nets from the repair, which would leave
-# every SE pin on the port's driver, so it is lifted for this step.
+# Stop here, legalized, when only the global placement is asked for
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  detailed_placement
+  check_placement
+  write_db $out_dir/3_gpl.odb
+  puts "place: stopped after global placement"
+  exit
+}
+
+# Buffer every port, then repair slew, capacitance and fanout, then setup
+# with LVT alone. Case analysis hides the scan enable nets from both steps,
+# which would leave every SE pin on the port's driver, so it is lifted for
+# them. The repair leaves a net from a bank pin straight to a port as it is,
+# so the port buffer is what lets it split that wire. The 10% margin covers
+# the growth from later legalization and sizing.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 estimate_parasitics -placement
@@ -62,7 +82,10 @@ if {[sta::worst_slack -max] < 0} {
   report_tns -digits 1
 }
 
-# Legalize
+# Mend the slews that timing repair left, then legalize
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -72,9 +95,11 @@ estimate_parasitics -placement
 set cells 0
 set slvt 0
 set cell_area 0.0
+set used 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
     continue
   }
@@ -85,11 +110,6 @@ foreach inst [$block getInsts] {
   }
 }
 set slvt_pct [expr {100.0 * $slvt / $cells}]
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-}
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 set summary [open $report_dir/3_place_summary.txt w]
@@ -102,6 +122,9 @@ puts $summary "slvt_cells       $slvt"
 puts $summary "slvt_pct         [format %.1f $slvt_pct]"
 puts $summary "utilization_pct  [format %.1f $utilization]"
 close $summary
+if {$slvt_pct > 25.0} {
+  puts "place: WARNING SLVT share [format %.1f $slvt_pct]% is over the 25% limit"
+}
 report_design_area
 report_cell_usage -file $report_dir/3_place_cells.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
@@ -139,11 +162,14 @@ if {[gui::enabled]} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   # Cells are below a pixel at the top's scale, so show their density
   gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement GridX 4
+  gui::set_heatmap Placement GridY 4
   set die [$block getDieArea]
   set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
     [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]

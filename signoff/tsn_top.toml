@@ -77,3 +77,10 @@ reason = "read data stays frozen in the core from the acknowledge until the requ
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 reason = "both resets assert asynchronously and release through tsn_reset_sync in each domain"
+
+# The flow bank, hardened once and placed four times; its views come from the bank's own run
+[[macro]]
+name = "tsn_bank"
+lef = "build/tsn_bank/tsn_bank.lef"
+gds = "build/tsn_bank/6_final.gds"
+lib = { slow = "build/tsn_bank/tsn_bank_slow.lib", typical = "build/tsn_bank/tsn_bank_typical.lib", fast = "build/tsn_bank/tsn_bank_fast.lib" }

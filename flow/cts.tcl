@@ -1,0 +1,260 @@
+# Clock tree and timing repair
+
+source flow/platform.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Read the kit at the slow and fast corners
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach corner {slow fast} {
+  foreach lib [concat $cell_libs($corner) $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $out_dir/3_place.odb
+set block [ord::get_db_block]
+
+# Time the functional mode
+set ::env(MODE) func
+set MODE func
+read_sdc constraints/tsn_bank.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Collect the clock nets below a net, through buffers and inverters, and
+# through clock gates unless told to stop at them
+proc clock_tree_nets {block {root core_clk} {gates 1}} {
+  set pattern [expr {$gates ? {^(BUF|INV|ICG|CKINV)} : {^(BUF|INV|CKINV)}}]
+  set found {}
+  set queue [list [$block findNet $root]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp $pattern [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Give the driver of every clock net whose slowest pin is over the limit the
+# next larger cell of its kind
+proc repair_clock_slew {block limit} {
+  set ladders {
+    {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6 ICGx8}
+  }
+  set resized 0
+  foreach net [clock_tree_nets $block] {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      regexp {^([A-Za-z0-9]+)_(.*)$} $master -> size suffix
+      foreach ladder $ladders {
+        set index [lsearch -exact $ladder $size]
+        if {$index < 0 || $index == [llength $ladder] - 1} {
+          continue
+        }
+        foreach larger [lrange $ladder [expr {$index + 1}] end] {
+          if {[llength [get_lib_cells -quiet */${larger}_$suffix]]} {
+            replace_cell [$inst getName] ${larger}_$suffix
+            incr resized
+            break
+          }
+        }
+      }
+    }
+  }
+  return $resized
+}
+
+# Report the slowest clock pin at each corner, and fail on one over the limit
+proc report_clock_slew {block limit stage} {
+  set over 0
+  foreach corner {slow fast} {
+    set worst 0.0
+    set worst_pin ""
+    foreach net [clock_tree_nets $block] {
+      foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+        sta::redirect_string_begin
+        report_slews -scenes $corner -digits 1 $pin
+        set line [sta::redirect_string_end]
+        foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $line] {
+          if {$value > $worst} {
+            set worst $value
+            set worst_pin [get_full_name $pin]
+          }
+        }
+      }
+    }
+    puts "$stage: clock pin slew $corner [format %.1f $worst] ps at $worst_pin"
+    if {$worst > $limit} {
+      incr over
+    }
+  }
+  return $over
+}
+
+# Report slack, skew and insertion delay at both corners
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    set setup_tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    set hold_tns [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]
+    puts [format "%s: %s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
+      $stage $corner $setup $setup_tns $hold $hold_tns]
+  }
+}
+
+# Take the SRAM clock pins off the tree, so that it is built for the registers
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins $iterm [[$iterm getNet] getName]
+  $iterm disconnect
+}
+puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off the tree"
+
+# Build the tree from LVT buffers
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang each SRAM on the input net of the leaf buffer nearest its clock pin, so
+# that it is clocked about one buffer delay ahead of the registers. This lowers
+# the hold buffering at its inputs and gives the time to its read path. Only
+# buffers of its own clock, above any clock gate, are taken, because a gated
+# branch would stop the SRAM.
+proc leaf_buffers {block root} {
+  set leaves {}
+  foreach net [clock_tree_nets $block $root 0] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" \
+          && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves [$driver getInst]
+        break
+      }
+    }
+  }
+  return $leaves
+}
+foreach {iterm root} $sram_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set distance 1e30
+  foreach buffer [leaf_buffers $block $root] {
+    lassign [[$buffer findITerm A] getAvgXY] found bx by
+    set d [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $buffer
+    }
+  }
+  set net [[$nearest findITerm A] getNet]
+  $iterm connect $net
+  puts "cts: [[$iterm getInst] getName]/clk on [$net getName], [format %.1f [expr {$distance / 1000.0}]] um from [$nearest getName]"
+}
+estimate_parasitics -placement
+
+# Bring every clock pin within the tree's limit at the slow corner
+set clock_slew_limit 110
+set_max_transition $clock_slew_limit -clock_path [get_clocks core_clk]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set resized [repair_clock_slew $block [expr {$clock_slew_limit - 5}]]
+  puts "cts: clock slew pass $pass resized $resized drivers"
+  if {$resized == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Read the constraints again, so that port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc constraints/tsn_bank.sdc
+set_propagated_clock [all_clocks]
+set_max_transition $clock_slew_limit -clock_path [get_clocks core_clk]
+estimate_parasitics -placement
+report_corners "cts: tree"
+
+# Repair slew, setup and then hold at both corners, SLVT only where LVT fails
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -repair_tns 100 -max_utilization 80
+if {[sta::worst_slack -max] < 0} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+  unset_dont_use *_ASAP7_75t_SL
+  repair_timing -setup -repair_tns 100 -max_utilization 80
+}
+report_corners "cts: setup repaired"
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -max_utilization 80 -max_buffer_percent 20
+report_corners "cts: hold repaired"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree, timing and clock slew
+report_corners "cts: final"
+foreach corner {slow fast} {
+  puts "cts: insertion delay $corner [format %.1f [mean_clock_arrival core_clk $corner]] ps"
+  report_clock_skew -setup -clocks core_clk -scenes $corner -digits 1
+}
+foreach {iterm root} $sram_clock_pins {
+  set pin [get_pins [[$iterm getInst] getName]/clk]
+  puts "cts: SRAM clock arrival [get_full_name $pin] [format %.1f [get_property $pin arrival_max_rise]] ps"
+}
+report_clock_slew $block $clock_slew_limit "cts"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts_electrical.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/4_cts_setup.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/4_cts_hold.txt
+
+write_db $out_dir/4_cts.odb
