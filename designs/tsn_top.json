@@ -31,7 +31,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/tsn_ref_pkg.sv",
-  "macros": ["fakeram7_256x32", "fakeram7_64x256", "fakeram_256x64", "fakeram_256x128"],
+  "macros": ["fakeram7_256x32", "fakeram7_64x256", "fakeram_256x64", "fakeram_256x128", "tsn_bank"],
   "platform": "asap7",
   "flow": {"config": "mk/pnr.mk", "sdc": ["constraints/tsn_top.sdc"]},
   "goal": {"figure": "bench_inorder_beat_rate_pct", "claimed": null},

@@ -144,7 +144,7 @@ Slot command against segments in flight                        Segments accepted
 Slot command against a buffered range being released           The command is decided after the release has been decided, because a chain of releases finishes before the bank decides anything else.
 Four banks with verdicts ready                                 The release arbiter serves the banks round robin, one whole release at a time. Verdicts of one bank keep their order. The order between banks is free.
 Register access during the table sweep                         The access waits, and is acknowledged after the sweep.
-Segment bus during reset and sweep                             ``seg_ready`` is 0 from at most four ``core_clk`` cycles after the assertion of ``core_rst_n`` until the sweep has finished, because the reset is retimed before synchronous logic reads it.
+Segment bus during reset and sweep                             ``seg_ready`` and ``rel_valid`` are 0 from at most four ``core_clk`` cycles after the assertion of ``core_rst_n``, because the reset is retimed before synchronous logic reads it. ``seg_ready`` stays 0 until the sweep has finished.
 =============================================================  ==========================================================================================================
 
 Bank ports of ``tsn_bank``

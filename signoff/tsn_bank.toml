@@ -58,3 +58,11 @@ reason = "scan flops are swapped in and stitched on the placed database, and sca
 what = "unread_input"
 names = ["in_desc[52]", "in_desc[53]", "in_desc[54]", "in_desc[55]", "in_desc[56]", "in_desc[57]", "in_desc[58]", "in_desc[59]", "in_desc[60]", "in_desc[61]", "in_desc[62]", "in_desc[63]"]
 reason = "the host index rides along on in_desc, but the top has already looked up its policy, which arrives on in_policy"
+
+# The bank is tested where it stands, inside the top's bench, which needs the top's macros too
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]

@@ -318,10 +318,8 @@ module tsn_top (
     .verdicts_count (verdicts_count)
   );
 
-  // The synchronized reset reaches the pipelines two cycles after core_rst_n falls,
-  // so both handshakes are also cut at once by the pin itself
-  assign seg_ready = seg_ready_q && core_rst_n;
-  assign rel_valid = rel_valid_q && core_rst_n;
+  assign seg_ready = seg_ready_q;
+  assign rel_valid = rel_valid_q;
 
   tsn_reg_port u_reg_port (
     .clk        (reg_clk),

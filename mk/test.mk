@@ -1,0 +1,5 @@
+# CI checks
+
+.PHONY: test
+test:
+	THREADS=$(THREADS) bash .ci/steps.sh

@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is a run that reached the named stage. Slack is at the slow corner with ideal clocks until the clock tree is
+built, and hold is not judged before it. Area is standard-cell area without macros. The record of each run gives its
+diagnosis and what changed after it.
+
+=====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
+Run    Level     Stage      WNS/ps   TNS/ps     Hold    Overflow  DRC    Area/um2    Record
+=====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
+A      tsn_bank  placement  -126.2   -26,588.8  n/a     not read  n/a    not kept    place_bank.rst
+B      tsn_bank  placement  -12.0    -12.0      n/a     not read  n/a    not kept    place_bank.rst
+C      tsn_bank  placement  +2.2     0.0        n/a     not read  n/a    not kept    place_bank.rst
+D      tsn_bank  placement  +2.5     0.0        n/a     not read  n/a    not kept    place_bank.rst
+E      tsn_bank  placement  +2.5     0.0        n/a     none      n/a    6,660.3     place_bank.rst
+T1     tsn_top   placement  +13.4    0.0        n/a     none      n/a    5,605.1     place_top.rst
+T2     tsn_top   placement  -3.9     -7.3       n/a     none      n/a    5,546.4     place_top.rst
+=====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
+
+The synthesis runs that set ``CMP_BYTES`` are recorded in synthesis.rst.
