@@ -20,6 +20,7 @@ Run   Placed cells  Utilization  WNS/ps   TNS/ps  SLVT    Slew violations  Routi
 ====  ============  ===========  =======  ======  ======  ===============  ================
 T1    36,511        65.1%        +13.4    0.0     6.9%    4                none
 T2    36,226        65.0%        -3.9     -7.3    6.5%    0                none
+T3    35,423        65.0%        +5.5     0.0     4.6%    0                none
 ====  ============  ===========  =======  ======  ======  ===============  ================
 
 The top's own netlist has 26,013 cells at synthesis (plan 15,000), of which 7,984 are flops. Utilization counts the
@@ -51,6 +52,15 @@ x = 518 um. It misses by 3.9 ps::
 The logic depth and the 175 um from the west return stage to the staging pair add up here. Moving the staging pair
 west toward the centre, or a register stage between the return merge and the staging address, would cover it. Run T1's
 worst path was the same, with 13.4 ps to spare on an earlier netlist.
+
+Reset gating removed
+--------------------
+
+Run T3 is run T2's flow on the top RTL of commit c12bb85, in which ``seg_ready`` and ``rel_valid`` are no longer ANDed
+with the raw ``core_rst_n`` at the pins (the interface now bounds them at four core cycles after the reset's assertion).
+Its netlist has 26,021 cells at synthesis. The worst path of T2 met this time, and the worst path of T3 is a register-port
+crossing from ``policy_index`` (``reg_clk``) to ``u_reg_core.xfer_rdata``, bounded by the crossing's ``set_max_delay``,
+with 5.5 ps to spare. Global routing again overflows nowhere. The pictures below are from run T3.
 
 Congestion
 ----------

@@ -15,6 +15,7 @@ D      tsn_bank  placement  +2.5     0.0        n/a     not read  n/a    not kep
 E      tsn_bank  placement  +2.5     0.0        n/a     none      n/a    6,660.3     place_bank.rst
 T1     tsn_top   placement  +13.4    0.0        n/a     none      n/a    5,605.1     place_top.rst
 T2     tsn_top   placement  -3.9     -7.3       n/a     none      n/a    5,546.4     place_top.rst
+T3     tsn_top   placement  +5.5     0.0        n/a     none      n/a    5,460.5     place_top.rst
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
 
 The synthesis runs that set ``CMP_BYTES`` are recorded in synthesis.rst.

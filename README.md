@@ -4,32 +4,32 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_place.png" width="640" alt="Placed top level: the four banks across the south, the spine with the policy and staging macros along the north edge">
 
-The picture is the placement density of the top level (run T2 of the top placement record). The design is **not signed off**: both levels are placed at full size, but clock trees, routing, GDS and the sign-off runs are still to come.
+The picture is the placement density of the top level (run T3 of the top placement record). The design is **not signed off**: both levels are placed at full size, but clock trees, routing, GDS and the sign-off runs are still to come.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, made on commit `COMMIT` of this repository. Placement figures use ideal clocks at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, and rest on the typical-only fakeram views, so they are estimates.
+Figures come from the runs named in the last column, made on commit c12bb85 of this repository (a clean CI run of that commit reproduced the bank's placement figures exactly). Placement figures use ideal clocks at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, and rest on the typical-only fakeram views, so they are estimates.
 
 | Target | Limit | Bank | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +2.5 ps placed | -3.9 ps placed | runs/place_bank.rst run E, runs/place_top.rst run T2 |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +2.5 ps placed | +5.5 ps placed | runs/place_bank.rst run E, runs/place_top.rst run T3 |
 | Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | not measured | not measured | needs clock trees |
 | Max transition | 150 ps (110 ps after the ECO, and on clock trees) | 0 violations placed | 0 violations placed | same runs |
 | Segment and release bus budgets | 504 ps in, 448 ps out | constrained, not signed off | constrained, not signed off | constraints/tsn_top.sdc |
 | Register-port pins | 5 ns in and out | n/a | constrained, not signed off | constraints/tsn_top.sdc |
-| SLVT share | at most 25% of cells | 6.7% | 6.5% | same runs |
+| SLVT share | at most 25% of cells | 6.7% | 4.6% | same runs |
 | Partition utilization | 53% (routed) | 55.1% placed | n/a | runs/place_bank.rst run E |
 | Channels between banks | at most 12 um | n/a | 10.08 um | runs/place_top.rst |
 | Routing layers | bank M6, top M7, M8/M9 power | set in the flow | set in the flow | mk/pnr.mk |
 | Static IR drop | 3% a rail (bank 1.0%, top 2.0%) | not measured | not measured | needs routing |
 | Hold buffers after the ECO | under 10% of cell area | not measured | not measured | needs the ECO |
-| Cells (estimate) | bank about 22,000, top about 15,000, about 103,000 placed | 47,987 synthesized, 50,792 placed | 26,013 synthesized, 36,226 placed | runs/place_bank.rst, runs/place_top.rst |
+| Cells (estimate) | bank about 22,000, top about 15,000, about 103,000 placed | 47,987 synthesized, 50,792 placed | 26,021 synthesized, 35,423 placed | runs/place_bank.rst, runs/place_top.rst |
 | SRAM macros | 23 | 5 | 3 | the RTL |
 | In-order beat rate | at least 99.5% | | 100% | bench run test=workload |
 | Minimum-size segment rate | at least 99.5% | | 100% | bench run test=workload |
 | In-order latency | at most 12 cycles | | 11 cycles | bench run test=workload |
 
-Both levels synthesize to about twice their planned size (placed total about 239,000 cells against about 103,000). The bank's largest parts are the allocator's free-run search, the two byte funnels and the overlap and decision logic; the top's are the registered handshakes of the spine. The compare width `CMP_BYTES` is 32: at 16 the bank synthesized to 48,644 cells against 47,992 at 32, so 32 is the nearer to the plan.
+Both levels synthesize to about twice their planned size (placed total about 238,600 cells against about 103,000). The bank's largest parts are the allocator's free-run search, the two byte funnels and the overlap and decision logic; the top's are the registered handshakes of the spine. The compare width `CMP_BYTES` is 32: at 16 the bank synthesized to 48,644 cells against 47,992 at 32, so 32 is the nearer to the plan.
 
 ## What is closed and what is open
 
@@ -43,7 +43,6 @@ Closed:
 Open:
 - Clock trees, routing, GDS and whole `signoff` runs at both levels, and the hand-off views.
 - Cell counts far above the plan's estimates (above).
-- The top misses setup at placement by 3.9 ps on the path from the west release return into the odd staging macro.
 - The ECO revision.
 
 ## Tools
