@@ -26,7 +26,8 @@
       "+test=framing",
       "+test=reset",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=model"
     ]
   },
   "spec": "doc/spec.rst",

@@ -61,17 +61,17 @@ Order  Group              Ports from west to east                               
 =====  =================  =================================================================================================================  ====
 1      Register port      ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr`` (12 bits), ``reg_wdata`` (32 bits), ``reg_rdata`` (32 bits)  79
 2      Scan               ``scan_en``, ``scan_mode``, ``scan_in`` (20 bits), ``scan_out`` (20 bits)                                          42
-3      Segment bus        ``seg_valid``, ``seg_ready``, ``seg_last``, ``seg_desc`` (64 bits), ``seg_data`` (256 bits)                        323
-4      Clocks and resets  ``reg_clk``, ``reg_rst_n``, ``core_rst_n``, ``core_clk``                                                           4
-5      Release bus        ``rel_valid``, ``rel_ready``, ``rel_last``, ``rel_desc`` (64 bits), ``rel_data`` (256 bits)                        323
+3      Segment bus        ``seg_valid``, ``seg_ready``, ``seg_desc`` (64 bits), ``seg_data`` (256 bits), ``seg_last``                        323
+4      Clocks and resets  ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``                                                           4
+5      Release bus        ``rel_valid``, ``rel_ready``, ``rel_desc`` (64 bits), ``rel_data`` (256 bits), ``rel_last``                        323
 =====  =================  =================================================================================================================  ====
 
-The register port and scan lie at the west end, the segment bus over the western middle, the clocks and resets at the centre and the release bus over the eastern middle. The top's LEF view gives the position and layer of each pin.
+The register port and scan lie at the west end, the segment bus over the western middle, the clocks and resets at the centre and the release bus over the eastern middle. The floorplan script writes the position and layer of each pin, in this order, to ``pin_order.txt`` beside the top's databases, and the top's LEF view gives the same.
 
 Power
 -----
 
-The top's grid ends in an M8 and M9 mesh, which is fed from VDD and VSS bumps. The bump positions come from the top's power-grid script, which lists them. The chip's bump plan must place its bumps at these positions, because the static IR-drop figures of both levels assume supplies fed there and nowhere else. Those figures cover the drop inside the block, 3% a rail in all, and leave out the drop above the bumps. M8 and M9 belong to the block's grid, so chip-level signals do not cross the block.
+The top's grid ends in an M8 and M9 mesh, which is fed from VDD and VSS bumps. The bump positions are not chosen yet. They will be fixed with the first static IR-drop analysis of the routed top and listed by the top's power-grid script, and the chip's bump plan must then place its bumps there, because the IR-drop figures of both levels assume supplies fed at those points and nowhere else. Those figures cover the drop inside the block, 3% a rail in all, and leave out the drop above the bumps. M8 and M9 belong to the block's grid, so chip-level signals do not cross the block.
 
 Clocks and timing
 -----------------

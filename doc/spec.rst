@@ -284,7 +284,7 @@ Macros are placed only in R0, MX, MY or R180. A quarter turn is not allowed, bec
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-Banks route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power and no signal. The bank's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top's grid adds M7 straps that land on the banks' M6 pins and an M8 and M9 mesh, which is fed at the bump positions that the power-grid script lists.
+Banks route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power and no signal. The bank's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top's grid adds M7 straps that land on the banks' M6 pins and an M8 and M9 mesh, which is fed at bump positions that are fixed with the first IR-drop analysis of the routed top.
 
 The static IR drop of 3% a rail is shared out as 1.0% in the bank and 2.0% at the top, because the drops of the two levels add. The bank's drop is computed with its supplies fed at the points where the top's M7 straps land, so that no stretch of M6 between landings goes uncounted.
 

@@ -1950,8 +1950,7 @@ module tsn_tb;
     end
   endtask
 
-  // Protocol-model cases: the bench cases and findings of the Murphi models, each
-  // checked against the model and against the verdicts written out by hand
+  // Protocol-model cases, checked against the model and against verdicts written out by hand
 
   localparam bit [11:0] NO_FLAGS = 12'h000;
   localparam bit [11:0] OPENED = 12'h001;
@@ -2035,7 +2034,7 @@ module tsn_tb;
     return text;
   endfunction
 
-  // Chain step racing the next input: the fourth segment follows the hole fill by 3 to 8 cycles
+  // Chain step racing the next input, with the fourth segment 3 to 8 cycles behind the hole fill
   task automatic model_chain_race(input int bank);
     int     slot;
     bit     closest;
@@ -2067,10 +2066,10 @@ module tsn_tb;
       fail($sformatf("chain race on bank %0d: the fourth segment never followed the fill within 4 cycles", bank));
   endtask
 
-  // Release back-pressure closing a gap. The hold of rel_ready ends once the bus has taken nothing for
-  // 40 cycles, and the amount of traffic ahead of the case is swept, because the depth of the release
-  // path is not known to the bench; the bank's read-spacing assertion and the duplicates counter of the
-  // slot catch two reads less than three cycles apart.
+  // Release back-pressure closing a gap. The bench does not know the depth of the release path, so
+  // it sweeps the traffic ahead of the case and raises rel_ready once the bus has taken nothing for
+  // 40 cycles. Two reads less than three cycles apart trip the bank's read-spacing assertion and
+  // miscount the slot's duplicates.
   task automatic model_back_pressure(input int bank);
     int     slot;
     int     filler;
@@ -2106,12 +2105,13 @@ module tsn_tb;
 
     // Sweep the traffic ahead of the four segments of the case
     pushed = 0;
-    for (int ahead = 2; ahead <= 13; ahead++) begin
+    for (int ahead = 2; ahead <= 19; ahead++) begin
       ready_low = 1'b1;
       for (longint n = 0; n < capacity - ahead; n++)
         send_in_order(filler, 1);
       for (int k = 0; k < 4; k++)
         send(timed(slot, 32'd0, 1, k == 0 ? 0 : 2));
+      last_accept_cycle = cycle;
       while (!driver_idle() && cycle - last_accept_cycle <= 40)
         @(posedge core_clk);
       repeat (40) @(posedge core_clk);
@@ -2127,63 +2127,82 @@ module tsn_tb;
       expect_slot(slot, 32'd1, 32'h0000_0301, "back-pressure");
       close_slot(slot);
     end
-    $display("model: back-pressure on bank %0d reached the segment bus inside the case in %0d of 12 sweeps", bank,
+    $display("model: back-pressure on bank %0d reached the segment bus inside the case in %0d of 18 sweeps", bank,
              pushed);
     if (pushed == 0)
       fail($sformatf("back-pressure on bank %0d: the stall never fell among the case's segments", bank));
   endtask
 
-  // Register open against the opening segment, the command swept across the segment's decision
-  task automatic model_open_race(input int bank);
-    int        slot;
-    int        first_command;
-    int        last_segment;
+  // Register open against the opening segment. The offset is about the number of core cycles from
+  // the rise of reg_req to the handshake of the segment.
+  task automatic open_race_step(input int bank, input int slot, input int offset, output bit command_first);
     bit [31:0] next;
+    wait_quiet();
+    @(posedge reg_clk);
+    fork
+      reg_write_word(REG_CMD, {14'd0, 2'(CMD_OPEN), 6'd0, 10'(slot)});
+      begin
+        repeat (int'(REG_PERIOD / core_period) + offset)
+          @(posedge core_clk);
+        send(segment(slot, 32'd0, 1));
+      end
+    join
+    wait_quiet();
+
+    // Tell the order from N, which the open sets back to 0 after an opening segment
+    next = model_next(slot);
+    command_first = next != 32'd0;
+    want(slot, 32'd0, 1, command_first ? NO_FLAGS : OPENED);
+    check_wanted($sformatf("open race on bank %0d at offset %0d", bank, offset), slot);
+    expect_slot(slot, next, 32'h0000_0001, "open race");
+    expect_occupancy(bank, 0, "open race");
+    close_slot(slot);
+  endtask
+
+  // Find where the command overtakes the segment, then sweep one cycle at a time across it
+  task automatic model_open_race(input int bank);
+    int slot;
+    int coarse;
+    int low;
+    int high;
+    int first_command;
+    int last_segment;
+    bit command_first;
     slot = bank_slot(bank, 232);
     flow_host[slot] = 160 + bank;
     if (cmd_seq_value != 32'd0)
       reg_write_word(REG_CMD_SEQ, 32'd0);
-    first_command = 99;
-    last_segment = -99;
-    for (int offset = -9; offset <= 22; offset++) begin
-      wait_quiet();
-      @(posedge reg_clk);
-      fork
-        reg_write_word(REG_CMD, {14'd0, 2'(CMD_OPEN), 6'd0, 10'(slot)});
-        begin
-          repeat (int'(REG_PERIOD / core_period) + offset)
-            @(posedge core_clk);
-          send(segment(slot, 32'd0, 1));
-        end
-      join
-      wait_quiet();
-
-      // Segment first: it opens the slot and the open sets N back to 0
-      next = model_next(slot);
-      want(slot, 32'd0, 1, next == 32'd0 ? OPENED : NO_FLAGS);
-      check_wanted($sformatf("open race on bank %0d at offset %0d", bank, offset), slot);
-      expect_slot(slot, next, 32'h0000_0001, "open race");
-      expect_occupancy(bank, 0, "open race");
-      if (next == 32'd0)
+    command_first = 1'b0;
+    for (coarse = -9; coarse < 80 && !command_first; coarse += 4)
+      open_race_step(bank, slot, coarse, command_first);
+    low = coarse - 14 < -9 ? -9 : coarse - 14;
+    high = coarse + 4;
+    first_command = high + 1;
+    last_segment = low - 1;
+    for (int offset = low; offset <= high; offset++) begin
+      open_race_step(bank, slot, offset, command_first);
+      if (!command_first)
         last_segment = offset;
-      else if (first_command == 99)
+      else if (first_command > high)
         first_command = offset;
-      close_slot(slot);
     end
     $display("model: open race on bank %0d, segment decided first up to offset %0d, command first from %0d", bank,
              last_segment, first_command);
-    if (first_command < -3 || last_segment > 16 || last_segment < -9 || first_command > 22)
-      fail($sformatf("open race on bank %0d: the sweep does not reach 6 cycles on both sides of the race", bank));
+    if (first_command - 6 < low || last_segment + 6 > high || last_segment < low || first_command > high)
+      fail($sformatf("open race on bank %0d: the sweep from %0d to %0d does not reach 6 cycles on both sides", bank,
+                     low, high));
   endtask
 
-  // Finding 1: a head trim pushes a range to 2^31 + 1021 above N, and the next in-order segment keeps it
+  // Range pushed to N + 2^31 + 1021 by a head trim, which the next in-order segment keeps (finding 1)
   task automatic model_past_window(input int bank, input bit back_to_back);
     int          slot;
     tsn_seg_item step;
     string       name;
     slot = bank_slot(bank, 233);
     flow_host[slot] = bank % 2 == 0 ? 170 + bank : 160 + bank;
-    name = $sformatf("range past 2^31 on bank %0d%s", bank, back_to_back ? ", back to back" : "");
+    name = $sformatf("range past 2^31 on bank %0d", bank);
+    if (back_to_back)
+      name = {name, ", back to back"};
     slot_command(CMD_OPEN, slot, 32'd0);
     send(segment(slot, 32'h7FFF_FFFF, 1023));
     want(slot, 32'h7FFF_FFFF, 0, BUFFERED);
@@ -2209,7 +2228,7 @@ module tsn_tb;
     expect_occupancy(bank, 0, {name, ", closed"});
   endtask
 
-  // Finding 2: a head trim frees the beats that the range no longer touches
+  // Beats freed by a head trim (finding 2)
   task automatic model_trim_frees(input int bank);
     int          slot;
     tsn_seg_item step;
@@ -2239,8 +2258,8 @@ module tsn_tb;
     close_slot(slot);
   endtask
 
-  // Message-model variant 3: a hole fill that ends inside a range trims it to the new N, which the chain
-  // releases. The favor-old fill carries other bytes, which variant 2 would release.
+  // Hole fill ending inside a range (message-model variants 2 and 3). The favor-old fill carries
+  // other bytes than the range, and the overlapped bytes must leave as buffered.
   task automatic model_straddle(input int bank);
     int          slot;
     tsn_seg_item fill;
@@ -2262,7 +2281,7 @@ module tsn_tb;
     close_slot(slot);
   endtask
 
-  // A range across 0xFFFFFFFF, trimmed at its head and released: its beats follow from the start's lane
+  // Range across 0xFFFFFFFF, trimmed at its head and released
   task automatic model_wrap_beats(input int bank);
     int    slot;
     string name;
@@ -2288,8 +2307,8 @@ module tsn_tb;
     close_slot(slot);
   endtask
 
-  // Decision on both drops: a fifth range in a full buffer gives DROP_RANGES alone. In-order
-  // segments still pass a full buffer (message-model variant 4).
+  // Full buffer. A fifth range gives DROP_RANGES alone, and in-order segments still pass
+  // (message-model variant 4).
   task automatic model_full_buffer(input int bank);
     int    slot;
     int    other;
@@ -2329,8 +2348,8 @@ module tsn_tb;
     expect_occupancy(bank, 0, {name, ", closed"});
   endtask
 
-  // The payload stall with full spine and port registers is held by test_stall, and a command
-  // read three cycles after a segment by test_command.
+  // Held by other runs: the payload stall with full spine and port registers (stall) and a
+  // command read three cycles after a segment (command).
   task automatic test_model();
     power_on();
     ready_low = 1'b0;
