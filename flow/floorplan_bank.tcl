@@ -141,46 +141,10 @@ tapcell \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
-# Order the ports of each side of the split, each bus in ascending bits
-proc ordered_ports {block patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set group {}
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {[string match $pattern $name] && [lsearch -exact $names $name] < 0
-          && [$bterm getSigType] ni {POWER GROUND}} {
-        set bit 0
-        regexp {\\?\[(\d+)\\?\]$} $name -> bit
-        regsub {\\?\[\d+\\?\]$} $name {} base
-        lappend group [list $base $bit $name]
-      }
-    }
-    foreach entry [lsort -index 1 -integer [lsort -index 0 $group]] {
-      lappend names [lindex $entry 2]
-    }
-  }
-  return $names
-}
 
-# Spread a list of ports evenly over a span of the north edge, on M5 and M3
-# by turns, each on its own track
-proc spread_ports {names x_start x_end y} {
-  set count [llength $names]
-  set step [expr {($x_end - $x_start) / $count}]
-  set layers {M5 0.048 0.012 0.024 M3 0.036 0.009 0.018}
-  set index 0
-  foreach name $names {
-    set x [expr {$x_start + ($index + 0.5) * $step}]
-    set spec [lrange $layers [expr {($index % 2) * 4}] [expr {($index % 2) * 4 + 3}]]
-    lassign $spec layer pitch offset width
-    set x [expr {round(($x - $offset) / $pitch) * $pitch + $offset}]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] \
-      -pin_size [list $width 0.216] -force_to_die_boundary
-    incr index
-  }
-  return $step
-}
+# Order the ports of each side of the split, each bus in ascending bits
+source flow/pins.tcl
+set pin_layers {M5 0.048 0.012 0.024 M3 0.036 0.009 0.018}
 
 set west [ordered_ports $block {core_clk core_rst_n rb_* scan_* in_desc* in_valid in_ready in_kind* in_policy* in_last in_data*}]
 set east [ordered_ports $block {out_data* out_last out_valid out_ready out_dvalid out_dready out_desc*}]
@@ -194,8 +158,8 @@ if {[llength $west] + [llength $east] != $all_signal} {
   error "floorplan: [expr {$all_signal - [llength $west] - [llength $east]}] ports belong to no group"
 }
 set edge_y [expr {$die_height - 0.108}]
-set west_step [spread_ports $west [expr {$core_lx + 1.0}] $split $edge_y]
-set east_step [spread_ports $east $split [expr {$core_ux - 1.0}] $edge_y]
+set west_step [spread_ports $west $pin_layers [expr {$core_lx + 1.0}] $split $edge_y]
+set east_step [spread_ports $east $pin_layers $split [expr {$core_ux - 1.0}] $edge_y]
 puts "floorplan: [llength $west] ports west of [format %.2f $split] um at [format %.3f $west_step] um,\
   [llength $east] east at [format %.3f $east_step] um"
 

@@ -138,46 +138,10 @@ tapcell \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
-# List the ports that match each pattern, each bus in ascending bits
-proc ordered_ports {block patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set group {}
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {[string match $pattern $name] && [lsearch -exact $names $name] < 0
-          && [$bterm getSigType] ni {POWER GROUND}} {
-        set bit 0
-        regexp {\\?\[(\d+)\\?\]$} $name -> bit
-        regsub {\\?\[\d+\\?\]$} $name {} base
-        lappend group [list $base $bit $name]
-      }
-    }
-    foreach entry [lsort -index 1 -integer [lsort -index 0 $group]] {
-      lappend names [lindex $entry 2]
-    }
-  }
-  return $names
-}
 
-# Spread a list of ports evenly over a span of the north edge, on M5 and M7
-# by turns, each on its own track
-proc spread_ports {names x_start x_end y} {
-  set count [llength $names]
-  set step [expr {($x_end - $x_start) / $count}]
-  set layers {M5 0.048 0.012 0.024 M7 0.064 0.016 0.032}
-  set index 0
-  foreach name $names {
-    set x [expr {$x_start + ($index + 0.5) * $step}]
-    set spec [lrange $layers [expr {($index % 2) * 4}] [expr {($index % 2) * 4 + 3}]]
-    lassign $spec layer pitch offset width
-    set x [expr {round(($x - $offset) / $pitch) * $pitch + $offset}]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] \
-      -pin_size [list $width 0.216] -force_to_die_boundary
-    incr index
-  }
-  return $step
-}
+# Order the ports of each group, each bus in ascending bits
+source flow/pins.tcl
+set pin_layers {M5 0.048 0.012 0.024 M7 0.064 0.016 0.032}
 
 set groups [list \
   register [ordered_ports $block {reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata* scan_en scan_mode scan_in* scan_out*}] \
@@ -191,7 +155,7 @@ set groups [list \
 set placed 0
 set edge_y [expr {$die_height - 0.108}]
 foreach {group names x_start x_end} $groups {
-  set step [spread_ports $names $x_start $x_end $edge_y]
+  set step [spread_ports $names $pin_layers $x_start $x_end $edge_y]
   puts "floorplan: [llength $names] $group ports from [format %.2f $x_start] to [format %.2f $x_end] um\
     at [format %.3f $step] um"
   incr placed [llength $names]
