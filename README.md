@@ -8,7 +8,7 @@ The picture is the placement density of the top level (run T3 of the top placeme
 
 ## Targets and results
 
-Figures come from the runs named in the last column, made on commit c12bb85 of this repository (a clean CI run of that commit reproduced the bank's placement figures exactly). Placement figures use ideal clocks at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, and rest on the typical-only fakeram views, so they are estimates.
+Figures come from the runs named in the last column, made on commit 541c415 of this repository (its clean CI run reproduced the bank's placement and the bench figures exactly, and the top was placed again from it with the same result). Placement figures use ideal clocks at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, and rest on the typical-only fakeram views, so they are estimates.
 
 | Target | Limit | Bank | Top | Source |
 |---|---|---|---|---|
@@ -36,7 +36,7 @@ Both levels synthesize to about twice their planned size (placed total about 238
 Closed:
 - Specification, interface, integration notes and review table (doc/).
 - The Murphi message and pipeline models pass, and each of their nine broken variants fails (`make model`, doc/models.rst).
-- RTL of both levels at full size, and a self-checking testbench with a reference model whose runs pass on the RTL, with coverage and mutants (`signoff run signoff/tsn_top.toml --only lock,design,bench,coverage,mutants`).
+- RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL (`signoff run signoff/tsn_top.toml --only lock,design,bench,coverage,mutants`): lines 100%, branches 99.6%, mutants 30 of 30 and 19 of 20 in control logic caught.
 - Constraints of both modes at both levels, synthesis, scan insertion and stitching, floorplan, power grid and placement of both levels, with `signoff --early` giving SIGNOFF PARTIAL and nothing failing.
 - The project's own four-state reset check, scan shift check and floorplan check, each seen to fail on a broken copy.
 
@@ -44,6 +44,8 @@ Open:
 - Clock trees, routing, GDS and whole `signoff` runs at both levels, and the hand-off views.
 - Cell counts far above the plan's estimates (above).
 - The ECO revision.
+- One control mutant survives: start spacing in the dispatcher (`rtl/top/tsn_dispatcher.sv`, `since_start`). The bank spaces its own table reads and the input stage spaces starts at the pins, so the dispatcher's spacing appears to be redundant, and no test has shown a difference at the outputs. It is to be resolved before RTL freeze.
+- The four bank reset stages of the top are merged by synthesis into one flop that drives all four banks.
 
 ## Tools
 
