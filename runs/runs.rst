@@ -8,14 +8,14 @@ diagnosis and what changed after it.
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
 Run    Level     Stage      WNS/ps   TNS/ps     Hold    Overflow  DRC    Area/um2    Record
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
-A      tsn_bank  placement  -126.2   -26,588.8  n/a     not read  n/a    not kept    place_bank.rst
-B      tsn_bank  placement  -12.0    -12.0      n/a     not read  n/a    not kept    place_bank.rst
-C      tsn_bank  placement  +2.2     0.0        n/a     not read  n/a    not kept    place_bank.rst
-D      tsn_bank  placement  +2.5     0.0        n/a     not read  n/a    not kept    place_bank.rst
-E      tsn_bank  placement  +2.5     0.0        n/a     none      n/a    6,660.3     place_bank.rst
-T1     tsn_top   placement  +13.4    0.0        n/a     none      n/a    5,605.1     place_top.rst
-T2     tsn_top   placement  -3.9     -7.3       n/a     none      n/a    5,546.4     place_top.rst
-T3     tsn_top   placement  +5.5     0.0        n/a     none      n/a    5,460.5     place_top.rst
+A      tsn_bank  placement  -126.2   -26,588.8  n/a     not read  n/a    not kept    Bank placement
+B      tsn_bank  placement  -12.0    -12.0      n/a     not read  n/a    not kept    Bank placement
+C      tsn_bank  placement  +2.2     0.0        n/a     not read  n/a    not kept    Bank placement
+D      tsn_bank  placement  +2.5     0.0        n/a     not read  n/a    not kept    Bank placement
+E      tsn_bank  placement  +2.5     0.0        n/a     none      n/a    6,660.3     Bank placement
+T1     tsn_top   placement  +13.4    0.0        n/a     none      n/a    5,605.1     Top placement
+T2     tsn_top   placement  -3.9     -7.3       n/a     none      n/a    5,546.4     Top placement
+T3     tsn_top   placement  +5.5     0.0        n/a     none      n/a    5,460.5     Top placement
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
 
-The synthesis runs that set ``CMP_BYTES`` are recorded in synthesis.rst.
+The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

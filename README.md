@@ -4,7 +4,7 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_place.png" width="640" alt="Placed top level: the four banks across the south, the spine with the policy and staging macros along the north edge">
 
-The picture is the placement density of the top level (run T3 of the top placement record). The design is **not signed off**: both levels are placed at full size, but clock trees, routing, GDS and the sign-off runs are still to come.
+The picture is the placement density of the top level (run T3 of the Top placement record in runs/). The design is **not signed off**: both levels are placed at full size, but clock trees, routing, GDS and the sign-off runs are still to come.
 
 ## Targets and results
 
@@ -12,18 +12,18 @@ Figures come from the runs named in the last column, made on commit 541c415 of t
 
 | Target | Limit | Bank | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +2.5 ps placed | +5.5 ps placed | runs/place_bank.rst run E, runs/place_top.rst run T3 |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +2.5 ps placed | +5.5 ps placed | Bank placement run E, Top placement run T3 (runs/) |
 | Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | not measured | not measured | needs clock trees |
 | Max transition | 150 ps (110 ps after the ECO, and on clock trees) | 0 violations placed | 0 violations placed | same runs |
 | Segment and release bus budgets | 504 ps in, 448 ps out | constrained, not signed off | constrained, not signed off | constraints/tsn_top.sdc |
 | Register-port pins | 5 ns in and out | n/a | constrained, not signed off | constraints/tsn_top.sdc |
 | SLVT share | at most 25% of cells | 6.7% | 4.6% | same runs |
-| Partition utilization | 53% (routed) | 55.1% placed | n/a | runs/place_bank.rst run E |
-| Channels between banks | at most 12 um | n/a | 10.08 um | runs/place_top.rst |
+| Partition utilization | 53% (routed) | 55.1% placed | n/a | Bank placement run E |
+| Channels between banks | at most 12 um | n/a | 10.08 um | Top placement |
 | Routing layers | bank M6, top M7, M8/M9 power | set in the flow | set in the flow | mk/pnr.mk |
 | Static IR drop | 3% a rail (bank 1.0%, top 2.0%) | not measured | not measured | needs routing |
 | Hold buffers after the ECO | under 10% of cell area | not measured | not measured | needs the ECO |
-| Cells (estimate) | bank about 22,000, top about 15,000, about 103,000 placed | 47,987 synthesized, 50,792 placed | 26,021 synthesized, 35,423 placed | runs/place_bank.rst, runs/place_top.rst |
+| Cells (estimate) | bank about 22,000, top about 15,000, about 103,000 placed | 47,987 synthesized, 50,792 placed | 26,021 synthesized, 35,423 placed | Bank placement, Top placement, Synthesis and the compare width |
 | SRAM macros | 23 | 5 | 3 | the RTL |
 | In-order beat rate | at least 99.5% | | 100% | bench run test=workload |
 | Minimum-size segment rate | at least 99.5% | | 100% | bench run test=workload |
@@ -35,7 +35,7 @@ Both levels synthesize to about twice their planned size (placed total about 238
 
 Closed:
 - Specification, interface, integration notes and review table (doc/).
-- The Murphi message and pipeline models pass, and each of their nine broken variants fails (`make model`, doc/models.rst).
+- The Murphi message and pipeline models pass, and each of their nine broken variants fails (`make model`; the Protocol models page of doc/).
 - RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL (`signoff run signoff/tsn_top.toml --only lock,design,bench,coverage,mutants`): lines 100%, branches 99.6%, mutants 30 of 30 and 19 of 20 in control logic caught.
 - Constraints of both modes at both levels, synthesis, scan insertion and stitching, floorplan, power grid and placement of both levels, with `signoff --early` giving SIGNOFF PARTIAL and nothing failing.
 - The project's own four-state reset check, scan shift check and floorplan check, each seen to fail on a broken copy.
