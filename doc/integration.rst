@@ -78,13 +78,13 @@ Clocks and timing
 
 ``core_clk`` runs at 893 MHz and ``reg_clk`` at 100 MHz, asynchronous to it. In scan shift both run at 100 MHz. The port budgets are in the specification, section Budgets, and count from the mean clock arrival at the port registers.
 
-Each bank's clock insertion delay is published from the routed bank with its views, one figure for the slow corner and one for the fast corner. The top's clock tree pulls the bank clock pins early by this delay. It is not yet measured, because no routed bank exists yet.
+Each bank's clock insertion delay is published from the routed bank with its views, one figure for the slow corner and one for the fast corner. The top's clock tree pulls the bank clock pins early by this delay. The first routed bank gave the figures below, as the mean arrival at its registers with extracted parasitics. That bank is not closed yet (record Bank clock tree and routing in runs/), so the figures will move.
 
 ========================  ==========================
 Corner                    Bank clock insertion delay
 ========================  ==========================
-Slow (SS, 0.63 V, 100 C)  not yet measured
-Fast (FF)                 not yet measured
+Slow (SS, 0.63 V, 100 C)  338.4 ps
+Fast (FF)                 204.4 ps
 ========================  ==========================
 
 Views

@@ -159,44 +159,88 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hang each SRAM on the input net of the leaf buffer nearest its clock pin, so
-# that it is clocked about one buffer delay ahead of the registers. This lowers
-# the hold buffering at its inputs and gives the time to its read path. Only
-# buffers of its own clock, above any clock gate, are taken, because a gated
-# branch would stop the SRAM.
-proc leaf_buffers {block root} {
-  set leaves {}
+# Hang each SRAM about 40 ps ahead of the mean register arrival at the slow
+# corner. This lowers the hold buffering at its inputs and gives the time to
+# its read path. The SRAM takes a buffer at an early tap of its own clock,
+# above any clock gate, because a gated branch would stop it, and then more
+# buffers in front of its pin until it is no longer early by more.
+proc slow_arrival {pin} {
+  sta::worst_slack -max
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival core_clk slow]} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [dict get $arrival core_clk slow]]
+}
+
+# Add a clock buffer at a place, driven from a net, and return its output net
+proc add_clock_buffer {block net x y} {
+  set name clkbuf_sram_[incr ::sram_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block clknet_sram_$::sram_buffers]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  return $branch
+}
+
+set sram_lead 40.0
+set sram_buffers 0
+set target [expr {[mean_clock_arrival core_clk slow] - $sram_lead}]
+set dbu [$block getDbUnitsPerMicron]
+foreach {iterm root} $sram_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set macro [[$iterm getInst] getName]
+
+  # Take the latest tap within reach that still arrives well ahead of the
+  # target, and the nearest early tap if none is within reach
+  set taps {}
   foreach net [clock_tree_nets $block $root 0] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" \
-          && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend leaves [$driver getInst]
-        break
+    foreach tap [$net getITerms] {
+      if {![$tap isInputSignal] || ![regexp {^(BUF|ICG)} [[[$tap getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$tap getAvgXY] found tx ty
+      set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
+      set tap_arrival [slow_arrival [get_pins [[$tap getInst] getName]/[[$tap getMTerm] getName]]]
+      if {$tap_arrival < $target - 40.0} {
+        lappend taps [list $distance $tap_arrival $net $tx $ty]
       }
     }
   }
-  return $leaves
-}
-foreach {iterm root} $sram_clock_pins {
-  lassign [$iterm getAvgXY] found x y
-  set nearest ""
-  set distance 1e30
-  foreach buffer [leaf_buffers $block $root] {
-    lassign [[$buffer findITerm A] getAvgXY] found bx by
-    set d [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set nearest $buffer
+  set near {}
+  foreach tap $taps {
+    if {[lindex $tap 0] <= 40.0} {
+      lappend near $tap
     }
   }
-  set net [[$nearest findITerm A] getNet]
-  $iterm connect $net
-  puts "cts: [[$iterm getInst] getName]/clk on [$net getName], [format %.1f [expr {$distance / 1000.0}]] um from [$nearest getName]"
+  if {[llength $near]} {
+    set best [lindex [lsort -real -decreasing -index 1 $near] 0]
+  } else {
+    set best [lindex [lsort -real -index 0 $taps] 0]
+  }
+  lassign $best best_distance tap_arrival net tx ty
+  set branch [add_clock_buffer $block $net $tx $ty]
+  $iterm connect $branch
+  estimate_parasitics -placement
+  set arrival [slow_arrival [get_pins $macro/clk]]
+
+  # Delay the branch next to the pin until the SRAM is close to its target
+  set added 0
+  while {$arrival < $target - 12.0 && $added < 8} {
+    $iterm disconnect
+    set branch [add_clock_buffer $block $branch $x $y]
+    $iterm connect $branch
+    incr added
+    estimate_parasitics -placement
+    set arrival [slow_arrival [get_pins $macro/clk]]
+  }
+  puts "cts: $macro/clk hung on [$net getName], [format %.1f $best_distance] um away,\
+    $added buffers added, [format %.1f [expr {$target + $sram_lead - $arrival}]] ps ahead"
 }
+global_connect
 estimate_parasitics -placement
 
 # Bring every clock pin within the tree's limit at the slow corner
@@ -218,6 +262,8 @@ set_propagated_clock [all_clocks]
 set_max_transition $clock_slew_limit -clock_path [get_clocks core_clk]
 estimate_parasitics -placement
 report_corners "cts: tree"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/4_cts_tree_setup.txt
 
 # Repair slew, setup and then hold at both corners, SLVT only where LVT fails
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -240,15 +286,21 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+write_db $out_dir/4_cts.odb
+
 # Report the tree, timing and clock slew
 report_corners "cts: final"
 foreach corner {slow fast} {
-  puts "cts: insertion delay $corner [format %.1f [mean_clock_arrival core_clk $corner]] ps"
-  report_clock_skew -setup -clocks core_clk -scenes $corner -digits 1
-}
-foreach {iterm root} $sram_clock_pins {
-  set pin [get_pins [[$iterm getInst] getName]/clk]
-  puts "cts: SRAM clock arrival [get_full_name $pin] [format %.1f [get_property $pin arrival_max_rise]] ps"
+  set mean [mean_clock_arrival core_clk $corner]
+  puts "cts: insertion delay $corner [format %.1f $mean] ps"
+  report_clock_skew -setup -scenes $corner -digits 1
+  foreach {iterm root} $sram_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/clk]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set time [sta::time_sta_ui [dict get $arrival core_clk $corner]]
+    puts "cts: SRAM clock $corner [get_full_name $pin] [format %.1f $time] ps,\
+      [format %.1f [expr {$mean - $time}]] ps ahead of the mean"
+  }
 }
 report_clock_slew $block $clock_slew_limit "cts"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts_electrical.txt
@@ -256,5 +308,3 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout input_pins} -digits 1 > $report_dir/4_cts_setup.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout input_pins} -digits 1 > $report_dir/4_cts_hold.txt
-
-write_db $out_dir/4_cts.odb

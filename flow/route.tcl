@@ -73,9 +73,17 @@ proc report_stage {block stage limit} {
     puts [format "%s: %s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" \
       $stage $corner $setup $setup_tns $hold $hold_tns]
   }
+  # Registers alone, since the clock gates sit higher on the tree by design
+  lassign [::clock_arrival::measure core_clk] name registers means
   foreach corner {slow fast} {
-    puts "$stage: insertion delay $corner [format %.1f [mean_clock_arrival core_clk $corner]] ps"
-    report_clock_skew -setup -clocks core_clk -scenes $corner -digits 1
+    set latencies {}
+    dict for {pin corners} $registers {
+      lappend latencies [sta::time_sta_ui [dict get $corners $corner]]
+    }
+    set latencies [lsort -real $latencies]
+    puts [format "%s: %s insertion delay %.1f ps, registers from %.1f to %.1f ps, skew %.1f ps" \
+      $stage $corner [mean_clock_arrival core_clk $corner] [lindex $latencies 0] [lindex $latencies end] \
+      [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
   }
   foreach corner {slow fast} {
     set worst 0.0
@@ -146,8 +154,7 @@ if {$step eq "global"} {
 if {![grt::have_routes]} {
   error "route: no global routes in 5_1_grt.odb"
 }
-detailed_route -output_drc $report_dir/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 \
-  -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations 0
 if {[file exists $report_dir/5_route_drc.rpt]} {
   set report [open $report_dir/5_route_drc.rpt]

@@ -16,6 +16,7 @@ E      tsn_bank  placement  +2.5     0.0        n/a     none      n/a    6,660.3
 T1     tsn_top   placement  +13.4    0.0        n/a     none      n/a    5,605.1     Top placement
 T2     tsn_top   placement  -3.9     -7.3       n/a     none      n/a    5,546.4     Top placement
 T3     tsn_top   placement  +5.5     0.0        n/a     none      n/a    5,460.5     Top placement
+R1     tsn_bank  route      -12.2    -12.2      -0.9    none      0      not read    Bank clock tree and routing
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

@@ -1,0 +1,162 @@
+Bank clock tree and routing
+===========================
+
+These runs took the placed ``tsn_bank`` (run E of the bank placement) through clock tree synthesis, timing repair,
+global and detailed routing, fill and GDS with the stages of ``make gds-bank`` at 4 threads. Both Liberty corners are
+loaded in one session: slow (SS, 0.63 V, 100 C) and fast (FF). Timing is read in mode ``func`` with the project's SDC,
+which is sourced again once the tree is built, so that the port budgets count from the mean register arrival. Up to
+global routing the wires are estimated. After detailed routing they are extracted with the kit's RC rules. Figures
+that rest on the fakeram macros are estimates, because they have a typical view only.
+
+Results
+-------
+
+==================  ===========  ===========  ==========  ==========  ===========  ==========  ===============
+Stage               Setup SS/ps  TNS SS/ps    Hold SS/ps  Hold FF/ps  Hold TNS FF  Setup FF    Clock pin slew
+==================  ===========  ===========  ==========  ==========  ===========  ==========  ===============
+Tree, unrepaired    -164.1       -7,365.4     -57.0       -39.3       -6,259.1     +152.9      --
+Tree, repaired      -3.7         -8.6         +5.3        +3.6        0.0          +199.4      117.9 ps SS
+Global route        -30.4        -162.1       +9.5        +5.0        0.0          +182.4      129.7 ps SS
+Detailed route      -12.2        -12.2        +5.0        -0.9        -0.9         +192.0      84.9 ps SS
+==================  ===========  ===========  ==========  ==========  ===========  ==========  ===============
+
+The last row is timed on wires extracted with the kit's RC rules. The final database has 54,544 cells (7,145.5 um2,
+7.2% SLVT), of which 1,726 belong to the clock tree and 1,773 are hold buffers (2.5% of the cell area), and it fills
+57.2% of the core with the macros and taps.
+
+The clock pin slew is the largest transition at any pin of the tree, from the clock port through buffers and clock
+gates to the register and SRAM clock pins, against a limit of 110 ps.
+
+Clock tree
+----------
+
+The tree is built from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with a ``BUFx12`` root), clustered at the
+sinks, and its wires are estimated on M5 and routed on M4 to M6. ``core_clk`` reaches 31 clock gates and about 470
+registers directly, and every gated branch gets its own tree. After the tree, the driver of every clock net whose
+slowest pin is over 105 ps at SS is given the next larger cell of its kind.
+
+==========  ================  ======================  =========================
+Corner      Insertion delay   Register arrivals       Register skew
+==========  ================  ======================  =========================
+SS          338.4 ps          289.1 to 369.8 ps       80.7 ps
+FF          204.4 ps          178.5 to 228.9 ps       50.4 ps
+==========  ================  ======================  =========================
+
+These are the figures on the extracted wires (global route gave 379.9 ps at SS and 229.0 ps at FF). The insertion
+delay is the mean register arrival, which the SDC also uses as the reference of the port budgets, and it is the
+figure to publish for the top's tree.
+
+SRAM clock pins
+---------------
+
+The five SRAM clock pins are taken off ``core_clk`` before the tree is built and hung on it afterwards. In the first
+run each SRAM was joined to the input net of the nearest leaf buffer of the ungated tree. That tree is sparse, because
+most registers sit behind clock gates, so the nearest leaf buffer was up to 67 um away, and the long wire made the SRAMs
+late instead of early::
+
+    cts: SRAM clock slow u_table_loop.u_context.u_macro/clk 418.8 ps, -55.1 ps ahead of the mean
+    cts: clock pin slew slow 187.6 ps at u_table_loop.u_ranges_low.u_macro/clk
+
+Hold at the context SRAM's write data then failed by 82 ps at FF, and hold repair gave up (``RSZ-0064``). The script now
+gives each SRAM a buffer of its own at the latest tap of the ungated tree within 40 um that still arrives more than
+40 ps ahead of the target, and adds buffers in front of the pin until the SRAM is within 12 ps of 40 ps early at SS:
+
+======================================  ==============  ============  ============
+SRAM                                    Buffers         Ahead at SS   Ahead at FF
+======================================  ==============  ============  ============
+``u_payload.g_half[0].u_half.u_macro``  2               44.7 ps       26.7 ps
+``u_payload.g_half[1].u_half.u_macro``  1               42.2 ps       24.8 ps
+``u_table_loop.u_context.u_macro``      4               44.4 ps       22.7 ps
+``u_table_loop.u_ranges_high.u_macro``  1               30.0 ps       10.0 ps
+``u_table_loop.u_ranges_low.u_macro``   1               31.1 ps       11.2 ps
+======================================  ==============  ============  ============
+
+The lead is set at SS, and it shrinks at FF with the tree's delays. With the SRAMs early, hold repair after the tree
+closed every path at both corners with the 5 ps margin.
+
+Timing repair after the tree
+----------------------------
+
+The tree itself left 164 ps of setup at SS, all on clock gate enables. A gate stands about 180 ps higher on the tree
+than the registers behind it, so its enable check comes that much earlier::
+
+    Endpoint: u_scheduler.u_queue.u_skid.g_entry[0].u_gate.u_icg
+                      410.9  410.9   clock network delay (propagated)    (launch)
+                      221.6 1341.4   clock network delay (propagated)    (capture)
+
+Setup repair (LVT first, then SLVT) brought SS to +0.2 ps, and hold repair (with the ``HB`` delay cells allowed) closed
+hold at both corners. Legalization then cost 3.9 ps at SS.
+
+Global route
+------------
+
+Global routing with a layer adjustment of 0.25 on M2 to M6 overflows nowhere, before or after the repairs, and no
+antenna violation is found::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              462238        195015           42.19%             0 /  0 /  0
+    M3              621511        284721           45.81%             0 /  0 /  0
+    M4              477501        121243           25.39%             0 /  0 /  0
+    M5              526051         76852           14.61%             0 /  0 /  0
+    M6              395150         81360           20.59%             0 /  0 /  0
+
+The routed wires cost 82 ps of setup at SS, and repair won back 55 of it. The worst paths are the clock gate enables of
+the release scheduler (``u_scheduler.phase[1]`` into the gates of ``u_scheduler.u_queue``) at -30.4 ps. Detailed
+routing was started from this state, since the usual gain from extraction after detailed routing is of that size.
+
+Detailed route
+--------------
+
+Detailed routing on M2 to M6 started at 4 threads from the global-route database. Its first pass took 18 minutes and
+left 15,449 markers, most of them end-of-line keep-outs and spacing on M2, which the later passes are there to clear::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    EOL                  0      0   1067      0    153      0     48      0      3      0      0
+    Metal Spacing      127      0    362      0    750      0    111      0     23      0      5
+    Short                0      2   1376     45    326      8    118      7     46      4     26
+    eolKeepOut           0      0   5679      0    559      0    194      0      9      0      0
+
+The passes that followed took 22, 12 and a few minutes and left 2,584, 1,770, 88, 5 and then no markers. The whole
+route took 63 minutes::
+
+    route: 0 router violations
+    [INFO ANT-0002] Found 0 net violations.
+    route: extracted: slow setup wns -12.2 tns -12.2, hold wns 5.0 tns 0.0 ps
+    route: extracted: fast setup wns 192.0 tns 0.0, hold wns -0.9 tns -0.9 ps
+
+The signal wires are 444,505 um long with 586,838 vias. Extraction gained 18 ps of setup at SS over global routing.
+The one setup miss is the table loop, from the read of ``u_table_loop.u_ranges_high.u_macro`` to
+``u_table_loop.holds_segment_q[2]``, and the one hold miss is ``out_desc[2]`` at FF.
+
+Fill and GDS
+------------
+
+Filler and decap cells of both implants fill every free site (81,216 of them). The GDS is streamed by KLayout from a
+DEF of the final database with the layer map of the platform's technology file, and the kit's cell layouts are merged
+in. Only the fakeram cells stay empty, because the kit has no layout for them::
+
+    stream: 149 cells written to build/tsn_bank/6_final.gds, 0 errors
+
+Open items
+----------
+
+- Setup misses by 12.2 ps at SS on the table loop, and hold by 0.9 ps at FF on ``out_desc[2]``, both on extracted
+  wires. The flow has no timing repair after detailed routing.
+- 34 data pins are over the 150 ps slew limit after detailed routing, the worst at 194.5 ps (``place9454/A``), and
+  14 pins were over at global route. A second slew repair after the hold repair at global route is needed.
+- The slowest clock pin at global route was the root buffer input, ``clkbuf_0_core_clk/A``, at 129.7 ps (SS), on the
+  wire from the ``core_clk`` pin to the root buffer in the middle of the bank. On the extracted wires it is 84.9 ps at
+  SS and the slowest pin at FF is 72.0 ps, so the tree is within 110 ps. The script reports only the slowest pin.
+- Register skew is 80.7 ps at SS and 50.4 ps at FF. Sign-off's bound on port registers for ASAP7 (5% of the period or
+  30 ps of the mean) was not checked here.
+- ``signoff run signoff/tsn_bank.toml --only timing,layout`` was started on the final database and was stopped before
+  it printed a verdict. The checks that it had reported by then: placement, grid, parasitics and corners passed, antenna
+  was not applicable (the kit has no antenna rules), and slack and electrical failed with the figures above::
+
+    fail setup/func/SS: -0.012217 ns (at least 0), u_table_loop.u_ranges_high.u_macro/rd_out[1] to u_table_loop.holds_segment_q[2]$_DFF_P_/D
+    fail hold/func/FF: -0.000881 ns (at least 0), u_beats.entry[484]$_DFF_P_/QN to out_desc[2]$_DFF_P_/SI
+    fail slew/func/SS: 34 pins over; worst place9454/A 0.1945 ns (at most 0.15)
+
+  Clocks, routing, DRC and LVS were not reached.
+- The figures come from ``flow/cts.tcl`` and ``flow/route.tcl`` as they stood before two small later edits (a reworded
+  comment, and a router option removed after the global step), so the next ``make gds-bank`` reruns those stages.

@@ -4,7 +4,7 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_place.png" width="640" alt="Placed top level: the four banks across the south, the spine with the policy and staging macros along the north edge">
 
-The picture is the placement density of the top level (run T3 of the Top placement record in runs/). The design is **not signed off**: both levels are placed at full size, but clock trees, routing, GDS and the sign-off runs are still to come.
+The picture is the placement density of the top level (run T3 of the Top placement record in runs/). The design is **not signed off**: both levels are placed at full size and the bank has a first routed layout, but closure, the top's clock tree and routing, and the sign-off runs are still to come.
 
 ## Targets and results
 
@@ -13,7 +13,7 @@ Figures come from the runs named in the last column, made on commit 541c415 of t
 | Target | Limit | Bank | Top | Source |
 |---|---|---|---|---|
 | Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +2.5 ps placed | +5.5 ps placed | Bank placement run E, Top placement run T3 (runs/) |
-| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | not measured | not measured | needs clock trees |
+| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | -0.9 ps at FF, first route | not measured | Bank clock tree and routing run R1 |
 | Max transition | 150 ps (110 ps after the ECO, and on clock trees) | 0 violations placed | 0 violations placed | same runs |
 | Segment and release bus budgets | 504 ps in, 448 ps out | constrained, not signed off | constrained, not signed off | constraints/tsn_top.sdc |
 | Register-port pins | 5 ns in and out | n/a | constrained, not signed off | constraints/tsn_top.sdc |
@@ -41,7 +41,7 @@ Closed:
 - The project's own four-state reset check, scan shift check and floorplan check, each seen to fail on a broken copy.
 
 Open:
-- Clock trees, routing, GDS and whole `signoff` runs at both levels, and the hand-off views.
+- The bank has a first clock tree (84.9 ps slowest clock pin at SS), routing with no router violation and a GDS, but misses setup by 12.2 ps at SS, hold by 0.9 ps at FF and the 150 ps slew limit on 34 pins (record Bank clock tree and routing, run R1). The top has no clock tree or routing yet, no whole `signoff` run has finished at either level, and the hand-off views are not built.
 - Cell counts far above the plan's estimates (above).
 - The ECO revision.
 - One control mutant survives: start spacing in the dispatcher (`rtl/top/tsn_dispatcher.sv`, `since_start`). The bank spaces its own table reads and the input stage spaces starts at the pins, so the dispatcher's spacing appears to be redundant, and no test has shown a difference at the outputs. It is to be resolved before RTL freeze.
