@@ -171,5 +171,5 @@ Faults found in later work are added here with the same columns.
    * - F-6
      - Synthesis merges the four identical bank reset stages of the top into one flop, so a single register drives the resets of all four banks across the die.
      - Minor
-     - Open. Placement buffers the net; a stage per bank needs distinct registers that synthesis keeps.
-     - Top placement timing.
+     - Fixed. Each bank's two reset stages are a module of their own (``tsn_reset_stage``), which synthesis keeps as a separate instance, so every bank has its own pair of flops.
+     - The top's synthesized netlist holds four ``tsn_reset_stage`` instances, and the bench's reset runs pass.

@@ -14,8 +14,12 @@ foreach lib [concat $cell_libs(slow) $macro_libs] {
 }
 
 # Read the RTL
-# The synchronizer wrappers stay modules of their own, so that scan can find and skip their flops
+# The synchronizer wrappers stay modules of their own, so that scan can find and skip their flops.
+# The bank reset stages stay apart too, so that each bank keeps its own.
 set kept_modules {tsn_sync_bit tsn_reset_sync}
+if {$level eq "tsn_top"} {
+  lappend kept_modules tsn_reset_stage
+}
 set slang_args [list -j $threads --ignore-assertions --top $level]
 foreach module $kept_modules {
   lappend slang_args --top $module --blackboxed-module $module

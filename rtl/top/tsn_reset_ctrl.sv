@@ -16,7 +16,6 @@ module tsn_reset_ctrl (
   logic       reg_in_core_n;
   logic       reg_in_reg_n;
   logic       core_in_reg_n;
-  logic [3:0] bank_stage;
 
   // Bring each reset into both domains
   tsn_reset_sync u_core_in_core (
@@ -52,10 +51,15 @@ module tsn_reset_ctrl (
   assign reg_reset = !reg_in_reg_n;
   assign core_reset_reg = !core_in_reg_n;
 
-  // Carry the core reset to each bank in two stages, the second placed at the bank's edge
-  always_ff @(posedge core_clk) begin
-    bank_stage <= {4{core_in_core_n}};
-    bank_rst_n <= bank_stage;
+  // Carry the core reset to each bank in two stages, the second placed at the bank's edge.
+  // Each bank has a stage module of its own, which synthesis keeps, because it would
+  // otherwise merge the four equal registers into one flop for the whole die.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    tsn_reset_stage u_stage (
+      .clk       (core_clk),
+      .rst_n_in  (core_in_core_n),
+      .rst_n_out (bank_rst_n[bank])
+    );
   end
 
 endmodule
