@@ -48,7 +48,7 @@ step bank-early signoff_step build/ci/bank_early.log run signoff/tsn_bank.toml -
   --out build/ci/bank_early
 step bank-views make views-bank THREADS="$threads"
 step top-synthesis make synth-top THREADS="$threads"
-step top-early signoff_step build/ci/top_early.log run signoff/tsn_top.toml --early build/tsn_top/1_synth.v \
+step top-early signoff_step build/ci/top_early.log run signoff/tsn_top.toml -D bank_views=build/tsn_bank --early build/tsn_top/1_synth.v \
   --out build/ci/top_early
 step fourstate make fourstate
 step fourstate-fault make fourstate-fault

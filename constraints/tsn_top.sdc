@@ -56,7 +56,10 @@ if {$sdc_revision eq "eco"} {
   set_max_transition 150 [current_design]
 }
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk reg_clk}]
+# Timing views are written with CLOCK_DRIVER=0, because write_timing_model would count the clock driver into every arc
+if {![info exists ::env(CLOCK_DRIVER)] || $::env(CLOCK_DRIVER)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk reg_clk}]
+}
 set_load 5 [all_outputs]
 
 # Derates

@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
 source flow/platform.tcl
+set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -16,15 +17,22 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
 }
+source flow/bank_views.tcl
 read_db $out_dir/3_place.odb
 set block [ord::get_db_block]
 
 # Time the functional mode
 set ::env(MODE) func
 set MODE func
-read_sdc constraints/tsn_bank.sdc
+read_sdc constraints/$level.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
@@ -65,7 +73,11 @@ proc repair_clock_slew {block limit} {
     {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6 ICGx8}
   }
   set resized 0
-  foreach net [clock_tree_nets $block] {
+  set nets {}
+  foreach root $::clock_ports {
+    lappend nets {*}[clock_tree_nets $block $root]
+  }
+  foreach net $nets {
     set worst 0.0
     foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
       set slew [get_property $pin slew_max]
@@ -107,7 +119,11 @@ proc report_clock_slew {block limit stage} {
   foreach corner {slow fast} {
     set worst 0.0
     set worst_pin ""
-    foreach net [clock_tree_nets $block] {
+    set nets {}
+    foreach root $::clock_ports {
+      lappend nets {*}[clock_tree_nets $block $root]
+    }
+    foreach net $nets {
       foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
         sta::redirect_string_begin
         report_slews -scenes $corner -digits 1 $pin
@@ -141,17 +157,24 @@ proc report_corners {stage} {
   }
 }
 
-# Take the SRAM clock pins off the tree, so that it is built for the registers
+# Take the SRAM and bank clock pins off the tree, so that it is built for the registers
 set sram_clock_pins {}
+set bank_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
     continue
   }
-  set iterm [$inst findITerm clk]
-  lappend sram_clock_pins $iterm [[$iterm getNet] getName]
+  if {[string match fakeram* [$master getName]]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clock_pins $iterm [[$iterm getNet] getName]
+  } else {
+    set iterm [$inst findITerm core_clk]
+    lappend bank_clock_pins $iterm [[$iterm getNet] getName]
+  }
   $iterm disconnect
 }
-puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off the tree"
+puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM and [expr {[llength $bank_clock_pins] / 2}] bank clock pins taken off the tree"
 
 # Build the tree from LVT buffers
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -240,12 +263,17 @@ foreach {iterm root} $sram_clock_pins {
   puts "cts: $macro/clk hung on [$net getName], [format %.1f $best_distance] um away,\
     $added buffers added, [format %.1f [expr {$target + $sram_lead - $arrival}]] ps ahead"
 }
+
+# Hang the bank clock pins early by the banks' own insertion delay
+if {[llength $bank_clock_pins]} {
+  source flow/cts_banks.tcl
+}
 global_connect
 estimate_parasitics -placement
 
 # Bring every clock pin within the tree's limit at the slow corner
 set clock_slew_limit 110
-set_max_transition $clock_slew_limit -clock_path [get_clocks core_clk]
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
 for {set pass 1} {$pass <= 4} {incr pass} {
   set resized [repair_clock_slew $block [expr {$clock_slew_limit - 5}]]
   puts "cts: clock slew pass $pass resized $resized drivers"
@@ -257,9 +285,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 
 # Read the constraints again, so that port budgets follow the built tree
 set ::clock_tree_built 1
-read_sdc constraints/tsn_bank.sdc
+read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
-set_max_transition $clock_slew_limit -clock_path [get_clocks core_clk]
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
 estimate_parasitics -placement
 report_corners "cts: tree"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \

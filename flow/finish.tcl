@@ -2,16 +2,21 @@
 
 source flow/platform.tcl
 set out_dir $::env(OUT_DIR)
-set level tsn_bank
+set level $::env(LEVEL)
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# Read the routed bank
+# Read the repaired level
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_db $out_dir/5_route.odb
+set block_gds {}
+if {[info exists ::env(BANK_VIEWS)] && $::env(BANK_VIEWS) ne ""} {
+  read_lef $::env(BANK_VIEWS)/tsn_bank.lef
+  set block_gds $::env(BANK_GDS)
+}
+read_db $out_dir/5_2_repair.odb
 set block [ord::get_db_block]
 
 # Fill every free site in the implant of its neighbours, then tie the new
@@ -44,11 +49,25 @@ puts "finish: rows [format %.1f [expr {100.0 * $cell_area / $row_area}]]% covere
 
 write_db $out_dir/6_final.odb
 
-# Write a DEF for the stream alone
+# Write a DEF for the stream, and the netlist without physical cells
 write_def $out_dir/6_final.def
+set physical {}
+foreach master [concat $fillers TAPCELL_ASAP7_75t_L] {
+  if {[[ord::get_db] findMaster $master] ne "NULL"} {
+    lappend physical $master
+  }
+}
+write_verilog -remove_cells $physical $out_dir/6_final.v
+
+# Extract the final wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
 
 # Stream the DEF with the platform's layer map, and put the kit's cell layouts in.
-# The fakeram macros have no layout in the kit, so they stay empty cells.
+# The fakeram macros have no layout in the kit, so they stay empty cells. A
+# hardened block comes from its own GDS, less the cells that the top already
+# has, whose shapes would otherwise be drawn twice.
 set gds_files [glob $platform_dir/gds/asap7sc7p5t_28_{L,SL}_220121a.gds]
 set stream {
 import sys
@@ -57,6 +76,7 @@ import klayout.db as db
 tech_file, def_file, top_name, out_file = sys.argv[1:5]
 lef_files = sys.argv[5].split()
 gds_files = sys.argv[6].split()
+block_files = sys.argv[7].split() if len(sys.argv) > 7 else []
 
 tech = db.Technology()
 tech.load(tech_file)
@@ -72,6 +92,15 @@ for cell in layout.each_cell():
         cell.clear()
 for gds in gds_files:
     layout.read(gds)
+for gds in block_files:
+    block = db.Layout()
+    block.read(gds)
+    for cell in block.each_cell():
+        if layout.has_cell(cell.name) and not layout.cell(cell.name).is_empty():
+            cell.clear()
+    merged = out_file + ".block.gds"
+    block.write(merged)
+    layout.read(merged)
 
 final = db.Layout()
 final.dbu = layout.dbu
@@ -92,4 +121,4 @@ sys.exit(1 if errors else 0)
 }
 set lefs [concat $tech_lef $cell_lefs $macro_lefs]
 puts [exec $::env(PYTHON_EXE) - $platform_dir/KLayout/asap7.lyt $out_dir/6_final.def $level \
-  $out_dir/6_final.gds $lefs $gds_files << $stream 2>@1]
+  $out_dir/6_final.gds $lefs $gds_files $block_gds << $stream 2>@1]

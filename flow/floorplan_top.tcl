@@ -44,13 +44,18 @@ set policy [lindex $policy 0]
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
-set channel $::env(BANK_CHANNEL)
+# Step the banks by a whole number of M7 strap pitches, so that the top's M7
+# straps land on every bank at the same points, the points where the bank's
+# own drop is computed
+set strap_pitch $::env(M7_STRAP_PITCH)
+set bank_pitch [expr {ceil(($bank_width + $::env(BANK_CHANNEL)) / $strap_pitch) * $strap_pitch}]
+set channel [expr {$bank_pitch - $bank_width}]
 set spine $::env(SPINE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set row_height 0.27
 # place_macro snaps each bank to the pin tracks, up to 0.576 um, so allow for
 # that on every bank
-set core_width [expr {4 * ($bank_width + 0.576) + 3 * $channel}]
+set core_width [expr {4 * $bank_width + 0.576 + 3 * $channel}]
 set core_height [expr {ceil(($bank_height + $spine) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -89,7 +94,13 @@ foreach inst $banks {
   fix_macro $inst
   set box [$inst getBBox]
   lappend bank_x [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
-  set x [expr {[$box xMax] / double($dbu) + $channel}]
+  if {[llength $bank_x] > 2} {
+    set step [expr {[lindex $bank_x end-1] - [lindex $bank_x end-3]}]
+    if {abs($step - $bank_pitch) > 0.001} {
+      error "floorplan: [$inst getName] stands [format %.3f $step] um from its neighbour, not [format %.3f $bank_pitch]"
+    }
+  }
+  set x [expr {[lindex $bank_x end-1] + $bank_pitch}]
 }
 if {[lindex $bank_x end] > $core_ux + 0.001} {
   error "floorplan: the bank row ends at [lindex $bank_x end] um, past the core"

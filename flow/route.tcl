@@ -1,6 +1,8 @@
 # Global and detailed routing
 
 source flow/platform.tcl
+set level $::env(LEVEL)
+set top_layer $::env(TOP_LAYER)
 set out_dir $::env(OUT_DIR)
 set step $::env(ROUTE_STEP)
 set report_dir $out_dir/reports
@@ -17,6 +19,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
 }
+source flow/bank_views.tcl
 if {$step eq "global"} {
   read_db $out_dir/4_cts.odb
 } else {
@@ -28,18 +31,27 @@ set block [ord::get_db_block]
 set ::env(MODE) func
 set MODE func
 set ::clock_tree_built 1
-read_sdc constraints/tsn_bank.sdc
+read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set clock_slew_limit 110
-set_max_transition $clock_slew_limit -clock_path [get_clocks core_clk]
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
-# Collect the clock nets from the clock port down through buffers, inverters
+# Collect the clock nets from the clock ports down through buffers, inverters
 # and clock gates
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 proc clock_tree_nets {block} {
   set found {}
-  set queue [list [$block findNet core_clk]]
+  set queue {}
+  foreach port $::clock_ports {
+    lappend queue [$block findNet $port]
+  }
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -106,9 +118,9 @@ proc report_stage {block stage limit} {
   }
 }
 
-# Hold the routes between M2 and M6, the clocks above the SRAM pins on M4
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# Hold the routes between M2 and the level's top layer, the clocks above the SRAM pins on M4
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 if {$step eq "global"} {
   # Route globally, which stops on any overflow

@@ -1,31 +1,69 @@
-# Clock tree, routing and GDS of the bank
+# Clock tree, routing, repair and GDS of both levels
 
-BACKEND_THREADS ?= $(THREADS)
+# Routing results depend on the thread count, so it is fixed
+BACKEND_THREADS := 8
 BACKEND_OPENROAD = openroad -no_init -threads $(BACKEND_THREADS) -exit
-BACKEND_COMMON = constraints/tsn_bank.sdc flow/platform.tcl
+BACKEND_COMMON = flow/platform.tcl flow/bank_views.tcl
+BANK_VIEWS_DIR = $(BANK)/views
+BANK_BACKEND = LEVEL=tsn_bank OUT_DIR=$(BANK) TOP_LAYER=M6 BANK_VIEWS=
+TOP_BACKEND = LEVEL=tsn_top OUT_DIR=$(TOP) TOP_LAYER=M7 BANK_VIEWS=$(BANK_VIEWS_DIR)
+TOP_BANK_VIEWS = $(BANK_VIEWS_DIR)/tsn_bank.lef $(BANK_VIEWS_DIR)/tsn_bank_slow.lib \
+  $(BANK_VIEWS_DIR)/tsn_bank_fast.lib $(BANK_VIEWS_DIR)/tsn_bank_insertion_slow.txt \
+  $(BANK_VIEWS_DIR)/tsn_bank_insertion_fast.txt
 
-.PHONY: cts-bank route-bank gds-bank
+.PHONY: cts-bank route-bank repair-bank gds-bank views-bank-routed
+.PHONY: cts-top route-top repair-top gds-top
 
-cts-bank: place-bank
-	$(STAGE) -s $(BANK)/4_cts.hash -o $(BANK)/4_cts.odb -l $(BANK)/4_cts.log \
-	  -i $(BANK)/3_place.odb flow/cts.tcl $(BACKEND_COMMON) -- \
-	  env OUT_DIR=$(BANK) $(BACKEND_OPENROAD) flow/cts.tcl
-	@grep '^cts: ' $(BANK)/4_cts.log
+# Stages from the clock tree to the GDS of one level: level, its folder, its
+# environment, extra inputs of every stage, extra inputs of the tree
+define backend_stages
+	$(STAGE) -s $(2)/4_cts.hash -o $(2)/4_cts.odb -l $(2)/4_cts.log \
+	  -i $(2)/3_place.odb flow/cts.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) $(5) -- \
+	  env $(3) $(BACKEND_OPENROAD) flow/cts.tcl
+	@grep '^cts: ' $(2)/4_cts.log | grep -v 'hung on\|buffers added'
+	$(STAGE) -s $(2)/5_1_grt.hash -o $(2)/5_1_grt.odb -l $(2)/5_1_grt.log \
+	  -i $(2)/4_cts.odb flow/route.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
+	  env $(3) ROUTE_STEP=global $(BACKEND_OPENROAD) flow/route.tcl
+	@grep '^grt: ' $(2)/5_1_grt.log
+	$(STAGE) -s $(2)/5_route.hash -o $(2)/5_route.odb -l $(2)/5_route.log \
+	  -i $(2)/5_1_grt.odb flow/route.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
+	  env $(3) ROUTE_STEP=detailed $(BACKEND_OPENROAD) flow/route.tcl
+	@grep '^route: ' $(2)/5_route.log
+	$(STAGE) -s $(2)/5_2_repair.hash -o $(2)/5_2_repair.odb -l $(2)/5_2_repair.log \
+	  -i $(2)/5_route.odb flow/repair.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
+	  env $(3) $(BACKEND_OPENROAD) flow/repair.tcl
+	@grep '^repair: ' $(2)/5_2_repair.log
+endef
 
-# Global routing is kept as its own checkpoint, because detailed routing
-# takes most of an hour and starts only from a route without overflow
-route-bank: cts-bank
-	$(STAGE) -s $(BANK)/5_1_grt.hash -o $(BANK)/5_1_grt.odb -l $(BANK)/5_1_grt.log \
-	  -i $(BANK)/4_cts.odb flow/route.tcl $(BACKEND_COMMON) -- \
-	  env OUT_DIR=$(BANK) ROUTE_STEP=global $(BACKEND_OPENROAD) flow/route.tcl
-	@grep '^grt: ' $(BANK)/5_1_grt.log
-	$(STAGE) -s $(BANK)/5_route.hash -o $(BANK)/5_route.odb -l $(BANK)/5_route.log \
-	  -i $(BANK)/5_1_grt.odb flow/route.tcl $(BACKEND_COMMON) -- \
-	  env OUT_DIR=$(BANK) ROUTE_STEP=detailed $(BACKEND_OPENROAD) flow/route.tcl
-	@grep '^route: ' $(BANK)/5_route.log
+# The bank's clock tree, routing and repair
+route-bank: place-bank
+	$(call backend_stages,tsn_bank,$(BANK),$(BANK_BACKEND),,)
 
 gds-bank: route-bank
-	$(STAGE) -s $(BANK)/6_final.hash -o $(BANK)/6_final.odb -o $(BANK)/6_final.gds -l $(BANK)/6_final.log \
-	  -i $(BANK)/5_route.odb flow/finish.tcl flow/platform.tcl -- \
-	  env OUT_DIR=$(BANK) PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
+	$(STAGE) -s $(BANK)/6_final.hash -o $(BANK)/6_final.odb -o $(BANK)/6_final.gds \
+	  -o $(BANK)/6_final.v -o $(BANK)/6_final.spef -l $(BANK)/6_final.log \
+	  -i $(BANK)/5_2_repair.odb flow/finish.tcl flow/platform.tcl -- \
+	  env $(BANK_BACKEND) PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(BANK)/6_final.log
+
+# The routed bank's views for the top, one corner a session, with its
+# insertion delay at its port registers
+views-bank-routed: gds-bank
+	$(foreach corner,slow fast typical, \
+	  $(STAGE) -s $(BANK_VIEWS_DIR)/views_$(corner).hash -o $(BANK_VIEWS_DIR)/tsn_bank_$(corner).lib \
+	    -o $(BANK_VIEWS_DIR)/tsn_bank_insertion_$(corner).txt -l $(BANK_VIEWS_DIR)/views_$(corner).log \
+	    -i $(BANK)/6_final.odb $(BANK)/6_final.spef flow/views.tcl constraints/tsn_bank.sdc flow/platform.tcl -- \
+	    env LEVEL=tsn_bank OUT_DIR=$(BANK) VIEWS_DIR=$(BANK_VIEWS_DIR) STAGE=6_final CORNER=$(corner) \
+	    SPEF=$(BANK)/6_final.spef $(OPENROAD) flow/views.tcl &&) true
+	@cat $(BANK_VIEWS_DIR)/tsn_bank_insertion_*.txt
+
+# The top's, on the routed bank's views
+route-top: place-top views-bank-routed
+	$(call backend_stages,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/cts_banks.tcl)
+
+gds-top: route-top
+	$(STAGE) -s $(TOP)/6_final.hash -o $(TOP)/6_final.odb -o $(TOP)/6_final.gds \
+	  -o $(TOP)/6_final.v -o $(TOP)/6_final.spef -l $(TOP)/6_final.log \
+	  -i $(TOP)/5_2_repair.odb $(BANK_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
+	  env $(TOP_BACKEND) BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
+	@grep '^finish: \|^stream: ' $(TOP)/6_final.log

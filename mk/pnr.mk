@@ -18,9 +18,12 @@ BANK_CHECK := UTILIZATION=53 UTIL_TOLERANCE=3 MACRO_HALO=2.16 PIN_LAYERS="M3 M5"
   SCAN_CHAIN_COUNT=4 BLOCK_CHAIN_COUNT=0
 
 # Top settings, by stage. The staging channel holds the release registers
-# between the two staging macros. The top has no utilization target.
+# between the two staging macros. The top has no utilization target. The M7
+# strap pitch is shared by the grid and the bank row, which steps by whole
+# pitches.
+TOP_M7_PITCH := 10.8
 TOP_VIEWS := EXTRA_LEFS=$(BANK)/tsn_bank.lef EXTRA_LIBS=$(BANK)/tsn_bank_slow.lib
-TOP_FLOORPLAN := CORE_MARGIN=1.08 MACRO_HALO=2.16 BANK_CHANNEL=10.0 SPINE_HEIGHT=85 \
+TOP_FLOORPLAN := CORE_MARGIN=1.08 MACRO_HALO=2.16 BANK_CHANNEL=8.0 M7_STRAP_PITCH=$(TOP_M7_PITCH) SPINE_HEIGHT=85 \
   POLICY_GAP=10.8 STAGING_CHANNEL=21.6
 TOP_PLACE := PLACE_DENSITY=0.62 SCAN_CHAINS="core_clk 3 reg_clk 1" GLOBAL_ROUTE=1
 TOP_CHECK := UTILIZATION= UTIL_TOLERANCE= MACRO_HALO=2.16 PIN_LAYERS="M5 M7" \
@@ -54,13 +57,16 @@ place-bank-ci: floorplan-bank
 	  env LEVEL=tsn_bank OUT_DIR=$(BANK) EXTRA_LEFS= EXTRA_LIBS= PLACE_STOP=global $(BANK_PLACE) \
 	  $(OPENROAD) flow/place.tcl
 
-# One corner a session; the abstract comes with the slow one
+# One corner a session; the abstract comes with the slow one. The top is
+# placed against these views of the placed bank, and its clock tree and
+# routing use the routed bank's views.
 views-bank: place-bank
 	$(foreach corner,slow fast typical, \
 	  $(STAGE) -s $(BANK)/views_$(corner).hash -o $(BANK)/tsn_bank_$(corner).lib \
 	    -l $(BANK)/views_$(corner).log \
-	    -i $(BANK)/3_place.odb flow/views_bank.tcl constraints/tsn_bank.sdc flow/platform.tcl -- \
-	    env OUT_DIR=$(BANK) STAGE=3_place CORNER=$(corner) $(OPENROAD) flow/views_bank.tcl &&) true
+	    -i $(BANK)/3_place.odb flow/views.tcl constraints/tsn_bank.sdc flow/platform.tcl -- \
+	    env LEVEL=tsn_bank OUT_DIR=$(BANK) VIEWS_DIR=$(BANK) STAGE=3_place CORNER=$(corner) \
+	    $(OPENROAD) flow/views.tcl &&) true
 
 floorplan-top: synth-top views-bank
 	$(STAGE) -s $(TOP)/2_1_floorplan.hash -o $(TOP)/2_1_floorplan.odb -l $(TOP)/2_1_floorplan.log \
@@ -69,7 +75,7 @@ floorplan-top: synth-top views-bank
 	  $(OPENROAD) flow/floorplan_top.tcl
 	$(STAGE) -s $(TOP)/2_2_pdn.hash -o $(TOP)/2_2_pdn.odb -l $(TOP)/2_2_pdn.log \
 	  -i $(TOP)/2_1_floorplan.odb $(BANK)/tsn_bank.lef flow/pdn_top.tcl flow/platform.tcl -- \
-	  env OUT_DIR=$(TOP) $(TOP_VIEWS) $(OPENROAD) flow/pdn_top.tcl
+	  env OUT_DIR=$(TOP) $(TOP_VIEWS) M7_STRAP_PITCH=$(TOP_M7_PITCH) $(OPENROAD) flow/pdn_top.tcl
 
 place-top: floorplan-top
 	$(STAGE) -s $(TOP)/3_place.hash -o $(TOP)/3_place.odb -l $(TOP)/3_place.log \

@@ -1,6 +1,10 @@
 include = "signoff/tsn_top.limits.toml"
 design = "designs/tsn_top.json"
 
+# The routed bank's views; CI, which places the bank alone, passes -D bank_views=build/tsn_bank
+[vars]
+bank_views = "build/tsn_bank/views"
+
 [files]
 synth = "build/tsn_top/1_synth.v"
 odb = "build/tsn_top/6_final.odb"
@@ -81,6 +85,6 @@ reason = "both resets assert asynchronously and release through tsn_reset_sync i
 # The flow bank, hardened once and placed four times; its views come from the bank's own run
 [[macro]]
 name = "tsn_bank"
-lef = "build/tsn_bank/tsn_bank.lef"
+lef = "$bank_views/tsn_bank.lef"
 gds = "build/tsn_bank/6_final.gds"
-lib = { slow = "build/tsn_bank/tsn_bank_slow.lib", typical = "build/tsn_bank/tsn_bank_typical.lib", fast = "build/tsn_bank/tsn_bank_fast.lib" }
+lib = { slow = "$bank_views/tsn_bank_slow.lib", typical = "$bank_views/tsn_bank_typical.lib", fast = "$bank_views/tsn_bank_fast.lib" }

@@ -1,0 +1,87 @@
+# Sign-off of every level
+
+SIGNOFF_OUT ?= $(BUILD)/signoff_runs
+SIGNOFF_CORES ?= $(THREADS)
+SIGNOFF_PENDING ?= signoff/pending
+SIGNOFF_LEVEL_RESULTS = $(SIGNOFF_OUT)/levels.txt
+SIGNOFF_OWN_RESULTS = $(SIGNOFF_OUT)/own.txt
+
+# Run the sign-off command on one level and keep its verdict line: $(1) level
+define signoff_level
+	@echo "signoff: running $(1), log in $(SIGNOFF_OUT)/$(1).log"
+	@set -o pipefail; \
+	status=0; \
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_CORES) 2>&1 \
+	  | tee $(SIGNOFF_OUT)/$(1).log || status=$$?; \
+	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log | tail -n 1); \
+	if [ "$$status" -ne 0 ] || [ -z "$$verdict" ]; then result=fail; else result=pass; fi; \
+	echo "signoff|$(1)|$$result|$${verdict:-no verdict, exit status $$status}" >> $(SIGNOFF_LEVEL_RESULTS)
+endef
+
+# Run one of the project's own checks: $(1) target, $(2) level, $(3) its
+# variables. A failure is open where the pending list has a row for it,
+# under the key TARGET-LEVEL.
+define signoff_own
+	@echo "signoff: running $(1) $(2), log in $(SIGNOFF_OUT)/own/$(1)_$(2).log"
+	@key=$(1)-$(2); \
+	if $(MAKE) --no-print-directory $(1) $(3) > $(SIGNOFF_OUT)/own/$(1)_$(2).log 2>&1; then \
+	  result=PASS; \
+	  if grep -qs "^$$key[[:space:]]" $(SIGNOFF_PENDING); then \
+	    echo "signoff: $(1) $(2) passes, so its row $$key can leave $(SIGNOFF_PENDING)"; \
+	  fi; \
+	else \
+	  tail -n 15 $(SIGNOFF_OUT)/own/$(1)_$(2).log; \
+	  if grep -qs "^$$key[[:space:]]" $(SIGNOFF_PENDING); then result=OPEN; else result=FAIL; fi; \
+	fi; \
+	echo "signoff: $(1) $(2) $$result"; \
+	echo "$(1)|$(2)|$$(echo $$result | tr A-Z a-z)|$$result" >> $(SIGNOFF_OWN_RESULTS)
+endef
+
+.PHONY: signoff signoff-checks signoff-summary
+
+# Build both levels to GDS, then judge them. The two sign-off runs take
+# hours and go one after the other, and the own checks follow.
+signoff: gds-bank views-bank-routed gds-top
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_LEVEL_RESULTS)
+	$(call signoff_level,tsn_bank)
+	$(call signoff_level,tsn_top)
+	@$(MAKE) --no-print-directory signoff-checks
+	@$(MAKE) --no-print-directory signoff-summary
+
+# Run the own checks on the final layouts, also alone after a sign-off run
+signoff-checks:
+	@rm -rf $(SIGNOFF_OUT)/own $(SIGNOFF_OWN_RESULTS)
+	@mkdir -p $(SIGNOFF_OUT)/own
+	$(call signoff_own,scan-shift,tsn_bank,SCAN_TOP=tsn_bank SCAN_NETLIST=$(BUILD)/tsn_bank/6_final.v)
+	$(call signoff_own,scan-shift,tsn_top,SCAN_TOP=tsn_top SCAN_NETLIST=$(BUILD)/tsn_top/6_final.v \
+	  SCAN_BLOCKS=$(BUILD)/tsn_bank/6_final.v)
+	$(call signoff_own,fourstate,tsn_top,)
+	$(call signoff_own,clock-slew,tsn_bank,LEVEL=tsn_bank)
+	$(call signoff_own,clock-slew,tsn_top,LEVEL=tsn_top)
+	$(call signoff_own,targets,tsn_bank,LEVEL=tsn_bank)
+	$(call signoff_own,targets,tsn_top,LEVEL=tsn_top)
+	$(call signoff_own,ir-drop,tsn_bank,LEVEL=tsn_bank)
+	$(call signoff_own,ir-drop,tsn_top,LEVEL=tsn_top)
+	$(call signoff_own,flat-timing,tsn_top,LEVEL=tsn_top)
+	$(call signoff_own,boundary-clock,tsn_top,LEVEL=tsn_top)
+
+# Print one row a check, and fail if any check failed or none ran
+signoff-summary:
+	@rows=$$(cat $(SIGNOFF_LEVEL_RESULTS) $(SIGNOFF_OWN_RESULTS) 2>/dev/null || true); \
+	if [ -z "$$rows" ]; then \
+	  echo "signoff: no results in $(SIGNOFF_OUT)"; \
+	  exit 1; \
+	fi; \
+	{ \
+	  printf '%-16s %-10s %s\n' Check Level Result; \
+	  while IFS='|' read -r check level result shown; do \
+	    printf '%-16s %-10s %s\n' "$$check" "$$level" "$$shown"; \
+	  done <<< "$$rows"; \
+	} | tee $(SIGNOFF_OUT)/summary.txt; \
+	failed=$$(grep -c '^[^|]*|[^|]*|fail|' <<< "$$rows" || true); \
+	if [ "$$failed" -ne 0 ]; then \
+	  echo "signoff: $$failed of $$(wc -l <<< "$$rows") checks failed"; \
+	  exit 1; \
+	fi; \
+	echo "signoff: no check failed"
