@@ -173,3 +173,13 @@ Faults found in later work are added here with the same columns.
      - Minor
      - Fixed. Each bank's two reset stages are a module of their own (``tsn_reset_stage``), which synthesis keeps as a separate instance, so every bank has its own pair of flops.
      - The top's synthesized netlist holds four ``tsn_reset_stage`` instances, and the bench's reset runs pass.
+   * - F-7
+     - Three bank ports are not registered next to their pins, as the bank's half-period port budgets assume. ``out_dready`` passes a NAND3, an OR3 and an AOI21 before it reaches ``u_scheduler.verdicts_held``, and ``rb_cmd_done`` and ``rb_rdata`` go to registers of the top's register port rather than to spine registers beside the bank. A path across the boundary can then need more than its two halves.
+     - Minor
+     - Open. The bank's port budgets still hold every such path to its half of the period at sign-off, and flat timing across both levels times the whole path. Registering the three ports would move the bank's interface by a cycle.
+     - Port budgets of the bank's sign-off run, and the flat timing check.
+   * - F-8
+     - The dispatcher holds operation starts three cycles apart, but the input stage already spaces segment starts and the bank spaces its own table reads. Its spacing therefore only delays a segment start that follows a slot command or a framing report, which the interface leaves free. No input sequence changes what reaches each bank or its order, so a control mutant that stops the dispatcher's spacing survives every testbench run.
+     - Minor
+     - Kept. The spacing costs at most two cycles after an inserted operation. A proof of the input stage and the dispatcher against the mutant (``make dispatcher-proof``) finds the two equal in every cycle without slot commands or framing errors, and with either allowed, bounded model checking finds only a start one or two cycles earlier.
+     - Mutant runs of the top's sign-off, which list the survivor, and ``make dispatcher-proof``.

@@ -71,7 +71,16 @@ The register port and scan lie at the west end, the segment bus over the western
 Power
 -----
 
-The top's grid ends in an M8 and M9 mesh, which is fed from VDD and VSS bumps. The bump positions are not chosen yet. They will be fixed with the first static IR-drop analysis of the routed top and listed by the top's power-grid script, and the chip's bump plan must then place its bumps there, because the IR-drop figures of both levels assume supplies fed at those points and nowhere else. Those figures cover the drop inside the block, 3% a rail in all, and leave out the drop above the bumps. M8 and M9 belong to the block's grid, so chip-level signals do not cross the block.
+The top's grid ends in an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch for each rail. It is fed from VDD and VSS bumps, which sit on every fourth crossing of their rail's M8 and M9 straps, 86.4 um apart both ways, with the VSS array offset by half that pitch from the VDD array. Your bump plan must place the bumps at these points, because the IR-drop figures of both levels assume supplies fed there and nowhere else.
+
+======  =====  ================================  ================================
+Rail    Bumps  x (um, from the die's origin)      y (um)
+======  =====  ================================  ================================
+VDD     27     8.28 + 86.4 i, i = 0 to 8          8.28, 94.68, 181.08
+VSS     24     48.28 + 86.4 i, i = 0 to 7         48.28, 134.68, 221.08
+======  =====  ================================  ================================
+
+``make supply-points`` derives these positions from the top's grid and checks them against the lists in ``signoff/tsn_top.power.toml``. The same command writes the points where the top's M7 straps land on each bank's M6 supply pins (416 a rail), into ``signoff/tsn_bank.power.toml``. The bank row steps by whole M7 strap pitches (10.8 um), so every bank is fed at the same points. The bank's drop is computed with its supplies fed only there, and the top's with its supplies fed only at the bumps, so the two figures add up to the drop from a bump to any cell. The specification gives 1.0% to the bank and 2.0% to the top, 3% a rail in all, which leaves out the drop above the bumps. M8 and M9 belong to the block's grid, so chip-level signals do not cross the block.
 
 Clocks and timing
 -----------------

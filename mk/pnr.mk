@@ -127,3 +127,18 @@ damaged-check:
 	else \
 	  echo "check_floorplan: the damaged bank failed as it must"; \
 	fi
+
+# Supply points of both levels' IR-drop runs, from the top's grid. The lists
+# in signoff/ must equal the ones written here; supply-points-update renews them.
+.PHONY: supply-points supply-points-update
+supply-points: floorplan-top
+	env ODB=$(TOP)/2_2_pdn.odb BANK_LEF=$(BANK)/tsn_bank.lef BANK_OUT=$(TOP)/tsn_bank.power.toml \
+	  TOP_OUT=$(TOP)/tsn_top.power.toml $(OPENROAD) flow/supply_points.tcl > $(TOP)/supply_points.log 2>&1
+	@grep '^supply_points: ' $(TOP)/supply_points.log
+	diff -u signoff/tsn_bank.power.toml $(TOP)/tsn_bank.power.toml
+	diff -u signoff/tsn_top.power.toml $(TOP)/tsn_top.power.toml
+
+supply-points-update: floorplan-top
+	env ODB=$(TOP)/2_2_pdn.odb BANK_LEF=$(BANK)/tsn_bank.lef BANK_OUT=signoff/tsn_bank.power.toml \
+	  TOP_OUT=signoff/tsn_top.power.toml $(OPENROAD) flow/supply_points.tcl > $(TOP)/supply_points.log 2>&1
+	@grep '^supply_points: ' $(TOP)/supply_points.log

@@ -41,7 +41,7 @@ endef
 
 # Build both levels to GDS, then judge them. The two sign-off runs take
 # hours and go one after the other, and the own checks follow.
-signoff: gds-bank views-bank-routed gds-top
+signoff: gds-bank views-bank-routed gds-top supply-points
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_LEVEL_RESULTS)
 	$(call signoff_level,tsn_bank)

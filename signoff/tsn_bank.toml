@@ -1,4 +1,4 @@
-include = "signoff/tsn_bank.limits.toml"
+include = ["signoff/tsn_bank.limits.toml", "signoff/tsn_bank.power.toml"]
 design = "designs/tsn_bank.json"
 
 [files]

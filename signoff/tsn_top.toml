@@ -1,4 +1,4 @@
-include = "signoff/tsn_top.limits.toml"
+include = ["signoff/tsn_top.limits.toml", "signoff/tsn_top.power.toml"]
 design = "designs/tsn_top.json"
 
 # The routed bank's views; CI, which places the bank alone, passes -D bank_views=build/tsn_bank
