@@ -5,17 +5,18 @@ BACKEND_THREADS := 8
 BACKEND_OPENROAD = openroad -no_init -threads $(BACKEND_THREADS) -exit
 BACKEND_COMMON = flow/platform.tcl flow/bank_views.tcl
 BANK_VIEWS_DIR = $(BANK)/views
+BANK_ROUTE_VIEWS_DIR = $(BANK)/views_route
 BANK_BACKEND = LEVEL=tsn_bank OUT_DIR=$(BANK) TOP_LAYER=M6 BANK_VIEWS=
-TOP_BACKEND = LEVEL=tsn_top OUT_DIR=$(TOP) TOP_LAYER=M7 BANK_VIEWS=$(BANK_VIEWS_DIR)
-TOP_BANK_VIEWS = $(BANK_VIEWS_DIR)/tsn_bank.lef $(BANK_VIEWS_DIR)/tsn_bank_slow.lib \
-  $(BANK_VIEWS_DIR)/tsn_bank_fast.lib $(BANK_VIEWS_DIR)/tsn_bank_insertion_slow.txt \
-  $(BANK_VIEWS_DIR)/tsn_bank_insertion_fast.txt
+TOP_BACKEND = LEVEL=tsn_top OUT_DIR=$(TOP) TOP_LAYER=M7 BANK_VIEWS=$(BANK_ROUTE_VIEWS_DIR)
+TOP_BANK_VIEWS = $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_slow.lib \
+  $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_fast.lib $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_insertion_slow.txt \
+  $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_insertion_fast.txt
 
-.PHONY: cts-bank route-bank repair-bank gds-bank views-bank-routed
-.PHONY: cts-top route-top repair-top gds-top
+.PHONY: route-bank repair-bank gds-bank views-bank-route views-bank-routed
+.PHONY: route-top repair-top gds-top
 
-# Stages from the clock tree to the GDS of one level: level, its folder, its
-# environment, extra inputs of every stage, extra inputs of the tree
+# Stages from the clock tree to detailed routing of one level: level, its
+# folder, its environment, extra inputs of every stage, extra inputs of the tree
 define backend_stages
 	$(STAGE) -s $(2)/4_cts.hash -o $(2)/4_cts.odb -l $(2)/4_cts.log \
 	  -i $(2)/3_place.odb flow/cts.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) $(5) -- \
@@ -29,6 +30,10 @@ define backend_stages
 	  -i $(2)/5_1_grt.odb flow/route.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
 	  env $(3) ROUTE_STEP=detailed $(BACKEND_OPENROAD) flow/route.tcl
 	@grep '^route: ' $(2)/5_route.log
+endef
+
+# The repair stage on the extracted routing: the same arguments
+define repair_stage
 	$(STAGE) -s $(2)/5_2_repair.hash -o $(2)/5_2_repair.odb -l $(2)/5_2_repair.log \
 	  -i $(2)/5_route.odb flow/repair.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
 	  env $(3) $(BACKEND_OPENROAD) flow/repair.tcl
@@ -39,15 +44,29 @@ endef
 route-bank: place-bank
 	$(call backend_stages,tsn_bank,$(BANK),$(BANK_BACKEND),,)
 
-gds-bank: route-bank
+repair-bank: route-bank
+	$(call repair_stage,tsn_bank,$(BANK),$(BANK_BACKEND),,)
+
+gds-bank: repair-bank
 	$(STAGE) -s $(BANK)/6_final.hash -o $(BANK)/6_final.odb -o $(BANK)/6_final.gds \
 	  -o $(BANK)/6_final.v -o $(BANK)/6_final.spef -l $(BANK)/6_final.log \
 	  -i $(BANK)/5_2_repair.odb flow/finish.tcl flow/platform.tcl -- \
 	  env $(BANK_BACKEND) PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(BANK)/6_final.log
 
-# The routed bank's views for the top, one corner a session, with its
-# insertion delay at its port registers
+# The routed bank's views, one corner a session, with its insertion delay at
+# its port registers. The top is built on the views of the bank as routed,
+# which come an hour before the repaired bank, and judged and handed off with
+# those of the final bank.
+views-bank-route: route-bank
+	$(foreach corner,slow fast typical, \
+	  $(STAGE) -s $(BANK_ROUTE_VIEWS_DIR)/views_$(corner).hash -o $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_$(corner).lib \
+	    -o $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_insertion_$(corner).txt -l $(BANK_ROUTE_VIEWS_DIR)/views_$(corner).log \
+	    -i $(BANK)/5_route.odb $(BANK)/5_route.spef flow/views.tcl constraints/tsn_bank.sdc flow/platform.tcl -- \
+	    env LEVEL=tsn_bank OUT_DIR=$(BANK) VIEWS_DIR=$(BANK_ROUTE_VIEWS_DIR) STAGE=5_route CORNER=$(corner) \
+	    SPEF=$(BANK)/5_route.spef $(OPENROAD) flow/views.tcl &&) true
+	@cat $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_insertion_*.txt
+
 views-bank-routed: gds-bank
 	$(foreach corner,slow fast typical, \
 	  $(STAGE) -s $(BANK_VIEWS_DIR)/views_$(corner).hash -o $(BANK_VIEWS_DIR)/tsn_bank_$(corner).lib \
@@ -58,12 +77,15 @@ views-bank-routed: gds-bank
 	@cat $(BANK_VIEWS_DIR)/tsn_bank_insertion_*.txt
 
 # The top's, on the routed bank's views
-route-top: place-top views-bank-routed
+route-top: place-top views-bank-route
 	$(call backend_stages,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/cts_banks.tcl)
 
-gds-top: route-top
+repair-top: route-top
+	$(call repair_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),)
+
+gds-top: repair-top
 	$(STAGE) -s $(TOP)/6_final.hash -o $(TOP)/6_final.odb -o $(TOP)/6_final.gds \
 	  -o $(TOP)/6_final.v -o $(TOP)/6_final.spef -l $(TOP)/6_final.log \
-	  -i $(TOP)/5_2_repair.odb $(BANK_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
+	  -i $(TOP)/5_2_repair.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
 	  env $(TOP_BACKEND) BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(TOP)/6_final.log
