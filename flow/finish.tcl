@@ -6,7 +6,7 @@ set level $::env(LEVEL)
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# Read the repaired level
+# Read the routed level
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -16,7 +16,7 @@ if {[info exists ::env(BANK_VIEWS)] && $::env(BANK_VIEWS) ne ""} {
   read_lef $::env(BANK_VIEWS)/tsn_bank.lef
   set block_gds $::env(BANK_GDS)
 }
-read_db $out_dir/5_2_repair.odb
+read_db $out_dir/5_route.odb
 set block [ord::get_db_block]
 
 # Fill every free site in the implant of its neighbours, then tie the new

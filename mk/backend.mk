@@ -1,4 +1,4 @@
-# Clock tree, routing, repair and GDS of both levels
+# Clock tree, routing and GDS of both levels
 
 # Routing results depend on the thread count, so it is fixed
 BACKEND_THREADS := 8
@@ -12,8 +12,8 @@ TOP_BANK_VIEWS = $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK_ROUTE_VIEWS_DIR)/ts
   $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_fast.lib $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_insertion_slow.txt \
   $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_insertion_fast.txt
 
-.PHONY: route-bank repair-bank gds-bank views-bank-route views-bank-routed
-.PHONY: route-top repair-top gds-top
+.PHONY: route-bank gds-bank views-bank-route views-bank-routed
+.PHONY: route-top gds-top
 
 # Stages from the clock tree to detailed routing of one level: level, its
 # folder, its environment, extra inputs of every stage, extra inputs of the tree
@@ -32,32 +32,21 @@ define backend_stages
 	@grep '^route: ' $(2)/5_route.log
 endef
 
-# The repair stage on the extracted routing: the same arguments
-define repair_stage
-	$(STAGE) -s $(2)/5_2_repair.hash -o $(2)/5_2_repair.odb -l $(2)/5_2_repair.log \
-	  -i $(2)/5_route.odb flow/repair.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
-	  env $(3) $(BACKEND_OPENROAD) flow/repair.tcl
-	@grep '^repair: ' $(2)/5_2_repair.log
-endef
 
-# The bank's clock tree, routing and repair
+# The bank's clock tree and routing
 route-bank: place-bank
 	$(call backend_stages,tsn_bank,$(BANK),$(BANK_BACKEND),,)
 
-repair-bank: route-bank
-	$(call repair_stage,tsn_bank,$(BANK),$(BANK_BACKEND),,)
-
-gds-bank: repair-bank
+gds-bank: route-bank
 	$(STAGE) -s $(BANK)/6_final.hash -o $(BANK)/6_final.odb -o $(BANK)/6_final.gds \
 	  -o $(BANK)/6_final.v -o $(BANK)/6_final.spef -l $(BANK)/6_final.log \
-	  -i $(BANK)/5_2_repair.odb flow/finish.tcl flow/platform.tcl -- \
+	  -i $(BANK)/5_route.odb flow/finish.tcl flow/platform.tcl -- \
 	  env $(BANK_BACKEND) PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(BANK)/6_final.log
 
 # The routed bank's views, one corner a session, with its insertion delay at
 # its port registers. The top is built on the views of the bank as routed,
-# which come an hour before the repaired bank, and judged and handed off with
-# those of the final bank.
+# and judged and handed off with those of the final bank, which has its fill.
 views-bank-route: route-bank
 	$(foreach corner,slow fast typical, \
 	  $(STAGE) -s $(BANK_ROUTE_VIEWS_DIR)/views_$(corner).hash -o $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_$(corner).lib \
@@ -80,12 +69,9 @@ views-bank-routed: gds-bank
 route-top: place-top views-bank-route
 	$(call backend_stages,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/cts_banks.tcl)
 
-repair-top: route-top
-	$(call repair_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),)
-
-gds-top: repair-top
+gds-top: route-top
 	$(STAGE) -s $(TOP)/6_final.hash -o $(TOP)/6_final.odb -o $(TOP)/6_final.gds \
 	  -o $(TOP)/6_final.v -o $(TOP)/6_final.spef -l $(TOP)/6_final.log \
-	  -i $(TOP)/5_2_repair.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
+	  -i $(TOP)/5_route.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
 	  env $(TOP_BACKEND) BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(TOP)/6_final.log

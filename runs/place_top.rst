@@ -62,6 +62,18 @@ Its netlist has 26,021 cells at synthesis. The worst path of T2 met this time, a
 crossing from ``policy_index`` (``reg_clk``) to ``u_reg_core.xfer_rdata``, bounded by the crossing's ``set_max_delay``,
 with 5.5 ps to spare. Global routing again overflows nowhere. The pictures below are from run T3.
 
+Bank row on the strap pitch
+---------------------------
+
+Run T4 places the top RTL in which every bank has its own reset stage, on the bank views of run R2's placement.
+The bank row now steps by whole M7 strap pitches (183.6 um, 17 pitches of 10.8 um), so that the top's straps land on
+every bank at the same points, which is where the bank's IR drop is computed. The channels between banks are 8.64 um
+(against at most 12 um) and the core is 726.3 x 224.6 um. Placement took 23 minutes at 6 threads::
+
+    place: 0.6 ps worst slack, 36097 cells, 7.2% SLVT
+
+Global routing overflows nowhere, with M2 at 22% and M6 at 20% of their tracks.
+
 Congestion
 ----------
 

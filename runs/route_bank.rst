@@ -160,3 +160,40 @@ Open items
   Clocks, routing, DRC and LVS were not reached.
 - The figures come from ``flow/cts.tcl`` and ``flow/route.tcl`` as they stood before two small later edits (a reworded
   comment, and a router option removed after the global step), so the next ``make gds-bank`` reruns those stages.
+
+Run R2
+------
+
+R2 is the same bank rebuilt from the committed scripts at 8 threads, with the synthesis, floorplan and placement
+of run E reproduced exactly (50,792 cells, +2.5 ps). The tree and global route gave the figures of R1 to within
+2 ps. Detailed routing took 40 minutes, and the extracted result is better than R1's::
+
+    route: 0 router violations
+    route: extracted: slow setup wns -2.8 tns -2.8, hold wns 5.7 tns 0.0 ps
+    route: extracted: fast setup wns 194.6 tns 0.0, hold wns 0.5 tns 0.0 ps
+    route: extracted: slow insertion delay 339.0 ps, registers from 291.5 to 365.4 ps, skew 73.9 ps
+    route: extracted: fast insertion delay 204.4 ps, registers from 181.0 to 224.0 ps, skew 43.0 ps
+
+A repair stage was then tried on the routed database. It read the extracted parasitics, repaired slew, setup with
+10 ps of margin and hold with 8 ps, and legalized the 703 new and 24 resized cells with every other cell locked. The
+detailed router does not take such a change as an increment: run on the database with only the touched nets' wires
+removed, its first pass reached 1.26 million markers at 60%, and it was stopped. Removing every signal wire and
+routing again on the kept guides closed the route with no marker in 45 minutes, but the new wires undid the repair::
+
+    repair: routed: slow setup wns -2.8 tns -2.8, hold wns 5.7 tns 0.0 ps
+    repair: routed: 25 slew, 0 capacitance violations
+    repair: final: slow setup wns -19.7 tns -73.9, hold wns 15.0 tns 0.0 ps
+    repair: final: 66 slew, 0 capacitance violations
+
+The repair stage was therefore taken out of the flow, and the final database is R2's detailed route with fill. A
+change after routing needs an ECO that keeps the other wires, which is the next work on this flow.
+
+The bank's insertion delay, as published with its views, is the mean clock arrival of the 681 registers next to its
+data ports on the extracted wires, without a clock driver at the pin:
+
+==========  ==================  =================================
+Corner      Insertion delay     Port registers from
+==========  ==================  =================================
+SS          298.1 ps            279.2 to 333.1 ps
+FF          186.1 ps            172.3 to 205.4 ps
+==========  ==================  =================================
