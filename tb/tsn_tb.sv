@@ -108,6 +108,14 @@ module tsn_tb;
     return int'($urandom % 100) < percent;
   endfunction
 
+  // Hold the design's assertions off until the first reset has reached its
+  // registers, because from a random start the state before it means nothing
+  initial begin
+    $assertoff(0, dut);
+    @(posedge core_rst_n);
+    $asserton(0, dut);
+  end
+
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
