@@ -75,3 +75,10 @@ gds-top: route-top
 	  -i $(TOP)/5_route.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
 	  env $(TOP_BACKEND) BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(TOP)/6_final.log
+
+# Pictures of the routed levels for the records
+.PHONY: pictures
+pictures: gds-bank gds-top
+	env OUT_DIR=$(BANK) WIDTH=800 PICTURE=$(BANK)/reports/6_final.png $(OPENROAD_PICTURE) flow/picture.tcl
+	env OUT_DIR=$(TOP) BANK_VIEWS=$(BANK_ROUTE_VIEWS_DIR) WIDTH=1200 PICTURE=$(TOP)/reports/6_final.png \
+	  $(OPENROAD_PICTURE) flow/picture.tcl
