@@ -19,6 +19,7 @@ T3     tsn_top   placement  +5.5     0.0        n/a     none      n/a    5,460.5
 R1     tsn_bank  route      -12.2    -12.2      -0.9    none      0      not read    Bank clock tree and routing
 T4     tsn_top   placement  +0.6     0.0        n/a     none      n/a    5,532.3     Top placement
 R2     tsn_bank  route      -2.8     -2.8       +0.5    none      0      7,143.1     Bank clock tree and routing
+R3     tsn_top   route      -135.9   -158,826.8 -17.6   none      0      6,448.2     Top clock tree and routing
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

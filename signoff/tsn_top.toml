@@ -1,6 +1,9 @@
 include = ["signoff/tsn_top.limits.toml", "signoff/tsn_top.power.toml"]
 design = "designs/tsn_top.json"
 
+# The top times four banks, so every tool gets three times its usual time
+patience = 3
+
 # The routed bank's views; CI, which places the bank alone, passes -D bank_views=build/tsn_bank
 [vars]
 bank_views = "build/tsn_bank/views"

@@ -2,54 +2,69 @@
 
 Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prevention ASIC. It takes TCP segments from the connection tracker as 64-bit descriptors with 256-bit payload beats, removes bytes that were already delivered, holds out-of-order data until the gap before it fills, and compares every retransmitted byte that overlaps buffered data. Each host's policy decides whether the old or the new copy stands, and every segment leaves for the inspection engine with a verdict descriptor. The block runs at 893 MHz in ASAP7, with four hardened flow banks of 256 slots each under one top, and 23 SRAM macros.
 
-<img src="runs/tsn_top_place.png" width="640" alt="Placed top level: the four banks across the south, the spine with the policy and staging macros along the north edge">
+<img src="runs/tsn_bank_route.png" width="480" alt="Routed flow bank: the five SRAM macros along the south edge, the logic band and the port edge to the north">
 
-The picture is the placement density of the top level (run T3 of the Top placement record in runs/). The design is **not signed off**: both levels are placed at full size and the bank has a first routed layout, but closure, the top's clock tree and routing, and the sign-off runs are still to come.
+The picture is the routed flow bank (run R2 of the record Bank clock tree and routing in runs/). The design is **not signed off**. Both levels are routed at full size and have a GDS. The bank's whole sign-off run (excerpt in runs/signoff_tsn_bank.txt) gives SIGNOFF OPEN: 25 checks pass, and setup (2.8 ps short on one path) and slew (25 pins over 150 ps) are the open items. The top is routed with a clock tree that is far from its targets (record Top clock tree and routing, run R3). Its sign-off run passes 22 checks, among them the bench on its netlists, equivalence, crossings, routing and DRC, and fails on setup, hold, slew, the clock checks, IR drop, one short and the bank's abstract, all listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, made on commit 541c415 of this repository (its clean CI run reproduced the bank's placement and the bench figures exactly, and the top was placed again from it with the same result). Placement figures use ideal clocks at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, and rest on the typical-only fakeram views, so they are estimates.
+Figures come from the runs named in the last column, built from the scripts of commit 35053c1 (bank) and 7552c8a (top). Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
 | Target | Limit | Bank | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +2.5 ps placed | +5.5 ps placed | Bank placement run E, Top placement run T3 (runs/) |
-| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | -0.9 ps at FF, first route | not measured | Bank clock tree and routing run R1 |
-| Max transition | 150 ps (110 ps after the ECO, and on clock trees) | 0 violations placed | 0 violations placed | same runs |
-| Segment and release bus budgets | 504 ps in, 448 ps out | constrained, not signed off | constrained, not signed off | constraints/tsn_top.sdc |
-| Register-port pins | 5 ns in and out | n/a | constrained, not signed off | constraints/tsn_top.sdc |
-| SLVT share | at most 25% of cells | 6.7% | 4.6% | same runs |
-| Partition utilization | 53% (routed) | 55.1% placed | n/a | Bank placement run E |
-| Channels between banks | at most 12 um | n/a | 10.08 um | Top placement |
-| Routing layers | bank M6, top M7, M8/M9 power | set in the flow | set in the flow | mk/pnr.mk |
-| Static IR drop | 3% a rail (bank 1.0%, top 2.0%) | not measured | not measured | needs routing |
-| Hold buffers after the ECO | under 10% of cell area | not measured | not measured | needs the ECO |
-| Cells (estimate) | bank about 22,000, top about 15,000, about 103,000 placed | 47,987 synthesized, 50,792 placed | 26,021 synthesized, 35,423 placed | Bank placement, Top placement, Synthesis and the compare width |
-| SRAM macros | 23 | 5 | 3 | the RTL |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | -2.8 ps, 1 of 13,642 endpoints | -135.9 ps, 2,104 of 17,888 endpoints | sign-off runs of R2 and R3 |
+| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +0.5 ps | -7.4 ps at SS, -7.3 ps at FF | same |
+| Max transition | 150 ps (110 ps after the ECO) | 25 pins over, worst 201.1 ps | 415 pins over, worst 347.7 ps | same |
+| Clock-tree transition, every pin, corner and mode | 110 ps | 86.9 ps | 204.1 ps, 43 pins over at SS | `make clock-slew` |
+| Register clock pins at TT (sign-off) | 60 ps | 46.7 ps | 196.8 ps | sign-off clocks check |
+| Port-register skew (sign-off) | 56 ps of the mean | 32.9 ps at SS | 70.1 ps at SS | same |
+| Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank pins 2.2 to 35.3 ps off their target, register pairs up to 145 ps apart | `make boundary-clock` |
+| SLVT share | at most 25% of cells | 7.4% | 9.1% | `make targets` |
+| Partition utilization (routed) | 53% | 57.2% | n/a | `make targets` |
+| Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
+| Hold buffers | under 10% of cell area after the ECO | 2.5% (base) | -7.4 ps at SS, -7.3 ps at FFBUF | `make targets` |
+| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | 0.53% VDD, 0.49% VSS | 1.54% (2.27% with the bank), own check; sign-off reads 5.82%, see Open | sign-off ir check |
+| Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
+| DRC and LVS | clean | pass (LVS traces metal to the cells' pins, ASAP7 has no deck) | DRC pass (336 of 1,679 windows), one short | sign-off drc, lvs |
+| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,511 routed | 25,960 synthesized, 43,419 routed | sign-off size, `make targets` |
+| Power at TT, workload | none | 44.3 mW | 209.1 mW | sign-off power |
 | In-order beat rate | at least 99.5% | | 100% | bench run test=workload |
 | Minimum-size segment rate | at least 99.5% | | 100% | bench run test=workload |
 | In-order latency | at most 12 cycles | | 11 cycles | bench run test=workload |
+| Coverage | 90% of lines and branches | | lines 100%, branches 99.6% | sign-off coverage (CI) |
+| Mutants | 85% of 30, 70% of 20 in control | | 30 of 30, 19 of 20 | sign-off mutants (CI) |
 
-Both levels synthesize to about twice their planned size (placed total about 238,600 cells against about 103,000). The bank's largest parts are the allocator's free-run search, the two byte funnels and the overlap and decision logic; the top's are the registered handshakes of the spine. The compare width `CMP_BYTES` is 32: at 16 the bank synthesized to 48,644 cells against 47,992 at 32, so 32 is the nearer to the plan.
+Both levels are about twice their planned size (about 238,000 cells placed in all, against about 103,000). The bank's largest parts are the allocator's free-run search, the two byte funnels and the overlap and decision logic, and the top's are the registered handshakes of the spine. The compare width `CMP_BYTES` is 32, because at 16 the bank synthesized to more cells.
+
+## RTL freeze
+
+The RTL is frozen at commit b1c7f9c, in which each bank got a reset stage of its own. From then on an RTL change needs a reason from a report, a review or a failing test. Coverage runs in CI on every landing.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, integration notes and review table (doc/).
-- The Murphi message and pipeline models pass, and each of their nine broken variants fails (`make model`; the Protocol models page of doc/).
-- RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL (`signoff run signoff/tsn_top.toml --only lock,design,bench,coverage,mutants`): lines 100%, branches 99.6%, mutants 30 of 30 and 19 of 20 in control logic caught.
-- Constraints of both modes at both levels, synthesis, scan insertion and stitching, floorplan, power grid and placement of both levels, with `signoff --early` giving SIGNOFF PARTIAL and nothing failing.
-- The project's own four-state reset check, scan shift check and floorplan check, each seen to fail on a broken copy.
+- Specification, interface, integration notes (with the bump plan and the bank's published insertion delay) and the design review table (doc/).
+- The Murphi message and pipeline models pass, and each of their nine broken variants fails (`make model`).
+- RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL and on the bank's synthesized and final netlists from three random starts and from all ones.
+- Both levels from synthesis to GDS with the project's own stage scripts: scan stitching by location, floorplan, power grid to M9, placement, clock trees with the SRAMs hung early and the bank pins hung early by the bank's insertion delay, global and detailed routing, fill and stream.
+- The bank's sign-off run: every check passes but setup and slew, which stand in `signoff/pending`.
+- The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, and the dispatcher spacing proof.
 
 Open:
-- The bank has a first clock tree (84.9 ps slowest clock pin at SS), routing with no router violation and a GDS, but misses setup by 12.2 ps at SS, hold by 0.9 ps at FF and the 150 ps slew limit on 34 pins (record Bank clock tree and routing, run R1). The top has no clock tree or routing yet, no whole `signoff` run has finished at either level, and the hand-off views are not built.
-- Cell counts far above the plan's estimates (above).
-- The ECO revision.
-- One control mutant survives: start spacing in the dispatcher (`rtl/top/tsn_dispatcher.sv`, `since_start`). The bank spaces its own table reads and the input stage spaces starts at the pins, so the dispatcher's spacing appears to be redundant, and no test has shown a difference at the outputs. It is to be resolved before RTL freeze.
-- The four bank reset stages of the top are merged by synthesis into one flop that drives all four banks.
+- The bank misses setup by 2.8 ps at SS on one table-loop path, 25 data pins are over the 150 ps slew limit, and its routed utilization is 57.2% against 53%. A repair stage after routing made the bank worse, because the router then routed every wire again (record Bank clock tree and routing), so the flow needs an ECO route that keeps the other wires. An outline of 174.96 x 150.39 um (26,312 um²) would give 53% with the bank's routed cells.
+- The top's clock tree: the gated tree of the release pins has nets of up to 327 ps of transition, register skew is about 130 ps, and the release returns' clock gates leave about 1,900 endpoints short of setup (record Top clock tree and routing).
+- The top's layout was made with the placed bank's abstract, whose obstructions differ from the routed bank's (sign-off macros check), and one short from VSS into banks 0 to 2 is not yet located.
+- Sign-off's IR check at the top puts each bank's current at the middle of each of its M6 supply pins, so it counts the bank's own straps again and reads 5.82% (VDD) and 6.05% (VSS). This stands as a tool row in the pending list. The project's own check, which feeds each bank at the top's M7 landings as the plan splits the drop, gives 1.54% at the top and 2.27% in all.
+- Flat timing misses hold by 14.9 ps on bank 3's ports at FF with 10 ps of uncertainty, and the far banks' clock pins arrive 23 and 35 ps later than the tree's estimate.
+- The top's hand-off views have not been written from the routed top, and `make signoff` has not been run end to end from a clean checkout.
+- The bank boundary can be balanced only on the mean: the bank's port registers spread over 33 ps at FF, against a 10 ps limit between a spine register and the bank port register that it feeds.
+- Three bank ports are not registered next to their pins (review finding F-7).
+- One control mutant survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
+- The ECO revision and its sign-off configuration.
 
 ## Tools
 
-The build needs these tools on PATH, as the machine image provides them: `signoff` (the sign-off command, which judges every level), Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, and `rumur` for the protocol models (Debian package `rumur`, only for `make model`). The ASAP7 platform files are read where the installed flow keeps them (`$FLOW_HOME/platforms/asap7`), and nothing of them is copied here.
+The build needs these tools on PATH, as the machine image provides them: `signoff` (the sign-off command, which judges every level), Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, SymbiYosys with z3 for `make dispatcher-proof`, and `rumur` for the protocol models (Debian package `rumur`, only for `make model`). The ASAP7 platform files are read where the installed flow keeps them (`$FLOW_HOME/platforms/asap7`), and nothing of them is copied here.
 
 ## Use
 
@@ -58,11 +73,17 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make test` | The checks that CI runs (`.ci/run` calls it) |
 | `make synth` | Synthesis of both levels into `build/tsn_bank` and `build/tsn_top` |
 | `make place-bank`, `make place-top` | Floorplan, power grid and placement, with a timing report at SS |
+| `make gds-bank`, `make gds-top` | Clock tree, routing, fill and GDS of a level |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and the pin order of both levels |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff` on each level and the own checks, with a table of results |
 | `make check-floorplan` | Holds the placed bank to the floorplan and scan targets, and shows that a damaged copy fails |
-| `make model` | Model-checks the protocol (outside CI) |
+| `make clock-slew`, `make targets`, `make ir-drop` | Clock-tree slew, routed targets and IR drop of a level (`LEVEL=tsn_bank` or `tsn_top`) |
+| `make flat-timing`, `make boundary-clock` | Timing of both netlists in one session, and the clock across the bank boundary |
 | `make fourstate`, `make scan-shift` | The four-state reset check and the scan shift check |
+| `make supply-points` | Derives the bumps and the bank's landing points from the top's grid and compares them with `signoff/` |
+| `make model`, `make dispatcher-proof` | Protocol model checks and the dispatcher spacing proof (outside CI) |
 
-Each stage saves a database in `build/<level>/` and is redone only when the content of its inputs changes. `build` may be a link to a cache folder.
+Each stage saves a database in `build/<level>/` and is redone only when the content of its inputs changes. `build` may be a link to a cache folder. The routing stages run at a fixed 8 threads, because their results depend on the thread count.
 
 ## Layout of the repository
 
@@ -71,10 +92,11 @@ Each stage saves a database in `build/<level>/` and is redone only when the cont
 | rtl/ | SystemVerilog of both levels, the shared package and the wrappers |
 | models/ | Behavioural model of the staging macro, whose kit file is an empty stub |
 | tb/ | Reference model and self-checking testbench |
-| tests/ | The project's own checks and their inputs |
+| tests/ | The four-state, scan and formal checks and their inputs |
+| checks/ | The own checks on the final layouts |
 | model/ | Murphi models of the protocol and the table loop |
 | constraints/ | SDC of both levels, both modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| signoff/ | Sign-off configurations and the specification's limits |
+| signoff/ | Sign-off configurations, the specification's limits, the supply points and the pending list |
 | doc/ | Specification, interface, integration notes, design review, models |
-| runs/ | Records of the runs that decided something, with pictures |
+| runs/ | Records of the runs that decided something, with pictures and sign-off excerpts |
