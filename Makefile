@@ -8,7 +8,7 @@ THREADS ?= 4
 help:
 	@echo "make test      the checks that CI runs"
 	@echo "make model     protocol model checks"
-	@echo "make signoff   every level to GDS, then sign-off and the own checks"
+	@echo "make signoff   every level to GDS, then sign-off and the own checks (make -j2 overlaps them)"
 	@echo "make gds-bank, make gds-top   one level to GDS"
 	@echo "make handoff   the hand-off views of both levels"
 	@echo "make dispatcher-proof   the proof behind the surviving dispatcher mutant"

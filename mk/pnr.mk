@@ -20,12 +20,16 @@ BANK_CHECK := UTILIZATION=53 UTIL_TOLERANCE=3 MACRO_HALO=2.16 PIN_LAYERS="M3 M5"
 # Top settings, by stage. The staging channel holds the release registers
 # between the two staging macros. The top has no utilization target. The M7
 # strap pitch is shared by the grid and the bank row, which steps by whole
-# pitches.
+# pitches. The top is laid out on the routed bank's abstract and slow
+# timing view, the abstract that the bank's GDS is judged against. A clock
+# gate feeds at most CLONE_GROUP registers after placement.
 TOP_M7_PITCH := 10.8
-TOP_VIEWS := EXTRA_LEFS=$(BANK)/tsn_bank.lef EXTRA_LIBS=$(BANK)/tsn_bank_slow.lib
+TOP_BANK_LEF := $(BANK)/views_route/tsn_bank.lef
+TOP_BANK_LIB := $(BANK)/views_route/tsn_bank_slow.lib
+TOP_VIEWS := EXTRA_LEFS=$(TOP_BANK_LEF) EXTRA_LIBS=$(TOP_BANK_LIB)
 TOP_FLOORPLAN := CORE_MARGIN=1.08 MACRO_HALO=2.16 BANK_CHANNEL=8.0 M7_STRAP_PITCH=$(TOP_M7_PITCH) SPINE_HEIGHT=85 \
   POLICY_GAP=10.8 STAGING_CHANNEL=21.6
-TOP_PLACE := PLACE_DENSITY=0.62 SCAN_CHAINS="core_clk 3 reg_clk 1" GLOBAL_ROUTE=1
+TOP_PLACE := PLACE_DENSITY=0.62 SCAN_CHAINS="core_clk 3 reg_clk 1" GLOBAL_ROUTE=1 CLONE_GROUP=40
 TOP_CHECK := UTILIZATION= UTIL_TOLERANCE= MACRO_HALO=2.16 PIN_LAYERS="M5 M7" \
   SCAN_CHAIN_COUNT=4 BLOCK_CHAIN_COUNT=16
 
@@ -57,9 +61,9 @@ place-bank-ci: floorplan-bank
 	  env LEVEL=tsn_bank OUT_DIR=$(BANK) EXTRA_LEFS= EXTRA_LIBS= PLACE_STOP=global $(BANK_PLACE) \
 	  $(OPENROAD) flow/place.tcl
 
-# One corner a session; the abstract comes with the slow one. The top is
-# placed against these views of the placed bank, and its clock tree and
-# routing use the routed bank's views.
+# One corner a session; the abstract comes with the slow one. These views of
+# the placed bank serve the top's early checks; the top's layout uses the
+# routed bank's views.
 views-bank: place-bank
 	$(foreach corner,slow fast typical, \
 	  $(STAGE) -s $(BANK)/views_$(corner).hash -o $(BANK)/tsn_bank_$(corner).lib \
@@ -68,20 +72,20 @@ views-bank: place-bank
 	    env LEVEL=tsn_bank OUT_DIR=$(BANK) VIEWS_DIR=$(BANK) STAGE=3_place CORNER=$(corner) \
 	    $(OPENROAD) flow/views.tcl &&) true
 
-floorplan-top: synth-top views-bank
+floorplan-top: synth-top views-bank-route
 	$(STAGE) -s $(TOP)/2_1_floorplan.hash -o $(TOP)/2_1_floorplan.odb -l $(TOP)/2_1_floorplan.log \
-	  -i $(TOP)/1_synth.v $(BANK)/tsn_bank.lef $(BANK)/tsn_bank_slow.lib flow/floorplan_top.tcl $(PNR_COMMON) -- \
+	  -i $(TOP)/1_synth.v $(TOP_BANK_LEF) $(TOP_BANK_LIB) flow/floorplan_top.tcl $(PNR_COMMON) -- \
 	  env LEVEL=tsn_top OUT_DIR=$(TOP) NETLIST=$(TOP)/1_synth.v $(TOP_VIEWS) $(TOP_FLOORPLAN) \
 	  $(OPENROAD) flow/floorplan_top.tcl
 	$(STAGE) -s $(TOP)/2_2_pdn.hash -o $(TOP)/2_2_pdn.odb -l $(TOP)/2_2_pdn.log \
-	  -i $(TOP)/2_1_floorplan.odb $(BANK)/tsn_bank.lef flow/pdn_top.tcl flow/platform.tcl -- \
+	  -i $(TOP)/2_1_floorplan.odb $(TOP_BANK_LEF) flow/pdn_top.tcl flow/platform.tcl -- \
 	  env OUT_DIR=$(TOP) $(TOP_VIEWS) M7_STRAP_PITCH=$(TOP_M7_PITCH) $(OPENROAD) flow/pdn_top.tcl
 
 place-top: floorplan-top
 	$(STAGE) -s $(TOP)/3_place.hash -o $(TOP)/3_place.odb -l $(TOP)/3_place.log \
-	  -i $(TOP)/2_2_pdn.odb $(BANK)/tsn_bank.lef $(BANK)/tsn_bank_slow.lib flow/place.tcl \
-	    constraints/tsn_top.sdc $(PNR_COMMON) -- \
-	  env LEVEL=tsn_top OUT_DIR=$(TOP) $(TOP_VIEWS) $(TOP_PLACE) $(OPENROAD_PICTURE) flow/place.tcl
+	  -i $(TOP)/2_2_pdn.odb $(TOP_BANK_LEF) $(TOP_BANK_LIB) flow/place.tcl flow/place_top.tcl \
+	    flow/clone_gates.tcl constraints/tsn_top.sdc $(PNR_COMMON) -- \
+	  env LEVEL=tsn_top OUT_DIR=$(TOP) $(TOP_VIEWS) $(TOP_PLACE) $(OPENROAD_PICTURE) flow/place_top.tcl
 	@cat $(TOP)/reports/3_place_summary.txt
 
 # Hold the placed levels to the floorplan and scan targets
@@ -132,13 +136,13 @@ damaged-check:
 # in signoff/ must equal the ones written here; supply-points-update renews them.
 .PHONY: supply-points supply-points-update
 supply-points: floorplan-top
-	env ODB=$(TOP)/2_2_pdn.odb BANK_LEF=$(BANK)/tsn_bank.lef BANK_OUT=$(TOP)/tsn_bank.power.toml \
+	env ODB=$(TOP)/2_2_pdn.odb BANK_LEF=$(TOP_BANK_LEF) BANK_OUT=$(TOP)/tsn_bank.power.toml \
 	  TOP_OUT=$(TOP)/tsn_top.power.toml $(OPENROAD) flow/supply_points.tcl > $(TOP)/supply_points.log 2>&1
 	@grep '^supply_points: ' $(TOP)/supply_points.log
 	diff -u signoff/tsn_bank.power.toml $(TOP)/tsn_bank.power.toml
 	diff -u signoff/tsn_top.power.toml $(TOP)/tsn_top.power.toml
 
 supply-points-update: floorplan-top
-	env ODB=$(TOP)/2_2_pdn.odb BANK_LEF=$(BANK)/tsn_bank.lef BANK_OUT=signoff/tsn_bank.power.toml \
+	env ODB=$(TOP)/2_2_pdn.odb BANK_LEF=$(TOP_BANK_LEF) BANK_OUT=signoff/tsn_bank.power.toml \
 	  TOP_OUT=signoff/tsn_top.power.toml $(OPENROAD) flow/supply_points.tcl > $(TOP)/supply_points.log 2>&1
 	@grep '^supply_points: ' $(TOP)/supply_points.log

@@ -6,8 +6,11 @@ SIGNOFF_PENDING ?= signoff/pending
 SIGNOFF_LEVEL_RESULTS = $(SIGNOFF_OUT)/levels.txt
 SIGNOFF_OWN_RESULTS = $(SIGNOFF_OUT)/own.txt
 
-# Run the sign-off command on one level and keep its verdict line: $(1) level
+# Run the sign-off command on one level and keep its verdict line in a file
+# of its own: $(1) level
 define signoff_level
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/level_$(1).txt
 	@echo "signoff: running $(1), log in $(SIGNOFF_OUT)/$(1).log"
 	@set -o pipefail; \
 	status=0; \
@@ -15,7 +18,7 @@ define signoff_level
 	  | tee $(SIGNOFF_OUT)/$(1).log || status=$$?; \
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log | tail -n 1); \
 	if [ "$$status" -ne 0 ] || [ -z "$$verdict" ]; then result=fail; else result=pass; fi; \
-	echo "signoff|$(1)|$$result|$${verdict:-no verdict, exit status $$status}" >> $(SIGNOFF_LEVEL_RESULTS)
+	echo "signoff|$(1)|$$result|$${verdict:-no verdict, exit status $$status}" > $(SIGNOFF_OUT)/level_$(1).txt
 endef
 
 # Run one of the project's own checks: $(1) target, $(2) level, $(3) its
@@ -37,17 +40,21 @@ define signoff_own
 	echo "$(1)|$(2)|$$(echo $$result | tr A-Z a-z)|$$result" >> $(SIGNOFF_OWN_RESULTS)
 endef
 
-.PHONY: signoff signoff-checks signoff-summary
+.PHONY: signoff signoff-bank signoff-top signoff-checks signoff-summary
 
-# Build both levels to GDS, then judge them. The two sign-off runs take
-# hours and go one after the other, and the own checks follow.
-signoff: gds-bank views-bank-routed gds-top supply-points
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_LEVEL_RESULTS)
-	$(call signoff_level,tsn_bank)
-	$(call signoff_level,tsn_top)
+# Build both levels to GDS, then judge them. Each level's sign-off run waits
+# only for its own layout, so with make -j2 the bank's run goes beside the
+# top's flow. The own checks follow both.
+signoff: signoff-bank signoff-top
+	@cat $(SIGNOFF_OUT)/level_tsn_bank.txt $(SIGNOFF_OUT)/level_tsn_top.txt > $(SIGNOFF_LEVEL_RESULTS)
 	@$(MAKE) --no-print-directory signoff-checks
 	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-bank: gds-bank views-bank-routed supply-points
+	$(call signoff_level,tsn_bank)
+
+signoff-top: gds-top views-bank-routed supply-points
+	$(call signoff_level,tsn_top)
 
 # Run the own checks on the final layouts, also alone after a sign-off run
 signoff-checks:
