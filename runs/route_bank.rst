@@ -197,3 +197,34 @@ Corner      Insertion delay     Port registers from
 SS          298.1 ps            279.2 to 333.1 ps
 FF          186.1 ps            172.3 to 205.4 ps
 ==========  ==================  =================================
+
+Run R5
+------
+
+R5 is the bank rebuilt by ``make gds-bank views-bank-routed views-bank-route`` in a fresh clone with an empty build
+folder, from the scripts of commit 711c787, whose bank stages are those of R2. Synthesis and the tree came out as
+before (the tree's figures equal R1's and R2's to the tenth of a picosecond), but global and detailed routing gave
+R1's figures, not R2's: global routing -30.4 ps after repair, and on the extracted wires::
+
+    route: 0 router violations
+    route: extracted: slow setup wns -12.2 tns -12.2, hold wns 5.0 tns 0.0 ps
+    route: extracted: fast setup wns 192.0 tns 0.0, hold wns -0.9 tns -0.9 ps
+    route: extracted: slow insertion delay 338.4 ps, registers from 289.1 to 369.8 ps, skew 80.7 ps
+    route: extracted: fast insertion delay 204.4 ps, registers from 178.5 to 228.9 ps, skew 50.4 ps
+    route: extracted: clock pin slew slow 84.9 ps at clkbuf_0_core_clk/A, within the limit
+
+The databases written by the placement stage differ byte for byte between the two builds although their figures are
+equal, so the stage hashes differ from there on. Why R2's routing came out 9.4 ps better was not found; the stages
+are therefore not taken to repeat exactly, and R5, as built by ``make`` from a clean checkout, is the bank that the
+top and the sign-off use from now on. The whole bank took one hour at 8 threads (placement 6 minutes, tree 5, global
+route 4, detailed route 36).
+
+Its published insertion delay at the port registers:
+
+==========  ==================  =================================
+Corner      Insertion delay     Port registers from
+==========  ==================  =================================
+SS          298.0 ps            276.6 to 331.7 ps
+TT          227.4 ps
+FF          186.5 ps            170.8 to 204.6 ps
+==========  ==================  =================================

@@ -115,3 +115,86 @@ Not checked
 
 The short was not located in the layout. The top's hand-off views were not written from this database, and
 ``make signoff`` was not run end to end from a clean checkout.
+
+Run R4
+------
+
+R4 is the top built again from its floorplan with two changes, on the same bank (R2's routed views):
+
+- The floorplan, grid and placement read the routed bank's abstract and slow view (``views_route/``), the abstract
+  that the bank's GDS is judged against. The placed bank's abstract had left the bank's lowest micron open to the
+  top's wires.
+- After placement, each clock gate with more than 40 registers is split by location into groups of at most 40, each
+  with its own copy of the gate at the group's centre, on the same clock, enable and test-enable nets
+  (``flow/clone_gates.tcl``). This added 176 gates to the 34 of synthesis. The gated trees under the copies are short,
+  so the gates no longer need to clock 115 to 195 ps ahead of their registers, which is what their enable paths had
+  lost at the clock-gating check.
+
+===================  ===========  =============  ==========  ==========  ==========  ==================
+Stage                Setup SS/ps  TNS SS/ps      Hold SS/ps  Hold FF/ps  Setup FF    Clock pin slew SS
+===================  ===========  =============  ==========  ==========  ==========  ==================
+Placement, cloned    +4.9         0.0            n/a         n/a         n/a         --
+Tree, unrepaired     -173.7       -50,870.2      -78.6       -62.8       +190.1      --
+Tree, repaired       -16.6        -154.3         +4.6        -5.6        +214.5      141.1 ps
+Global route         -116.3       -53,957.3      -25.6       -32.2       +219.1      196.3 ps
+Global, repaired     -74.5        -20,252.2      -27.9       -32.6       +229.2      190.2 ps
+Detailed, extracted  -101.7       -25,314.0      -54.6       -44.5       +250.4      184.6 ps
+===================  ===========  =============  ==========  ==========  ==========  ==================
+
+Against R3 the tree stage gained 83 ps of setup (-99.5 to -16.6 ps) and the extracted route 34 ps, with a sixth
+of the negative slack. Global routing still overflows nowhere. Detailed routing took 80 minutes and left no marker::
+
+    route: 0 router violations
+    route: extracted: slow setup wns -101.7 tns -25314.0, hold wns -54.6 tns -232.9 ps
+    route: extracted: fast setup wns 250.4 tns 0.0, hold wns -44.5 tns -801.2 ps
+    route: extracted: slow insertion delay 670.8 ps, registers from 595.0 to 736.2 ps, skew 141.2 ps
+    route: extracted: fast insertion delay 396.9 ps, registers from 348.1 to 431.2 ps, skew 83.1 ps
+    route: extracted: clock pin slew slow 184.6 ps at clkbuf_leaf_20_core_clk/A, over the limit
+
+What is left, read from the extracted paths:
+
+- The tree that feeds the 210 gates is now the weak part. One of its nets, from the ``BUFx24``
+  ``clkbuf_2_2__f_core_clk`` at (473, 157) um, runs to five leaf buffers up to 125 um away, and the far ones see up
+  to 185 ps of transition; behind them the gates of the release returns clock up to 90 ps after the gates of the
+  release pins (``clkbuf_leaf_36_core_clk`` alone takes 74 ps at FF). The tree builder's own clustering at the gate
+  level needs a tighter diameter, which is a change to the common tree script and so to the bank's stages too.
+- The hold misses are scan-in paths between neighbours of a chain that sit under different gated trees, such as
+  ``rel_desc[41]`` (release pins' gate) to ``u_release.data[47]/SI`` (a return's gate), -44.3 ps at FF. Global-route
+  hold repair stopped short of them (RSZ-0064), and nothing after routing repairs them: the ECO stage will.
+
+Sign-off of R4
+--------------
+
+The first whole run on R4 failed only on two pending rows under which nothing failed any more: the VSS short of R3
+and the abstract mismatch are gone, because the layout now uses the routed bank's abstract. The rows were removed,
+the others were given R4's figures, and the run was repeated whole with ``--record`` (excerpt in
+``signoff_tsn_top.txt``). Against R3:
+
+=====================  ===============================================  ===============================================
+Check                  R3                                               R4
+=====================  ===============================================  ===============================================
+setup                  -135.9 ps at SS, 2,104 endpoints                 -101.7 ps at SS, 873 endpoints
+hold                   -7.4 ps at SS, -7.3 ps at FF                     -54.6 ps at SS, -44.5 ps at FF
+slew                   415 pins at SS, worst 347.7 ps                   430 pins at SS, worst 354.5 ps at FF
+clocks                 register pins 196.8 ps at TT, port skew 70.1 ps  register pins 103.2 ps at TT, port skew 75.8 ps
+lvs                    one short, VSS into banks 0 to 2                 pass
+macros                 abstract differs                                 pass
+ir                     5.82% VDD, 6.05% VSS (tool row)                  5.82% VDD, 6.08% VSS (tool row)
+=====================  ===============================================  ===============================================
+
+The project's own checks on R4, run by ``make signoff-checks`` in the working build (whose bank is run R2):
+
+=====================  ===================================================================================
+Check                  Result
+=====================  ===================================================================================
+clock-slew             FAIL, 184.6 ps at SS on ``clkbuf_leaf_20_core_clk/A``, 14 pins over 110 ps
+targets                PASS, channels 8.64 um, SLVT 9.0%, hold buffers 4.8%, 42,424 cells of 6,429.9 um2
+ir-drop                PASS, top 1.60% VDD and 1.54% VSS, bank 0.72%, 2.27% in all
+flat-timing            FAIL, setup -101.7 ps, hold -54.6 ps at SS and -44.5 ps at FF, shift hold -17.2 ps at FF,
+                       bank 1's ports -27.9 ps at FF with 10 ps of uncertainty
+boundary-clock         FAIL, bank pins at 221.6 to 255.4 ps at FF against 224.0 ps, pairs up to 120.3 ps apart
+scan-shift             PASS, the bank alone and the top with the four banks
+fourstate              PASS
+=====================  ===================================================================================
+
+Equivalence, the RTL check, crossings and the bench on the final netlist pass with the cloned gates.

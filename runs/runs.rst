@@ -20,6 +20,11 @@ R1     tsn_bank  route      -12.2    -12.2      -0.9    none      0      not rea
 T4     tsn_top   placement  +0.6     0.0        n/a     none      n/a    5,532.3     Top placement
 R2     tsn_bank  route      -2.8     -2.8       +0.5    none      0      7,143.1     Bank clock tree and routing
 R3     tsn_top   route      -135.9   -158,826.8 -17.6   none      0      6,448.2     Top clock tree and routing
+R4     tsn_top   route      -101.7   -25,314.0  -54.6   none      0      6,429.9     Top clock tree and routing
+R5     tsn_bank  route      -12.2    -12.2      -0.9    none      0      7,145.5     Bank clock tree and routing
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
+
+Hold is the worse of SS and FF on the extracted wires. R5 was built by ``make`` in a fresh clone with an empty build
+folder; R4 sits on R2's bank.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.
