@@ -198,3 +198,7 @@ fourstate              PASS
 =====================  ===================================================================================
 
 Equivalence, the RTL check, crossings and the bench on the final netlist pass with the cloned gates.
+
+In the fresh clone, ``make -j2 signoff`` took the same top scripts on bank run R5 through placement (+0.3 ps after
+cloning) and the tree (-25.6 ps at SS and -0.1 ps of hold at FF after repair, against R4's -16.6 and -5.6 ps). It
+was stopped in global routing to give the cores to R4's sign-off run, so that top has no routed result.

@@ -7,7 +7,7 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 The picture is the routed flow bank of run R5 (record Bank clock tree and routing in runs/), which `make -j2 signoff` built in a fresh clone from an empty build folder. The design is **not signed off**. Both levels are routed at full size and have a GDS.
 
 - The bank's whole sign-off run (excerpt in runs/signoff_tsn_bank.txt) gives SIGNOFF OPEN: 26 checks pass, and setup (12.2 ps short on one path), hold (0.9 ps short at FF on two scan-in paths) and slew (34 pins over 150 ps) are the open items.
-- The top (run R4, record Top clock tree and routing) is laid out on the routed bank's abstract, with its wide clock gates cloned next to their registers. Its whole sign-off run (excerpt in runs/signoff_tsn_top.txt) is described under the results; its misses are setup, hold, slew, the clock checks and IR drop, all listed in `signoff/pending`.
+- The top (run R4, record Top clock tree and routing) is laid out on the routed bank's abstract, with its wide clock gates cloned next to their registers. Its whole sign-off run (excerpt in runs/signoff_tsn_top.txt) gives SIGNOFF OPEN: 24 checks pass, among them the bench on its netlists, equivalence with the cloned gates, crossings, routing, LVS, DRC and the bank's abstract, and setup, hold, slew, the clock checks, IR drop (a tool row) and the bank level are open, all listed in `signoff/pending`. R4 was built on bank run R2, and its level check reads R2's sign-off report (OPEN).
 - `make signoff` has not yet run to its end from a clean checkout: in the fresh clone it built and signed off the bank and took the top through its clock tree, and was stopped in global routing for lack of time (see Open).
 
 ## Targets and results
@@ -29,9 +29,9 @@ Bank figures come from run R5 (scripts of commit 5071fe0, whose bank stages equa
 | Hold buffers | under 10% of cell area after the ECO | 2.5% (base) | 4.8% (base) | `make targets` |
 | Static IR drop | 3% a rail: bank 1.0%, top 2.0% | 0.53% | 1.60% VDD and 1.54% VSS, 2.27% with the bank (R2), own check; sign-off reads 5.82%, see Open | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
-| DRC and LVS | clean | pass (LVS traces metal to the cells' pins, ASAP7 has no deck) | TOP_DRC | sign-off drc, lvs |
-| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,544 routed | 25,960 synthesized, 42,424 routed | sign-off size, `make targets` |
-| Power at TT, workload | none | 44.3 mW | TOP_POWER | sign-off power |
+| DRC and LVS | clean | DRC pass on 51 of the die's 252 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 336 of the die's 1,679 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
+| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,544 routed | 26,013 synthesized, 42,424 routed | sign-off size, `make targets` |
+| Power at TT, workload | none | 44.3 mW | 209.8 mW | sign-off power |
 | In-order beat rate | at least 99.5% | | 100% | bench run test=workload |
 | Minimum-size segment rate | at least 99.5% | | 100% | bench run test=workload |
 | In-order latency | at most 12 cycles | | 11 cycles | bench run test=workload |
