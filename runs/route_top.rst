@@ -202,3 +202,14 @@ Equivalence, the RTL check, crossings and the bench on the final netlist pass wi
 In the fresh clone, ``make -j2 signoff`` took the same top scripts on bank run R5 through placement (+0.3 ps after
 cloning) and the tree (-25.6 ps at SS and -0.1 ps of hold at FF after repair, against R4's -16.6 and -5.6 ps). It
 was stopped in global routing to give the cores to R4's sign-off run, so that top has no routed result.
+
+Tree experiment on R4's placement
+---------------------------------
+
+One trial of the next tree, judged at the tree stage only: R4's placed database through a copy of the tree script
+whose ``clock_tree_synthesis`` also had ``-distance_between_buffers 50 -branching_point_buffers_distance 25
+-macro_clustering_max_diameter 30``, outside the build. Before repair the tree was about 45 ps shorter (7 delay
+buffers ahead of the register tree instead of 11, for the same bank targets), and the slew pass resized one driver
+instead of four; but setup before repair was -175.2 ps at SS with -78,499 ps of negative slack (R4: -173.7 and
+-50,871), and hold -141.9 ps at SS (R4: -78.6). The repaired figures were not reached before the runs stopped, so
+the trial decides nothing yet; it is the starting point for the tree work.
