@@ -16,7 +16,7 @@ if {[info exists ::env(BANK_VIEWS)] && $::env(BANK_VIEWS) ne ""} {
   read_lef $::env(BANK_VIEWS)/tsn_bank.lef
   set block_gds $::env(BANK_GDS)
 }
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_3_eco.odb
 set block [ord::get_db_block]
 
 # Fill every free site in the implant of its neighbours, then tie the new

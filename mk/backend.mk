@@ -4,6 +4,11 @@
 BACKEND_THREADS := 8
 BACKEND_OPENROAD = openroad -no_init -threads $(BACKEND_THREADS) -exit
 BACKEND_COMMON = flow/platform.tcl flow/bank_views.tcl
+# The routed ECO repairs hold to this margin over the constraints' uncertainty,
+# since a bank's hold reads 4 to 6 ps worse in flat timing than alone, and
+# slew to this share under the limit
+ECO_HOLD_MARGIN := 8
+ECO_SLEW_MARGIN := 15
 BANK_VIEWS_DIR = $(BANK)/views
 BANK_ROUTE_VIEWS_DIR = $(BANK)/views_route
 BANK_BACKEND = LEVEL=tsn_bank OUT_DIR=$(BANK) TOP_LAYER=M6 BANK_VIEWS=
@@ -12,19 +17,20 @@ TOP_BANK_VIEWS = $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK_ROUTE_VIEWS_DIR)/ts
   $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_fast.lib $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_insertion_slow.txt \
   $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_insertion_fast.txt
 
-.PHONY: route-bank gds-bank views-bank-route views-bank-routed
-.PHONY: route-top gds-top
+.PHONY: route-bank eco-bank gds-bank views-bank-route views-bank-routed
+.PHONY: route-top eco-top gds-top
 
 # Stages from the clock tree to detailed routing of one level: level, its
-# folder, its environment, extra inputs of every stage, extra inputs of the tree
+# folder, its environment, extra inputs of every stage, extra inputs of the tree,
+# and its own global-route script, if any
 define backend_stages
 	$(STAGE) -s $(2)/4_cts.hash -o $(2)/4_cts.odb -l $(2)/4_cts.log \
 	  -i $(2)/3_place.odb flow/cts.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) $(5) -- \
 	  env $(3) $(BACKEND_OPENROAD) flow/cts.tcl
 	@grep '^cts: ' $(2)/4_cts.log | grep -v 'hung on\|buffers added'
 	$(STAGE) -s $(2)/5_1_grt.hash -o $(2)/5_1_grt.odb -l $(2)/5_1_grt.log \
-	  -i $(2)/4_cts.odb flow/route.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
-	  env $(3) ROUTE_STEP=global $(BACKEND_OPENROAD) flow/route.tcl
+	  -i $(2)/4_cts.odb flow/route.tcl $(6) constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
+	  env $(3) ROUTE_STEP=global $(BACKEND_OPENROAD) $(or $(6),flow/route.tcl)
 	@grep '^grt: ' $(2)/5_1_grt.log
 	$(STAGE) -s $(2)/5_route.hash -o $(2)/5_route.odb -l $(2)/5_route.log \
 	  -i $(2)/5_1_grt.odb flow/route.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
@@ -32,15 +38,28 @@ define backend_stages
 	@grep '^route: ' $(2)/5_route.log
 endef
 
+# The ECO on one level's routed database: level, its folder, its environment,
+# extra inputs. It is a target of its own, so that the top starts from the
+# bank's routed views while the bank's ECO runs.
+define eco_stage
+	$(STAGE) -s $(2)/5_3_eco.hash -o $(2)/5_3_eco.odb -o $(2)/5_3_eco.spef -l $(2)/5_3_eco.log \
+	  -i $(2)/5_route.odb $(2)/5_route.spef flow/eco.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
+	  env $(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(BACKEND_OPENROAD) flow/eco.tcl
+	@grep '^eco: ' $(2)/5_3_eco.log
+endef
+
 
 # The bank's clock tree and routing
 route-bank: place-bank
 	$(call backend_stages,tsn_bank,$(BANK),$(BANK_BACKEND),,)
 
-gds-bank: route-bank
+eco-bank: route-bank
+	$(call eco_stage,tsn_bank,$(BANK),$(BANK_BACKEND),)
+
+gds-bank: eco-bank
 	$(STAGE) -s $(BANK)/6_final.hash -o $(BANK)/6_final.odb -o $(BANK)/6_final.gds \
 	  -o $(BANK)/6_final.v -o $(BANK)/6_final.spef -l $(BANK)/6_final.log \
-	  -i $(BANK)/5_route.odb flow/finish.tcl flow/platform.tcl -- \
+	  -i $(BANK)/5_3_eco.odb flow/finish.tcl flow/platform.tcl -- \
 	  env $(BANK_BACKEND) PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(BANK)/6_final.log
 
@@ -67,12 +86,15 @@ views-bank-routed: gds-bank
 
 # The top's, on the routed bank's views
 route-top: place-top views-bank-route
-	$(call backend_stages,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/cts_banks.tcl)
+	$(call backend_stages,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/cts_banks.tcl,flow/route_top.tcl)
 
-gds-top: route-top
+eco-top: route-top
+	$(call eco_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS))
+
+gds-top: eco-top
 	$(STAGE) -s $(TOP)/6_final.hash -o $(TOP)/6_final.odb -o $(TOP)/6_final.gds \
 	  -o $(TOP)/6_final.v -o $(TOP)/6_final.spef -l $(TOP)/6_final.log \
-	  -i $(TOP)/5_route.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
+	  -i $(TOP)/5_3_eco.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
 	  env $(TOP_BACKEND) BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(TOP)/6_final.log
 
