@@ -186,8 +186,36 @@ foreach name [dict keys $touched] {
 puts "eco: $moved cells with a new place or footprint, [dict size $touched] nets touched, $unwired lost their wires"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
-# Route the touched nets in detail around the kept wires
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+# Route the touched nets in detail around the kept wires. The router can stop
+# on a pin of an untouched net that has no access point next to the new cells
+# (DRT-1231); those nets then lose their wires too, and the route starts again.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -variable route_log [list detailed_route -output_drc $report_dir/5_3_eco_drc.rpt \
+    -drc_report_iter_step 10 -verbose 1]} message]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![llength $pins] || $attempt == 4} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the pin $pin that the router named"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $pin has no access point, so the wires of [$net getName] go too"
+  }
+}
 set violations 0
 if {[file exists $report_dir/5_3_eco_drc.rpt]} {
   set report [open $report_dir/5_3_eco_drc.rpt]
