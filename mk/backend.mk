@@ -91,11 +91,13 @@ route-top: place-top views-bank-route
 eco-top: route-top
 	$(call eco_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS))
 
-gds-top: eco-top
+# The top is finished from its detailed route: its ECO takes as long as its
+# detailed route, and is run alone as eco-top until it joins the build
+gds-top: route-top
 	$(STAGE) -s $(TOP)/6_final.hash -o $(TOP)/6_final.odb -o $(TOP)/6_final.gds \
 	  -o $(TOP)/6_final.v -o $(TOP)/6_final.spef -l $(TOP)/6_final.log \
-	  -i $(TOP)/5_3_eco.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
-	  env $(TOP_BACKEND) BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
+	  -i $(TOP)/5_route.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
+	  env $(TOP_BACKEND) ROUTED_STAGE=5_route BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(TOP)/6_final.log
 
 # Pictures of the routed levels for the records
