@@ -16,12 +16,8 @@ if {[info exists ::env(BANK_VIEWS)] && $::env(BANK_VIEWS) ne ""} {
   read_lef $::env(BANK_VIEWS)/tsn_bank.lef
   set block_gds $::env(BANK_GDS)
 }
-# The routed database: the ECO's, unless ROUTED_STAGE names another stage
-set routed_stage 5_3_eco
-if {[info exists ::env(ROUTED_STAGE)]} {
-  set routed_stage $::env(ROUTED_STAGE)
-}
-read_db $out_dir/$routed_stage.odb
+# The routed database, from the stage that ROUTED_STAGE names
+read_db $out_dir/$::env(ROUTED_STAGE).odb
 set block [ord::get_db_block]
 
 # Fill every free site in the implant of its neighbours, then tie the new

@@ -39,8 +39,7 @@ define backend_stages
 endef
 
 # The ECO on one level's routed database: level, its folder, its environment,
-# extra inputs. It is a target of its own, so that the top starts from the
-# bank's routed views while the bank's ECO runs.
+# extra inputs. It is a target of its own (make eco-bank, make eco-top).
 define eco_stage
 	$(STAGE) -s $(2)/5_3_eco.hash -o $(2)/5_3_eco.odb -o $(2)/5_3_eco.spef -l $(2)/5_3_eco.log \
 	  -i $(2)/5_route.odb $(2)/5_route.spef flow/eco.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
@@ -56,11 +55,14 @@ route-bank: place-bank
 eco-bank: route-bank
 	$(call eco_stage,tsn_bank,$(BANK),$(BANK_BACKEND),)
 
-gds-bank: eco-bank
+# Both levels are finished from their detailed route. The ECO left router
+# markers that its passes did not clear and more slew misses on the bank, so
+# it stays a target of its own until it routes clean
+gds-bank: route-bank
 	$(STAGE) -s $(BANK)/6_final.hash -o $(BANK)/6_final.odb -o $(BANK)/6_final.gds \
 	  -o $(BANK)/6_final.v -o $(BANK)/6_final.spef -l $(BANK)/6_final.log \
-	  -i $(BANK)/5_3_eco.odb flow/finish.tcl flow/platform.tcl -- \
-	  env $(BANK_BACKEND) PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
+	  -i $(BANK)/5_route.odb flow/finish.tcl flow/platform.tcl -- \
+	  env $(BANK_BACKEND) ROUTED_STAGE=5_route PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(BANK)/6_final.log
 
 # The routed bank's views, one corner a session, with its insertion delay at
@@ -91,8 +93,6 @@ route-top: place-top views-bank-route
 eco-top: route-top
 	$(call eco_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS))
 
-# The top is finished from its detailed route: its ECO takes as long as its
-# detailed route, and is run alone as eco-top until it joins the build
 gds-top: route-top
 	$(STAGE) -s $(TOP)/6_final.hash -o $(TOP)/6_final.odb -o $(TOP)/6_final.gds \
 	  -o $(TOP)/6_final.v -o $(TOP)/6_final.spef -l $(TOP)/6_final.log \
