@@ -1,10 +1,13 @@
 # Hold and slew ECO on the routed database
 #
-# Repairs slew, capacitance and hold on the extracted wires of 5_route, and
-# keeps every routed wire whose net and pins did not change: cells that were
-# not added, resized or moved are locked through legalisation, only the nets
-# of changed cells lose their wires, and the router routes those on fresh
-# guides. Writes 5_3_eco.odb and its extraction 5_3_eco.spef.
+# Repairs slew, capacitance and hold on the extracted wires of 5_route. Cells
+# that were not added, resized or moved are locked through legalisation, so
+# the placement stays as routed. Every signal net then loses its wires and is
+# routed again in detail on the kept global-route guides; the new nets get
+# theirs from the incremental global route. Routing only the touched nets
+# around the kept wires left router markers that its passes did not clear
+# (trial E1 in the bank's routing record), a full detailed route on the kept
+# guides did not. Writes 5_3_eco.odb and its extraction 5_3_eco.spef.
 
 source flow/platform.tcl
 set level $::env(LEVEL)
@@ -30,8 +33,10 @@ source flow/bank_views.tcl
 read_db $out_dir/5_route.odb
 set block [ord::get_db_block]
 
-# Time on the built tree with the routed stage's extraction. Scan enable and
-# scan mode stay free, so that shift paths get their hold repair as well.
+# Time on the built tree with the routed stage's extraction. Nets that repair
+# adds or changes are estimated from placement, not from wire-load models.
+# Scan enable and scan mode stay free, so that shift paths get their hold
+# repair as well.
 set ::env(MODE) func
 set MODE func
 set ::clock_tree_built 1
@@ -39,6 +44,7 @@ read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 source $platform_dir/setRC.tcl
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_route.spef
 }
@@ -140,8 +146,8 @@ foreach entry $locked {
 }
 check_placement -verbose
 
-# Take the wires off every net whose pins changed, or that reaches a cell
-# that moved or changed its footprint
+# Count the nets whose pins changed, or that reach a cell that moved or
+# changed its footprint, and take the wires off every signal net
 lassign [snapshot $block] cells_after nets_after
 set touched {}
 dict for {name pins} $nets_after {
@@ -172,7 +178,7 @@ dict for {name value} $cells_after {
   }
 }
 set unwired 0
-foreach name [dict keys $touched] {
+foreach name [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : [$net getName]}}] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
@@ -186,7 +192,7 @@ foreach name [dict keys $touched] {
 puts "eco: $moved cells with a new place or footprint, [dict size $touched] nets touched, $unwired lost their wires"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
-# Route the touched nets in detail around the kept wires. The router can stop
+# Route every signal net in detail on its guides. The router can stop
 # on a pin of an untouched net that has no access point next to the new cells
 # (DRT-1231); those nets then lose their wires too, and the route starts again.
 for {set attempt 1} {1} {incr attempt} {

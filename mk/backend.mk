@@ -55,9 +55,9 @@ route-bank: place-bank
 eco-bank: route-bank
 	$(call eco_stage,tsn_bank,$(BANK),$(BANK_BACKEND),)
 
-# Both levels are finished from their detailed route. The ECO left router
-# markers that its passes did not clear and more slew misses on the bank, so
-# it stays a target of its own until it routes clean
+# Both levels are finished from their detailed route. The ECO (make eco-bank,
+# make eco-top) routes every signal net again on the kept guides, as long as
+# a level's own detailed route, and joins the build once it has been signed off
 gds-bank: route-bank
 	$(STAGE) -s $(BANK)/6_final.hash -o $(BANK)/6_final.odb -o $(BANK)/6_final.gds \
 	  -o $(BANK)/6_final.v -o $(BANK)/6_final.spef -l $(BANK)/6_final.log \
