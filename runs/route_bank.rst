@@ -228,3 +228,73 @@ SS          298.0 ps            276.6 to 331.7 ps
 TT          227.4 ps
 FF          186.5 ps            170.8 to 204.6 ps
 ==========  ==================  =================================
+
+ECO on R5 (trial E1)
+--------------------
+
+``flow/eco.tcl`` (``make eco-bank``) repairs slew and hold on the routed database with the routed stage's extraction,
+locks every cell that kept its master and place through legalisation, takes the wires off only the nets whose pins
+changed or whose cells moved or changed footprint, and routes those in detail around the kept wires. It ran on R5's
+``5_route`` in the clean rebuild's build folder, at 8 threads, with 8 ps of hold margin over the constraints'
+uncertainty and a slew margin of 15%. Scan enable and scan mode are left free, so that shift paths get hold repair::
+
+    eco: before slow setup wns -12.2 tns -12.2, hold wns 5.0 tns 0.0 ps
+    eco: before fast setup wns 192.0 tns 0.0, hold wns -0.9 tns -0.9 ps
+    eco: before 34 slew, 0 capacitance misses
+    eco: 726 cells added, resized or moved by repair
+    eco: 726 cells with a new place or footprint, 1426 nets touched, 707 lost their wires
+    eco: u_aligner.segment\[5\]$_DFF_P_/SI has no access point, so the wires of _02842_ go too
+    eco: 320 router violations
+    eco: extracted slow setup wns -11.0 tns -47.2, hold wns 13.4 tns 0.0 ps
+    eco: extracted fast setup wns 191.0 tns 0.0, hold wns 7.5 tns 0.0 ps
+    eco: extracted 99 slew, 0 capacitance misses
+
+Repair added 92 slew buffers, resized 7 cells and added 627 hold buffers (0.5% of area); legalisation moved no cell
+more than 19 um. Hold is met at both corners with margin. Two faults keep the result out of the build:
+
+- The detailed router stopped in its third pass with DRT-1231 on a scan-in pin of an untouched flop next to the new
+  cells. The stage now takes the named pin's net's wires off too and routes again, which got through, but the second
+  route ended with 320 markers (239 metal spacing, 31 shorts, 33 cut spacing; 211 of them against VDD or VSS, many
+  between the rails and the wires of clock-gate outputs, which no repair touched). From the sixth pass on the router
+  spent no time on them, so 64 passes left 320. R5's own route had none.
+- Slew misses rose from 34 to 99, worst 265.7 ps at ``port_data[39]$_DFF_P_/D`` behind the new ``wire*`` buffers.
+  The repair ran with extracted parasitics on the old nets and the resizer's wire-load estimate on its new ones
+  (EST-0027), so it sized the buffers on long port nets for wires much lighter than the routed ones.
+
+The stage took 52 minutes, 47 of them in two detailed routes whose first pass alone takes 10 minutes at this size, as
+long as in the bank's full route. The bank's final database is therefore again R5's detailed route with fill, and the
+ECO is a target of its own. A second trial (E2) estimates new nets from placement before the extraction is read, and
+routes every signal net again on the kept guides, as the kit's notes suggest for DRT-1231.
+
+ECO on R5 (trial E2)
+--------------------
+
+E2 is E1 with two changes to ``flow/eco.tcl``, run on a copy of R5's ``5_route`` at 4 threads beside other runs:
+
+- Placement estimates are loaded before the extraction is read, so that the nets that repair adds or changes are
+  estimated from their cells' places instead of the resizer's wire-load model.
+- After legalisation every signal net loses its wires, and the detailed router routes them all on the kept guides
+  of R5's global route; the new nets get theirs from the incremental global route.
+
+::
+
+    eco: before slow setup wns -12.2 tns -12.2, hold wns 5.0 tns 0.0 ps
+    eco: before fast setup wns 192.0 tns 0.0, hold wns -0.9 tns -0.9 ps
+    eco: before 34 slew, 0 capacitance misses
+    eco: 722 cells added, resized or moved by repair
+    eco: 722 cells with a new place or footprint, 1418 nets touched, 54688 lost their wires
+    eco: 0 router violations
+    eco: extracted slow setup wns -4.5 tns -4.5, hold wns 15.5 tns 0.0 ps
+    eco: extracted fast setup wns 207.6 tns 0.0, hold wns 3.3 tns 0.0 ps
+    eco: extracted 0 slew, 0 capacitance misses
+
+Repair added 92 slew buffers, resized 7 cells and added 255 hold buffers (0.6% of area in all); the router needed no
+second attempt and ended with no marker after 72 minutes at 4 threads (peak 19.7 GB). On the new wires, hold at FF
+keeps 3.3 ps of the 8 ps margin that repair left, setup gained 7.7 ps, and no pin is over the slew limit. The
+placement is R5's with the new cells legalised into it (at most 19 um of displacement), so the routing that the
+ECO gives up was R5's own.
+
+The ECO is in the repository in this form (``make eco-bank``, ``make eco-top``). It is not yet in the build: with
+it, the bank's finish, views and sign-off, and the top's finish and sign-off, would have had to run again after it,
+past the time this work had. The top's ECO was started on R4 at 4 threads in the E1 form and killed by the kernel
+for memory while the clean rebuild's top routed beside it; it has no result.

@@ -213,3 +213,45 @@ buffers ahead of the register tree instead of 11, for the same bank targets), an
 instead of four; but setup before repair was -175.2 ps at SS with -78,499 ps of negative slack (R4: -173.7 and
 -50,871), and hold -141.9 ps at SS (R4: -78.6). The repaired figures were not reached before the runs stopped, so
 the trial decides nothing yet; it is the starting point for the tree work.
+
+Run R7: the top from a clean checkout
+-------------------------------------
+
+R7 is the top as ``make -j2 signoff`` built it in a fresh clone whose build folder started empty: synthesis,
+floorplan, placement with the gate cloning and the tree at commit 916221b, global and detailed routing at commits
+b1fdabb and later, whose top stages equal 916221b's but for the global-route fallback below. It sits on bank run R5
+(``views_route/`` of R5: 298.0 ps of insertion at SS, 186.5 ps at FF). The scripts are R4's, and the bank under them is
+R5 instead of R2, whose views differ by under a picosecond in insertion delay; the placement came out different
+byte for byte, and everything from there differs.
+
+===================  ===========  =============  ==========  ==========  ==========  ==================
+Stage                Setup SS/ps  TNS SS/ps      Hold SS/ps  Hold FF/ps  Setup FF    Clock pin slew SS
+===================  ===========  =============  ==========  ==========  ==========  ==================
+Placement, cloned    +0.3         0.0            n/a         n/a         n/a         --
+Tree, unrepaired     -161.6       -95,624.6      -82.0       -49.7       +195.1      --
+Tree, repaired       -25.6        -2,552.3       +2.7        -0.1        +218.9      118.1 ps
+Global route         -162.1       -80,863.6      -50.8       -63.0       +154.4      288.4 ps
+Global, repaired     -92.5        -50,012.1      -3.0        -18.2       +192.8      275.1 ps
+Detailed, extracted  -142.4       -31,746.8      -9.0        -35.2       +214.3      259.8 ps
+===================  ===========  =============  ==========  ==========  ==========  ==================
+
+The first global route of this placement, at commit ea65c73, stopped with GRT-0116: after setup and hold repair (1,104
+slew buffers, 65 setup buffers, 265 hold buffers), the incremental route that placed the new nets left three gcells
+at (455 to 477, 147) um one track over their capacity of 16 to 20, where the first route had no overflow. The top's
+global route (``flow/route_top.tcl``) now catches that error and routes the whole level again with the router's
+passes against overflow; that route too must end without overflow. The second attempt, from the same database and
+scripts, did not overflow, so the fallback has not yet run on a real overflow.
+
+Detailed routing took about 90 minutes at 8 threads, beside other runs, and left no marker::
+
+    route: 0 router violations
+    route: extracted: slow setup wns -142.4 tns -31746.8, hold wns -9.0 tns -61.9 ps
+    route: extracted: fast setup wns 214.3 tns 0.0, hold wns -35.2 tns -2547.1 ps
+    route: extracted: slow insertion delay 659.7 ps, registers from 594.1 to 743.6 ps, skew 149.5 ps
+    route: extracted: fast insertion delay 394.0 ps, registers from 348.9 to 465.6 ps, skew 116.7 ps
+    route: extracted: clock pin slew slow 259.8 ps at clkbuf_leaf_32_core_clk/A, over the limit
+
+R7 is 40.7 ps worse in setup than R4, and its tree's worst clock pin has 259.8 ps of transition against R4's 184.6.
+The tree was within 118.1 ps after its own repair on estimated wires (M5 resistance), so it is the routed clock
+wires between the gate-level buffers that grow the transition, as in R4: the flaw that R4 named is the one that
+binds here, and it is larger in this placement.
