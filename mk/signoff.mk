@@ -42,9 +42,9 @@ endef
 
 .PHONY: signoff signoff-bank signoff-top signoff-checks signoff-summary
 
-# Build both levels to GDS, then judge them. Each level's sign-off run waits
-# only for its own layout, so with make -j2 the bank's run goes beside the
-# top's flow. The own checks follow both.
+# Build both levels to GDS, then judge them. The bank's sign-off run waits
+# only for its layout, so with make -j2 it goes beside the top's flow. The
+# own checks follow both.
 signoff: signoff-bank signoff-top
 	@cat $(SIGNOFF_OUT)/level_tsn_bank.txt $(SIGNOFF_OUT)/level_tsn_top.txt > $(SIGNOFF_LEVEL_RESULTS)
 	@$(MAKE) --no-print-directory signoff-checks
@@ -53,7 +53,9 @@ signoff: signoff-bank signoff-top
 signoff-bank: gds-bank views-bank-routed supply-points
 	$(call signoff_level,tsn_bank)
 
-signoff-top: gds-top views-bank-routed supply-points
+# The top's levels check reads the bank's sign-off report, which a bank run
+# empties when it starts, so the top's run waits for the bank's
+signoff-top: gds-top views-bank-routed supply-points signoff-bank
 	$(call signoff_level,tsn_top)
 
 # Run the own checks on the final layouts, also alone after a sign-off run

@@ -298,3 +298,11 @@ The ECO is in the repository in this form (``make eco-bank``, ``make eco-top``).
 it, the bank's finish, views and sign-off, and the top's finish and sign-off, would have had to run again after it,
 past the time this work had. The top's ECO was started on R4 at 4 threads in the E1 form and killed by the kernel
 for memory while the clean rebuild's top routed beside it; it has no result.
+
+E2's database, with fill and its GDS, was judged by the sign-off command on the groups that the ECO touches
+(``--only slack,electrical,clocks,routing,lvs,drc``; excerpt in runs/signoff_tsn_bank_e2.txt): routing, LVS, DRC
+(its window sample) and the clock checks pass, and no pin is over the slew limit, so the only electrical failure is
+R5's pending slew row, under which nothing fails any more. Setup misses by 4.5 ps on R5's table-loop path (one
+endpoint), and hold by 0.6 ps at FF on two input-port paths, ``in_data[40]`` to ``port_data[40]/D``, which the flow's
+own extraction read at +3.3 ps. That is the residue of one ECO round; the hold margin for port paths, and a setup
+step in the ECO, are the next changes.

@@ -255,3 +255,14 @@ R7 is 40.7 ps worse in setup than R4, and its tree's worst clock pin has 259.8 p
 The tree was within 118.1 ps after its own repair on estimated wires (M5 resistance), so it is the routed clock
 wires between the gate-level buffers that grow the transition, as in R4: the flaw that R4 named is the one that
 binds here, and it is larger in this placement.
+
+Sign-off of R7 (excerpt in runs/signoff_tsn_top.txt) gives SIGNOFF FAIL: 24 checks pass, among them equivalence,
+crossings, routing, LVS, DRC (its window sample), the bench on the netlists and gate-level simulation. Open in the
+pending list are setup (-142.4 ps, 1,135 endpoints, worst ``u_bank3/rb_rdata[20]`` to
+``u_reg_core.xfer_rdata[20]/D``), hold (-35.2 ps at FF, worst ``in_data[991]`` to ``u_bank3/in_data[223]``), slew
+(530 pins at SS, worst 382.5 ps), the clock checks (port-register skew 65.5 ps, register clock pins up to 190.7 ps at
+TT) and IR drop (2.46% VDD at the policy table's SRAM, no longer inside a bank). Two checks failed outside the list:
+levels, because ``make -j2`` had started the bank's sign-off run beside the top's, and the bank's run empties its
+report folder as it starts, so the top's run found no bank run that had judged the bank's GDS (``signoff-top`` now
+waits for ``signoff-bank``); and record, whose recorded figures are R4's (setup -101.7 ps, power 209.8 mW). Power read
+32.9 mW against R4's 209.8 mW on the same workload; the cause was not found.

@@ -22,9 +22,13 @@ R2     tsn_bank  route      -2.8     -2.8       +0.5    none      0      7,143.1
 R3     tsn_top   route      -135.9   -158,826.8 -17.6   none      0      6,448.2     Top clock tree and routing
 R4     tsn_top   route      -101.7   -25,314.0  -54.6   none      0      6,429.9     Top clock tree and routing
 R5     tsn_bank  route      -12.2    -12.2      -0.9    none      0      7,145.5     Bank clock tree and routing
+E1     tsn_bank  ECO        -11.0    -47.2      +7.5    none      320    not read    Bank clock tree and routing
+E2     tsn_bank  ECO        -4.5     -4.5       +3.3    none      0      not read    Bank clock tree and routing
+R7     tsn_top   route      -142.4   -31,746.8  -35.2   none      0      6,418.0     Top clock tree and routing
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
 
-Hold is the worse of SS and FF on the extracted wires. R5 was built by ``make`` in a fresh clone with an empty build
-folder; R4 sits on R2's bank.
+Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
+``make`` in a fresh clone with an empty build folder; R4 sits on R2's bank, R7 on R5's. E1 and E2 are ECO trials on
+R5's detailed route (sign-off read E2 at -4.5 ps of setup and -0.6 ps of hold).
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.
