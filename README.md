@@ -6,7 +6,7 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 The picture is the routed flow bank of run R5 (record Bank clock tree and routing in runs/). The design is **not signed off**. Both levels are routed at full size and have a GDS.
 
-- `make -j2 signoff` has run to its end in a fresh clone whose build folder started empty: it built the bank (run R5) and the top (run R7, record Top clock tree and routing), signed both off, and ran the own checks. The build was stopped twice and resumed from the same build folder at later commits, whose changes were to stages it had not yet run; every stage is redone only when its inputs' content changes. Its last pass ran at commit d0506b1.
+- `make -j2 signoff` in a fresh clone whose build folder started empty built the bank (run R5) and the top (run R7, record Top clock tree and routing) to GDS and signed both off; its own-check phase was still running at this writing. The build was stopped and resumed from the same build folder several times, at later commits whose changes were to stages it had not yet run, and parts of it ran as single targets (`make gds-bank views-bank-routed`) beside the rest; every stage is redone only when its inputs' content changes. Its last pass ran at commit d0506b1.
 - The bank's sign-off run gives SIGNOFF OPEN: 26 checks pass, and setup (12.2 ps short on one path), hold (0.9 ps short at FF on two scan-in paths) and slew (34 pins over 150 ps) are open.
 - The top's sign-off run (R7, excerpt in runs/signoff_tsn_top.txt) gives SIGNOFF FAIL: 24 checks pass; setup, hold, slew, the clock checks and IR drop are open in `signoff/pending`; levels failed because the bank's run beside it had emptied the bank's report when the top's run read it, and record because its recorded figures are those of run R4.
 - An ECO on the routed database (`make eco-bank`, `make eco-top`) was tried twice on the bank. The second form (trial E2) routed clean, met every slew limit and took setup from -12.2 to -4.5 ps and hold from -0.9 to -0.6 ps, as sign-off measured it. It is not yet in the build.
