@@ -28,7 +28,7 @@ Bank figures come from run R5 (scripts of commit 5071fe0, whose bank stages equa
 | Partition utilization (routed) | 53% | 57.2% | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
 | Hold buffers | under 10% of cell area after the ECO | 2.5% (base) | 4.5% (base) | `make targets` |
-| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | 0.53% | sign-off reads 2.46% VDD at the policy table's SRAM, VSS within 2%; own check not finished on R7 at this writing (R4: 1.60% VDD, 1.54% VSS, 2.27% with the bank) | sign-off ir check, `make ir-drop` |
+| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | 0.53% | sign-off reads 2.46% VDD at the policy table's SRAM, VSS within 2%; own check 1.60% VDD and 1.54% VSS at the top, 2.20% and 2.28% with the bank (R7 on R5; the top's figures equal R4's) | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
 | DRC and LVS | clean | DRC pass on 51 of the die's 252 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck); E2 DRC and LVS pass | DRC pass on 336 of the die's 1,679 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
 | Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,544 routed | 26,013 synthesized, 42,212 routed | sign-off size, `make targets` |
@@ -54,7 +54,7 @@ Closed:
 - The Murphi message and pipeline models pass, and each of their nine broken variants fails (`make model`).
 - RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL and on the synthesized and final netlists from three random starts and from all ones.
 - Both levels from synthesis to GDS with the project's own stage scripts: scan stitching by location, floorplan, power grid to M9, placement, clock-gate cloning at the top, clock trees with the SRAMs hung early and the bank pins hung early by the bank's insertion delay, global and detailed routing, fill and stream.
-- `make -j2 signoff` from a fresh clone with an empty build folder: both levels to GDS (bank R5, top R7), a whole sign-off run on each (both SIGNOFF OPEN), and the own checks that ran before this writing: scan shift of both levels, four-state, clock-tree slew, routed targets and the bank's IR drop, run on this build from a second clone of the same commit. The make's own-check phase, and the top's IR drop, flat timing and boundary checks, had not finished at this writing. The top's sign-off verdict is SIGNOFF FAIL on two checks that the pending list does not cover: levels, because the bank's run beside it had emptied the bank's report folder when the top's run read it (now `signoff-top` waits for `signoff-bank`), and record, whose figures are R4's.
+- `make -j2 signoff` from a fresh clone with an empty build folder: both levels to GDS (bank R5, top R7), a whole sign-off run on each (both SIGNOFF OPEN), and the own checks that ran before this writing: scan shift of both levels, four-state, clock-tree slew, routed targets and IR drop of both levels, run on this build from a second clone of the same commit. The make's own-check phase, and the flat timing and boundary checks, had not finished at this writing. The top's sign-off verdict is SIGNOFF FAIL on two checks that the pending list does not cover: levels, because the bank's run beside it had emptied the bank's report folder when the top's run read it (now `signoff-top` waits for `signoff-bank`), and record, whose figures are R4's.
 - The bank's sign-off run: every check passes but setup, hold and slew, which stand in `signoff/pending`.
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, and the dispatcher spacing proof.
 
@@ -62,7 +62,7 @@ Open:
 - The ECO on the routed database is not yet in the build. Its second form (trial E2, record Bank clock tree and routing) repairs slew and hold with the routed extraction, keeps the placement, and routes every signal net again on the kept guides; on R5 it routed clean in 72 minutes at 4 threads, and sign-off read no slew miss, setup -4.5 ps (R5: -12.2) and hold -0.6 ps at FF on two input-port paths (R5: -0.9). Its first form, which routed only the touched nets around the kept wires, left 320 router markers and more slew misses. It has not yet run on the top: the one attempt, on R4, was killed for memory beside the clean rebuild's routing.
 - The stages do not repeat exactly: bank R5 came out 9.4 ps worse in setup than R2 from the same scripts, and top R7 40.7 ps worse than R4 on a bank whose views differ by under a picosecond in insertion delay. The first global route of R7 stopped on three gcells one track over after repair, and the second did not; the top's global route now routes the whole level again in that case, a path that has not yet run.
 - The top's clock tree: the tree that feeds the clock gates has long routed nets between its gate-level buffers. It is within 118.1 ps after its own repair on estimated wires, and reaches 259.8 ps at `clkbuf_leaf_32_core_clk/A` on the routed wires of R7 (184.6 ps on R4). The top misses setup by 142.4 ps (1,135 endpoints), hold by up to 35.2 ps at FF, and sign-off's clock checks, and 530 data pins are over the slew limit. The fix is a tighter clustering diameter or a repair of the tree on routed wires; the first changes the common tree script and so reruns the bank.
-- IR drop at the top: sign-off reads 2.46% on VDD against 2% on R7, at the policy table's SRAM (209.2, 204.4 um). On R3 and R4 its worst point lay inside a bank, where it counts the bank's own straps again with the current lumped at the bank's M6 pins (5.82%); on R7 that is no longer the worst point, so the row is no longer a tool row; the drop near the SRAM has not yet been analysed. The own check, which feeds each bank at the top's M7 landings, read 1.60% (VDD) and 1.54% (VSS) at the top on R4, and had not finished on R7 at this writing.
+- IR drop at the top: sign-off reads 2.46% on VDD against 2% on R7, at the policy table's SRAM (209.2, 204.4 um). On R3 and R4 its worst point lay inside a bank, where it counts the bank's own straps again with the current lumped at the bank's M6 pins (5.82%); on R7 that is no longer the worst point, so the row is no longer a tool row; the drop near the SRAM has not yet been analysed. The own check, which feeds each bank at the top's M7 landings, reads 1.60% (VDD) and 1.54% (VSS) at the top on R7, as on R4, and 2.20% and 2.28% with the bank's share; it does not see the sign-off run's hot spot at the SRAM, and why was not analysed.
 - The bank misses setup by 12.2 ps at SS on one table-loop path and hold by 0.9 ps at FF on two scan-in paths, 34 data pins are over the 150 ps slew limit, and its routed utilization is 57.2% against 53%. An outline of 174.96 x 150.39 um (26,312 um²) would give 53% with the bank's routed cells.
 - Flat timing and the bank boundary check had not finished on R7 at this writing. On R4 with bank R2 they read hold on bank 1's ports 27.9 ps short at FF with 10 ps of uncertainty, 17.2 ps short in shift mode from bank 1's reset stage, and bank clock pins 2.4 ps early to 31.4 ps late against their target at FF, with register pairs across the boundary up to 120 ps apart.
 - The top's hand-off views have not been written from the routed top.
