@@ -108,6 +108,11 @@ proc snapshot {block} {
 
 eco_report before
 lassign [snapshot $block] cells_before nets_before
+
+# A level's own repairs ahead of the common ones, such as the top's clock nets
+foreach script $::env(ECO_SCRIPTS) {
+  source $script
+}
 set footprints {}
 foreach master_name [lsort -unique [lmap {name value} $cells_before {lindex $value 0}]] {
   dict set footprints $master_name [footprint [[ord::get_db] findMaster $master_name]]

@@ -39,11 +39,12 @@ define backend_stages
 endef
 
 # The ECO on one level's routed database: level, its folder, its environment,
-# extra inputs. It is a target of its own (make eco-bank, make eco-top).
+# extra inputs, and the level's own repair scripts, run ahead of the common ones
 define eco_stage
 	$(STAGE) -s $(2)/5_3_eco.hash -o $(2)/5_3_eco.odb -o $(2)/5_3_eco.spef -l $(2)/5_3_eco.log \
-	  -i $(2)/5_route.odb $(2)/5_route.spef flow/eco.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
-	  env $(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(BACKEND_OPENROAD) flow/eco.tcl
+	  -i $(2)/5_route.odb $(2)/5_route.spef flow/eco.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) $(5) -- \
+	  env $(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SCRIPTS="$(5)" \
+	  $(BACKEND_OPENROAD) flow/eco.tcl
 	@grep '^eco: ' $(2)/5_3_eco.log
 endef
 
@@ -55,14 +56,12 @@ route-bank: place-bank
 eco-bank: route-bank
 	$(call eco_stage,tsn_bank,$(BANK),$(BANK_BACKEND),)
 
-# Both levels are finished from their detailed route. The ECO (make eco-bank,
-# make eco-top) routes every signal net again on the kept guides, as long as
-# a level's own detailed route, and joins the build once it has been signed off
-gds-bank: route-bank
+# Both levels are finished from the ECO on their detailed route
+gds-bank: eco-bank
 	$(STAGE) -s $(BANK)/6_final.hash -o $(BANK)/6_final.odb -o $(BANK)/6_final.gds \
 	  -o $(BANK)/6_final.v -o $(BANK)/6_final.spef -l $(BANK)/6_final.log \
-	  -i $(BANK)/5_route.odb flow/finish.tcl flow/platform.tcl -- \
-	  env $(BANK_BACKEND) ROUTED_STAGE=5_route PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
+	  -i $(BANK)/5_3_eco.odb flow/finish.tcl flow/platform.tcl -- \
+	  env $(BANK_BACKEND) ROUTED_STAGE=5_3_eco PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(BANK)/6_final.log
 
 # The routed bank's views, one corner a session, with its insertion delay at
@@ -91,13 +90,13 @@ route-top: place-top views-bank-route
 	$(call backend_stages,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/cts_banks.tcl,flow/route_top.tcl)
 
 eco-top: route-top
-	$(call eco_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS))
+	$(call eco_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/eco_top.tcl)
 
-gds-top: route-top
+gds-top: eco-top
 	$(STAGE) -s $(TOP)/6_final.hash -o $(TOP)/6_final.odb -o $(TOP)/6_final.gds \
 	  -o $(TOP)/6_final.v -o $(TOP)/6_final.spef -l $(TOP)/6_final.log \
-	  -i $(TOP)/5_route.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
-	  env $(TOP_BACKEND) ROUTED_STAGE=5_route BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
+	  -i $(TOP)/5_3_eco.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
+	  env $(TOP_BACKEND) ROUTED_STAGE=5_3_eco BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(TOP)/6_final.log
 
 # Pictures of the routed levels for the records

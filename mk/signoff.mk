@@ -3,6 +3,8 @@
 SIGNOFF_OUT ?= $(BUILD)/signoff_runs
 SIGNOFF_CORES ?= $(THREADS)
 SIGNOFF_PENDING ?= signoff/pending
+# --record renews runs/signoff.csv from the runs (CI can't record)
+SIGNOFF_FLAGS ?=
 SIGNOFF_LEVEL_RESULTS = $(SIGNOFF_OUT)/levels.txt
 SIGNOFF_OWN_RESULTS = $(SIGNOFF_OUT)/own.txt
 
@@ -14,7 +16,7 @@ define signoff_level
 	@echo "signoff: running $(1), log in $(SIGNOFF_OUT)/$(1).log"
 	@set -o pipefail; \
 	status=0; \
-	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_CORES) 2>&1 \
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(SIGNOFF_OUT)/$(1).log || status=$$?; \
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log | tail -n 1); \
 	if [ "$$status" -ne 0 ] || [ -z "$$verdict" ]; then result=fail; else result=pass; fi; \
