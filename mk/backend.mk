@@ -6,8 +6,11 @@ BACKEND_OPENROAD = openroad -no_init -threads $(BACKEND_THREADS) -exit
 BACKEND_COMMON = flow/platform.tcl flow/bank_views.tcl
 # The routed ECO repairs hold to this margin over the constraints' uncertainty,
 # since a bank's hold reads 4 to 6 ps worse in flat timing than alone, and
-# slew to this share under the limit
+# slew to this share under the limit. The bank's margin is 4 ps more: with 8,
+# the routed ECO's wires left 3.3 ps at FF as the flow extracts them and
+# sign-off read -0.6 ps on two input-port paths (trial E2).
 ECO_HOLD_MARGIN := 8
+ECO_HOLD_MARGIN_BANK := 12
 ECO_SLEW_MARGIN := 15
 BANK_VIEWS_DIR = $(BANK)/views
 BANK_ROUTE_VIEWS_DIR = $(BANK)/views_route
@@ -39,11 +42,12 @@ define backend_stages
 endef
 
 # The ECO on one level's routed database: level, its folder, its environment,
-# extra inputs, and the level's own repair scripts, run ahead of the common ones
+# extra inputs, the level's own repair scripts, run ahead of the common ones,
+# and its hold margin
 define eco_stage
 	$(STAGE) -s $(2)/5_3_eco.hash -o $(2)/5_3_eco.odb -o $(2)/5_3_eco.spef -l $(2)/5_3_eco.log \
 	  -i $(2)/5_route.odb $(2)/5_route.spef flow/eco.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) $(5) -- \
-	  env $(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SCRIPTS="$(5)" \
+	  env $(3) ECO_HOLD_MARGIN=$(6) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SCRIPTS="$(5)" \
 	  $(BACKEND_OPENROAD) flow/eco.tcl
 	@grep '^eco: ' $(2)/5_3_eco.log
 endef
@@ -54,7 +58,7 @@ route-bank: place-bank
 	$(call backend_stages,tsn_bank,$(BANK),$(BANK_BACKEND),,)
 
 eco-bank: route-bank
-	$(call eco_stage,tsn_bank,$(BANK),$(BANK_BACKEND),)
+	$(call eco_stage,tsn_bank,$(BANK),$(BANK_BACKEND),,flow/eco_setup.tcl,$(ECO_HOLD_MARGIN_BANK))
 
 # Both levels are finished from the ECO on their detailed route
 gds-bank: eco-bank
@@ -90,7 +94,7 @@ route-top: place-top views-bank-route
 	$(call backend_stages,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/cts_banks.tcl,flow/route_top.tcl)
 
 eco-top: route-top
-	$(call eco_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/eco_top.tcl)
+	$(call eco_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/eco_top.tcl,$(ECO_HOLD_MARGIN))
 
 gds-top: eco-top
 	$(STAGE) -s $(TOP)/6_final.hash -o $(TOP)/6_final.odb -o $(TOP)/6_final.gds \

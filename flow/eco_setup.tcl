@@ -1,0 +1,11 @@
+# Setup repair in the bank's ECO
+#
+# Sourced by the ECO with the routed bank and its extraction loaded, ahead of
+# the common repairs of slew and hold. After the tree's and the global
+# route's repairs the bank's table loop still missed setup on its routed
+# wires, by 12.2 ps on R5 and by 4.5 ps after the hold and slew ECO (trial
+# E2), which sign-off confirmed. Here it is repaired on the extracted wires,
+# with the cells that the ECO allows.
+
+repair_timing -setup -repair_tns 100 -max_utilization 90
+eco_report "setup repaired,"
