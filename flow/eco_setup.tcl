@@ -5,7 +5,11 @@
 # route's repairs the bank's table loop still missed setup on its routed
 # wires, by 12.2 ps on R5 and by 4.5 ps after the hold and slew ECO (trial
 # E2), which sign-off confirmed. Here it is repaired on the extracted wires,
-# with the cells that the ECO allows.
+# with the cells that the ECO allows. The resizer runs inside an incremental
+# global route, as in the common repairs: without it, its first cell swap on
+# the bank stopped the session with signal 11 in grt::GlobalRouter::addDirtyNet.
 
+global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_utilization 90
+global_route -end_incremental
 eco_report "setup repaired,"
