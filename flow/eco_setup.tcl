@@ -12,4 +12,14 @@
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_utilization 90
 global_route -end_incremental
+
+# That route leaves the resizer estimating from global routes, which the
+# common repairs then fail to build for a net whose route is not complete
+# (RSZ-0074), so the estimate from placement and the extraction are loaded
+# again. The extraction's nets on cells whose pins were swapped keep their
+# old pins (STA-1651) until the ECO extracts again.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_route.spef
+}
 eco_report "setup repaired,"
