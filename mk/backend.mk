@@ -60,7 +60,7 @@ route-bank: place-bank
 eco-bank: route-bank
 	$(call eco_stage,tsn_bank,$(BANK),$(BANK_BACKEND),,flow/eco_setup.tcl,$(ECO_HOLD_MARGIN_BANK))
 
-# Both levels are finished from the ECO on their detailed route
+# The bank is finished from the ECO on its detailed route
 gds-bank: eco-bank
 	$(STAGE) -s $(BANK)/6_final.hash -o $(BANK)/6_final.odb -o $(BANK)/6_final.gds \
 	  -o $(BANK)/6_final.v -o $(BANK)/6_final.spef -l $(BANK)/6_final.log \
@@ -96,11 +96,13 @@ route-top: place-top views-bank-route
 eco-top: route-top
 	$(call eco_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/eco_top.tcl,$(ECO_HOLD_MARGIN))
 
-gds-top: eco-top
+# The top is finished from its detailed route: its ECO (make eco-top), which
+# routes every signal net again, lost setup and hold on the new wires (run E4)
+gds-top: route-top
 	$(STAGE) -s $(TOP)/6_final.hash -o $(TOP)/6_final.odb -o $(TOP)/6_final.gds \
 	  -o $(TOP)/6_final.v -o $(TOP)/6_final.spef -l $(TOP)/6_final.log \
-	  -i $(TOP)/5_3_eco.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
-	  env $(TOP_BACKEND) ROUTED_STAGE=5_3_eco BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
+	  -i $(TOP)/5_route.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
+	  env $(TOP_BACKEND) ROUTED_STAGE=5_route BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(TOP)/6_final.log
 
 # Pictures of the routed levels for the records
