@@ -306,3 +306,39 @@ R5's pending slew row, under which nothing fails any more. Setup misses by 4.5 p
 endpoint), and hold by 0.6 ps at FF on two input-port paths, ``in_data[40]`` to ``port_data[40]/D``, which the flow's
 own extraction read at +3.3 ps. That is the residue of one ECO round; the hold margin for port paths, and a setup
 step in the ECO, are the next changes.
+
+The ECO in the build (runs E3 and E5)
+-------------------------------------
+
+E3 is trial E2 taken into the build (``make eco-bank``, finishing from ``5_3_eco``) at 8 threads, with a hook for a
+level's own repair scripts ahead of the common ones and none given to the bank. It repeated E2 exactly: the same 722
+changed cells, no router marker after 43 minutes, and the same extracted figures (setup -4.5 ps, hold at FF +3.3 ps,
+no slew miss). Its whole sign-off run gave SIGNOFF FAIL: 25 checks passed, slack was open (setup -4.5 ps on the table
+loop; hold -0.6 ps at FF on ``in_data[40]`` to ``port_data[40]/D``), and electrical failed only because the pending
+slew row had nothing left under it.
+
+E5 adds the bank's own step, ``flow/eco_setup.tcl``, which repairs setup on the extracted wires inside an incremental
+global route, and a hold margin of 12 ps (8 ps before), since sign-off had read E2's port paths 3.9 ps worse than the
+flow's extraction. Two attempts stopped before it ran through: the first repair outside an incremental route ended
+with signal 11 in ``grt::GlobalRouter::addDirtyNet`` on its first cell swap, and the second, after that route ended,
+left the common repairs failing with RSZ-0074 (no complete global route for a net), so the script now loads the
+placement estimate and the extraction again after its route::
+
+    eco: before slow setup wns -12.2 tns -12.2, hold wns 5.0 tns 0.0 ps
+    eco: before fast setup wns 192.0 tns 0.0, hold wns -0.9 tns -0.9 ps
+    eco: before 34 slew, 0 capacitance misses
+    eco: setup repaired, slow setup wns 5.8 tns 0.0, hold wns 5.0 tns 0.0 ps
+    eco: 1811 cells added, resized or moved by repair
+    eco: 1810 cells with a new place or footprint, 3594 nets touched, 54683 lost their wires
+    eco: 0 router violations
+    eco: extracted slow setup wns -8.6 tns -12.0, hold wns 20.7 tns 0.0 ps
+    eco: extracted fast setup wns 206.9 tns 0.0, hold wns 6.2 tns 0.0 ps
+    eco: extracted 1 slew, 0 capacitance misses
+
+Setup repair needed one threshold swap and one pin swap on the table loop (-12.2 to +5.8 ps on R5's wires); slew
+repair added the same 92 buffers as E3, and hold repair 1,343 buffers against 255 at the 8 ps margin. The router
+ended with no marker after 39 minutes (peak 21.5 GB). On the new wires hold at FF keeps 6.2 ps, but the table loop
+lost 14.4 ps again and reads -8.6 ps, a second path from ``u_scheduler.phase[1]`` to a clock gate's enable -3.4 ps,
+and one pin, ``port_data[113]$_DFF_P_/D``, is 2.1 ps over 150 ps. Routing every net again on the kept guides moves
+the bank's critical paths by more than the few picoseconds that the repair gains; a repair that keeps the routed
+wires of the nets that it does not touch, or a second round on E5's own extraction, is the next step.
