@@ -266,3 +266,90 @@ levels, because ``make -j2`` had started the bank's sign-off run beside the top'
 report folder as it starts, so the top's run found no bank run that had judged the bank's GDS (``signoff-top`` now
 waits for ``signoff-bank``); and record, whose recorded figures are R4's (setup -101.7 ps, power 209.8 mW). Power read
 32.9 mW against R4's 209.8 mW on the same workload; the cause was not found.
+
+ECO on R7 (run E4)
+------------------
+
+Before this run, R7's routed clock tree was measured against its estimate (``openroad`` on ``5_route.odb`` with
+``5_route.spef``, and with placement estimates of the same nets). The slowest clock nets are few, and all of them run
+100 um or more from their driver:
+
+==============================================================  ========  ===================  =====================
+Net (driver)                                                    Pins      Wire cap, estimate   Routed: cap, slowest
+                                                                          on M5 / routed       pin
+==============================================================  ========  ===================  =====================
+``delaynet_30_core_clk`` (BUFx24, 220 x 15 um)                  12        46.5 / 74.5 fF      259.8 ps
+``clknet_2_0__leaf_core_clk`` (BUFx16f, 213 x 18 um)            6         42.2 / 54.3 fF      150.8 ps
+``clknet_3_4_1_core_clk_regs`` (BUFx12, 108 x 28 um)            7         26.6 / 46.1 fF      137.8 ps
+``clknet_2_0__leaf_u_release.u_return3.desc_clk_clone1``        7         28.4 / 50.4 fF      201.0 ps
+==============================================================  ========  ===================  =====================
+
+The routed wires carry 1.3 to 1.8 times the capacitance that the tree was built and repaired on: the clock nets
+detour on M3 to M5 around the spine's signal wires. The estimate with the kit's own clock wire (51 ohm/um) read 235.0,
+179.1, 87.7 and 93.6 ps on the same nets, closer to the routed figures than the M5 estimate that the tree uses (118.2,
+97.1, 59.9 and 93.6 ps). A larger driver does not help on such a net, since the wire's resistance sets the slew.
+
+The registers' clock arrivals at SS spread from 632 to 791 ps on R7's routed tree (mean 703 ps over 7,437 sinks below
+the gated root; the ungated register tree, 460 sinks, from 670 to 745 ps). The worst setup paths after the readback
+path start late and end early on it: ``u_release.lead[13]`` clocks at 731.5 ps behind the register tree's delay chain,
+and the ``rel_desc`` and staging registers that it feeds at 572 to 584 ps after OCV, which costs those paths about
+150 ps. By that reading, not measured, the release paths would meet the period with their registers clocked
+together.
+
+E4 is ``make eco-top`` on R7 with ``flow/eco_top.tcl`` ahead of the common repairs. That script puts the far pins of
+each clock net over 100 ps (or a register's clock pin over 60 ps) behind new buffers at their groups' centres, with a
+repeater halfway to the driver while a new buffer's input is still slow, and then repairs setup on the extracted
+wires::
+
+    eco: before slow setup wns -142.4 tns -31746.8, hold wns -9.0 tns -61.9 ps
+    eco: before fast setup wns 214.3 tns 0.0, hold wns -35.2 tns -2547.1 ps
+    eco: before 530 slew, 0 capacitance misses
+    eco: 9 clock nets split, 25 clock buffers added
+    eco: clock nets split, slow setup wns -142.4 tns -26529.2, hold wns -30.8 tns -605.8 ps
+    eco: setup repaired, slow setup wns -1.4 tns -1.4, hold wns -30.8 tns -605.8 ps
+    eco: 2049 cells added, resized or moved by repair
+    eco: 2010 cells with a new place or footprint, 3997 nets touched, 43898 lost their wires
+    eco: 0 router violations
+    eco: extracted slow setup wns -199.6 tns -62949.2, hold wns -32.3 tns -585.1 ps
+    eco: extracted fast setup wns 189.8 tns 0.0, hold wns -49.8 tns -6993.5 ps
+    eco: extracted 199 slew, 0 capacitance misses
+
+Setup repair took the estimate to -1.4 ps (20 buffers, 87 cells resized, 74 pin swaps), slew repair added 736
+buffers and hold repair 1,121. Detailed routing of every signal net on the kept guides ended with no marker after 86
+minutes at 8 threads (peak 22.0 GB). On the new wires the readback path from ``u_bank3/rb_rdata[8]`` reads -199.6 ps,
+hold at FF -49.8 ps, and 199 pins are over the slew limit (530 before). The split clock nets are better but not within
+the limit: the slowest clock pin is 192.7 ps (259.8 ps before), on the trunk of the same ``desc_clk_clone1`` net,
+where the wire from the driver to the new group buffers is again longer than estimated. Routing every net again moves
+the top's timing more than the repairs that the ECO makes on R7's extraction, so E4 is not taken: the top is
+finished from R7's detailed route, and ``make eco-top`` stays outside the build. On the bank the same form of ECO
+kept its repairs (runs E2, E3), because the bank's tree and paths are short.
+
+The readback path is not a clock problem: ``u_bank3`` drives ``rb_rdata`` across about 600 um of the top to
+``u_reg_core.xfer_rdata`` in one cycle, about 880 ps of wire and buffers after the bank pin. A register stage on the
+sideband return at the top would cut it. That is an RTL change after the freeze, for which R7's sign-off run (-142.4
+ps on this path) is the reason; it has not been made.
+
+Trial: the tree on longer clock wires
+-------------------------------------
+
+A trial took R7's placement (``3_place.odb``, copied) through the tree stage with the clock wire estimated as M5
+scaled by 1.7 in resistance and capacitance (the routed-to-estimated ratio measured above), in a scratch copy of
+``flow/cts.tcl``, at 4 threads beside the other runs. The tree builder answered with a deeper tree, not a better
+balanced one:
+
+==========================  ================  ================
+Tree stage                  R7 (M5 estimate)  Trial (M5 x 1.7)
+==========================  ================  ================
+Setup SS, unrepaired        -161.6 ps         -207.2 ps
+Hold SS / FF, unrepaired    -82.0 / -49.7 ps  -132.3 / -106.5 ps
+Setup SS, final             -25.6 ps          -84.8 ps
+Insertion delay SS / FF     678.0 / 397.7 ps  847.7 / 505.4 ps
+Slowest clock pin SS        118.1 ps          328.6 ps (on the scaled wires)
+==========================  ================  ================
+
+With 170 ps more insertion, the bank pins' target moved out too, and bank 2's pin stayed 55.6 ps early after the 12
+buffers that the script allows. The trial's global route, which was to run the ECO's clock-net split on the
+global-route wires before the timing repairs, stopped in that split with signal 8 in the detailed placer
+(``dpl::Opendp::pointOffMacro``, called by ``insert_buffer`` to legalise its new buffer), so the trial has no routed
+figures. The scaling is not taken. The tree needs its long nets cut where they
+are, under the routed wires' real length, rather than a uniformly slower wire.

@@ -2,31 +2,31 @@ name,figure,value
 tsn_bank,bench_inorder_beat_rate_pct,100
 tsn_bank,bench_inorder_latency_cycles,11
 tsn_bank,bench_min_segment_rate_pct,100
-tsn_bank,cell_area_um2,7143.14
+tsn_bank,cell_area_um2,7327.5
 tsn_bank,core_area_um2,23747.9
 tsn_bank,die_area_um2,24422.7
 tsn_bank,excepted_endpoints,0
 tsn_bank,exceptions,2
-tsn_bank,hold_slack_ns,0.000541
+tsn_bank,hold_slack_ns,0.002262
 tsn_bank,period_ns,1.1198
-tsn_bank,power_mw,44.2563
-tsn_bank,setup_slack_ns,-0.002804
+tsn_bank,power_mw,44.2741
+tsn_bank,setup_slack_ns,-0.008647
 tsn_bank,synth_cells,47987
 tsn_bank,timed_endpoints,28008
-tsn_bank,wire_length_um,444417
+tsn_bank,wire_length_um,445718
 tsn_top,bench_inorder_beat_rate_pct,100
 tsn_top,bench_inorder_latency_cycles,11
 tsn_top,bench_min_segment_rate_pct,100
-tsn_top,cell_area_um2,6429.87
+tsn_top,cell_area_um2,6417.96
 tsn_top,core_area_um2,163156
 tsn_top,die_area_um2,165223
 tsn_top,excepted_endpoints,820
 tsn_top,exceptions,8
-tsn_top,hold_slack_ns,-0.054566
+tsn_top,hold_slack_ns,-0.036401
 tsn_top,max_delays_ns,1.1198
 tsn_top,period_ns,1.1198
-tsn_top,power_mw,209.813
-tsn_top,setup_slack_ns,-0.101669
+tsn_top,power_mw,210.001
+tsn_top,setup_slack_ns,-0.142977
 tsn_top,synth_cells,26013
 tsn_top,timed_endpoints,36896
-tsn_top,wire_length_um,855074
+tsn_top,wire_length_um,845779
