@@ -342,3 +342,61 @@ lost 14.4 ps again and reads -8.6 ps, a second path from ``u_scheduler.phase[1]`
 and one pin, ``port_data[113]$_DFF_P_/D``, is 2.1 ps over 150 ps. Routing every net again on the kept guides moves
 the bank's critical paths by more than the few picoseconds that the repair gains; a repair that keeps the routed
 wires of the nets that it does not touch, or a second round on E5's own extraction, is the next step.
+
+Runs R8 and E6: the bank rebuilt from an empty build folder
+------------------------------------------------------------
+
+The build folder of R5 and E5 was lost with the machine that held it, so the bank was built again by
+``make -j2 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit b405fd8 with an empty build folder, at the fixed
+8 threads of the tree and routing stages. Synthesis, placement and the tree repeated R5 (the same tree figures and the
+same SRAM leads to the tenth of a picosecond). Global routing read -28.6 ps after repair (R5: -30.4 ps), and detailed
+routing gave R2's figures, not R5's, to the tenth of a picosecond::
+
+    route: 0 router violations
+    route: extracted: slow setup wns -2.8 tns -2.8, hold wns 5.7 tns 0.0 ps
+    route: extracted: fast setup wns 194.6 tns 0.0, hold wns 0.5 tns 0.0 ps
+    route: extracted: slow insertion delay 339.0 ps, registers from 291.5 to 365.4 ps, skew 73.9 ps
+    route: extracted: fast insertion delay 204.4 ps, registers from 181.0 to 224.0 ps, skew 43.0 ps
+    route: extracted: clock pin slew slow 86.9 ps at u_table_loop.u_ranges_high.u_macro/clk, within the limit
+
+The published insertion delay is R2's too: 298.1 ps at SS, 227.3 ps at TT and 186.1 ps at FF. Of four builds from the
+same bank scripts, two gave R1's routing (R1, R5) and two R2's (R2, R8); the stages are still not taken to repeat
+exactly. Placement took 7.5 minutes, the tree 6, global route 6 and detailed route 42 at 8 threads.
+
+E6 is the ECO in the build on R8 (``make eco-bank``, with the bank's setup step and 12 ps of hold margin)::
+
+    eco: before slow setup wns -2.8 tns -2.8, hold wns 5.7 tns 0.0 ps
+    eco: before fast setup wns 194.6 tns 0.0, hold wns 0.5 tns 0.0 ps
+    eco: before 25 slew, 0 capacitance misses
+    eco: setup repaired, slow setup wns 2.9 tns 0.0, hold wns 5.7 tns 0.0 ps
+    eco: 1878 cells added, resized or moved by repair
+    eco: 1877 cells with a new place or footprint, 3730 nets touched, 54652 lost their wires
+    eco: 0 router violations
+    eco: extracted slow setup wns -5.8 tns -5.8, hold wns 23.2 tns 0.0 ps
+    eco: extracted fast setup wns 204.9 tns 0.0, hold wns 6.4 tns 0.0 ps
+    eco: extracted 8 slew, 0 capacitance misses
+
+Setup repair needed one threshold swap on the table loop, slew repair added 88 buffers and hold repair 1,526. The
+router ended with no marker after 35 minutes (peak 21.2 GB); the stage took 40. As on E5, routing every signal net
+again cost the table loop what the repair had gained (+2.9 to -5.8 ps), and left 8 pins over the slew limit at SS.
+
+The bank's whole sign-off run on E6 (excerpt in ``runs/signoff_tsn_bank.txt``) gives SIGNOFF OPEN with 25 checks
+passed; open are slack (setup -5.8 ps on that one path) and electrical (8 pins over 150 ps at SS, worst 156.5 ps on
+``_63636_/A``; none at TT or FF):
+
+==============================  ===============================================================
+Check                           E6
+==============================  ===============================================================
+Setup SS                        -5.8 ps, 1 of 13,642 endpoints
+Hold SS / TT / FF               +14.6 / +6.2 / +2.2 ps, worst ``in_data[226]`` to ``port_data[226]``
+Port-register skew              32.9 ps at SS (limit 56 ps)
+Register clock pins at TT       50.0 ps (limit 60 ps)
+Power at TT, workload           44.27 mW
+IR drop VDD / VSS               0.53% / 0.49% (limit 1%)
+DRC, LVS                        pass (DRC on 51 of the die's 252 windows)
+Cells                           44,516 (buffers and ties aside), 7,332.0 um2 of cell area
+==============================  ===============================================================
+
+The own checks on E6: scan shift through the four chains passes, the clock tree's slowest pin is 86.0 ps at SS, the
+SLVT share 7.2% and the hold-buffer share 4.9%; the routed utilization is 58.0% against 53%. A core of 172.80 x 150.39
+um in a die of 174.96 x 152.55 um (26,690 um2) would give 53.0% with E6's cells, taps and macros (13,764 um2).
