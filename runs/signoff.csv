@@ -2,18 +2,18 @@ name,figure,value
 tsn_bank,bench_inorder_beat_rate_pct,100
 tsn_bank,bench_inorder_latency_cycles,11
 tsn_bank,bench_min_segment_rate_pct,100
-tsn_bank,cell_area_um2,7327.5
+tsn_bank,cell_area_um2,7332.03
 tsn_bank,core_area_um2,23747.9
 tsn_bank,die_area_um2,24422.7
 tsn_bank,excepted_endpoints,0
 tsn_bank,exceptions,2
-tsn_bank,hold_slack_ns,0.002262
+tsn_bank,hold_slack_ns,0.002198
 tsn_bank,period_ns,1.1198
-tsn_bank,power_mw,44.2741
-tsn_bank,setup_slack_ns,-0.008647
+tsn_bank,power_mw,44.2725
+tsn_bank,setup_slack_ns,-0.005761
 tsn_bank,synth_cells,47987
 tsn_bank,timed_endpoints,28008
-tsn_bank,wire_length_um,445718
+tsn_bank,wire_length_um,445273
 tsn_top,bench_inorder_beat_rate_pct,100
 tsn_top,bench_inorder_latency_cycles,11
 tsn_top,bench_min_segment_rate_pct,100
