@@ -85,7 +85,7 @@ shift
   echo "(SPEF) and one SDC for each mode (func, shift). Times are in ps and"
   echo "capacitances in fF, as in the ASAP7 Liberty. Each SDC names the register that"
   echo "sets its port budgets, so it goes with the netlist beside it. The bank's views"
-  echo "are those that the top was built against, and tsn_bank_insertion_CORNER.txt"
+  echo "are those that the top was judged with, and tsn_bank_insertion_CORNER.txt"
   echo "gives the bank's clock insertion delay in ps, which the top's tree allows for."
   echo "The top's pin_order.txt lists its north-edge pins from west to east, each with"
   echo "its layer and x position in um. Timing rests on SRAM models with a typical view"

@@ -353,3 +353,82 @@ global-route wires before the timing repairs, stopped in that split with signal 
 (``dpl::Opendp::pointOffMacro``, called by ``insert_buffer`` to legalise its new buffer), so the trial has no routed
 figures. The scaling is not taken. The tree needs its long nets cut where they
 are, under the routed wires' real length, rather than a uniformly slower wire.
+
+Sign-off of R7 on bank E5
+-------------------------
+
+R7's detailed route was finished again with E5's bank GDS and judged with E5's final bank views, after the bank's own
+sign-off run, by ``make -o signoff-bank signoff SIGNOFF_FLAGS=--record`` in the clean build folder. The run reached its
+end and wrote its figures to ``runs/signoff.csv`` (setup -143.0 ps, hold -36.4 ps, power 210.0 mW, 6,418.0 um2 of cell
+area), but the machine that held the build folder was replaced before its verdict line and report were read, and both
+were lost with it. What was read from its log while it ran, before the DRC step: setup -143.0 ps at SS (1,145 of 18,064
+endpoints, worst ``u_bank3/rb_rdata[20]`` to ``u_reg_core.xfer_rdata[20]``), hold -9.0 ps at SS, -24.4 ps at TT and
+-36.4 ps at FF (244 endpoints at FF, worst ``in_data[991]`` to ``u_bank3/in_data[223]``), 530 pins over the slew limit
+(382.5 ps), port-register skew 65.5 ps and register clock pins up to 190.7 ps at TT, IR drop 5.83% VDD in ``u_bank3``
+and 6.09% VSS in ``u_bank1``; power, routing, LVS, equivalence, gate-level simulation and the mutants passed. With the
+bank's run first, power counts each bank at its own run's 44.27 mW (R7's first run, beside the bank's, read 32.9 mW).
+The IR figures lie inside the banks, where the top's run puts each bank's whole current at the middle of its M6 supply
+pins; that row is a ``tool:`` row again, and the own check ``make ir-drop`` stands in for it.
+
+Run R9: the top rebuilt on bank R8
+----------------------------------
+
+With the build folder of R7 lost, ``make -j2 signoff SIGNOFF_FLAGS=--record`` built the top again in a fresh clone of
+commit b405fd8 with an empty build folder, on the routed views of bank run R8 (298.1 ps of insertion at SS, 186.1 ps at
+FF, R2's figures), beside the bank's ECO (E6). The scripts are R7's. The tree stage hung the bank pins behind 11
+buffers ahead of the register tree, 19.3 ps early at FF against their target. Global routing did not overflow and did
+not need the fallback.
+
+===================  ===========  =============  ==========  ==========  ==========  ==================
+Stage                Setup SS/ps  TNS SS/ps      Hold SS/ps  Hold FF/ps  Setup FF    Clock pin slew SS
+===================  ===========  =============  ==========  ==========  ==========  ==================
+Placement, cloned    +4.9         0.0            n/a         n/a         n/a         --
+Tree, unrepaired     -173.7       -50,870.2      -78.6       -62.8       +190.1      --
+Tree, repaired       -16.6        -154.3         +4.6        -5.6        +214.5      141.1 ps
+Global route         -116.3       -53,960.0      -25.5       -32.2       +219.1      196.3 ps
+Global, repaired     -74.5        -20,252.4      -27.9       -32.6       +229.2      190.2 ps
+Detailed, extracted  -110.0       -25,690.0      -52.2       -42.8       +249.8      185.2 ps
+===================  ===========  =============  ==========  ==========  ==========  ==================
+
+Placement took 11 minutes, the tree 42, global routing 44 and detailed routing 67 at 8 threads (peak 20.2 GB), with
+no marker left::
+
+    route: 0 router violations
+    route: extracted: slow setup wns -110.0 tns -25690.0, hold wns -52.2 tns -241.5 ps
+    route: extracted: fast setup wns 249.8 tns 0.0, hold wns -42.8 tns -760.1 ps
+    route: extracted: slow insertion delay 671.0 ps, registers from 595.0 to 738.2 ps, skew 143.2 ps
+    route: extracted: fast insertion delay 396.8 ps, registers from 348.1 to 430.4 ps, skew 82.3 ps
+    route: extracted: clock pin slew slow 185.2 ps at clkbuf_leaf_20_core_clk/A, over the limit
+
+R9 is 32.4 ps better in setup than R7 and its worst clock pin is 185.2 ps against R7's 259.8, but hold at SS is 43 ps
+worse. The tree again grew on the routed wires (141.1 ps on estimates, 185.2 ps routed), and the registers' arrivals
+spread over 143.2 ps at SS. Three builds of the top from the same scripts (R4 on bank R2, R7 on R5, R9 on R8) read
+-101.7, -142.4 and -110.0 ps: the binding flaw, the tree on the routed wires, is the same in all three.
+
+Sign-off of R9
+--------------
+
+``make -j2 signoff`` started the top's sign-off run once R9 was finished with E6's bank GDS; it was stopped at its
+first check and run again from the same build folder with 12 cores (``make -o signoff-bank signoff
+SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record``), which took 24 minutes, DRC included. The whole run (excerpt in
+``runs/signoff_tsn_top.txt``) gives SIGNOFF OPEN: 24 checks pass, among them equivalence, crossings, routing, LVS, DRC
+(336 of the die's 1,679 windows), power (209.9 mW, each bank at its own run's 44.27 mW), gate-level simulation, the
+bench, coverage and the mutants, and every miss is on the pending list:
+
+==============  ==========================================================================================
+Check           R9 on E6
+==============  ==========================================================================================
+slack           setup -110.0 ps at SS (908 of 18,064 endpoints, worst ``u_release.u_return3.data_valid`` to
+                ``rel_desc[27]``; the readback from ``u_bank3/rb_rdata`` reads -90.9 ps); hold -52.2 ps at SS,
+                -45.4 ps at TT, -42.8 ps at FF (125 endpoints at FF, worst the scan link ``rel_desc[41]`` to
+                ``u_release.data[47]/SI``)
+electrical      436 pins over 150 ps at SS, 141 at TT, 115 at FF, worst 344.6 ps
+clocks          port-register skew 75.9 ps at SS (419 of 983 port registers over 56 ps), register clock pins up
+                to 104.4 ps at TT (6 of 7,990 over 60 ps)
+ir              5.83% VDD in ``u_bank3``, 6.09% VSS in ``u_bank1`` (the ``tool:`` row; the own check stands in)
+levels          the bank's own run is OPEN, which the top lists at the bank's level
+==============  ==========================================================================================
+
+The worst setup path is the clock tree's doing: ``u_release.u_return3.data_valid`` is clocked at 717.8 ps and
+``rel_desc[27]`` at 579.3 ps, so the path loses 138.5 ps to skew; its 1,076 ps from clock pin to data pin would still miss by about 8 ps
+with the two registers clocked together, before pessimism removal.

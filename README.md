@@ -7,39 +7,39 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 The picture is the routed and repaired flow bank of run E6 (record Bank clock tree and routing in runs/). The design is **not signed off**. Both levels are routed at full size and have a GDS, and the build writes both levels' hand-off views.
 
 - The build takes each bank through a routed ECO (`make eco-bank`, run E6 on bank run R8): setup repair on the extracted wires, slew and hold repair, and a detailed route of every signal net again on the kept guides. The bank's whole sign-off run on it (runs/signoff_tsn_bank.txt) gives SIGNOFF OPEN: 25 checks pass, and open are setup (5.8 ps short on one path) and slew (8 pins over 150 ps at SS, worst 156.5 ps); hold passes at every corner.
-- The top is built from run R7's detailed route on the bank's views as routed, and judged with the repaired bank's final views. Its sign-off run on those views reached its end and wrote its figures to runs/signoff.csv (setup -143.0 ps, hold -36.4 ps at FF, power 210.0 mW), but the machine that held the build folder was replaced before the run's verdict and report were read, so that verdict is not known. The last top verdict that was read is run R7's first sign-off, SIGNOFF FAIL (runs/signoff_tsn_top.txt), on levels and record, whose causes are mended; the rest of its misses stand in `signoff/pending`.
-- The same ECO on the top (run E4) routed clean, but the new wires lost setup and hold against R7 (setup -199.6 ps, hold -49.8 ps at FF), so the build does not take it (record Top clock tree and routing).
-- The figures come from the clean build folder of a fresh clone: its stages were built at earlier commits and redone wherever their inputs' content changed, at commits up to 16a4815, and the last steps ran as single targets (`make eco-bank`, `make signoff-bank SIGNOFF_FLAGS=--record`, then `make -o signoff-bank signoff SIGNOFF_FLAGS=--record`). That build folder is lost; the own checks' figures were read from it before.
+- The top (run R9, on bank R8's routed views) is judged with the repaired bank's final views. Its whole sign-off run (runs/signoff_tsn_top.txt) gives SIGNOFF OPEN: 24 checks pass, and open, each on the pending list, are setup (-110.0 ps, 908 endpoints), hold (-52.2 ps at SS, -42.8 ps at FF), slew (436 pins at SS), the clock checks, IR drop (a `tool:` row, with the own check standing in) and levels, which lists the bank's own OPEN run.
+- The same ECO on the top (run E4) routed clean, but the new wires lost setup and hold against R7 (setup -199.6 ps, hold -49.8 ps at FF), so the build does not take it (record Top clock tree and routing). R9's worst paths and misses have R7's cause, the clock tree on the routed wires.
+- The figures come from `make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit b405fd8 with an empty build folder, which built the bank (runs R8 and E6) and the top (run R9) to GDS and ran the bank's sign-off; the top's sign-off run was then started again on the same build with 12 cores (`make -o signoff-bank signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`), and the own checks ran from a second clone of the same files on the same build. The stages from b405fd8 to this commit change no input of the build.
 
 ## Targets and results
 
-Bank figures come from run E5, the routed ECO in the build on bank run R5's detailed route (bank stages of commit 16a4815; R5's stages up to detailed routing equal those of 711c787). Top figures come from run R7 (top stages of commit d0506b1 up to detailed routing, whose global route took the fallback that routes the whole level again), finished again at 16a4815 with E5's bank GDS and judged with E5's bank views. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+Bank figures come from run E6, the routed ECO in the build on bank run R8's detailed route, and top figures from run R9, built on R8's routed views, finished with E6's GDS and judged with E6's final views; both were built from commit b405fd8 in an empty build folder. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
-| Target | Limit | Bank (E6) | Top (R7) | Source |
+| Target | Limit | Bank (E6) | Top (R9) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | -5.8 ps, 1 of 13,642 endpoints | -143.0 ps, 1,145 of 18,064 endpoints | sign-off runs |
-| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +14.6 ps at SS, +2.2 ps at FF | -9.0 ps at SS, -36.4 ps at FF, 244 endpoints at FF | same |
-| Max transition | 150 ps (110 ps after the ECO) | 8 pins over at SS, worst 156.5 ps | 530 pins over at SS, worst 382.5 ps | same |
-| Clock-tree transition, every pin, corner and mode | 110 ps | 86.0 ps | 259.8 ps at SS, 253.8 ps at FF, 34 pins over at SS | `make clock-slew` |
-| Register clock pins at TT (sign-off) | 60 ps | 50.0 ps | 190.7 ps, 19 pins over | sign-off clocks check |
-| Port-register skew (sign-off) | 56 ps of the mean | 32.9 ps at SS | 65.5 ps at SS, 42 of 983 port registers over | same |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | -5.8 ps, 1 of 13,642 endpoints | -110.0 ps, 908 of 18,064 endpoints | sign-off runs |
+| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +14.6 ps at SS, +2.2 ps at FF | -52.2 ps at SS, -42.8 ps at FF, 125 endpoints at FF | same |
+| Max transition | 150 ps (110 ps after the ECO) | 8 pins over at SS, worst 156.5 ps | 436 pins over at SS, worst 344.6 ps | same |
+| Clock-tree transition, every pin, corner and mode | 110 ps | 86.0 ps | 185.2 ps at SS, 183.2 ps at FF, 14 pins over at SS | `make clock-slew` |
+| Register clock pins at TT (sign-off) | 60 ps | 50.0 ps | 104.4 ps, 6 pins over | sign-off clocks check |
+| Port-register skew (sign-off) | 56 ps of the mean | 32.9 ps at SS | 75.9 ps at SS, 419 of 983 port registers over | same |
 | Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 209.7 to 267.9 ps with the bank's 195.8 ps of insertion delay; register pairs across the boundary from -152.7 to +95.8 ps apart | `make boundary-clock` |
-| SLVT share | at most 25% of cells | 7.2% | 9.3% | `make targets` |
+| SLVT share | at most 25% of cells | 7.2% | 9.0% | `make targets` |
 | Partition utilization (routed) | 53% | 58.0% | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
-| Hold buffers | under 10% of cell area after the ECO | 4.9% after the ECO | 4.5% (no ECO) | `make targets` |
-| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.83% VDD in u_bank3 and 6.09% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins); own check 1.60% VDD and 1.56% VSS at the top, 2.19% and 2.28% with the bank | sign-off ir check, `make ir-drop` |
+| Hold buffers | under 10% of cell area after the ECO | 4.9% after the ECO | 4.8% (no ECO) | `make targets` |
+| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.83% VDD in u_bank3 and 6.09% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins); own check 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
-| DRC and LVS | clean | DRC pass on 51 of the die's 252 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | R7's first run: DRC pass on 336 of the die's 1,679 windows (the check's sample), LVS pass the same way as the bank; not read on E5's views | sign-off drc, lvs |
-| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 56,380 routed | 26,013 synthesized, 42,212 routed | sign-off size, `make targets` |
-| Power at TT, workload | none | 44.3 mW | 210.0 mW, each bank counted at its own run's 44.3 mW | sign-off power |
+| DRC and LVS | clean | DRC pass on 51 of the die's 252 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 336 of the die's 1,679 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
+| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 56,380 routed | 26,013 synthesized, 42,424 routed | sign-off size, `make targets` |
+| Power at TT, workload | none | 44.3 mW | 209.9 mW, each bank counted at its own run's 44.3 mW | sign-off power |
 | In-order beat rate | at least 99.5% | | 100% | bench run test=workload |
 | Minimum-size segment rate | at least 99.5% | | 100% | bench run test=workload |
 | In-order latency | at most 12 cycles | | 11 cycles | bench run test=workload |
 | Coverage | 90% of lines and branches | | lines 100%, branches 99.6% | sign-off coverage (CI) |
 | Mutants | 85% of 30, 70% of 20 in control | | 30 of 30, 19 of 20 | sign-off mutants (CI) |
 
-Run R4, the top built in the working build on bank run R2 from the same scripts, read -101.7 ps of setup, -54.6 ps of hold and 184.6 ps of clock-tree transition (record Top clock tree and routing): the stages do not repeat exactly, and R7 is the top that `make` builds.
+Runs R4 (on bank R2), R7 (on R5) and R9 (on R8), the top built three times from the same scripts, read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps of clock-tree transition (record Top clock tree and routing): the stages do not repeat exactly, and R9 is the top of the current build.
 
 Both levels are about twice their planned size (about 238,000 cells placed in all, against about 103,000). The bank's largest parts are the allocator's free-run search, the two byte funnels and the overlap and decision logic, and the top's are the registered handshakes of the spine. The compare width `CMP_BYTES` is 32, because at 16 the bank synthesized to more cells.
 
@@ -58,15 +58,15 @@ Closed:
 - `make signoff` on the clean build folder: a whole sign-off run on each level, and the own checks, run from a second clone on the same build: scan shift of both levels, four-state, the bank's clock-tree slew, the top's targets and IR drop of both levels pass; the top's clock-tree slew, the bank's routed utilization, flat timing and the bank boundary clock are open in `signoff/pending`.
 - The bank's sign-off run (E6): every check passes but setup and slew, which stand in `signoff/pending`; hold passes at every corner.
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, and the dispatcher spacing proof.
-- The top's power: run R7's first sign-off read 32.9 mW against R4's 209.8 mW because the bank's run beside it had emptied the bank's report, from which the top's run takes each hardened bank's power; with the bank's run first, the top reads 210.0 mW.
+- The top's power: run R7's first sign-off read 32.9 mW against R4's 209.8 mW because the bank's run beside it had emptied the bank's report, from which the top's run takes each hardened bank's power; with the bank's run first, the top reads 209.9 mW (R9).
 
 Open:
 - The bank misses setup by 5.8 ps at SS on the table loop (one endpoint), and 8 pins are up to 6.5 ps over the slew limit at SS, after its ECO. The ECO's setup step took the bank from -2.8 to +2.9 ps on R8's wires (E5 on R5: -12.2 to +5.8 ps), and routing every signal net again after the repair cost 8.7 ps (E5: 14.4 ps); a repair that keeps the wires of untouched nets, or a second round on the ECO's own extraction, is next. The ECO's first form, which routed only the touched nets around the kept wires (trial E1), left 320 router markers.
 - The bank's routed utilization is 58.0% against 53%. A core of 172.80 x 150.39 um (557 rows), in a die of 174.96 x 152.55 um (26,690 um²), would give 53.0% with E6's cells, taps and macros (13,764 um²).
-- The top misses setup by 143.0 ps (1,145 endpoints), hold at FF, the slew limit, sign-off's clock checks and the clock-tree slew limit (pending list). Two causes were measured on R7 (record Top clock tree and routing): the routed clock nets carry 1.3 to 1.8 times the wire capacitance that the tree was built on, so the slowest reach 259.8 ps and the registers' arrivals spread from 632 to 791 ps at SS, which costs the release paths about 150 ps; and the sideband readback from `u_bank3/rb_rdata` to `u_reg_core.xfer_rdata` crosses about 600 um of the top in one cycle (-142.4 ps). The first needs the tree built and repaired on wires as long as routing makes them; a trial of the tree on M5's figures scaled by 1.7 built a longer tree with more skew at the tree stage (hold -132.3 ps against -82.0), so it is not taken. The second needs a register stage on the sideband return, an RTL change after the freeze for which the sign-off run is the reason; it has not been made.
-- The top's ECO (run E4) split the slowest clock nets and repaired setup to -1.4 ps on R7's extraction, but after routing every signal net again it read -199.6 ps of setup, -49.8 ps of hold at FF and 192.7 ps on the worst clock pin, so the build finishes the top from R7's detailed route. Its setup step runs outside an incremental global route, the order that stopped the bank's with signal 11.
-- The stages do not repeat exactly: bank R5 came out 9.4 ps worse in setup than R2 from the same scripts, and R8, built again from an empty build folder, repeated R2's routed figures to the tenth of a picosecond, so two of four builds gave each result; top R7 came out 40.7 ps worse than R4. The first global route of R7 stopped on three gcells one track over after repair; the second took the fallback that routes the whole level again (the log shows the fallback taken, but no router messages from the route that followed), and detailed routing on its guides ended with no marker.
-- IR drop at the top: sign-off reads 5.83% VDD inside u_bank3 and 6.09% VSS inside u_bank1, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop`, which feeds each bank where the top's M7 straps land, stands in and passes (1.60% VDD and 1.56% VSS at the top, 2.19% and 2.28% with the bank). The 2.46% at the policy table's SRAM that R7's first sign-off read came from a run without the banks' current.
+- The top misses setup by 110.0 ps (908 endpoints), hold at every corner, the slew limit, sign-off's clock checks and the clock-tree slew limit (pending list). Two causes were measured (record Top clock tree and routing): on R7 the routed clock nets carried 1.3 to 1.8 times the wire capacitance that the tree was built on, and on R9 the tree's slowest pin went from 141.1 ps on estimates to 185.2 ps routed, with the registers' arrivals spread over 143.2 ps at SS; R9's worst path loses 138.5 ps to that spread. Second, the sideband readback from `u_bank3/rb_rdata` to `u_reg_core.xfer_rdata` crosses about 600 um of the top in one cycle (-90.9 ps on R9, -142.4 ps on R7). The first needs the tree built and repaired on wires as long as routing makes them; a trial of the tree on M5's figures scaled by 1.7 built a longer tree with more skew at the tree stage (hold -132.3 ps against -82.0), so it is not taken. The second needs a register stage on the sideband return, an RTL change after the freeze for which the sign-off runs are the reason; it has not been made.
+- The top's ECO (run E4) split the slowest clock nets and repaired setup to -1.4 ps on R7's extraction, but after routing every signal net again it read -199.6 ps of setup, -49.8 ps of hold at FF and 192.7 ps on the worst clock pin, so the build finishes the top from its detailed route. Its setup step runs outside an incremental global route, the order that stopped the bank's with signal 11.
+- The stages do not repeat exactly: bank R5 came out 9.4 ps worse in setup than R2 from the same scripts, and R8, built again from an empty build folder, repeated R2's routed figures to the tenth of a picosecond, so two of four builds gave each result; top R7 came out 40.7 ps worse than R4, and R9 8.3 ps worse than R4, on a bank with R2's figures. The first global route of R7 stopped on three gcells one track over after repair; the second took the fallback that routes the whole level again (the log shows the fallback taken, but no router messages from the route that followed), and detailed routing on its guides ended with no marker.
+- IR drop at the top: sign-off reads 5.83% VDD inside u_bank3 and 6.09% VSS inside u_bank1, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop`, which feeds each bank where the top's M7 straps land, stands in and passes (on R9 and E6: 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank). The 2.46% at the policy table's SRAM that R7's first sign-off read came from a run without the banks' current.
 - Flat timing of both levels' final netlists (top R7 on bank E5) reads setup -138.1 ps at SS, hold -27.0 ps at SS and -47.5 ps at FF, the bank ports at FF with 10 ps of hold uncertainty down to -52.5 ps (u_bank3), and shift-mode hold -17.7 ps at FF from bank 1's reset stage. The boundary check puts the bank clock pins at FF from 209.7 to 267.9 ps, with register pairs across the boundary from -152.7 to +95.8 ps apart against 10 ps: the top was balanced to the bank's insertion delay before its ECO (186.5 ps at FF; 195.8 ps after it).
 - The bank boundary can be balanced only on the mean: the bank's port registers spread over 34 ps at FF, against a 10 ps limit between a spine register and the bank port register that it feeds.
 - Three bank ports are not registered next to their pins (review finding F-7).
