@@ -432,3 +432,12 @@ levels          the bank's own run is OPEN, which the top lists at the bank's le
 The worst setup path is the clock tree's doing: ``u_release.u_return3.data_valid`` is clocked at 717.8 ps and
 ``rel_desc[27]`` at 579.3 ps, so the path loses 138.5 ps to skew; its 1,076 ps from clock pin to data pin would still miss by about 8 ps
 with the two registers clocked together, before pessimism removal.
+
+The own checks on R9 and E6 (``make signoff-checks`` from a second clone on the same build): scan shift of both
+levels and the four-state check pass; the top's clock tree reaches 185.2 ps at SS (14 pins over 110 ps); the top's
+targets pass (channels 8.64 um, SLVT 9.0%, hold buffers 4.8% of cell area, 42,424 cells); IR drop passes (1.61% VDD
+and 1.56% VSS at the top, 2.20% and 2.28% with the bank's share). Flat timing reads the figures of the sign-off run
+(setup -110.0 ps, hold -52.2 ps at SS and -42.8 ps at FF), bank-port hold at FF with 10 ps of uncertainty from +24.5
+ps (``u_bank0``) to -29.8 ps (``u_bank1``), and shift-mode hold -18.0 ps at FF from bank 1's reset stage. The
+boundary check puts the bank clock pins at FF 27 to 62 ps behind the bank's insertion delay of 194.5 ps, and register
+pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps.

@@ -23,7 +23,7 @@ Bank figures come from run E6, the routed ECO in the build on bank run R8's deta
 | Clock-tree transition, every pin, corner and mode | 110 ps | 86.0 ps | 185.2 ps at SS, 183.2 ps at FF, 14 pins over at SS | `make clock-slew` |
 | Register clock pins at TT (sign-off) | 60 ps | 50.0 ps | 104.4 ps, 6 pins over | sign-off clocks check |
 | Port-register skew (sign-off) | 56 ps of the mean | 32.9 ps at SS | 75.9 ps at SS, 419 of 983 port registers over | same |
-| Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 209.7 to 267.9 ps with the bank's 195.8 ps of insertion delay; register pairs across the boundary from -152.7 to +95.8 ps apart | `make boundary-clock` |
+| Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 221.4 to 256.2 ps with the bank's 194.5 ps of insertion delay; register pairs across the boundary from -122.1 to +76.4 ps apart | `make boundary-clock` |
 | SLVT share | at most 25% of cells | 7.2% | 9.0% | `make targets` |
 | Partition utilization (routed) | 53% | 58.0% | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
@@ -55,7 +55,7 @@ Closed:
 - RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL and on the synthesized and final netlists from three random starts and from all ones.
 - Both levels from synthesis to GDS with the project's own stage scripts: scan stitching by location, floorplan, power grid to M9, placement, clock-gate cloning at the top, clock trees with the SRAMs hung early and the bank pins hung early by the bank's insertion delay, global and detailed routing, the bank's routed ECO, fill and stream.
 - Hand-off views of both levels from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the bank's insertion delays and the top's pin order.
-- `make signoff` on the clean build folder: a whole sign-off run on each level, and the own checks, run from a second clone on the same build: scan shift of both levels, four-state, the bank's clock-tree slew, the top's targets and IR drop of both levels pass; the top's clock-tree slew, the bank's routed utilization, flat timing and the bank boundary clock are open in `signoff/pending`.
+- `make signoff` from a fresh clone with an empty build folder: both levels to GDS, a whole sign-off run on each (both SIGNOFF OPEN), and the own checks, which also ran from a second clone on the same build: scan shift of both levels, four-state, the bank's clock-tree slew, the top's targets and IR drop of both levels pass; the top's clock-tree slew, the bank's routed utilization, flat timing and the bank boundary clock are open in `signoff/pending`. `make handoff` wrote both levels' hand-off views from the same build.
 - The bank's sign-off run (E6): every check passes but setup and slew, which stand in `signoff/pending`; hold passes at every corner.
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, and the dispatcher spacing proof.
 - The top's power: run R7's first sign-off read 32.9 mW against R4's 209.8 mW because the bank's run beside it had emptied the bank's report, from which the top's run takes each hardened bank's power; with the bank's run first, the top reads 209.9 mW (R9).
@@ -67,7 +67,7 @@ Open:
 - The top's ECO (run E4) split the slowest clock nets and repaired setup to -1.4 ps on R7's extraction, but after routing every signal net again it read -199.6 ps of setup, -49.8 ps of hold at FF and 192.7 ps on the worst clock pin, so the build finishes the top from its detailed route. Its setup step runs outside an incremental global route, the order that stopped the bank's with signal 11.
 - The stages do not repeat exactly: bank R5 came out 9.4 ps worse in setup than R2 from the same scripts, and R8, built again from an empty build folder, repeated R2's routed figures to the tenth of a picosecond, so two of four builds gave each result; top R7 came out 40.7 ps worse than R4, and R9 8.3 ps worse than R4, on a bank with R2's figures. The first global route of R7 stopped on three gcells one track over after repair; the second took the fallback that routes the whole level again (the log shows the fallback taken, but no router messages from the route that followed), and detailed routing on its guides ended with no marker.
 - IR drop at the top: sign-off reads 5.83% VDD inside u_bank3 and 6.09% VSS inside u_bank1, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop`, which feeds each bank where the top's M7 straps land, stands in and passes (on R9 and E6: 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank). The 2.46% at the policy table's SRAM that R7's first sign-off read came from a run without the banks' current.
-- Flat timing of both levels' final netlists (top R7 on bank E5) reads setup -138.1 ps at SS, hold -27.0 ps at SS and -47.5 ps at FF, the bank ports at FF with 10 ps of hold uncertainty down to -52.5 ps (u_bank3), and shift-mode hold -17.7 ps at FF from bank 1's reset stage. The boundary check puts the bank clock pins at FF from 209.7 to 267.9 ps, with register pairs across the boundary from -152.7 to +95.8 ps apart against 10 ps: the top was balanced to the bank's insertion delay before its ECO (186.5 ps at FF; 195.8 ps after it).
+- Flat timing of both levels' final netlists (top R9 on bank E6) reads setup -110.0 ps at SS, hold -52.2 ps at SS and -42.8 ps at FF, the bank ports at FF with 10 ps of hold uncertainty down to -29.8 ps (u_bank1), and shift-mode hold -18.0 ps at FF from bank 1's reset stage. The boundary check puts the bank clock pins at FF from 221.4 to 256.2 ps, with register pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps: the top's tree hangs the bank pins by the routed bank's published insertion delay (186.1 ps at FF), and the registers on the top's side spread over 82.3 ps at FF.
 - The bank boundary can be balanced only on the mean: the bank's port registers spread over 34 ps at FF, against a 10 ps limit between a spine register and the bank port register that it feeds.
 - Three bank ports are not registered next to their pins (review finding F-7).
 - One control mutant survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
