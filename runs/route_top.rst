@@ -439,5 +439,5 @@ targets pass (channels 8.64 um, SLVT 9.0%, hold buffers 4.8% of cell area, 42,42
 and 1.56% VSS at the top, 2.20% and 2.28% with the bank's share). Flat timing reads the figures of the sign-off run
 (setup -110.0 ps, hold -52.2 ps at SS and -42.8 ps at FF), bank-port hold at FF with 10 ps of uncertainty from +24.5
 ps (``u_bank0``) to -29.8 ps (``u_bank1``), and shift-mode hold -18.0 ps at FF from bank 1's reset stage. The
-boundary check puts the bank clock pins at FF 27 to 62 ps behind the bank's insertion delay of 194.5 ps, and register
-pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps.
+boundary check puts the bank clock pins at FF at 221.4 to 256.2 ps, with the bank's insertion delay of 194.5 ps
+behind them, and register pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps.
