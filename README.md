@@ -55,7 +55,7 @@ Closed:
 - RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL and on the synthesized and final netlists from three random starts and from all ones.
 - Both levels from synthesis to GDS with the project's own stage scripts: scan stitching by location, floorplan, power grid to M9, placement, clock-gate cloning at the top, clock trees with the SRAMs hung early and the bank pins hung early by the bank's insertion delay, global and detailed routing, the bank's routed ECO, fill and stream.
 - Hand-off views of both levels from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the bank's insertion delays and the top's pin order.
-- `make signoff` from a fresh clone with an empty build folder: both levels to GDS, a whole sign-off run on each (both SIGNOFF OPEN), and the own checks, which also ran from a second clone on the same build: scan shift of both levels, four-state, the bank's clock-tree slew, the top's targets and IR drop of both levels pass; the top's clock-tree slew, the bank's routed utilization, flat timing and the bank boundary clock are open in `signoff/pending`. `make handoff` wrote both levels' hand-off views from the same build.
+- `make signoff` from a fresh clone with an empty build folder: both levels to GDS, a whole sign-off run on each (both SIGNOFF OPEN), and the own checks, which also ran from a second clone on the same build: scan shift of both levels, four-state, the bank's clock-tree slew, the top's targets and IR drop of both levels pass; the top's clock-tree slew, the bank's routed utilization, flat timing and the bank boundary clock are open in `signoff/pending`. The make ran to its end with "no check failed" (runs/signoff_summary.txt), and `make handoff` wrote both levels' hand-off views from the same build.
 - The bank's sign-off run (E6): every check passes but setup and slew, which stand in `signoff/pending`; hold passes at every corner.
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, and the dispatcher spacing proof.
 - The top's power: run R7's first sign-off read 32.9 mW against R4's 209.8 mW because the bank's run beside it had emptied the bank's report, from which the top's run takes each hardened bank's power; with the bank's run first, the top reads 209.9 mW (R9).
