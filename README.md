@@ -68,7 +68,7 @@ Open:
 - The stages do not repeat exactly: bank R5 came out 9.4 ps worse in setup than R2 from the same scripts, and R8, built again from an empty build folder, repeated R2's routed figures to the tenth of a picosecond, so two of four builds gave each result; top R7 came out 40.7 ps worse than R4, and R9 8.3 ps worse than R4, on a bank with R2's figures. The first global route of R7 stopped on three gcells one track over after repair; the second took the fallback that routes the whole level again (the log shows the fallback taken, but no router messages from the route that followed), and detailed routing on its guides ended with no marker.
 - IR drop at the top: sign-off reads 5.83% VDD inside u_bank3 and 6.09% VSS inside u_bank1, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop`, which feeds each bank where the top's M7 straps land, stands in and passes (on R9 and E6: 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank). The 2.46% at the policy table's SRAM that R7's first sign-off read came from a run without the banks' current.
 - Flat timing of both levels' final netlists (top R9 on bank E6) reads setup -110.0 ps at SS, hold -52.2 ps at SS and -42.8 ps at FF, the bank ports at FF with 10 ps of hold uncertainty down to -29.8 ps (u_bank1), and shift-mode hold -18.0 ps at FF from bank 1's reset stage. The boundary check puts the bank clock pins at FF from 221.4 to 256.2 ps, with register pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps: the top's tree hangs the bank pins by the routed bank's published insertion delay (186.1 ps at FF), and the registers on the top's side spread over 82.3 ps at FF.
-- The bank boundary can be balanced only on the mean: the bank's port registers spread over 34 ps at FF (run R5), against a 10 ps limit between a spine register and the bank port register that it feeds.
+- The bank boundary can be balanced only on the mean: the bank's port registers spread over 33 ps at FF (run R8; 34 ps on R5), against a 10 ps limit between a spine register and the bank port register that it feeds.
 - Three bank ports are not registered next to their pins (review finding F-7).
 - One control mutant survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The clock-net walk is written three times (tree, routing and the top's ECO scripts), and the top's ECO script finds a net's driver as the scan script does; they become shared procedures when the tree stage changes next, since editing the tree, routing and scan scripts reruns both levels.
