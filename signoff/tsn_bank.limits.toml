@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is 22,000 cells; this is the ceiling
+# Planned cells: twice the first estimate of 22,000, since synthesis settings alone move the count by half
 cells = 44000
 
 [timing]
@@ -35,3 +35,9 @@ top_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram_256x64 = 4.0
+
+# Outline at 53% utilization: a die of about 174.96 x 152.55 um for the routed bank's cells, taps and macros
+[[goal]]
+figure = "die_area_um2"
+min = 25900
+max = 27500
