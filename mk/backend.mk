@@ -4,14 +4,14 @@
 BACKEND_THREADS := 8
 BACKEND_OPENROAD = openroad -no_init -threads $(BACKEND_THREADS) -exit
 BACKEND_COMMON = flow/platform.tcl flow/bank_views.tcl
-# The routed ECO repairs hold to this margin over the constraints' uncertainty,
+# The post-route repair mends hold to this margin over the constraints' uncertainty,
 # since a bank's hold reads 4 to 6 ps worse in flat timing than alone, and
 # slew to this share under the limit. The bank's margin is 4 ps more: with 8,
-# the routed ECO's wires left 3.3 ps at FF as the flow extracts them and
+# the repair's wires left 3.3 ps at FF as the flow extracts them and
 # sign-off read -0.6 ps on two input-port paths (trial E2).
-ECO_HOLD_MARGIN := 8
-ECO_HOLD_MARGIN_BANK := 12
-ECO_SLEW_MARGIN := 15
+REPAIR_HOLD_MARGIN := 8
+REPAIR_HOLD_MARGIN_BANK := 12
+REPAIR_SLEW_MARGIN := 15
 BANK_VIEWS_DIR = $(BANK)/views
 BANK_ROUTE_VIEWS_DIR = $(BANK)/views_route
 BANK_BACKEND = LEVEL=tsn_bank OUT_DIR=$(BANK) TOP_LAYER=M6 BANK_VIEWS=
@@ -20,8 +20,8 @@ TOP_BANK_VIEWS = $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK_ROUTE_VIEWS_DIR)/ts
   $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_fast.lib $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_insertion_slow.txt \
   $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_insertion_fast.txt
 
-.PHONY: route-bank eco-bank gds-bank views-bank-route views-bank-routed
-.PHONY: route-top eco-top gds-top
+.PHONY: route-bank repair-bank gds-bank views-bank-route views-bank-routed
+.PHONY: route-top repair-top gds-top
 
 # Stages from the clock tree to detailed routing of one level: level, its
 # folder, its environment, extra inputs of every stage, extra inputs of the tree,
@@ -41,15 +41,15 @@ define backend_stages
 	@grep '^route: ' $(2)/5_route.log
 endef
 
-# The ECO on one level's routed database: level, its folder, its environment,
+# The post-route repair on one level's routed database: level, its folder, its environment,
 # extra inputs, the level's own repair scripts, run ahead of the common ones,
 # and its hold margin
-define eco_stage
-	$(STAGE) -s $(2)/5_3_eco.hash -o $(2)/5_3_eco.odb -o $(2)/5_3_eco.spef -l $(2)/5_3_eco.log \
-	  -i $(2)/5_route.odb $(2)/5_route.spef flow/eco.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) $(5) -- \
-	  env $(3) ECO_HOLD_MARGIN=$(6) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SCRIPTS="$(5)" \
-	  $(BACKEND_OPENROAD) flow/eco.tcl
-	@grep '^eco: ' $(2)/5_3_eco.log
+define repair_stage
+	$(STAGE) -s $(2)/5_3_repair.hash -o $(2)/5_3_repair.odb -o $(2)/5_3_repair.spef -l $(2)/5_3_repair.log \
+	  -i $(2)/5_route.odb $(2)/5_route.spef flow/repair.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) $(5) -- \
+	  env $(3) REPAIR_HOLD_MARGIN=$(6) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_SCRIPTS="$(5)" \
+	  $(BACKEND_OPENROAD) flow/repair.tcl
+	@grep '^repair: ' $(2)/5_3_repair.log
 endef
 
 
@@ -57,15 +57,15 @@ endef
 route-bank: place-bank
 	$(call backend_stages,tsn_bank,$(BANK),$(BANK_BACKEND),,)
 
-eco-bank: route-bank
-	$(call eco_stage,tsn_bank,$(BANK),$(BANK_BACKEND),,flow/eco_setup.tcl,$(ECO_HOLD_MARGIN_BANK))
+repair-bank: route-bank
+	$(call repair_stage,tsn_bank,$(BANK),$(BANK_BACKEND),,flow/repair_setup.tcl,$(REPAIR_HOLD_MARGIN_BANK))
 
-# The bank is finished from the ECO on its detailed route
-gds-bank: eco-bank
+# The bank is finished from the post-route repair of its detailed route
+gds-bank: repair-bank
 	$(STAGE) -s $(BANK)/6_final.hash -o $(BANK)/6_final.odb -o $(BANK)/6_final.gds \
 	  -o $(BANK)/6_final.v -o $(BANK)/6_final.spef -l $(BANK)/6_final.log \
-	  -i $(BANK)/5_3_eco.odb flow/finish.tcl flow/platform.tcl -- \
-	  env $(BANK_BACKEND) ROUTED_STAGE=5_3_eco PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
+	  -i $(BANK)/5_3_repair.odb flow/finish.tcl flow/platform.tcl -- \
+	  env $(BANK_BACKEND) ROUTED_STAGE=5_3_repair PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(BANK)/6_final.log
 
 # The routed bank's views, one corner a session, with its insertion delay at
@@ -93,10 +93,10 @@ views-bank-routed: gds-bank
 route-top: place-top views-bank-route
 	$(call backend_stages,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/cts_banks.tcl,flow/route_top.tcl)
 
-eco-top: route-top
-	$(call eco_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/eco_top.tcl,$(ECO_HOLD_MARGIN))
+repair-top: route-top
+	$(call repair_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/repair_top.tcl,$(REPAIR_HOLD_MARGIN))
 
-# The top is finished from its detailed route: its ECO (make eco-top), which
+# The top is finished from its detailed route: its post-route repair (make repair-top), which
 # routes every signal net again, lost setup and hold on the new wires (run E4)
 gds-top: route-top
 	$(STAGE) -s $(TOP)/6_final.hash -o $(TOP)/6_final.odb -o $(TOP)/6_final.gds \

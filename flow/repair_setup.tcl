@@ -1,11 +1,11 @@
-# Setup repair in the bank's ECO
+# Setup step of the bank's post-route repair
 #
-# Sourced by the ECO with the routed bank and its extraction loaded, ahead of
+# Sourced by the post-route repair with the routed bank and its extraction loaded, ahead of
 # the common repairs of slew and hold. After the tree's and the global
 # route's repairs the bank's table loop still missed setup on its routed
-# wires, by 12.2 ps on R5 and by 4.5 ps after the hold and slew ECO (trial
+# wires, by 12.2 ps on R5 and by 4.5 ps after the hold and slew repair (trial
 # E2), which sign-off confirmed. Here it is repaired on the extracted wires,
-# with the cells that the ECO allows. The resizer runs inside an incremental
+# with the cells that the repair allows. The resizer runs inside an incremental
 # global route, as in the common repairs: without it, its first cell swap on
 # the bank stopped the session with signal 11 in grt::GlobalRouter::addDirtyNet.
 
@@ -17,9 +17,9 @@ global_route -end_incremental
 # common repairs then fail to build for a net whose route is not complete
 # (RSZ-0074), so the estimate from placement and the extraction are loaded
 # again. The extraction's nets on cells whose pins were swapped keep their
-# old pins (STA-1651) until the ECO extracts again.
+# old pins (STA-1651) until the repair extracts again.
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_route.spef
 }
-eco_report "setup repaired,"
+repair_report "setup repaired,"

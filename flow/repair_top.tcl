@@ -1,6 +1,6 @@
-# The top's own repairs in the ECO: its clock nets, then setup
+# The top's own steps in the post-route repair: its clock nets, then setup
 #
-# Sourced by the ECO with the routed level and its extraction loaded, ahead of
+# Sourced by the post-route repair with the routed level and its extraction loaded, ahead of
 # the common repairs. At the top, a few nets of the tree run 100 um and more
 # from their driver on the routed wires, and their far pins are up to 260 ps
 # slow, where the tree's repair on estimated wires had allowed 110 (run R7).
@@ -15,20 +15,20 @@
 # kit's clock wires (51 ohm/um), about as slow as the routed clock nets of R7
 # were against the tree's estimate on M5. The far pins gain a buffer and lose
 # most of their wire delay, so their arrival moves little; the hold and
-# setup that follow are judged and repaired by the ECO on the new tree.
+# setup that follow are judged and repaired by the post-route repair on the new tree.
 
-set eco_clock_limit [expr {110.0 - 10.0}]
-set eco_clock_near 40.0
-# Register clock pins are held to 60 ps at TT by sign-off; the ECO reads SS,
+set repair_clock_limit [expr {110.0 - 10.0}]
+set repair_clock_near 40.0
+# Register clock pins are held to 60 ps at TT by sign-off; the repair reads SS,
 # where a pin is slower, with the kit's pessimistic clock wires
-set eco_clock_register_limit 60.0
-set eco_clock_register_near 15.0
-set eco_clock_group 50.0
+set repair_clock_register_limit 60.0
+set repair_clock_register_near 15.0
+set repair_clock_group 50.0
 set dbu [$block getDbUnitsPerMicron]
 
 # The clock nets from the clock ports down through buffers, inverters and
 # clock gates
-proc eco_clock_nets {block} {
+proc repair_clock_nets {block} {
   set found {}
   set queue {}
   foreach clock [all_clocks] {
@@ -63,7 +63,7 @@ proc eco_clock_nets {block} {
 
 # Cut a list of {pin x y} by location until each group is at most size um
 # across in both directions, at the widest gap along the longer side
-proc eco_clock_groups {pins size} {
+proc repair_clock_groups {pins size} {
   set xs [lsort -real [lmap pin $pins {lindex $pin 1}]]
   set ys [lsort -real [lmap pin $pins {lindex $pin 2}]]
   set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
@@ -82,18 +82,18 @@ proc eco_clock_groups {pins size} {
       set cut $i
     }
   }
-  return [concat [eco_clock_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
-    [eco_clock_groups [lrange $sorted $cut end] $size]]
+  return [concat [repair_clock_groups [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [repair_clock_groups [lrange $sorted $cut end] $size]]
 }
 
 # A pin of the tree itself, or of a macro or bank, not a register's
-proc eco_clock_tree_pin {iterm} {
+proc repair_clock_tree_pin {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[$master isBlock] || [regexp {^(BUF|INV|ICG|CKINV)} [$master getName]]}]
 }
 
 # The slowest pin of a net, and its slowest register clock pin
-proc eco_clock_worst {name} {
+proc repair_clock_worst {name} {
   set worst 0.0
   set worst_register 0.0
   set net [[ord::get_db_block] findNet $name]
@@ -104,7 +104,7 @@ proc eco_clock_worst {name} {
     }
     set slew [expr {[get_property $pin slew_max] * 1.0}]
     set worst [expr {max($worst, $slew)}]
-    if {![$iterm isOutputSignal] && ![eco_clock_tree_pin $iterm]} {
+    if {![$iterm isOutputSignal] && ![repair_clock_tree_pin $iterm]} {
       set worst_register [expr {max($worst_register, $slew)}]
     }
   }
@@ -113,10 +113,10 @@ proc eco_clock_worst {name} {
 
 # Put a buffer on a net in front of the given pins, at a place in um, and
 # return the buffer's name, which the resizer may have given a suffix
-proc eco_clock_buffer {net_name pins cell x y} {
-  incr ::eco_clock_buffers
+proc repair_clock_buffer {net_name pins cell x y} {
+  incr ::repair_clock_buffers
   insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_clkbuf_$::eco_clock_buffers -net_name eco_clknet_$::eco_clock_buffers
+    -buffer_name repair_clkbuf_$::repair_clock_buffers -net_name repair_clknet_$::repair_clock_buffers
   set pin [lindex $pins 0]
   set split [string last / $pin]
   set load [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
@@ -126,15 +126,15 @@ proc eco_clock_buffer {net_name pins cell x y} {
       return [[$iterm getInst] getName]
     }
   }
-  error "eco: no buffer in front of $pin after insertion"
+  error "repair: no buffer in front of $pin after insertion"
 }
 
-set eco_clock_buffers 0
-set eco_clock_nets_split 0
-foreach net [eco_clock_nets $block] {
+set repair_clock_buffers 0
+set repair_clock_nets_split 0
+foreach net [repair_clock_nets $block] {
   set name [$net getName]
-  lassign [eco_clock_worst $name] worst worst_register
-  if {$worst <= $eco_clock_limit && $worst_register <= $eco_clock_register_limit} {
+  lassign [repair_clock_worst $name] worst worst_register
+  if {$worst <= $repair_clock_limit && $worst_register <= $repair_clock_register_limit} {
     continue
   }
   set driver ""
@@ -144,7 +144,7 @@ foreach net [eco_clock_nets $block] {
     }
   }
   if {$driver eq ""} {
-    puts "eco: clock net $name is [format %.1f $worst] ps slow but has no cell driving it; left as it is"
+    puts "repair: clock net $name is [format %.1f $worst] ps slow but has no cell driving it; left as it is"
     continue
   }
   lassign [$driver getAvgXY] found driver_x driver_y
@@ -158,17 +158,17 @@ foreach net [eco_clock_nets $block] {
     lassign [$iterm getAvgXY] found x y
     set x [expr {$x / double($dbu)}]
     set y [expr {$y / double($dbu)}]
-    set near [expr {[eco_clock_tree_pin $iterm] ? $eco_clock_near : $eco_clock_register_near}]
+    set near [expr {[repair_clock_tree_pin $iterm] ? $repair_clock_near : $repair_clock_register_near}]
     if {abs($x - $driver_x) + abs($y - $driver_y) > $near} {
       lappend far [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
     }
   }
   if {![llength $far]} {
-    puts "eco: clock net $name is [format %.1f $worst] ps slow with every pin within\
-      $eco_clock_near um of its driver; left as it is"
+    puts "repair: clock net $name is [format %.1f $worst] ps slow with every pin within\
+      $repair_clock_near um of its driver; left as it is"
     continue
   }
-  set groups [eco_clock_groups $far $eco_clock_group]
+  set groups [repair_clock_groups $far $repair_clock_group]
   set repeaters 0
   foreach group $groups {
     set sum_x 0.0
@@ -181,31 +181,31 @@ foreach net [eco_clock_nets $block] {
     set x [expr {$sum_x / $count}]
     set y [expr {$sum_y / $count}]
     set cell [expr {$count > 4 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
-    set buffer [eco_clock_buffer $name [lmap pin $group {lindex $pin 0}] $cell $x $y]
+    set buffer [repair_clock_buffer $name [lmap pin $group {lindex $pin 0}] $cell $x $y]
     # While the new buffer's own input is slow, put a repeater halfway
     # between it and the net's driver
     for {set added 0} {$added < 3} {incr added} {
       set slew [expr {[get_property [get_pins $buffer/A] slew_max] * 1.0}]
-      if {$slew <= $eco_clock_limit} {
+      if {$slew <= $repair_clock_limit} {
         break
       }
       set x [expr {($x + $driver_x) / 2.0}]
       set y [expr {($y + $driver_y) / 2.0}]
-      set buffer [eco_clock_buffer $name [list $buffer/A] BUFx12_ASAP7_75t_L $x $y]
+      set buffer [repair_clock_buffer $name [list $buffer/A] BUFx12_ASAP7_75t_L $x $y]
       incr repeaters
     }
   }
-  incr eco_clock_nets_split
-  lassign [eco_clock_worst $name] now now_register
-  puts "eco: clock net $name, [format %.1f $worst] ps at its slowest pin and\
+  incr repair_clock_nets_split
+  lassign [repair_clock_worst $name] now now_register
+  puts "repair: clock net $name, [format %.1f $worst] ps at its slowest pin and\
     [format %.1f $worst_register] ps at its slowest register: [llength $far] far pins in\
     [llength $groups] groups behind new buffers, $repeaters repeaters, now\
     [format %.1f $now] and [format %.1f $now_register] ps"
 }
-puts "eco: $eco_clock_nets_split clock nets split, $eco_clock_buffers clock buffers added"
+puts "repair: $repair_clock_nets_split clock nets split, $repair_clock_buffers clock buffers added"
 
-# Setup on the new tree, with the cells that the ECO allows, SLVT among them.
+# Setup on the new tree, with the cells that the repair allows, SLVT among them.
 # The common repairs of slew and hold follow.
-eco_report "clock nets split,"
+repair_report "clock nets split,"
 repair_timing -setup -repair_tns 100 -max_utilization 90
-eco_report "setup repaired,"
+repair_report "setup repaired,"

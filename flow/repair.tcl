@@ -1,4 +1,4 @@
-# Hold and slew ECO on the routed database
+# Hold and slew repair on the routed database
 #
 # Repairs slew, capacitance and hold on the extracted wires of 5_route. Cells
 # that were not added, resized or moved are locked through legalisation, so
@@ -7,7 +7,7 @@
 # theirs from the incremental global route. Routing only the touched nets
 # around the kept wires left router markers that its passes did not clear
 # (trial E1 in the bank's routing record), a full detailed route on the kept
-# guides did not. Writes 5_3_eco.odb and its extraction 5_3_eco.spef.
+# guides did not. Writes 5_3_repair.odb and its extraction 5_3_repair.spef.
 
 source flow/platform.tcl
 set level $::env(LEVEL)
@@ -15,8 +15,8 @@ set top_layer $::env(TOP_LAYER)
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
-set hold_margin $::env(ECO_HOLD_MARGIN)
-set slew_margin $::env(ECO_SLEW_MARGIN)
+set hold_margin $::env(REPAIR_HOLD_MARGIN)
+set slew_margin $::env(REPAIR_SLEW_MARGIN)
 
 # Read the kit at the slow and fast corners, and the routed level
 define_corners slow fast
@@ -55,16 +55,16 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # Slack at both corners and the count of slew and capacitance misses
-proc eco_report {label} {
+proc repair_report {label} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
-    puts [format "eco: %s %s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $label $corner \
+    puts [format "repair: %s %s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $label $corner \
       [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
       [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
       [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
       [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
   }
-  puts [format "eco: %s %d slew, %d capacitance misses" $label \
+  puts [format "repair: %s %d slew, %d capacitance misses" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
@@ -106,11 +106,11 @@ proc snapshot {block} {
   return [list $cells $nets]
 }
 
-eco_report before
+repair_report before
 lassign [snapshot $block] cells_before nets_before
 
 # A level's own repairs ahead of the common ones, such as the top's clock nets
-foreach script $::env(ECO_SCRIPTS) {
+foreach script $::env(REPAIR_SCRIPTS) {
   source $script
 }
 set footprints {}
@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
   }
   lappend changed_cells $inst
 }
-puts "eco: [llength $changed_cells] cells added, resized or moved by repair"
+puts "repair: [llength $changed_cells] cells added, resized or moved by repair"
 detailed_placement
 foreach entry $locked {
   lassign $entry inst status
@@ -194,14 +194,14 @@ foreach name [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : [
     incr unwired
   }
 }
-puts "eco: $moved cells with a new place or footprint, [dict size $touched] nets touched, $unwired lost their wires"
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+puts "repair: $moved cells with a new place or footprint, [dict size $touched] nets touched, $unwired lost their wires"
+global_route -end_incremental -congestion_report_file $report_dir/5_3_repair_congestion.rpt
 
 # Route every signal net in detail on its guides. The router can stop
 # on a pin of an untouched net that has no access point next to the new cells
 # (DRT-1231); those nets then lose their wires too, and the route starts again.
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -variable route_log [list detailed_route -output_drc $report_dir/5_3_eco_drc.rpt \
+  set failed [catch {tee -variable route_log [list detailed_route -output_drc $report_dir/5_3_repair_drc.rpt \
     -drc_report_iter_step 10 -verbose 1]} message]
   if {!$failed} {
     break
@@ -218,35 +218,35 @@ for {set attempt 1} {1} {incr attempt} {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
     if {$inst eq "NULL"} {
-      error "eco: no cell for the pin $pin that the router named"
+      error "repair: no cell for the pin $pin that the router named"
     }
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "eco: $pin has no access point, so the wires of [$net getName] go too"
+    puts "repair: $pin has no access point, so the wires of [$net getName] go too"
   }
 }
 set violations 0
-if {[file exists $report_dir/5_3_eco_drc.rpt]} {
-  set report [open $report_dir/5_3_eco_drc.rpt]
+if {[file exists $report_dir/5_3_repair_drc.rpt]} {
+  set report [open $report_dir/5_3_repair_drc.rpt]
   set violations [llength [regexp -all -inline {violation type} [read $report]]]
   close $report
 }
-puts "eco: $violations router violations"
-check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
-write_db $out_dir/5_3_eco.odb
+puts "repair: $violations router violations"
+check_antennas -report_file $report_dir/5_3_repair_antennas.rpt
+write_db $out_dir/5_3_repair.odb
 
 # Extract again and report in both modes' terms: scan controls free, as repaired
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_3_eco.spef
+write_spef $out_dir/5_3_repair.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_3_eco.spef
+  read_spef -corner $corner $out_dir/5_3_repair.spef
 }
-eco_report extracted
+repair_report extracted
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/5_3_eco_setup.txt
+  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/5_3_repair_setup.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/5_3_eco_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco_electrical.txt
+  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/5_3_repair_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_repair_electrical.txt

@@ -86,7 +86,7 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make synth` | Synthesis of both levels into `build/tsn_bank` and `build/tsn_top` |
 | `make place-bank`, `make place-top` | Floorplan, power grid and placement, with a timing report at SS |
 | `make gds-bank`, `make gds-top` | Clock tree, routing, fill and GDS of a level |
-| `make eco-bank`, `make eco-top` | The routed ECO of a level (`5_3_eco`): the bank's own setup step, then slew and hold repair and a detailed route of every signal net; the build finishes the bank from it, and `make eco-top` (clock-net split and setup repair ahead of the common steps) stays outside the build |
+| `make repair-bank`, `make repair-top` | The post-route repair of a level (`5_3_repair`, runs E1 to E6): the bank's own setup step, then slew and hold repair and a detailed route of every signal net; the build finishes the bank from it, and `make eco-top` (clock-net split and setup repair ahead of the common steps) stays outside the build |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and the pin order of both levels |
 | `make -j2 signoff` | Every level from a clean checkout to GDS, then `signoff` on each level (the bank's beside the top's flow) and the own checks, with a table of results |
 | `make check-floorplan` | Holds the placed bank to the floorplan and scan targets, and shows that a damaged copy fails |
