@@ -92,7 +92,7 @@ module tsn_reg_core
     endcase
   end
 
-  // Start only after the sweeps, with no command or sideband read still in a bank
+  // Start only after the sweeps, with no command or sideband read still in a bank or its readback stage
   assign start = (state == ACCESS_IDLE) && req_sync && traffic_enable && !command_outstanding && !read_outstanding
                  && !reg_reset;
 

@@ -92,6 +92,8 @@ module tsn_top (
   logic [3:0]        rb_rvalid;
   logic [3:0][31:0]  rb_rdata;
   logic [3:0]        rb_cmd_done;
+  logic [3:0]        rb_rvalid_q;
+  logic [3:0][31:0]  rb_rdata_q;
 
   // Release bus and register handshake
   logic              rel_valid_q;
@@ -299,6 +301,18 @@ module tsn_top (
     .scan_out    (scan_out[15:12])
   );
 
+  // Register each bank's readback beside its pins, ahead of the register core's select
+  for (genvar bank = 0; bank < 4; bank++) begin : g_sideband
+    tsn_sideband_stage u_stage (
+      .clk         (core_clk),
+      .reset       (core_reset),
+      .bank_rvalid (rb_rvalid[bank]),
+      .bank_rdata  (rb_rdata[bank]),
+      .rvalid      (rb_rvalid_q[bank]),
+      .rdata       (rb_rdata_q[bank])
+    );
+  end
+
   tsn_release_arbiter u_release (
     .clk            (core_clk),
     .reset          (core_reset),
@@ -368,8 +382,8 @@ module tsn_top (
     .verdicts_count (verdicts_count),
     .rb_read        (rb_read),
     .rb_addr        (rb_addr),
-    .rb_rvalid      (rb_rvalid),
-    .rb_rdata       (rb_rdata),
+    .rb_rvalid      (rb_rvalid_q),
+    .rb_rdata       (rb_rdata_q),
     .rb_cmd_done    (rb_cmd_done)
   );
 
