@@ -89,6 +89,18 @@ Register port
 
 An access is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all of them until ``reg_ack`` rises. It then lowers ``reg_req``, and ``reg_ack`` falls after that. Read data is valid on ``reg_rdata`` while ``reg_ack`` is 1. Every access is acknowledged, including one to an unmapped address, which reads 0 and ignores writes. ``reg_ack`` rises only after the access has taken effect in the core: a write is in the table or register, and a slot command has updated the slot's context.
 
+The time to ``reg_ack`` follows from the two synchronizers of the handshake and the work in the core, which the specification, section Register access, gives in ``core_clk`` edges. In ``func``, count the ``reg_clk`` edge that first samples ``reg_req`` high as the first. The request reaches the core at the second edge, and ``reg_ack`` rises at the third edge after the core has acknowledged. An access that the core acknowledges within eight ``core_clk`` periods (8.96 ns) of the request therefore raises ``reg_ack`` at the fifth edge. The table gives that edge for a block out of reset and idle, with each synchronizer sampling its input at the first edge after it changed. A synchronizer sample that misses adds one period of its clock.
+
+=============================================================  ===================================================================================
+Access                                                         ``reg_ack`` rises at
+=============================================================  ===================================================================================
+STATUS, CMD_SEQ, CMD, the top's counters, unmapped address     The fifth edge, also for every write other than a POLICY write or a slot command
+POLICY read                                                    The fifth edge, later while segment lookups hold the policy table
+BANK counter read                                              The fifth edge. The core acknowledges it after five ``core_clk`` cycles.
+CONTEXT read                                                   The fifth or the sixth edge, depending on the phase between the clocks. The core acknowledges it after six ``core_clk`` cycles, more while the bank's table loop is busy.
+POLICY write, slot command                                     Once the work that the specification, section Register access, names is done
+=============================================================  ===================================================================================
+
 The master must lower ``reg_req`` while ``reg_rst_n`` is asserted. After ``reg_rst_n`` is released, the port ignores ``reg_req`` until it has sampled it low once, so a request that was held through the reset is never executed a second time. An access that a reset interrupted has taken effect or not, and software must read back its target to tell which.
 
 Register map
@@ -182,4 +194,4 @@ Port               Dir    Width  Function
 ``scan_out``       out    4      Scan chain outputs
 =================  =====  =====  ==========================================================================
 
-A segment on the input channel is exactly ``max(1, ceil(length / 32))`` beats long, because the top pads and cuts it. The k-th verdict descriptor on ``out_desc`` belongs to the k-th group of beats on ``out_data``, a group ending with ``out_last``. The top holds at most one ``rb_read`` outstanding. A command or a framing report is one beat and produces no beat and no descriptor, except that a framing report produces its verdict.
+A segment on the input channel is exactly ``max(1, ceil(length / 32))`` beats long, because the top pads and cuts it. The k-th verdict descriptor on ``out_desc`` belongs to the k-th group of beats on ``out_data``, a group ending with ``out_last``. The top holds at most one ``rb_read`` outstanding, and it registers ``rb_rvalid`` and ``rb_rdata`` beside the bank before its register core reads them. A command or a framing report is one beat and produces no beat and no descriptor, except that a framing report produces its verdict.

@@ -164,6 +164,26 @@ Release path
 
 The bank returns beats and descriptors on separate channels. A descriptor is final at the decision for a segment without overlap and after the last compared beat otherwise. The release arbiter serves the banks round robin, one whole release at a time. It keeps beats in the staging buffer until their descriptor is final, and it cuts through to the output pin registers when the staging buffer is empty and the descriptor is ready. The staging buffer holds 128 beats in two 64x256 macros, one for even and one for odd beat addresses, so that a write and a read can proceed in the same cycle.
 
+Register access
+~~~~~~~~~~~~~~~
+
+The register half samples ``reg_req`` on ``reg_clk`` and raises its request toward the core at the next edge. The core half takes the request through its two-flop synchronizer and starts the access at the third ``core_clk`` edge after the request rose, or at the fourth when the first sample misses it. That edge is edge 0 of the table below. The core half raises its acknowledge, with the read data, at the edge that the table gives. The register half then raises ``reg_ack`` at the third ``reg_clk`` edge after the acknowledge rose, or at the fourth when its first sample misses it.
+
+===========================================================  ===================================================================================
+Access                                                       Acknowledge in the core half
+===========================================================  ===================================================================================
+STATUS, CMD_SEQ, CMD, the top's counters, unmapped address   Edge 0. This also holds for every write other than a POLICY write or a slot command.
+POLICY read                                                  Edge 2, later while segment lookups hold the policy table
+POLICY write                                                 After every segment accepted before it has read the table, at the next free cycle of the policy table
+Open or close command                                        After the bank has written the slot's row
+BANK counter read                                            Edge 5
+CONTEXT read                                                 Edge 6, one edge later for each cycle in which the bank's table loop uses the rows
+===========================================================  ===================================================================================
+
+A bank read passes through the bank and a readback stage at the top. The core half pulses ``rb_read`` at edge 0. The bank registers the pulse at edge 1 and holds the read pending from edge 2. A counter read then pulses ``rb_rvalid`` with ``rb_rdata`` at edge 3. A context read waits for a cycle in which the table loop neither reads nor writes its rows, reads the context macro in that cycle, and pulses ``rb_rvalid`` at edge 4 at the earliest. The readback stage registers ``rb_rvalid`` and ``rb_rdata`` beside the bank at the next edge, and the core half takes the data from the stage and raises its acknowledge one edge later. The stage gives the return across the top a cycle of its own. It is cleared by the core reset only, because the core half waits for a read that a register-port reset interrupts, and the core half starts no access until that read has returned.
+
+The interface page, section Register port, gives the ``reg_clk`` edge at which ``reg_ack`` then rises for each access.
+
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
 
@@ -277,7 +297,7 @@ Top
 
 Every signal pin of the top sits on the north edge. From west to east the groups are the register port and scan, the segment bus, the clocks and resets, and the release bus. Fields run in ascending bit order from west to east, which is the bit order of the packet-pipeline partition across the channel. The integration notes give the full pin order.
 
-The input stage and the policy macro sit under the segment pins, and the release arbiter and the staging pair under the release pins. Each bank's spine registers sit directly above its port edge. The release returns of banks 0 and 1 are merged west of the centre and those of banks 2 and 3 east of it, so that one return bus comes from each side.
+The input stage and the policy macro sit under the segment pins, and the release arbiter and the staging pair under the release pins. Each bank's spine registers and its sideband readback stage sit directly above its port edge. The release returns of banks 0 and 1 are merged west of the centre and those of banks 2 and 3 east of it, so that one return bus comes from each side.
 
 Macros are placed only in R0, MX, MY or R180. A quarter turn is not allowed, because the transistor gates of a FinFET process must all run in one direction. The staging pair stands with its pin edges facing east or west onto a channel beside the release registers. The floorplan script checks the orientation of every macro.
 

@@ -9,7 +9,7 @@ The picture is the routed and repaired flow bank of run E6 (record Bank clock tr
 - The build takes each bank through a routed ECO (`make eco-bank`, run E6 on bank run R8): setup repair on the extracted wires, slew and hold repair, and a detailed route of every signal net again on the kept guides. The bank's whole sign-off run on it (runs/signoff_tsn_bank.txt) gives SIGNOFF OPEN: 25 checks pass, and open are setup (5.8 ps short on one path) and slew (8 pins over 150 ps at SS, worst 156.5 ps); hold passes at every corner.
 - The top (run R9, on bank R8's routed views) is judged with the repaired bank's final views. Its whole sign-off run (runs/signoff_tsn_top.txt) gives SIGNOFF OPEN: 24 checks pass, and open, each on the pending list, are setup (-110.0 ps, 908 endpoints), hold (-52.2 ps at SS, -42.8 ps at FF), slew (436 pins at SS), the clock checks, IR drop (a `tool:` row, with the own check standing in) and levels, which lists the bank's own OPEN run.
 - The same ECO on the top (run E4) routed clean, but the new wires lost setup and hold against R7 (setup -199.6 ps, hold -49.8 ps at FF), so the build does not take it (record Top clock tree and routing). R9's worst paths and misses have R7's cause, the clock tree on the routed wires.
-- The figures come from `make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit b405fd8 with an empty build folder, which built the bank (runs R8 and E6) and the top (run R9) to GDS and ran the bank's sign-off; the top's sign-off run was then started again on the same build with 12 cores (`make -o signoff-bank signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`), and the own checks ran from a second clone of the same files on the same build. The commits from b405fd8 to this one change no input of the layout and sign-off stages; they change records, the pending list's reasons and the hand-off manifest's wording.
+- The figures come from `make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit b405fd8 with an empty build folder, which built the bank (runs R8 and E6) and the top (run R9) to GDS and ran the bank's sign-off; the top's sign-off run was then started again on the same build with 12 cores (`make -o signoff-bank signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`), and the own checks ran from a second clone of the same files on the same build. The commits from b405fd8 up to the readback stage of section RTL freeze change no input of the layout and sign-off stages; they change records, the pending list's reasons and the hand-off manifest's wording. The readback stage changes the top's RTL, and no layout has been built from it yet, so every top figure here is from the RTL before it.
 
 ## Targets and results
 
@@ -47,6 +47,10 @@ Both levels are about twice their planned size (about 238,000 cells placed in al
 
 The RTL is frozen at commit b1c7f9c, in which each bank got a reset stage of its own. From then on an RTL change needs a reason from a report, a review or a failing test. Coverage runs in CI on every landing.
 
+| Change after the freeze | Reason | Effect |
+|---|---|---|
+| A readback stage beside each bank (`tsn_sideband_stage`, four instances `g_sideband[0..3].u_stage` in the top) registers `rb_rvalid` and `rb_rdata` ahead of the register core's select. Only the valid bit is reset, by the core reset. | The top's sign-off run on R9 reads -90.9 ps of setup at SS from `u_bank3/rb_rdata` to `u_reg_core.xfer_rdata`, a path across about 600 um of the top in one cycle (-142.4 ps on R7), and the design review's finding F-7 names `rb_rdata` among the bank ports that reach no register beside the bank. The design review records the change as finding F-9. | A BANK counter read is acknowledged in the core at edge 5 instead of 4, and a CONTEXT read at edge 6 instead of 5 on an idle bank (the specification, section Register access). At the pins `reg_ack` of a BANK read still rises at the fifth `reg_clk` edge, and that of a CONTEXT read on an idle bank at the fifth or sixth (the interface page, section Register port). The top synthesizes to 26,042 standard cells against 26,013, with 8,122 flops against 7,990. |
+
 ## What is closed and what is open
 
 Closed:
@@ -63,13 +67,13 @@ Closed:
 Open:
 - The bank misses setup by 5.8 ps at SS on the table loop (one endpoint), and 8 pins are up to 6.5 ps over the slew limit at SS, after its ECO. The ECO's setup step took the bank from -2.8 to +2.9 ps on R8's wires (E5 on R5: -12.2 to +5.8 ps), and routing every signal net again after the repair cost 8.7 ps (E5: 14.4 ps); a repair that keeps the wires of untouched nets, or a second round on the ECO's own extraction, is next. The ECO's first form, which routed only the touched nets around the kept wires (trial E1), left 320 router markers.
 - The bank's routed utilization is 58.0% against 53%. A core of 172.80 x 150.39 um (557 rows), in a die of 174.96 x 152.55 um (26,690 um²), would give 53.0% with E6's cells, taps and macros (13,764 um²).
-- The top misses setup by 110.0 ps (908 endpoints), hold at every corner, the slew limit, sign-off's clock checks and the clock-tree slew limit (pending list). Two causes were measured (record Top clock tree and routing): on R7 the routed clock nets carried 1.3 to 1.8 times the wire capacitance that the tree was built on, and on R9 the tree's slowest pin went from 141.1 ps on estimates to 185.2 ps routed, with the registers' arrivals spread over 143.2 ps at SS; R9's worst path loses 138.5 ps to that spread. Second, the sideband readback from `u_bank3/rb_rdata` to `u_reg_core.xfer_rdata` crosses about 600 um of the top in one cycle (-90.9 ps on R9, -142.4 ps on R7). The first needs the tree built and repaired on wires as long as routing makes them; a trial of the tree on M5's figures scaled by 1.7 built a longer tree with more skew at the tree stage (hold -132.3 ps against -82.0), so it is not taken. The second needs a register stage on the sideband return, an RTL change after the freeze for which the sign-off runs are the reason; it has not been made.
+- The top misses setup by 110.0 ps (908 endpoints), hold at every corner, the slew limit, sign-off's clock checks and the clock-tree slew limit (pending list). Two causes were measured (record Top clock tree and routing): on R7 the routed clock nets carried 1.3 to 1.8 times the wire capacitance that the tree was built on, and on R9 the tree's slowest pin went from 141.1 ps on estimates to 185.2 ps routed, with the registers' arrivals spread over 143.2 ps at SS; R9's worst path loses 138.5 ps to that spread. Second, the sideband readback from `u_bank3/rb_rdata` to `u_reg_core.xfer_rdata` crosses about 600 um of the top in one cycle (-90.9 ps on R9, -142.4 ps on R7). The first needs the tree built and repaired on wires as long as routing makes them; a trial of the tree on M5's figures scaled by 1.7 built a longer tree with more skew at the tree stage (hold -132.3 ps against -82.0), so it is not taken. The second needs a register stage on the sideband return, an RTL change after the freeze for which the sign-off runs are the reason. That stage is now in the RTL (section RTL freeze), and its effect on the routed top has not been measured yet.
 - The top's ECO (run E4) split the slowest clock nets and repaired setup to -1.4 ps on R7's extraction, but after routing every signal net again it read -199.6 ps of setup, -49.8 ps of hold at FF and 192.7 ps on the worst clock pin, so the build finishes the top from its detailed route. Its setup step runs outside an incremental global route, the order that stopped the bank's with signal 11.
 - The stages do not repeat exactly: bank R5 came out 9.4 ps worse in setup than R2 from the same scripts, and R8, built again from an empty build folder, repeated R2's routed figures to the tenth of a picosecond, so two of four builds gave each result; top R7 came out 40.7 ps worse than R4, and R9 8.3 ps worse than R4, on a bank with R2's figures. The first global route of R7 stopped on three gcells one track over after repair; the second took the fallback that routes the whole level again (the log shows the fallback taken, but no router messages from the route that followed), and detailed routing on its guides ended with no marker.
 - IR drop at the top: sign-off reads 5.83% VDD inside u_bank3 and 6.09% VSS inside u_bank1, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop`, which feeds each bank where the top's M7 straps land, stands in and passes (on R9 and E6: 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank). The 2.46% at the policy table's SRAM that R7's first sign-off read came from a run without the banks' current.
 - Flat timing of both levels' final netlists (top R9 on bank E6) reads setup -110.0 ps at SS, hold -52.2 ps at SS and -42.8 ps at FF, the bank ports at FF with 10 ps of hold uncertainty down to -29.8 ps (u_bank1), and shift-mode hold -18.0 ps at FF from bank 1's reset stage. The boundary check puts the bank clock pins at FF from 221.4 to 256.2 ps, with register pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps: the top's tree hangs the bank pins by the routed bank's published insertion delay (186.1 ps at FF), and the registers on the top's side spread over 82.3 ps at FF.
 - The bank boundary can be balanced only on the mean: the bank's port registers spread over 33 ps at FF (run R8; 34 ps on R5), against a 10 ps limit between a spine register and the bank port register that it feeds.
-- Three bank ports are not registered next to their pins (review finding F-7).
+- Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`. `rb_rdata` now meets the readback stage beside its bank.
 - One control mutant survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The clock-net walk is written three times (tree, routing and the top's ECO scripts), and the top's ECO script finds a net's driver as the scan script does; they become shared procedures when the tree stage changes next, since editing the tree, routing and scan scripts reruns both levels.
 - The ECO revision and its sign-off configuration.
