@@ -176,7 +176,7 @@ Faults found in later work are added here with the same columns.
    * - F-7
      - Three bank ports are not registered next to their pins, as the bank's half-period port budgets assume. ``out_dready`` passes a NAND3, an OR3 and an AOI21 before it reaches ``u_scheduler.verdicts_held``, and ``rb_cmd_done`` and ``rb_rdata`` go to registers of the top's register port rather than to spine registers beside the bank. A path across the boundary can then need more than its two halves.
      - Minor
-     - Open for ``out_dready`` and ``rb_cmd_done``. The bank's port budgets still hold every such path to its half of the period at sign-off, and flat timing across both levels times the whole path. Registering them would move the bank's interface by a cycle. ``rb_rdata`` and ``rb_rvalid`` now meet a readback stage beside the bank at the top (F-9), which leaves the bank's interface as it was.
+     - Open for ``out_dready`` and ``rb_cmd_done``. The bank's port budgets still hold every such path to its half of the period at sign-off, and flat timing across both levels times the whole path. Registering them would move the bank's interface by a cycle. ``rb_rdata`` and ``rb_rvalid`` now meet a readback stage of their own at the top (F-9), which leaves the bank's interface as it was.
      - Port budgets of the bank's sign-off run, and the flat timing check.
    * - F-8
      - The dispatcher holds operation starts three cycles apart, but the input stage already spaces segment starts and the bank spaces its own table reads. Its spacing therefore only delays a segment start that follows a slot command or a framing report, which the interface leaves free. No input sequence changes what reaches each bank or its order, so a control mutant that stops the dispatcher's spacing survives every testbench run.
@@ -186,5 +186,5 @@ Faults found in later work are added here with the same columns.
    * - F-9
      - The sideband readback from ``u_bank3/rb_rdata`` to ``u_reg_core.xfer_rdata`` crosses about 600 um of the top in one cycle. On the routed top of run R9 it missed setup by 90.9 ps at the slow corner (142.4 ps on R7). The path spent about 515 ps from the bank's clock pin to its ``rb_rdata`` pin, about 480 ps in buffered wire across the top and about 340 ps in the register core's select.
      - Moderate
-     - Fixed in the RTL after the freeze. A readback stage beside each bank (``tsn_sideband_stage``) registers ``rb_rvalid`` and ``rb_rdata`` ahead of the register core's select, so the wire across the top has a cycle of its own. A BANK or CONTEXT read is acknowledged in the core one ``core_clk`` cycle later, as the specification, section Register access, states. Only the valid bit is reset, by the core reset alone, because the register core waits for a read that a register-port reset interrupts.
+     - Fixed in the RTL after the freeze. A readback stage for each bank (``tsn_sideband_stage``) registers ``rb_rvalid`` and ``rb_rdata`` ahead of the register core's select, so the return across the top takes two cycles with the stage between them. A BANK or CONTEXT read is acknowledged in the core one ``core_clk`` cycle later, as the specification, section Register access, states. Only the valid bit is reset, by the core reset alone, because the register core waits for a read that a register-port reset interrupts.
      - The testbench's counter and context reads, the four stages in the synthesized top, and setup at sign-off on the next routed top.

@@ -194,4 +194,4 @@ Port               Dir    Width  Function
 ``scan_out``       out    4      Scan chain outputs
 =================  =====  =====  ==========================================================================
 
-A segment on the input channel is exactly ``max(1, ceil(length / 32))`` beats long, because the top pads and cuts it. The k-th verdict descriptor on ``out_desc`` belongs to the k-th group of beats on ``out_data``, a group ending with ``out_last``. The top holds at most one ``rb_read`` outstanding, and it registers ``rb_rvalid`` and ``rb_rdata`` beside the bank before its register core reads them. A command or a framing report is one beat and produces no beat and no descriptor, except that a framing report produces its verdict.
+A segment on the input channel is exactly ``max(1, ceil(length / 32))`` beats long, because the top pads and cuts it. The k-th verdict descriptor on ``out_desc`` belongs to the k-th group of beats on ``out_data``, a group ending with ``out_last``. The top holds at most one ``rb_read`` outstanding, and it registers ``rb_rvalid`` and ``rb_rdata`` in a stage for each bank before its register core reads them. A command or a framing report is one beat and produces no beat and no descriptor, except that a framing report produces its verdict.

@@ -180,7 +180,7 @@ BANK counter read                                            Edge 5
 CONTEXT read                                                 Edge 6, one edge later for each cycle in which the bank's table loop uses the rows
 ===========================================================  ===================================================================================
 
-A bank read passes through the bank and a readback stage at the top. The core half pulses ``rb_read`` at edge 0. The bank registers the pulse at edge 1 and holds the read pending from edge 2. A counter read then pulses ``rb_rvalid`` with ``rb_rdata`` at edge 3. A context read waits for a cycle in which the table loop neither reads nor writes its rows, reads the context macro in that cycle, and pulses ``rb_rvalid`` at edge 4 at the earliest. The readback stage registers ``rb_rvalid`` and ``rb_rdata`` beside the bank at the next edge, and the core half takes the data from the stage and raises its acknowledge one edge later. The stage gives the return across the top a cycle of its own. It is cleared by the core reset only, because the core half waits for a read that a register-port reset interrupts, and the core half starts no access until that read has returned.
+A bank read passes through the bank and a readback stage at the top. The core half pulses ``rb_read`` at edge 0. The bank registers the pulse at edge 1 and holds the read pending from edge 2. A counter read then pulses ``rb_rvalid`` with ``rb_rdata`` at edge 3. A context read waits for a cycle in which the table loop neither reads nor writes its rows, reads the context macro in that cycle, and pulses ``rb_rvalid`` at edge 4 at the earliest. The bank's readback stage at the top registers ``rb_rvalid`` and ``rb_rdata`` at the next edge, and the core half takes the data from the stage and raises its acknowledge one edge later. The return from the bank's pins to the core half's select therefore takes two cycles, with the stage between them. It is cleared by the core reset only, because the core half waits for a read that a register-port reset interrupts, and the core half starts no access until that read has returned.
 
 The interface page, section Register port, gives the ``reg_clk`` edge at which ``reg_ack`` then rises for each access.
 
@@ -297,7 +297,7 @@ Top
 
 Every signal pin of the top sits on the north edge. From west to east the groups are the register port and scan, the segment bus, the clocks and resets, and the release bus. Fields run in ascending bit order from west to east, which is the bit order of the packet-pipeline partition across the channel. The integration notes give the full pin order.
 
-The input stage and the policy macro sit under the segment pins, and the release arbiter and the staging pair under the release pins. Each bank's spine registers and its sideband readback stage sit directly above its port edge. The release returns of banks 0 and 1 are merged west of the centre and those of banks 2 and 3 east of it, so that one return bus comes from each side.
+The input stage and the policy macro sit under the segment pins, and the release arbiter and the staging pair under the release pins. Each bank's spine registers sit directly above its port edge. The release returns of banks 0 and 1 are merged west of the centre and those of banks 2 and 3 east of it, so that one return bus comes from each side.
 
 Macros are placed only in R0, MX, MY or R180. A quarter turn is not allowed, because the transistor gates of a FinFET process must all run in one direction. The staging pair stands with its pin edges facing east or west onto a channel beside the release registers. The floorplan script checks the orientation of every macro.
 

@@ -301,7 +301,7 @@ module tsn_top (
     .scan_out    (scan_out[15:12])
   );
 
-  // Register each bank's readback beside its pins, ahead of the register core's select
+  // Register each bank's readback in a stage of its own, ahead of the register core's select
   for (genvar bank = 0; bank < 4; bank++) begin : g_sideband
     tsn_sideband_stage u_stage (
       .clk         (core_clk),

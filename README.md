@@ -49,7 +49,7 @@ The RTL is frozen at commit b1c7f9c, in which each bank got a reset stage of its
 
 | Change after the freeze | Reason | Effect |
 |---|---|---|
-| A readback stage beside each bank (`tsn_sideband_stage`, four instances `g_sideband[0..3].u_stage` in the top) registers `rb_rvalid` and `rb_rdata` ahead of the register core's select. Only the valid bit is reset, by the core reset. | The top's sign-off run on R9 reads -90.9 ps of setup at SS from `u_bank3/rb_rdata` to `u_reg_core.xfer_rdata`, a path across about 600 um of the top in one cycle (-142.4 ps on R7), and the design review's finding F-7 names `rb_rdata` among the bank ports that reach no register beside the bank. The design review records the change as finding F-9. | A BANK counter read is acknowledged in the core at edge 5 instead of 4, and a CONTEXT read at edge 6 instead of 5 on an idle bank (the specification, section Register access). At the pins `reg_ack` of a BANK read still rises at the fifth `reg_clk` edge, and that of a CONTEXT read on an idle bank at the fifth or sixth (the interface page, section Register port). The top synthesizes to 26,042 standard cells against 26,013, with 8,122 flops against 7,990. |
+| A readback stage for each bank (`tsn_sideband_stage`, four instances `g_sideband[0..3].u_stage` in the top) registers `rb_rvalid` and `rb_rdata` ahead of the register core's select. Only the valid bit is reset, by the core reset. | The top's sign-off run on R9 reads -90.9 ps of setup at SS from `u_bank3/rb_rdata` to `u_reg_core.xfer_rdata`, a path across about 600 um of the top in one cycle (-142.4 ps on R7), and the design review's finding F-7 names `rb_rdata` among the bank ports that reach no register beside the bank. The design review records the change as finding F-9. | A BANK counter read is acknowledged in the core at edge 5 instead of 4, and a CONTEXT read at edge 6 instead of 5 on an idle bank (the specification, section Register access). At the pins `reg_ack` of a BANK read still rises at the fifth `reg_clk` edge, and that of a CONTEXT read on an idle bank at the fifth or sixth (the interface page, section Register port). The top synthesizes to 26,042 standard cells against 26,013, with 8,122 flops against 7,990. |
 
 ## What is closed and what is open
 
@@ -73,7 +73,7 @@ Open:
 - IR drop at the top: sign-off reads 5.83% VDD inside u_bank3 and 6.09% VSS inside u_bank1, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop`, which feeds each bank where the top's M7 straps land, stands in and passes (on R9 and E6: 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank). The 2.46% at the policy table's SRAM that R7's first sign-off read came from a run without the banks' current.
 - Flat timing of both levels' final netlists (top R9 on bank E6) reads setup -110.0 ps at SS, hold -52.2 ps at SS and -42.8 ps at FF, the bank ports at FF with 10 ps of hold uncertainty down to -29.8 ps (u_bank1), and shift-mode hold -18.0 ps at FF from bank 1's reset stage. The boundary check puts the bank clock pins at FF from 221.4 to 256.2 ps, with register pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps: the top's tree hangs the bank pins by the routed bank's published insertion delay (186.1 ps at FF), and the registers on the top's side spread over 82.3 ps at FF.
 - The bank boundary can be balanced only on the mean: the bank's port registers spread over 33 ps at FF (run R8; 34 ps on R5), against a 10 ps limit between a spine register and the bank port register that it feeds.
-- Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`. `rb_rdata` now meets the readback stage beside its bank.
+- Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`. `rb_rdata` now meets a readback stage of its own at the top.
 - One control mutant survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The clock-net walk is written three times (tree, routing and the top's ECO scripts), and the top's ECO script finds a net's driver as the scan script does; they become shared procedures when the tree stage changes next, since editing the tree, routing and scan scripts reruns both levels.
 - The ECO revision and its sign-off configuration.
