@@ -164,6 +164,26 @@ Release path
 
 The bank returns beats and descriptors on separate channels. A descriptor is final at the decision for a segment without overlap and after the last compared beat otherwise. The release arbiter serves the banks round robin, one whole release at a time. It keeps beats in the staging buffer until their descriptor is final, and it cuts through to the output pin registers when the staging buffer is empty and the descriptor is ready. The staging buffer holds 128 beats in two 64x256 macros, one for even and one for odd beat addresses, so that a write and a read can proceed in the same cycle.
 
+Register access
+~~~~~~~~~~~~~~~
+
+The register half samples ``reg_req`` on ``reg_clk`` and raises its request toward the core at the next edge. The core half takes the request through its two-flop synchronizer and starts the access at the third ``core_clk`` edge after the request rose, or at the fourth when the first sample misses it. That edge is edge 0 of the table below. The core half raises its acknowledge, with the read data, at the edge that the table gives. The register half then raises ``reg_ack`` at the third ``reg_clk`` edge after the acknowledge rose, or at the fourth when its first sample misses it.
+
+===========================================================  ===================================================================================
+Access                                                       Acknowledge in the core half
+===========================================================  ===================================================================================
+STATUS, CMD_SEQ, CMD, the top's counters, unmapped address   Edge 0. This also holds for every write other than a POLICY write or a slot command.
+POLICY read                                                  Edge 2, later while segment lookups hold the policy table
+POLICY write                                                 After every segment accepted before it has read the table, at the next free cycle of the policy table
+Open or close command                                        After the bank has written the slot's row
+BANK counter read                                            Edge 5
+CONTEXT read                                                 Edge 6, one edge later for each cycle in which the bank's table loop uses the rows
+===========================================================  ===================================================================================
+
+A bank read passes through the bank and a readback stage at the top. The core half pulses ``rb_read`` at edge 0. The bank registers the pulse at edge 1 and holds the read pending from edge 2. A counter read then pulses ``rb_rvalid`` with ``rb_rdata`` at edge 3. A context read waits for a cycle in which the table loop neither reads nor writes its rows, reads the context macro in that cycle, and pulses ``rb_rvalid`` at edge 4 at the earliest. The bank's readback stage at the top registers ``rb_rvalid`` and ``rb_rdata`` at the next edge, and the core half takes the data from the stage and raises its acknowledge one edge later. The return from the bank's pins to the core half's select therefore takes two cycles, with the stage between them. It is cleared by the core reset only, because the core half waits for a read that a register-port reset interrupts, and the core half starts no access until that read has returned.
+
+The interface page, section Register port, gives the ``reg_clk`` edge at which ``reg_ack`` then rises for each access.
+
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
 
