@@ -80,7 +80,7 @@ VDD     27     8.28 + 86.4 i, i = 0 to 8          8.28, 94.68, 181.08
 VSS     24     48.28 + 86.4 i, i = 0 to 7         48.28, 134.68, 221.08
 ======  =====  ================================  ================================
 
-``make supply-points`` derives these positions from the top's grid and checks them against the lists in ``signoff/tsn_top.power.toml``. The same command writes the points where the top's M7 straps land on each bank's M6 supply pins (416 a rail), into ``signoff/tsn_bank.power.toml``. The bank row steps by whole M7 strap pitches (10.8 um), so every bank is fed at the same points. The bank's drop is computed with its supplies fed only there, and the top's with its supplies fed only at the bumps, so the two figures add up to the drop from a bump to any cell. The specification gives 1.0% to the bank and 2.0% to the top, 3% a rail in all, which leaves out the drop above the bumps. M8 and M9 belong to the block's grid, so chip-level signals do not cross the block.
+``make supply-points`` derives these positions from the top's grid and checks them against the lists in ``signoff/tsn_top.power.toml``. The same command writes the points where the top's M7 straps land on each bank's M6 supply pins (448 a rail), into ``signoff/tsn_bank.power.toml``. The bank row steps by whole M7 strap pitches (10.8 um), so every bank is fed at the same points. The bank's drop is computed with its supplies fed only there, and the top's with its supplies fed only at the bumps, so the two figures add up to the drop from a bump to any cell. The specification gives 1.0% to the bank and 2.0% to the top, 3% a rail in all, which leaves out the drop above the bumps. M8 and M9 belong to the block's grid, so chip-level signals do not cross the block.
 
 Clocks and timing
 -----------------

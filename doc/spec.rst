@@ -277,20 +277,22 @@ The asynchronously cleared flops of the reset synchronizers are kept off the cha
 Partitions and floorplan
 ------------------------
 
-The bank is hardened once and placed four times, all in orientation R0, in one row across the south of the top. The top's own logic and its three macros lie in a band along the north edge, the spine, and each bank faces it with its port edge. The outlines below are estimates, and the spine height will be set from the first congestion map of the top.
+The bank is hardened once and placed four times, all in orientation R0, in one row across the south of the top. The top's own logic and its three macros lie in a band along the north edge, the spine, and each bank faces it with its port edge. The bank's outline is sized for 53% utilization on the routed bank, and the top's follows from four banks, three channels and the spine.
 
-=======  =========  ===============================================================================================
-Outline  Size (um)  Derivation
-=======  =========  ===============================================================================================
-Bank     150 x 120  6,320 um² of macros and about 3,300 um² of cells (22,000 at about 0.15 um²), at 53% utilization
-Spine    640 x 85   about 1,150 horizontal wires beside macros that block M1 to M4 (section Budgets)
-Top      640 x 215  630 um of banks and channels across and 205 um of banks and spine up, with 5 um margins
-=======  =========  ===============================================================================================
+=======  ==================  ==========================================================================================================
+Outline  Size (um)           Derivation
+=======  ==================  ==========================================================================================================
+Bank     174.96 x 152.55     a core of 172.80 x 150.39 (557 rows) for 13,764 um² of routed cells, taps and macros at 53%, 1.08 um margins
+Spine    726.34 x 85         about 1,150 horizontal wires beside macros that block M1 to M4 (section Budgets)
+Top      728.50 x 239.76     four banks and three 8.64 um channels across, banks and spine up, in whole rows, 1.08 um margins
+=======  ==================  ==========================================================================================================
+
+The bank's cells grow by about five points of utilization from the scan netlist to the routed database, through the clock tree, the repairs and the hold buffers, so the outline is set from the routed cell area of the previous full run (run E6) and not from the netlist. The routed bank must come within 3 points of 53%, and the placed bank, before the tree and the repairs, within 3 points of 50%.
 
 Bank
 ~~~~
 
-All 709 ports of the bank lie on its north edge, on M5 and M3. The five macros stand along the south edge in orientation R0 or MY, paired so that two pin edges face one channel. The two interval macros form one pair and the two payload macros another, and the context macro stands back to back with the interval pair with its pins facing east. The ports of the input channel, the register sideband and scan lie west of the payload channel, and those of the output channel east of it. The logic lies in a band between the macros and the port edge, about 36 um deep above the 84 um macros.
+All 709 ports of the bank lie on its north edge, on M5 and M3. The five macros stand along the south edge in orientation R0 or MY, paired so that two pin edges face one channel. The two interval macros form one pair and the two payload macros another, and the context macro stands back to back with the interval pair with its pins facing east. The ports of the input channel, the register sideband and scan lie west of the payload channel, and those of the output channel east of it. ``core_clk`` stands alone between the two groups, above the payload channel, so that the clock enters the middle of the register band and the tree spends no wire before its first branch. The logic lies in a band between the macros and the port edge, about 65 um deep above the 84 um macros.
 
 Top
 ~~~
@@ -311,7 +313,9 @@ The static IR drop of 3% a rail is shared out as 1.0% in the bank and 2.0% at th
 Clock trees
 ~~~~~~~~~~~
 
-Both levels build their clock trees to 110 ps of transition at the slow corner in the base, because the ECO may not touch the trees. A script of the project reads the slew at each pin of each tree in all corners and modes on the final layout and fails ``make signoff`` above that limit. SRAM clock pins are hung about 40 ps early on the tree, which lowers the hold buffering at their inputs and gives the time to the read-to-compare path.
+Both levels build their clock trees to 110 ps of transition at the slow corner in the base, because the ECO may not touch the trees. A script of the project reads the slew at each pin of each tree in all corners and modes on the final layout and fails ``make signoff`` above that limit. SRAM clock pins are hung about 40 ps early on the tree, ahead of both the mean register and the earliest register that their read data reaches, which lowers the hold buffering at their inputs and gives the time to the read-to-compare path.
+
+The bank keeps its insertion delay short, because the top must lead every bank pin by it and on-chip variation grows with it. Its clock pin stands in the middle of the port edge, and after placement each clock gate is cloned so that one gate clocks at most 40 registers, placed at their centre. The gates then sit at the leaves of the main tree instead of heading deep trees of their own.
 
 The bank's clock insertion delay at the slow and fast corners is taken from its routed run and published with its views. The top's tree pulls the four bank clock pins early by that delay, so that a spine register and the bank port register that it feeds are clocked within 10 ps of each other at the fast corner. The bank's constraints give its ports a minimum input delay, so that the bank's own hold repair takes part of the boundary margin. The bank's timing model is written from the routed bank, one corner a session, from constraints without a clock driver.
 
@@ -332,7 +336,7 @@ In-order latency            11 cycles               12 allowed, handshake to han
 Bank boundary skew          10 ps                   spine register against bank port register, fast corner
 Max transition              150 ps                  110 ps after the ECO, and on the clock trees in the base
 Cells                       103,000 placed          4 x 22,000 in the banks and 15,000 of the top's own
-Bank utilization            53%                     9,600 um² of cells and macros over 18,100 um² of core
+Bank utilization            53% within 3 points     13,764 um² of routed cells, taps and macros over 25,987 um² of core
 Channels between banks      10 um                   at most 12 um
 Spine tracks                about 1,600 usable      against about 1,150 wires
 Static IR drop              1.0% and 2.0%           in the bank and at the top, which add up to the 3% a rail

@@ -209,13 +209,67 @@ proc add_clock_buffer {block net x y} {
   return $branch
 }
 
+# The earliest register clock pin that an SRAM's read data reaches, found
+# through the logic cone, since the SRAM is off the tree here and no path
+# starts at it
+proc capture_arrival {block macro} {
+  set queue {}
+  foreach iterm [[$block findInst $macro] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  set seen {}
+  set earliest 1e9
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {[string match ICG* [$master getName]]} {
+          continue
+        }
+        set clock_pin [get_pins -quiet [$inst getName]/CLK]
+        if {[llength $clock_pin]} {
+          set earliest [expr {min($earliest, [slow_arrival $clock_pin])}]
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $earliest
+}
+
+# Lead each SRAM ahead of the earliest register that its read data reaches,
+# and ahead of the mean: the register tree's arrivals spread over about 80 ps,
+# and the read-to-compare registers of the table loop sat at its early end
+# (run R8), so a lead on the mean left the SRAM 16 ps behind them
 set sram_lead 40.0
 set sram_buffers 0
-set target [expr {[mean_clock_arrival core_clk slow] - $sram_lead}]
+set register_mean [mean_clock_arrival core_clk slow]
 set dbu [$block getDbUnitsPerMicron]
 foreach {iterm root} $sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set macro [[$iterm getInst] getName]
+  set capture [capture_arrival $block $macro]
+  set target [expr {min($capture, $register_mean) - $sram_lead}]
 
   # Take the latest tap within reach that still arrives well ahead of the
   # target, and the nearest early tap if none is within reach
@@ -261,7 +315,8 @@ foreach {iterm root} $sram_clock_pins {
     set arrival [slow_arrival [get_pins $macro/clk]]
   }
   puts "cts: $macro/clk hung on [$net getName], [format %.1f $best_distance] um away,\
-    $added buffers added, [format %.1f [expr {$target + $sram_lead - $arrival}]] ps ahead"
+    $added buffers added, [format %.1f [expr {$target + $sram_lead - $arrival}]] ps ahead\
+    of [format %.1f [expr {$target + $sram_lead}]] ps (read registers from [format %.1f $capture] ps)"
 }
 
 # Hang the bank clock pins early by the banks' own insertion delay

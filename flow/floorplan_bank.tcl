@@ -37,21 +37,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization at the planned aspect ratio.
-# The height is rounded up to whole rows, the width to 0.576 um, a common
-# multiple of the M3 to M7 track pitches.
-set utilization [expr {$::env(UTILIZATION) / 100.0}]
-set aspect $::env(ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Take the core's width and rows from the settings. The outline is sized for
+# 53% on the routed bank: the tree, the repairs and the hold buffers add about
+# five points to the scan netlist's cells, so sizing from the netlist left
+# 58%. The width is a multiple of 0.576 um, a common multiple of the M3 to M7
+# track pitches.
 set row_height 0.27
 set width_step 0.576
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $width_step) * $width_step}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_width $::env(CORE_WIDTH)
+set core_height [expr {$::env(CORE_ROWS) * $row_height}]
+if {abs($core_width / $width_step - round($core_width / $width_step)) > 1e-6} {
+  error "floorplan: core width $core_width um is not a multiple of $width_step um"
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
-puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um at $::env(UTILIZATION)%"
+puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um,\
+  [format %.1f [expr {100 * $utilization}]]% of it taken by the scan netlist"
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -146,7 +150,7 @@ tapcell \
 source flow/pins.tcl
 set pin_layers {M5 0.048 0.012 0.024 M3 0.036 0.009 0.018}
 
-set west [ordered_ports $block {core_clk core_rst_n rb_* scan_* in_desc* in_valid in_ready in_kind* in_policy* in_last in_data*}]
+set west [ordered_ports $block {core_rst_n rb_* scan_* in_desc* in_valid in_ready in_kind* in_policy* in_last in_data*}]
 set east [ordered_ports $block {out_data* out_last out_valid out_ready out_dvalid out_dready out_desc*}]
 set all_signal 0
 foreach bterm [$block getBTerms] {
@@ -154,12 +158,20 @@ foreach bterm [$block getBTerms] {
     incr all_signal
   }
 }
-if {[llength $west] + [llength $east] != $all_signal} {
-  error "floorplan: [expr {$all_signal - [llength $west] - [llength $east]}] ports belong to no group"
+if {[llength $west] + [llength $east] + 1 != $all_signal} {
+  error "floorplan: [expr {$all_signal - 1 - [llength $west] - [llength $east]}] ports belong to no group"
 }
 set edge_y [expr {$die_height - 0.108}]
-set west_step [spread_ports $west $pin_layers [expr {$core_lx + 1.0}] $split $edge_y]
-set east_step [spread_ports $east $pin_layers $split [expr {$core_ux - 1.0}] $edge_y]
+set west_step [spread_ports $west $pin_layers [expr {$core_lx + 1.0}] [expr {$split - 1.0}] $edge_y]
+set east_step [spread_ports $east $pin_layers [expr {$split + 1.0}] [expr {$core_ux - 1.0}] $edge_y]
+
+# Put the clock pin between the two sides, over the middle of the register
+# band, with a micron clear on each side. A corner pin cost the tree about
+# 125 um of wire ahead of its first branch.
+set clock_x [expr {round(($split - 0.012) / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x $edge_y] \
+  -pin_size [list 0.024 0.216] -force_to_die_boundary
+puts "floorplan: core_clk at [format %.3f $clock_x] um"
 puts "floorplan: [llength $west] ports west of [format %.2f $split] um at [format %.3f $west_step] um,\
   [llength $east] east at [format %.3f $east_step] um"
 

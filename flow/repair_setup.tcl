@@ -10,7 +10,9 @@
 # the bank stopped the session with signal 11 in grt::GlobalRouter::addDirtyNet.
 
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_utilization 90
+# Repair to a margin, since routing every signal net again after the repair
+# cost the worst path 8.7 ps on R8 and 14.4 ps on R5
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 -max_utilization 90
 global_route -end_incremental
 
 # That route leaves the resizer estimating from global routes, which the

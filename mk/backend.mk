@@ -11,7 +11,10 @@ BACKEND_COMMON = flow/platform.tcl flow/bank_views.tcl
 # sign-off read -0.6 ps on two input-port paths (trial E2).
 REPAIR_HOLD_MARGIN := 8
 REPAIR_HOLD_MARGIN_BANK := 12
-REPAIR_SLEW_MARGIN := 15
+# The slew margin is 25%: at 15% the second route left 8 pins up to 6.5 ps
+# over the limit (E6). Setup is repaired to 15 ps over the constraints.
+REPAIR_SLEW_MARGIN := 25
+REPAIR_SETUP_MARGIN := 15
 BANK_VIEWS_DIR = $(BANK)/views
 BANK_ROUTE_VIEWS_DIR = $(BANK)/views_route
 BANK_BACKEND = LEVEL=tsn_bank OUT_DIR=$(BANK) TOP_LAYER=M6 BANK_VIEWS=
@@ -47,7 +50,7 @@ endef
 define repair_stage
 	$(STAGE) -s $(2)/5_3_repair.hash -o $(2)/5_3_repair.odb -o $(2)/5_3_repair.spef -l $(2)/5_3_repair.log \
 	  -i $(2)/5_route.odb $(2)/5_route.spef flow/repair.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) $(5) -- \
-	  env $(3) REPAIR_HOLD_MARGIN=$(6) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_SCRIPTS="$(5)" \
+	  env $(3) REPAIR_HOLD_MARGIN=$(6) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_SCRIPTS="$(5)" \
 	  $(BACKEND_OPENROAD) flow/repair.tcl
 	@grep '^repair: ' $(2)/5_3_repair.log
 endef

@@ -9,12 +9,14 @@ BANK := $(BUILD)/tsn_bank
 TOP := $(BUILD)/tsn_top
 
 # Bank settings, by stage. A pin channel takes the 270 pins of two SRAM edges
-# and their hold buffers. The outline is sized at 53% from the scan netlist,
-# and placement adds about two points of port, tie and repair buffers, which
-# the check's tolerance of three points covers.
-BANK_FLOORPLAN := UTILIZATION=53 ASPECT=1.25 CORE_MARGIN=1.08 MACRO_HALO=2.16 PIN_CHANNEL=10.8
-BANK_PLACE := PLACE_DENSITY=0.62 SCAN_CHAINS="core_clk 4" GLOBAL_ROUTE=1
-BANK_CHECK := UTILIZATION=53 UTIL_TOLERANCE=3 MACRO_HALO=2.16 PIN_LAYERS="M3 M5" \
+# and their hold buffers. The core of 172.80 um by 557 rows gives 53% on the
+# routed bank, whose cells, taps and macros came to 13,764 um2 (run E6). The
+# placed bank reads about 50% (49.4% after global placement alone), which the
+# placement check holds within three points; the routed 53% is held by make
+# targets. A clock gate feeds at most CLONE_GROUP registers after placement.
+BANK_FLOORPLAN := CORE_WIDTH=172.800 CORE_ROWS=557 CORE_MARGIN=1.08 MACRO_HALO=2.16 PIN_CHANNEL=10.8
+BANK_PLACE := PLACE_DENSITY=0.62 SCAN_CHAINS="core_clk 4" GLOBAL_ROUTE=1 CLONE_GROUP=40
+BANK_CHECK := UTILIZATION=50 UTIL_TOLERANCE=3 MACRO_HALO=2.16 PIN_LAYERS="M3 M5" \
   SCAN_CHAIN_COUNT=4 BLOCK_CHAIN_COUNT=0
 
 # Top settings, by stage. The staging channel holds the release registers
@@ -49,9 +51,10 @@ floorplan-bank: synth-bank
 
 place-bank: floorplan-bank
 	$(STAGE) -s $(BANK)/3_place.hash -o $(BANK)/3_place.odb -l $(BANK)/3_place.log \
-	  -i $(BANK)/2_2_pdn.odb flow/place.tcl constraints/tsn_bank.sdc $(PNR_COMMON) -- \
+	  -i $(BANK)/2_2_pdn.odb flow/place.tcl flow/place_gates.tcl flow/clone_gates.tcl \
+	    constraints/tsn_bank.sdc $(PNR_COMMON) -- \
 	  env LEVEL=tsn_bank OUT_DIR=$(BANK) EXTRA_LEFS= EXTRA_LIBS= $(BANK_PLACE) \
-	  $(OPENROAD_PICTURE) flow/place.tcl
+	  $(OPENROAD_PICTURE) flow/place_gates.tcl
 	@cat $(BANK)/reports/3_place_summary.txt
 
 # The bank through global placement alone, legalized, for quick checks
@@ -83,9 +86,9 @@ floorplan-top: synth-top views-bank-route
 
 place-top: floorplan-top
 	$(STAGE) -s $(TOP)/3_place.hash -o $(TOP)/3_place.odb -l $(TOP)/3_place.log \
-	  -i $(TOP)/2_2_pdn.odb $(TOP_BANK_LEF) $(TOP_BANK_LIB) flow/place.tcl flow/place_top.tcl \
+	  -i $(TOP)/2_2_pdn.odb $(TOP_BANK_LEF) $(TOP_BANK_LIB) flow/place.tcl flow/place_gates.tcl \
 	    flow/clone_gates.tcl constraints/tsn_top.sdc $(PNR_COMMON) -- \
-	  env LEVEL=tsn_top OUT_DIR=$(TOP) $(TOP_VIEWS) $(TOP_PLACE) $(OPENROAD_PICTURE) flow/place_top.tcl
+	  env LEVEL=tsn_top OUT_DIR=$(TOP) $(TOP_VIEWS) $(TOP_PLACE) $(OPENROAD_PICTURE) flow/place_gates.tcl
 	@cat $(TOP)/reports/3_place_summary.txt
 
 # Hold the placed levels to the floorplan and scan targets

@@ -1,5 +1,4 @@
-# Placement of the top: the common placement, then the wide clock gates
-# cloned next to their registers, repaired and legalized again
+# Placement with the wide clock gates cloned next to their registers
 
 source flow/place.tcl
 source flow/clone_gates.tcl
