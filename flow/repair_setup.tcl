@@ -11,8 +11,12 @@
 
 global_route -start_incremental
 # Repair to a margin, since routing every signal net again after the repair
-# cost the worst path 8.7 ps on R8 and 14.4 ps on R5
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 -max_utilization 90
+# cost the worst path 8.7 ps on R8 and 14.4 ps on R5. Only sizes, thresholds
+# and pin swaps are used: a new buffer needs a tree from the global routes,
+# which stopped the stage with RSZ-0074 on a net of R10 whose route reached
+# two of its three pins.
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 -max_utilization 90 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 global_route -end_incremental
 
 # That route leaves the resizer estimating from global routes, which the

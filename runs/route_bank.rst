@@ -400,3 +400,57 @@ Cells                           44,516 (buffers and ties aside), 7,332.0 um2 of 
 The own checks on E6: scan shift through the four chains passes, the clock tree's slowest pin is 86.0 ps at SS, the
 SLVT share 7.2% and the hold-buffer share 4.9%; the routed utilization is 58.0% against 53%. A core of 172.80 x 150.39
 um in a die of 174.96 x 152.55 um (26,690 um2) would give 53.0% with E6's cells, taps and macros (13,764 um2).
+
+Run R10: the outline at 53% and a short tree
+--------------------------------------------
+
+R10 is the bank on its new outline, a core of 172.80 um by 557 rows (150.39 um), sized so that E6's routed cells,
+taps and macros fill 53% of it. The same change moved three things that set the tree's insertion delay, which the
+top must lead every bank pin by:
+
+- ``core_clk`` stood at the west end of the port edge, about 125 um of wire from the middle of the register band. It
+  now stands alone between the input and output pin groups, above the payload channel.
+- Synthesis gives one clock gate to each enable, and up to 585 registers hung below one gate. The gate then headed a
+  tree of three or four levels of its own, and the main tree balanced it with delay buffers (three ``BUFx12`` in a row
+  ahead of the table loop's SRAMs on R8). Placement now clones each gate for every 40 registers, at their centre, as
+  the top already did, so the 31 gates became 168 leaves of the main tree.
+- The SRAMs were hung 40 ps ahead of the mean register, but the table loop's read registers sat at the early end of
+  an 80 ps spread, and on R8 the ``u_ranges_high`` clock came 16 ps after the register that failed. Each SRAM is now
+  led on the earlier of the mean and the earliest register that its read data reaches, found through the logic cone.
+
+Four settings of the tree were built on the same placement and judged at the tree stage (estimated wires, after the
+stage's repairs):
+
+=====  ============================================  ==========  ==========  ===========  =========  ==========
+Trial  Tree buffers                                  Insertion   Insertion   Setup SS     Hold FF    Clock pin
+                                                     SS/ps       FF/ps       /ps          /ps        slew SS/ps
+=====  ============================================  ==========  ==========  ===========  =========  ==========
+K1     LVT ``BUFx4``, ``x8``, ``x12``, ``x12`` root  302.3       177.2       -0.7         -3.4       86.3
+K2     LVT ``BUFx8``, ``x12``, ``x16f``, ``x24``     291.8       181.2       -19.6        -0.5       100.1
+K3     as K2, levels balanced, 30 um clusters        290.7       180.5       -19.7        -0.5       100.1
+K4     SLVT ``BUFx4``, ``x8``, ``x12``               263.1       165.4       -2.3         -2.5       86.7
+R8     K1's buffers on the old outline and pin       363.2       217.8       -3.7         +3.6       117.9
+=====  ============================================  ==========  ==========  ===========  =========  ==========
+
+K2 and K3, with larger buffers, were slower before repair (-176.1 and -156.9 ps against K1's -122.0) and ended 20 ps
+short after it; their paths were not read further. K4 is 39 ps shorter at SS but only 12 ps at FF, so its ratio of SS to FF delay (1.59) no longer matches the
+top's LVT tree (about 1.7); a top that balances the bank pins at FF would then see the bank's registers 18 ps early at
+SS. K1 was taken. ``make route-bank`` repeated K1's tree stage exactly at 8 threads, and routed it:
+
+==============================  ==============  ==============
+Routed, extracted               R8              R10
+==============================  ==============  ==============
+Setup SS                        -2.8 ps         -0.8 ps
+Hold SS / FF                    +5.7 / +0.5 ps  +6.4 / -1.4 ps
+Register arrivals SS            291.5 to 365.4  262.2 to 311.6
+Register arrivals FF            181.0 to 224.0  156.7 to 188.5
+Mean register arrival SS / FF   339.0 / 204.4   286.0 / 169.5
+Slowest clock pin SS            86.9 ps         77.1 ps
+Router markers                  0               0
+==============================  ==============  ==============
+
+The register spread fell from 74 to 49 ps at SS and from 43 to 32 ps at FF. The table loop's path from
+``u_ranges_high`` that failed on R8 now has margin (the worst table-loop path, from ``u_ranges_low`` to
+``range_end_q[31]``, is +6.4 ps), and the one setup miss is the reset input ``core_rst_n`` into a cloned gate's enable,
+which the post-route repair takes. At global route the level read -72.9 ps before its repairs and -2.9 ps after (R8:
+-85.4 and -28.6). Detailed routing took 55 minutes on a loaded machine, against 42 for R8.
