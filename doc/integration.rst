@@ -87,17 +87,17 @@ Clocks and timing
 
 ``core_clk`` runs at 893 MHz and ``reg_clk`` at 100 MHz, asynchronous to it. In scan shift both run at 100 MHz. The port budgets are in the specification, section Budgets, and count from the mean clock arrival at the port registers.
 
-Each bank's clock insertion delay is published from the routed bank with its views, one figure a corner, as the mean clock arrival at the 681 registers next to the bank's data ports, on extracted wires and without a driver at the clock pin. ``make views-bank-routed`` writes it beside the timing models (``tsn_bank_insertion_CORNER.txt``). The top's clock tree hangs each bank clock pin early by the fast-corner figure, so that the spine registers and the bank port registers that they feed clock together at FF. The current bank (run R8 of record Bank clock tree and routing in runs/, built by ``make`` from a clean checkout, whose routed views the top's tree used) gives the figures below; the final views after its ECO (run E6), which the hand-off carries, give 298.4, 227.5 and 186.2 ps, within half a picosecond of them:
+Each bank's clock insertion delay is published from the routed bank with its views, one figure a corner, as the mean clock arrival at the 681 registers next to the bank's data ports, on extracted wires and without a driver at the clock pin. ``make views-bank-routed`` writes it beside the timing models (``tsn_bank_insertion_CORNER.txt``). The top's clock tree hangs each bank clock pin early by the fast-corner figure, so that the spine registers and the bank port registers that they feed clock together at FF. The current bank (run R10 of record Bank clock tree and routing in runs/, whose routed views the top's tree uses) gives the figures below. The final views after its post-route repair (run E7), which the hand-off carries, give 265.3, 199.5 and 162.1 ps, within half a picosecond of them:
 
 ========================  ==========================  ==========================
 Corner                    Bank insertion delay        Port registers from
 ========================  ==========================  ==========================
-Slow (SS, 0.63 V, 100 C)  298.1 ps                    279.2 to 333.1 ps
-Typical (TT)              227.3 ps                    211.5 to 252.1 ps
-Fast (FF)                 186.1 ps                    172.3 to 205.4 ps
+Slow (SS, 0.63 V, 100 C)  264.9 ps                    250.4 to 283.6 ps
+Typical (TT)              199.2 ps                    187.1 to 210.8 ps
+Fast (FF)                 161.9 ps                    150.9 to 169.3 ps
 ========================  ==========================  ==========================
 
-The spread of the port registers inside the bank (33 ps at FF) is wider than the 10 ps that the plan allows between a spine register and the bank port register that it feeds, so the boundary check can meet that limit only on the mean.
+The port registers inside the bank spread over 18 ps at FF, wider than the 10 ps that the plan allows between a spine register and the bank port register that it feeds, so the boundary check can meet that limit only on the mean. The bank's earlier outline, with its clock pin at the west end of the port edge and its clock gates at the heads of deep trees, published 298.1, 227.3 and 186.1 ps, with the port registers spread over 33 ps at FF.
 
 Views
 -----

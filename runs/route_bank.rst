@@ -454,3 +454,52 @@ The register spread fell from 74 to 49 ps at SS and from 43 to 32 ps at FF. The 
 ``range_end_q[31]``, is +6.4 ps), and the one setup miss is the reset input ``core_rst_n`` into a cloned gate's enable,
 which the post-route repair takes. At global route the level read -72.9 ps before its repairs and -2.9 ps after (R8:
 -85.4 and -28.6). Detailed routing took 55 minutes on a loaded machine, against 42 for R8.
+
+Run E7: the post-route repair of R10
+------------------------------------
+
+E7 is ``make repair-bank`` on R10. Its setup step now repairs to 15 ps over the constraints, because routing every
+signal net again cost the worst path 8.7 ps on E6 and 14.4 ps on E5, and its slew repair works to 25% under the limit
+instead of 15%, which left 8 pins over after the second route of E6. The first attempt stopped in the setup step::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver _75173_/Y
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_scheduler.phase\[1\]$_SDFFE_PN0P_/QN'
+      and net '_00986_' at grid (70965, 107445): found route to 2 pins, expected 3
+
+A new buffer needs a tree from the incremental global route, and that net's route reached two of its three pins. The
+setup step now uses sizes, thresholds and pin swaps only (``-skip_buffering -skip_gate_cloning
+-skip_buffer_removal``), and the second attempt ran through::
+
+    repair: before slow setup wns -0.8 tns -0.8, hold wns 6.4 tns 0.0 ps
+    repair: before 24 slew, 0 capacitance misses
+    repair: setup repaired, slow setup wns 15.7 tns 0.0, hold wns 6.4 tns 0.0 ps
+    repair: 1605 cells added, resized or moved by repair
+    repair: 0 router violations
+    repair: extracted slow setup wns 5.9 tns 0.0, hold wns 20.1 tns 0.0 ps
+    repair: extracted fast setup wns 194.4 tns 0.0, hold wns 10.8 tns 0.0 ps
+    repair: extracted 0 slew, 0 capacitance misses
+
+The second route took 9.8 ps of the 15.7 ps margin, so the margin is what keeps setup met. The stage took 60 minutes
+on a machine shared with two other detailed routes (peak about 20 GB).
+
+The bank's whole sign-off run on E7 passed every check of its own, and failed only the two pending rows that E6 had
+left for setup and slew, which it asked to remove (``nothing fails under the pending row``):
+
+==============================  ======================  ======================
+Check                           E6                      E7
+==============================  ======================  ======================
+Setup SS                        -5.8 ps                 +5.9 ps
+Hold SS / TT / FF               +14.6 / +6.2 / +2.2 ps  +19.3 / +16.8 / +9.0 ps
+Pins over 150 ps at SS          8                       0
+Port-register skew at SS        32.9 ps                 18.6 ps (limit 56 ps)
+Register clock pins at TT       50.0 ps                 29.7 ps (limit 60 ps)
+Power at TT, workload           44.27 mW                44.61 mW
+IR drop                         0.53%                   0.53% (limit 1%)
+DRC, LVS                        pass (51 of 252)        pass (58 of 288 windows)
+Die area                        24,423 um2              26,690 um2 (goal 25,900 to 27,500)
+Cells routed, cell area         56,380, 7,332.0 um2     54,900, 7,223.8 um2
+Mutants, all and control        26 of 30, 18 of 20      26 of 30, 18 of 20
+==============================  ======================  ======================
+
+The own checks on E7 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS, 63.7 ps at
+FF) and the routed targets (utilization 52.6%, SLVT 6.9%, hold buffers 3.8% of cell area).

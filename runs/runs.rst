@@ -38,6 +38,13 @@ Q4     tsn_bank  tree       -3.7     -8.6       +3.6    n/a       n/a    7,108.6
 Q5     tsn_bank  tree       -3.7     -8.6       +3.6    n/a       n/a    7,108.6     Repeatability
 Q6     tsn_bank  grt        -28.6    -83.0      +5.0    none      n/a    7,143.1     Repeatability
 Q7     tsn_bank  grt        -28.6    -83.0      +5.0    none      n/a    7,143.1     Repeatability
+K1     tsn_bank  tree       -0.7     -0.7       -3.4    n/a       n/a    not read    Bank clock tree and routing
+K2     tsn_bank  tree       -19.6    -77.0      -0.5    n/a       n/a    not read    Bank clock tree and routing
+K3     tsn_bank  tree       -19.7    -104.4     -0.5    n/a       n/a    not read    Bank clock tree and routing
+K4     tsn_bank  tree       -2.3     -5.7       -2.5    n/a       n/a    not read    Bank clock tree and routing
+R10    tsn_bank  route      -0.8     -0.8       -1.4    none      0      not read    Bank clock tree and routing
+E7     tsn_bank  repair     +5.9     0.0        +10.8   none      0      7,223.8     Bank clock tree and routing
+T5     tsn_top   placement  +0.2     0.0        n/a     none      n/a    5,482.1     Top placement
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -48,6 +55,8 @@ R7, which the build does not take. R8 and E6 are the bank built again by ``make`
 the build folder of R5 and E5 was lost, and R9 the top built on them in the same build. Q1 is the bank's placement
 built again with the scripts of b405fd8, whose database differs from R8's. Q2 to Q7 are the placement, tree and global
 route (``grt``) with cell mirroring in a session of its own, each run twice on the same input and each pair equal byte
-for byte; the tree and global route ran at 6 threads.
+for byte; the tree and global route ran at 6 threads. K1 to K4 are tree trials on the bank's new outline, R10 the bank
+routed with K1's tree, and E7 its post-route repair, which the runs before it call the bank's ECO (E1 to E6). T5 is
+the top placed on R10's views with the readback stage in the RTL and the floorplan derived for the taller bank.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

@@ -2,18 +2,18 @@ name,figure,value
 tsn_bank,bench_inorder_beat_rate_pct,100
 tsn_bank,bench_inorder_latency_cycles,11
 tsn_bank,bench_min_segment_rate_pct,100
-tsn_bank,cell_area_um2,7332.03
-tsn_bank,core_area_um2,23747.9
-tsn_bank,die_area_um2,24422.7
+tsn_bank,cell_area_um2,7223.81
+tsn_bank,core_area_um2,25987.4
+tsn_bank,die_area_um2,26690.1
 tsn_bank,excepted_endpoints,0
 tsn_bank,exceptions,2
-tsn_bank,hold_slack_ns,0.002198
+tsn_bank,hold_slack_ns,0.008961
 tsn_bank,period_ns,1.1198
-tsn_bank,power_mw,44.2725
-tsn_bank,setup_slack_ns,-0.005761
+tsn_bank,power_mw,44.6113
+tsn_bank,setup_slack_ns,0.005903
 tsn_bank,synth_cells,47987
-tsn_bank,timed_endpoints,28008
-tsn_bank,wire_length_um,445273
+tsn_bank,timed_endpoints,28282
+tsn_bank,wire_length_um,416812
 tsn_top,bench_inorder_beat_rate_pct,100
 tsn_top,bench_inorder_latency_cycles,11
 tsn_top,bench_min_segment_rate_pct,100
