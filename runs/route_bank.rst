@@ -482,8 +482,10 @@ setup step now uses sizes, thresholds and pin swaps only (``-skip_buffering -ski
 The second route took 9.8 ps of the 15.7 ps margin, so the margin is what keeps setup met. The stage took 60 minutes
 on a machine shared with two other detailed routes (peak about 20 GB).
 
-The bank's whole sign-off run on E7 passed every check of its own, and failed only the two pending rows that E6 had
-left for setup and slew, which it asked to remove (``nothing fails under the pending row``):
+The bank's first sign-off run on E7 passed every check of its own, and failed only the two pending rows that E6 had
+left for setup and slew, which it asked to remove (``nothing fails under the pending row``). With those rows and the
+utilization row removed, the second run on the same database gives ``SIGNOFF PASS tsn_bank: 28 passed`` (excerpts in
+``runs/signoff_tsn_bank_e7_first.txt`` and ``runs/signoff_tsn_bank.txt``):
 
 ==============================  ======================  ======================
 Check                           E6                      E7

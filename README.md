@@ -4,9 +4,9 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_bank_route.png" width="480" alt="Routed flow bank: the five SRAM macros along the south edge, the logic band and the port edge to the north">
 
-The picture is the routed and repaired flow bank of run E7 (record Bank clock tree and routing in runs/). The design is **not signed off**. The bank meets every check of its sign-off run, and the top has not yet been built again on that bank.
+The picture is the routed and repaired flow bank of run E7 (record Bank clock tree and routing in runs/). The design is **not signed off**. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7), and the top has not yet been built again on that bank.
 
-- The bank now has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 passed every check of its own; it gave SIGNOFF FAIL only because the pending list still held the bank's old setup and slew rows, which the run asked to remove (runs/signoff_tsn_bank.txt). The rows are removed, and the run is repeated with the pending list as it now stands.
+- The bank now has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt). A first run on the same database gave SIGNOFF FAIL only because the pending list still held E6's setup and slew rows, which it asked to remove (runs/signoff_tsn_bank_e7_first.txt).
 - The top's figures are still those of run R9 (bank R8, the RTL before the readback stage, the shorter outline), whose whole sign-off run gave SIGNOFF OPEN with 24 checks passing (runs/signoff_tsn_top.txt). R9's misses come from its clock tree on the routed wires. The top's floorplan has been derived again for the taller bank, and the top was placed on bank R10 and the current RTL (run T5, +0.2 ps at placement); its new clock distribution is being built (record Top clock tree and routing).
 - Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7), built by `make place-bank`, `make route-bank`, `make gds-bank` and `make signoff-bank` in a build folder that held the bank's synthesis of commit b405fd8, whose inputs have the same content. Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability). That changes the bank's placement by a few flipped cells, so a build from a clean checkout gives figures near these and not equal to them.
 
@@ -58,7 +58,7 @@ Closed:
 - RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL and on the synthesized and final netlists from three random starts and from all ones. The runs also pass on the RTL with the readback stage.
 - Both levels from synthesis to GDS with the project's own stage scripts: scan stitching by location, floorplan, power grid to M9, placement, clock-gate cloning, clock trees with the SRAMs hung early and the bank pins hung early by the bank's insertion delay, global and detailed routing, the bank's post-route repair, fill and stream.
 - The bank on its outline for 53%: 52.6% routed (`make targets`), a die of 26,690 um² within the specification's 25,900 to 27,500 um². Its tree is shorter and tighter (run R10): the published insertion delay fell from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF, and the register arrivals spread over 49 ps at SS instead of 74.
-- The bank's sign-off run on E7 passes every check of its own, setup (+5.9 ps at SS) and slew included, with hold +9.0 ps at FF. Its own checks on E7 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS) and the routed targets.
+- The bank's sign-off run on E7 gives SIGNOFF PASS: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, and every other check. Its own checks on E7 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS) and the routed targets.
 - The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree and global route write the same database twice (record Repeatability).
 - Hand-off views of both levels from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the bank's insertion delays and the top's pin order. They were last written from the build of runs E6 and R9.
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, and the dispatcher spacing proof.
