@@ -310,7 +310,8 @@ report_corners "cts: hold repaired"
 
 # Legalize
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells $block $out_dir/4_cts_mirror
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -87,7 +87,8 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
-optimize_mirroring
+source flow/mirror.tcl
+mirror_cells $block $out_dir/3_place_mirror
 check_placement -verbose
 estimate_parasitics -placement
 

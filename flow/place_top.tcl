@@ -17,7 +17,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100 -max_utilization 80
 detailed_placement
-optimize_mirroring
+mirror_cells $block $out_dir/3_place_mirror
 check_placement -verbose
 estimate_parasitics -placement
 

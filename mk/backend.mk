@@ -28,7 +28,7 @@ TOP_BANK_VIEWS = $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK_ROUTE_VIEWS_DIR)/ts
 # and its own global-route script, if any
 define backend_stages
 	$(STAGE) -s $(2)/4_cts.hash -o $(2)/4_cts.odb -l $(2)/4_cts.log \
-	  -i $(2)/3_place.odb flow/cts.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) $(5) -- \
+	  -i $(2)/3_place.odb flow/cts.tcl flow/mirror.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) $(5) -- \
 	  env $(3) $(BACKEND_OPENROAD) flow/cts.tcl
 	@grep '^cts: ' $(2)/4_cts.log | grep -v 'hung on\|buffers added'
 	$(STAGE) -s $(2)/5_1_grt.hash -o $(2)/5_1_grt.odb -l $(2)/5_1_grt.log \

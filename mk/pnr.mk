@@ -49,7 +49,7 @@ floorplan-bank: synth-bank
 
 place-bank: floorplan-bank
 	$(STAGE) -s $(BANK)/3_place.hash -o $(BANK)/3_place.odb -l $(BANK)/3_place.log \
-	  -i $(BANK)/2_2_pdn.odb flow/place.tcl constraints/tsn_bank.sdc $(PNR_COMMON) -- \
+	  -i $(BANK)/2_2_pdn.odb flow/place.tcl flow/mirror.tcl constraints/tsn_bank.sdc $(PNR_COMMON) -- \
 	  env LEVEL=tsn_bank OUT_DIR=$(BANK) EXTRA_LEFS= EXTRA_LIBS= $(BANK_PLACE) \
 	  $(OPENROAD_PICTURE) flow/place.tcl
 	@cat $(BANK)/reports/3_place_summary.txt
@@ -84,7 +84,7 @@ floorplan-top: synth-top views-bank-route
 place-top: floorplan-top
 	$(STAGE) -s $(TOP)/3_place.hash -o $(TOP)/3_place.odb -l $(TOP)/3_place.log \
 	  -i $(TOP)/2_2_pdn.odb $(TOP_BANK_LEF) $(TOP_BANK_LIB) flow/place.tcl flow/place_top.tcl \
-	    flow/clone_gates.tcl constraints/tsn_top.sdc $(PNR_COMMON) -- \
+	    flow/clone_gates.tcl flow/mirror.tcl constraints/tsn_top.sdc $(PNR_COMMON) -- \
 	  env LEVEL=tsn_top OUT_DIR=$(TOP) $(TOP_VIEWS) $(TOP_PLACE) $(OPENROAD_PICTURE) flow/place_top.tcl
 	@cat $(TOP)/reports/3_place_summary.txt
 
