@@ -31,6 +31,13 @@ E5     tsn_bank  ECO        -8.6     -12.0      +6.2    none      0      not rea
 R8     tsn_bank  route      -2.8     -2.8       +0.5    none      0      not read    Bank clock tree and routing
 E6     tsn_bank  ECO        -5.8     -5.8       +6.4    none      0      7,332.0     Bank clock tree and routing
 R9     tsn_top   route      -110.0   -25,690.0  -52.2   none      0      6,429.9     Top clock tree and routing
+Q1     tsn_bank  placement  +2.5     0.0        n/a     none      n/a    6,660.3     Repeatability
+Q2     tsn_bank  placement  +2.5     0.0        n/a     none      n/a    6,660.3     Repeatability
+Q3     tsn_bank  placement  +2.5     0.0        n/a     none      n/a    6,660.3     Repeatability
+Q4     tsn_bank  tree       -3.7     -8.6       +3.6    n/a       n/a    7,108.6     Repeatability
+Q5     tsn_bank  tree       -3.7     -8.6       +3.6    n/a       n/a    7,108.6     Repeatability
+Q6     tsn_bank  grt        -28.6    -83.0      +5.0    none      n/a    7,143.1     Repeatability
+Q7     tsn_bank  grt        -28.6    -83.0      +5.0    none      n/a    7,143.1     Repeatability
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -38,6 +45,9 @@ Hold is the worse of SS and FF on the extracted wires, as the flow's own extract
 R5's detailed route (sign-off read E2 at -4.5 ps of setup and -0.6 ps of hold). E3 and E5 are the bank's ECO in the
 build (E5 with its own setup step and a 12 ps hold margin; the build finishes the bank from E5), and E4 the top's ECO on
 R7, which the build does not take. R8 and E6 are the bank built again by ``make`` from an empty build folder, after
-the build folder of R5 and E5 was lost, and R9 the top built on them in the same build.
+the build folder of R5 and E5 was lost, and R9 the top built on them in the same build. Q1 is the bank's placement
+built again with the scripts of b405fd8, whose database differs from R8's. Q2 to Q7 are the placement, tree and global
+route (``grt``) with cell mirroring in a session of its own, each run twice on the same input and each pair equal byte
+for byte; the tree and global route ran at 6 threads.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

@@ -1,0 +1,110 @@
+Repeatability of the build
+==========================
+
+Four builds of the bank from the same scripts gave two routings (R1 and R5 at -12.2 ps, R2 and R8 at -2.8 ps), and
+three builds of the top read -101.7, -142.4 and -110.0 ps of setup. The cause is one placement command whose choice
+changes from run to run on the same input. The flow now takes that choice from a session of its own, and two runs of
+each changed stage write the same database byte for byte.
+
+What was compared
+-----------------
+
+The bank was built again stage by stage in a second build folder with the release's variables (``make synth-bank
+THREADS=4``, then ``make place-bank THREADS=4``), from scripts, constraints and RTL with the content of commit b405fd8,
+and each stage was held against the build of that commit (runs R8 and E6). Every stage hash matched, so each stage ran
+the same command on the same inputs:
+
+==============  ================  ==============================================
+Stage           Stage hash        Output against the build of b405fd8
+==============  ================  ==============================================
+1_synth         45e8c5040465      same netlist (sha256 d1dbe4dea108)
+2_1_floorplan   80f0eb2b2bf3      same database (8a31f5eca641)
+2_2_pdn         70723e6b173e      same database (f736bd754971)
+3_place         21bd240032c4      different database (8d5bb5f153b8 against 91422e2ce5fc)
+==============  ================  ==============================================
+
+Placement is the first stage whose output differs. Its two logs agree line for line up to the mirroring step::
+
+    [INFO DPL-0020] Mirrored 16093 instances        (second build)
+    [INFO DPL-0020] Mirrored 16094 instances        (build of b405fd8)
+
+A sorted dump of every instance and connection of both databases differs in three lines. Three cells have another
+orientation at the same place, and no other cell, net or connection differs. The table also gives the two runs of the
+next section and the fixed flow:
+
+======================================  =======  ============  =====  ==========
+Cell                                    b405fd8  second build  run a  fixed flow
+======================================  =======  ============  =====  ==========
+``_50208_``                             R0       MY            R0     MY
+``_50219_``                             R180     MX            R180   MX
+``u_table_loop.u_op_queue.entry[139]``  R180     MX            MX     R180
+======================================  =======  ============  =====  ==========
+
+Every later stage hashes the placed database, so each of them then runs on another input. A flipped cell moves its
+pins, so global routing starts from another layout, and the repairs and the detailed router follow it. This is why
+the routed figures split although synthesis and the tree's figures repeated. The top has the same mirroring step
+after its placement and after its tree, and it also sits on whichever bank its build produced.
+
+The command
+-----------
+
+The placement stage was run twice more at its own 6 threads, with the database written before and after
+``optimize_mirroring``. The legalized databases are equal, and the mirrored ones are not:
+
+======================  ==============  ==============
+Database                Run a           Run b
+======================  ==============  ==============
+after global placement  88e10be2250f    88e10be2250f
+before mirroring        910a6575c078    910a6575c078
+after mirroring         be8d1ddf5401    8d5bb5f153b8
+======================  ==============  ==============
+
+Both runs flipped 16,093 cells. Run b repeated the second build, and run a flipped a third set of cells, so four runs
+of the stage gave three results.
+
+``optimize_mirroring`` alone, in a new session on the database of run a before mirroring, flipped 16,094 cells with
+the same orientations in each of 16 sessions: at 1, 2 and 6 threads, with address randomization on and off, with the
+GUI, with the libraries, constraints and placement parasitics loaded, and after a second ``detailed_placement``. The
+command therefore repeats on a database that was only read, and does not repeat in the session that placed and
+repaired the cells. Its source is not installed, so the inner reason was not read. The likely one is that it breaks
+ties between flips of equal wire length by the order of the objects in memory, which the multithreaded placement and
+repair steps before it leave different in each run.
+
+The fix
+-------
+
+``flow/mirror.tcl`` gives the stages ``mirror_cells``. It writes the legalized database, runs ``optimize_mirroring``
+in a new single-threaded OpenROAD session on it, and sets each cell that this session flipped to its orientation at the
+same place. The placement of both levels (``flow/place.tcl``, ``flow/place_top.tcl``) and the tree stage
+(``flow/cts.tcl``) call it where they called ``optimize_mirroring``. In ``flow/cts.tcl`` that one line became two, a
+``source`` of the file and the call, and nothing else in the tree stage changed. The file is an input of the three
+stages, so their hashes changed and they run again.
+
+Evidence after the fix
+----------------------
+
+The fixed placement ran in two build folders, and the tree and global route ran twice each in folders of their own
+on the first placement, at 6 threads. Detailed routing ran twice at 6 threads on the first global route.
+
+=================  ==================  ==================  ===================================================
+Stage              First run           Second run          Log
+=================  ==================  ==================  ===================================================
+3_place            7fbaf717e095        7fbaf717e095        16,094 cells flipped, +2.5 ps, logs equal
+4_cts              6ab8da86a609        6ab8da86a609        18,310 cells flipped, -3.7 ps at SS, logs equal
+5_1_grt            5439c01e6630        5439c01e6630        -28.6 ps at SS after repair, logs equal
+=================  ==================  ==================  ===================================================
+
+Every cell of the fixed placement has the place and orientation that the 16 fresh sessions above gave on run a's
+database, so the call takes the fresh session's choice exactly.
+
+What was not checked
+--------------------
+
+- The tree and routing stages of the build run at a fixed 8 threads. The repeats above ran at 6, because the machine
+  was loaded by other runs, so the 8-thread stages were not run twice.
+- The top was not rebuilt. ``mirror_cells`` was run once on the top's placed database of b405fd8, where the fresh
+  session flipped 1,217 cells and the placement stayed legal.
+- The routed ECO (``5_3_eco``) and the finish stage were not run twice.
+- The fixed flow takes the fresh session's choice, which is neither of the two outcomes above. Its routed figures
+  will therefore differ a little from R8 and E6, and the README's figures are repeated only after the next build from
+  an empty build folder sets them.

@@ -9,7 +9,7 @@ The picture is the routed and repaired flow bank of run E6 (record Bank clock tr
 - The build takes each bank through a routed ECO (`make eco-bank`, run E6 on bank run R8): setup repair on the extracted wires, slew and hold repair, and a detailed route of every signal net again on the kept guides. The bank's whole sign-off run on it (runs/signoff_tsn_bank.txt) gives SIGNOFF OPEN: 25 checks pass, and open are setup (5.8 ps short on one path) and slew (8 pins over 150 ps at SS, worst 156.5 ps); hold passes at every corner.
 - The top (run R9, on bank R8's routed views) is judged with the repaired bank's final views. Its whole sign-off run (runs/signoff_tsn_top.txt) gives SIGNOFF OPEN: 24 checks pass, and open, each on the pending list, are setup (-110.0 ps, 908 endpoints), hold (-52.2 ps at SS, -42.8 ps at FF), slew (436 pins at SS), the clock checks, IR drop (a `tool:` row, with the own check standing in) and levels, which lists the bank's own OPEN run.
 - The same ECO on the top (run E4) routed clean, but the new wires lost setup and hold against R7 (setup -199.6 ps, hold -49.8 ps at FF), so the build does not take it (record Top clock tree and routing). R9's worst paths and misses have R7's cause, the clock tree on the routed wires.
-- The figures come from `make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit b405fd8 with an empty build folder, which built the bank (runs R8 and E6) and the top (run R9) to GDS and ran the bank's sign-off; the top's sign-off run was then started again on the same build with 12 cores (`make -o signoff-bank signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`), and the own checks ran from a second clone of the same files on the same build. The commits from b405fd8 to this one change no input of the layout and sign-off stages; they change records, the pending list's reasons and the hand-off manifest's wording.
+- The figures come from `make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit b405fd8 with an empty build folder, which built the bank (runs R8 and E6) and the top (run R9) to GDS and ran the bank's sign-off; the top's sign-off run was then started again on the same build with 12 cores (`make -o signoff-bank signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`), and the own checks ran from a second clone of the same files on the same build. Of the commits since b405fd8, only the one that moves cell mirroring into a session of its own changes an input of the layout stages (placement and the tree of both levels); the others change records, the pending list's reasons and the hand-off manifest's wording.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ Bank figures come from run E6, the routed ECO in the build on bank run R8's deta
 | Coverage | 90% of lines and branches | | lines 100%, branches 99.6% | sign-off coverage (CI) |
 | Mutants | 85% of 30, 70% of 20 in control | | 30 of 30, 19 of 20 | sign-off mutants (CI) |
 
-Runs R4 (on bank R2), R7 (on R5) and R9 (on R8), the top built three times from the same scripts, read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps of clock-tree transition (record Top clock tree and routing): the stages do not repeat exactly, and R9 is the top of the current build.
+Runs R4 (on bank R2), R7 (on R5) and R9 (on R8), the top built three times from the same scripts, read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps of clock-tree transition (record Top clock tree and routing). The builds differed because placement flipped other cells in each run (record Repeatability), and R9 is the top of the current build.
 
 Both levels are about twice their planned size (about 238,000 cells placed in all, against about 103,000). The bank's largest parts are the allocator's free-run search, the two byte funnels and the overlap and decision logic, and the top's are the registered handshakes of the spine. The compare width `CMP_BYTES` is 32, because at 16 the bank synthesized to more cells.
 
@@ -65,7 +65,7 @@ Open:
 - The bank's routed utilization is 58.0% against 53%. A core of 172.80 x 150.39 um (557 rows), in a die of 174.96 x 152.55 um (26,690 um²), would give 53.0% with E6's cells, taps and macros (13,764 um²).
 - The top misses setup by 110.0 ps (908 endpoints), hold at every corner, the slew limit, sign-off's clock checks and the clock-tree slew limit (pending list). Two causes were measured (record Top clock tree and routing): on R7 the routed clock nets carried 1.3 to 1.8 times the wire capacitance that the tree was built on, and on R9 the tree's slowest pin went from 141.1 ps on estimates to 185.2 ps routed, with the registers' arrivals spread over 143.2 ps at SS; R9's worst path loses 138.5 ps to that spread. Second, the sideband readback from `u_bank3/rb_rdata` to `u_reg_core.xfer_rdata` crosses about 600 um of the top in one cycle (-90.9 ps on R9, -142.4 ps on R7). The first needs the tree built and repaired on wires as long as routing makes them; a trial of the tree on M5's figures scaled by 1.7 built a longer tree with more skew at the tree stage (hold -132.3 ps against -82.0), so it is not taken. The second needs a register stage on the sideband return, an RTL change after the freeze for which the sign-off runs are the reason; it has not been made.
 - The top's ECO (run E4) split the slowest clock nets and repaired setup to -1.4 ps on R7's extraction, but after routing every signal net again it read -199.6 ps of setup, -49.8 ps of hold at FF and 192.7 ps on the worst clock pin, so the build finishes the top from its detailed route. Its setup step runs outside an incremental global route, the order that stopped the bank's with signal 11.
-- The stages do not repeat exactly: bank R5 came out 9.4 ps worse in setup than R2 from the same scripts, and R8, built again from an empty build folder, repeated R2's routed figures to the tenth of a picosecond, so two of four builds gave each result; top R7 came out 40.7 ps worse than R4, and R9 8.3 ps worse than R4, on a bank with R2's figures. The first global route of R7 stopped on three gcells one track over after repair; the second took the fallback that routes the whole level again (the log shows the fallback taken, but no router messages from the route that followed), and detailed routing on its guides ended with no marker.
+- The figures above are not yet those of the current flow. Bank R5 came out 9.4 ps worse in setup than R2 from the same scripts, R8 repeated R2's routed figures, top R7 came out 40.7 ps worse than R4 and R9 8.3 ps worse, because `optimize_mirroring` flipped other cells in each run of the placing session (record Repeatability). The flow now mirrors cells in an OpenROAD session of its own, and its placement, tree and global route repeat byte for byte. Its placement flips two cells otherwise than R8's, so the next build from an empty build folder gives the figures that later builds repeat. The first global route of R7 stopped on three gcells one track over after repair; the second took the fallback that routes the whole level again (the log shows the fallback taken, but no router messages from the route that followed), and detailed routing on its guides ended with no marker.
 - IR drop at the top: sign-off reads 5.83% VDD inside u_bank3 and 6.09% VSS inside u_bank1, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop`, which feeds each bank where the top's M7 straps land, stands in and passes (on R9 and E6: 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank). The 2.46% at the policy table's SRAM that R7's first sign-off read came from a run without the banks' current.
 - Flat timing of both levels' final netlists (top R9 on bank E6) reads setup -110.0 ps at SS, hold -52.2 ps at SS and -42.8 ps at FF, the bank ports at FF with 10 ps of hold uncertainty down to -29.8 ps (u_bank1), and shift-mode hold -18.0 ps at FF from bank 1's reset stage. The boundary check puts the bank clock pins at FF from 221.4 to 256.2 ps, with register pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps: the top's tree hangs the bank pins by the routed bank's published insertion delay (186.1 ps at FF), and the registers on the top's side spread over 82.3 ps at FF.
 - The bank boundary can be balanced only on the mean: the bank's port registers spread over 33 ps at FF (run R8; 34 ps on R5), against a 10 ps limit between a spine register and the bank port register that it feeds.
@@ -96,7 +96,7 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make supply-points` | Derives the bumps and the bank's landing points from the top's grid and compares them with `signoff/` |
 | `make model`, `make dispatcher-proof` | Protocol model checks and the dispatcher spacing proof (outside CI) |
 
-Each stage saves a database in `build/<level>/` and is redone only when the content of its inputs changes. `build` may be a link to a cache folder. The routing stages run at a fixed 8 threads, because their results depend on the thread count; even so, two builds from the same scripts have given different routing (see Open).
+Each stage saves a database in `build/<level>/` and is redone only when the content of its inputs changes. `build` may be a link to a cache folder. The routing stages run at a fixed 8 threads, because their results depend on the thread count. Cell mirroring runs in an OpenROAD session of its own, because in the session that placed the cells it flipped other cells in each run.
 
 ## Layout of the repository
 
