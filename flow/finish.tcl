@@ -64,6 +64,8 @@ write_verilog -remove_cells $physical $out_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
+# Blank the write time, so that equal runs give equal files
+exec sed -i {1,5s/^\*DATE .*/*DATE ""/} $out_dir/6_final.spef
 
 # Stream the DEF with the platform's layer map, and put the kit's cell layouts in.
 # The fakeram macros have no layout in the kit, so they stay empty cells. A
@@ -116,7 +118,10 @@ for cell in final.each_cell():
     if cell.name != top_name and cell.parent_cells() == 0:
         print("stream: orphan cell %s" % cell.name)
         errors += 1
-final.write(out_file)
+# Write no time stamps, so that equal runs give equal files
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(out_file, save_options)
 print("stream: %d cells written to %s, %d errors" % (final.cells(), out_file, errors))
 sys.exit(1 if errors else 0)
 }

@@ -181,6 +181,8 @@ write_db $out_dir/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/5_route.spef
+# Blank the write time, so that equal runs give equal files
+exec sed -i {1,5s/^\*DATE .*/*DATE ""/} $out_dir/5_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_route.spef
 }
