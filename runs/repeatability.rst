@@ -4,7 +4,8 @@ Repeatability of the build
 Four builds of the bank from the same scripts gave two routings (R1 and R5 at -12.2 ps, R2 and R8 at -2.8 ps), and
 three builds of the top read -101.7, -142.4 and -110.0 ps of setup. The cause is one placement command whose choice
 changes from run to run on the same input. The flow now takes that choice from a session of its own, and two runs of
-each changed stage write the same database byte for byte.
+each stage from placement to detailed routing write the same database byte for byte. The SPEF and GDS files also
+carried the time of writing, which the flow now leaves out.
 
 What was compared
 -----------------
@@ -92,19 +93,56 @@ Stage              First run           Second run          Log
 3_place            7fbaf717e095        7fbaf717e095        16,094 cells flipped, +2.5 ps, logs equal
 4_cts              6ab8da86a609        6ab8da86a609        18,310 cells flipped, -3.7 ps at SS, logs equal
 5_1_grt            5439c01e6630        5439c01e6630        -28.6 ps at SS after repair, logs equal
+5_route            39f7daecd940        39f7daecd940        no marker, -2.8 ps at SS, logs equal but for times
 =================  ==================  ==================  ===================================================
+
+The detailed route took 54 minutes at 6 threads (peak 19.7 GB). Its extracted figures equal R8's to the tenth of a
+picosecond, although its placement flips two cells otherwise::
+
+    route: 0 router violations
+    route: extracted: slow setup wns -2.8 tns -2.8, hold wns 5.7 tns 0.0 ps
+    route: extracted: fast setup wns 194.6 tns 0.0, hold wns 0.5 tns 0.0 ps
+    route: extracted: slow insertion delay 339.0 ps, registers from 291.5 to 365.4 ps, skew 73.9 ps
 
 Every cell of the fixed placement has the place and orientation that the 16 fresh sessions above gave on run a's
 database, so the call takes the fresh session's choice exactly.
+
+Write times
+-----------
+
+The two detailed routes wrote SPEF files that differ in one line, the time of writing::
+
+    < *DATE "13:02:06 Friday December 25, 2026"
+    > *DATE "14:37:58 Friday December 25, 2026"
+
+The stream wrote its time into the GDS in the same way. Two streams of the build's final DEF, two seconds apart,
+gave files that differ in 300 bytes (sha256 8e5341f26e37 and a70f0d7376cb). Neither changes the layout, but both files are
+inputs of later stages (the bank's views and routed ECO read ``5_route.spef``, and the top's finish reads the bank's
+GDS), so a second build would run those stages again, and their hashes could not be compared between builds. The route, ECO and finish
+stages now blank the SPEF date line after ``write_spef``, and the stream writes the GDS without time stamps. The two
+SPEF files with the date blanked are equal (27f97cccf3a1), and OpenSTA reads them with the same annotation as before.
+Two streams of the same DEF are now equal (837017cb58f0), and KLayout's layout compare finds the result equal to the
+build's GDS.
+
+Thread counts
+-------------
+
+The thread count did not change any of these outputs. Synthesis with ``THREADS=8``, as CI runs it, wrote the same
+netlist as with 4 (d1dbe4dea108). Its stage hash differs, because the command carries ``THREADS``, so a build with
+another count runs synthesis again and gets the same netlist. The fixed placement at 4 threads wrote the same database
+as at 6 (7fbaf717e095), and the fixed tree at 4 threads the same as at 6 (6ab8da86a609).
 
 What was not checked
 --------------------
 
 - The tree and routing stages of the build run at a fixed 8 threads. The repeats above ran at 6, because the machine
-  was loaded by other runs, so the 8-thread stages were not run twice.
+  was loaded by other runs, so the 8-thread stages were not run twice. The detailed route at 6 threads gave R8's
+  figures, which R8 had at 8.
 - The top was not rebuilt. ``mirror_cells`` was run once on the top's placed database of b405fd8, where the fresh
   session flipped 1,217 cells and the placement stayed legal.
 - The routed ECO (``5_3_eco``) and the finish stage were not run twice.
-- The fixed flow takes the fresh session's choice, which is neither of the two outcomes above. Its routed figures
-  will therefore differ a little from R8 and E6, and the README's figures are repeated only after the next build from
-  an empty build folder sets them.
+- The fixed flow takes the fresh session's choice, which differs from R8's placement in two cells. Its detailed
+  route read R8's figures, but the ECO, the top and the sign-off were not run on it, so the README's figures are
+  repeated exactly only once the next build from an empty build folder has set them.
+- The tree stage in its old form (mirroring in the same session) was not run twice, so its own spread was not
+  measured. It runs the same command after repair, and the fix covers it.

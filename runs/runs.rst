@@ -38,6 +38,8 @@ Q4     tsn_bank  tree       -3.7     -8.6       +3.6    n/a       n/a    7,108.6
 Q5     tsn_bank  tree       -3.7     -8.6       +3.6    n/a       n/a    7,108.6     Repeatability
 Q6     tsn_bank  grt        -28.6    -83.0      +5.0    none      n/a    7,143.1     Repeatability
 Q7     tsn_bank  grt        -28.6    -83.0      +5.0    none      n/a    7,143.1     Repeatability
+Q8     tsn_bank  route      -2.8     -2.8       +0.5    none      0      7,143.1     Repeatability
+Q9     tsn_bank  route      -2.8     -2.8       +0.5    none      0      7,143.1     Repeatability
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -46,8 +48,8 @@ R5's detailed route (sign-off read E2 at -4.5 ps of setup and -0.6 ps of hold). 
 build (E5 with its own setup step and a 12 ps hold margin; the build finishes the bank from E5), and E4 the top's ECO on
 R7, which the build does not take. R8 and E6 are the bank built again by ``make`` from an empty build folder, after
 the build folder of R5 and E5 was lost, and R9 the top built on them in the same build. Q1 is the bank's placement
-built again with the scripts of b405fd8, whose database differs from R8's. Q2 to Q7 are the placement, tree and global
-route (``grt``) with cell mirroring in a session of its own, each run twice on the same input and each pair equal byte
-for byte; the tree and global route ran at 6 threads.
+built again with the scripts of b405fd8, whose database differs from R8's. Q2 to Q9 are the placement, tree, global
+route (``grt``) and detailed route with cell mirroring in a session of its own, each run twice on the same input and
+each pair equal byte for byte; the stages after placement ran at 6 threads.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

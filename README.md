@@ -65,7 +65,7 @@ Open:
 - The bank's routed utilization is 58.0% against 53%. A core of 172.80 x 150.39 um (557 rows), in a die of 174.96 x 152.55 um (26,690 um²), would give 53.0% with E6's cells, taps and macros (13,764 um²).
 - The top misses setup by 110.0 ps (908 endpoints), hold at every corner, the slew limit, sign-off's clock checks and the clock-tree slew limit (pending list). Two causes were measured (record Top clock tree and routing): on R7 the routed clock nets carried 1.3 to 1.8 times the wire capacitance that the tree was built on, and on R9 the tree's slowest pin went from 141.1 ps on estimates to 185.2 ps routed, with the registers' arrivals spread over 143.2 ps at SS; R9's worst path loses 138.5 ps to that spread. Second, the sideband readback from `u_bank3/rb_rdata` to `u_reg_core.xfer_rdata` crosses about 600 um of the top in one cycle (-90.9 ps on R9, -142.4 ps on R7). The first needs the tree built and repaired on wires as long as routing makes them; a trial of the tree on M5's figures scaled by 1.7 built a longer tree with more skew at the tree stage (hold -132.3 ps against -82.0), so it is not taken. The second needs a register stage on the sideband return, an RTL change after the freeze for which the sign-off runs are the reason; it has not been made.
 - The top's ECO (run E4) split the slowest clock nets and repaired setup to -1.4 ps on R7's extraction, but after routing every signal net again it read -199.6 ps of setup, -49.8 ps of hold at FF and 192.7 ps on the worst clock pin, so the build finishes the top from its detailed route. Its setup step runs outside an incremental global route, the order that stopped the bank's with signal 11.
-- The figures above are not yet those of the current flow. Bank R5 came out 9.4 ps worse in setup than R2 from the same scripts, R8 repeated R2's routed figures, top R7 came out 40.7 ps worse than R4 and R9 8.3 ps worse, because `optimize_mirroring` flipped other cells in each run of the placing session (record Repeatability). The flow now mirrors cells in an OpenROAD session of its own, and its placement, tree and global route repeat byte for byte. Its placement flips two cells otherwise than R8's, so the next build from an empty build folder gives the figures that later builds repeat. The first global route of R7 stopped on three gcells one track over after repair; the second took the fallback that routes the whole level again (the log shows the fallback taken, but no router messages from the route that followed), and detailed routing on its guides ended with no marker.
+- The figures above are not yet those of the current flow. Bank R5 came out 9.4 ps worse in setup than R2 from the same scripts, R8 repeated R2's routed figures, top R7 came out 40.7 ps worse than R4 and R9 8.3 ps worse, because `optimize_mirroring` flipped other cells in each run of the placing session (record Repeatability). The flow now mirrors cells in an OpenROAD session of its own and writes SPEF and GDS without the time, and its placement, tree, global and detailed route each repeat byte for byte. Its placement flips two cells otherwise than R8's, and its detailed route reads R8's figures, but the ECO and the top have not been built on it, so the next build from an empty build folder gives the figures that later builds repeat. The first global route of R7 stopped on three gcells one track over after repair; the second took the fallback that routes the whole level again (the log shows the fallback taken, but no router messages from the route that followed), and detailed routing on its guides ended with no marker.
 - IR drop at the top: sign-off reads 5.83% VDD inside u_bank3 and 6.09% VSS inside u_bank1, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop`, which feeds each bank where the top's M7 straps land, stands in and passes (on R9 and E6: 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank). The 2.46% at the policy table's SRAM that R7's first sign-off read came from a run without the banks' current.
 - Flat timing of both levels' final netlists (top R9 on bank E6) reads setup -110.0 ps at SS, hold -52.2 ps at SS and -42.8 ps at FF, the bank ports at FF with 10 ps of hold uncertainty down to -29.8 ps (u_bank1), and shift-mode hold -18.0 ps at FF from bank 1's reset stage. The boundary check puts the bank clock pins at FF from 221.4 to 256.2 ps, with register pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps: the top's tree hangs the bank pins by the routed bank's published insertion delay (186.1 ps at FF), and the registers on the top's side spread over 82.3 ps at FF.
 - The bank boundary can be balanced only on the mean: the bank's port registers spread over 33 ps at FF (run R8; 34 ps on R5), against a 10 ps limit between a spine register and the bank port register that it feeds.
