@@ -63,6 +63,10 @@ after mirroring         be8d1ddf5401    8d5bb5f153b8
 Both runs flipped 16,093 cells. Run b repeated the second build, and run a flipped a third set of cells, so four runs
 of the stage gave three results.
 
+The tree stage does the same after its repairs. In its old form, run twice at 6 threads on one placed database, it
+logged 18,310 and 18,311 flips and wrote two different databases (6ab8da86a609 and b198d1e144be), with equal figures
+in every other log line.
+
 ``optimize_mirroring`` alone, in a new session on the database of run a before mirroring, flipped 16,094 cells with
 the same orientations in each of 16 sessions: at 1, 2 and 6 threads, with address randomization on and off, with the
 GUI, with the libraries, constraints and placement parasitics loaded, and after a second ``detailed_placement``. The
@@ -144,5 +148,3 @@ What was not checked
 - The fixed flow takes the fresh session's choice, which differs from R8's placement in two cells. Its detailed
   route read R8's figures, but the ECO, the top and the sign-off were not run on it, so the README's figures are
   repeated exactly only once the next build from an empty build folder has set them.
-- The tree stage in its old form (mirroring in the same session) was not run twice, so its own spread was not
-  measured. It runs the same command after repair, and the fix covers it.
