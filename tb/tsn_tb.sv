@@ -1123,6 +1123,45 @@ module tsn_tb;
     check_counters();
   endtask
 
+  // A release chain from every row entry to every other, where the first range ends at a boundary
+  // and the next starts at it. At 2^32 the end is reached by a carry through every upper bit.
+  task automatic chain_pairs(input int bank, input int first_slot, input bit [31:0] boundary, input int length);
+    int n;
+    n = 0;
+    $display("reorder: release chains between each pair of row entries at %08h on bank %0d", boundary, bank);
+    for (int from = 0; from < RANGES; from++)
+      for (int to = 0; to < RANGES; to++) begin
+        int        slot;
+        int        spare;
+        bit [31:0] next;
+        if (from == to)
+          continue;
+        slot = bank_slot(bank, first_slot + n);
+        n++;
+        next = boundary - 32'h400;
+        send(segment(slot, next - 32'd1, 1));
+
+        // Store the pair in entries from and to, and two ranges well above them elsewhere
+        spare = 0;
+        for (int e = 0; e < RANGES; e++) begin
+          if (e == from) begin
+            send(segment(slot, boundary - 32'(length), length));
+          end else if (e == to) begin
+            send(segment(slot, boundary, 64));
+          end else begin
+            send(segment(slot, boundary + 32'(256 * (spare + 1)), 10));
+            spare++;
+          end
+        end
+
+        // Fill the hole up to the pair, then up to each of the others
+        send(segment(slot, next, int'(boundary - 32'(length) - next)));
+        send(segment(slot, boundary + 32'd64, 192));
+        send(segment(slot, boundary + 32'd266, 246));
+        flow_next[slot] = boundary + 32'd522;
+      end
+  endtask
+
   // Reordering, retransmission, overlaps, policies, wraparound and drops
   task automatic test_reorder();
     int          slots[$];
@@ -1199,6 +1238,12 @@ module tsn_tb;
       check_context(slots[5 * i + 1]);
       slot_command(CMD_OPEN, slots[5 * i + 1], flow_next[slots[5 * i + 1]]);
     end
+
+    for (int b = 0; b < BANKS; b++) begin
+      chain_pairs(b, 160, 32'h0000_0000, 128);
+      chain_pairs(b, 172, 32'h5555_5400, 683);
+    end
+    wait_quiet();
 
     // Fill one bank past its buffer
     $display("reorder: buffer exhaustion");
@@ -1393,6 +1438,54 @@ module tsn_tb;
       end
       check_occupancy(b);
     end
+
+    // Commands while the release bus holds the bank: no reg_ack before the slot's row is written
+    for (int b = 0; b < BANKS; b++) begin
+      int     slot;
+      int     filler;
+      bit     read_done;
+      longint start;
+      slot = bank_slot(b, 120);
+      filler = bank_slot(b, 121);
+      if (b % 2 == 0)
+        $display("command: open on bank %0d with rel_ready low, and a context read after reg_ack", b);
+      else
+        $display("command: close on bank %0d with rel_ready low, and a context read after reg_ack", b);
+      send_in_order(slot, 16);
+      reg_write_word(REG_CMD_SEQ, flow_next[slot] + 32'd7000);
+      wait_quiet();
+
+      // Hold rel_ready low until the segment bus stops taking one-beat segments
+      ready_low = 1'b1;
+      start = first_beats;
+      last_accept_cycle = cycle;
+      while (cycle - last_accept_cycle <= 40 && first_beats - start <= 3000) begin
+        if (send_queue.size() < 2)
+          send_in_order(filler, 1);
+        @(posedge core_clk);
+      end
+      if (first_beats - start > 3000)
+        fail("command: the segment bus never stalls with rel_ready low");
+
+      // Read the context right after reg_ack, and raise rel_ready after the read or 2000 cycles
+      read_done = 1'b0;
+      fork
+        begin
+          reg_write_word(REG_CMD, {14'd0, 2'(b % 2 == 0 ? CMD_OPEN : CMD_CLOSE), 6'd0, 10'(slot)});
+          read_context(slot);
+          read_done = 1'b1;
+        end
+        begin
+          for (int n = 0; n < 2000 && !read_done; n++)
+            @(posedge core_clk);
+          ready_low = 1'b0;
+        end
+      join
+      if (b % 2 == 0)
+        flow_next[slot] = cmd_seq_value;
+      wait_quiet();
+      check_context(slot);
+    end
   endtask
 
   // Fill a bank with one-beat ranges, then free and retake one beat at a time, so
@@ -1515,6 +1608,156 @@ module tsn_tb;
     send(segment(bank_slot(bank, 192 + i), from, 200 + 2 * (3 - r) - int'(from - base[i])));
   endtask
 
+  // Runs of whole beats that filler slots hold behind a hole, four a slot at most
+  bit [31:0] hole_from[1024];
+  bit [31:0] runs_from[1024];
+  bit [31:0] runs_end[1024];
+  int        runs_held[1024];
+
+  function automatic void hold_run(int slot, int beats);
+    if (runs_held[slot] == 0) begin
+      hole_from[slot] = flow_next[slot];
+      runs_from[slot] = (flow_next[slot] + 32'd63) & ~32'd31;
+      runs_end[slot] = runs_from[slot];
+    end
+    send(segment(slot, runs_end[slot], 32 * beats));
+    runs_end[slot] += 32'(32 * beats);
+    runs_held[slot]++;
+  endfunction
+
+  // Fill the hole, which releases the slot's runs as one chain
+  function automatic void free_runs(int slot);
+    if (runs_held[slot] == 0)
+      return;
+    send(segment(slot, hole_from[slot], int'(runs_from[slot] - hole_from[slot])));
+    flow_next[slot] = runs_end[slot];
+    runs_held[slot] = 0;
+  endfunction
+
+  // Take the next beats of the buffer with filler runs of up to 31 beats
+  function automatic void fill_beats(int bank, int beats, ref int filler);
+    while (beats > 0) begin
+      int run;
+      run = beats > 31 ? 31 : beats;
+      if (runs_held[bank_slot(bank, filler)] == 4)
+        filler++;
+      hold_run(bank_slot(bank, filler), run);
+      beats -= run;
+    end
+  endfunction
+
+  // Name the beat that holds the slot's range at a start, as the model placed it
+  function automatic int beat_in_model(int slot, bit [31:0] start);
+    tsn_ref_bank model;
+    model = checkers[slot / BANK_SLOTS].model();
+    for (int j = 0; j < RANGES; j++)
+      if (model.range_valid[slot % BANK_SLOTS][j] && model.range_start[slot % BANK_SLOTS][j] == start)
+        return model.range_first[slot % BANK_SLOTS][j];
+    return -1;
+  endfunction
+
+  // One range of slot S frees its beats next to beats that other slots still own, in a full
+  // buffer. The range sits in row entry 3 unless stated, and is freed whole, or trimmed at its
+  // head or tail without losing a beat. Two one-beat stores then probe the free beats, and
+  // exactly one of them must drop for space.
+  localparam int FREE_WHOLE = 0;
+  localparam int TRIM_HEAD = 1;
+  localparam int TRIM_TAIL = 2;
+
+  task automatic entry_free_case(input int bank, input int kind, input int entry, input int beat);
+    int        slot;
+    int        probe;
+    int        filler;
+    bit [31:0] base;
+    bit [31:0] target;
+    longint    drops;
+    string     name;
+    slot = bank_slot(bank, 100);
+    probe = bank_slot(bank, 101);
+    filler = 104;
+    drops = flag_counts[FLAG_DROP_SPACE];
+    case (kind)
+      FREE_WHOLE: name = "free";
+      TRIM_HEAD: name = "head trim";
+      default: name = "tail trim";
+    endcase
+    name = $sformatf("%s of entry %0d at beat %0d on bank %0d", name, entry, beat, bank);
+    $display("stall: allocator entry case, %s", name);
+    place_pointer_at_zero(bank);
+    base = (flow_next[slot] + 32'd95) & ~32'd31;
+
+    // Build the row and fill the buffer around the range
+    if (kind == FREE_WHOLE) begin
+      target = base;
+      for (int e = 0; e < RANGES; e++) begin
+        if (e == entry) begin
+          fill_beats(bank, beat - entry, filler);
+          send(segment(slot, target, 1));
+        end else begin
+          send(segment(slot, base + 32'(32 + 8 * e), 1));
+        end
+      end
+      fill_beats(bank, BUFFER_BEATS - 1 - beat - (RANGES - 1 - entry), filler);
+    end else if (kind == TRIM_HEAD) begin
+      target = base + 32'd8;
+      hold_run(bank_slot(bank, 102), 1);
+      send(segment(slot, base + 32'd2, 2));
+      send(segment(slot, base + 32'd64, 1));
+      send(segment(slot, base + 32'd128, 1));
+      hold_run(bank_slot(bank, 103), 1);
+      fill_beats(bank, BUFFER_BEATS - 5, filler);
+      free_runs(bank_slot(bank, 102));
+      send(segment(slot, target, 12));
+    end else begin
+      target = base + 32'd2;
+      send(segment(slot, base + 32'd14, 2));
+      send(segment(slot, base + 32'd64, 1));
+      send(segment(slot, base + 32'd128, 1));
+      hold_run(bank_slot(bank, 103), 1);
+      fill_beats(bank, BUFFER_BEATS - 5, filler);
+      send(segment(slot, target, 8));
+    end
+    wait_quiet();
+    if (checkers[bank].model().counter(BCNT_OCCUPANCY) != 32'(BUFFER_BEATS) || beat_in_model(slot, target) != beat)
+      fail($sformatf("allocator entry case, %s: the model placed the range at beat %0d with %0d beats used", name,
+                     beat_in_model(slot, target), checkers[bank].model().counter(BCNT_OCCUPANCY)));
+
+    // Free the range, or trim it with a store that also covers the range at base + 2 or base + 14
+    if (kind == FREE_WHOLE) begin
+      send(segment(slot, flow_next[slot], int'(target - flow_next[slot])));
+      flow_next[slot] = target + 32'd1;
+    end else begin
+      free_runs(bank_slot(bank, 103));
+      send(segment(slot, kind == TRIM_HEAD ? base + 32'd1 : base + 32'd6, kind == TRIM_HEAD ? 9 : 14));
+    end
+
+    // Probe the free beats, then release everything
+    send_in_order(probe, 1);
+    send(segment(probe, flow_next[probe] + 32'd40, 1));
+    send(segment(probe, flow_next[probe] + 32'd80, 1));
+    wait_quiet();
+    if (flag_counts[FLAG_DROP_SPACE] != drops + 1)
+      fail($sformatf("allocator entry case, %s: %0d drops for space, expected 1", name,
+                     flag_counts[FLAG_DROP_SPACE] - drops));
+    send_in_order(probe, 120);
+    send_in_order(slot, int'(base + 32'd200 - flow_next[slot]));
+    for (int f = 102; f <= filler; f++)
+      free_runs(bank_slot(bank, f));
+    check_occupancy(bank);
+  endtask
+
+  task automatic allocator_entry_cases(input int bank);
+    int beats[2] = '{12, 110};
+    for (int f = 102; f < 112; f++)
+      send_in_order(bank_slot(bank, f), 1);
+    send_in_order(bank_slot(bank, 100), 1);
+    foreach (beats[i])
+      for (int e = 0; e < RANGES; e++)
+        entry_free_case(bank, FREE_WHOLE, e, beats[i]);
+    entry_free_case(bank, TRIM_HEAD, 3, 0);
+    entry_free_case(bank, TRIM_TAIL, 3, BUFFER_BEATS - 1);
+  endtask
+
   // Back-to-back segments of one slot while the bank stalls (DR-3, R-4)
   task automatic test_stall();
     power_on();
@@ -1522,6 +1765,7 @@ module tsn_tb;
     for (int b = 0; b < BANKS; b++) begin
       allocator_sweep(b, 1'b0);
       allocator_sweep(b, 1'b1);
+      allocator_entry_cases(b);
     end
 
     reg_write_word(12'(8), 32'hFFFF_FFFF);
