@@ -1,0 +1,424 @@
+# Hold and slew ECO on a routed level
+#
+# Sourced by each level's ECO script, which sets level, top_layer,
+# hold_margin and slew_margin. Starts from the base's final database and
+# its extraction, and writes 5_eco.odb, its extraction 5_eco.spef and
+# reports/eco_report.txt into OUT_DIR.
+
+source flow/platform.tcl
+set base_dir $::env(BASE_DIR)
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set ::env(REVISION) eco
+set ::clock_tree_built 1
+
+# Read the kit at the slow and fast corners, and the routed base
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach corner {slow fast} {
+  foreach lib [concat $cell_libs($corner) $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+source flow/bank_views.tcl
+read_db $base_dir/6_final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the fill out; it goes in again after routing
+remove_fillers
+
+# Each cell's master, place and orientation, each signal net's pins, and
+# the length and entry count of its wire
+proc eco_snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  set wires {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+    set wire [$net getWire]
+    dict set wires [$net getName] [expr {$wire eq "NULL" ? "" : [list [$wire length] [$wire count]]}]
+  }
+  return [list $cells $nets $wires]
+}
+
+# A cell's size and pin shapes; a cell that keeps them keeps its wires
+proc eco_footprint {master_name} {
+  global eco_footprints
+  if {![info exists eco_footprints($master_name)]} {
+    set master [[ord::get_db] findMaster $master_name]
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    set eco_footprints($master_name) $shapes
+  }
+  return $eco_footprints($master_name)
+}
+
+# A standard cell that carries logic: no macro, tap, fill or decap
+proc eco_logic_cell {master} {
+  set type [$master getType]
+  return [expr {![$master isBlock] && $type ne "CORE_WELLTAP" && $type ne "CORE_SPACER" \
+    && ![string match ENDCAP* $type]}]
+}
+
+# Read the constraints of one mode in the revision
+proc eco_constraints {mode} {
+  global level
+  set ::env(MODE) $mode
+  set ::MODE $mode
+  read_sdc constraints/$level.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Setup and hold at both corners and the slew misses, in each mode as
+# the constraints hold it
+proc eco_timing {label} {
+  set figures {}
+  foreach mode {func shift} {
+    eco_constraints $mode
+    foreach corner {slow fast} {
+      set scene [sta::find_scene $corner]
+      foreach {check min_max} {setup max hold min} {
+        set wns [expr {[sta::worst_slack_scene $scene $min_max] * 1e12}]
+        set tns [expr {[sta::total_negative_slack_scene_cmd $scene $min_max] * 1e12}]
+        dict set figures $mode $corner $check [list $wns $tns]
+      }
+      puts [format "eco: %s %s %s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $label $mode $corner \
+        {*}[dict get $figures $mode $corner setup] {*}[dict get $figures $mode $corner hold]]
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew
+    set text [sta::redirect_string_end]
+    set worst [list "" 0.0]
+    if {[regexp {\n(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+} $text line pin slew]} {
+      set worst [list $pin $slew]
+    }
+    dict set figures $mode slew [list [sta::max_slew_violation_count] {*}$worst]
+    puts [format "eco: %s %s %d pins over the slew limit, worst %.1f ps at %s" $label $mode \
+      {*}[lrange [dict get $figures $mode slew] 0 0] [lindex $worst 1] [lindex $worst 0]]
+  }
+  return $figures
+}
+
+# Time on the base's extraction. Nets that the repairs add or change are
+# estimated from placement.
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $base_dir/6_final.spef
+}
+set before [eco_timing before]
+lassign [eco_snapshot $block] cells_before nets_before wires_before
+set base_cells 0
+dict for {name value} $cells_before {
+  if {[eco_logic_cell [[ord::get_db] findMaster [lindex $value 0]]]} {
+    incr base_cells
+  }
+}
+
+# Repair in the functional mode
+eco_constraints func
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Keep the repairs off the clock nets. Registers, clock gates and macros
+# keep their cells, since none of them may be swapped for another.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+puts "eco: [llength $clock_nets] clock nets held"
+
+# Repair slew and capacitance, then setup, then hold, with the incremental
+# router watching. Slew and hold are repaired with scan enable and scan mode
+# free, so that shift paths get theirs too, and setup with both held low,
+# since the chains do not shift at the functional clock. Setup repair
+# resizes and buffers only: no pin swaps, clones or removed buffers, which
+# the revision does not allow.
+global_route -start_incremental
+set added {}
+set count [llength [$block getInsts]]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $slew_margin -cap_margin 10 -max_utilization 90
+dict set added slew [expr {[llength [$block getInsts]] - $count}]
+set count [llength [$block getInsts]]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -repair_tns 100 -max_utilization 90 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+dict set added setup [expr {[llength [$block getInsts]] - $count}]
+set count [llength [$block getInsts]]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin $hold_margin -max_utilization 90 -max_buffer_percent 10
+dict set added hold [expr {[llength [$block getInsts]] - $count}]
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+puts "eco: added [dict get $added slew] cells for slew, [dict get $added setup] for setup,\
+  [dict get $added hold] for hold"
+
+# Lock every cell that kept its place and footprint, and legalise the rest
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [$inst isFixed]} {
+    continue
+  }
+  lassign [dict get $cells_before $name] master location orient
+  if {$location eq [$inst getLocation] && [eco_footprint $master] eq [eco_footprint [[$inst getMaster] getName]]} {
+    lappend locked [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach entry $locked {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# Count the changes to the base's cells
+lassign [eco_snapshot $block] cells_after nets_after
+set resized 0
+set moved 0
+set removed 0
+set reshaped {}
+dict for {name value} $cells_before {
+  lassign $value master location orient
+  if {![dict exists $cells_after $name]} {
+    incr removed
+    continue
+  }
+  lassign [dict get $cells_after $name] new_master new_location new_orient
+  if {$new_master ne $master} {
+    incr resized
+  }
+  if {$new_location ne $location || $new_orient ne $orient} {
+    incr moved
+    dict set reshaped $name 1
+  } elseif {[eco_footprint $new_master] ne [eco_footprint $master]} {
+    dict set reshaped $name 1
+  }
+}
+set new_cells [lmap name [dict keys $cells_after] {expr {[dict exists $cells_before $name] ? [continue] : $name}}]
+foreach name $new_cells {
+  dict set reshaped $name 1
+}
+puts "eco: [llength $new_cells] cells added, $resized resized, $moved moved and $removed removed of\
+  $base_cells base cells"
+
+# Count the nets whose pins changed, or that reach a cell that is new,
+# moved or of another footprint
+set touched {}
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $reshaped] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set clock_touched [llength [lmap name [dict keys $touched] \
+  {expr {[[$block findNet $name] getSigType] eq "CLOCK" ? $name : [continue]}}]]
+puts "eco: [dict size $touched] nets touched, $clock_touched of them clock nets"
+
+# Take the wires off a list of nets
+proc eco_unwire {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Take the wires off every signal net, and keep those of the clock nets.
+# Routing only the touched nets around the kept wires stopped in the
+# router's third pass with DRT-1231 on an untouched net (trial P1), and
+# left markers that its passes did not clear on the base's own repair
+# (trial E1); a full route on the kept guides did neither (E2 to E6).
+set unwired [eco_unwire $block \
+  [lmap net [$block getNets] {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]]
+puts "eco: $unwired signal nets lost their wires, the clock nets keep theirs"
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Route every signal net in detail on its guides. The router can stop on a
+# pin that has no access point next to the new cells (DRT-1231); that pin's
+# net then loses its wires too, and the route starts again.
+set drc_report $report_dir/eco_drc.rpt
+for {set round 1} {1} {incr round} {
+  file delete $drc_report
+  set failed [catch {tee -variable route_log [list detailed_route -output_drc $drc_report \
+    -drc_report_iter_step 10 -verbose 1]} message]
+  if {!$failed} {
+    break
+  }
+  set names {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst ne "NULL"} {
+      lappend names [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]
+    }
+  }
+  if {![llength $names] || $round == 4} {
+    error $message
+  }
+  puts "eco: route round $round stopped on [join $names {, }] without an access point, so\
+    [eco_unwire $block $names] nets lose their wires"
+}
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [llength [regexp -all -inline {violation type} [read $file]]]
+  close $file
+}
+puts "eco: $violations router violations after $round rounds"
+if {$violations} {
+  error "eco: the router left $violations violations"
+}
+set route_rounds $round
+check_antennas -report_file $report_dir/eco_antennas.rpt
+write_db $out_dir/5_eco.odb
+
+# Extract the new wires and time the result
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_eco.spef
+}
+set after [eco_timing after]
+eco_constraints func
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/eco_setup.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/eco_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.txt
+
+# Count the nets whose wires differ from the base's
+lassign [eco_snapshot $block] cells_final nets_final wires_final
+set rerouted 0
+dict for {name wire} $wires_final {
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire} {
+    incr rerouted
+  }
+}
+
+# Share of the logic area in hold buffers, which carry the resizer's hold
+# names, and of the logic cells in SLVT
+set logic_area 0.0
+set logic_count 0
+set hold_area 0.0
+set hold_count 0
+set new_hold 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![eco_logic_cell $master]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  incr logic_count
+  set logic_area [expr {$logic_area + $area}]
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+    if {![dict exists $cells_before [$inst getName]]} {
+      incr new_hold
+    }
+  }
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+
+# Write the ECO report
+set move_limit [expr {int(floor(0.03 * $base_cells))}]
+set hold_share [expr {100.0 * $hold_area / $logic_area}]
+proc eco_verdict {ok} {
+  return [expr {$ok ? "PASS" : "FAIL"}]
+}
+proc eco_row {name before after} {
+  return [format "%-34s %14s %14s" $name $before $after]
+}
+set lines [list "ECO report of $level, production revision" \
+  "Base [file normalize $base_dir/6_final.odb]" "" \
+  [format "%-44s %s" "Base standard cells" $base_cells] \
+  [format "%-44s %d (slew %d, setup %d, hold %d)" "Cells added" [llength $new_cells] \
+    [dict get $added slew] [dict get $added setup] [dict get $added hold]] \
+  [format "%-44s %d" "Base cells resized" $resized] \
+  [format "%-44s %d" "Base cells removed" $removed] \
+  [format "%-44s %d of %d, %.2f%%, limit 3%% (%d cells), %s" "Base cells moved" $moved $base_cells \
+    [expr {100.0 * $moved / $base_cells}] $move_limit [eco_verdict [expr {$moved <= $move_limit}]]] \
+  [format "%-44s %.2f%% (%d cells, %.1f of %.1f um2; %d added), limit 10%%, %s" "Hold-buffer share of cell area" \
+    $hold_share $hold_count $hold_area $logic_area $new_hold [eco_verdict [expr {$hold_share < 10.0}]]] \
+  [format "%-44s %.2f%% (%d of %d cells), limit 25%%, %s" "SLVT share of cells" [expr {100.0 * $slvt / $logic_count}] \
+    $slvt $logic_count [eco_verdict [expr {100.0 * $slvt / $logic_count <= 25.0}]]] \
+  [format "%-44s %d (%d clock nets)" "Nets whose pins or cells changed" [dict size $touched] $clock_touched] \
+  [format "%-44s %d" "Signal nets routed again" $unwired] \
+  [format "%-44s %d" "Nets whose wires differ from the base" $rerouted] \
+  [format "%-44s %d, no violation left" "Detailed routes" $route_rounds] "" \
+  "Timing on extracted wires, in ps, with 10 ps of hold uncertainty and 110 ps of maximum transition" "" \
+  [eco_row "" before after]]
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    foreach check {setup hold} {
+      foreach figure {WNS TNS} index {0 1} {
+        lappend lines [eco_row "$mode $corner $check $figure" \
+          [format %.1f [lindex [dict get $before $mode $corner $check] $index]] \
+          [format %.1f [lindex [dict get $after $mode $corner $check] $index]]]
+      }
+    }
+  }
+  lappend lines [eco_row "$mode pins over the slew limit" \
+    [lindex [dict get $before $mode slew] 0] [lindex [dict get $after $mode slew] 0]]
+  lappend lines [eco_row "$mode worst slew" \
+    [format %.1f [lindex [dict get $before $mode slew] 2]] [format %.1f [lindex [dict get $after $mode slew] 2]]]
+}
+set file [open $report_dir/eco_report.txt w]
+puts $file [join $lines \n]
+close $file
+foreach line $lines {
+  puts "eco_report: $line"
+}

@@ -1,0 +1,13 @@
+# Production ECO of the flow bank
+
+set level tsn_bank
+set top_layer M6
+
+# Hold is repaired 12 ps over the revision's uncertainty, as in the base's
+# post-route repair: sign-off read the bank's port paths up to 4 ps worse than
+# the flow's extraction (trial E2), and flat timing reads them 4 to 6 ps
+# worse than the bank alone. Slew is repaired 15% under the limit.
+set hold_margin 12
+set slew_margin 15
+
+source eco/eco.tcl

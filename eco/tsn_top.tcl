@@ -1,0 +1,11 @@
+# Production ECO of the top
+
+set level tsn_top
+set top_layer M7
+
+# Hold is repaired 8 ps over the revision's uncertainty, the margin of the
+# base's post-route repair at the top, and slew 15% under the limit
+set hold_margin 8
+set slew_margin 15
+
+source eco/eco.tcl
