@@ -175,6 +175,12 @@ set count [llength [$block getInsts]]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_utilization 90 -max_buffer_percent 10
 dict set added hold [expr {[llength [$block getInsts]] - $count}]
+
+# Repair slew again on the hold buffers' nets, which hold repair leaves
+# unchecked: in run P2 two hold buffers drove scan links at 143 ps
+set count [llength [$block getInsts]]
+repair_design -slew_margin $slew_margin -cap_margin 10 -max_utilization 90
+dict incr added slew [expr {[llength [$block getInsts]] - $count}]
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
@@ -321,6 +327,16 @@ set route_rounds $round
 check_antennas -report_file $report_dir/eco_antennas.rpt
 write_db $out_dir/5_eco.odb
 
+# Count the nets whose wires differ from the base's. Extraction drops the
+# router's patches from the wires in the session, so this comes first.
+lassign [eco_snapshot $block] cells_final nets_final wires_final
+set rerouted 0
+dict for {name wire} $wires_final {
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire} {
+    incr rerouted
+  }
+}
+
 # Extract the new wires and time the result
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -335,15 +351,6 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout input_pins} -digits 1 > $report_dir/eco_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.txt
-
-# Count the nets whose wires differ from the base's
-lassign [eco_snapshot $block] cells_final nets_final wires_final
-set rerouted 0
-dict for {name wire} $wires_final {
-  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire} {
-    incr rerouted
-  }
-}
 
 # Share of the logic area in hold buffers, which carry the resizer's hold
 # names, and of the logic cells in SLVT
