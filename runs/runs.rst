@@ -31,6 +31,8 @@ E5     tsn_bank  ECO        -8.6     -12.0      +6.2    none      0      not rea
 R8     tsn_bank  route      -2.8     -2.8       +0.5    none      0      not read    Bank clock tree and routing
 E6     tsn_bank  ECO        -5.8     -5.8       +6.4    none      0      7,332.0     Bank clock tree and routing
 R9     tsn_top   route      -110.0   -25,690.0  -52.2   none      0      6,429.9     Top clock tree and routing
+P1     tsn_bank  ECO        not read not read   n/a     none      n/a    not read    Bank ECO of the production revision
+P2     tsn_bank  ECO        -6.2     -9.5       +8.9    none      0      7,518.2     Bank ECO of the production revision
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -39,5 +41,8 @@ R5's detailed route (sign-off read E2 at -4.5 ps of setup and -0.6 ps of hold). 
 build (E5 with its own setup step and a 12 ps hold margin; the build finishes the bank from E5), and E4 the top's ECO on
 R7, which the build does not take. R8 and E6 are the bank built again by ``make`` from an empty build folder, after
 the build folder of R5 and E5 was lost, and R9 the top built on them in the same build.
+
+P1 and P2 are the production revision's ECO on E6, with 10 ps of hold uncertainty and 110 ps of maximum transition;
+P1 stopped in detailed routing. Their hold is at FF with the revision's uncertainty.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

@@ -14,6 +14,22 @@ tsn_bank,setup_slack_ns,-0.005761
 tsn_bank,synth_cells,47987
 tsn_bank,timed_endpoints,28008
 tsn_bank,wire_length_um,445273
+tsn_bank-eco,bench_inorder_beat_rate_pct,100
+tsn_bank-eco,bench_inorder_latency_cycles,11
+tsn_bank-eco,bench_min_segment_rate_pct,100
+tsn_bank-eco,cell_area_um2,7518.22
+tsn_bank-eco,core_area_um2,23747.9
+tsn_bank-eco,die_area_um2,24422.7
+tsn_bank-eco,excepted_endpoints,0
+tsn_bank-eco,exceptions,2
+tsn_bank-eco,hold_slack_ns,0.008852
+tsn_bank-eco,moved_cells_pct,0.124158
+tsn_bank-eco,period_ns,1.1198
+tsn_bank-eco,power_mw,44.3026
+tsn_bank-eco,setup_slack_ns,-0.006161
+tsn_bank-eco,synth_cells,56380
+tsn_bank-eco,timed_endpoints,28008
+tsn_bank-eco,wire_length_um,445432
 tsn_top,bench_inorder_beat_rate_pct,100
 tsn_top,bench_inorder_latency_cycles,11
 tsn_top,bench_min_segment_rate_pct,100
