@@ -34,10 +34,73 @@ proc split_sinks {sinks count} {
     [split_sinks [lrange $sorted $cut end] [expr {$count - $left_count}]]]
 }
 
+# The register clock pins behind a gate, each as {iterm x y}
+proc gated_registers {gate} {
+  set sinks {}
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![regexp {^(SDF|DFF)} [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  return $sinks
+}
+
+# Give each group of a gate's registers a gate of its own at the group's
+# centre, on the same clock, enable and test-enable nets. The first group
+# keeps the original gate. Clones are named with the tag and a number.
+proc split_gate {block gate groups tag} {
+  set gate_name [$gate getName]
+  set gated [[$gate findITerm GCLK] getNet]
+  set clock [[$gate findITerm CLK] getNet]
+  set enable [[$gate findITerm ENA] getNet]
+  set test [[$gate findITerm SE] getNet]
+  set number 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set cx [expr {$sum_x / [llength $group]}]
+    set cy [expr {$sum_y / [llength $group]}]
+    if {$number == 0} {
+      $gate setLocation $cx $cy
+      $gate setPlacementStatus PLACED
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] ${gate_name}_$tag$number]
+      $clone setLocation $cx $cy
+      $clone setPlacementStatus PLACED
+      set net [odb::dbNet_create $block [$gated getName]_$tag$number]
+      $net setSigType CLOCK
+      [$clone findITerm CLK] connect $clock
+      [$clone findITerm ENA] connect $enable
+      [$clone findITerm SE] connect $test
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    incr number
+  }
+  return [expr {$number - 1}]
+}
+
 # Clone every clock gate with more than limit registers; return the number
 # of gates added
 proc clone_clock_gates {block limit} {
-  set db [ord::get_db]
   set added 0
   set gates {}
   foreach inst [$block getInsts] {
@@ -46,66 +109,14 @@ proc clone_clock_gates {block limit} {
     }
   }
   foreach gate $gates {
-    set gate_name [$gate getName]
-    set gated [[$gate findITerm GCLK] getNet]
-    if {$gated eq "NULL"} {
-      continue
-    }
     # Only register clock pins move; anything else stays on the first gate
-    set sinks {}
-    foreach iterm [$gated getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ![string match SDF* [$master getName]]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
-    }
+    set sinks [gated_registers $gate]
     if {[llength $sinks] <= $limit} {
       continue
     }
-    set count [expr {int(ceil(double([llength $sinks]) / $limit))}]
-    set groups [split_sinks $sinks $count]
-    set clock [[$gate findITerm CLK] getNet]
-    set enable [[$gate findITerm ENA] getNet]
-    set test [[$gate findITerm SE] getNet]
-    set number 0
-    foreach group $groups {
-      set sum_x 0
-      set sum_y 0
-      foreach sink $group {
-        incr sum_x [lindex $sink 1]
-        incr sum_y [lindex $sink 2]
-      }
-      set cx [expr {$sum_x / [llength $group]}]
-      set cy [expr {$sum_y / [llength $group]}]
-      if {$number == 0} {
-        # The first group keeps the original gate, moved to its centre
-        $gate setLocation $cx $cy
-        $gate setPlacementStatus PLACED
-      } else {
-        set clone [odb::dbInst_create $block [$gate getMaster] ${gate_name}_clone$number]
-        $clone setLocation $cx $cy
-        $clone setPlacementStatus PLACED
-        set net [odb::dbNet_create $block [$gated getName]_clone$number]
-        $net setSigType CLOCK
-        [$clone findITerm CLK] connect $clock
-        [$clone findITerm ENA] connect $enable
-        [$clone findITerm SE] connect $test
-        [$clone findITerm GCLK] connect $net
-        foreach sink $group {
-          set iterm [lindex $sink 0]
-          $iterm disconnect
-          $iterm connect $net
-        }
-        incr added
-      }
-      incr number
-    }
-    puts "clone: $gate_name [llength $sinks] registers in [llength $groups] groups"
+    set groups [split_sinks $sinks [expr {int(ceil(double([llength $sinks]) / $limit))}]]
+    incr added [split_gate $block $gate $groups clone]
+    puts "clone: [$gate getName] [llength $sinks] registers in [llength $groups] groups"
   }
   return $added
 }

@@ -26,40 +26,7 @@ set repair_clock_register_near 15.0
 set repair_clock_group 50.0
 set dbu [$block getDbUnitsPerMicron]
 
-# The clock nets from the clock ports down through buffers, inverters and
-# clock gates
-proc repair_clock_nets {block} {
-  set found {}
-  set queue {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set net [$block findNet [get_full_name $source]]
-      if {$net ne "NULL"} {
-        lappend queue $net
-      }
-    }
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV|ICG|CKINV)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
+source flow/clock_nets.tcl
 
 # Cut a list of {pin x y} by location until each group is at most size um
 # across in both directions, at the widest gap along the longer side
@@ -120,30 +87,23 @@ proc repair_clock_buffer {net_name pins cell x y} {
   set pin [lindex $pins 0]
   set split [string last / $pin]
   set load [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
-  set net [[$load findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
-    }
+  set driver [net_driver [[$load findITerm [string range $pin [expr {$split + 1}] end]] getNet]]
+  if {$driver eq "NULL"} {
+    error "repair: no buffer in front of $pin after insertion"
   }
-  error "repair: no buffer in front of $pin after insertion"
+  return [[$driver getInst] getName]
 }
 
 set repair_clock_buffers 0
 set repair_clock_nets_split 0
-foreach net [repair_clock_nets $block] {
+foreach net [clock_tree_nets $block [clock_source_ports]] {
   set name [$net getName]
   lassign [repair_clock_worst $name] worst worst_register
   if {$worst <= $repair_clock_limit && $worst_register <= $repair_clock_register_limit} {
     continue
   }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
     puts "repair: clock net $name is [format %.1f $worst] ps slow but has no cell driving it; left as it is"
     continue
   }

@@ -38,41 +38,9 @@ set clock_slew_limit 110
 set_max_transition $clock_slew_limit -clock_path [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
-# Collect the clock nets from the clock ports down through buffers, inverters
-# and clock gates
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-proc clock_tree_nets {block} {
-  set found {}
-  set queue {}
-  foreach port $::clock_ports {
-    lappend queue [$block findNet $port]
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|INV|ICG|CKINV)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
+# Clock nets from the clock ports down through buffers, inverters and clock gates
+source flow/clock_nets.tcl
+set clock_ports [clock_source_ports]
 
 # Report slack, insertion delay, skew and the slowest clock pin at both corners
 proc report_stage {block stage limit} {
@@ -100,7 +68,7 @@ proc report_stage {block stage limit} {
   foreach corner {slow fast} {
     set worst 0.0
     set worst_pin ""
-    foreach net [clock_tree_nets $block] {
+    foreach net [clock_tree_nets $block $::clock_ports] {
       foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
         sta::redirect_string_begin
         report_slews -scenes $corner -digits 1 $pin
@@ -123,6 +91,17 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 if {$step eq "global"} {
+  # Keep the guides that the tree stage gave the clock trunk on the upper
+  # layers, where it was routed first
+  set trunk_guides [dict create]
+  foreach net [trunk_nets $block] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict lappend trunk_guides [$net getName] [list [$guide getLayer] [$guide getViaLayer] [$box xMin] \
+        [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+    }
+  }
+
   # Route globally, which stops on any overflow
   global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
   estimate_parasitics -global_routing
@@ -158,6 +137,18 @@ if {$step eq "global"} {
     -fields {slew cap fanout input_pins} -digits 1 > $report_dir/5_1_grt_setup.txt
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout input_pins} -digits 1 > $report_dir/5_1_grt_hold.txt
+
+  # Give the trunk its guides back for detailed routing
+  dict for {name guides} $trunk_guides {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach entry $guides {
+      lassign $entry layer via_layer x0 y0 x1 y1 term
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x0 $y0 $x1 $y1] 0]
+      $guide setIsConnectedToTerm $term
+    }
+  }
+  puts "grt: [dict size $trunk_guides] trunk nets keep the guides of the tree stage"
   write_db $out_dir/5_1_grt.odb
   exit
 }

@@ -3,9 +3,12 @@
 # Source this file in an OpenROAD session, then call:
 #   swap_scan_flops BLOCK           after floorplan and power grid, before placement
 #   stitch_scan_chains BLOCK CHAINS  after global placement, before detailed placement
+#   reorder_scan_chains BLOCK        after the clock tree, to stitch each clock's chains again by leaf
 # CHAINS pairs a clock port with its chain count: {core_clk 4} for the bank, {core_clk 3 reg_clk 1} for the top.
 # Chains take the scan_in bits that nothing reads yet, lowest bit first, in the order of CHAINS, and drive the
 # scan_out bit of the same index.
+
+source flow/clock_nets.tcl
 
 # Name the scan twin of a plain flop, or nothing
 proc scan_twin {master_name} {
@@ -78,35 +81,6 @@ proc remove_if_unloaded {net} {
   if {![llength [$net getITerms]]} {
     odb::dbNet_destroy $net
   }
-}
-
-# Follow a clock pin back through buffers, inverters and clock gates to its port
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} {
-      return [[lindex $bterms 0] getName]
-    }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    switch -glob [[$inst getMaster] getName] {
-      ICG* { set net [[$inst findITerm CLK] getNet] }
-      BUF* -
-      INV* -
-      HB* { set net [[$inst findITerm A] getNet] }
-      default { return "" }
-    }
-  }
-  return ""
 }
 
 # Swap every plain flop outside the synchronizers for its scan twin
@@ -182,19 +156,15 @@ proc drive_scan_out {block port_name net} {
   set bterm [$block findBTerm $port_name]
   set port_net [$bterm getNet]
   if {$port_net ne "NULL"} {
-    foreach iterm [$port_net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]] && [llength [$port_net getITerms]] == 1} {
-        set input [$inst findITerm A]
-        set old [$input getNet]
-        $input disconnect
-        $input connect $net
-        remove_if_unloaded $old
-        return
-      }
+    set driver [net_driver $port_net]
+    if {$driver ne "NULL" && [llength [$port_net getITerms]] == 1 \
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      set old [$input getNet]
+      $input disconnect
+      $input connect $net
+      remove_if_unloaded $old
+      return
     }
     $bterm disconnect
     remove_if_unloaded $port_net
@@ -206,19 +176,16 @@ proc drive_scan_out {block port_name net} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${port_name}__scan_buffer"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] isPlaced]} {
-      $buffer setLocation {*}[[$iterm getInst] getLocation]
-      $buffer setPlacementStatus PLACED
-    }
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [[$driver getInst] isPlaced]} {
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
   }
 }
 
-# Stitch the scan flops into chains by location, one clock at a time
-proc stitch_scan_chains {block chains} {
-  # Group the scan flops by clock port
+# Group the scan flops by clock port
+proc scan_flops_by_clock {block} {
   set by_clock [dict create]
-  set total 0
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
@@ -231,7 +198,50 @@ proc stitch_scan_chains {block chains} {
       error "scan: no clock port found for [$inst getName]"
     }
     dict lappend by_clock $clock $inst
-    incr total
+  }
+  return $by_clock
+}
+
+# Cut ordered flops into one chain for each scan_in bit, and link scan_in,
+# each flop's QN to the next SI, and the last QN to the scan_out bit of the
+# same index. Cells that fed only a replaced link go.
+proc link_scan_chains {block clock flops bits} {
+  set length [expr {int(ceil(double([llength $flops]) / [llength $bits]))}]
+  set replaced {}
+  set chain 0
+  foreach bit $bits {
+    set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    incr chain
+    set net [port_load_net $block "scan_in\[$bit\]"]
+    foreach inst $members {
+      set input [$inst findITerm SI]
+      if {[$input getNet] ne "NULL"} {
+        lappend replaced [$input getNet]
+        $input disconnect
+      }
+      $input connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]__scan_qn"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+    drive_scan_out $block "scan_out\[$bit\]" $net
+    puts "scan: chain on scan_in\[$bit\] -> scan_out\[$bit\], clock $clock, [llength $members] flops"
+  }
+  foreach net [lsort -unique $replaced] {
+    if {![catch {$net getName}]} {
+      remove_if_unloaded $net
+    }
+  }
+}
+
+# Stitch the scan flops into chains by location, one clock at a time
+proc stitch_scan_chains {block chains} {
+  set by_clock [scan_flops_by_clock $block]
+  set total 0
+  dict for {clock flops} $by_clock {
+    incr total [llength $flops]
   }
 
   # Find the scan_in bits that nothing reads yet
@@ -256,38 +266,99 @@ proc stitch_scan_chains {block chains} {
     if {![dict exists $by_clock $clock]} {
       error "scan: no scan flops on clock $clock"
     }
+    if {[llength $free] < $count} {
+      error "scan: $count chains of $clock but only [llength $free] free scan_in bits"
+    }
+    set bits [lrange $free 0 [expr {$count - 1}]]
+    set free [lrange $free $count end]
     set flops [serpentine [dict get $by_clock $clock] $stripe]
     dict unset by_clock $clock
-    set length [expr {int(ceil(double([llength $flops]) / $count))}]
-    for {set chain 0} {$chain < $count} {incr chain} {
-      if {![llength $free]} {
-        error "scan: no free scan_in bit for chain $chain of $clock"
-      }
-      set free [lassign $free bit]
-      set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-
-      # Link scan_in, each flop's QN to the next SI, and the last QN to scan_out
-      set net [port_load_net $block "scan_in\[$bit\]"]
-      foreach inst $members {
-        set input [$inst findITerm SI]
-        if {[$input getNet] ne "NULL"} {
-          $input disconnect
-        }
-        $input connect $net
-        set net [[$inst findITerm QN] getNet]
-        if {$net eq "NULL"} {
-          set net [odb::dbNet_create $block "[$inst getName]__scan_qn"]
-          [$inst findITerm QN] connect $net
-        }
-      }
-      drive_scan_out $block "scan_out\[$bit\]" $net
-      incr chained [llength $members]
-      puts "scan: chain on scan_in\[$bit\] -> scan_out\[$bit\], clock $clock, [llength $members] flops"
-    }
+    link_scan_chains $block $clock $flops $bits
+    incr chained [llength $flops]
   }
   if {[dict size $by_clock]} {
     error "scan: flops on clocks [dict keys $by_clock] belong to no chain"
   }
   puts "scan: $chained of $total scan flops stitched"
   return $chained
+}
+
+# Stitch the chains again after the clock tree, each clock's flops on the
+# scan_in bits that its chains already use, so that neighbours in a chain
+# share the net that clocks them. Leaves follow one another by location, and
+# the flops of a leaf by location within it.
+proc reorder_scan_chains {block} {
+  set by_clock [scan_flops_by_clock $block]
+
+  # Find each chain's clock from its first flop, past any buffers
+  set bits_of {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set queue [list [port_load_net $block [$bterm getName]]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+          dict lappend bits_of [clock_port [$inst findITerm CLK]] $bit
+          set queue {}
+          break
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+
+  set reordered 0
+  dict for {clock flops} $by_clock {
+    if {![dict exists $bits_of $clock]} {
+      error "scan: no chain starts on a flop of clock $clock"
+    }
+
+    # Group the flops by leaf and place each leaf at its centre
+    set leaves [dict create]
+    foreach inst $flops {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set centres {}
+    dict for {leaf members} $leaves {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lappend centres [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    }
+
+    # Order the leaves in stripes west to east and back, from north to
+    # south, and the flops of each leaf the same way
+    set core [$block getCoreArea]
+    set area [expr {double([$core dx]) * [$core dy]}]
+    set stripe [expr {max(1.0, 2.0 * sqrt($area / [dict size $leaves]))}]
+    set keyed {}
+    foreach centre $centres {
+      lassign $centre leaf x y
+      set row [expr {-int($y / $stripe)}]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $leaf]
+    }
+    set ordered {}
+    set leaf_stripe [expr {max(2 * [$block getDbUnitsPerMicron], int(2.0 * sqrt($area / [llength $flops])))}]
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+      lappend ordered {*}[serpentine [dict get $leaves [lindex $entry 2]] $leaf_stripe]
+    }
+
+    link_scan_chains $block $clock $ordered [lsort -integer [dict get $bits_of $clock]]
+    puts "scan: $clock, [llength $ordered] flops on [dict size $leaves] leaves reordered"
+    incr reordered [llength $ordered]
+  }
+  return $reordered
 }
