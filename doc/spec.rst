@@ -293,7 +293,11 @@ Clock trees
 
 Both levels build their clock trees to 110 ps of transition at the slow corner in the base, because the ECO may not touch the trees. A script of the project reads the slew at each pin of each tree in all corners and modes on the final layout and fails ``make signoff`` above that limit. SRAM clock pins are hung about 40 ps early on the tree, which lowers the hold buffering at their inputs and gives the time to the read-to-compare path.
 
-The bank's clock insertion delay at the slow and fast corners is taken from its routed run and published with its views. The top's tree pulls the four bank clock pins early by that delay, so that a spine register and the bank port register that it feeds are clocked within 10 ps of each other at the fast corner. The bank's constraints give its ports a minimum input delay, so that the bank's own hold repair takes part of the boundary margin. The bank's timing model is written from the routed bank, one corner a session, from constraints without a clock driver.
+The top's clock runs from the ``core_clk`` pin at the middle of the north edge into a trunk along the spine. The spine is a band about eight times as long as it is high, with the clock pin over its middle and registers along its whole length, so the trunk is a binary tree along one axis. From the middle it splits into equal arms to the middle of each half, each quarter and each eighth of the core's width. Every leaf region is then reached through the same cells and the same lengths of wire. A fishbone would reach the ends of the spine later than its middle by the delay of the spine's half length, which every rib would have to make up again. The trunk's buffers stand at fixed points taken from the core, bank and macro outlines, along the middle of the free band between the bank row and the spine macros, with repeaters at equal steps on arms longer than 100 um. Its nets take twice the width and spacing and are routed first, on M6 and M7.
+
+Each leaf region is about as wide as the spine is high. The tree builder drives it from its tap down to the clock gates and to head buffers, which stand in for gates in front of the free-running registers, so that every register is clocked through a tap tree and one gate or head. A gate whose registers lie more than 40 um apart is split into copies by location. The tree stage then routes the clock nets, before any signal net, and holds back the early gates and heads with small buffers at their clock inputs, on those routes, until nine in ten registers arrive together. Scan chains are stitched again after the tree in the order of the clock leaves, so that the neighbours in a chain share a gate or head.
+
+The bank's clock insertion delay at the slow and fast corners is taken from its routed run and published with its views. The bank clock pins hang from a second tree of the same shape along the banks' edge, and a delay line at the root of the register trunk holds the top's registers back until the bank pins lead them by that delay at the fast corner, so that a spine register and the bank port register that it feeds are clocked within 10 ps of each other there. The bank's constraints give its ports a minimum input delay, so that the bank's own hold repair takes part of the boundary margin. The bank's timing model is written from the routed bank, one corner a session, from constraints without a clock driver.
 
 Budgets
 -------

@@ -3,7 +3,7 @@
 # Routing results depend on the thread count, so it is fixed
 BACKEND_THREADS := 8
 BACKEND_OPENROAD = openroad -no_init -threads $(BACKEND_THREADS) -exit
-BACKEND_COMMON = flow/platform.tcl flow/bank_views.tcl
+BACKEND_COMMON = flow/platform.tcl flow/bank_views.tcl flow/clock_nets.tcl
 # The post-route repair mends hold to this margin over the constraints' uncertainty,
 # since a bank's hold reads 4 to 6 ps worse in flat timing than alone, and
 # slew to this share under the limit. The bank's margin is 4 ps more: with 8,
@@ -23,17 +23,23 @@ TOP_BANK_VIEWS = $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK_ROUTE_VIEWS_DIR)/ts
 .PHONY: route-bank repair-bank gds-bank views-bank-route views-bank-routed
 .PHONY: route-top repair-top gds-top
 
-# Stages from the clock tree to detailed routing of one level: level, its
-# folder, its environment, extra inputs of every stage, extra inputs of the tree,
-# and its own global-route script, if any
-define backend_stages
-	$(STAGE) -s $(2)/4_cts.hash -o $(2)/4_cts.odb -l $(2)/4_cts.log \
-	  -i $(2)/3_place.odb flow/cts.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) $(5) -- \
-	  env $(3) $(BACKEND_OPENROAD) flow/cts.tcl
-	@grep '^cts: ' $(2)/4_cts.log | grep -v 'hung on\|buffers added'
+# One session of a level's clock tree: level, its folder, its environment,
+# extra inputs, its tree script followed by the scripts that only the tree
+# sources, the stage it starts from, the stage it writes, and its step
+define tree_stage
+	$(STAGE) -s $(2)/$(7).hash -o $(2)/$(7).odb -l $(2)/$(7).log \
+	  -i $(2)/$(6).odb $(5) constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
+	  env $(3) $(if $(8),CTS_STEP=$(8)) $(BACKEND_OPENROAD) $(firstword $(5))
+	@grep '^cts: ' $(2)/$(7).log | grep -v 'hung on\|buffers added'
+endef
+
+# Global and detailed routing of one level: level, its folder, its
+# environment, extra inputs of every stage, and its own global-route script,
+# if any
+define route_stages
 	$(STAGE) -s $(2)/5_1_grt.hash -o $(2)/5_1_grt.odb -l $(2)/5_1_grt.log \
-	  -i $(2)/4_cts.odb flow/route.tcl $(6) constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
-	  env $(3) ROUTE_STEP=global $(BACKEND_OPENROAD) $(or $(6),flow/route.tcl)
+	  -i $(2)/4_cts.odb flow/route.tcl $(5) constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
+	  env $(3) ROUTE_STEP=global $(BACKEND_OPENROAD) $(or $(5),flow/route.tcl)
 	@grep '^grt: ' $(2)/5_1_grt.log
 	$(STAGE) -s $(2)/5_route.hash -o $(2)/5_route.odb -l $(2)/5_route.log \
 	  -i $(2)/5_1_grt.odb flow/route.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
@@ -55,7 +61,8 @@ endef
 
 # The bank's clock tree and routing
 route-bank: place-bank
-	$(call backend_stages,tsn_bank,$(BANK),$(BANK_BACKEND),,)
+	$(call tree_stage,tsn_bank,$(BANK),$(BANK_BACKEND),,flow/cts.tcl,3_place,4_cts,)
+	$(call route_stages,tsn_bank,$(BANK),$(BANK_BACKEND),,)
 
 repair-bank: route-bank
 	$(call repair_stage,tsn_bank,$(BANK),$(BANK_BACKEND),,flow/repair_setup.tcl,$(REPAIR_HOLD_MARGIN_BANK))
@@ -89,9 +96,14 @@ views-bank-routed: gds-bank
 	    SPEF=$(BANK)/6_final.spef $(OPENROAD) flow/views.tcl &&) true
 	@cat $(BANK_VIEWS_DIR)/tsn_bank_insertion_*.txt
 
-# The top's, on the routed bank's views
+# The top's, on the routed bank's views. Its tree takes two sessions, one
+# that builds it and one that routes its clock nets again, judges them and
+# repairs timing (flow/cts_top.tcl).
+TOP_TREE = flow/cts_top.tcl flow/scan.tcl flow/clone_gates.tcl
 route-top: place-top views-bank-route
-	$(call backend_stages,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/cts_banks.tcl,flow/route_top.tcl)
+	$(call tree_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),$(TOP_TREE),3_place,4_1_cts,build)
+	$(call tree_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),$(TOP_TREE),4_1_cts,4_cts,repair)
+	$(call route_stages,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/route_top.tcl)
 
 repair-top: route-top
 	$(call repair_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/repair_top.tcl,$(REPAIR_HOLD_MARGIN))
