@@ -94,17 +94,17 @@ figures, and no flat timing was run.
 .. image:: tsn_top_congestion.png
    :alt: Routing congestion of the placed top
 
-Run T5: the taller bank and the readback stage
-----------------------------------------------
+Run T12: the taller bank and the readback stage
+-----------------------------------------------
 
-T5 places the top on the views of bank run R10, whose outline grew to 174.96 x 152.55 um, with the readback stage in
+T12 places the top on the views of bank run R10, whose outline grew to 174.96 x 152.55 um, with the readback stage in
 the RTL (26,042 cells synthesized against 26,013). The floorplan script derives the top again from the bank's LEF: a
 core of 726.336 x 237.600 um, the bank row at the same 183.6 um pitch and 8.64 um channels, and the spine 85 um above
 the banks. The top's grid lands 448 M7 points a rail on each bank instead of 416, and the bumps stay where they were
 (``make supply-points``, which now agrees with ``signoff/``).
 
 ===========================  ==============  ==============
-Placement                    T4              T5
+Placement                    T4              T12
 ===========================  ==============  ==============
 Worst slack before cloning   not read        -12.7 ps
 Worst slack after cloning    +0.6 ps         +0.2 ps
@@ -114,5 +114,5 @@ SLVT share                   not read        5.8%
 Clock gates added            not read        176
 ===========================  ==============  ==============
 
-Placement now mirrors cells in a session of its own (record Repeatability). T5 was not routed in this record; its
+Placement now mirrors cells in a session of its own (record Repeatability). T12 was not routed in this record; its
 clock tree is the subject of record Top clock tree and routing.

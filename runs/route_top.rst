@@ -441,3 +441,53 @@ and 1.56% VSS at the top, 2.20% and 2.28% with the bank's share). Flat timing re
 ps (``u_bank0``) to -29.8 ps (``u_bank1``), and shift-mode hold -18.0 ps at FF from bank 1's reset stage. The
 boundary check puts the bank clock pins at FF at 221.4 to 256.2 ps, with the bank's insertion delay of 194.5 ps
 behind them, and register pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps.
+
+Top clock tree from the floorplan (trials T5 to T11)
+----------------------------------------------------
+
+The stock tree of R3 to R9 was replaced by a planned one (``flow/cts_top.tcl``), and the trials below took R9's
+placement (``3_place.odb`` of the clean build, copied) through it at 6 threads, outside the build, on bank R8's routed
+views (298.1 ps of insertion at SS, 186.1 ps at FF). The script reads every point from the database: the core, the bank
+row, the spine macros and the clock port.
+
+- The spine is 85.05 um high and 726.3 um long, with the clock port over its middle, so the trunk is a binary tree along
+  the spine: BUFx16f cells at the middle of the core's width, of each half, each quarter and each eighth, on the middle
+  of the free band between the bank row and the spine macros (y 159.57 um), with a repeater halfway along each 181 um
+  arm. Its eight leaf regions are 90.79 um wide, about the spine's height; the empty eighth at the east end gets no
+  tap, so the trunk has 19 nets and 7 taps. A second tree of the same shape runs along the banks' edge to the middle
+  of each quarter, and from there a stub runs to each bank's clock pin, which stands at the bank's west corner, so the
+  four bank paths are alike.
+- Below each tap the tree builder (``-clk_nets`` with the seven taps) drives the clock gates and, for the free-running
+  registers, head buffers in groups as large as a gate's (37 registers). A gate or head drives its registers itself.
+  The 103 gates whose registers lay more than 40 um apart were split by location, as placement clones them.
+- Early gates and heads get a BUFx2 at their clock input until nine in ten registers arrive together at SS. A delay line
+  of BUFx4 cells at the root of the register trunk holds the registers back until the bank pins lead them by the bank's
+  insertion delay at FF. The SRAM clock pins hang 32 to 40 ps ahead of the mean at SS.
+- The clock nets are routed alone before they are judged: the leaves on M4 to M7, then the trunk on M6 and M7 with twice
+  the width and spacing (GRT-0237: ``clknet_trunk_1_0`` 182.40 um on M6 and 1.14 um on M7, the root drop 83.22 um on
+  M7). The signal nets stay on placement estimates, and the clock nets' extraction is merged into theirs.
+- After the tree, the scan chains are stitched again by leaf on the same scan_in bits: 351 of 7,966 chain links cross
+  from one gate or head to another, against 5,919 of 7,961 on R9's tree. The floorplan check passes on the result (4
+  chains of 4 hold 7,970 of 7,970 scan flops, 16 block chains).
+
+Routing the trunk first and the leaves after it stopped the router (``[ERROR GRT-0226] Net clknet_bank_2_1 ripup type
+is ZRoute. Expected LRoute.``), and so did a second clock-net route in one session after the netlist had changed
+(signal 11 in ``grt::GlobalRouter::findNets``). The leaves are therefore routed first and the trunk last, once a
+session, and the tree takes two sessions: the first builds it and tunes it on its clock routes, the second routes the
+clock nets again, judges them, sets the delay line and repairs timing.
+
+=====  ==================================================================================================================
+Trial  What changed and what it decided
+=====  ==================================================================================================================
+T5     First tree, judged on its clock routes in one session. Before balancing on the routes the registers spread over
+       58.9 ps at SS; the gate sinks of the tap trees (dummy loads of the tree builder among them) left pins at 121.7 ps.
+T6     Tap trees of at most 8 sinks within 30 to 50 um, without dummy loads, and the whole stage with repair. The slowest
+       clock pin fell to 103 ps; setup repair on the clock routes reached -1.4 ps before the run stopped.
+T8     Two sessions. The second session's new routes read 70.5 ps of spread at SS, where the first had tuned to a smaller
+       figure: after the balancing buffers went in, their nets kept no routes. Repair then met setup and hold.
+T9     The routed nets keep their routes across a balancing buffer, whose pin is renamed in the extraction. Both sessions
+       now agree within 1.1 ps, and showed that gates released in the balancing on estimates were never held back again.
+T10    Released gates may be held back again on the routes; tolerances 12 ps early and 20 ps late.
+T11    Global route of every net (the routing stage) on T8's tree.
+=====  ==================================================================================================================
+

@@ -46,7 +46,7 @@ K3     tsn_bank  tree       -19.7    -104.4     -0.5    n/a       n/a    not rea
 K4     tsn_bank  tree       -2.3     -5.7       -2.5    n/a       n/a    not read    Bank clock tree and routing
 R10    tsn_bank  route      -0.8     -0.8       -1.4    none      0      not read    Bank clock tree and routing
 E7     tsn_bank  repair     +5.9     0.0        +10.8   none      0      7,223.8     Bank clock tree and routing
-T5     tsn_top   placement  +0.2     0.0        n/a     none      n/a    5,482.1     Top placement
+T12    tsn_top   placement  +0.2     0.0        n/a     none      n/a    5,482.1     Top placement
 P1     tsn_bank  ECO        not read not read   n/a     none      n/a    not read    Bank ECO of the production revision
 P2     tsn_bank  ECO        -6.2     -9.5       +8.9    none      0      7,518.2     Bank ECO of the production revision
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
@@ -61,7 +61,7 @@ built again with the scripts of b405fd8, whose database differs from R8's. Q2 to
 route (``grt``) and detailed route with cell mirroring in a session of its own, each run twice on the same input and
 each pair equal byte for byte; the stages after placement ran at 6 threads. K1 to K4 are tree trials on the bank's new
 outline, R10 the bank routed with K1's tree, and E7 its post-route repair, which the runs before it call the bank's ECO
-(E1 to E6). T5 is the top placed on R10's views with the readback stage in the RTL and the floorplan derived for the
+(E1 to E6). T12 is the top placed on R10's views with the readback stage in the RTL and the floorplan derived for the
 taller bank.
 
 P1 and P2 are the production revision's ECO on E6, with 10 ps of hold uncertainty and 110 ps of maximum transition;

@@ -7,7 +7,7 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 The picture is the routed and repaired flow bank of run E7 (record Bank clock tree and routing in runs/). The design is **not signed off**. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7), and the top has not yet been built again on that bank.
 
 - The bank now has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt). A first run on the same database gave SIGNOFF FAIL only because the pending list still held E6's setup and slew rows, which it asked to remove (runs/signoff_tsn_bank_e7_first.txt).
-- The top's figures are still those of run R9 (bank R8, the RTL before the readback stage, the shorter outline), whose whole sign-off run gave SIGNOFF OPEN with 24 checks passing (runs/signoff_tsn_top.txt). R9's misses come from its clock tree on the routed wires. The top's floorplan has been derived again for the taller bank, and the top was placed on bank R10 and the current RTL (run T5, +0.2 ps at placement); its new clock distribution is being built (record Top clock tree and routing).
+- The top's figures are still those of run R9 (bank R8, the RTL before the readback stage, the shorter outline), whose whole sign-off run gave SIGNOFF OPEN with 24 checks passing (runs/signoff_tsn_top.txt). R9's misses come from its clock tree on the routed wires. The top's floorplan has been derived again for the taller bank, and the top was placed on bank R10 and the current RTL (run T12, +0.2 ps at placement); its new clock distribution is being built (record Top clock tree and routing).
 - Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7), built by `make place-bank`, `make route-bank`, `make gds-bank` and `make signoff-bank` in a build folder that held the bank's synthesis of commit b405fd8, whose inputs have the same content. Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability). That changes the bank's placement by a few flipped cells, so a build from a clean checkout gives figures near these and not equal to them.
 
 ## Targets and results
@@ -59,21 +59,21 @@ Closed:
 - Both levels from synthesis to GDS with the project's own stage scripts: scan stitching by location, floorplan, power grid to M9, placement, clock-gate cloning, clock trees with the SRAMs hung early and the bank pins hung early by the bank's insertion delay, global and detailed routing, the bank's post-route repair, fill and stream.
 - The bank on its outline for 53%: 52.6% routed (`make targets`), a die of 26,690 um² within the specification's 25,900 to 27,500 um². Its tree is shorter and tighter (run R10): the published insertion delay fell from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF, and the register arrivals spread over 49 ps at SS instead of 74.
 - The bank's sign-off run on E7 gives SIGNOFF PASS: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, and every other check. Its own checks on E7 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS) and the routed targets.
-- The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree and global route write the same database twice (record Repeatability).
+- The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree, global and detailed route write the same database twice, and SPEF and GDS are written without the time of writing (record Repeatability).
 - Hand-off views of both levels from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the bank's insertion delays and the top's pin order. They were last written from the build of runs E6 and R9.
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, and the dispatcher spacing proof.
 
 Open:
-- The top has not been built on the new bank. Its last routed run, R9 (bank R8, before the readback stage and the taller bank), misses setup by 110.0 ps (908 endpoints), hold at every corner, the slew limit, sign-off's clock checks and the clock-tree slew limit (pending list). The cause is its clock tree on the routed wires: on R7 the routed clock nets carried 1.3 to 1.8 times the wire capacitance that the tree was built on, and on R9 the tree's slowest pin went from 141.1 ps on estimates to 185.2 ps routed, with the registers' arrivals spread over 143.2 ps at SS; R9's worst path loses 138.5 ps to that spread (record Top clock tree and routing). A clock distribution planned from the floorplan, with a trunk on the upper layers and leaf trees by region judged on routed clock nets, is being built in place of the stock tree.
+- The top has not been built on the new bank. Its last routed run, R9 (bank R8, before the readback stage and the taller bank), misses setup by 110.0 ps (908 endpoints), hold at every corner, the slew limit, sign-off's clock checks and the clock-tree slew limit (pending list). The cause is its clock tree on the routed wires: on R7 the routed clock nets carried 1.3 to 1.8 times the wire capacitance that the tree was built on, and on R9 the tree's slowest pin went from 141.1 ps on estimates to 185.2 ps routed, with the registers' arrivals spread over 143.2 ps at SS; R9's worst path loses 138.5 ps to that spread (record Top clock tree and routing). The top's tree stage (`flow/cts_top.tcl`) is now a clock distribution planned from the floorplan: a binary trunk of `BUFx16f` cells along the spine, routed on M6 and M7 with twice the width and spacing, a twin branch to the bank clock pins, tap trees to the clock gates and head buffers by region, balancing and a delay line judged on the routed clock nets, and scan chains stitched again by leaf (specification, section Clock trees). Trials T5 to T11 ran it on R9's placement outside the build: the two sessions agree within 1.1 ps on the clock routes, the slowest clock pin fell to 103 ps, and after the stage's repair setup and hold were met on the routed clock nets with the signal nets on placement estimates (record Top clock tree and routing). It has not been run on the new bank or routed to the end.
 - The sideband readback crossed about 600 um of the top in one cycle (-90.9 ps on R9). The readback stage (section RTL freeze) splits it, and its effect on the routed top has not been measured yet.
 - The top's post-route repair (run E4) split the slowest clock nets and repaired setup to -1.4 ps on R7's extraction, but after routing every signal net again it read -199.6 ps of setup, so the build finishes the top from its detailed route.
 - IR drop at the top: sign-off reads 5.83% VDD inside u_bank3 and 6.09% VSS inside u_bank1, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop`, which feeds each bank where the top's M7 straps land, stands in and passes (on R9 and E6: 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank). It has not been read on the new grid of the taller bank.
 - Flat timing of both levels' final netlists (top R9 on bank E6) reads setup -110.0 ps at SS, hold -52.2 ps at SS and -42.8 ps at FF, the bank ports at FF with 10 ps of hold uncertainty down to -29.8 ps (u_bank1), and shift-mode hold -18.0 ps at FF from bank 1's reset stage. The boundary check puts the bank clock pins at FF from 221.4 to 256.2 ps, with register pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps. Both wait for the top on the new bank, whose port registers lie within 10.9 ps of their mean at FF (E7's sign-off) instead of spreading over 33 ps.
-- The bank's sign-off run lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset). The scores pass (26 of 30, 18 of 20), and each survivor still needs a bench case that kills it or a proof that it cannot change an output.
+- The bank's sign-off run on E7 lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset), with passing scores of 26 of 30 and 18 of 20. The bench now has cases for them (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`). A run of sign-off's bench and mutants checks on the bank with those cases, in a build folder of its own, caught 30 of 30 and 19 of 20; mutant 102 still survives and needs a proof that it cannot change an output.
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
-- The clock-net walk is written three times (tree, routing and the top's post-route repair scripts), and the top's repair script finds a net's driver as the scan script does. They become shared procedures with the top's new tree stage.
-- The production revision (the ECO with 10 ps of hold uncertainty and 110 ps of transition), its sign-off configurations and the release.
+- The clock-net walk and the driver search are shared procedures in `flow/clock_nets.tcl`, used by routing, the top's tree, the top's post-route repair and scan. The bank's tree script (`flow/cts.tcl`) still has its own walk, and the stage scripts repeat the lines that read the kit.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. Its trial P2 on bank E6 (record Bank ECO of the production revision) met hold at every corner with 10 ps (+8.9 ps at FF), moved 0.12% of the cells and added 6.1% of hold-buffer area, and its sign-off run gave SIGNOFF FAIL on setup (-6.2 ps, E6's own miss), 2 pins over 110 ps and the outline goal of E6's floorplan. It has not run on E7 or on the top, and the release is not made.
 
 ## Tools
 
