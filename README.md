@@ -88,6 +88,7 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make place-bank`, `make place-top` | Floorplan, power grid and placement, with a timing report at SS |
 | `make gds-bank`, `make gds-top` | Clock tree, routing, fill and GDS of a level |
 | `make repair-bank`, `make repair-top` | The post-route repair of a level (`5_3_repair`, runs E1 to E7, which the records before E7 call the routed ECO): the bank's own setup step, then slew and hold repair and a detailed route of every signal net; the build finishes the bank from it, and `make repair-top` (clock-net split and setup repair ahead of the common steps) stays outside the build |
+| `make eco-bank`, `make eco-top`, `make signoff-eco` | The production revision: the ECO of each level on its routed base database, into `build/tsn_bank_eco` and `build/tsn_top_eco`, and sign-off of both revisions' configurations |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and the pin order of both levels |
 | `make -j2 signoff` | Every level from a clean checkout to GDS, then `signoff` on each level (the bank's beside the top's flow) and the own checks, with a table of results |
 | `make check-floorplan` | Holds the placed bank to the floorplan and scan targets, and shows that a damaged copy fails |
@@ -111,6 +112,7 @@ Each stage saves a database in `build/<level>/` and is redone only when the cont
 | model/ | Murphi models of the protocol and the table loop |
 | constraints/ | SDC of both levels, both modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
+| eco/ | The production revision's ECO scripts on each level's routed base |
 | signoff/ | Sign-off configurations, the specification's limits, the supply points and the pending list |
 | doc/ | Specification, interface, integration notes, design review, models |
 | runs/ | Records of the runs that decided something, with pictures and sign-off excerpts |
