@@ -35,7 +35,7 @@ TOP_PLACE := PLACE_DENSITY=0.62 SCAN_CHAINS="core_clk 3 reg_clk 1" GLOBAL_ROUTE=
 TOP_CHECK := UTILIZATION= UTIL_TOLERANCE= MACRO_HALO=2.16 PIN_LAYERS="M5 M7" \
   SCAN_CHAIN_COUNT=4 BLOCK_CHAIN_COUNT=16
 
-PNR_COMMON := flow/platform.tcl flow/scan.tcl flow/pins.tcl
+PNR_COMMON := flow/platform.tcl flow/scan.tcl flow/clock_nets.tcl flow/pins.tcl
 
 .PHONY: floorplan-bank place-bank place-bank-ci views-bank floorplan-top place-top
 .PHONY: check-floorplan check-floorplan-bank check-floorplan-top check-floorplan-damaged check-floorplan-ci

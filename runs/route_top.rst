@@ -453,41 +453,91 @@ row, the spine macros and the clock port.
 - The spine is 85.05 um high and 726.3 um long, with the clock port over its middle, so the trunk is a binary tree along
   the spine: BUFx16f cells at the middle of the core's width, of each half, each quarter and each eighth, on the middle
   of the free band between the bank row and the spine macros (y 159.57 um), with a repeater halfway along each 181 um
-  arm. Its eight leaf regions are 90.79 um wide, about the spine's height; the empty eighth at the east end gets no
-  tap, so the trunk has 19 nets and 7 taps. A second tree of the same shape runs along the banks' edge to the middle
-  of each quarter, and from there a stub runs to each bank's clock pin, which stands at the bank's west corner, so the
-  four bank paths are alike.
+  arm. Its eight leaf regions are 90.79 um wide, about the spine's height. The eighth at the east end holds no register
+  and gets no tap, so the trunk has 19 nets and 7 taps. A second tree of the same shape runs along the banks' edge to
+  the middle of each quarter, and from there a stub runs to each bank's clock pin, which stands at the bank's west
+  corner, so the four bank paths are alike (their pins differ by 2.2 ps at SS).
 - Below each tap the tree builder (``-clk_nets`` with the seven taps) drives the clock gates and, for the free-running
   registers, head buffers in groups as large as a gate's (37 registers). A gate or head drives its registers itself.
   The 103 gates whose registers lay more than 40 um apart were split by location, as placement clones them.
 - Early gates and heads get a BUFx2 at their clock input until nine in ten registers arrive together at SS. A delay line
   of BUFx4 cells at the root of the register trunk holds the registers back until the bank pins lead them by the bank's
-  insertion delay at FF. The SRAM clock pins hang 32 to 40 ps ahead of the mean at SS.
+  insertion delay at FF. The SRAM clock pins hang 32 to 55 ps ahead of the mean at SS.
 - The clock nets are routed alone before they are judged: the leaves on M4 to M7, then the trunk on M6 and M7 with twice
   the width and spacing (GRT-0237: ``clknet_trunk_1_0`` 182.40 um on M6 and 1.14 um on M7, the root drop 83.22 um on
   M7). The signal nets stay on placement estimates, and the clock nets' extraction is merged into theirs.
 - After the tree, the scan chains are stitched again by leaf on the same scan_in bits: 351 of 7,966 chain links cross
   from one gate or head to another, against 5,919 of 7,961 on R9's tree. The floorplan check passes on the result (4
-  chains of 4 hold 7,970 of 7,970 scan flops, 16 block chains).
+  chains of 4 hold 7,970 of 7,970 scan flops, 16 block chains in and out).
 
 Routing the trunk first and the leaves after it stopped the router (``[ERROR GRT-0226] Net clknet_bank_2_1 ripup type
-is ZRoute. Expected LRoute.``), and so did a second clock-net route in one session after the netlist had changed
-(signal 11 in ``grt::GlobalRouter::findNets``). The leaves are therefore routed first and the trunk last, once a
-session, and the tree takes two sessions: the first builds it and tunes it on its clock routes, the second routes the
-clock nets again, judges them, sets the delay line and repairs timing.
+is ZRoute. Expected LRoute.``), and a second clock-net route in one session, after balancing had changed the netlist,
+stopped it too (trial T7, signal 11 in ``grt::GlobalRouter::findNets``). The leaves are therefore routed first and the
+trunk last, once a session, and the tree takes two sessions: the first builds it and tunes it on its clock routes, the
+second routes the clock nets again, judges them, sets the delay line and repairs timing.
 
 =====  ==================================================================================================================
 Trial  What changed and what it decided
 =====  ==================================================================================================================
 T5     First tree, judged on its clock routes in one session. Before balancing on the routes the registers spread over
-       58.9 ps at SS; the gate sinks of the tap trees (dummy loads of the tree builder among them) left pins at 121.7 ps.
-T6     Tap trees of at most 8 sinks within 30 to 50 um, without dummy loads, and the whole stage with repair. The slowest
-       clock pin fell to 103 ps; setup repair on the clock routes reached -1.4 ps before the run stopped.
-T8     Two sessions. The second session's new routes read 70.5 ps of spread at SS, where the first had tuned to a smaller
-       figure: after the balancing buffers went in, their nets kept no routes. Repair then met setup and hold.
-T9     The routed nets keep their routes across a balancing buffer, whose pin is renamed in the extraction. Both sessions
-       now agree within 1.1 ps, and showed that gates released in the balancing on estimates were never held back again.
-T10    Released gates may be held back again on the routes; tolerances 12 ps early and 20 ps late.
-T11    Global route of every net (the routing stage) on T8's tree.
+       58.9 ps at SS. Tap-tree nets with the tree builder's dummy loads left clock pins at 121.7 ps.
+T6     Tap trees of at most 8 sinks, without dummy loads, and the whole stage with repair. The slowest clock pin fell
+       to 103 ps. Setup repair on the clock routes reached -1.4 ps, and the run stopped after it, because its script
+       file had changed under the running session.
+T7     Balancing on the routes and a second clock-net route in the same session: the router stopped (above).
+T8     Two sessions. The second session's new routes read 70.5 ps of spread at SS, where the first had tuned on nets
+       whose balancing buffers had left them without routes. Repair met setup and hold (table).
+T9     A routed net keeps its route across a balancing buffer put in front of one of its pins, whose name changes in the
+       extraction. Both sessions then agree within 1.1 ps (69.4 and 70.5 ps), which showed that the gates released by
+       the balancing on estimates were never held back again on the routes.
+T10    Released gates may be held back again on the routes; tolerances 12 ps early and 20 ps late. This is the script
+       as committed.
+T11    The routing stage's global route of every net (``flow/route_top.tcl``, ROUTE_STEP=global) on T8's tree.
 =====  ==================================================================================================================
+
+Figures of the tree stage on the clock routes of its second session, with R9 for comparison (R9 on its extracted
+detailed routes, T11 on the global route of every net before its repairs):
+
+=================================  =================  =================  =================  =================
+Figure                             R9 routed          T8                 T10                T11 (T8, all nets)
+=================================  =================  =================  =================  =================
+Registers at SS                    595.0 to 738.2 ps  510.5 to 580.9 ps  536.6 to 578.7 ps  545.1 to 641.1 ps
+Spread SS / FF                     143.2 / 82.3 ps    70.5 / 53.9 ps     42.1 / 43.2 ps     95.9 / 65.1 ps
+Port registers from their mean     75.9 ps at SS      41.0 / 25.9 ps     15.7 / 22.6 ps     not read
+Bank pins ahead at FF (186.1)      221.4 to 256.2 ps  191.0 to 192.7 ps  191.2 to 192.8 ps  not read
+Bank pins ahead at SS (298.1)      not read           324.3 to 326.5 ps  325.4 to 327.6 ps  not read
+Slowest clock pin SS / FF          185.2 / 183.2 ps   118.6 / 122.3 ps   115.2 / 118.3 ps   121.9 / 128.2 ps
+Slowest register clock pin SS/FF   not read           94.6 / 81.2 ps     94.3 / 81.1 ps     not read
+Setup SS after the tree's repair   -16.6 ps           +0.2 ps            +0.1 ps            -136.1 ps, unrepaired
+Hold SS / FF after the repair      +4.6 / -5.6 ps     +8.5 / +5.0 ps     +12.7 / +5.0 ps    -2.2 / -5.6 ps
+=================================  =================  =================  =================  =================
+
+The tree stage of T10 ends with::
+
+    cts: final: slow registers 536.6 to 578.7 ps, mean 552.3, spread 42.1
+    cts: final: slow 977 port registers within 15.7 ps of their mean 550.9
+    cts: final: fast u_bank0 clock 141.4 ps, 191.2 ps ahead of the mean against 186.1
+    cts: final: slow clock pin slew 115.2 ps at u_release.u_return0.u_beats.u_skid_gate.u_icg_clone6/CLK, register clock pins 94.3 ps
+    cts: final: slow setup wns 0.1 tns 0.0, hold wns 12.7 tns 0.0 ps
+    cts: final: fast setup wns 190.7 tns 0.0, hold wns 5.0 tns 0.0 ps
+
+The insertion delay at SS fell from R9's 671 ps to 552 ps. The bank pins lead the registers by the bank's insertion
+delay to within 6.7 ps at FF, but by 27 to 30 ps more than it at SS: the bank branch is mostly wire, which slows less
+from FF to SS than the register side's cells do. The tree stage took 15 minutes for the first session and 44 for the
+second, most of it in setup repair, on a machine shared with other runs.
+
+What is still open:
+
+- Six gate nets and a few tap-tree nets in the release area are over their limits on the routes: the worst register
+  clock pin is 94.3 ps at SS (sign-off allows 60 ps at TT, which was not read), behind a 37-register gate
+  (``u_release.u_return0.u_beats.u_main_gate.u_icg_clone4``, ICGx6p67DC), and the worst tree pin 115.2 ps at SS and
+  118.3 ps at FF at a gate's clock input. The tap trees there drive the gates' larger clock inputs, and their wires
+  climb into the staging channel. Splitting those nets, or smaller gate groups, is next.
+- T11 shows that the global route of every net undoes part of the tree: with the signal nets in, the clock nets detour
+  again, and the registers spread over 95.9 ps at SS (70.5 ps on the clock nets' own routes), with a pin at 121.9 ps.
+  The routing stage keeps only the trunk's guides from the tree stage. Keeping every clock net's guides, and timing
+  the clock nets from the tree stage's routes during global routing, is the change that follows from it; it has not
+  been made.
+- No trial went through detailed routing, so the trunk's double width (0.064 um, which is not one of M6's and M7's
+  table widths) and its kept guides are not yet seen by the detailed router or by sign-off.
 

@@ -49,6 +49,13 @@ E7     tsn_bank  repair     +5.9     0.0        +10.8   none      0      7,223.8
 T12    tsn_top   placement  +0.2     0.0        n/a     none      n/a    5,482.1     Top placement
 P1     tsn_bank  ECO        not read not read   n/a     none      n/a    not read    Bank ECO of the production revision
 P2     tsn_bank  ECO        -6.2     -9.5       +8.9    none      0      7,518.2     Bank ECO of the production revision
+T5     tsn_top   tree       -418.9   -45,241.7  -84.3   n/a       n/a    not read    Top clock tree and routing
+T6     tsn_top   tree       -1.4     -3.1       n/a     n/a       n/a    not read    Top clock tree and routing
+T7     tsn_top   tree       n/a      n/a        n/a     n/a       n/a    not read    Top clock tree and routing
+T8     tsn_top   tree       +0.2     0.0        +5.0    n/a       n/a    not read    Top clock tree and routing
+T9     tsn_top   tree       -429.4   -59,211.0  -83.5   n/a       n/a    not read    Top clock tree and routing
+T10    tsn_top   tree       +0.1     0.0        +5.0    n/a       n/a    not read    Top clock tree and routing
+T11    tsn_top   global     -136.1   -40,468.8  -5.6    none      n/a    not read    Top clock tree and routing
 =====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -66,5 +73,10 @@ taller bank.
 
 P1 and P2 are the production revision's ECO on E6, with 10 ps of hold uncertainty and 110 ps of maximum transition;
 P1 stopped in detailed routing. Their hold is at FF with the revision's uncertainty.
+
+T5 to T11 are trials of the top's planned clock tree on R9's placement, outside the build: T5 and T9 stop before the
+tree's timing repair, T6 stopped after its setup repair and T7 in its clock-net routing, and T11 is read after the first
+global route of every net on T8's tree, before its repairs. The tree trials read slack with the clock nets on their own
+global routes and the signal nets on placement estimates, T11 on the global route of every net.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.
