@@ -278,10 +278,10 @@ Before this run, R7's routed clock tree was measured against its estimate (``ope
 Net (driver)                                                    Pins      Wire cap, estimate   Routed: cap, slowest
                                                                           on M5 / routed       pin
 ==============================================================  ========  ===================  =====================
-``delaynet_30_core_clk`` (BUFx24, 220 x 15 um)                  12        46.5 / 74.5 fF      259.8 ps
-``clknet_2_0__leaf_core_clk`` (BUFx16f, 213 x 18 um)            6         42.2 / 54.3 fF      150.8 ps
-``clknet_3_4_1_core_clk_regs`` (BUFx12, 108 x 28 um)            7         26.6 / 46.1 fF      137.8 ps
-``clknet_2_0__leaf_u_release.u_return3.desc_clk_clone1``        7         28.4 / 50.4 fF      201.0 ps
+``delaynet_30_core_clk`` (BUFx24, 220 x 15 um)                  12        46.5 / 74.5 fF       259.8 ps
+``clknet_2_0__leaf_core_clk`` (BUFx16f, 213 x 18 um)            6         42.2 / 54.3 fF       150.8 ps
+``clknet_3_4_1_core_clk_regs`` (BUFx12, 108 x 28 um)            7         26.6 / 46.1 fF       137.8 ps
+``clknet_2_0__leaf_u_release.u_return3.desc_clk_clone1``        7         28.4 / 50.4 fF       201.0 ps
 ==============================================================  ========  ===================  =====================
 
 The routed wires carry 1.3 to 1.8 times the capacitance that the tree was built and repaired on: the clock nets

@@ -64,7 +64,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, and the dispatcher spacing proof.
 
 Open:
-- The top has not been built on the new bank. Its last routed run, R9 (bank R8, before the readback stage and the taller bank), misses setup by 110.0 ps (908 endpoints), hold at every corner, the slew limit, sign-off's clock checks and the clock-tree slew limit (pending list). The cause is its clock tree on the routed wires: on R7 the routed clock nets carried 1.3 to 1.8 times the wire capacitance that the tree was built on, and on R9 the tree's slowest pin went from 141.1 ps on estimates to 185.2 ps routed, with the registers' arrivals spread over 143.2 ps at SS; R9's worst path loses 138.5 ps to that spread (record Top clock tree and routing). The top's tree stage (`flow/cts_top.tcl`) is now a clock distribution planned from the floorplan: a binary trunk of `BUFx16f` cells along the spine, routed on M6 and M7 with twice the width and spacing, a twin branch to the bank clock pins, gates and head buffers at the leaves, balancing and a delay line that holds the registers back by the bank's published insertion delay, all judged on the routed clock nets, and scan chains stitched again by leaf (specification, section Clock trees). Trials T5 to T11 ran it on R9's placement outside the build (record Top clock tree and routing). On its own clock routes (T10) the registers spread over 42.1 ps at SS and 43.2 ps at FF, the port registers lie within 15.7 ps of their mean, the bank pins lead by the bank's delay to within 6.7 ps at FF, and setup (+0.1 ps) and hold (+5.0 ps at FF) are met after the tree's repair, with the signal nets on placement estimates. Open are a few clock nets in the release area (115.2 ps at a gate's clock input and 94.3 ps at a register's clock pin, at SS), the bank pins' lead at SS (27 to 30 ps more than the bank's delay), and the global route of every net, which detours the clock nets again (95.9 ps of spread at SS on T8's tree). The tree has not run on the new bank, nor through detailed routing or sign-off.
+- The top has not been built on the new bank. Its last routed run, R9 (bank R8, before the readback stage and the taller bank), misses setup by 110.0 ps (908 endpoints), hold at every corner, the slew limit, sign-off's clock checks and the clock-tree slew limit (pending list). The cause is its clock tree on the routed wires: on R7 the routed clock nets carried 1.3 to 1.8 times the wire capacitance that the tree was built on, and on R9 the tree's slowest pin went from 141.1 ps on estimates to 185.2 ps routed, with the registers' arrivals spread over 143.2 ps at SS; R9's worst path loses 138.5 ps to that spread (record Top clock tree and routing). The top's tree stage (`flow/cts_top.tcl`) is now a clock distribution planned from the floorplan: a binary trunk of `BUFx16f` cells along the spine, routed on M6 and M7 with twice the width and spacing, a twin branch to the bank clock pins, gates and head buffers at the leaves, balancing and a delay line that holds the registers back by the bank's published insertion delay, all judged on the routed clock nets, and scan chains stitched again by leaf (specification, section Clock trees). Trials T5 to T11 ran it on R9's placement outside the build (record Top clock tree and routing). On its own clock routes (T10) the registers spread over 42.1 ps at SS and 43.2 ps at FF, the port registers lie within 15.7 ps of their mean, the bank pins lead by the bank's delay to within 6.7 ps at FF, and setup (+0.1 ps) and hold (+5.0 ps at FF) are met after the tree's repair, with the signal nets on placement estimates. Open are a few clock nets in the release area (115.2 ps at a gate's clock input and 94.3 ps at a register's clock pin, at SS), the bank pins' lead at SS (27 to 30 ps more than the bank's delay), and the global route of every net, which detours the clock nets again (95.9 ps of spread at SS on T8's tree). The tree has not run on the new bank, nor through detailed routing or sign-off. The trunk's rule of twice the width (0.064 um) is not in M6's and M7's width tables, and the detailed router has not yet seen it or the trunk's kept guides. The trials ran the script outside `make`; `make route-top` itself has not run.
 - The sideband readback crossed about 600 um of the top in one cycle (-90.9 ps on R9). The readback stage (section RTL freeze) splits it, and its effect on the routed top has not been measured yet.
 - The top's post-route repair (run E4) split the slowest clock nets and repaired setup to -1.4 ps on R7's extraction, but after routing every signal net again it read -199.6 ps of setup, so the build finishes the top from its detailed route.
 - IR drop at the top: sign-off reads 5.83% VDD inside u_bank3 and 6.09% VSS inside u_bank1, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop`, which feeds each bank where the top's M7 straps land, stands in and passes (on R9 and E6: 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank). It has not been read on the new grid of the taller bank.
