@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
 source flow/platform.tcl
+source flow/clock_nets.tcl
 set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
@@ -27,91 +28,9 @@ set MODE func
 read_sdc constraints/$level.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+set clock_ports [clock_source_ports]
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-
-# Collect the clock nets below a net, through buffers and inverters, and
-# through clock gates unless told to stop at them
-proc clock_tree_nets {block {root core_clk} {gates 1}} {
-  set pattern [expr {$gates ? {^(BUF|INV|ICG|CKINV)} : {^(BUF|INV|CKINV)}}]
-  set found {}
-  set queue [list [$block findNet $root]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![regexp $pattern [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Give the driver of every clock net whose slowest pin is over the limit the
-# next larger cell of its kind
-proc repair_clock_slew {block limit} {
-  set ladders {
-    {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
-    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
-    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6 ICGx8}
-  }
-  set resized 0
-  set nets {}
-  foreach root $::clock_ports {
-    lappend nets {*}[clock_tree_nets $block $root]
-  }
-  foreach net $nets {
-    set worst 0.0
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-      set slew [get_property $pin slew_max]
-      if {$slew > $worst} {
-        set worst $slew
-      }
-    }
-    if {$worst <= $limit} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      regexp {^([A-Za-z0-9]+)_(.*)$} $master -> size suffix
-      foreach ladder $ladders {
-        set index [lsearch -exact $ladder $size]
-        if {$index < 0 || $index == [llength $ladder] - 1} {
-          continue
-        }
-        foreach larger [lrange $ladder [expr {$index + 1}] end] {
-          if {[llength [get_lib_cells -quiet */${larger}_$suffix]]} {
-            replace_cell [$inst getName] ${larger}_$suffix
-            incr resized
-            break
-          }
-        }
-      }
-    }
-  }
-  return $resized
-}
 
 # Report the slowest clock pin at each corner, and fail on one over the limit
 proc report_clock_slew {block limit stage} {
@@ -119,11 +38,7 @@ proc report_clock_slew {block limit stage} {
   foreach corner {slow fast} {
     set worst 0.0
     set worst_pin ""
-    set nets {}
-    foreach root $::clock_ports {
-      lappend nets {*}[clock_tree_nets $block $root]
-    }
-    foreach net $nets {
+    foreach net [clock_tree_nets $block $::clock_ports] {
       foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
         sta::redirect_string_begin
         report_slews -scenes $corner -digits 1 $pin
@@ -157,24 +72,17 @@ proc report_corners {stage} {
   }
 }
 
-# Take the SRAM and bank clock pins off the tree, so that it is built for the registers
+# Take the SRAM clock pins off the tree, so that it is built for the registers
 set sram_clock_pins {}
-set bank_clock_pins {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[string match fakeram* [$master getName]]} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clock_pins $iterm [[$iterm getNet] getName]
-  } else {
-    set iterm [$inst findITerm core_clk]
-    lappend bank_clock_pins $iterm [[$iterm getNet] getName]
-  }
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins $iterm [[$iterm getNet] getName]
   $iterm disconnect
 }
-puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM and [expr {[llength $bank_clock_pins] / 2}] bank clock pins taken off the tree"
+puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off the tree"
 
 # Build the tree from LVT buffers
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -274,7 +182,7 @@ foreach {iterm root} $sram_clock_pins {
   # Take the latest tap within reach that still arrives well ahead of the
   # target, and the nearest early tap if none is within reach
   set taps {}
-  foreach net [clock_tree_nets $block $root 0] {
+  foreach net [clock_tree_nets $block [list $root] 0] {
     foreach tap [$net getITerms] {
       if {![$tap isInputSignal] || ![regexp {^(BUF|ICG)} [[[$tap getInst] getMaster] getName]]} {
         continue
@@ -319,10 +227,7 @@ foreach {iterm root} $sram_clock_pins {
     of [format %.1f [expr {$target + $sram_lead}]] ps (read registers from [format %.1f $capture] ps)"
 }
 
-# Hang the bank clock pins early by the banks' own insertion delay
-if {[llength $bank_clock_pins]} {
-  source flow/cts_banks.tcl
-}
+# Connect the new buffers' supplies
 global_connect
 estimate_parasitics -placement
 
@@ -330,7 +235,7 @@ estimate_parasitics -placement
 set clock_slew_limit 110
 set_max_transition $clock_slew_limit -clock_path [all_clocks]
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set resized [repair_clock_slew $block [expr {$clock_slew_limit - 5}]]
+  set resized [repair_clock_slew $block $clock_ports [expr {$clock_slew_limit - 5}]]
   puts "cts: clock slew pass $pass resized $resized drivers"
   if {$resized == 0} {
     break

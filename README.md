@@ -73,7 +73,7 @@ Open:
 - The readback stage and the top's new clock distribution change the plan, and their review, in which concrete cases are worked through the changed specification, has not been done. The bench passes on the readback stage but does not check the new `reg_ack` latency of a bank read.
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
-- The clock-net walk and the driver search are shared procedures in `flow/clock_nets.tcl`, used by routing, the top's tree, the top's post-route repair and scan. The bank's tree script (`flow/cts.tcl`) still has its own walk, and the stage scripts repeat the lines that read the kit.
+- The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
 - The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. Its trial P2 on bank E6 (record Bank ECO of the production revision) met hold at every corner with 10 ps (+8.9 ps at FF), moved 0.12% of the cells and added 6.1% of hold-buffer area, and its sign-off run gave SIGNOFF FAIL on setup (-6.2 ps, E6's own miss), 2 pins over 110 ps and the outline goal of E6's floorplan. It has not run on E7 or on the top, and the release is not made.
 
 ## Tools
