@@ -136,12 +136,51 @@ netlist as with 4 (d1dbe4dea108). Its stage hash differs, because the command ca
 another count runs synthesis again and gets the same netlist. The fixed placement at 4 threads wrote the same database
 as at 6 (7fbaf717e095), and the fixed tree at 4 threads the same as at 6 (6ab8da86a609).
 
+The shared clock-net procedures
+-------------------------------
+
+The bank's tree script now takes the clock ports, the clock-net walk and the clock slew repair from
+``flow/clock_nets.tcl``, which routing and the top's scripts already used, and drops its own copies. To show that the
+tree stays the same, the stage ran twice at the build's 8 threads on R10's placed database, once with the script of
+commit 0e65acf and once with the new one, each with the stage's environment and command (``LEVEL=tsn_bank
+TOP_LAYER=M6 BANK_VIEWS=``, ``openroad -no_init -threads 8 -exit flow/cts.tcl``):
+
+==============  ==============  =========  =========  ======================================
+Run             4_cts.odb       Time       Peak       ``cts:`` lines against the other run
+==============  ==============  =========  =========  ======================================
+Q10, old copy   fb76e2b2109c    3.4 min    1.5 GB     equal but for the first
+Q11, shared     fb76e2b2109c    3.4 min    1.5 GB     equal but for the first
+==============  ==============  =========  =========  ======================================
+
+``cmp`` finds the two databases equal byte for byte, and both are equal to R10's tree database. The only line that
+differs is the count of pins taken off the tree, because the bank-pin branch went with the unused top-level file that
+it sourced::
+
+    < cts: 5 SRAM and 0 bank clock pins taken off the tree
+    > cts: 5 SRAM clock pins taken off the tree
+
+Both logs then read the same figures, among them::
+
+    cts: clock slew pass 1 resized 0 drivers
+    cts: final: slow setup wns -0.7 tns -0.7, hold wns -1.2 tns -1.2 ps
+    cts: final: fast setup wns 188.8 tns 0.0, hold wns -3.4 tns -3.4 ps
+    cts: insertion delay slow 302.3 ps
+    cts: clock pin slew slow 86.3 ps at clkbuf_0_u_table_loop.compare_clk_clone1/A
+
+The shared slew repair differs from the old copy in ways that this bank does not reach. It leaves a driver that is
+fixed in place at its size, and its clock-gate sizes go on from ``ICGx5`` to the kit's ``ICGx5p33DC``,
+``ICGx6p67DC`` and ``ICGx8DC``, where the old list named ``ICGx6`` and ``ICGx8``, which the kit does not have. A
+session that walked the clock nets with the shared procedures found every driver placed and not fixed: 168 ``ICGx1``
+on the placement, and 854 ``BUFx12``, 109 ``BUFx8`` and the 168 gates on the tree. The repair resized nothing in
+either run, and its four passes could take an ``ICGx1`` no further than ``ICGx5``, where both lists agree. The bank
+has one clock, so the sorted list of clock ports is the old list.
+
 What was not checked
 --------------------
 
 - The tree and routing stages of the build run at a fixed 8 threads. The repeats above ran at 6, because the machine
-  was loaded by other runs, so the 8-thread stages were not run twice. The detailed route at 6 threads gave R8's
-  figures, which R8 had at 8.
+  was loaded by other runs. Only the bank's tree has since run twice at 8 threads (Q10 and Q11), and the routing
+  stages have not. The detailed route at 6 threads gave R8's figures, which R8 had at 8.
 - The top was not rebuilt. ``mirror_cells`` was run once on the top's placed database of b405fd8, where the fresh
   session flipped 1,217 cells and the placement stayed legal.
 - The routed ECO (``5_3_eco``) and the finish stage were not run twice.

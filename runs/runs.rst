@@ -5,58 +5,60 @@ Each row is a run that reached the named stage. Slack is at the slow corner with
 built, and hold is not judged before it. Area is standard-cell area without macros. The record of each run gives its
 diagnosis and what changed after it.
 
-=====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
-Run    Level     Stage      WNS/ps   TNS/ps     Hold    Overflow  DRC    Area/um2    Record
-=====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
-A      tsn_bank  placement  -126.2   -26,588.8  n/a     not read  n/a    not kept    Bank placement
-B      tsn_bank  placement  -12.0    -12.0      n/a     not read  n/a    not kept    Bank placement
-C      tsn_bank  placement  +2.2     0.0        n/a     not read  n/a    not kept    Bank placement
-D      tsn_bank  placement  +2.5     0.0        n/a     not read  n/a    not kept    Bank placement
-E      tsn_bank  placement  +2.5     0.0        n/a     none      n/a    6,660.3     Bank placement
-T1     tsn_top   placement  +13.4    0.0        n/a     none      n/a    5,605.1     Top placement
-T2     tsn_top   placement  -3.9     -7.3       n/a     none      n/a    5,546.4     Top placement
-T3     tsn_top   placement  +5.5     0.0        n/a     none      n/a    5,460.5     Top placement
-R1     tsn_bank  route      -12.2    -12.2      -0.9    none      0      not read    Bank clock tree and routing
-T4     tsn_top   placement  +0.6     0.0        n/a     none      n/a    5,532.3     Top placement
-R2     tsn_bank  route      -2.8     -2.8       +0.5    none      0      7,143.1     Bank clock tree and routing
-R3     tsn_top   route      -135.9   -158,826.8 -17.6   none      0      6,448.2     Top clock tree and routing
-R4     tsn_top   route      -101.7   -25,314.0  -54.6   none      0      6,429.9     Top clock tree and routing
-R5     tsn_bank  route      -12.2    -12.2      -0.9    none      0      7,145.5     Bank clock tree and routing
-E1     tsn_bank  ECO        -11.0    -47.2      +7.5    none      320    not read    Bank clock tree and routing
-E2     tsn_bank  ECO        -4.5     -4.5       +3.3    none      0      not read    Bank clock tree and routing
-R7     tsn_top   route      -142.4   -31,746.8  -35.2   none      0      6,418.0     Top clock tree and routing
-E3     tsn_bank  ECO        -4.5     -4.5       +3.3    none      0      not read    Bank clock tree and routing
-E4     tsn_top   ECO        -199.6   -62,949.2  -49.8   none      0      not read    Top clock tree and routing
-E5     tsn_bank  ECO        -8.6     -12.0      +6.2    none      0      not read    Bank clock tree and routing
-R8     tsn_bank  route      -2.8     -2.8       +0.5    none      0      not read    Bank clock tree and routing
-E6     tsn_bank  ECO        -5.8     -5.8       +6.4    none      0      7,332.0     Bank clock tree and routing
-R9     tsn_top   route      -110.0   -25,690.0  -52.2   none      0      6,429.9     Top clock tree and routing
-Q1     tsn_bank  placement  +2.5     0.0        n/a     none      n/a    6,660.3     Repeatability
-Q2     tsn_bank  placement  +2.5     0.0        n/a     none      n/a    6,660.3     Repeatability
-Q3     tsn_bank  placement  +2.5     0.0        n/a     none      n/a    6,660.3     Repeatability
-Q4     tsn_bank  tree       -3.7     -8.6       +3.6    n/a       n/a    7,108.6     Repeatability
-Q5     tsn_bank  tree       -3.7     -8.6       +3.6    n/a       n/a    7,108.6     Repeatability
-Q6     tsn_bank  grt        -28.6    -83.0      +5.0    none      n/a    7,143.1     Repeatability
-Q7     tsn_bank  grt        -28.6    -83.0      +5.0    none      n/a    7,143.1     Repeatability
-Q8     tsn_bank  route      -2.8     -2.8       +0.5    none      0      7,143.1     Repeatability
-Q9     tsn_bank  route      -2.8     -2.8       +0.5    none      0      7,143.1     Repeatability
-K1     tsn_bank  tree       -0.7     -0.7       -3.4    n/a       n/a    not read    Bank clock tree and routing
-K2     tsn_bank  tree       -19.6    -77.0      -0.5    n/a       n/a    not read    Bank clock tree and routing
-K3     tsn_bank  tree       -19.7    -104.4     -0.5    n/a       n/a    not read    Bank clock tree and routing
-K4     tsn_bank  tree       -2.3     -5.7       -2.5    n/a       n/a    not read    Bank clock tree and routing
-R10    tsn_bank  route      -0.8     -0.8       -1.4    none      0      not read    Bank clock tree and routing
-E7     tsn_bank  repair     +5.9     0.0        +10.8   none      0      7,223.8     Bank clock tree and routing
-T12    tsn_top   placement  +0.2     0.0        n/a     none      n/a    5,482.1     Top placement
-P1     tsn_bank  ECO        not read not read   n/a     none      n/a    not read    Bank ECO of the production revision
-P2     tsn_bank  ECO        -6.2     -9.5       +8.9    none      0      7,518.2     Bank ECO of the production revision
-T5     tsn_top   tree       -418.9   -45,241.7  -84.3   n/a       n/a    not read    Top clock tree and routing
-T6     tsn_top   tree       -1.4     -3.1       n/a     n/a       n/a    not read    Top clock tree and routing
-T7     tsn_top   tree       n/a      n/a        n/a     n/a       n/a    not read    Top clock tree and routing
-T8     tsn_top   tree       +0.2     0.0        +5.0    n/a       n/a    not read    Top clock tree and routing
-T9     tsn_top   tree       -429.4   -59,211.0  -83.5   n/a       n/a    not read    Top clock tree and routing
-T10    tsn_top   tree       +0.1     0.0        +5.0    n/a       n/a    not read    Top clock tree and routing
-T11    tsn_top   global     -136.1   -40,468.8  -5.6    none      n/a    not read    Top clock tree and routing
-=====  ========  =========  =======  =========  ======  ========  =====  ==========  ===================
+=====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
+Run    Level     Stage      WNS/ps    TNS/ps      Hold    Overflow  DRC    Area/um2    Record
+=====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
+A      tsn_bank  placement  -126.2    -26,588.8   n/a     not read  n/a    not kept    Bank placement
+B      tsn_bank  placement  -12.0     -12.0       n/a     not read  n/a    not kept    Bank placement
+C      tsn_bank  placement  +2.2      0.0         n/a     not read  n/a    not kept    Bank placement
+D      tsn_bank  placement  +2.5      0.0         n/a     not read  n/a    not kept    Bank placement
+E      tsn_bank  placement  +2.5      0.0         n/a     none      n/a    6,660.3     Bank placement
+T1     tsn_top   placement  +13.4     0.0         n/a     none      n/a    5,605.1     Top placement
+T2     tsn_top   placement  -3.9      -7.3        n/a     none      n/a    5,546.4     Top placement
+T3     tsn_top   placement  +5.5      0.0         n/a     none      n/a    5,460.5     Top placement
+R1     tsn_bank  route      -12.2     -12.2       -0.9    none      0      not read    Bank clock tree and routing
+T4     tsn_top   placement  +0.6      0.0         n/a     none      n/a    5,532.3     Top placement
+R2     tsn_bank  route      -2.8      -2.8        +0.5    none      0      7,143.1     Bank clock tree and routing
+R3     tsn_top   route      -135.9    -158,826.8  -17.6   none      0      6,448.2     Top clock tree and routing
+R4     tsn_top   route      -101.7    -25,314.0   -54.6   none      0      6,429.9     Top clock tree and routing
+R5     tsn_bank  route      -12.2     -12.2       -0.9    none      0      7,145.5     Bank clock tree and routing
+E1     tsn_bank  ECO        -11.0     -47.2       +7.5    none      320    not read    Bank clock tree and routing
+E2     tsn_bank  ECO        -4.5      -4.5        +3.3    none      0      not read    Bank clock tree and routing
+R7     tsn_top   route      -142.4    -31,746.8   -35.2   none      0      6,418.0     Top clock tree and routing
+E3     tsn_bank  ECO        -4.5      -4.5        +3.3    none      0      not read    Bank clock tree and routing
+E4     tsn_top   ECO        -199.6    -62,949.2   -49.8   none      0      not read    Top clock tree and routing
+E5     tsn_bank  ECO        -8.6      -12.0       +6.2    none      0      not read    Bank clock tree and routing
+R8     tsn_bank  route      -2.8      -2.8        +0.5    none      0      not read    Bank clock tree and routing
+E6     tsn_bank  ECO        -5.8      -5.8        +6.4    none      0      7,332.0     Bank clock tree and routing
+R9     tsn_top   route      -110.0    -25,690.0   -52.2   none      0      6,429.9     Top clock tree and routing
+Q1     tsn_bank  placement  +2.5      0.0         n/a     none      n/a    6,660.3     Repeatability
+Q2     tsn_bank  placement  +2.5      0.0         n/a     none      n/a    6,660.3     Repeatability
+Q3     tsn_bank  placement  +2.5      0.0         n/a     none      n/a    6,660.3     Repeatability
+Q4     tsn_bank  tree       -3.7      -8.6        +3.6    n/a       n/a    7,108.6     Repeatability
+Q5     tsn_bank  tree       -3.7      -8.6        +3.6    n/a       n/a    7,108.6     Repeatability
+Q6     tsn_bank  grt        -28.6     -83.0       +5.0    none      n/a    7,143.1     Repeatability
+Q7     tsn_bank  grt        -28.6     -83.0       +5.0    none      n/a    7,143.1     Repeatability
+Q8     tsn_bank  route      -2.8      -2.8        +0.5    none      0      7,143.1     Repeatability
+Q9     tsn_bank  route      -2.8      -2.8        +0.5    none      0      7,143.1     Repeatability
+K1     tsn_bank  tree       -0.7      -0.7        -3.4    n/a       n/a    not read    Bank clock tree and routing
+K2     tsn_bank  tree       -19.6     -77.0       -0.5    n/a       n/a    not read    Bank clock tree and routing
+K3     tsn_bank  tree       -19.7     -104.4      -0.5    n/a       n/a    not read    Bank clock tree and routing
+K4     tsn_bank  tree       -2.3      -5.7        -2.5    n/a       n/a    not read    Bank clock tree and routing
+R10    tsn_bank  route      -0.8      -0.8        -1.4    none      0      not read    Bank clock tree and routing
+E7     tsn_bank  repair     +5.9      0.0         +10.8   none      0      7,223.8     Bank clock tree and routing
+T12    tsn_top   placement  +0.2      0.0         n/a     none      n/a    5,482.1     Top placement
+P1     tsn_bank  ECO        not read  not read    n/a     none      n/a    not read    Bank ECO of the production revision
+P2     tsn_bank  ECO        -6.2      -9.5        +8.9    none      0      7,518.2     Bank ECO of the production revision
+T5     tsn_top   tree       -418.9    -45,241.7   -84.3   n/a       n/a    not read    Top clock tree and routing
+T6     tsn_top   tree       -1.4      -3.1        n/a     n/a       n/a    not read    Top clock tree and routing
+T7     tsn_top   tree       n/a       n/a         n/a     n/a       n/a    not read    Top clock tree and routing
+T8     tsn_top   tree       +0.2      0.0         +5.0    n/a       n/a    not read    Top clock tree and routing
+T9     tsn_top   tree       -429.4    -59,211.0   -83.5   n/a       n/a    not read    Top clock tree and routing
+T10    tsn_top   tree       +0.1      0.0         +5.0    n/a       n/a    not read    Top clock tree and routing
+T11    tsn_top   global     -136.1    -40,468.8   -5.6    none      n/a    not read    Top clock tree and routing
+Q10    tsn_bank  tree       -0.7      -0.7        -3.4    n/a       n/a    not read    Repeatability
+Q11    tsn_bank  tree       -0.7      -0.7        -3.4    n/a       n/a    not read    Repeatability
+=====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
 ``make`` in a fresh clone with an empty build folder; R4 sits on R2's bank, R7 on R5's. E1 and E2 are ECO trials on
@@ -78,5 +80,8 @@ T5 to T11 are trials of the top's planned clock tree on R9's placement, outside 
 tree's timing repair, T6 stopped after its setup repair and T7 in its clock-net routing, and T11 is read after the first
 global route of every net on T8's tree, before its repairs. The tree trials read slack with the clock nets on their own
 global routes and the signal nets on placement estimates, T11 on the global route of every net.
+
+Q10 and Q11 are the bank's tree stage at 8 threads on R10's placement, with the tree script before and after it took
+the shared clock-net procedures. They wrote the same database byte for byte, which is R10's tree.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.
