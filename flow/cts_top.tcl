@@ -339,7 +339,10 @@ if {$step eq "build"} {
   # or, if it runs free, a head buffer that stands in for a gate, each driving
   # a compact group of registers directly. Gates whose registers lie apart are
   # split by location, like the clones of placement.
-  set leaf_span [expr {40 * $dbu}]
+  # Groups of at most 24 registers within 30 um: behind gates of 37 registers
+  # within 40 um, the release area's register clock pins reached 94.3 ps at
+  # SS on their routes (trial T10), against 60 ps at TT in sign-off
+  set leaf_span [expr {30 * $dbu}]
   set gate_group 1
   foreach iterm $sinks {
     set inst [$iterm getInst]
@@ -347,6 +350,7 @@ if {$step eq "build"} {
       set gate_group [expr {max($gate_group, [llength [gated_registers $inst]])}]
     }
   }
+  set gate_group [expr {min($gate_group, 24)}]
   set head_buffers 0
   set gate_splits 0
   proc build_heads {net sinks} {
@@ -415,8 +419,9 @@ if {$step eq "build"} {
     lappend other_roots [$output getName]
   }
 
-  # Give the trunk twice the width and spacing
-  create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+  # Give the trunk twice the spacing. Twice the width, 0.064 um, is not one
+  # of the widths that M6's and M7's width tables allow.
+  create_ndr -name clock_trunk -spacing {M2:M7 *2}
   foreach net $trunk_nets {
     $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
   }
@@ -424,7 +429,7 @@ if {$step eq "build"} {
   # Build the tap trees down to the gates and heads, whose leaves stand already
   set tap_names [lmap net [dict values $tap_nets] {$net getName}]
   clock_tree_synthesis -clk_nets [concat $tap_names $other_roots] -buf_list $leaf_cells \
-    -root_buf [lindex $leaf_cells end] -sink_clustering_enable -sink_clustering_size 8 \
+    -root_buf [lindex $leaf_cells end] -sink_clustering_enable -sink_clustering_size 6 \
     -sink_clustering_max_diameter 30 -apply_ndr none -dont_use_dummy_load
 
   # Read the constraints again, so that port budgets follow the built tree

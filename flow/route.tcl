@@ -20,8 +20,10 @@ foreach corner {slow fast} {
   }
 }
 source flow/bank_views.tcl
-if {$step eq "global"} {
+if {$step eq "all"} {
   read_db $out_dir/4_cts.odb
+} elseif {$step eq "global"} {
+  read_db $out_dir/[expr {[info exists ::env(GLOBAL_FROM)] ? $::env(GLOBAL_FROM) : "4_cts"}].odb
 } else {
   read_db $out_dir/5_1_grt.odb
 }
@@ -90,20 +92,104 @@ proc report_stage {block stage limit} {
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
-if {$step eq "global"} {
-  # Keep the guides that the tree stage gave the clock trunk on the upper
-  # layers, where it was routed first
-  set trunk_guides [dict create]
-  foreach net [trunk_nets $block] {
+# Guides of a list of nets, by net name. With covered set, a net is left
+# out unless each of its pins lies inside one of its guides, since a cell
+# may have moved since the guides were made.
+proc net_guides {nets {covered 0}} {
+  set guides [dict create]
+  foreach net $nets {
+    set entries {}
+    set boxes {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      dict lappend trunk_guides [$net getName] [list [$guide getLayer] [$guide getViaLayer] [$box xMin] \
-        [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+      lappend entries [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+        [$box yMax] [$guide isConnectedToTerm]]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {![llength $entries]} {
+      continue
+    }
+    if {$covered} {
+      set pins [lmap iterm [$net getITerms] {lrange [$iterm getAvgXY] 1 2}]
+      foreach bterm [$net getBTerms] {
+        lappend pins [lrange [$bterm getFirstPinLocation] 1 2]
+      }
+      set inside 1
+      foreach pin $pins {
+        lassign $pin x y
+        set found 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set found 1
+            break
+          }
+        }
+        if {!$found} {
+          set inside 0
+          break
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+    }
+    dict set guides [$net getName] $entries
+  }
+  return $guides
+}
+
+# Give nets their kept guides back
+proc restore_guides {block guides} {
+  dict for {name entries} $guides {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach entry $entries {
+      lassign $entry layer via_layer x0 y0 x1 y1 term
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      $guide setIsConnectedToTerm $term
     }
   }
+}
 
-  # Route globally, which stops on any overflow
-  global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
+# Keep the guides that the tree stage gave the clock trunk on the upper
+# layers, where it was routed first, and, where the level's tree routes
+# every clock net (KEEP_CLOCK_ROUTES), those of every clock net whose
+# pins they still reach
+proc kept_clock_guides {block} {
+  set guides [net_guides [trunk_nets $block]]
+  if {[info exists ::env(KEEP_CLOCK_ROUTES)] && $::env(KEEP_CLOCK_ROUTES)} {
+    set guides [dict merge [net_guides [clock_tree_nets $block $::clock_ports] 1] $guides]
+  }
+  return $guides
+}
+
+# Route every net once, then give the clock nets the routes of the tree
+# stage again. The global router detours clock nets among the signal nets
+# (trial T11); the next session reads these routes from the database.
+if {$step eq "all"} {
+  set clock_guides [kept_clock_guides $block]
+  global_route -congestion_report_file $report_dir/5_0_grt_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_stage $block "grt: every net routed" $clock_slew_limit
+  restore_guides $block $clock_guides
+  puts "grt: [dict size $clock_guides] clock nets keep the guides of the tree stage"
+  write_db $out_dir/5_0_grt.odb
+  exit
+}
+
+if {$step eq "global"} {
+  set trunk_guides [kept_clock_guides $block]
+
+  # Route globally, which stops on any overflow, unless the routes come
+  # from the database
+  if {[info exists ::env(GLOBAL_FROM)]} {
+    if {![grt::have_routes]} {
+      error "grt: no routes in $::env(GLOBAL_FROM).odb"
+    }
+  } else {
+    global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
+  }
   estimate_parasitics -global_routing
   report_stage $block "grt: routed" $clock_slew_limit
 
@@ -138,17 +224,9 @@ if {$step eq "global"} {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout input_pins} -digits 1 > $report_dir/5_1_grt_hold.txt
 
-  # Give the trunk its guides back for detailed routing
-  dict for {name guides} $trunk_guides {
-    set net [$block findNet $name]
-    $net clearGuides
-    foreach entry $guides {
-      lassign $entry layer via_layer x0 y0 x1 y1 term
-      set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x0 $y0 $x1 $y1] 0]
-      $guide setIsConnectedToTerm $term
-    }
-  }
-  puts "grt: [dict size $trunk_guides] trunk nets keep the guides of the tree stage"
+  # Give the clock nets their guides back for detailed routing
+  restore_guides $block $trunk_guides
+  puts "grt: [dict size $trunk_guides] clock nets keep the guides of the tree stage"
   write_db $out_dir/5_1_grt.odb
   exit
 }

@@ -37,12 +37,12 @@ define tree_stage
 endef
 
 # Global and detailed routing of one level: level, its folder, its
-# environment, extra inputs of every stage, and its own global-route script,
-# if any
+# environment, extra inputs of every stage, its own global-route script,
+# if any, and the stage that the global route starts from, if not the tree
 define route_stages
 	$(STAGE) -s $(2)/5_1_grt.hash -o $(2)/5_1_grt.odb -l $(2)/5_1_grt.log \
-	  -i $(2)/4_cts.odb flow/route.tcl $(5) constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
-	  env $(3) ROUTE_STEP=global $(BACKEND_OPENROAD) $(or $(5),flow/route.tcl)
+	  -i $(2)/$(or $(6),4_cts).odb flow/route.tcl $(5) constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
+	  env $(3) ROUTE_STEP=global $(if $(6),GLOBAL_FROM=$(6)) $(BACKEND_OPENROAD) $(or $(5),flow/route.tcl)
 	@grep '^grt: ' $(2)/5_1_grt.log
 	$(STAGE) -s $(2)/5_route.hash -o $(2)/5_route.odb -l $(2)/5_route.log \
 	  -i $(2)/5_1_grt.odb flow/route.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) -- \
@@ -102,11 +102,19 @@ views-bank-routed: gds-bank
 # The top's, on the routed bank's views. Its tree takes two sessions, one
 # that builds it and one that routes its clock nets again, judges them and
 # repairs timing (flow/cts_top.tcl).
+# Its global route first routes every net once and gives the clock nets
+# the tree stage's routes again (5_0_grt), and its repairs then time the
+# clock nets on those.
 TOP_TREE = flow/cts_top.tcl flow/scan.tcl flow/clone_gates.tcl flow/mirror.tcl
+TOP_ROUTE_BACKEND = $(TOP_BACKEND) KEEP_CLOCK_ROUTES=1
 route-top: place-top views-bank-route
 	$(call tree_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),$(TOP_TREE),3_place,4_1_cts,build)
 	$(call tree_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),$(TOP_TREE),4_1_cts,4_cts,repair)
-	$(call route_stages,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/route_top.tcl)
+	$(STAGE) -s $(TOP)/5_0_grt.hash -o $(TOP)/5_0_grt.odb -l $(TOP)/5_0_grt.log \
+	  -i $(TOP)/4_cts.odb flow/route.tcl flow/route_top.tcl constraints/tsn_top.sdc $(BACKEND_COMMON) $(TOP_BANK_VIEWS) -- \
+	  env $(TOP_ROUTE_BACKEND) ROUTE_STEP=all $(BACKEND_OPENROAD) flow/route_top.tcl
+	@grep '^grt: ' $(TOP)/5_0_grt.log
+	$(call route_stages,tsn_top,$(TOP),$(TOP_ROUTE_BACKEND),$(TOP_BANK_VIEWS),flow/route_top.tcl,5_0_grt)
 
 repair-top: route-top
 	$(call repair_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/repair_top.tcl,$(REPAIR_HOLD_MARGIN))
