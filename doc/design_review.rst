@@ -183,3 +183,23 @@ Faults found in later work are added here with the same columns.
      - Minor
      - Kept. The spacing costs at most two cycles after an inserted operation. A proof of the input stage and the dispatcher against the mutant (``make dispatcher-proof``) finds the two equal in every cycle without slot commands or framing errors, and with either allowed, bounded model checking finds only a start one or two cycles earlier.
      - Mutant runs of the top's sign-off, which list the survivor, and ``make dispatcher-proof``.
+   * - F-9
+     - The bench never freed a range held in row entry 3 whose run starts inside a group of 16 beats while another slot owned a beat below it in that group, and never trimmed a range of entry 3 at beat 0 or 255 without freeing a beat. Three mutants of the allocator's release mask survived every run: one freed beat 10 with a run that starts at beats 11 to 15, one freed beat 109 with a run that starts at beat 110 or 111, and one freed beats 0 to 15 for the empty run of such a trim.
+     - Minor
+     - No change to the design. The stall run now fills the buffer around a one-beat range of each row entry at beats 12 and 110 and frees it, and trims a range of entry 3 at beat 0 at its head and at beat 255 at its tail without freeing a beat. Two one-beat stores then probe the free beats, and exactly one of them must drop for space.
+     - Bench run test=stall, which fails on each of the three mutants with a store where the model drops for space.
+   * - F-10
+     - No run released a chain from the range in row entry 3 to the range in entry 0 where the first ends at a multiple of 2^30, so a mutant of the overlap unit that drops the carry out of bit 29 in that entry pair's adjacency test survived every run.
+     - Minor
+     - No change to the design. The reorder runs now release a chain from every row entry to every other, once where the first range ends at 2^32, which carries through every upper bit, and once at 0x55555400.
+     - Bench runs test=reorder, which fail on the mutant because the chain stops after entry 3.
+   * - F-11
+     - No run read a slot's context right after the ``reg_ack`` of a slot command while the bank could not yet decide the command. Without back-pressure the command has written the row long before the read arrives, so a mutant of ``rb_cmd_done`` that stands high except for its pulse, and thus acknowledges every command at once, survived every run.
+     - Minor
+     - No change to the design. The command run now holds ``rel_ready`` low until the segment bus stops, opens or closes a slot of that bank, and reads the slot's context right after ``reg_ack``. The read must return the row after the command.
+     - Bench run test=command, which fails on the mutant with the row as it was before the command.
+   * - F-12
+     - The merge registers of the release scheduler have no reset and are loaded by every step that the scheduler starts, and their clock gate is also held open in reset. A control mutant that keeps the gate closed in reset only leaves them stale until the first step after the reset. Until then every reader is masked by the merge stage's valid bit or the write-back's, which the reset clears, except the payload macros' write address and data pins while no half is written. The mutant survives every testbench run.
+     - Minor
+     - Kept. A proof of the scheduler and the byte aligner against the mutant (``make merge-gate-proof``) finds everything that leaves the two for the rest of the bank equal in every cycle, from a start of zeros with the reset free in every cycle, where the write address and data count only while their half is written. Each clock gate is taken as the enable of its registers. With the idle pins counted too, bounded model checking finds a difference in the third cycle, and the same proof fails on a gate that never opens outside reset.
+     - Mutant runs of the bank's sign-off, which list the survivor, and ``make merge-gate-proof``.
