@@ -28,18 +28,11 @@ if [ "$changed" -ne 4 ]; then
   exit 1
 fi
 
-# Run one task in its own folder. sby takes the paths under [files] from the current folder.
-# A bmc task without a difference would search for hours, so every task has a time limit.
-run_task() {
-  local task=$1 seconds=$2
-  (
-    cd "$here"
-    MUTANT_DIR=$work_dir timeout "$seconds" sby -f -d "$work_dir/$task" dispatcher_spacing.sby "$task" \
-      > "$work_dir/$task.log" 2>&1
-    echo $? > "$work_dir/$task.rc"
-  )
-  echo "dispatcher-proof: $task finished, $(grep -o 'DONE.*' "$work_dir/$task.log" || echo "stopped after $seconds s")"
-}
+# Run and judge tasks
+check_name=dispatcher-proof
+sby_file=dispatcher_spacing.sby
+failed=0
+source "$here/../tasks.sh"
 
 # Start the proof, which takes about 25 minutes, and run the others beside it one by one
 start=$(date +%s)
@@ -54,26 +47,6 @@ wait "$proof"
 echo "dispatcher-proof: all tasks finished after $(( $(date +%s) - start )) s"
 
 # Judge each task against what it must show
-failed=0
-judge() {
-  local task=$1 expected=$2 evidence=$3
-  local task_dir=$work_dir/$task
-  local status seconds note
-  status=$(cut -d' ' -f1 "$task_dir/status" 2>/dev/null || echo MISSING)
-  if [ "$(cat "$work_dir/$task.rc" 2>/dev/null)" = 124 ]; then
-    status=TIMEOUT
-  fi
-  seconds=$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\)).*/\1/p' "$task_dir/logfile.txt" 2>/dev/null | tail -n 1)
-  note=$(grep -o -E "$evidence" "$task_dir/logfile.txt" 2>/dev/null | head -n 1 \
-    | sed -e 's/^failed assertion .* step /difference at step /' -e 's/^reached cover statement .* step /reached at step /')
-  if [ "$status" = "$expected" ] && [ -n "$note" ]; then
-    printf 'dispatcher-proof: %-9s %-7s expected %-5s ok    %5s s  %s\n' "$task" "$status" "$expected" "${seconds:-?}" "$note"
-  else
-    printf 'dispatcher-proof: %-9s %-7s expected %-5s WRONG %5s s  see %s\n' "$task" "$status" "$expected" "${seconds:-?}" "$work_dir/$task.log"
-    failed=1
-  fi
-}
-
 judge plain PASS 'Property proved'
 judge commands FAIL 'failed assertion .* at miter\.sv:[0-9.-]* step [0-9]+'
 judge framing FAIL 'failed assertion .* at miter\.sv:[0-9.-]* step [0-9]+'

@@ -52,17 +52,11 @@ for task in proof pins reach; do
   fi
 done
 
-# Run one task in its own folder
-run_task() {
-  local task=$1 seconds=$2
-  (
-    cd "$here"
-    WORK_DIR=$work_dir timeout "$seconds" sby -f -d "$work_dir/$task" merge_gate.sby "$task" \
-      > "$work_dir/$task.log" 2>&1
-    echo $? > "$work_dir/$task.rc"
-  )
-  echo "merge-gate-proof: $task finished, $(grep -o 'DONE.*' "$work_dir/$task.log" || echo "stopped after $seconds s")"
-}
+# Run and judge tasks
+check_name=merge-gate-proof
+sby_file=merge_gate.sby
+failed=0
+source "$here/../tasks.sh"
 
 # Start the proof, which takes about 15 minutes, and run the two tasks that must fail beside it
 start=$(date +%s)
@@ -77,26 +71,6 @@ wait "$proof"
 echo "merge-gate-proof: all tasks finished after $(( $(date +%s) - start )) s"
 
 # Judge each task against what it must show
-failed=0
-judge() {
-  local task=$1 expected=$2 evidence=$3
-  local task_dir=$work_dir/$task
-  local status seconds note
-  status=$(cut -d' ' -f1 "$task_dir/status" 2>/dev/null || echo MISSING)
-  if [ "$(cat "$work_dir/$task.rc" 2>/dev/null)" = 124 ]; then
-    status=TIMEOUT
-  fi
-  seconds=$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\)).*/\1/p' "$task_dir/logfile.txt" 2>/dev/null | tail -n 1)
-  note=$(grep -o -E "$evidence" "$task_dir/logfile.txt" 2>/dev/null | head -n 1 \
-    | sed -e 's/^failed assertion .* step /difference at step /')
-  if [ "$status" = "$expected" ] && [ -n "$note" ]; then
-    printf 'merge-gate-proof: %-6s %-7s expected %-5s ok    %5s s  %s\n' "$task" "$status" "$expected" "${seconds:-?}" "$note"
-  else
-    printf 'merge-gate-proof: %-6s %-7s expected %-5s WRONG %5s s  see %s\n' "$task" "$status" "$expected" "${seconds:-?}" "$work_dir/$task.log"
-    failed=1
-  fi
-}
-
 judge proof PASS 'Property proved'
 judge pins FAIL 'failed assertion .* at .*miter\.sv:[0-9.-]* step [0-9]+'
 judge reach FAIL 'failed assertion .* at .*miter\.sv:[0-9.-]* step [0-9]+'
