@@ -97,6 +97,8 @@ module tsn_tb;
     count = errors;
     foreach (checkers[b])
       count += checkers[b].errors;
+    if (ack_checker != null)
+      count += ack_checker.errors;
     return count;
   endfunction
 
@@ -179,6 +181,7 @@ module tsn_tb;
   int          current_beat = 0;
   int          gap_left = 0;
   longint      first_beats = 0;
+  longint      bank_first_beats[BANKS];
 
   // Handshake cycles of first beats, kept for the protocol-model cases
   longint      accept_cycles[$];
@@ -223,6 +226,7 @@ module tsn_tb;
     if (policy_window && host / 16 == policy_word)
       new_bits = policy_written[2 * (host % 16) +: 2];
     segments_accepted++;
+    bank_first_beats[bank]++;
     last_accept_cycle = cycle;
     if (keep_logs) begin
       accept_cycles.push_back(cycle);
@@ -379,6 +383,7 @@ module tsn_tb;
   realtime core_reset_rise = 0.0;
   bit      core_reset_fell = 1'b0;
   bit      reg_reset_fell = 1'b0;
+  realtime reg_reset_rise = 0.0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -411,6 +416,9 @@ module tsn_tb;
     reg_reset_fell = 1'b1;
     access_hit_by_reset = 1'b1;
   end
+
+  always @(posedge reg_rst_n)
+    reg_reset_rise = $realtime;
 
   // A core reset clears the tables, counters and registers of the core
   function automatic void core_state_lost();
@@ -610,6 +618,78 @@ module tsn_tb;
     prev_ack = reg_ack;
     prev_read = access_read;
     prev_rdata = reg_rdata;
+  end
+
+  // Register acknowledge latency
+  tsn_ack_checker ack_checker;
+  bit             ack_open = 1'b0;
+  bit             ack_judged = 1'b0;
+  bit             ack_quiet = 1'b0;
+  ack_kind_t      ack_kind = ACK_REGISTER;
+  bit [11:0]      ack_addr = '0;
+  int             ack_bank = 0;
+  longint         ack_beats = 0;
+  realtime        ack_first_edge = 0.0;
+  realtime        ack_core_edges[$];
+
+  // Both halves out of reset and the sweep done, so that the documents' edges apply
+  function automatic bit port_settled();
+    return reg_rst_n && core_rst_n && $realtime - reg_reset_rise > 8 * REG_PERIOD &&
+           edges_since_release > SWEEP_CYCLES + 8;
+  endfunction
+
+  // Nothing in flight that the access may wait for: no segment for its bank, or for any bank
+  // when it uses the policy table
+  function automatic bit ack_nothing_pending();
+    if (ack_kind == ACK_CONTEXT)
+      return checkers[ack_bank].quiet() && bank_first_beats[ack_bank] == ack_beats;
+    return all_quiet() && first_beats == ack_beats;
+  endfunction
+
+  // Start at the first reg_clk edge that samples reg_req high
+  always @(posedge reg_clk) begin
+    if (ack_open && (!reg_req || !reg_rst_n)) begin
+      ack_open = 1'b0;
+      ack_checker.skipped++;
+    end
+    if (!ack_open && reg_req && !reg_ack && reg_rst_n && ack_checker != null) begin
+      ack_open = 1'b1;
+      ack_first_edge = $realtime;
+      ack_core_edges.delete();
+      ack_kind = tsn_ack_checker::kind_of(reg_write, reg_addr, reg_wdata);
+      ack_addr = reg_addr;
+      ack_bank = int'(reg_addr[10:9]);
+      ack_beats = ack_kind == ACK_CONTEXT ? bank_first_beats[ack_bank] : first_beats;
+      ack_judged = port_settled();
+      ack_quiet = ack_nothing_pending();
+    end
+  end
+
+  // Record core_clk edges after the request toward the core rose at reg_clk edge 2
+  always @(posedge core_clk)
+    if (ack_open && $realtime > ack_first_edge + REG_PERIOD + 0.0005)
+      ack_core_edges.push_back($realtime);
+
+  always @(negedge core_rst_n)
+    ack_judged = 1'b0;
+
+  always @(negedge reg_rst_n)
+    ack_judged = 1'b0;
+
+  // Judge at the rise of reg_ack
+  always @(posedge reg_ack) begin
+    if (ack_open) begin
+      int measured;
+      ack_open = 1'b0;
+      measured = 1 + int'(($realtime - ack_first_edge) / REG_PERIOD);
+      if (ack_judged && port_settled())
+        ack_checker.judge(ack_kind, ack_addr, measured,
+                          ack_checker.derived_edge(ack_first_edge, ack_core_edges,
+                                                   tsn_ack_checker::core_edge(ack_kind)),
+                          ack_quiet && ack_nothing_pending());
+      else
+        ack_checker.skipped++;
+    end
   end
 
   // Resets
@@ -845,6 +925,7 @@ module tsn_tb;
              flag_counts[FLAG_DROP_SPACE], flag_counts[FLAG_FRAMING], flag_counts[FLAG_EMPTY]);
     $display("possible orders followed at most: %0d %0d %0d %0d", checkers[0].most_candidates,
              checkers[1].most_candidates, checkers[2].most_candidates, checkers[3].most_candidates);
+    ack_checker.report();
     finish_now();
   endtask
 
@@ -2650,6 +2731,9 @@ module tsn_tb;
     void'($urandom(seed));
     foreach (checkers[b])
       checkers[b] = new(b);
+    foreach (bank_first_beats[b])
+      bank_first_beats[b] = 0;
+    ack_checker = new(REG_PERIOD);
     foreach (policy_table[w])
       policy_table[w] = 32'hAAAA_AAAA;
     foreach (flag_counts[f])

@@ -357,4 +357,165 @@ package tsn_tb_pkg;
     endfunction
   endclass
 
+  // Register access kinds, by the acknowledge of the specification, section Register access
+  typedef enum int {
+    ACK_REGISTER,
+    ACK_POLICY_READ,
+    ACK_POLICY_WRITE,
+    ACK_BANK,
+    ACK_CONTEXT,
+    ACK_COMMAND
+  } ack_kind_t;
+
+  localparam int ACK_KINDS = 6;
+  localparam int ACK_EDGES = 12;
+
+  // Acknowledge edges of the register port
+  class tsn_ack_checker;
+    real reg_period;
+    int  errors;
+    int  judged;
+    int  exact;
+    int  skipped;
+    int  counts[ACK_KINDS][ACK_EDGES];
+
+    function new(real reg_period);
+      this.reg_period = reg_period;
+      errors = 0;
+      judged = 0;
+      exact = 0;
+      skipped = 0;
+      foreach (counts[k, e])
+        counts[k][e] = 0;
+    endfunction
+
+    static function ack_kind_t kind_of(bit write, bit [11:0] addr, bit [31:0] wdata);
+      if (addr < REG_STATUS)
+        return write ? ACK_POLICY_WRITE : ACK_POLICY_READ;
+      if (write)
+        return addr == REG_CMD && (wdata[17:16] == CMD_OPEN || wdata[17:16] == CMD_CLOSE) ? ACK_COMMAND : ACK_REGISTER;
+      if (addr >= REG_CONTEXT_BASE)
+        return ACK_CONTEXT;
+      if (addr >= REG_BANK_BASE && addr < REG_BANK_BASE + 12'h020)
+        return ACK_BANK;
+      return ACK_REGISTER;
+    endfunction
+
+    static function string name_of(ack_kind_t kind);
+      case (kind)
+        ACK_POLICY_READ: return "POLICY read";
+        ACK_POLICY_WRITE: return "POLICY write";
+        ACK_BANK: return "BANK read";
+        ACK_CONTEXT: return "CONTEXT read";
+        ACK_COMMAND: return "slot command";
+        default: return "register";
+      endcase
+    endfunction
+
+    // The core acknowledges at this edge after the start of the access, exactly for the kinds
+    // that the specification gives an edge. A POLICY write waits for a free cycle of the table.
+    // A slot command enters the pipeline at the dispatcher's stage (edge 1) and writes its row
+    // at edge 6 (specification, sections Slot commands and Cycles and latency). Its acknowledge
+    // therefore comes no earlier than core edge 6.
+    static function int core_edge(ack_kind_t kind);
+      case (kind)
+        ACK_POLICY_READ: return 2;
+        ACK_BANK: return 5;
+        ACK_CONTEXT: return 6;
+        ACK_COMMAND: return 6;
+        default: return 0;
+      endcase
+    endfunction
+
+    static function bit core_exact(ack_kind_t kind);
+      return kind != ACK_POLICY_WRITE && kind != ACK_COMMAND;
+    endfunction
+
+    // Kinds that may wait for segments in flight, and are then held to their earliest edge
+    static function bit may_wait(ack_kind_t kind);
+      return kind != ACK_REGISTER && kind != ACK_BANK;
+    endfunction
+
+    // reg_ack edges of the interface page, section Register port. A last edge of 0 means none.
+    static function int first_edge(ack_kind_t kind);
+      return 5;
+    endfunction
+
+    static function int last_edge(ack_kind_t kind);
+      case (kind)
+        ACK_CONTEXT: return 6;
+        ACK_POLICY_WRITE: return 0;
+        ACK_COMMAND: return 0;
+        default: return 5;
+      endcase
+    endfunction
+
+    // The specification's rule. The request toward the core rises at reg_clk edge 2, the access
+    // starts at the third core_clk edge after it, and reg_ack rises at the third reg_clk edge
+    // after the core's acknowledge. An edge at the same instant as a change samples the old
+    // value. Gives 0 when the core edge has not come yet.
+    function int derived_edge(realtime first_reg_edge, realtime core_edges[$], int edge_in_core);
+      realtime acknowledged;
+      if (core_edges.size() <= 2 + edge_in_core)
+        return 0;
+      acknowledged = core_edges[2 + edge_in_core];
+      for (int n = 1; n < 1000; n++)
+        if (first_reg_edge + real'(n - 1) * reg_period > acknowledged + 0.0005)
+          return n + 2;
+      return 0;
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= 20)
+        $display("ERROR %0.1f ns reg_ack: %s", $realtime, text);
+    endfunction
+
+    // Judge one acknowledged access. Quiet means that nothing was in flight that it may wait for.
+    function void judge(ack_kind_t kind, bit [11:0] addr, int measured, int derived, bit quiet);
+      int    last;
+      string what;
+      judged++;
+      counts[kind][measured < ACK_EDGES ? measured : ACK_EDGES - 1]++;
+      what = $sformatf("%s at %03h", name_of(kind), addr);
+      last = quiet || !may_wait(kind) ? last_edge(kind) : 0;
+
+      // Interface page
+      if (measured < first_edge(kind) && last == 0)
+        fail($sformatf("%s rose at edge %0d, the interface page states edge %0d at the earliest", what, measured,
+                       first_edge(kind)));
+      else if (measured < first_edge(kind) || last > 0 && measured > last)
+        fail($sformatf("%s rose at edge %0d, the interface page states edges %0d to %0d", what, measured,
+                       first_edge(kind), last));
+
+      // Specification
+      if (derived == 0)
+        fail($sformatf("%s rose at edge %0d, before the core reached its edge %0d", what, measured, core_edge(kind)));
+      else if (core_exact(kind) && (quiet || !may_wait(kind))) begin
+        exact++;
+        if (measured != derived)
+          fail($sformatf("%s rose at edge %0d, the specification's core edge %0d gives edge %0d", what, measured,
+                         core_edge(kind), derived));
+      end else if (measured < derived)
+        fail($sformatf("%s rose at edge %0d, the specification's core edge %0d gives edge %0d at the earliest", what,
+                       measured, core_edge(kind), derived));
+    endfunction
+
+    function void report();
+      for (int k = 0; k < ACK_KINDS; k++) begin
+        string line;
+        line = "";
+        for (int e = 0; e < ACK_EDGES - 1; e++)
+          if (counts[k][e] > 0)
+            line = {line, $sformatf(" %0d at edge %0d", counts[k][e], e)};
+        if (counts[k][ACK_EDGES - 1] > 0)
+          line = {line, $sformatf(" %0d at edge %0d or later", counts[k][ACK_EDGES - 1], ACK_EDGES - 1)};
+        if (line != "")
+          $display("reg_ack latency, %s:%s", name_of(ack_kind_t'(k)), line);
+      end
+      $display("reg_ack latency: %0d accesses judged, %0d to an exact edge, %0d near a reset not judged, %0d errors",
+               judged, exact, skipped, errors);
+    endfunction
+  endclass
+
 endpackage
