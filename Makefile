@@ -12,5 +12,6 @@ help:
 	@echo "make gds-bank, make gds-top   one level to GDS"
 	@echo "make handoff   the hand-off views of both levels"
 	@echo "make dispatcher-proof   the proof behind the surviving dispatcher mutant"
+	@echo "make merge-gate-proof   the proof behind the surviving merge gate mutant of the bank"
 
 -include mk/*.mk

@@ -55,13 +55,13 @@ The RTL is frozen at commit b1c7f9c, in which each bank got a reset stage of its
 Closed:
 - Specification, interface, integration notes (with the bump plan and the bank's published insertion delay) and the design review table (doc/).
 - The Murphi message and pipeline models pass, and each of their nine broken variants fails (`make model`).
-- RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL and on the synthesized and final netlists from three random starts and from all ones. The runs also pass on the RTL with the readback stage.
+- RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL and on the synthesized and final netlists from three random starts and from all ones. The runs also pass on the RTL with the readback stage. The bench also checks at which `reg_clk` edge `reg_ack` rises for each kind of access, against the interface page, section Register port, and the rule of the specification, section Register access. All twelve runs pass that check on the RTL, and seven of them fail it on a copy of the RTL whose readback stage is bypassed. It has not yet run on the netlists.
 - Both levels from synthesis to GDS with the project's own stage scripts: scan stitching by location, floorplan, power grid to M9, placement, clock-gate cloning, clock trees with the SRAMs hung early and the bank pins hung early by the bank's insertion delay, global and detailed routing, the bank's post-route repair, fill and stream.
 - The bank on its outline for 53%: 52.6% routed (`make targets`), a die of 26,690 um² within the specification's 25,900 to 27,500 um². Its tree is shorter and tighter (run R10): the published insertion delay fell from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF, and the register arrivals spread over 49 ps at SS instead of 74.
 - The bank's sign-off run on E7 gives SIGNOFF PASS: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, and every other check. Its own checks on E7 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS) and the routed targets.
 - The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree, global and detailed route write the same database twice, and SPEF and GDS are written without the time of writing (record Repeatability). Those pairs ran at 6 threads; the tree and routing stages at the build's fixed 8 threads, and the top, have not been run twice.
 - Hand-off views of both levels from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the bank's insertion delays and the top's pin order. They were last written from the build of runs E6 and R9.
-- The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, and the dispatcher spacing proof.
+- The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof and the merge gate proof.
 
 Open:
 - The top has not been built on the new bank. Its last routed run, R9 (bank R8, before the readback stage and the taller bank), misses setup by 110.0 ps (908 endpoints), hold at every corner, the slew limit, sign-off's clock checks and the clock-tree slew limit (pending list). The cause is its clock tree on the routed wires: on R7 the routed clock nets carried 1.3 to 1.8 times the wire capacitance that the tree was built on, and on R9 the tree's slowest pin went from 141.1 ps on estimates to 185.2 ps routed, with the registers' arrivals spread over 143.2 ps at SS; R9's worst path loses 138.5 ps to that spread (record Top clock tree and routing). The top's tree stage (`flow/cts_top.tcl`) is now a clock distribution planned from the floorplan: a binary trunk of `BUFx16f` cells along the spine, routed on M6 and M7 with twice the width and spacing, a twin branch to the bank clock pins, gates and head buffers at the leaves, balancing and a delay line that holds the registers back by the bank's published insertion delay, all judged on the routed clock nets, and scan chains stitched again by leaf (specification, section Clock trees). Trials T5 to T11 ran it on R9's placement outside the build (record Top clock tree and routing). On its own clock routes (T10) the registers spread over 42.1 ps at SS and 43.2 ps at FF, the port registers lie within 15.7 ps of their mean, the bank pins lead by the bank's delay to within 6.7 ps at FF, and setup (+0.1 ps) and hold (+5.0 ps at FF) are met after the tree's repair, with the signal nets on placement estimates. Open are a few clock nets in the release area (115.2 ps at a gate's clock input and 94.3 ps at a register's clock pin, at SS), the bank pins' lead at SS (27 to 30 ps more than the bank's delay), and the global route of every net, which detours the clock nets again (95.9 ps of spread at SS on T8's tree). The tree has not run on the new bank, nor through detailed routing or sign-off. The trunk's rule of twice the width (0.064 um) is not in M6's and M7's width tables, and the detailed router has not yet seen it or the trunk's kept guides. The trials ran the script outside `make`; `make route-top` itself has not run.
@@ -69,8 +69,8 @@ Open:
 - The top's post-route repair (run E4) split the slowest clock nets and repaired setup to -1.4 ps on R7's extraction, but after routing every signal net again it read -199.6 ps of setup, so the build finishes the top from its detailed route.
 - IR drop at the top: sign-off reads 5.83% VDD inside u_bank3 and 6.09% VSS inside u_bank1, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop`, which feeds each bank where the top's M7 straps land, stands in and passes (on R9 and E6: 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank). It has not been read on the new grid of the taller bank.
 - Flat timing of both levels' final netlists (top R9 on bank E6) reads setup -110.0 ps at SS, hold -52.2 ps at SS and -42.8 ps at FF, the bank ports at FF with 10 ps of hold uncertainty down to -29.8 ps (u_bank1), and shift-mode hold -18.0 ps at FF from bank 1's reset stage. The boundary check puts the bank clock pins at FF from 221.4 to 256.2 ps, with register pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps. Both wait for the top on the new bank, whose port registers lie within 10.9 ps of their mean at FF (E7's sign-off) instead of spreading over 33 ps.
-- The bank's sign-off run on E7 lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset), with passing scores of 26 of 30 and 18 of 20. The bench now has cases for them (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`). A run of sign-off's bench and mutants checks on the bank with those cases, in a build folder of its own, caught 30 of 30 and 19 of 20; mutant 102 still survives and needs a proof that it cannot change an output.
-- The readback stage and the top's new clock distribution change the plan, and their review, in which concrete cases are worked through the changed specification, has not been done. The bench passes on the readback stage but does not check the new `reg_ack` latency of a bank read.
+- The bank's sign-off run on E7 lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset), with passing scores of 26 of 30 and 18 of 20. The bench now has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`). A run of sign-off's bench and mutants checks on the bank with those cases, in a build folder of its own, caught 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
+- The readback stage and the top's new clock distribution change the plan, and their review, in which concrete cases are worked through the changed specification, has not been done. At the pins the stage's extra cycle shows only on CONTEXT reads. A BANK read raises `reg_ack` at the fifth `reg_clk` edge whether the core acknowledges it at its edge 4 or 5, so the bench's latency check cannot tell the two apart.
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The clock-net walk and the driver search are shared procedures in `flow/clock_nets.tcl`, used by routing, the top's tree, the top's post-route repair and scan. The bank's tree script (`flow/cts.tcl`) still has its own walk, and the stage scripts repeat the lines that read the kit.
@@ -78,7 +78,7 @@ Open:
 
 ## Tools
 
-The build needs these tools on PATH, as the machine image provides them: `signoff` (the sign-off command, which judges every level), Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, SymbiYosys with z3 for `make dispatcher-proof`, and `rumur` for the protocol models (Debian package `rumur`, only for `make model`). The ASAP7 platform files are read where the installed flow keeps them (`$FLOW_HOME/platforms/asap7`), and nothing of them is copied here.
+The build needs these tools on PATH, as the machine image provides them: `signoff` (the sign-off command, which judges every level), Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, SymbiYosys with z3 and ABC for `make dispatcher-proof` and `make merge-gate-proof`, and `rumur` for the protocol models (Debian package `rumur`, only for `make model`). The ASAP7 platform files are read where the installed flow keeps them (`$FLOW_HOME/platforms/asap7`), and nothing of them is copied here.
 
 ## Use
 
