@@ -34,7 +34,7 @@ sby_file=dispatcher_spacing.sby
 failed=0
 source "$here/../tasks.sh"
 
-# Start the proof, which takes about 25 minutes, and run the others beside it one by one
+# Start the proof, which takes about 50 minutes, and run the others beside it one by one
 start=$(date +%s)
 echo "dispatcher-proof: starting plain (abc pdr)"
 run_task plain 5400 &

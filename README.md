@@ -97,7 +97,8 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make flat-timing`, `make boundary-clock` | Timing of both netlists in one session, and the clock across the bank boundary |
 | `make fourstate`, `make scan-shift` | The four-state reset check and the scan shift check |
 | `make supply-points` | Derives the bumps and the bank's landing points from the top's grid and compares them with `signoff/` |
-| `make model`, `make dispatcher-proof` | Protocol model checks and the dispatcher spacing proof (outside CI) |
+| `make model` | Protocol model checks (outside CI) |
+| `make dispatcher-proof`, `make merge-gate-proof` | The proofs behind the surviving control mutants of the dispatcher's spacing (review finding F-8) and the bank's merge gate (F-13), outside CI. Each writes its mutant into the build folder, then runs and judges its SymbiYosys tasks through `tests/formal/tasks.sh`. The dispatcher proof took 48 minutes and the merge gate proof 11 minutes |
 
 Each stage saves a database in `build/<level>/` and is redone only when the content of its inputs changes. `build` may be a link to a cache folder. The routing stages run at a fixed 8 threads, because their results depend on the thread count. Cell mirroring runs in an OpenROAD session of its own, because in the session that placed the cells it flipped other cells in each run.
 
