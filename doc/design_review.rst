@@ -187,7 +187,7 @@ Faults found in later work are added here with the same columns.
      - The sideband readback from ``u_bank3/rb_rdata`` to ``u_reg_core.xfer_rdata`` crosses about 600 um of the top in one cycle. On the routed top of run R9 it missed setup by 90.9 ps at the slow corner (142.4 ps on R7). The path spent about 515 ps from the bank's clock pin to its ``rb_rdata`` pin, about 480 ps in buffered wire across the top and about 340 ps in the register core's select.
      - Moderate
      - Fixed in the RTL after the freeze. A readback stage for each bank (``tsn_sideband_stage``) registers ``rb_rvalid`` and ``rb_rdata`` ahead of the register core's select, so the return across the top takes two cycles with the stage between them. A BANK or CONTEXT read is acknowledged in the core one ``core_clk`` cycle later, as the specification, section Register access, states. Only the valid bit is reset, by the core reset alone, because the register core waits for a read that a register-port reset interrupts.
-     - The testbench's counter and context reads, the four stages in the synthesized top, and setup at sign-off on the next routed top.
+     - The testbench's counter and context reads and the ``reg_clk`` edge of each ``reg_ack``, the four stages in the synthesized top, and setup at sign-off on the next routed top.
    * - F-10
      - The bench never freed a range held in row entry 3 whose run starts inside a group of 16 beats while another slot owned a beat below it in that group, and never trimmed a range of entry 3 at beat 0 or 255 without freeing a beat. Three mutants of the allocator's release mask survived every run: one freed beat 10 with a run that starts at beats 11 to 15, one freed beat 109 with a run that starts at beat 110 or 111, and one freed beats 0 to 15 for the empty run of such a trim.
      - Minor
