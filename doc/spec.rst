@@ -180,7 +180,9 @@ BANK counter read                                            Edge 5
 CONTEXT read                                                 Edge 6, one edge later for each cycle in which the bank's table loop uses the rows
 ===========================================================  ===================================================================================
 
-A bank read passes through the bank and a readback stage at the top. The core half pulses ``rb_read`` at edge 0. The bank registers the pulse at edge 1 and holds the read pending from edge 2. A counter read then pulses ``rb_rvalid`` with ``rb_rdata`` at edge 3. A context read waits for a cycle in which the table loop neither reads nor writes its rows, reads the context macro in that cycle, and pulses ``rb_rvalid`` at edge 4 at the earliest. The bank's readback stage at the top registers ``rb_rvalid`` and ``rb_rdata`` at the next edge, and the core half takes the data from the stage and raises its acknowledge one edge later. The return from the bank's pins to the core half's select therefore takes two cycles, with the stage between them. It is cleared by the core reset only, because the core half waits for a read that a register-port reset interrupts, and the core half starts no access until that read has returned.
+A bank read passes through the bank and a readback stage at the top. The core half pulses ``rb_read`` at edge 0. The bank registers the pulse at edge 1 and holds the read pending from edge 2. A counter read then pulses ``rb_rvalid`` with ``rb_rdata`` at edge 3. A context read waits for a cycle in which the table loop neither reads nor writes its rows, reads the context macro in that cycle, and pulses ``rb_rvalid`` at edge 4 at the earliest. The bank's readback stage at the top registers ``rb_rvalid`` and ``rb_rdata`` at the next edge, and the core half takes the data from the stage and raises its acknowledge one edge later. The return from the bank's pins to the core half's select therefore takes two cycles, with the stage between them. It is cleared by the core reset only, because the core half waits for a read that a register-port reset interrupts.
+
+The core half records a bank read from its ``rb_read`` pulse until ``rb_rvalid`` returns, and a slot command from its start until the bank's ``rb_cmd_done``. Only the core reset clears these records. After a register-port reset the core half therefore starts no access until an interrupted read has returned and an interrupted command has written its row, so a late pulse never acknowledges a later access. That wait lasts as long as the bank holds the command, for example while ``rel_ready`` is low.
 
 The interface page, section Register port, gives the ``reg_clk`` edge at which ``reg_ack`` then rises for each access.
 
@@ -242,8 +244,8 @@ Each of ``core_rst_n`` and ``reg_rst_n`` enters each domain through a synchroniz
      - The whole core domain, including CMD_SEQ, CMD and every counter, and the register half of the handshake. After release each bank sweeps its context and interval tables, and the top sweeps the policy table back to its reset value, in 256 cycles.
      - ``seg_ready`` is 0 from assertion until the sweep has finished, and ``rel_valid`` is 0 during reset. STATUS bit 0 reads 0 until the sweep has finished. An access in flight is completed whole or not at all, and one issued during the sweep is acknowledged after it.
    * - ``reg_rst_n`` alone
-     - The register half of the handshake and, through its ``core_clk`` synchronizer, the core half. Tables, slots, counters and pipelines keep their state.
-     - ``reg_ack`` is 0 and traffic continues. After release the port ignores ``reg_req`` until it has sampled it low once. An access in flight has taken effect or not, and software reads back its target to tell which.
+     - The register half of the handshake and, through its ``core_clk`` synchronizer, the core half's access state. Tables, slots, counters and pipelines keep their state, and so does the core half's record of a bank read or slot command still in a bank (section Register access).
+     - ``reg_ack`` is 0 and traffic continues. After release the port ignores ``reg_req`` until it has sampled it low once, and the first access waits until an interrupted bank read or slot command has finished in its bank. An access in flight has taken effect or not, and software reads back its target to tell which.
    * - Both
      - As ``core_rst_n`` alone.
      - As ``core_rst_n`` alone.
@@ -319,7 +321,7 @@ The bank keeps its insertion delay short, because the top must lead every bank p
 
 The top's clock runs from the ``core_clk`` pin at the middle of the north edge into a trunk along the spine. The spine is a band about eight times as long as it is high, with the clock pin over its middle and registers along its whole length, so the trunk is a binary tree along one axis. From the middle it splits into equal arms to the middle of each half, each quarter and each eighth of the core's width. Every leaf region is then reached through the same cells and the same lengths of wire. A fishbone would reach the ends of the spine later than its middle by the delay of the spine's half length, which every rib would have to make up again. The trunk's buffers stand at fixed points taken from the core, bank and macro outlines, along the middle of the free band between the bank row and the spine macros, with repeaters at equal steps on arms longer than 100 um. Its nets take twice the width and spacing. They are routed on M6 and M7 with the other clock nets, before any signal net, and the routing stage keeps those routes as the guides of their detailed routing.
 
-Each leaf region is about as wide as the spine is high. The tree builder drives it from its tap down to the clock gates and to head buffers, which stand in for gates in front of the free-running registers, so that every register is clocked through a tap tree and one gate or head. A gate whose registers lie more than 40 um apart is split into copies by location. The tree stage then routes the clock nets, before any signal net, and holds back the early gates and heads with small buffers at their clock inputs, on those routes, until nine in ten registers arrive together. Scan chains are stitched again after the tree in the order of the clock leaves, so that the neighbours in a chain share a gate or head.
+Each leaf region is about as wide as the spine is high. The tree builder drives it from its tap down to the clock gates and to head buffers, which stand in for gates in front of the free-running registers, so that every register is clocked through a tap tree and one gate or head. A gate whose registers lie more than 40 um apart is split into copies by location. The tree stage then routes the clock nets, before any signal net, and holds back the early gates and heads with small buffers at their clock inputs, on those routes. The target is the arrival that nine in ten registers reach at the slow corner, and a gate or head more than 12 ps ahead of it takes one more buffer a pass. The registers of the last tenth are not bound by that window, so the spread of the port registers and the lead of each bank are judged on the routed top by the checks of section Budgets. The SRAM clock pins are taken off the clock before the tree is built and hung again after the balancing and the delay line, each from a tap buffer that arrives early enough, with buffers in front of the pin until it leads the mean register arrival at the slow corner by about 40 ps. The hold-back never pads them, and the staging and policy macros are clocked without a gate. Scan chains are stitched again after the tree in the order of the clock leaves, so that the neighbours in a chain share a gate or head. The restitch keeps each clock's flops on the ``scan_in`` bits that its chains had, cuts them into chains of equal length but the last, and never takes a synchronizer flop, which stays a plain flop. Hold repair runs after it, and the scan shift check traces the chains of the final netlist.
 
 The bank's clock insertion delay at the slow and fast corners is taken from its routed run and published with its views. The bank clock pins hang from a second tree of the same shape along the banks' edge, and a delay line at the root of the register trunk holds the top's registers back until the bank pins lead them by that delay at the fast corner, so that a spine register and the bank port register that it feeds are clocked within 10 ps of each other there. The bank's constraints give its ports a minimum input delay, so that the bank's own hold repair takes part of the boundary margin. The bank's timing model is written from the routed bank, one corner a session, from constraints without a clock driver.
 
@@ -338,6 +340,7 @@ Register and scan pins      5 ns in and out         on their own 10 ns clocks
 Table-loop compare          about 810 ps            of 1125.8 ps, which is 1119.8 + 40 early SRAM clock - 34
 In-order latency            11 cycles               12 allowed, handshake to handshake
 Bank boundary skew          10 ps                   spine register against bank port register, fast corner
+Bank boundary timing        no negative slack       flat timing at the slow and fast corners, below
 Max transition              150 ps                  110 ps after the ECO, and on the clock trees in the base
 Cells                       103,000 placed          4 x 22,000 in the banks and 15,000 of the top's own
 Bank utilization            53% within 3 points     13,764 um² of routed cells, taps and macros over 25,987 um² of core
@@ -355,6 +358,8 @@ The table-loop compare starts at the macro clock with a derated read of 240 ps. 
 The spine is sized by its wires, not by its cells. Beside a staging macro, which is 46.8 um tall and blocks M1 to M4, an 85 um spine keeps 38 um of M4 and its full height of M6. At pitches of 48 nm and 64 nm that gives about 800 and 1,330 tracks. With a quarter held back for blockages and vias, about 1,600 remain against about 1,150 wires. M2 is left to the cells' own wiring.
 
 At the bank boundary a spine register drives a bank port register over 10 to 20 um of wire, about 35 ps at the fast corner. Without the early bank clock, the bank's own tree of about 100 ps at the fast corner would fail hold there by up to 120 ps on each input port, and only the top could repair it.
+
+The 10 ps of skew is the target of the top's tree. It leaves out the 5% derate on the clock paths that the two sides do not share, the spread of the bank's port registers, and the lead of the bank pins at the slow corner, which grows from its fast-corner value because the delay line is all cells while the bank's insertion holds wire. The criterion for the boundary is therefore flat timing of both levels' final netlists, in both modes at the slow and at the fast corner, on every path through an ``in_``, ``out_`` or ``rb_`` port. Each session takes the hold uncertainty of its revision (5 ps in the base, 10 ps after the ECO), and the fast functional session times the bank ports again with 10 ps in the base too.
 
 A utilization of 53% keeps free sites near every register, so the ECO can add hold buffers and resize cells while it moves at most 3% of the cells.
 
