@@ -33,7 +33,7 @@ SCAN_BLOCKS ?=
 SCAN_WORK := $(OWN_CHECKS)/scan/$(SCAN_TOP)
 SCAN_USED := $(or $(SCAN_NETLIST),$(SCAN_WORK)/netlist.v)
 
-.PHONY: scan-shift scan-shift-top scan-shift-fault
+.PHONY: scan-shift scan-shift-top scan-shift-fault scan-clock-fault
 
 scan-shift:
 	mkdir -p $(SCAN_WORK)
@@ -49,7 +49,8 @@ scan-shift-top:
 	$(MAKE) scan-shift SCAN_TOP=tsn_top SCAN_BLOCKS=$(OWN_CHECKS)/scan/tsn_bank/netlist.v
 
 # Cut the chain link into one scan flop, then tie the scan enable of one flop low, each in a
-# copy of the netlist, and expect the trace to fail on the first and the shift on the second
+# copy of the netlist, and expect the trace to fail on the first and the shift on the second.
+# On the top, also break the clocks of two chains.
 scan-shift-fault: scan-shift
 	python3 tests/scan/break_netlist.py cut $(SCAN_USED) $(OWN_CHECKS)/scan/fault_cut/netlist.v
 	if tests/scan/run.sh $(SCAN_TOP) $(OWN_CHECKS)/scan/fault_cut $(OWN_CHECKS)/scan/fault_cut/netlist.v \
@@ -65,4 +66,22 @@ scan-shift-fault: scan-shift
 	elif ! grep -Eq ' [1-9][0-9]* wrong' $(OWN_CHECKS)/scan/fault_enable/sim.log; then \
 	  echo "scan-shift-fault: the shift did not run on the flop without scan enable"; exit 1; \
 	fi
-	@echo "scan-shift-fault: the check failed on both broken netlists as it must"
+	if [ "$(SCAN_TOP)" = tsn_top ]; then \
+	  $(MAKE) --no-print-directory scan-clock-fault SCAN_FAULT=mix SCAN_FAULT_LINE='FAIL chain 18 mixes clocks' && \
+	  $(MAKE) --no-print-directory scan-clock-fault SCAN_FAULT=sync SCAN_FAULT_LINE='samples a flop of reg_clk directly'; \
+	fi
+	@echo "scan-shift-fault: the check failed on every broken netlist as it must"
+
+# Break the top's core_clk chain 18 against its reg_clk chain 19 in a copy of the netlist,
+# and expect the trace to fail with the given line
+scan-clock-fault:
+	python3 tests/scan/break_netlist.py $(SCAN_FAULT) $(SCAN_USED) $(OWN_CHECKS)/scan/fault_$(SCAN_FAULT)/netlist.v \
+	  $(SCAN_WORK)/members.txt 18 19
+	if SCAN_TRACE_ONLY=1 tests/scan/run.sh $(SCAN_TOP) $(OWN_CHECKS)/scan/fault_$(SCAN_FAULT) \
+	    $(OWN_CHECKS)/scan/fault_$(SCAN_FAULT)/netlist.v $(SCAN_BLOCKS); then \
+	  echo "scan-clock-fault: the $(SCAN_FAULT) fault passed, so the check is broken"; exit 1; \
+	elif ! grep -q '$(SCAN_FAULT_LINE)' $(OWN_CHECKS)/scan/fault_$(SCAN_FAULT)/trace.log; then \
+	  echo "scan-clock-fault: the trace failed, but not on the $(SCAN_FAULT) fault"; exit 1; \
+	else \
+	  echo "scan-clock-fault: the trace failed on the $(SCAN_FAULT) fault as it must"; \
+	fi

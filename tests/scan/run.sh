@@ -20,10 +20,17 @@ for netlist in "$@"; do
   netlist_args+=(--netlist "$netlist")
 done
 
+# Give each chain the clock of the specification's chain table
+case $top in
+  tsn_top) clock_args=(--clock 0-18=core_clk --clock 19-19=reg_clk) ;;
+  tsn_bank) clock_args=(--clock 0-3=core_clk) ;;
+  *) clock_args=() ;;
+esac
+
 # Trace the chains and write the cell models
 echo "scan: tracing the chains of $top in $*"
 status=0
-python3 "$here/scan_prep.py" --top "$top" "${netlist_args[@]}" "${liberty_args[@]}" \
+python3 "$here/scan_prep.py" --top "$top" "${netlist_args[@]}" "${liberty_args[@]}" "${clock_args[@]}" \
   --models "$work_dir/cells.v" --wrapper "$work_dir/scan_dut.v" \
   --chains "$work_dir/chains.hex" --members "$work_dir/members.txt" 2>&1 | tee "$work_dir/trace.log" || status=$?
 if [ "$status" -ne 0 ]; then
@@ -31,6 +38,12 @@ if [ "$status" -ne 0 ]; then
   exit 1
 fi
 chains=$(wc -l < "$work_dir/chains.hex")
+
+# Stop after the trace where only the chain members are wanted
+if [ "${SCAN_TRACE_ONLY:-0}" = 1 ]; then
+  echo "scan: $chains chains traced, members in $work_dir/members.txt"
+  exit 0
+fi
 
 # Copy the kit's SRAM models without their specify blocks, which Icarus does not parse,
 # and without the warning that every shift cycle would print
