@@ -99,7 +99,17 @@ Fast (FF)                 161.9 ps                    150.9 to 169.3 ps
 
 The port registers inside the bank spread over 18 ps at FF, wider than the 10 ps that the plan allows between a spine register and the bank port register that it feeds, so the boundary check can meet that limit only on the mean. The bank's earlier outline, with its clock pin at the west end of the port edge and its clock gates at the heads of deep trees, published 298.1, 227.3 and 186.1 ps, with the port registers spread over 33 ps at FF.
 
+The top publishes its own insertion delay with its views in the same way, one file a corner (``tsn_top_insertion_CORNER.txt``). For ``core_clk`` it is taken at the pin registers of the segment and release buses, from which the bus budgets of the specification count, and for ``reg_clk`` at the register port's pin registers. Each line gives the count of registers and their mean, earliest and latest arrival. The top's tree holds its registers back until the bank pins lead them by the bank's insertion delay, so these figures are larger than the bank's. You launch the segment bus and capture the release bus of each copy against these figures.
+
+=======================  ===============================================  ===============================================
+Corner                   ``core_clk`` at the bus pin registers            ``reg_clk`` at the register port's pin registers
+=======================  ===============================================  ===============================================
+Slow, typical and fast   From the routed top, see the hand-off manifest   From the routed top, see the hand-off manifest
+=======================  ===============================================  ===============================================
+
+``make handoff`` writes these files from the top's final database. No routed top on the current bank exists yet, so no figure is given here.
+
 Views
 -----
 
-Two revisions are delivered. The base revision is the engineering sample, and the ECO revision, with the foundry's revised hold margin and slew limit, is the production stepping. Each revision comes with the GDS, the LEF abstract, Liberty timing models for each corner, the netlist, the SPEF and the SDC of both levels, and with the pin order above. Timing figures in these views rest on SRAM models with a typical view only and are estimates.
+Two revisions are delivered. The base revision is the engineering sample, and the ECO revision, with the foundry's revised hold margin and slew limit, is the production stepping. Each revision comes with the GDS, the LEF abstract, Liberty timing models for each corner, the netlist, the SPEF and the SDC of both levels, and with the pin order above and the insertion delays of both levels. The top's scan chains are stitched again after its clock tree, so their order differs from the scan netlist. The hand-off therefore lists the flops of every chain in shift order from its ``scan_in`` bit (``scan_chains.txt``), traced on the final netlists of both levels, with each bank's flops under its instance name. Timing figures in these views rest on SRAM models with a typical view only and are estimates.

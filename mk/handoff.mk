@@ -31,7 +31,11 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/, \
   $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) \
   $(if $(filter tsn_bank,$(1)),$(handoff_insertion)) \
-  $(if $(filter tsn_top,$(1)),pin_order.txt))
+  $(if $(filter tsn_top,$(1)),pin_order.txt $(handoff_top_insertion) scan_chains.txt))
+
+# Take the top's insertion delays, which exist once its clock tree is built
+handoff_top_insertion = $(if $(filter 3_place,$(HANDOFF_STAGE)),, \
+  $(foreach corner,$(HANDOFF_CORNERS),tsn_top_insertion_$(corner).txt))
 
 # Write one mode's constraints as plain SDC. The project's SDC sources the
 # sign-off helper for its port budgets, which an integrator does not have,
@@ -88,8 +92,14 @@ shift
   echo "are those that the top was judged with, and tsn_bank_insertion_CORNER.txt"
   echo "gives the bank's clock insertion delay in ps, which the top's tree allows for."
   echo "The top's pin_order.txt lists its north-edge pins from west to east, each with"
-  echo "its layer and x position in um. Timing rests on SRAM models with a typical view"
-  echo "only, so its figures are estimates."
+  echo "its layer and x position in um. tsn_top_insertion_CORNER.txt gives the top's own"
+  echo "insertion delay in ps: for core_clk at the segment and release pin registers and"
+  echo "for reg_clk at the register port's pin registers, the count of registers and"
+  echo "their mean, earliest and latest clock arrival. scan_chains.txt lists each scan"
+  echo "chain's flops in shift order from scan_in, traced on the final netlists, because"
+  echo "the top's chains are stitched again after its clock tree; bank flops appear under"
+  echo "their instance. Timing rests on SRAM models with a typical view only, so its"
+  echo "figures are estimates."
   echo
   printf '%-40s %10s  %s\n' File Bytes SHA-256
   for file in "$$@"; do
@@ -145,6 +155,7 @@ handoff-tsn_top: $(HANDOFF_NEEDS) handoff-scripts
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	  $(HANDOFF_RUN) -s $(HANDOFF_WORK)/tsn_top/views_$(corner).hash \
 	    -o $(HANDOFF_DIR)/tsn_top/tsn_top_$(corner).lib $(if $(filter slow,$(corner)),-o $(HANDOFF_DIR)/tsn_top/tsn_top.lef) \
+	    $(if $(handoff_top_insertion),-o $(HANDOFF_DIR)/tsn_top/tsn_top_insertion_$(corner).txt) \
 	    -l $(HANDOFF_WORK)/tsn_top/views_$(corner).log \
 	    -i $(HANDOFF_FROM_tsn_top)/$(HANDOFF_STAGE).odb $(HANDOFF_SPEF_tsn_top) flow/views.tcl \
 	      constraints/tsn_top.sdc /opt/signoff/sdc.tcl flow/platform.tcl \
@@ -153,6 +164,13 @@ handoff-tsn_top: $(HANDOFF_NEEDS) handoff-scripts
 	      STAGE=$(HANDOFF_STAGE) REVISION=$(HANDOFF_REVISION) CORNER=$(corner) SPEF=$(HANDOFF_SPEF_tsn_top) \
 	      BANK_VIEWS=$(HANDOFF_BANK_VIEWS) $(HANDOFF_OPENROAD) flow/views.tcl &&) true
 	$(call handoff_copy,$(HANDOFF_FROM_tsn_top)/pin_order.txt,tsn_top,pin_order.txt)
+	$(HANDOFF_RUN) -s $(HANDOFF_WORK)/tsn_top/scan_chains.hash -o $(HANDOFF_DIR)/tsn_top/scan_chains.txt \
+	  -l $(HANDOFF_WORK)/tsn_top/scan_chains.log \
+	  -i $(HANDOFF_FROM_tsn_top)/$(HANDOFF_STAGE).v $(HANDOFF_FROM_tsn_bank)/$(HANDOFF_STAGE).v \
+	    tests/scan/run.sh tests/scan/scan_prep.py -- \
+	  bash -c 'SCAN_TRACE_ONLY=1 tests/scan/run.sh tsn_top $(HANDOFF_WORK)/scan \
+	    $(HANDOFF_FROM_tsn_top)/$(HANDOFF_STAGE).v $(HANDOFF_FROM_tsn_bank)/$(HANDOFF_STAGE).v && \
+	    cp $(HANDOFF_WORK)/scan/members.txt $(HANDOFF_DIR)/tsn_top/scan_chains.txt'
 	$(call handoff_level,tsn_top)
 
 # List every file with its size and checksum
