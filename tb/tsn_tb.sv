@@ -1358,6 +1358,21 @@ module tsn_tb;
     join
   endtask
 
+  // Hold rel_ready low until the segment bus stops taking one-beat segments of the filler slot
+  task automatic stall_release(input int filler);
+    longint start;
+    ready_low = 1'b1;
+    start = first_beats;
+    last_accept_cycle = cycle;
+    while (cycle - last_accept_cycle <= 40 && first_beats - start <= 3000) begin
+      if (send_queue.size() < 2)
+        send_in_order(filler, 1);
+      @(posedge core_clk);
+    end
+    if (first_beats - start > 3000)
+      fail("the segment bus never stalls with rel_ready low");
+  endtask
+
   // Slot commands against segments in flight (DR-2, R-2)
   task automatic test_command();
     int iteration;
@@ -1441,10 +1456,9 @@ module tsn_tb;
 
     // Commands while the release bus holds the bank: no reg_ack before the slot's row is written
     for (int b = 0; b < BANKS; b++) begin
-      int     slot;
-      int     filler;
-      bit     read_done;
-      longint start;
+      int slot;
+      int filler;
+      bit read_done;
       slot = bank_slot(b, 120);
       filler = bank_slot(b, 121);
       if (b % 2 == 0)
@@ -1454,18 +1468,7 @@ module tsn_tb;
       send_in_order(slot, 16);
       reg_write_word(REG_CMD_SEQ, flow_next[slot] + 32'd7000);
       wait_quiet();
-
-      // Hold rel_ready low until the segment bus stops taking one-beat segments
-      ready_low = 1'b1;
-      start = first_beats;
-      last_accept_cycle = cycle;
-      while (cycle - last_accept_cycle <= 40 && first_beats - start <= 3000) begin
-        if (send_queue.size() < 2)
-          send_in_order(filler, 1);
-        @(posedge core_clk);
-      end
-      if (first_beats - start > 3000)
-        fail("command: the segment bus never stalls with rel_ready low");
+      stall_release(filler);
 
       // Read the context right after reg_ack, and raise rel_ready after the read or 2000 cycles
       read_done = 1'b0;
@@ -2014,6 +2017,7 @@ module tsn_tb;
   task automatic test_reset();
     bit [31:0] value;
     int        slots[$];
+    int        took_effect;
 
     // Counters right after the sweep, with rel_ready low through reset
     $display("reset: counters right after the first sweep");
@@ -2149,6 +2153,70 @@ module tsn_tb;
         check_occupancy(3);
         flow_next[slot] = model_next(slot);
       end
+
+    // A register reset through a slot open that the bank still holds, then the next command to that
+    // bank as the first access after the reset, and a context read right after its reg_ack (F-14).
+    // The release bus drains slowly, so the open is decided long after the reset and the next
+    // command is decided long after the open.
+    $display("reset: register reset through a slot open held in its bank, then the next command to the bank");
+    took_effect = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      int        slot;
+      int        target;
+      int        filler;
+      bit [31:0] seq;
+      bit        case_done;
+      slot = bank_slot(b, 92);
+      target = b % 2 == 0 ? slot : bank_slot(b, 93);
+      filler = bank_slot(b, 94);
+
+      // Open both slots with a range above a hole
+      send_in_order(slot, 20);
+      send(segment(slot, flow_next[slot] + 32'd100, 60));
+      if (target != slot) begin
+        send_in_order(target, 20);
+        send(segment(target, flow_next[target] + 32'd100, 60));
+      end
+      seq = flow_next[slot] + 32'd9000;
+      reg_write_word(REG_CMD_SEQ, seq);
+      wait_quiet();
+
+      // Fill the bank, then drain it slowly while one-beat segments follow
+      stall_release(filler);
+      ready_percent = 1;
+      ready_low = 1'b0;
+      case_done = 1'b0;
+      fork
+        begin
+          while (!case_done) begin
+            if (send_queue.size() < 2)
+              send_in_order(filler, 1);
+            @(posedge core_clk);
+          end
+        end
+        begin
+          access_with_reset(1, real'(pick(30, 40)) * REG_PERIOD, 1'b1, REG_CMD, {14'd0, 2'(CMD_OPEN), 6'd0, 10'(slot)});
+
+          // Settle the cut-off open in the model, where it may or may not have run
+          close_windows(1'b0, 12'h000, '0, 1'b0);
+          access_lingers = 1'b0;
+
+          reg_write_word(REG_CMD, {14'd0, 2'(b % 2 == 0 ? CMD_CLOSE : CMD_OPEN), 6'd0, 10'(target)});
+          read_context(target);
+          case_done = 1'b1;
+        end
+      join
+      ready_percent = 100;
+      if (target != slot) begin
+        flow_next[target] = seq;
+        read_context(slot);
+      end
+      if (model_next(slot) == seq)
+        took_effect++;
+      check_occupancy(b);
+      flow_next[slot] = model_next(slot);
+    end
+    $display("reset: %0d of %0d cut-off opens had taken effect when the next command ran", took_effect, BANKS);
   endtask
 
   // Everything at once
