@@ -89,15 +89,15 @@ Register port
 
 An access is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all of them until ``reg_ack`` rises. It then lowers ``reg_req``, and ``reg_ack`` falls after that. Read data is valid on ``reg_rdata`` while ``reg_ack`` is 1. Every access is acknowledged, including one to an unmapped address, which reads 0 and ignores writes. ``reg_ack`` rises only after the access has taken effect in the core: a write is in the table or register, and a slot command has updated the slot's context.
 
-The time to ``reg_ack`` follows from the two synchronizers of the handshake and the work in the core, which the specification, section Register access, gives in ``core_clk`` edges. In ``func``, count the ``reg_clk`` edge that first samples ``reg_req`` high as the first. The request reaches the core at the second edge, and ``reg_ack`` rises at the third edge after the core has acknowledged. ``reg_ack`` therefore rises at the fifth edge when the core's acknowledge comes less than one ``reg_clk`` period after the request reached the core, less the flop and wire delays, and at the sixth edge when it comes later. The core acknowledges at the phase p from the request to the first ``core_clk`` edge that samples it (0 to 1.12 ns), plus two ``core_clk`` periods of synchronizer, plus the core's own edges that the specification gives. The table gives the edge for a block out of reset and idle, with each synchronizer sampling its input at the first edge after it changed. A sample in the register half that misses adds one ``reg_clk`` period. A sample in the core half that misses adds one ``core_clk`` period to the acknowledge, and that moves ``reg_ack`` to the sixth edge wherever the acknowledge then comes too late for the third edge.
+The time to ``reg_ack`` follows from the two synchronizers of the handshake and the work in the core, which the specification, section Register access, gives in ``core_clk`` edges. In ``func``, count the ``reg_clk`` edge that first samples ``reg_req`` high as the first. The request reaches the core at the second edge, and ``reg_ack`` rises at the third edge after the core has acknowledged. ``reg_ack`` therefore rises at the fifth edge when the core's acknowledge comes less than one ``reg_clk`` period after the request reached the core, less the flop and wire delays, and at the sixth edge when it comes later. The core acknowledges at the phase p from the request to the first ``core_clk`` edge that takes it, plus two ``core_clk`` periods of synchronizer, plus the core's own edges that the specification gives. p lies between 0 and one ``core_clk`` period (1.12 ns). A first sample misses only when the request changed just before that edge, and p is then one period. The table gives the edge for a block out of reset and idle. A sample in the register half that misses adds one ``reg_clk`` period.
 
 =============================================================  ===================================================================================
 Access                                                         ``reg_ack`` rises at
 =============================================================  ===================================================================================
 STATUS, CMD_SEQ, CMD, the top's counters, unmapped address     The fifth edge, also for every write other than a POLICY write or a slot command
 POLICY read                                                    The fifth edge, later while segment lookups hold the policy table
-BANK counter read                                              The fifth edge, because the core acknowledges it seven ``core_clk`` periods plus p after the request, at most 8.96 ns. After a miss in the core half, the sixth edge when p is above about 1 ns.
-CONTEXT read                                                   The fifth edge when p is below about 1 ns, less the flop and wire delays, because the core acknowledges it eight ``core_clk`` periods plus p after the request. Otherwise, and after a miss in the core half, the sixth edge. Later while the bank's table loop is busy.
+BANK counter read                                              The fifth edge, because the core acknowledges it seven ``core_clk`` periods plus p after the request, at most 8.96 ns.
+CONTEXT read                                                   The fifth edge when p is below about 1 ns, less the flop and wire delays, because the core acknowledges it eight ``core_clk`` periods plus p after the request. The sixth edge otherwise, which includes every first sample in the core half that misses, and later while the bank's table loop is busy.
 POLICY write, slot command                                     Once the work that the specification, section Register access, names is done
 =============================================================  ===================================================================================
 
