@@ -188,3 +188,43 @@ Faults found in later work are added here with the same columns.
      - Moderate
      - Fixed in the RTL after the freeze. A readback stage for each bank (``tsn_sideband_stage``) registers ``rb_rvalid`` and ``rb_rdata`` ahead of the register core's select, so the return across the top takes two cycles with the stage between them. A BANK or CONTEXT read is acknowledged in the core one ``core_clk`` cycle later, as the specification, section Register access, states. Only the valid bit is reset, by the core reset alone, because the register core waits for a read that a register-port reset interrupts.
      - The testbench's counter and context reads, the four stages in the synthesized top, and setup at sign-off on the next routed top.
+   * - F-14
+     - A slot open of bank 1 waits in the bank's input stream while ``rel_ready`` is held low, and ``reg_rst_n`` is asserted before the bank has written the slot's row. If the core half forgot the command with the reset, a second command to bank 1 issued after the release would take the first command's late ``rb_cmd_done`` as its own. ``reg_ack`` would then rise before the second command had written its row, and a CONTEXT read after that ``reg_ack`` could return the old row, against R-2. The specification's Resets table said that ``reg_rst_n`` clears the core half, and only section Register access said that the core half still waits for an interrupted bank read. Nothing said the same of a command.
+     - Moderate
+     - A gap in the documents. The register core already keeps its record of an outstanding command and of an outstanding bank read through a register-port reset, clears both with the core reset only, and starts no access while either is set (``tsn_reg_core``, ``command_outstanding`` and ``read_outstanding``). The specification, sections Register access and Resets, and the interface page, section Register port, now state that the first access after the release waits for them.
+     - ``test=reset``, a case in each bank: an open held in the bank by a slowly drained release bus is cut off by ``reg_rst_n`` 30 to 40 ``reg_clk`` periods after its request, the next command to that bank (a close of the same slot, or an open of another) is the first access after the release, and a CONTEXT read right after its ``reg_ack`` is checked against the reference model. It passes, with all four interrupted opens taken effect, and sign-off's bench check of the top passes with it (16 of 16 items). On a copy of the register core that clears both records with the register reset, the run fails at each of seeds 1, 2, 3, 5, 7 and 10. At seed 1 the context reads of banks 0, 1 and 3 return the row from before the second command.
+   * - F-15
+     - A CONTEXT read is acknowledged in the core eight ``core_clk`` periods plus the synchronizer phase after the request. That reaches the fifth ``reg_clk`` edge only when the first core sample falls within about 1 ns of the request, less the flop and wire delays, and never after a first core sample that misses. The interface page, section Register port, gave the fifth or the sixth edge without that condition, and said that a missed sample adds one period of its own clock, where a missed core sample on a CONTEXT read costs a whole ``reg_clk`` period. A BANK read, at seven periods plus the phase, takes at most 8.96 ns, exactly the bound that the page gave for the fifth edge. The finding's case of a BANK read moved to the sixth edge by a missed core sample does not occur, because a sample misses only when the phase is near 0, and the read then still takes about 8.96 ns.
+     - Minor
+     - Fixed in the text. The interface page, section Register port, now gives the exact condition: ``reg_ack`` rises at the fifth edge when the core's acknowledge comes less than one ``reg_clk`` period after the request reached the core, and at the sixth otherwise. It gives the BANK and CONTEXT reads in terms of the phase, and says when a first sample misses.
+     - Open. The testbench checks neither the ``reg_ack`` edge of an access nor steps the phase of ``reg_clk`` against ``core_clk`` within a run (each seed sets one phase).
+   * - F-16
+     - The bank pins hang from a second tree that leaves the register trunk at its root buffer, ahead of the delay line, so both sides of every bank boundary are uncommon below that buffer. With the 5% derate on the clock paths (0.95 early, 1.05 late), a hold check at FF from a spine register into an ``in_`` port register carries 5% of each side's uncommon insertion. The two sides are about equal, so that is at least 16.2 ps, a tenth of the bank's own 161.9 ps, before the branch and the top's tree add theirs. The port register at 169.3 ps clocks 7.4 ps after the mean that the lead matches. With the ECO's 10 ps of hold uncertainty the check needs 33.6 ps plus the branch's share and the flop's hold time, against the 35 ps of data path in the specification, section Budgets, and the budget of 10 ps of skew counts none of this.
+     - Moderate
+     - Real in the structure: the top's tree stage starts the bank branch and the register trunk from one root buffer and puts the delay line in front of the trunk alone. Whether the margin fails is a figure of the routed top, which is not built on the current bank yet, so it stays open. The specification, section Budgets, now makes flat timing the criterion for the boundary and names the derate and the port-register spread that the skew target leaves out. A change of the tree, such as tapping each bank pin below the delay line, waits for that figure.
+     - ``make flat-timing``, its fast functional session: the line of each bank, worst hold through its ``in_``, ``out_`` and ``rb_`` ports with 10 ps of uncertainty, timed with the constraints' derate, whose pessimism is removed only on the clock path that both sides share, down to the root buffer. On top run R9 with bank E6 it read -29.8 ps on ``u_bank1``.
+   * - F-17
+     - The lead of the bank pins is matched at FF to the bank's 161.9 ps. The delay line is made of cells at one point, while the bank's insertion also holds wire, so the line grows from FF to SS by more than the bank's factor of 1.636 (264.9 over 161.9), and the bank's port registers clock ahead of the spine registers at SS. An ``out_`` port register then launches well ahead of the spine register that captures it, and with the derate and the ECO's 10 ps, hold at SS needs more than the path has. The plan gave the boundary at FF alone.
+     - Moderate
+     - Real. Trial T10 of the top's tree on its clock routes put the bank pins 27 to 30 ps further ahead at SS than the bank's delay, which is this case (record Top clock tree and routing). The specification, section Budgets, now gives flat timing at SS and FF as the criterion for the boundary and says why the lead grows at SS. Whether the bank's output ports need a minimum output delay for hold, or the delay line needs wire, is decided on the routed top, so the finding stays open.
+     - ``make flat-timing``: the hold WNS of the slow functional session, which covers every path through a bank port with the base's 5 ps, and the same session of the ECO revision in ``make signoff-eco`` with 10 ps. ``make boundary-clock`` prints each bank's clock pin, insertion and worst register pair in each direction at SS and FF, and judges them at FF.
+   * - F-18
+     - The tree stage holds back early gates and heads until nine in ten registers arrive together, and no rule binds the others. The spine registers above each bank and the bus pin registers carry the boundary skew and the bus budgets, so any of them in the outer tenth moves those margins one for one. One delay line at the root sets the lead of all four banks from one mean, so a difference between the spine registers above bank 0 and those above bank 3, or between the bank branch's four pins, is never corrected. The bank's insertion is published with no driver at its clock pin, while the bank branch drives the pin with its own transition, up to 110 ps at SS.
+     - Moderate
+     - Partly a gap in the documents. The specification, section Clock trees, now gives the window (a gate or head more than 12 ps ahead of the arrival that nine in ten registers reach at SS takes another buffer) and says that the remaining spread and each bank's lead are judged on the routed top. The checks that judge them time the bank's clock pin with the bank branch driving it, since flat timing and the boundary check read the top's netlist and parasitics. One delay line for four banks is the design; a trim for each bank is added only if one bank misses. Open until the routed top, since trial T10 met the lead within 6.7 ps at FF on its own clock routes, with the signal nets on placement estimates.
+     - The sign-off clocks check (port-register skew against the mean), ``make boundary-clock`` (each bank's clock pin and register pairs at SS and FF, judged against 10 ps at FF), flat timing at SS and FF, and the tree stage's report of each bank pin's lead against the mean register arrival at both corners.
+   * - F-19
+     - The top's chains are stitched again in leaf order after the tree. The scan pins sit at the west end, where the register port and its synchronizers lie. The restitch might end a chain on the first flop of a synchronizer, mix the register domain into the core chains or move chains to other pin bits, and its new connections need hold repair after it. The chain check of CI runs on the placed design, before the restitch.
+     - Moderate
+     - Handled in the flow, and the check on the final netlist gained the missing tests. Scan insertion keeps every flop of a synchronizer plain (``in_synchronizer`` in the scan script), and both the first stitch and the restitch (``reorder_scan_chains``) take scan flops alone, so no chain holds or ends on a synchronizer flop. The restitch groups flops by clock port, puts each clock's flops back on the ``scan_in`` bits that its chains had and cuts them into chains of equal length but the last. It runs in the tree's first session, and hold repair follows in the second and at global routing. ``make signoff`` already ran the scan shift check on the final netlists of both levels, but its trace did not test clocks. It now requires one clock for each chain, the clock of the specification's chain table for each ``scan_in`` bit, and no chain flop that samples a flop of another clock directly.
+     - ``make scan-shift`` on both levels' final netlists in ``make signoff``. On the placed top (run T12) with bank E7 the trace finds chains 0 to 18 on ``core_clk`` and chain 19 (86 flops) on ``reg_clk``, with 34,190 of 34,190 scan flops on a chain. ``make scan-shift-fault`` on the top fails on a copy with the links of chains 18 and 19 crossed and on a copy with a chain-18 flop fed by a ``reg_clk`` flop alone. Hold in ``shift`` at sign-off and in flat timing.
+   * - F-20
+     - The specification, section Clock trees, hangs SRAM clock pins about 40 ps early, and the top's leaf plan clocks every sink through a tap tree and one gate or head and then holds early gates and heads back until the registers agree. If the staging pair stood behind its clock gate, that hold-back would remove its 40 ps, and the plan did not say that the macro clock pins are left out.
+     - Minor
+     - A gap in the documents. The tree stage takes every SRAM clock pin off the clock before the tree is built and hangs it after the balancing and the delay line from a tap buffer, with buffers until it leads the mean register arrival by about 40 ps at SS. The hold-back pads only gates and heads in front of registers, and the staging and policy macros are clocked without a gate. The specification, section Clock trees, now says so.
+     - The tree stage's report of each SRAM clock pin against the mean register arrival at both corners, at each step up to the final tree, and setup of the staging and policy read paths at SS at sign-off.
+   * - F-21
+     - The integration notes published the bank's insertion delay but not the top's own, from the ``core_clk`` pin to the segment and release pin registers, from which the bus budgets of 504 and 448 ps count. The delay line adds about the bank's insertion to it. The chip needs that figure at SS and FF, with its spread, to launch the segment bus and capture the release bus of eight copies, and the ``reg_clk`` figure for the register pins. The chains are stitched again after the tree, so their order differs from the scan netlist, and the hand-off carried no chain description.
+     - Moderate
+     - Fixed in the hand-off. The top's view sessions now write its insertion delay for each corner (``tsn_top_insertion_CORNER.txt``: count, mean, earliest and latest arrival of the bus pin registers on ``core_clk`` and of the register port's pin registers on ``reg_clk``), and ``make handoff`` traces the final netlists into ``scan_chains.txt``, each chain's flops in shift order. The integration notes give both, with the figures marked as coming from the routed top. Open until that run.
+     - ``make handoff`` on the routed top, which has not run. The measurement that both levels now share gives the published 265.3 ps at SS on bank E7's routed database, and on the placed top (run T12) it finds the 644 bus pin registers and the 79 register-port pin registers.

@@ -2201,6 +2201,7 @@ module tsn_tb;
           close_windows(1'b0, 12'h000, '0, 1'b0);
           access_lingers = 1'b0;
 
+          // Send the next command first after the reset, and read its slot after reg_ack
           reg_write_word(REG_CMD, {14'd0, 2'(b % 2 == 0 ? CMD_CLOSE : CMD_OPEN), 6'd0, 10'(target)});
           read_context(target);
           case_done = 1'b1;
