@@ -844,14 +844,18 @@ if {$step eq "build"} {
   # reach that arrives early enough for that buffer and its wire, about 70 ps
   # ahead of the target, above the gates, and then more buffers in front of its
   # pin until it is no longer early by more.
-  set sram_lead 40.0
-  set target [expr {[mean_clock_arrival $clock_name slow] - $sram_lead}]
+  # The staging pair takes no lead: its write data comes through the release
+  # logic, which missed setup by 65 ps at global route on run T13 with a lead
+  # of 46 to 57 ps, while its read data had 587 ps to spare
+  set mean [mean_clock_arrival $clock_name slow]
   set sram_buffers 0
   set register_nets [lsearch -all -inline -not [lmap net [clock_tree_nets $block $port_name 0] {
     expr {[string match clknet_bank_* [$net getName]] ? "" : $net}}] {}]
   foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] found x y
     set macro [[$iterm getInst] getName]
+    set sram_lead [expr {[string match u_release.u_staging.* $macro] ? 0.0 : 40.0}]
+    set target [expr {$mean - $sram_lead}]
     set taps {}
     foreach net $register_nets {
       foreach tap [$net getITerms] {

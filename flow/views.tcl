@@ -46,6 +46,32 @@ if {$::clock_tree_built} {
 write_timing_model -library_name ${level}_$corner $views_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+  # Block each occupied layer over the whole die. The bloated box follows
+  # the outermost cell, which the post-route repair can move: the top built
+  # on the routed bank's abstract then differed from the final one by 6 nm
+  # on every layer, which sign-off's macros check failed (run T13).
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set die_rect [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set file [open $views_dir/$level.lef]
+  set text [read $file]
+  close $file
+  set obstructions 0
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obstructions 1
+    } elseif {$obstructions && [regexp {^\s*END\s*$} $line]} {
+      set obstructions 0
+    } elseif {$obstructions && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line $indent$die_rect
+    }
+    lappend lines $line
+  }
+  set file [open $views_dir/$level.lef w]
+  puts -nonewline $file [join $lines "\n"]
+  close $file
 }
 
 # Collect the registers next to the ports whose names match a pattern, through

@@ -3,7 +3,7 @@
 # Routing results depend on the thread count, so it is fixed
 BACKEND_THREADS := 8
 BACKEND_OPENROAD = openroad -no_init -threads $(BACKEND_THREADS) -exit
-BACKEND_COMMON = flow/platform.tcl flow/bank_views.tcl flow/clock_nets.tcl
+BACKEND_COMMON = flow/platform.tcl flow/bank_views.tcl flow/clock_nets.tcl flow/guides.tcl
 # The post-route repair mends hold to this margin over the constraints' uncertainty,
 # since a bank's hold reads 4 to 6 ps worse in flat timing than alone, and
 # slew to this share under the limit. The bank's margin is 4 ps more: with 8,
@@ -116,8 +116,10 @@ route-top: place-top views-bank-route
 	@grep '^grt: ' $(TOP)/5_0_grt.log
 	$(call route_stages,tsn_top,$(TOP),$(TOP_ROUTE_BACKEND),$(TOP_BANK_VIEWS),flow/route_top.tcl,5_0_grt)
 
+# The top's post-route repair keeps the tree's clock routes through any
+# full route again, and then takes the bank's setup step
 repair-top: route-top
-	$(call repair_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),flow/repair_top.tcl,$(REPAIR_HOLD_MARGIN))
+	$(call repair_stage,tsn_top,$(TOP),$(TOP_ROUTE_BACKEND),$(TOP_BANK_VIEWS),flow/repair_top.tcl flow/repair_setup.tcl,$(REPAIR_HOLD_MARGIN))
 
 # The top is finished from its detailed route: its post-route repair (make repair-top), which
 # routes every signal net again, lost setup and hold on the new wires (run E4)
