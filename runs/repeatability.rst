@@ -89,7 +89,8 @@ Evidence after the fix
 ----------------------
 
 The fixed placement ran in two build folders, and the tree and global route ran twice each in folders of their own
-on the first placement, at 6 threads. Detailed routing ran twice at 6 threads on the first global route.
+on the first placement, at 6 threads. Detailed routing ran twice at 6 threads on the first global route, and the
+post-route repair (then called the routed ECO, stage ``5_3_eco``) twice at 6 threads on the first detailed route.
 
 =================  ==================  ==================  ===================================================
 Stage              First run           Second run          Log
@@ -98,6 +99,7 @@ Stage              First run           Second run          Log
 4_cts              6ab8da86a609        6ab8da86a609        18,310 cells flipped, -3.7 ps at SS, logs equal
 5_1_grt            5439c01e6630        5439c01e6630        -28.6 ps at SS after repair, logs equal
 5_route            39f7daecd940        39f7daecd940        no marker, -2.8 ps at SS, logs equal but for times
+5_3_eco            4bf6f8b2ecc9        4bf6f8b2ecc9        no marker, -5.8 ps at SS, logs equal but for times
 =================  ==================  ==================  ===================================================
 
 The detailed route took 54 minutes at 6 threads (peak 19.7 GB). Its extracted figures equal R8's to the tenth of a
@@ -107,6 +109,15 @@ picosecond, although its placement flips two cells otherwise::
     route: extracted: slow setup wns -2.8 tns -2.8, hold wns 5.7 tns 0.0 ps
     route: extracted: fast setup wns 194.6 tns 0.0, hold wns 0.5 tns 0.0 ps
     route: extracted: slow insertion delay 339.0 ps, registers from 291.5 to 365.4 ps, skew 73.9 ps
+
+The post-route repair on it (runs Q12 and Q13) took 47 to 53 minutes at 6 threads (peak 21.1 GB) and repeated E6,
+with the same 1,878 cells added, resized or moved, 56,380 cells of 7,332.0 um2, equal SPEF files (ec8844c83a7c, with
+the date blanked) and the same extracted figures::
+
+    eco: 0 router violations
+    eco: extracted slow setup wns -5.8 tns -5.8, hold wns 23.2 tns 0.0 ps
+    eco: extracted fast setup wns 204.9 tns 0.0, hold wns 6.4 tns 0.0 ps
+    eco: extracted 8 slew, 0 capacitance misses
 
 Every cell of the fixed placement has the place and orientation that the 16 fresh sessions above gave on run a's
 database, so the call takes the fresh session's choice exactly.
@@ -183,7 +194,8 @@ What was not checked
   stages have not. The detailed route at 6 threads gave R8's figures, which R8 had at 8.
 - The top was not rebuilt. ``mirror_cells`` was run once on the top's placed database of b405fd8, where the fresh
   session flipped 1,217 cells and the placement stayed legal.
-- The routed ECO (``5_3_eco``) and the finish stage were not run twice.
+- The finish stage was not run twice; only its stream was, on the build's final DEF. The post-route repair ran twice
+  before its rename and before E7's setup step, on R8's bank.
 - The fixed flow takes the fresh session's choice, which differs from R8's placement in two cells. Its detailed
   route read R8's figures, but the ECO, the top and the sign-off were not run on it, so the README's figures are
   repeated exactly only once the next build from an empty build folder has set them.

@@ -541,3 +541,75 @@ What is still open:
 - No trial went through detailed routing, so the trunk's double width (0.064 um, which is not one of M6's and M7's
   table widths) and its kept guides are not yet seen by the detailed router or by sign-off.
 
+
+Kept clock routes through global routing (trial T15)
+----------------------------------------------------
+
+The routing stage now routes the top in two sessions. The first (``5_0_grt``, ROUTE_STEP=all) routes every net once
+and then gives each clock net whose pins its tree-stage route still reaches that route again. The second
+(``5_1_grt``) reads every route from the database, so its repairs time the clock nets on the tree's routes, and it
+gives the clock nets those routes again before detailed routing. The trunk's restore of before had never run: it
+built its guides with ``odb::Rect``, which the first trial stopped on, and now uses ``odb::new_Rect``. A check on R9's
+global route showed that a new session reads the guides back as routes (``grt::have_routes`` 1, setup -74.5 ps at SS
+as R9's own report) and that the incremental route works on them.
+
+Trial T15 took T10's tree (on R9's placement and bank R8) through both sessions at 4 threads, outside the build:
+
+==============================================  =====================  =====================
+Figure at SS                                    T11, every net routed  T15, clock routes kept
+==============================================  =====================  =====================
+Register spread SS / FF                         95.9 / 65.1 ps         40.4 / 40.8 ps
+Slowest clock pin SS                            121.9 ps               116.1 ps
+Setup SS before the global route's repairs      -136.1 ps              -136.6 ps
+==============================================  =====================  =====================
+
+With every net routed, T15's first session read 64.1 ps of spread; with the tree's routes back, 40.4 ps, within 2 ps of
+T10's own clock routes. 730 clock nets kept their routes in the first session.
+
+Run T13: the planned tree on bank R10, routed
+---------------------------------------------
+
+``make route-top`` built the top on bank R10's routed views (264.9 ps of insertion at SS, 161.9 ps at FF) and the
+current RTL, at the build's 8 threads, beside other runs. Placement repeated T12 (+0.2 ps). The tree changed from T10
+in three ways: gates and heads clock at most 24 registers within 30 um (T10: 37 within 40 um), tap trees cluster 6
+sinks instead of 8, and the trunk's rule has twice the spacing at the layer's own width, since 0.064 um is not in M6's
+and M7's width tables. The tree added 327 gates by location and 61 heads, and the scan chains were stitched again on
+595 leaves of ``core_clk`` and 6 of ``reg_clk``.
+
+=========================================  ===========  ===========  ==========  ==========  ================
+Stage                                      Setup SS/ps  TNS SS/ps    Hold SS/ps  Hold FF/ps  Clock pin slew SS
+=========================================  ===========  ===========  ==========  ==========  ================
+Tree on its clock routes, repaired         -0.9         -1.6         +14.0       +5.0        93.8 ps
+Every net routed (``5_0_grt``)             -234.2       -55,736.2    -8.3        -11.6       197.6 ps
+Clock routes kept (``5_1_grt``)            -160.9       -41,010.9    -3.0        -5.6        96.4 ps
+Same, after the global route's repairs     -31.0        -918.7       +5.3        +5.3        not read
+Detailed route, extracted                  -98.8        -59,692.3    +1.6        -1.7        84.9 ps
+=========================================  ===========  ===========  ==========  ==========  ================
+
+The register arrivals on the clock nets' own routes spread over 29.3 ps at SS and 19.4 ps at FF, the port registers
+lie within 14.5 and 11.5 ps of their mean, the bank pins lead by 279.2 to 280.5 ps at SS against the bank's 264.9 and
+by 164.4 to 165.5 ps at FF against 161.9, and the slowest register clock pin is 69.8 ps at SS and 38.0 ps at FF. After
+the global route's repairs the incremental route left gcells over capacity, the stage took its fallback and routed
+the level again in full, and gave 1,674 clock nets the tree's routes back. Its last report (-81.0 ps, 46.0 ps of
+spread) times the clock nets on the fallback's routes, not on the kept ones. Read again from the saved database in a
+session of its own, the global route gives -65.1 ps at SS.
+
+The detailed route took 25 minutes (peak 10.2 GB) with no marker left::
+
+    route: 0 router violations
+    route: extracted: slow setup wns -98.8 tns -59692.3, hold wns 1.6 tns 0.0 ps
+    route: extracted: fast setup wns 244.4 tns 0.0, hold wns -1.7 tns -3.3 ps
+    route: extracted: slow insertion delay 489.9 ps, registers from 463.1 to 517.5 ps, skew 54.3 ps
+    route: extracted: fast insertion delay 305.2 ps, registers from 287.6 to 320.4 ps, skew 32.8 ps
+    route: extracted: clock pin slew slow 84.9 ps at clkbuf_sram_5/Y, within the limit
+
+The clock is no longer the top's binding flaw: R9 read 143.2 ps of spread and 185.2 ps at the slowest clock pin on
+its routed wires, T13 54.3 ps and 84.9 ps. The setup misses are now in the release unit. Of the 1,585 endpoints
+under zero at SS, 738 are ``u_release.data``, 528 the write inputs of the staging pair (264 each), 126
+``u_release.last_flags``, and 104 the beat registers and clock gate enables of the four returns, down to -80.6 ps at
+``u_release.u_return3.u_beats.u_skid_gate.u_icg_clone4/ENA``. The worst path runs from
+``u_release.u_return3.data_valid`` (clocked at 529.5 ps) to the write data of ``u_release.u_staging.u_even.u_macro``
+(clocked at 410.7 ps): the SRAM's lead of the tree stage costs the write path what it gives the read path, and at
+global route the staging pair's inputs read -65 ps while paths from its outputs had 587 to 634 ps to spare. 465 pins
+are over the slew limit of 150 ps at SS on the extracted wires, worst 326.5 ps at ``place25764/A``.
+The hold figures after the global route's repairs are the hold repair's last worst slack, taken over both corners.

@@ -58,6 +58,10 @@ T10    tsn_top   tree       +0.1      0.0         +5.0    n/a       n/a    not r
 T11    tsn_top   global     -136.1    -40,468.8   -5.6    none      n/a    not read    Top clock tree and routing
 Q10    tsn_bank  tree       -0.7      -0.7        -3.4    n/a       n/a    not read    Repeatability
 Q11    tsn_bank  tree       -0.7      -0.7        -3.4    n/a       n/a    not read    Repeatability
+Q12    tsn_bank  repair     -5.8      -5.8        +6.4    none      0      7,332.0     Repeatability
+Q13    tsn_bank  repair     -5.8      -5.8        +6.4    none      0      7,332.0     Repeatability
+T15    tsn_top   global     -136.6    -31,523.6   -2.2    none      n/a    not read    Top clock tree and routing
+T13    tsn_top   route      -98.8     -59,692.3   -1.7    none      0      not read    Top clock tree and routing
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
