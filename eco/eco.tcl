@@ -1,7 +1,7 @@
 # Hold and slew ECO on a routed level
 #
 # Sourced by each level's ECO script, which sets level, top_layer,
-# hold_margin and slew_margin. Starts from the base's final database and
+# setup_margin, hold_margin and slew_margin. Starts from the base's final database and
 # its extraction, and writes 5_eco.odb, its extraction 5_eco.spef and
 # reports/eco_report.txt into OUT_DIR.
 
@@ -137,10 +137,12 @@ dict for {name value} $cells_before {
   }
 }
 
-# Repair in the functional mode
+# Repair in the functional mode. The hold buffers serve hold repair alone:
+# slew repair took HB1xp67 as a repeater on the critical path, at 44 to 52 ps
+# a stage (P2, and the E7 trial of the old order).
 eco_constraints func
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
@@ -155,32 +157,76 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $clock_nets] clock nets held"
 
-# Repair slew and capacitance, then setup, then hold, with the incremental
-# router watching. Slew and hold are repaired with scan enable and scan mode
-# free, so that shift paths get theirs too, and setup with both held low,
-# since the chains do not shift at the functional clock. Setup repair
-# resizes and buffers only: no pin swaps, clones or removed buffers, which
-# the revision does not allow.
-global_route -start_incremental
-set added {}
-set count [llength [$block getInsts]]
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin $slew_margin -cap_margin 10 -max_utilization 90
-dict set added slew [expr {[llength [$block getInsts]] - $count}]
-set count [llength [$block getInsts]]
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -repair_tns 100 -max_utilization 90 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-dict set added setup [expr {[llength [$block getInsts]] - $count}]
-set count [llength [$block getInsts]]
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $hold_margin -max_utilization 90 -max_buffer_percent 10
-dict set added hold [expr {[llength [$block getInsts]] - $count}]
+# Print setup at the slow corner with the scan controls low, and hold at
+# the fast corner and the slew misses with them free
+proc eco_progress {label} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  puts [format "eco: %s, setup wns %.1f ps, hold wns %.1f ps, %d pins over the slew limit" $label $setup \
+    [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}] [sta::max_slew_violation_count]]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
 
-# Repair slew again on the hold buffers' nets, which hold repair leaves
-# unchecked: in run P2 two hold buffers drove scan links at 143 ps
-set count [llength [$block getInsts]]
-repair_design -slew_margin $slew_margin -cap_margin 10 -max_utilization 90
-dict incr added slew [expr {[llength [$block getInsts]] - $count}]
+# Repair setup with scan enable and scan mode held low, since the chains
+# do not shift at the functional clock. It resizes and buffers only: no pin
+# swaps, clones or removed buffers, which the revision does not allow.
+proc eco_repair_setup {} {
+  global block setup_margin added
+  set count [llength [$block getInsts]]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  dict incr added setup [expr {[llength [$block getInsts]] - $count}]
+}
+
+# Repair slew and capacitance with the scan controls free, so that shift
+# paths get theirs too, and return the count of cells added
+proc eco_repair_slew {} {
+  global block slew_margin added
+  set count [llength [$block getInsts]]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $slew_margin -cap_margin 10 -max_utilization 90
+  set count [expr {[llength [$block getInsts]] - $count}]
+  dict incr added slew $count
+  return $count
+}
+
+# Repair with the incremental router watching: slew first, then setup to
+# its margin, so that hold repair, which keeps that margin, sees the slack
+# that the paths will have.
+global_route -start_incremental
+set added {slew 0 setup 0 hold 0}
+eco_progress before
+eco_repair_slew
+eco_progress "slew repaired"
+eco_repair_setup
+eco_progress "setup repaired"
+
+# Repair hold with the scan controls free, then slew on the hold buffers'
+# nets. A hold buffer can drive its wire over the limit (two at 143 ps in
+# P2), and the repeater that slew repair puts there speeds the path up
+# again (fast hold from +12.0 to +3.1 ps in the E7 trial), so hold is
+# repaired again until slew repair adds nothing.
+for {set round 1} {$round <= 3} {incr round} {
+  set count [llength [$block getInsts]]
+  unset_dont_use $hold_buffers
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization 90 \
+    -max_buffer_percent 10
+  set_dont_use $hold_buffers
+  dict incr added hold [expr {[llength [$block getInsts]] - $count}]
+  eco_progress "hold repaired, round $round"
+  set repeaters [eco_repair_slew]
+  eco_progress "slew repaired, round $round"
+  if {!$repeaters} {
+    break
+  }
+}
+
+# Repair setup last, so that no later step spends its margin
+eco_repair_setup
+eco_progress "setup repaired again"
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }

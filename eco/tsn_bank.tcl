@@ -10,4 +10,9 @@ set top_layer M6
 set hold_margin 12
 set slew_margin 15
 
+# Setup is repaired 15 ps over its uncertainty, because routing every
+# signal net again costs the worst path what the repair gains on the base's
+# wires: 6.6 ps in run P2, 9.8 ps in E7 and 14.4 ps in E5.
+set setup_margin 15
+
 source eco/eco.tcl

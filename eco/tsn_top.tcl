@@ -8,4 +8,7 @@ set top_layer M7
 set hold_margin 8
 set slew_margin 15
 
+# Setup keeps the margin of the base's post-route repair over the reroute
+set setup_margin 15
+
 source eco/eco.tcl
