@@ -89,7 +89,8 @@ Shift mode, hold WNS at FF      +7.0 ps         +12.0 ps
 Sign-off
 --------
 
-``signoff run signoff/tsn_bank-eco.toml --record`` on P2 (excerpt in ``runs/signoff_tsn_bank-eco.txt``) gave
+``signoff run signoff/tsn_bank-eco.toml --record`` on P2 (excerpt in ``runs/signoff_tsn_bank-eco.txt`` of commit
+acbf566) gave
 SIGNOFF FAIL: 25 checks pass, among them frozen (ports, logic, clock tree, pins, pin order and outline), equiv against
 the base's final netlist, rtl, gatesim, hold at every corner and mode (+8.9 ps at FF, +17.6 ps at TT, +27.0 ps at SS),
 the clock checks, IR drop (0.53%), routing, DRC and LVS. Three fail:
@@ -114,3 +115,171 @@ Open
 - The two slew misses need a run of the current script, which also repairs slew after hold.
 - The outline goal and the utilization follow the base's floorplan.
 - Sign-off's lock check could not compare, because the ECO's worktree has no ``../shared/lock``.
+
+Runs on E7
+----------
+
+From run P3 on, the ECO starts from bank run E7, the signed-off base. Its stage files, views and final database were
+copied from the build that made E7 into the ECO's build folder, and ``make -o gds-bank eco-bank`` runs the ECO on E7's
+``6_final.odb`` without building the base again (``make -n`` shows only the two ECO stages). Without ``-o gds-bank``,
+make would route and repair the base again, because the routing scripts changed after E7. E7 on its own extraction,
+with the revision's constraints::
+
+    eco: before func slow setup wns 5.9 tns 0.0, hold wns 14.6 tns 0.0 ps
+    eco: before func fast setup wns 197.8 tns 0.0, hold wns 4.1 tns 0.0 ps
+    eco: before func 191 pins over the slew limit, worst 142.6 ps at port_data[228]$_DFF_P_/D
+
+Cause of P2's setup miss
+------------------------
+
+P2's worst path after the route, ``u_table_loop.op_length_q[1]`` to ``u_table_loop.u_allocator.used[14]`` at
+-6.2 ps, passes two repeaters that the ECO's slew repair had added::
+
+    1    3.2   45.8   46.2 1291.8 v wire15308/Y (HB1xp67_ASAP7_75t_L)
+    1    2.8   19.7   37.2 1330.2 v wire15307/Y (BUFx2_ASAP7_75t_L)
+
+The script released the hold buffers for every repair, so slew repair took HB1xp67, a delay cell, as a repeater.
+Setup repair then stopped at +0.4 ps with no margin, hold repair and the second slew repair of commit 58a64dc came
+after it, and routing every signal net again took the rest.
+
+Two sessions of the repairs alone on E7, without the route, showed both causes. The figures are the worst setup
+slack at SS with scan enable and scan mode low, and the worst hold slack at FF, both with the revision's uncertainty:
+
+=================================  ======================  ======================
+Step                               Old order (58a64dc)     New order (affdb0c)
+=================================  ======================  ======================
+E7                                 +5.9 / +4.1 ps          +5.9 / +4.1 ps
+Slew repaired                      -37.1 / -5.9 ps         -0.7 / -5.2 ps
+Setup repaired                     +2.8 / -5.9 ps          +15.7 / -5.2 ps
+Hold repaired                      +2.8 / +12.0 ps         +15.7 / +12.0 ps
+Slew repaired again                +2.8 / +3.1 ps          +15.7 / +4.0 ps
+Hold repaired again                                        +15.7 / +12.0 ps
+Slew, then setup repaired again                            +15.7 / +12.0 ps
+=================================  ======================  ======================
+
+In the old order the worst path after slew repair held three HB1xp67 repeaters at 44.2 to 51.6 ps each. The slew
+repair after hold repair put repeaters on five hold buffers' nets, and those paths came out fast again (FF hold
++3.1 ps, under the 12 ps margin). Commit affdb0c changes the repairs as follows:
+
+- The hold buffers are left to hold repair. Slew and setup repair use the other buffers.
+- Setup is repaired with scan enable and scan mode held low, to 15 ps over its uncertainty, right after slew repair
+  and once more as the last step. Routing every signal net again had cost 6.6 ps in P2, 9.8 ps in E7 and 14.4 ps
+  in E5.
+- Hold repair keeps that setup margin (``-setup_margin``), and runs again after each slew repair that adds cells,
+  up to three rounds.
+
+Run P3
+------
+
+P3 is ``make -o gds-bank eco-bank`` with the script of commit affdb0c on E7. The repairs gave the same figures as the
+session before it::
+
+    eco: slew repaired, setup wns -0.7 ps, hold wns -5.2 ps, 0 pins over the slew limit
+    eco: setup repaired, setup wns 15.7 ps, hold wns -5.2 ps, 0 pins over the slew limit
+    eco: hold repaired, round 1, setup wns 15.7 ps, hold wns 12.0 ps, 0 pins over the slew limit
+    eco: slew repaired, round 1, setup wns 15.7 ps, hold wns 4.0 ps, 0 pins over the slew limit
+    eco: hold repaired, round 2, setup wns 15.7 ps, hold wns 12.0 ps, 0 pins over the slew limit
+    eco: slew repaired, round 2, setup wns 15.7 ps, hold wns 12.0 ps, 0 pins over the slew limit
+    eco: setup repaired again, setup wns 15.7 ps, hold wns 12.0 ps, 0 pins over the slew limit
+    eco: 2348 cells added, 91 resized, 29 moved and 0 removed of 54900 base cells
+
+The resizer's own line reads ``Inserted 97 hold buffers`` for the first hold round, while the cell count rose by
+1,584 and the area by 1.2%; the report counts cells. Detailed routing ended with no marker after 113 minutes
+(17,485 markers after the first pass, 2,629, 2,070, 57, 4, 4, then 0), at a peak of 20.7 GB. The stage took 124
+minutes, fill, netlist, SPEF and GDS 28 s, and the three views 1.5 minutes. The second route took 3.6 ps of the
+15.7 ps margin. From the ECO report:
+
+==========================================  =================================  =================================
+Figure                                      P2 (on E6)                         P3 (on E7)
+==========================================  =================================  =================================
+Base standard cells                         56,380                             54,900
+Cells added                                 2,035 (1,020 slew, 6 setup,        2,348 (760 slew, 1 setup,
+                                            1,009 hold)                        1,587 hold)
+Base cells resized                          145                                91
+Base cells moved                            70, 0.12% (limit 3%)               29, 0.05% (limit 3%, 1,647 cells)
+Hold-buffer share of cell area              6.12%                              5.87% (4,294 cells, 438.1 of
+                                                                               7,464.7 um2), limit 10%
+SLVT share of cells                         6.91%                              6.82% (3,906 of 57,248), limit 25%
+Nets whose pins or cells changed            3,836, no clock net                4,486, no clock net
+Signal nets routed again                    55,481 (every signal net)          54,123 (every signal net)
+Nets whose wires differ from the base       45,877 (sign-off)                  45,520 (sign-off), 35,062 (report)
+==========================================  =================================  =================================
+
+Timing on the flow's extraction, with the revision's constraints:
+
+==============================  ==============  ==============
+Figure                          E7 (base)       P3
+==============================  ==============  ==============
+Setup WNS at SS                 +5.9 ps         +12.1 ps
+Hold WNS at SS                  +14.6 ps        +23.6 ps
+Hold WNS at FF                  +4.1 ps         +9.5 ps
+Pins over 110 ps                191             1
+Worst slew                      142.6 ps        114.3 ps
+Shift mode, hold WNS at FF      +7.7 ps         +11.6 ps
+==============================  ==============  ==============
+
+The worst setup path is still the table loop, ``u_table_loop.op_length_q[0]`` to
+``u_table_loop.u_allocator.used[112]``. The worst hold path at FF is ``u_table_loop.slot_counts_q[7]`` to
+``u_table_loop.range_first_q[4]``.
+
+The pin over the limit is ``port_data[96]$_DFF_P_/D``, at the end of a 78 um net from the base's input buffer
+``input8844`` (BUFx2). On E7's wires its rise slew was 93.2 ps, just under the 93.5 ps that slew repair aims at with
+a 15% margin, so the repair left it. The second route gave the net 15.8 fF of wire instead of 12.8 fF, and the slew
+rose to 114.3 ps. The base's post-route repair works to 25% under the limit for the same reason (8 pins over after
+E6's second route), and commit 2376790 gives the bank's ECO that margin. It has not run yet.
+
+Own checks on P3, each run on ``build/tsn_bank_eco``:
+
+==============================  ============================================================  =======
+Check                           Result                                                        Verdict
+==============================  ============================================================  =======
+``make clock-slew``             worst 77.4 ps at SS, 63.0 ps at FF, 66.7 ps at TT, both       PASS
+                                modes, 9,798 clock pins, none over 110 ps
+``make targets``                utilization 53.5% (53 +/- 3%), SLVT 6.8%, hold buffers 5.9%   PASS
+``make scan-shift``             4 chains of 1,629 to 1,631 flops, each on ``core_clk``, 0     PASS
+                                wrong bits
+==============================  ============================================================  =======
+
+The scan check is the one of commit 219b97d, which also traces each chain's clock.
+
+Sign-off of P3
+--------------
+
+``make -o gds-bank -o eco-bank -o views-bank-eco signoff-bank-eco SIGNOFF_CORES=3 SIGNOFF_FLAGS=--record`` on P3
+(excerpt in ``runs/signoff_tsn_bank-eco.txt``) gave::
+
+    FAIL  electrical   11 of 13 items passed, 702 s
+            fail slew/func/SS: 1 pins over; worst port_data[96]$_DFF_P_/D 0.1144 ns (at most 0.11)
+            fail slew/shift/SS: 1 pins over; worst port_data[96]$_DFF_P_/D 0.1144 ns (at most 0.11)
+    SIGNOFF FAIL tsn_bank-eco (not signed off): 27 passed; failed: electrical; not applicable: lock, antenna, rebuilt,
+    levels, faults, record
+
+The 27 checks that pass include slack, frozen (ports, logic, clock tree, pins, pin order and outline), equiv, rtl,
+gatesim, bench, mutants, clocks, IR drop, routing, DRC, LVS and goals. The outline goal passes on E7's die
+(26,690 um2), and the moved cells are 0.053% against the goal of 3%. Equiv proves the ECO's netlist against E7's final
+netlist (``files.synth``), register by register in functional mode, and its list of unproved points is empty. The
+lock check had nothing to compare, because the ECO's worktree has no ``../shared/lock``.
+
+=========================  ==============  ==============
+Sign-off figure            P2 (on E6)      P3 (on E7)
+=========================  ==============  ==============
+Setup at SS                -6.2 ps         +12.1 ps
+Hold at SS                 +27.0 ps        +23.4 ps
+Hold at TT                 +17.6 ps        +17.0 ps
+Hold at FF                 +8.9 ps         +9.5 ps
+Pins over 110 ps at SS     2               1
+Moved cells                0.12%           0.053%
+Die area                   24,423 um2      26,690 um2
+Power at TT, workload      44.30 mW        44.64 mW
+=========================  ==============  ==============
+
+Hold is with the revision's 10 ps of uncertainty, so +9.5 ps at FF is met with 9.5 ps to spare. Sign-off reads the
+same setup and FF hold as the flow's extraction.
+
+Open after P3
+-------------
+
+- One pin is 4.4 ps over the slew limit at SS (``port_data[96]$_DFF_P_/D``). Commit 2376790 repairs slew 25% under the
+  limit, which takes that pin (93.2 ps on E7's wires) into the repair. That run (P4) has not been made. A full ECO
+  run takes about two hours at 4 threads, of which the detailed route takes 113 minutes.
+- The top's ECO has not run.
