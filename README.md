@@ -26,7 +26,7 @@ Bank figures come from run E7, the post-route repair of bank run R10, and its si
 | SLVT share | at most 25% of cells | 6.9% | 9.0% | `make targets` |
 | Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
-| Hold buffers | under 10% of cell area after the ECO | 3.8% (no ECO yet) | 4.8% (no ECO) | `make targets` |
+| Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.9% after the ECO (run P3) | 4.8% (no ECO) | `make targets` |
 | Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% | sign-off 5.83% VDD in u_bank3 and 6.09% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins); own check 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
 | DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 336 of the die's 1,679 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
@@ -74,7 +74,7 @@ Open:
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. Its trial P2 on bank E6 (record Bank ECO of the production revision) met hold at every corner with 10 ps (+8.9 ps at FF), moved 0.12% of the cells and added 6.1% of hold-buffer area, and its sign-off run gave SIGNOFF FAIL on setup (-6.2 ps, E6's own miss), 2 pins over 110 ps and the outline goal of E6's floorplan. It has not run on E7 or on the top, and the release is not made.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. Its run P3 on bank E7 (record Bank ECO of the production revision) repairs setup last, with the scan controls low and 15 ps of margin over the second route. It reads setup +12.1 ps at SS and hold +9.5 ps at FF with 10 ps of uncertainty, moves 0.053% of the base's cells and leaves 5.9% of the cell area in hold buffers. Its sign-off run gives SIGNOFF FAIL on one pin over 110 ps (`port_data[96]$_DFF_P_/D`, 114.4 ps at SS) and passes the other 27 checks, equivalence with E7's final netlist among them. The script now repairs slew 25% under the limit, which takes that pin in, and that run has not been made. The top's ECO has not run, and the release is not made.
 
 ## Tools
 
