@@ -282,4 +282,10 @@ Open after P3
 - One pin is 4.4 ps over the slew limit at SS (``port_data[96]$_DFF_P_/D``). Commit 2376790 repairs slew 25% under the
   limit, which takes that pin (93.2 ps on E7's wires) into the repair. That run (P4) has not been made. A full ECO
   run takes about two hours at 4 threads, of which the detailed route takes 113 minutes.
+- A session of the repairs alone with the script of 2376790 on E7, without the route, puts a repeater in front of
+  that pin (23.9 ps), but ends at +11.8 ps of setup instead of +15.7 ps. Slew repair adds 2,086 repeaters there
+  instead of 760, and takes setup to -43.3 ps. After the first hold round the slew repair puts 20 repeaters on 9
+  nets and takes setup from +14.5 to -12.5 ps, and the last setup repair stops at +11.8 ps, short of its margin.
+  The second route took 3.6 ps in P3 and up to 14.4 ps in E5, so P4 can miss setup. If it does, the slew repair
+  after hold needs to keep the setup margin, as hold repair does.
 - The top's ECO has not run.
