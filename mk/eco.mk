@@ -1,7 +1,8 @@
 # Production revision: the hold-and-slew ECO of both levels
 
-# Routing results depend on the thread count, so it is fixed
-ECO_THREADS := 4
+# Routing results depend on the thread count, so it is fixed (8 from run P4;
+# P1 to P3 ran at 4)
+ECO_THREADS := 8
 ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
 BANK_ECO := $(BUILD)/tsn_bank_eco
 TOP_ECO := $(BUILD)/tsn_top_eco

@@ -63,6 +63,8 @@ Q12    tsn_bank  repair     -5.8      -5.8        +6.4    none      0      7,332
 Q13    tsn_bank  repair     -5.8      -5.8        +6.4    none      0      7,332.0     Repeatability
 T15    tsn_top   global     -136.6    -31,523.6   -2.2    none      n/a    not read    Top clock tree and routing
 T13    tsn_top   route      -98.8     -59,692.3   -1.7    none      0      not read    Top clock tree and routing
+T14    tsn_top   route      -81.5     -31,770.4   -1.8    none      0      not read    Top clock tree and routing
+E8     tsn_top   repair     -130.5    -57,780.4   +6.0    none      0      not read    Top clock tree and routing
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -87,6 +89,12 @@ global route of every net on T8's tree, before its repairs. The tree trials read
 global routes and the signal nets on placement estimates, T11 on the global route of every net.
 
 Q10 and Q11 are the bank's tree stage at 8 threads on R10's placement, with the tree script before and after it took
-the shared clock-net procedures. They wrote the same database byte for byte, which is R10's tree.
+the shared clock-net procedures. They wrote the same database byte for byte, which is R10's tree. Q12 and Q13 are the
+bank's post-route repair (then the routed ECO) run twice at 6 threads on R8's detailed route, equal byte for byte.
+
+T15 is T10's tree globally routed with the clock nets given the tree's routes back, outside the build, read before the
+global route's repairs. T13 is the top built by ``make route-top`` on bank R10 with the planned tree, T14 the same from
+T13's placement with the staging pair's SRAMs hung without a lead, in a build folder of its own, and E8 the top's
+post-route repair on T13, which the build does not take.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

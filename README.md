@@ -2,43 +2,44 @@
 
 Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prevention ASIC. It takes TCP segments from the connection tracker as 64-bit descriptors with 256-bit payload beats, removes bytes that were already delivered, holds out-of-order data until the gap before it fills, and compares every retransmitted byte that overlaps buffered data. Each host's policy decides whether the old or the new copy stands, and every segment leaves for the inspection engine with a verdict descriptor. The block runs at 893 MHz in ASAP7, with four hardened flow banks of 256 slots each under one top, and 23 SRAM macros.
 
-<img src="runs/tsn_bank_route.png" width="480" alt="Routed flow bank: the five SRAM macros along the south edge, the logic band and the port edge to the north">
+<img src="runs/tsn_top_route.png" width="720" alt="Routed top of run T13: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The picture is the routed and repaired flow bank of run E7 (record Bank clock tree and routing in runs/). The design is **not signed off**. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7), and the top has not yet been built again on that bank.
+The picture is the routed top of run T13 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off**. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7). The top's gives SIGNOFF FAIL (run T13): it misses setup by 98.8 ps in its release unit, and the slew limit.
 
-- The bank now has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt). A first run on the same database gave SIGNOFF FAIL only because the pending list still held E6's setup and slew rows, which it asked to remove (runs/signoff_tsn_bank_e7_first.txt).
-- The top's figures are still those of run R9 (bank R8, the RTL before the readback stage, the shorter outline), whose whole sign-off run gave SIGNOFF OPEN with 24 checks passing (runs/signoff_tsn_top.txt). R9's misses come from its clock tree on the routed wires. The top's floorplan has been derived again for the taller bank, and the top was placed on bank R10 and the current RTL (run T12, +0.2 ps at placement); its new clock distribution is being built (record Top clock tree and routing).
-- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7), built by `make place-bank`, `make route-bank`, `make gds-bank` and `make signoff-bank` in a build folder that held the bank's synthesis of commit b405fd8, whose inputs have the same content. Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability). That changes the bank's placement by a few flipped cells, so a build from a clean checkout gives figures near these and not equal to them.
+- The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt).
+- The top is built on that bank with a clock distribution planned from the floorplan (run T13): a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, balanced and judged on the clock nets' own routes, which the routing stage keeps. On the routed top the registers' clock arrivals spread over 54.3 ps at SS instead of R9's 143.2, the slowest clock pin is 84.9 ps instead of 185.2, and sign-off's clock checks pass. Its sign-off run (runs/signoff_tsn_top.txt) gives SIGNOFF FAIL with 24 checks passed. Setup misses by 98.8 ps at SS on 1,585 endpoints, all in the release unit, 465 pins are over the slew limit, hold misses by 1.7 ps at FF on 4 endpoints, and the IR drop stays a `tool:` row. Its macros check fails on a 6 nm difference between the routed and the final bank abstract, which the scripts have fixed since; its clocks check fails only on the pending row that R9 left.
+- The production revision's ECO on bank E7 (run P3) meets setup and hold with 10 ps of hold uncertainty and moves 0.05% of the cells, and its sign-off run fails on one pin at 114.4 ps against 110. The top's ECO has not run, and the release is not made.
+- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the scripts of commit 4bb8e9b (run T13), built in the same build folder on E7's views. The scripts have changed since in three ways that a new build takes in: the staging pair's SRAMs hang without a lead (run T14 read -81.5 ps routed on the same placement), the bank's abstract blocks whole layers, and the top's post-route repair survives an incremental route's overflow (run E8, which the build does not take).
 
 ## Targets and results
 
-Bank figures come from run E7, the post-route repair of bank run R10, and its sign-off run (commits 75f732c and c9aef07, see above). Top figures come from run R9, built from commit b405fd8 in an empty build folder on the bank of runs R8 and E6, which had the old outline and a longer tree. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+Bank figures come from run E7, the post-route repair of bank run R10, and its sign-off run (commits 75f732c and c9aef07, see above). Top figures come from run T13 and its sign-off run (commit 4bb8e9b), built on E7's views in the same build folder. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
-| Target | Limit | Bank (E7) | Top (R9) | Source |
+| Target | Limit | Bank (E7) | Top (T13) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps | -110.0 ps, 908 of 18,064 endpoints | sign-off runs |
-| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +19.3 ps at SS, +9.0 ps at FF | -52.2 ps at SS, -42.8 ps at FF, 125 endpoints at FF | same |
-| Max transition | 150 ps (110 ps after the ECO) | none over | 436 pins over at SS, worst 344.6 ps | same |
-| Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS | 185.2 ps at SS, 183.2 ps at FF, 14 pins over at SS | `make clock-slew` |
-| Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | 104.4 ps, 6 pins over | sign-off clocks check |
-| Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | 75.9 ps at SS, 419 of 983 port registers over | same |
-| Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 221.4 to 256.2 ps with the bank's 194.5 ps of insertion delay; register pairs across the boundary from -122.1 to +76.4 ps apart | `make boundary-clock` |
-| SLVT share | at most 25% of cells | 6.9% | 9.0% | `make targets` |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps | -98.8 ps, 1,585 of 18,655 endpoints, all in the release unit | sign-off runs |
+| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +19.3 ps at SS, +9.0 ps at FF | +1.6 ps at SS, -1.7 ps at FF on 4 endpoints | same (SS from the flow's extraction) |
+| Max transition | 150 ps (110 ps after the ECO) | none over | 465 pins over at SS, 140 at TT, 97 at FF, worst 326.5 ps | same |
+| Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS | 84.9 ps at SS, 61.1 ps at FF, none over | `make clock-slew` |
+| Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | every item passes | sign-off clocks check |
+| Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | every item passes; the port registers lay within 14.5 ps of their mean at SS on the tree stage's clock routes | same, and the tree stage's report |
+| Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 146.1 to 147.0 ps with the bank's 161.0 ps of insertion delay; pairs across the boundary down to -60.5 ps, all ending at clock gates; flat timing reads the bank ports' hold at FF with 10 ps of uncertainty down to -9.7 ps (u_bank2) | `make boundary-clock`, `make flat-timing` |
+| SLVT share | at most 25% of cells | 6.9% | 8.5% | `make targets` |
 | Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
-| Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.9% after the ECO (run P3) | 4.8% (no ECO) | `make targets` |
-| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% | sign-off 5.83% VDD in u_bank3 and 6.09% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins); own check 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank | sign-off ir check, `make ir-drop` |
+| Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.9% after the ECO (run P3) | 1.2% (no ECO) | `make targets` |
+| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% | sign-off 5.65% VDD in u_bank3 and 5.96% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins); own check 1.81% VDD and 1.53% VSS at the top, 2.35% and 2.04% with the bank | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
-| DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 336 of the die's 1,679 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
-| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,013 synthesized, 42,424 routed | sign-off size, `make targets` |
-| Power at TT, workload | none | 44.6 mW | 209.9 mW, each bank counted at E6's 44.3 mW | sign-off power |
+| DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
+| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,042 synthesized, 39,280 routed | sign-off size, `make targets` |
+| Power at TT, workload | none | 44.6 mW | 211.5 mW, each bank counted at E7's 44.6 mW | sign-off power |
 | In-order beat rate | at least 99.5% | | 100% | bench run test=workload |
 | Minimum-size segment rate | at least 99.5% | | 100% | bench run test=workload |
 | In-order latency | at most 12 cycles | | 11 cycles | bench run test=workload |
 | Coverage | 90% of lines and branches | | lines 100%, branches 99.6% | sign-off coverage (CI) |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (the bank as its own level) | 30 of 30, 19 of 20 | sign-off mutants (CI) |
 
-Runs R4 (on bank R2), R7 (on R5) and R9 (on R8), the top built three times from the same scripts, read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps of clock-tree transition (record Top clock tree and routing). The builds differed because placement flipped other cells in each run (record Repeatability), and R9 is the top's latest routed run.
+The top's earlier routed runs R4, R7 and R9 read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps at the slowest clock pin, from a stock tree that was tuned on estimated wires (record Top clock tree and routing). T13 reads 84.9 ps there, and its setup misses are in the release unit's logic, not in the clock: the worst path starts at a register clocked at 529.5 ps and ends at the staging SRAM's write data, clocked at 410.7 ps, through about 40 cells.
 
 Both levels are about twice their planned size (about 238,000 cells placed in all, against about 103,000). The bank's largest parts are the allocator's free-run search, the two byte funnels and the overlap and decision logic, and the top's are the registered handshakes of the spine. The compare width `CMP_BYTES` is 32, because at 16 the bank synthesized to more cells.
 
@@ -61,14 +62,18 @@ Closed:
 - The bank's sign-off run on E7 gives SIGNOFF PASS: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, and every other check. Its own checks on E7 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS) and the routed targets.
 - The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree, global and detailed route write the same database twice, and SPEF and GDS are written without the time of writing (record Repeatability). Those pairs ran at 6 threads. The bank's tree stage has also run twice at the build's fixed 8 threads and wrote R10's tree both times, but the routing stages at 8 threads and the top have not been run twice.
 - Hand-off views of both levels from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the bank's insertion delays and the top's pin order. They were last written from the build of runs E6 and R9.
+- The top's clock distribution planned from the floorplan (`flow/cts_top.tcl`, specification, section Clock trees), built, judged and routed by `make route-top` (run T13): on the detailed route the registers spread over 54.3 ps at SS and 32.8 ps at FF, no clock pin is over 110 ps in any corner or mode (84.9 ps at SS), and sign-off's clock checks pass every item. The routing stage routes every net once and gives the clock nets the tree's routes back, so that the repairs at global routing and the detailed router see the tree as the tree stage judged it (trial T15: 40.4 ps of spread at global route against 95.9 ps without).
+- The readback stage on the routed top: the register core's readback registers `u_reg_core.xfer_rdata` have +82.6 ps of setup at SS on T13, where R9 read -90.9 ps from `u_bank3/rb_rdata`.
+- The top's own IR-drop check on the grid of the taller bank, with each bank fed at the top's M7 landings: 1.81% VDD and 1.53% VSS at the top, 2.35% and 2.04% with the bank's own drop (T13 on E7, `make ir-drop`).
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof and the merge gate proof.
 
 Open:
-- The top has not been built on the new bank. Its last routed run, R9 (bank R8, before the readback stage and the taller bank), misses setup by 110.0 ps (908 endpoints), hold at every corner, the slew limit, sign-off's clock checks and the clock-tree slew limit (pending list). The cause is its clock tree on the routed wires: on R7 the routed clock nets carried 1.3 to 1.8 times the wire capacitance that the tree was built on, and on R9 the tree's slowest pin went from 141.1 ps on estimates to 185.2 ps routed, with the registers' arrivals spread over 143.2 ps at SS; R9's worst path loses 138.5 ps to that spread (record Top clock tree and routing). The top's tree stage (`flow/cts_top.tcl`) is now a clock distribution planned from the floorplan: a binary trunk of `BUFx16f` cells along the spine, routed on M6 and M7 with twice the width and spacing, a twin branch to the bank clock pins, gates and head buffers at the leaves, balancing and a delay line that holds the registers back by the bank's published insertion delay, all judged on the routed clock nets, and scan chains stitched again by leaf (specification, section Clock trees). Trials T5 to T11 ran it on R9's placement outside the build (record Top clock tree and routing). On its own clock routes (T10) the registers spread over 42.1 ps at SS and 43.2 ps at FF, the port registers lie within 15.7 ps of their mean, the bank pins lead by the bank's delay to within 6.7 ps at FF, and setup (+0.1 ps) and hold (+5.0 ps at FF) are met after the tree's repair, with the signal nets on placement estimates. Open are a few clock nets in the release area (115.2 ps at a gate's clock input and 94.3 ps at a register's clock pin, at SS), the bank pins' lead at SS (27 to 30 ps more than the bank's delay), and the global route of every net, which detours the clock nets again (95.9 ps of spread at SS on T8's tree). The tree has not run on the new bank, nor through detailed routing or sign-off. The trunk's rule of twice the width (0.064 um) is not in M6's and M7's width tables, and the detailed router has not yet seen it or the trunk's kept guides. The trials ran the script outside `make`; `make route-top` itself has not run.
-- The sideband readback crossed about 600 um of the top in one cycle (-90.9 ps on R9). The readback stage (section RTL freeze) splits it, and its effect on the routed top has not been measured yet.
-- The top's post-route repair (run E4) split the slowest clock nets and repaired setup to -1.4 ps on R7's extraction, but after routing every signal net again it read -199.6 ps of setup, so the build finishes the top from its detailed route.
-- IR drop at the top: sign-off reads 5.83% VDD inside u_bank3 and 6.09% VSS inside u_bank1, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop`, which feeds each bank where the top's M7 straps land, stands in and passes (on R9 and E6: 1.61% VDD and 1.56% VSS at the top, 2.20% and 2.28% with the bank). It has not been read on the new grid of the taller bank.
-- Flat timing of both levels' final netlists (top R9 on bank E6) reads setup -110.0 ps at SS, hold -52.2 ps at SS and -42.8 ps at FF, the bank ports at FF with 10 ps of hold uncertainty down to -29.8 ps (u_bank1), and shift-mode hold -18.0 ps at FF from bank 1's reset stage. The boundary check puts the bank clock pins at FF from 221.4 to 256.2 ps, with register pairs across the boundary from -122.1 to +76.4 ps apart against 10 ps. Both wait for the top on the new bank, whose port registers lie within 10.9 ps of their mean at FF (E7's sign-off) instead of spreading over 33 ps.
+- Setup at the top: -98.8 ps at SS on T13, 1,585 endpoints, all in the release unit: its data and `last_flags` registers, the staging pair's write data, and the enables of the returns' clock gates. The paths run about 40 cells deep, met setup on placement estimates (+0.2 ps) and on the tree stage's clock routes (-0.9 ps), and lose 50 to 100 ps on the detailed wires. The staging pair's SRAM lead cost its write paths 46 to 57 ps while its read paths had 587 ps to spare; the scripts now hang those two SRAMs without a lead, which gave -81.5 ps routed on the same placement (run T14). The rest needs the release unit's logic or a useful skew at its clock gates, and a repair after detailed routing that keeps the wires it does not touch: the top's post-route repair (run E8) repaired hold and slew but lost 48 ps of setup when it routed every signal net again, as E4 did, so the build finishes the top from its detailed route (record Top clock tree and routing).
+- Slew at the top: 465 pins over 150 ps at SS on T13 (worst 326.5 ps), which only E8's repair, outside the build, took down to 30. Hold at FF: -1.7 ps on 4 endpoints.
+- The top's global route: after its repairs the incremental route leaves gcells over capacity and the stage routes the level again in full, so its last report times the clock nets on that route (the kept routes go back before detailed routing).
+- The top's sign-off run on T13 fails its macros check on a 6 nm difference between the routed bank's abstract, which the top was built on, and the final one. The abstract now blocks each occupied layer over the whole die, and a new build has to show that the check passes.
+- IR drop at the top: sign-off reads 5.65% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
+- Flat timing of both levels' final netlists (T13 on E7) reads setup -98.8 ps at SS, hold +0.1 ps at SS and -4.7 ps at FF (`u_bank2/out_data[132]` to a beat register of `u_release.u_return2`), the bank ports at FF with 10 ps of hold uncertainty from +47.8 ps (u_bank0) to -9.7 ps (u_bank2), and shift-mode hold +18.4 ps at SS and +4.8 ps at FF. The boundary check puts the four bank clock pins at FF within 0.9 ps of each other (146.1 to 147.0 ps, with the bank's 161.0 ps of insertion delay behind them), but its worst pairs (down to -60.5 ps at FF) end at clock gates, which sit a gate's delay ahead of the registers that they clock; the specification's 10 ps between a spine register and a bank port register has not yet been derived again for gates (design review, F-16 to F-18), and flat timing stays the criterion.
 - The bank's sign-off run on E7 lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset), with passing scores of 26 of 30 and 18 of 20. The bench now has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`). A run of sign-off's bench and mutants checks on the bank with those cases, in a build folder of its own, caught 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
 - The review of the readback stage and the top's new clock distribution gave findings F-14 to F-21 (design review, section Findings from implementation). Open among them are the boundary's derate, its lead at SS and each bank's lead (F-16 to F-18), which flat timing and the boundary check judge on the routed top, and the top's insertion delays and chain order, which `make handoff` now writes but has not run for (F-21).
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
@@ -88,7 +93,7 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make synth` | Synthesis of both levels into `build/tsn_bank` and `build/tsn_top` |
 | `make place-bank`, `make place-top` | Floorplan, power grid and placement, with a timing report at SS |
 | `make gds-bank`, `make gds-top` | Clock tree, routing, fill and GDS of a level |
-| `make repair-bank`, `make repair-top` | The post-route repair of a level (`5_3_repair`, runs E1 to E7, which the records before E7 call the routed ECO): the bank's own setup step, then slew and hold repair and a detailed route of every signal net; the build finishes the bank from it, and `make repair-top` (clock-net split and setup repair ahead of the common steps) stays outside the build |
+| `make repair-bank`, `make repair-top` | The post-route repair of a level (`5_3_repair`, runs E1 to E8, which the records before E7 call the routed ECO): a setup step with sizes and thresholds, then slew and hold repair and a detailed route of every signal net; the build finishes the bank from it. At the top it also keeps the tree's clock routes through any full route again, and it stays outside the build, because routing every signal net again cost setup (run E8) |
 | `make eco-bank`, `make eco-top`, `make signoff-eco` | The production revision: the ECO of each level on its routed base database, into `build/tsn_bank_eco` and `build/tsn_top_eco`, and sign-off of both revisions' configurations |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and the pin order of both levels |
 | `make -j2 signoff` | Every level from a clean checkout to GDS, then `signoff` on each level (the bank's beside the top's flow) and the own checks, with a table of results |
