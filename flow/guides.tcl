@@ -71,3 +71,25 @@ proc kept_clock_guides {block} {
   }
   return $guides
 }
+
+# Where an incremental route leaves gcells over capacity, route the level
+# again in full, which must end without overflow, and give the kept guides
+# back; label starts the message
+proc route_again_on_overflow {label guides} {
+  set ::overflow_label $label
+  set ::overflow_guides $guides
+  rename ::global_route ::grt_global_route
+  proc ::global_route {args} {
+    if {[lsearch -exact $args -end_incremental] < 0} {
+      return [grt_global_route {*}$args]
+    }
+    if {[catch {grt_global_route {*}$args} message]} {
+      if {![string match *0116* $message] && ![string match *congestion* $message]} {
+        error $message
+      }
+      puts "$::overflow_label the incremental route left overflow, so the level is routed again in full"
+      grt_global_route {*}[lsearch -inline -all -not -exact $args -end_incremental]
+      restore_guides [ord::get_db_block] $::overflow_guides
+    }
+  }
+}

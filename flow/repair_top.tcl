@@ -15,17 +15,4 @@ set clock_ports [clock_source_ports]
 set repair_clock_guides [kept_clock_guides $block]
 puts "repair: [dict size $repair_clock_guides] clock nets keep the guides of the tree stage"
 
-rename global_route grt_global_route
-proc global_route {args} {
-  if {[lsearch -exact $args -end_incremental] < 0} {
-    return [grt_global_route {*}$args]
-  }
-  if {[catch {grt_global_route {*}$args} message]} {
-    if {![string match *0116* $message] && ![string match *congestion* $message]} {
-      error $message
-    }
-    puts "repair: the incremental route left overflow, so the level is routed again in full"
-    grt_global_route {*}[lsearch -inline -all -not -exact $args -end_incremental]
-    restore_guides $::block $::repair_clock_guides
-  }
-}
+route_again_on_overflow repair: $repair_clock_guides
