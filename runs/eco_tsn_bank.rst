@@ -289,3 +289,40 @@ Open after P3
   The second route took 3.6 ps in P3 and up to 14.4 ps in E5, so P4 can miss setup. If it does, the slew repair
   after hold needs to keep the setup margin, as hold repair does.
 - The top's ECO has not run.
+
+Run P4
+------
+
+``make eco-bank`` and ``make views-bank-eco`` on E7 with the script that repairs slew 25% under the limit, at 8
+threads (the ECO's fixed thread count from this run; P1 to P3 ran at 4), in the build folder that holds E7. The ECO
+stage took 75 minutes, of which the detailed route took 65 (peak 22.2 GB)::
+
+    eco: slew repaired, setup wns -43.3 ps, hold wns -5.4 ps, 0 pins over the slew limit
+    eco: setup repaired, setup wns 14.5 ps, hold wns -5.4 ps, 0 pins over the slew limit
+    eco: hold repaired, round 1, setup wns 14.5 ps, hold wns 12.0 ps, 0 pins over the slew limit
+    eco: slew repaired, round 1, setup wns -12.5 ps, hold wns 2.7 ps, 0 pins over the slew limit
+    eco: setup repaired again, setup wns 11.8 ps, hold wns 12.0 ps, 0 pins over the slew limit
+    eco: 3769 cells added, 470 resized, 190 moved and 0 removed of 54900 base cells
+    eco: 0 router violations after 1 rounds
+    eco: after func slow setup wns 1.6 tns 0.0, hold wns 21.1 tns 0.0 ps
+    eco: after func fast setup wns 202.3 tns 0.0, hold wns 9.5 tns 0.0 ps
+    eco: after func 2 pins over the slew limit, worst 121.2 ps at port_data[155]$_DFF_P_/D
+
+=========================  ==============  ==============
+Figure                     P3              P4
+=========================  ==============  ==============
+Setup at SS                +12.1 ps        +1.6 ps
+Hold at FF (10 ps)         +9.5 ps         +9.5 ps
+Pins over 110 ps at SS     1 (114.4 ps)    2 (121.2 ps)
+Cells added                2,348           3,769
+Moved cells                0.053%          0.35%
+Hold-buffer share          5.87%           5.81%
+SLVT share                 6.82%           6.88%
+=========================  ==============  ==============
+
+The wider margin took P3's pin in, but the second route left two other bank input registers over the limit
+(``port_data[155]`` at 121.2 ps and ``port_data[45]`` at 112.0 ps), which the repairs had left within the limit as
+the session timed them (E7's extraction, and placement estimates for changed nets), and it cost setup 10.2 ps of the margin that the last setup repair had left. The slew misses of both runs are on
+``port_data`` registers, the bank's input registers behind its port edge, whose nets change most when every signal
+net is routed again. P3 stays the better run. What follows from it: a slew step after the route on the new wires,
+and a last setup repair that reaches its margin, which P4's stopped short of (11.8 ps against 15).

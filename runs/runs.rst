@@ -50,6 +50,7 @@ T12    tsn_top   placement  +0.2      0.0         n/a     none      n/a    5,482
 P1     tsn_bank  ECO        not read  not read    n/a     none      n/a    not read    Bank ECO of the production revision
 P2     tsn_bank  ECO        -6.2      -9.5        +8.9    none      0      7,518.2     Bank ECO of the production revision
 P3     tsn_bank  ECO        +12.1     0.0         +9.5    none      0      7,464.7     Bank ECO of the production revision
+P4     tsn_bank  ECO        +1.6      0.0         +9.5    none      0      7,618.7     Bank ECO of the production revision
 T5     tsn_top   tree       -418.9    -45,241.7   -84.3   n/a       n/a    not read    Top clock tree and routing
 T6     tsn_top   tree       -1.4      -3.1        n/a     n/a       n/a    not read    Top clock tree and routing
 T7     tsn_top   tree       n/a       n/a         n/a     n/a       n/a    not read    Top clock tree and routing
@@ -80,7 +81,7 @@ outline, R10 the bank routed with K1's tree, and E7 its post-route repair, which
 (E1 to E6). T12 is the top placed on R10's views with the readback stage in the RTL and the floorplan derived for the
 taller bank.
 
-P1 and P2 are the production revision's ECO on E6, and P3 on E7, with 10 ps of hold uncertainty and 110 ps of maximum
+P1 and P2 are the production revision's ECO on E6, and P3 and P4 on E7, with 10 ps of hold uncertainty and 110 ps of maximum
 transition; P1 stopped in detailed routing. Their hold is at FF with the revision's uncertainty.
 
 T5 to T11 are trials of the top's planned clock tree on R9's placement, outside the build: T5 and T9 stop before the

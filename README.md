@@ -8,7 +8,7 @@ The picture is the routed top of run T13 on bank E7 (record Top clock tree and r
 
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt).
 - The top is built on that bank with a clock distribution planned from the floorplan (run T13): a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, balanced and judged on the clock nets' own routes, which the routing stage keeps. On the routed top the registers' clock arrivals spread over 54.3 ps at SS instead of R9's 143.2, the slowest clock pin is 84.9 ps instead of 185.2, and sign-off's clock checks pass. Its sign-off run (runs/signoff_tsn_top.txt) gives SIGNOFF FAIL with 24 checks passed. Setup misses by 98.8 ps at SS on 1,585 endpoints, all in the release unit, 465 pins are over the slew limit, hold misses by 1.7 ps at FF on 4 endpoints, and the IR drop stays a `tool:` row. Its macros check fails on a 6 nm difference between the routed and the final bank abstract, which the scripts have fixed since; its clocks check fails only on the pending row that R9 left.
-- The production revision's ECO on bank E7 (run P3) meets setup and hold with 10 ps of hold uncertainty and moves 0.05% of the cells, and its sign-off run fails on one pin at 114.4 ps against 110. The top's ECO has not run, and the release is not made.
+- The production revision's ECO on bank E7 (run P3) meets setup and hold with 10 ps of hold uncertainty and moves 0.05% of the cells, and its sign-off run fails on one pin at 114.4 ps against 110. Run P4, with slew repaired 25% under the limit, left two other pins over (121.2 ps) after its second route and +1.6 ps of setup. The top's ECO has not run, and the release is not made.
 - Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the scripts of commit 4bb8e9b (run T13), built in the same build folder on E7's views. The scripts have changed since in three ways that a new build takes in: the staging pair's SRAMs hang without a lead (run T14 read -81.5 ps routed on the same placement), the bank's abstract blocks whole layers, and the top's post-route repair survives an incremental route's overflow (run E8, which the build does not take).
 
 ## Targets and results
@@ -79,7 +79,7 @@ Open:
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. Its run P3 on bank E7 (record Bank ECO of the production revision) repairs setup last, with the scan controls low and 15 ps of margin over the second route. It reads setup +12.1 ps at SS and hold +9.5 ps at FF with 10 ps of uncertainty, moves 0.053% of the base's cells and leaves 5.9% of the cell area in hold buffers. Its sign-off run gives SIGNOFF FAIL on one pin over 110 ps (`port_data[96]$_DFF_P_/D`, 114.4 ps at SS) and passes the other 27 checks, equivalence with E7's final netlist among them. The script now repairs slew 25% under the limit, which takes that pin in, and that run has not been made. The top's ECO has not run, and the release is not made.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. Its run P3 on bank E7 (record Bank ECO of the production revision) repairs setup last, with the scan controls low and 15 ps of margin over the second route. It reads setup +12.1 ps at SS and hold +9.5 ps at FF with 10 ps of uncertainty, moves 0.053% of the base's cells and leaves 5.9% of the cell area in hold buffers. Its sign-off run gives SIGNOFF FAIL on one pin over 110 ps (`port_data[96]$_DFF_P_/D`, 114.4 ps at SS) and passes the other 27 checks, equivalence with E7's final netlist among them. Run P4 repairs slew 25% under the limit, which took that pin in, but the second route left two other input registers of the bank over the limit (`port_data[155]` at 121.2 ps, `port_data[45]` at 112.0 ps) and setup at +1.6 ps (record Bank ECO of the production revision). Both runs miss only on `port_data` registers, whose nets change most when every signal net is routed again; a slew step on the new wires after the route is what follows. The top's ECO has not run, and the release is not made.
 
 ## Tools
 
