@@ -326,3 +326,8 @@ the session timed them (E7's extraction, and placement estimates for changed net
 ``port_data`` registers, the bank's input registers behind its port edge, whose nets change most when every signal
 net is routed again. P3 stays the better run. What follows from it: a slew step after the route on the new wires,
 and a last setup repair that reaches its margin, which P4's stopped short of (11.8 ps against 15).
+
+Its sign-off run (``make signoff-bank-eco``, excerpt in ``runs/signoff_tsn_bank-eco_p4.txt``, which also wrote the
+revision's rows of ``runs/signoff.csv``) gives SIGNOFF FAIL with 28 checks passed, among them lock, frozen, equiv
+against E7's final netlist, slack (setup +1.6 ps at SS, hold met with 10 ps at every corner), IR, DRC, LVS and the
+mutants. Electrical fails on the two pins above, in both modes.

@@ -79,7 +79,7 @@ Open:
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. Its run P3 on bank E7 (record Bank ECO of the production revision) repairs setup last, with the scan controls low and 15 ps of margin over the second route. It reads setup +12.1 ps at SS and hold +9.5 ps at FF with 10 ps of uncertainty, moves 0.053% of the base's cells and leaves 5.9% of the cell area in hold buffers. Its sign-off run gives SIGNOFF FAIL on one pin over 110 ps (`port_data[96]$_DFF_P_/D`, 114.4 ps at SS) and passes the other 27 checks, equivalence with E7's final netlist among them. Run P4 repairs slew 25% under the limit, which took that pin in, but the second route left two other input registers of the bank over the limit (`port_data[155]` at 121.2 ps, `port_data[45]` at 112.0 ps) and setup at +1.6 ps (record Bank ECO of the production revision). Both runs miss only on `port_data` registers, whose nets change most when every signal net is routed again; a slew step on the new wires after the route is what follows. The top's ECO has not run, and the release is not made.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. Its run P3 on bank E7 (record Bank ECO of the production revision) repairs setup last, with the scan controls low and 15 ps of margin over the second route. It reads setup +12.1 ps at SS and hold +9.5 ps at FF with 10 ps of uncertainty, moves 0.053% of the base's cells and leaves 5.9% of the cell area in hold buffers. Its sign-off run gives SIGNOFF FAIL on one pin over 110 ps (`port_data[96]$_DFF_P_/D`, 114.4 ps at SS) and passes the other 27 checks, equivalence with E7's final netlist among them. Run P4 repairs slew 25% under the limit, which took that pin in, but the second route left two other input registers of the bank over the limit (`port_data[155]` at 121.2 ps, `port_data[45]` at 112.0 ps) and setup at +1.6 ps; its sign-off run gives SIGNOFF FAIL on those two pins alone, with 28 checks passed (record Bank ECO of the production revision, runs/signoff_tsn_bank-eco_p4.txt). Both runs miss only on `port_data` registers, whose nets change most when every signal net is routed again; a slew step on the new wires after the route is what follows. The top's ECO has not run, and the release is not made.
 
 ## Tools
 
