@@ -114,7 +114,7 @@ Open
   takes back what setup repair gains on the base's wires, as in runs E5 and E6.
 - The two slew misses need a run of the current script, which also repairs slew after hold.
 - The outline goal and the utilization follow the base's floorplan.
-- Sign-off's lock check could not compare, because the ECO's worktree has no ``../shared/lock``.
+- Sign-off's lock check could not compare, because the ECO ran in a second checkout, where the lock that the check compares with is not at hand.
 
 Runs on E7
 ----------
@@ -258,7 +258,7 @@ The 27 checks that pass include slack, frozen (ports, logic, clock tree, pins, p
 gatesim, bench, mutants, clocks, IR drop, routing, DRC, LVS and goals. The outline goal passes on E7's die
 (26,690 um2), and the moved cells are 0.053% against the goal of 3%. Equiv proves the ECO's netlist against E7's final
 netlist (``files.synth``), register by register in functional mode, and its list of unproved points is empty. The
-lock check had nothing to compare, because the ECO's worktree has no ``../shared/lock``.
+lock check had nothing to compare, because the ECO ran in a second checkout, where the lock that the check compares with is not at hand.
 
 =========================  ==============  ==============
 Sign-off figure            P2 (on E6)      P3 (on E7)
