@@ -8,4 +8,6 @@ set -euo pipefail
 log=$1
 grep -q '^SIGNOFF ' "$log" || { echo "excerpt: $log has no verdict line" >&2; exit 1; }
 printf '%s (written by runs/excerpt.sh from the run'"'"'s log)\n\n' "$2"
-grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:|signoff [0-9])|^        (fail|open|note|pass)' "$log" | cut -c1-200
+# A lock folder outside the repository is named by its role, not its path
+grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:|signoff [0-9])|^        (fail|open|note|pass)' "$log" \
+  | sed -E 's#(\.\./)+[A-Za-z_]+/lock#[the lock folder beside the checkout]#g' | cut -c1-200
