@@ -71,7 +71,6 @@ module tsn_release_arbiter
   logic [255:0]            staged_data;
 
   // Staging writes
-  logic [3:0][6:0]         lead_after;
   logic [3:0]              stage_wanted;
   logic                    write_enable;
   logic [1:0]              writer;
@@ -165,48 +164,113 @@ module tsn_release_arbiter
     .desc        (desc[3])
   );
 
+  // The control below is written bank by bank with one-hot selects and the register compares taken
+  // first, so that the late signals (the release grant, the read commit) only steer a few gates each.
+  // The staging write select drives the 256-bit write mux, the return stages' pops and the region
+  // bookkeeping, and the indexed forms (lead[active_bank] + selecting, count[active_bank],
+  // read_pointer[active_bank], last_writer + k) had put about forty cells between the spine registers
+  // and the staging macros. The behaviour is the same cycle for cycle, with the same registers.
+  logic [3:0]              current_onehot;
+  logic [3:0]              last_writer_onehot;
+  logic [3:0]              count_zero;
+  logic [3:0]              count_full;
+  logic [3:0]              lead_zero;
+  logic [3:0]              lead_one;
+  logic [3:0]              lead_minus_one;
+  logic [3:0]              lead_neg_after_pop;
+  logic [3:0]              grant;
+  logic [3:0]              next_onehot;
+  logic [3:0]              active_onehot;
+  logic [3:0]              active_select;
+  logic [3:0]              read_bank;
+  logic [3:0]              cut_bank;
+  logic [3:0]              write_grant;
+  logic [3:0]              write_select;
+  logic [3:0]              write_conflict;
+  logic [3:0]              last_at_read;
+  logic                    room_read;
+  logic                    room_cut;
+  logic [4:0]              read_pointer_selected;
+  logic [4:0]              write_pointer_selected;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      current_onehot[b]     = (current == 2'(b));
+      last_writer_onehot[b] = (last_writer == 2'(b));
+      count_zero[b]         = (count[b] == 6'd0);
+      count_full[b]         = (count[b] == 6'd32);
+      lead_zero[b]          = (lead[b] == 7'd0);
+      lead_one[b]           = (lead[b] == 7'd1);
+      lead_minus_one[b]     = (lead[b] == 7'h7f);
+      lead_neg_after_pop[b] = lead[b][6] ^ (&lead[b][5:0]);
+      last_at_read[b]       = last_flags[{2'(b), read_pointer[b]}];
+    end
+  end
+
   // A bank may start when its descriptor is here and the release's first beat is staged or at its spine.
   // The lead of a bank counts descriptors taken minus groups whose last beat has left its spine, so the
   // beat at the spine belongs to the release in progress when it is 1 and to the waiting descriptor at 0.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      startable[b] = desc_valid[b] && (count[b] != 6'd0 || (data_valid[b] && lead[b] == 7'd0));
+      startable[b] = desc_valid[b] && (!count_zero[b] || (data_valid[b] && lead_zero[b]));
     end
   end
 
-  // Pick round robin, starting after the bank served last
+  // Pick round robin, starting after the bank served last: the bank c + j wins when c is current and
+  // none of c + 1 to c + j - 1 may start
   always_comb begin
-    selecting = 1'b0;
-    next_bank = current;
-    for (int k = 4; k >= 1; k--) begin
-      if (!busy && startable[current + 2'(k)]) begin
-        selecting = 1'b1;
-        next_bank = current + 2'(k);
+    grant = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int j = 1; j <= 4; j++) begin
+        automatic logic free = 1'b1;
+        for (int i = 1; i < j; i++) begin
+          free = free && !startable[(c + i) % 4];
+        end
+        if (!busy && current_onehot[c] && free && startable[(c + j) % 4]) begin
+          grant[(c + j) % 4] = 1'b1;
+        end
       end
     end
   end
 
+  assign selecting = |grant;
+  assign next_onehot = selecting ? grant : current_onehot;
+  assign next_bank = {next_onehot[2] | next_onehot[3], next_onehot[1] | next_onehot[3]};
   assign active = busy || selecting;
-  assign active_bank = busy ? current : next_bank;
-  assign active_lead = lead[active_bank] + {6'd0, selecting};
-  assign region_empty = (count[active_bank] == 6'd0);
+  assign active_onehot = busy ? current_onehot : grant;
+  assign active_select = busy ? current_onehot : next_onehot;
+  assign active_bank = {active_select[2] | active_select[3], active_select[1] | active_select[3]};
+  assign region_empty = |(active_select & count_zero);
 
   // Commit staged beats first. A staged read lands in the output stage two cycles after its commit,
   // so it needs room for itself and for the beat already on its way. Three entries keep reads at
-  // full rate.
-  assign read_commit = active && !region_empty && ({1'b0, release_count} + {2'd0, read_pending} <= 3'd2);
-  assign cut_commit = active && region_empty && data_valid[active_bank] && active_lead == 7'd1
-                      && release_count != 2'd3 && !read_pending;
-  assign commit = read_commit || cut_commit;
-  assign read_address = {active_bank, read_pointer[active_bank]};
-  assign commit_first = selecting || first_pending;
-  assign commit_last = read_commit ? last_flags[read_address] : data_last[active_bank];
+  // full rate. A beat is cut through when its bank's lead after this cycle's grant is 1.
+  assign room_read = ({1'b0, release_count} + {2'd0, read_pending} <= 3'd2);
+  assign room_cut = release_count != 2'd3 && !read_pending;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      desc_pop[b] = selecting && next_bank == 2'(b);
+      read_bank[b] = active_onehot[b] && !count_zero[b] && room_read;
+      cut_bank[b]  = (busy ? current_onehot[b] && lead_one[b] : grant[b] && lead_zero[b])
+                     && count_zero[b] && data_valid[b] && room_cut;
     end
   end
+
+  assign read_commit = |read_bank;
+  assign cut_commit = |cut_bank;
+  assign commit = read_commit || cut_commit;
+
+  always_comb begin
+    read_pointer_selected = '0;
+    for (int b = 0; b < 4; b++) begin
+      read_pointer_selected = read_pointer_selected | (active_select[b] ? read_pointer[b] : 5'd0);
+    end
+  end
+
+  assign read_address = {active_bank, read_pointer_selected};
+  assign commit_first = selecting || first_pending;
+  assign commit_last = |((read_bank & last_at_read) | (cut_bank & data_last));
+  assign desc_pop = grant;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -247,42 +311,66 @@ module tsn_release_arbiter
   );
 
   always_ff @(posedge current_clk) begin
-    current_desc <= desc[next_bank];
+    current_desc <= (next_onehot[0] ? desc[0] : 64'd0) | (next_onehot[1] ? desc[1] : 64'd0)
+                    | (next_onehot[2] ? desc[2] : 64'd0) | (next_onehot[3] ? desc[3] : 64'd0);
   end
 
   // Stage a beat whose descriptor is not here yet, or that follows a group staged before it. A beat of
   // the release in progress is also staged while earlier beats of it wait in the region, so that the
   // release ends with staged reads and the next staged release follows without a gap. A write shares
-  // the cycle with a read only in the other macro.
+  // the cycle with a read only in the other macro. The lead after this cycle's grant is read from the
+  // lead's own compares, so no adder stands in the path.
   assign read_parity = read_address[0];
 
   for (genvar b = 0; b < 4; b++) begin : g_stage
-    assign lead_after[b] = lead[b] + {6'd0, desc_pop[b]};
+    always_comb begin
+      write_conflict[b] = 1'b0;
+      for (int a = 0; a < 4; a++) begin
+        write_conflict[b] = write_conflict[b] || (read_bank[a] && write_pointer[b][0] == read_pointer[a][0]);
+      end
+    end
     assign stage_wanted[b] = data_valid[b]
-                             && count[b] != 6'd32
-                             && (lead_after[b][6]
-                                 || (lead_after[b] == 7'd0 && !(desc_valid[b] && !desc_pop[b]))
-                                 || (lead_after[b] == 7'd1 && count[b] != 6'd0))
-                             && !(read_commit && write_pointer[b][0] == read_parity);
+                             && !count_full[b]
+                             && ((grant[b] ? lead_neg_after_pop[b] : lead[b][6])
+                                 || ((grant[b] ? lead_minus_one[b] : lead_zero[b]) && !(desc_valid[b] && !grant[b]))
+                                 || ((grant[b] ? lead_zero[b] : lead_one[b]) && !count_zero[b]))
+                             && !write_conflict[b];
   end
 
+  // Round robin over the staging writes, starting after the bank that wrote last
   always_comb begin
-    write_enable = 1'b0;
-    writer = last_writer;
-    for (int k = 4; k >= 1; k--) begin
-      if (stage_wanted[last_writer + 2'(k)]) begin
-        write_enable = 1'b1;
-        writer = last_writer + 2'(k);
+    write_grant = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int j = 1; j <= 4; j++) begin
+        automatic logic free = 1'b1;
+        for (int i = 1; i < j; i++) begin
+          free = free && !stage_wanted[(c + i) % 4];
+        end
+        if (last_writer_onehot[c] && free && stage_wanted[(c + j) % 4]) begin
+          write_grant[(c + j) % 4] = 1'b1;
+        end
       end
     end
   end
 
-  assign write_address = {writer, write_pointer[writer]};
-  assign write_data = data[writer];
+  assign write_enable = |stage_wanted;
+  assign write_select = write_enable ? write_grant : last_writer_onehot;
+  assign writer = {write_select[2] | write_select[3], write_select[1] | write_select[3]};
+
+  always_comb begin
+    write_pointer_selected = '0;
+    write_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      write_pointer_selected = write_pointer_selected | (write_select[b] ? write_pointer[b] : 5'd0);
+      write_data = write_data | (write_select[b] ? data[b] : 256'd0);
+    end
+  end
+
+  assign write_address = {writer, write_pointer_selected};
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      data_pop[b] = (cut_commit && active_bank == 2'(b)) || (write_enable && writer == 2'(b));
+      data_pop[b] = cut_bank[b] || write_grant[b];
     end
   end
 
@@ -296,18 +384,22 @@ module tsn_release_arbiter
       last_writer <= 2'd3;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (write_enable && writer == 2'(b) && !(read_commit && active_bank == 2'(b))) begin
+        if (write_grant[b] && !read_bank[b]) begin
           count[b] <= count[b] + 6'd1;
-        end else if (!(write_enable && writer == 2'(b)) && read_commit && active_bank == 2'(b)) begin
+        end else if (!write_grant[b] && read_bank[b]) begin
           count[b] <= count[b] - 6'd1;
         end
-        if (write_enable && writer == 2'(b)) begin
+        if (write_grant[b]) begin
           write_pointer[b] <= write_pointer[b] + 5'd1;
         end
-        if (read_commit && active_bank == 2'(b)) begin
+        if (read_bank[b]) begin
           read_pointer[b] <= read_pointer[b] + 5'd1;
         end
-        lead[b] <= lead_after[b] - {6'd0, data_pop[b] && data_last[b]};
+        case ({desc_pop[b], data_pop[b] && data_last[b]})
+          2'b10:   lead[b] <= lead[b] + 7'd1;
+          2'b01:   lead[b] <= lead[b] - 7'd1;
+          default: lead[b] <= lead[b];
+        endcase
       end
       if (write_enable) begin
         last_writer <= writer;
@@ -316,8 +408,12 @@ module tsn_release_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (write_enable) begin
-      last_flags[write_address] <= data_last[writer];
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 32; p++) begin
+        if (write_grant[b] && write_pointer[b] == 5'(p)) begin
+          last_flags[b * 32 + p] <= data_last[b];
+        end
+      end
     end
   end
 
@@ -336,8 +432,9 @@ module tsn_release_arbiter
     if (read_pending) begin
       release_entry = {read_first, read_last, current_desc, staged_data};
     end else begin
-      release_entry = {commit_first, data_last[active_bank], busy ? current_desc : desc[next_bank],
-                       data[active_bank]};
+      release_entry = {commit_first, |(active_select & data_last), busy ? current_desc : desc[next_bank],
+                       (active_select[0] ? data[0] : 256'd0) | (active_select[1] ? data[1] : 256'd0)
+                       | (active_select[2] ? data[2] : 256'd0) | (active_select[3] ? data[3] : 256'd0)};
     end
   end
 
