@@ -72,9 +72,13 @@ proc kept_clock_guides {block} {
   return $guides
 }
 
-# Where an incremental route leaves gcells over capacity, route the level
-# again in full, which must end without overflow, and give the kept guides
-# back; label starts the message
+# Let an incremental route leave gcells over capacity, which the detailed
+# router takes, so that the nets it does not touch keep their guides: the
+# top's full route again after its post-route repair lost 48 ps of setup
+# (run E8). Only where more than overflow_limit gcells are left over is the
+# level routed again in full, which must end without overflow, and the kept
+# guides given back; label starts the message
+set ::overflow_limit 1000
 proc route_again_on_overflow {label guides} {
   set ::overflow_label $label
   set ::overflow_guides $guides
@@ -83,13 +87,25 @@ proc route_again_on_overflow {label guides} {
     if {[lsearch -exact $args -end_incremental] < 0} {
       return [grt_global_route {*}$args]
     }
-    if {[catch {grt_global_route {*}$args} message]} {
-      if {![string match *0116* $message] && ![string match *congestion* $message]} {
-        error $message
-      }
-      puts "$::overflow_label the incremental route left overflow, so the level is routed again in full"
-      grt_global_route {*}[lsearch -inline -all -not -exact $args -end_incremental]
-      restore_guides [ord::get_db_block] $::overflow_guides
+    set index [lsearch -exact $args -congestion_report_file]
+    if {$index < 0} {
+      error "$::overflow_label an incremental route needs a congestion report file"
     }
+    set report [lindex $args [expr {$index + 1}]]
+    file delete $report
+    grt_global_route {*}$args -allow_congestion
+    set overflow 0
+    if {[file exists $report]} {
+      set channel [open $report]
+      set overflow [llength [regexp -all -inline {violation type} [read $channel]]]
+      close $channel
+    }
+    if {$overflow <= $::overflow_limit} {
+      puts "$::overflow_label the incremental route left $overflow gcells over capacity, and every other net keeps its guides"
+      return
+    }
+    puts "$::overflow_label the incremental route left $overflow gcells over capacity, so the level is routed again in full"
+    grt_global_route {*}[lsearch -inline -all -not -exact $args -end_incremental]
+    restore_guides [ord::get_db_block] $::overflow_guides
   }
 }

@@ -17,7 +17,7 @@ global_route -start_incremental
 # two of its three pins.
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 -max_utilization 90 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $report_dir/5_3_repair_congestion_setup.rpt
 
 # That route leaves the resizer estimating from global routes, which the
 # common repairs then fail to build for a net whose route is not complete

@@ -109,6 +109,10 @@ if {$step eq "all"} {
 
 if {$step eq "global"} {
   set trunk_guides [kept_clock_guides $block]
+  # Margins of the repairs below, in percent of the slew limit and in ps
+  set grt_slew_margin [expr {[info exists ::env(GRT_SLEW_MARGIN)] ? $::env(GRT_SLEW_MARGIN) : 10}]
+  set grt_hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 5}]
+  set grt_setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 0}]
 
   # Route globally, which stops on any overflow, unless the routes come
   # from the database
@@ -124,7 +128,7 @@ if {$step eq "global"} {
 
   # Repair slew and capacitance on the routed wires
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $grt_slew_margin -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   global_route -start_incremental
   detailed_placement
@@ -133,8 +137,8 @@ if {$step eq "global"} {
   # Repair setup and then hold on the routed wires
   estimate_parasitics -global_routing
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-  repair_timing -setup -repair_tns 100 -max_utilization 80
-  repair_timing -hold -hold_margin 5 -max_utilization 80 -max_buffer_percent 20
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_utilization 80
+  repair_timing -hold -hold_margin $grt_hold_margin -max_utilization 80 -max_buffer_percent 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_timing.rpt

@@ -106,7 +106,9 @@ views-bank-routed: gds-bank
 # the tree stage's routes again (5_0_grt), and its repairs then time the
 # clock nets on those.
 TOP_TREE = flow/cts_top.tcl flow/scan.tcl flow/clone_gates.tcl flow/mirror.tcl
-TOP_ROUTE_BACKEND = $(TOP_BACKEND) KEEP_CLOCK_ROUTES=1
+# The top's repairs at global route keep wider margins than the bank's
+# (flow/route_top.tcl)
+TOP_ROUTE_BACKEND = $(TOP_BACKEND) KEEP_CLOCK_ROUTES=1 GRT_SLEW_MARGIN=30 GRT_HOLD_MARGIN=10 GRT_SETUP_MARGIN=20
 route-top: place-top views-bank-route
 	$(call tree_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),$(TOP_TREE),3_place,4_1_cts,build)
 	$(call tree_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),$(TOP_TREE),4_1_cts,4_cts,repair)
@@ -121,13 +123,13 @@ route-top: place-top views-bank-route
 repair-top: route-top
 	$(call repair_stage,tsn_top,$(TOP),$(TOP_ROUTE_BACKEND),$(TOP_BANK_VIEWS),flow/repair_top.tcl flow/repair_setup.tcl,$(REPAIR_HOLD_MARGIN))
 
-# The top is finished from its detailed route: its post-route repair (make repair-top), which
-# routes every signal net again, lost setup and hold on the new wires (run E4)
-gds-top: route-top
+# The top is finished from its post-route repair, whose incremental routes
+# leave the nets that it does not touch on their guides
+gds-top: repair-top
 	$(STAGE) -s $(TOP)/6_final.hash -o $(TOP)/6_final.odb -o $(TOP)/6_final.gds \
 	  -o $(TOP)/6_final.v -o $(TOP)/6_final.spef -l $(TOP)/6_final.log \
-	  -i $(TOP)/5_route.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
-	  env $(TOP_BACKEND) ROUTED_STAGE=5_route BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
+	  -i $(TOP)/5_3_repair.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
+	  env $(TOP_BACKEND) ROUTED_STAGE=5_3_repair BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(TOP)/6_final.log
 
 # Pictures of the routed levels for the records
