@@ -28,7 +28,7 @@ if [ "$changed" -ne 3 ]; then
 fi
 
 # Elaborate the miter for each task, from a start of zeros, and turn the clock gates into enables
-sources=("$root/rtl/pkg/tsn_pkg.sv" "$root/rtl/common/tsn_clock_gate.sv" "$here/icg_blackbox.v"
+sources=("$root/rtl/pkg/tsn_pkg.sv" "$root/rtl/common/tsn_clock_gate.sv" "$here/../icg_blackbox.v"
          "$root/rtl/bank/tsn_reg_fifo.sv" "$root/rtl/bank/tsn_out_queue.sv" "$root/rtl/bank/tsn_comparator.sv"
          "$root/rtl/bank/tsn_byte_funnel.sv" "$root/rtl/bank/tsn_byte_aligner.sv" "$original" "$mutant"
          "$here/miter.sv")
@@ -46,7 +46,7 @@ for task in proof pins reach; do
     echo "MERGE GATE PROOF FAIL"
     exit 1
   fi
-  if ! python3 "$here/gate_to_enable.py" "$work_dir/$task.gated.json" "$work_dir/$task.json"; then
+  if ! python3 "$here/../gate_to_enable.py" "$work_dir/$task.gated.json" "$work_dir/$task.json"; then
     echo "MERGE GATE PROOF FAIL"
     exit 1
   fi
