@@ -13,5 +13,6 @@ help:
 	@echo "make handoff   the hand-off views of both levels"
 	@echo "make dispatcher-proof   the proof behind the surviving dispatcher mutant"
 	@echo "make merge-gate-proof   the proof behind the surviving merge gate mutant of the bank"
+	@echo "make release-equiv-proof   the equivalence proof of the rewritten release arbiter"
 
 -include mk/*.mk

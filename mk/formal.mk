@@ -1,6 +1,6 @@
 # Formal checks, outside CI
 
-.PHONY: dispatcher-proof merge-gate-proof
+.PHONY: dispatcher-proof merge-gate-proof release-equiv-proof
 
 # Input stage and dispatcher against a copy whose start spacing is cut out. Plain traffic must
 # prove equal, and slot commands and framing reports must show the difference. Two cores.
@@ -12,3 +12,9 @@ dispatcher-proof:
 # difference. Two cores.
 merge-gate-proof:
 	tests/formal/merge_gate/run.sh $(BUILD)/merge_gate_proof
+
+# Release arbiter against the version before its control was written bank by bank, registers
+# matched by name. Every output, next state and staging macro pin must prove equal, and a copy
+# whose staging writes are served in the reverse order must show a difference. Two cores.
+release-equiv-proof:
+	tests/formal/release_equiv/run.sh $(BUILD)/release_equiv_proof
