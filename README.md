@@ -65,7 +65,7 @@ Closed:
 - The top's clock distribution planned from the floorplan (`flow/cts_top.tcl`, specification, section Clock trees), built, judged and routed by `make route-top` (run T13): on the detailed route the registers spread over 54.3 ps at SS and 32.8 ps at FF, no clock pin is over 110 ps in any corner or mode (84.9 ps at SS), and sign-off's clock checks pass every item. The routing stage routes every net once and gives the clock nets the tree's routes back, so that the repairs at global routing and the detailed router see the tree as the tree stage judged it (trial T15: 40.4 ps of spread at global route against 95.9 ps without).
 - The readback stage on the routed top: the register core's readback registers `u_reg_core.xfer_rdata` have +82.6 ps of setup at SS on T13, where R9 read -90.9 ps from `u_bank3/rb_rdata`.
 - The top's own IR-drop check on the grid of the taller bank, with each bank fed at the top's M7 landings: 1.81% VDD and 1.53% VSS at the top, 2.35% and 2.04% with the bank's own drop (T13 on E7, `make ir-drop`).
-- The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof and the merge gate proof.
+- The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
 - Setup at the top: -98.8 ps at SS on T13, 1,585 endpoints, all in the release unit: its data and `last_flags` registers, the staging pair's write data, and the enables of the returns' clock gates. The paths run about 40 cells deep, met setup on placement estimates (+0.2 ps) and on the tree stage's clock routes (-0.9 ps), and lose 50 to 100 ps on the detailed wires. The staging pair's SRAM lead cost its write paths 46 to 57 ps while its read paths had 587 ps to spare; the scripts now hang those two SRAMs without a lead, which gave -81.5 ps routed on the same placement (run T14). The rest needs the release unit's logic or a useful skew at its clock gates, and a repair after detailed routing that keeps the wires it does not touch: the top's post-route repair (run E8) repaired hold and slew but lost 48 ps of setup when it routed every signal net again, as E4 did, so the build finishes the top from its detailed route (record Top clock tree and routing).
@@ -104,6 +104,8 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make supply-points` | Derives the bumps and the bank's landing points from the top's grid and compares them with `signoff/` |
 | `make model` | Protocol model checks (outside CI) |
 | `make dispatcher-proof`, `make merge-gate-proof` | The proofs behind the surviving control mutants of the dispatcher's spacing (review finding F-8) and the bank's merge gate (F-13), outside CI. Each writes its mutant into the build folder, then runs and judges its SymbiYosys tasks through `tests/formal/tasks.sh`. The dispatcher proof took 48 minutes and the merge gate proof 11 minutes |
+
+`make release-equiv-proof` proves that the release arbiter, whose control was written again bank by bank after the freeze (commit 9bfe154), behaves as the version before it in every cycle. That version is kept as the reference in `tests/formal/release_equiv/`, and both are read with the same return stages, staging buffer and output pin stage. Yosys matches every register by name, takes each clock gate as the enable of its registers and gives both copies the same free read data from the staging macros. It then proves that both give the same outputs, next states and macro pins in every shared state, so they are equal from any common start. A copy whose staging writes are served in the reverse order must fail the same check. The run took 16 seconds.
 
 Each stage saves a database in `build/<level>/` and is redone only when the content of its inputs changes. `build` may be a link to a cache folder. The routing stages run at a fixed 8 threads, because their results depend on the thread count. Cell mirroring runs in an OpenROAD session of its own, because in the session that placed the cells it flipped other cells in each run.
 
