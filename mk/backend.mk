@@ -15,6 +15,9 @@ REPAIR_HOLD_MARGIN_BANK := 12
 # over the limit (E6). Setup is repaired to 15 ps over the constraints.
 REPAIR_SLEW_MARGIN := 25
 REPAIR_SETUP_MARGIN := 15
+# The top's long spine nets lost up to 60 ps when every signal net was routed
+# again after its repair (run T16), so its setup margin is wider
+REPAIR_SETUP_MARGIN_TOP := 40
 BANK_VIEWS_DIR = $(BANK)/views
 BANK_ROUTE_VIEWS_DIR = $(BANK)/views_route
 BANK_BACKEND = LEVEL=tsn_bank OUT_DIR=$(BANK) TOP_LAYER=M6 BANK_VIEWS=
@@ -52,11 +55,11 @@ endef
 
 # The post-route repair on one level's routed database: level, its folder, its environment,
 # extra inputs, the level's own repair scripts, run ahead of the common ones,
-# and its hold margin
+# its hold margin and, if not the common one, its setup margin
 define repair_stage
 	$(STAGE) -s $(2)/5_3_repair.hash -o $(2)/5_3_repair.odb -o $(2)/5_3_repair.spef -l $(2)/5_3_repair.log \
 	  -i $(2)/5_route.odb $(2)/5_route.spef flow/repair.tcl constraints/$(1).sdc $(BACKEND_COMMON) $(4) $(5) -- \
-	  env $(3) REPAIR_HOLD_MARGIN=$(6) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_SCRIPTS="$(5)" \
+	  env $(3) REPAIR_HOLD_MARGIN=$(6) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) REPAIR_SETUP_MARGIN=$(or $(7),$(REPAIR_SETUP_MARGIN)) REPAIR_SCRIPTS="$(5)" \
 	  $(BACKEND_OPENROAD) flow/repair.tcl
 	@grep '^repair: ' $(2)/5_3_repair.log
 endef
@@ -108,7 +111,7 @@ views-bank-routed: gds-bank
 TOP_TREE = flow/cts_top.tcl flow/scan.tcl flow/clone_gates.tcl flow/mirror.tcl
 # The top's repairs at global route keep wider margins than the bank's
 # (flow/route_top.tcl)
-TOP_ROUTE_BACKEND = $(TOP_BACKEND) KEEP_CLOCK_ROUTES=1 GRT_SLEW_MARGIN=30 GRT_HOLD_MARGIN=10 GRT_SETUP_MARGIN=20
+TOP_ROUTE_BACKEND = $(TOP_BACKEND) KEEP_CLOCK_ROUTES=1 GRT_SLEW_MARGIN=30 GRT_HOLD_MARGIN=10 GRT_SETUP_MARGIN=50
 route-top: place-top views-bank-route
 	$(call tree_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),$(TOP_TREE),3_place,4_1_cts,build)
 	$(call tree_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),$(TOP_TREE),4_1_cts,4_cts,repair)
@@ -121,7 +124,7 @@ route-top: place-top views-bank-route
 # The top's post-route repair keeps the tree's clock routes through any
 # full route again, and then takes the bank's setup step
 repair-top: route-top
-	$(call repair_stage,tsn_top,$(TOP),$(TOP_ROUTE_BACKEND),$(TOP_BANK_VIEWS),flow/repair_top.tcl flow/repair_setup.tcl,$(REPAIR_HOLD_MARGIN))
+	$(call repair_stage,tsn_top,$(TOP),$(TOP_ROUTE_BACKEND),$(TOP_BANK_VIEWS),flow/repair_top.tcl flow/repair_setup.tcl,$(REPAIR_HOLD_MARGIN),$(REPAIR_SETUP_MARGIN_TOP))
 
 # The top is finished from its post-route repair, whose incremental routes
 # leave the nets that it does not touch on their guides

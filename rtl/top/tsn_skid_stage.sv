@@ -68,8 +68,10 @@ module tsn_skid_stage #(
     .gated_clk   (skid_clk)
   );
 
+  // Select by the skid entry's valid bit alone. While it is set, ready is low, so the main entry
+  // loads only from the skid entry, and the output's ready reaches only the clock gate.
   always_ff @(posedge main_clk) begin
-    main_data <= main_from_skid ? skid_data : in_data;
+    main_data <= skid_valid ? skid_data : in_data;
   end
 
   always_ff @(posedge skid_clk) begin
@@ -77,6 +79,10 @@ module tsn_skid_stage #(
   end
 
   assign in_ready = ready_q;
+
+  // The main entry never takes a pushed beat while the skid entry is full
+  assert property (@(posedge clk) disable iff (reset) !(skid_valid && ready_q));
+
   assign out_valid = main_valid;
   assign out_data = main_data;
 
