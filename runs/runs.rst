@@ -66,6 +66,7 @@ T15    tsn_top   global     -136.6    -31,523.6   -2.2    none      n/a    not r
 T13    tsn_top   route      -98.8     -59,692.3   -1.7    none      0      not read    Top clock tree and routing
 T14    tsn_top   route      -81.5     -31,770.4   -1.8    none      0      not read    Top clock tree and routing
 E8     tsn_top   repair     -130.5    -57,780.4   +6.0    none      0      not read    Top clock tree and routing
+T16    tsn_top   repair     -47.6     -379.1      +4.0    none      0      6,280.7     Top clock tree and routing
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -96,6 +97,7 @@ bank's post-route repair (then the routed ECO) run twice at 6 threads on R8's de
 T15 is T10's tree globally routed with the clock nets given the tree's routes back, outside the build, read before the
 global route's repairs. T13 is the top built by ``make route-top`` on bank R10 with the planned tree, T14 the same from
 T13's placement with the staging pair's SRAMs hung without a lead, in a build folder of its own, and E8 the top's
-post-route repair on T13, which the build does not take.
+post-route repair on T13, which the build does not take. T16 is the top built again by ``make gds-top`` with the
+release arbiter rewritten, finished from its post-route repair; its row reads the repair's extraction.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

@@ -2,44 +2,44 @@
 
 Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prevention ASIC. It takes TCP segments from the connection tracker as 64-bit descriptors with 256-bit payload beats, removes bytes that were already delivered, holds out-of-order data until the gap before it fills, and compares every retransmitted byte that overlaps buffered data. Each host's policy decides whether the old or the new copy stands, and every segment leaves for the inspection engine with a verdict descriptor. The block runs at 893 MHz in ASAP7, with four hardened flow banks of 256 slots each under one top, and 23 SRAM macros.
 
-<img src="runs/tsn_top_route.png" width="720" alt="Routed top of run T13: the spine with its macros and logic along the north, the four banks in a row below it">
+<img src="runs/tsn_top_route.png" width="720" alt="Routed top of run T16: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The picture is the routed top of run T13 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off**. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7). The top's gives SIGNOFF FAIL (run T13): it misses setup by 98.8 ps in its release unit, and the slew limit.
+The picture is the routed top of run T16 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off**. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7). The top's gives SIGNOFF FAIL (run T16): it misses setup by 47.1 ps on 22 endpoints from bank 3's `in_ready`, the slew limit on 6 pins and the IR drop, which stays a `tool:` row, and its levels check fails because the bank's own run is older than the top's RTL change.
 
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt).
-- The top is built on that bank with a clock distribution planned from the floorplan (run T13): a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, balanced and judged on the clock nets' own routes, which the routing stage keeps. On the routed top the registers' clock arrivals spread over 54.3 ps at SS instead of R9's 143.2, the slowest clock pin is 84.9 ps instead of 185.2, and sign-off's clock checks pass. Its sign-off run (runs/signoff_tsn_top.txt) gives SIGNOFF FAIL with 24 checks passed. Setup misses by 98.8 ps at SS on 1,585 endpoints, all in the release unit, 465 pins are over the slew limit, hold misses by 1.7 ps at FF on 4 endpoints, and the IR drop stays a `tool:` row. Its macros check fails on a 6 nm difference between the routed and the final bank abstract, which the scripts have fixed since; its clocks check fails only on the pending row that R9 left.
+- The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, balanced and judged on the clock nets' own routes, which the routing stage keeps. Run T16 has the release arbiter's control rewritten for depth (section RTL freeze), incremental global routes that leave every net they do not touch on its route, wider repair margins at global route, and the top finished from its post-route repair. Its sign-off run (runs/signoff_tsn_top.txt) gives SIGNOFF FAIL with 25 checks passed, macros and clocks among them. The release unit no longer misses setup (T13 missed by 98.8 ps on 1,585 endpoints there). Setup misses by 47.1 ps at SS on 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers, hold passes in every corner and mode, 6 pins are over the slew limit (T13: 465), and the IR drop stays a `tool:` row. The skid stage's change that takes the bank's ready off those registers' data select (commit 9634503) came after T16 and is being built as run T17.
 - The production revision's ECO on bank E7 (run P3) meets setup and hold with 10 ps of hold uncertainty and moves 0.05% of the cells, and its sign-off run fails on one pin at 114.4 ps against 110. Run P4, with slew repaired 25% under the limit, left two other pins over (121.2 ps) after its second route and +1.6 ps of setup. The top's ECO has not run, and the release is not made.
-- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the scripts of commit 4bb8e9b (run T13), built in the same build folder on E7's views. The scripts have changed since in three ways that a new build takes in: the staging pair's SRAMs hang without a lead (run T14 read -81.5 ps routed on the same placement), the bank's abstract blocks whole layers, and the top's post-route repair survives an incremental route's overflow (run E8, which the build does not take).
+- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the RTL of commit 9bfe154 and the scripts of commit 1347f2a (run T16), built in the same build folder on E7's views. The skid stage (commit 9634503) and the top's setup margins (50 ps at global route, 40 ps after it) have changed since.
 
 ## Targets and results
 
-Bank figures come from run E7, the post-route repair of bank run R10, and its sign-off run (commits 75f732c and c9aef07, see above). Top figures come from run T13 and its sign-off run (commit 4bb8e9b), built on E7's views in the same build folder. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+Bank figures come from run E7, the post-route repair of bank run R10, and its sign-off run (commits 75f732c and c9aef07, see above). Top figures come from run T16 and its sign-off run (RTL of commit 9bfe154, scripts of commit 1347f2a), built on E7's views in the same build folder. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
-| Target | Limit | Bank (E7) | Top (T13) | Source |
+| Target | Limit | Bank (E7) | Top (T16) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps | -98.8 ps, 1,585 of 18,655 endpoints, all in the release unit | sign-off runs |
-| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +19.3 ps at SS, +9.0 ps at FF | +1.6 ps at SS, -1.7 ps at FF on 4 endpoints | same (SS from the flow's extraction) |
-| Max transition | 150 ps (110 ps after the ECO) | none over | 465 pins over at SS, 140 at TT, 97 at FF, worst 326.5 ps | same |
-| Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS | 84.9 ps at SS, 61.1 ps at FF, none over | `make clock-slew` |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps | -47.1 ps, 22 of 18,643 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers | sign-off runs |
+| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +19.3 ps at SS, +9.0 ps at FF | +16.0 ps at SS, +8.2 ps at FF | same (SS from the flow's extraction) |
+| Max transition | 150 ps (110 ps after the ECO) | none over | 6 pins over at SS, 2 at TT and FF, worst 200.8 ps | same |
+| Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS | 84.9 ps at SS, 72.2 ps at FF, none over | `make clock-slew` |
 | Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | every item passes | sign-off clocks check |
-| Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | every item passes; the port registers lay within 14.5 ps of their mean at SS on the tree stage's clock routes | same, and the tree stage's report |
-| Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 146.1 to 147.0 ps with the bank's 161.0 ps of insertion delay; pairs across the boundary down to -60.5 ps, all ending at clock gates; flat timing reads the bank ports' hold at FF with 10 ps of uncertainty down to -9.7 ps (u_bank2) | `make boundary-clock`, `make flat-timing` |
-| SLVT share | at most 25% of cells | 6.9% | 8.5% | `make targets` |
+| Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | every item passes; the port registers lay within 15.5 ps of their mean at SS on the tree stage's clock routes | same, and the tree stage's report |
+| Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 146.6 to 147.7 ps with the bank's 161.0 ps of insertion delay; pairs across the boundary down to -59.2 ps, all ending at clock gates; flat timing reads the bank ports' hold at FF with 10 ps of uncertainty down to -2.1 ps (u_bank1) | `make boundary-clock`, `make flat-timing` |
+| SLVT share | at most 25% of cells | 6.9% | 5.7% | `make targets` |
 | Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
-| Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.9% after the ECO (run P3) | 1.2% (no ECO) | `make targets` |
-| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% | sign-off 5.65% VDD in u_bank3 and 5.96% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins); own check 1.81% VDD and 1.53% VSS at the top, 2.35% and 2.04% with the bank | sign-off ir check, `make ir-drop` |
+| Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.9% after the ECO (run P3) | 1.4% (no ECO) | `make targets` |
+| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% | sign-off 5.65% VDD in u_bank3 and 5.96% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins), tried again on T16; own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
 | DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
-| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,042 synthesized, 39,280 routed | sign-off size, `make targets` |
-| Power at TT, workload | none | 44.6 mW | 211.5 mW, each bank counted at E7's 44.6 mW | sign-off power |
+| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,053 synthesized, 41,362 routed | sign-off size, `make targets` |
+| Power at TT, workload | none | 44.6 mW | 211.6 mW, each bank counted at E7's 44.6 mW | sign-off power |
 | In-order beat rate | at least 99.5% | | 100% | bench run test=workload |
 | Minimum-size segment rate | at least 99.5% | | 100% | bench run test=workload |
 | In-order latency | at most 12 cycles | | 11 cycles | bench run test=workload |
 | Coverage | 90% of lines and branches | | lines 100%, branches 99.6% | sign-off coverage (CI) |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (the bank as its own level) | 30 of 30, 19 of 20 | sign-off mutants (CI) |
 
-The top's earlier routed runs R4, R7 and R9 read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps at the slowest clock pin, from a stock tree that was tuned on estimated wires (record Top clock tree and routing). T13 reads 84.9 ps there, and its setup misses are in the release unit's logic, not in the clock: the worst path starts at a register clocked at 529.5 ps and ends at the staging SRAM's write data, clocked at 410.7 ps, through about 40 cells.
+The top's earlier routed runs R4, R7 and R9 read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps at the slowest clock pin, from a stock tree that was tuned on estimated wires (record Top clock tree and routing). T13 read 84.9 ps there, and its setup misses were in the release unit's logic, about 40 cells from a return stage's `data_valid` to the staging SRAM's write data. With that logic rewritten, T16's misses are on one kind of path: bank 3's `in_ready` runs 225 um west to the spine stage's control and back east to the 325 data registers whose select it drove.
 
 Both levels are about twice their planned size (about 238,000 cells placed in all, against about 103,000). The bank's largest parts are the allocator's free-run search, the two byte funnels and the overlap and decision logic, and the top's are the registered handshakes of the spine. The compare width `CMP_BYTES` is 32, because at 16 the bank synthesized to more cells.
 
@@ -51,6 +51,7 @@ The RTL is frozen at commit b1c7f9c, in which each bank got a reset stage of its
 |---|---|---|
 | A readback stage for each bank (`tsn_sideband_stage`, four instances `g_sideband[0..3].u_stage` in the top) registers `rb_rvalid` and `rb_rdata` ahead of the register core's select. Only the valid bit is reset, by the core reset. | The top's sign-off run on R9 reads -90.9 ps of setup at SS from `u_bank3/rb_rdata` to `u_reg_core.xfer_rdata`, a path across about 600 um of the top in one cycle (-142.4 ps on R7), and the design review's finding F-7 names `rb_rdata` among the bank ports that reach no register beside the bank. The design review records the change as finding F-9. | A BANK counter read is acknowledged in the core at edge 5 instead of 4, and a CONTEXT read at edge 6 instead of 5 on an idle bank (the specification, section Register access). At the pins `reg_ack` of a BANK read still rises at the fifth `reg_clk` edge, and that of a CONTEXT read on an idle bank at the fifth or sixth (the interface page, section Register port). The top synthesizes to 26,042 standard cells against 26,013, with 8,122 flops against 7,990. |
 | The release arbiter's control (`tsn_release_arbiter`) is written bank by bank with one-hot selects: the compares of each bank's count and lead are taken from the registers first, the lead after a grant is chosen from those compares instead of an adder, the staging write's conflict with a read is checked against each bank's read pointer, and the write data, pointers and last flags are selected by the one-hot write grant. The registers, their names and the behaviour are unchanged, cycle for cycle. | The top's sign-off run on T13 reads -98.8 ps of setup at SS on 1,585 endpoints, all in the release unit, through about 40 cells from a return stage's `data_valid` to the staging macros' write data (record Top clock tree and routing). | The staging write data arrive at 657.2 ps at SS on the synthesized top without wires, against 849.3 ps, and the worst `core_clk` slack at synthesis is 349.9 ps against 186.5. The top synthesizes to 26,053 standard cells against 26,042, with the same 8,122 flops. Sign-off's bench, coverage and mutants checks pass on the new RTL. |
+| The skid stage (`tsn_skid_stage`, in the top's input stage, dispatcher and release returns) selects its main entry's data by the skid entry's valid bit instead of by the pop from the skid entry. While the skid entry is full, ready is low, so no beat is pushed and the main entry loads only from the skid entry; an assertion holds that. The output's ready then reaches only the stage's clock gates. | The top's sign-off run on T16 reads -47.1 ps of setup at SS on 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers, whose data select the ready drove (record Top clock tree and routing). | The registers load the same values whenever their clock gates open in function mode; a main entry that is not valid may hold other data. The top synthesizes to 26,324 standard cells against 26,053, with the same 8,122 flops. Sign-off's bench, coverage and mutants checks pass on it (30 of 30, 19 of 20). |
 
 ## What is closed and what is open
 
@@ -63,18 +64,22 @@ Closed:
 - The bank's sign-off run on E7 gives SIGNOFF PASS: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, and every other check. Its own checks on E7 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS) and the routed targets.
 - The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree, global and detailed route write the same database twice, and SPEF and GDS are written without the time of writing (record Repeatability). Those pairs ran at 6 threads. The bank's tree stage has also run twice at the build's fixed 8 threads and wrote R10's tree both times, but the routing stages at 8 threads and the top have not been run twice.
 - Hand-off views of both levels from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the bank's insertion delays and the top's pin order. They were last written from the build of runs E6 and R9.
-- The top's clock distribution planned from the floorplan (`flow/cts_top.tcl`, specification, section Clock trees), built, judged and routed by `make route-top` (run T13): on the detailed route the registers spread over 54.3 ps at SS and 32.8 ps at FF, no clock pin is over 110 ps in any corner or mode (84.9 ps at SS), and sign-off's clock checks pass every item. The routing stage routes every net once and gives the clock nets the tree's routes back, so that the repairs at global routing and the detailed router see the tree as the tree stage judged it (trial T15: 40.4 ps of spread at global route against 95.9 ps without).
-- The readback stage on the routed top: the register core's readback registers `u_reg_core.xfer_rdata` have +82.6 ps of setup at SS on T13, where R9 read -90.9 ps from `u_bank3/rb_rdata`.
-- The top's own IR-drop check on the grid of the taller bank, with each bank fed at the top's M7 landings: 1.81% VDD and 1.53% VSS at the top, 2.35% and 2.04% with the bank's own drop (T13 on E7, `make ir-drop`).
+- The top's clock distribution planned from the floorplan (`flow/cts_top.tcl`, specification, section Clock trees), built, judged and routed by `make route-top` (runs T13 and T16): on the detailed route the registers spread over 51.0 ps at SS and 34.0 ps at FF (T16), no clock pin is over 110 ps in any corner or mode (84.9 ps at SS), and sign-off's clock checks pass every item. The routing stage routes every net once and gives the clock nets the tree's routes back, so that the repairs at global routing and the detailed router see the tree as the tree stage judged it (trial T15: 40.4 ps of spread at global route against 95.9 ps without).
+- The readback stage on the routed top: the register core's readback registers `u_reg_core.xfer_rdata` had +82.6 ps of setup at SS on T13, where R9 read -90.9 ps from `u_bank3/rb_rdata`.
+- The release unit's setup: the arbiter's control rewritten for depth (section RTL freeze, `make release-equiv-proof`) takes every release-unit endpoint out of T13's 1,585 misses; none is under zero on T16.
+- Hold at the top: T16 meets it in every corner and mode at sign-off (+8.2 ps at FF), with the global route's hold margin of 10 ps and the post-route repair's 8 ps.
+- The top's sign-off macros check passes on T16: the bank's abstract blocks each occupied layer over the whole die, so the routed and final abstracts are the same.
+- The top's incremental global routes keep every net they do not touch on its route: T16's four incremental routes left no gcell over capacity, and the post-route repair's detailed route runs on the kept guides.
+- The top's own IR-drop check on the grid of the taller bank, with each bank fed at the top's M7 landings: 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank's own drop (T16 on E7, `make ir-drop`).
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
-- Setup at the top: -98.8 ps at SS on T13, 1,585 endpoints, all in the release unit: its data and `last_flags` registers, the staging pair's write data, and the enables of the returns' clock gates. The paths run about 40 cells deep, met setup on placement estimates (+0.2 ps) and on the tree stage's clock routes (-0.9 ps), and lose 50 to 100 ps on the detailed wires. The staging pair's SRAM lead cost its write paths 46 to 57 ps while its read paths had 587 ps to spare; the scripts now hang those two SRAMs without a lead, which gave -81.5 ps routed on the same placement (run T14). The rest needs the release unit's logic or a useful skew at its clock gates, and a repair after detailed routing that keeps the wires it does not touch: the top's post-route repair (run E8) repaired hold and slew but lost 48 ps of setup when it routed every signal net again, as E4 did, so the build finishes the top from its detailed route (record Top clock tree and routing).
-- Slew at the top: 465 pins over 150 ps at SS on T13 (worst 326.5 ps), which only E8's repair, outside the build, took down to 30. Hold at FF: -1.7 ps on 4 endpoints.
-- The top's global route: after its repairs the incremental route leaves gcells over capacity and the stage routes the level again in full, so its last report times the clock nets on that route (the kept routes go back before detailed routing).
-- The top's sign-off run on T13 fails its macros check on a 6 nm difference between the routed bank's abstract, which the top was built on, and the final one. The abstract now blocks each occupied layer over the whole die, and a new build has to show that the check passes.
-- IR drop at the top: sign-off reads 5.65% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
-- Flat timing of both levels' final netlists (T13 on E7) reads setup -98.8 ps at SS, hold +0.1 ps at SS and -4.7 ps at FF (`u_bank2/out_data[132]` to a beat register of `u_release.u_return2`), the bank ports at FF with 10 ps of hold uncertainty from +47.8 ps (u_bank0) to -9.7 ps (u_bank2), and shift-mode hold +18.4 ps at SS and +4.8 ps at FF. The boundary check puts the four bank clock pins at FF within 0.9 ps of each other (146.1 to 147.0 ps, with the bank's 161.0 ps of insertion delay behind them), but its worst pairs (down to -60.5 ps at FF) end at clock gates, which sit a gate's delay ahead of the registers that they clock; the specification's 10 ps between a spine register and a bank port register has not yet been derived again for gates (design review, F-16 to F-18), and flat timing stays the criterion.
+- Setup at the top: -47.1 ps at SS on T16, 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers `in_data[9xx]`. The path met setup at global route (+20.4 ps for the whole top) and lost 70 ps on the detailed wires. The post-route repair sized it to +12.5 ps on the old wires, and its detailed route of every signal net took that back. The skid stage now selects its data by the skid entry's valid bit, so a bank's ready drives only the stage's clock gates (commit 9634503), and the top's setup margins are wider (50 ps at global route, 40 ps in the post-route repair); run T17 is that build, and it is not finished here (record Top clock tree and routing).
+- Slew at the top: 6 pins over 150 ps at SS on T16 (T13: 465), worst 200.8 ps at the test enable of `u_release.u_return3.u_desc_gate`'s clock gates, which the post-route repair mended and its detailed route of every signal net lengthened again.
+- The top's sign-off levels check fails on T16 because the bank's own sign-off run (E7) is older than the top's RTL change, which its report counts among its inputs; the bank's run has to be made again with the current RTL.
+- The top's post-route repair routes every signal net again in detail on its kept guides, which moves long nets by tens of picoseconds (T16: -60 ps on bank 3's `in_ready` paths). A repair that routes only the nets it touched is being tried on the bank's ECO.
+- IR drop at the top: sign-off reads 5.65% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on T16, as on T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
+- Flat timing of both levels' final netlists (T16 on E7) reads setup -35.9 ps at SS on the same `in_ready` path, hold +14.3 ps at SS and +2.9 ps at FF, the bank ports at FF with 10 ps of hold uncertainty from +62.1 ps (u_bank0) to -2.1 ps (u_bank1), and shift-mode hold +30.0 ps at SS and +10.7 ps at FF. The boundary check puts the four bank clock pins at FF within 1.1 ps of each other (146.6 to 147.7 ps, with the bank's 161.0 ps of insertion delay behind them), but its worst pairs (down to -59.2 ps at FF) end at clock gates, which sit a gate's delay ahead of the registers that they clock; the specification's 10 ps between a spine register and a bank port register has not yet been derived again for gates (design review, F-16 to F-18), and flat timing stays the criterion.
 - The bank's sign-off run on E7 lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset), with passing scores of 26 of 30 and 18 of 20. The bench now has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`). A run of sign-off's bench and mutants checks on the bank with those cases, in a build folder of its own, caught 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
 - The review of the readback stage and the top's new clock distribution gave findings F-14 to F-21 (design review, section Findings from implementation). Open among them are the boundary's derate, its lead at SS and each bank's lead (F-16 to F-18), which flat timing and the boundary check judge on the routed top, and the top's insertion delays and chain order, which `make handoff` now writes but has not run for (F-21).
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
@@ -94,7 +99,7 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make synth` | Synthesis of both levels into `build/tsn_bank` and `build/tsn_top` |
 | `make place-bank`, `make place-top` | Floorplan, power grid and placement, with a timing report at SS |
 | `make gds-bank`, `make gds-top` | Clock tree, routing, fill and GDS of a level |
-| `make repair-bank`, `make repair-top` | The post-route repair of a level (`5_3_repair`, runs E1 to E8, which the records before E7 call the routed ECO): a setup step with sizes and thresholds, then slew and hold repair and a detailed route of every signal net; the build finishes the bank from it. At the top it also keeps the tree's clock routes through any full route again, and it stays outside the build, because routing every signal net again cost setup (run E8) |
+| `make repair-bank`, `make repair-top` | The post-route repair of a level (`5_3_repair`, runs E1 to E8 and T16, which the records before E7 call the routed ECO): a setup step with sizes and thresholds, then slew and hold repair and a detailed route of every signal net on its kept guides; the build finishes both levels from it. At the top it also keeps the tree's clock routes |
 | `make eco-bank`, `make eco-top`, `make signoff-eco` | The production revision: the ECO of each level on its routed base database, into `build/tsn_bank_eco` and `build/tsn_top_eco`, and sign-off of both revisions' configurations |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and the pin order of both levels |
 | `make -j2 signoff` | Every level from a clean checkout to GDS, then `signoff` on each level (the bank's beside the top's flow) and the own checks, with a table of results |
