@@ -17,7 +17,8 @@ proc arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Return the clock pins of the registers among a list of timing end or start points
+# Return the clock pins of the registers and clock gates among a list of
+# timing end or start points
 proc register_clocks {points} {
   set clocks {}
   foreach point $points {
@@ -36,8 +37,57 @@ proc register_clocks {points} {
   return [lsort -unique $clocks]
 }
 
+# Return the lead of a clock gate: the mean clock arrival of the registers
+# that it clocks, through the buffers below it, less the arrival at its own
+# clock pin. A gate that clocks no register has no lead.
+set leads [dict create]
+proc gate_lead {clock_pin} {
+  global leads
+  set name [get_full_name $clock_pin]
+  if {[dict exists $leads $name]} {
+    return [dict get $leads $name]
+  }
+  set times {}
+  set queue [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction==output"]
+  while {[llength $queue]} {
+    set queue [lassign $queue driver]
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver]] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend queue {*}[get_pins -of_objects $cell -filter "direction==output"]
+      } elseif {[get_property $pin is_clock] && ![string match fakeram* $master]} {
+        set time [arrival $pin]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+    }
+  }
+  set lead ""
+  if {[llength $times]} {
+    set lead [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [arrival $clock_pin]}]
+  }
+  dict set leads $name $lead
+  return $lead
+}
+
+# Judge each pair by the specification, section Budgets. A register pair may
+# lie 10 ps either way. A gate's enable keeps a register's hold against its
+# own clock pin, so a gate pair may be 10 ps late, and early by the gate's
+# lead and 10 ps more.
+proc pair_limits {kind lead} {
+  if {$kind eq "gate"} {
+    return [list [expr {-$lead - $::limit}] $::limit]
+  }
+  return [list -$::limit $::limit]
+}
+
 set pair_file [open $report_dir/pairs.txt w]
-puts $pair_file "# bank direction port difference_ps launch_clock_pin capture_clock_pin"
+puts $pair_file "# bank direction kind port difference_ps lead_ps launch_clock_pin capture_clock_pin"
 set total_pairs 0
 foreach bank $banks {
 
@@ -68,11 +118,12 @@ foreach bank $banks {
   puts [format "boundary: %s %s insertion delay %.1f ps over %d flops, clock pin at %.1f ps" \
     $corner $bank $insertion $count $root]
 
-  # Pair each register on one side of a port with the registers it feeds on the other
+  # Pair each register on one side of a port with the registers and clock
+  # gates that it feeds on the other, and keep the pair nearest its limits
+  # for each kind
   foreach direction {input output} {
-    set worst ""
-    set worst_text ""
-    set pairs 0
+    set pairs [dict create register 0 gate 0]
+    set worst [dict create]
     foreach port [get_pins [list $bank/in_* $bank/out_* $bank/rb_*]] {
       if {[get_property $port direction] ne $direction} {
         continue
@@ -89,32 +140,58 @@ foreach bank $banks {
           if {$capture_time eq ""} {
             continue
           }
+          set kind register
+          set lead 0.0
+          if {[string match ICG* [get_property [get_cells -of_objects $capture] ref_name]]} {
+            set kind gate
+            set lead [gate_lead $capture]
+            if {$lead eq ""} {
+              puts "boundary: $corner [get_full_name $capture] clocks no register, so it has no lead"
+              set failed 1
+              continue
+            }
+          }
           set difference [expr {$capture_time - $launch_time}]
-          puts $pair_file [format "%s %s %s %.1f %s %s" $bank $direction [get_full_name $port] $difference \
+          lassign [pair_limits $kind $lead] low high
+          set margin [expr {min($difference - $low, $high - $difference)}]
+          puts $pair_file [format "%s %s %s %s %.1f %s %s %s" $bank $direction $kind [get_full_name $port] \
+            $difference [expr {$kind eq "gate" ? [format %.1f $lead] : "-"}] \
             [get_full_name $launch] [get_full_name $capture]]
-          incr pairs
-          if {$worst eq "" || abs($difference) > abs($worst)} {
-            set worst $difference
-            set worst_text "[get_full_name $launch] -> [get_full_name $capture]"
+          dict incr pairs $kind
+          if {![dict exists $worst $kind] || $margin < [lindex [dict get $worst $kind] 0]} {
+            dict set worst $kind [list $margin $difference $lead $low $high \
+              "[get_full_name $launch] -> [get_full_name $capture]"]
           }
         }
       }
     }
-    incr total_pairs $pairs
-    if {$pairs == 0} {
-      puts "boundary: $corner $bank has no register pair across its $direction ports"
+    incr total_pairs [expr {[dict get $pairs register] + [dict get $pairs gate]}]
+    if {[dict get $pairs register] + [dict get $pairs gate] == 0} {
+      puts "boundary: $corner $bank has no pair across its $direction ports"
       set failed 1
       continue
     }
-    set verdict ""
-    if {$judged} {
-      set verdict [expr {abs($worst) > $limit ? " over the limit of $limit ps" : " within $limit ps"}]
-      if {abs($worst) > $limit} {
-        set failed 1
+
+    # Report the worst pair of each kind, and judge it at the fast corner
+    foreach kind {register gate} {
+      if {![dict exists $worst $kind]} {
+        puts "boundary: $corner $bank $direction ports, no $kind pair"
+        continue
       }
+      lassign [dict get $worst $kind] margin difference lead low high text
+      set line [format "boundary: %s %s %s ports, %d %s pairs, worst capture minus launch %+.1f ps" \
+        $corner $bank $direction [dict get $pairs $kind] $kind $difference]
+      if {$kind eq "gate"} {
+        append line [format ", at a gate %.1f ps ahead of its registers" $lead]
+      }
+      if {$judged} {
+        append line [format ", %s its limits %+.1f and %+.1f ps" [expr {$margin < 0 ? "over" : "within"}] $low $high]
+        if {$margin < 0} {
+          set failed 1
+        }
+      }
+      puts "$line, $text"
     }
-    puts [format "boundary: %s %s %s ports, %d pairs, worst capture minus launch %+.1f ps%s, %s" \
-      $corner $bank $direction $pairs $worst $verdict $worst_text]
   }
 }
 close $pair_file

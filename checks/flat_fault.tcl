@@ -1,4 +1,4 @@
-# Top netlist with one late spine register
+# Top netlist with one late spine register or clock gate
 
 source flow/platform.tcl
 foreach lib [concat $cell_libs(fast) $macro_libs] {
@@ -8,19 +8,22 @@ read_verilog $::env(BANK_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design tsn_top
 
-# Find the first top register that captures the valid of bank 0's beat channel
-set register ""
+# Find the first top register, or clock gate, that captures the valid of
+# bank 0's beat channel
+set kind $::env(FAULT_KIND)
+set pattern [expr {$kind eq "gate" ? "*/ENA" : "*/D"}]
+set target ""
 foreach point [get_fanout -from [get_pins u_bank0/out_valid] -flat -endpoints_only] {
-  if {[string match */D [get_full_name $point]]} {
-    set register [get_cells -of_objects $point]
+  if {[string match $pattern [get_full_name $point]]} {
+    set target [get_cells -of_objects $point]
     break
   }
 }
-if {$register eq ""} {
-  puts "flat-fault: no register behind u_bank0/out_valid"
+if {$target eq ""} {
+  puts "flat-fault: no $kind behind u_bank0/out_valid"
   exit 1
 }
-set clock_pin [get_pins -of_objects $register -filter "is_clock==1"]
+set clock_pin [get_pins -of_objects $target -filter "is_clock==1"]
 set clock_net [get_nets -of_objects $clock_pin]
 
 # Move its clock pin behind a chain of buffers
@@ -37,7 +40,7 @@ disconnect_pin [get_full_name $clock_net] $clock_pin
 connect_pin $net $clock_pin
 
 write_verilog $::env(FAULT_NETLIST)
-set name [open $::env(FAULT_NETLIST).register w]
-puts $name [get_full_name $register]
+set name [open $::env(FAULT_NETLIST).target w]
+puts $name [get_full_name $target]
 close $name
 puts "flat-fault: [get_full_name $clock_pin] moved behind $count buffers in $::env(FAULT_NETLIST)"

@@ -11,7 +11,8 @@ FLAT_INPUTS = BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(FLAT_BANK_SPEF) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF)
 FLAT_PROGRESS := grep --line-buffered -E '^(flat|boundary):|^(PASS|FAIL)$$'
 
-.PHONY: flat-timing flat-timing-fault boundary-clock boundary-clock-fault flat-netlists
+.PHONY: flat-timing flat-timing-fault boundary-clock boundary-clock-fault boundary-clock-fault-register \
+  boundary-clock-fault-gate flat-netlists
 
 # Run one session for each mode and corner, and fail if any of them fails
 flat-timing:
@@ -63,24 +64,27 @@ flat-timing-fault:
 	  echo "flat-timing-fault: the check failed on the scaled net as it must"; \
 	fi
 
-# Put ten buffers in front of the clock pin of the top register that captures bank 0's
-# out_valid, and expect the fast session to fail with that register over the limit
-boundary-clock-fault:
-	mkdir -p $(FLAT)/fault
-	set -o pipefail; env $(FLAT_INPUTS) FAULT_NETLIST=$(FLAT)/fault/tsn_top_full.v \
+# Put ten buffers in front of the clock pin of the top register, and then of the
+# top clock gate, that captures bank 0's out_valid, and expect the fast session
+# to fail each time with a pair of that register or gate over its limits
+boundary-clock-fault: boundary-clock-fault-register boundary-clock-fault-gate
+boundary-clock-fault-register boundary-clock-fault-gate: boundary-clock-fault-%:
+	mkdir -p $(FLAT)/fault/$*
+	set -o pipefail; env $(FLAT_INPUTS) FAULT_KIND=$* FAULT_NETLIST=$(FLAT)/fault/$*/tsn_top_full.v \
 	  $(FLAT_STA) checks/flat_fault.tcl 2>&1 | grep '^flat-fault:'
 	awk '/^module tsn_bank / { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' \
-	  $(FLAT)/fault/tsn_top_full.v > $(FLAT)/fault/tsn_top.v
-	set -o pipefail; register=$$(cat $(FLAT)/fault/tsn_top_full.v.register); \
-	if env MODE=func CORNER=fast REPORT_DIR=$(FLAT)/fault/boundary $(FLAT_INPUTS) \
-	    TOP_NETLIST=$(FLAT)/fault/tsn_top.v \
-	    $(FLAT_STA) checks/boundary_clock.tcl 2>&1 | tee $(FLAT)/fault/boundary.log | $(FLAT_PROGRESS); then \
-	  echo "boundary-clock-fault: the late register passed, so the check is broken"; exit 1; \
-	elif ! awk -v capture="$$register/CLK" '$$6 == capture && ($$4 > 10 || $$4 < -10) { found = 1 } \
-	    END { exit !found }' $(FLAT)/fault/boundary/pairs.txt; then \
-	  echo "boundary-clock-fault: the check failed, but not on $$register"; exit 1; \
+	  $(FLAT)/fault/$*/tsn_top_full.v > $(FLAT)/fault/$*/tsn_top.v
+	set -o pipefail; target=$$(cat $(FLAT)/fault/$*/tsn_top_full.v.target); \
+	if env MODE=func CORNER=fast REPORT_DIR=$(FLAT)/fault/$*/boundary $(FLAT_INPUTS) \
+	    TOP_NETLIST=$(FLAT)/fault/$*/tsn_top.v \
+	    $(FLAT_STA) checks/boundary_clock.tcl 2>&1 | tee $(FLAT)/fault/$*/boundary.log | $(FLAT_PROGRESS); then \
+	  echo "boundary-clock-fault: the late $* passed, so the check is broken"; exit 1; \
+	elif ! awk -v kind=$* -v capture="$$target/CLK" \
+	    '$$3 == kind && $$8 == capture && ($$5 > 10 || $$5 < (kind == "gate" ? -$$6 - 10 : -10)) { found = 1 } \
+	    END { exit !found }' $(FLAT)/fault/$*/boundary/pairs.txt; then \
+	  echo "boundary-clock-fault: the check failed, but not on $$target"; exit 1; \
 	else \
-	  echo "boundary-clock-fault: the check failed on $$register as it must"; \
+	  echo "boundary-clock-fault: the check failed on the $* $$target as it must"; \
 	fi
 
 # Write netlists from databases, and a placement estimate of the top's wires,
