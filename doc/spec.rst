@@ -340,6 +340,7 @@ Register and scan pins      5 ns in and out         on their own 10 ns clocks
 Table-loop compare          about 810 ps            of 1125.8 ps, which is 1119.8 + 40 early SRAM clock - 34
 In-order latency            11 cycles               12 allowed, handshake to handshake
 Bank boundary skew          10 ps                   spine register against bank port register, fast corner
+Boundary skew at a gate     +10 ps, -(lead + 10)    a clock gate's enable against its launching register, fast corner
 Bank boundary timing        no negative slack       flat timing at the slow and fast corners, below
 Max transition              150 ps                  110 ps after the ECO, and on the clock trees in the base
 Cells                       103,000 placed          4 x 22,000 in the banks and 15,000 of the top's own
@@ -358,6 +359,10 @@ The table-loop compare starts at the macro clock with a derated read of 240 ps. 
 The spine is sized by its wires, not by its cells. Beside a staging macro, which is 46.8 um tall and blocks M1 to M4, an 85 um spine keeps 38 um of M4 and its full height of M6. At pitches of 48 nm and 64 nm that gives about 800 and 1,330 tracks. With a quarter held back for blockages and vias, about 1,600 remain against about 1,150 wires. M2 is left to the cells' own wiring.
 
 At the bank boundary a spine register drives a bank port register over 10 to 20 um of wire, about 35 ps at the fast corner. Without the early bank clock, the bank's own tree of about 100 ps at the fast corner would fail hold there by up to 120 ps on each input port, and only the top could repair it.
+
+The skew of a pair across the boundary is the clock arrival at the capturing element less that at the launching register. A late capture takes from the hold margin of the path between them and an early one from its setup margin. Some ports end at a clock gate, whose latch passes the enable until the rising edge at the gate's own clock pin, so the same signs apply there. A gate never launches, because its output is a clock.
+
+The trees balance registers, not gates. At the top a gate or head drives its registers directly and is held back until they agree, and in the bank a gate at a leaf of the main tree drives at most 40 registers through buffers of its own. A gate's clock pin therefore leads its registers by the delay of the gate and its output net. That is the gate's lead, the mean clock arrival of the registers that it clocks less the arrival at its clock pin. On the routed top of run T16 it is 9 to 29 ps at FF for the top's gates and 40 to 52 ps for the bank's (18 to 51 ps and 70 to 88 ps at SS). Every enable path at both levels pays its gate's lead in setup, by design, so a gate's clock pin read as if it were a register's would put every such pair early by that lead. A register pair may be 10 ps early or late. A pair that ends at a gate may be early by the gate's lead and 10 ps more, and late by 10 ps. The late limit leaves the enable at least a register's hold margin, because the kit's clock gates need a negative hold time at their enable at FF (-5 ps at most), where the scan flop needs up to 15 ps at its data pin.
 
 The 10 ps of skew is the target of the top's tree. It leaves out the 5% derate on the clock paths that the two sides do not share, the spread of the bank's port registers, and the lead of the bank pins at the slow corner, which grows from its fast-corner value because the delay line is all cells while the bank's insertion holds wire. The criterion for the boundary is therefore flat timing of both levels' final netlists, in both modes at the slow and at the fast corner, on every path through an ``in_``, ``out_`` or ``rb_`` port. Each session takes the hold uncertainty of its revision (5 ps in the base, 10 ps after the ECO), and the fast functional session times the bank ports again with 10 ps in the base too.
 
