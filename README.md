@@ -79,7 +79,7 @@ Open:
 - The top's sign-off levels check fails on T16 because the bank's own sign-off run (E7) is older than the top's RTL change, which its report counts among its inputs; the bank's run has to be made again with the current RTL.
 - The top's post-route repair routes every signal net again in detail on its kept guides, which moves long nets by tens of picoseconds (T16: -60 ps on bank 3's `in_ready` paths). A repair that routes only the nets it touched is being tried on the bank's ECO.
 - IR drop at the top: sign-off reads 5.65% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on T16, as on T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
-- Flat timing of both levels' final netlists (T16 on E7) reads setup -35.9 ps at SS on the same `in_ready` path, hold +14.3 ps at SS and +2.9 ps at FF, the bank ports at FF with 10 ps of hold uncertainty from +62.1 ps (u_bank0) to -2.1 ps (u_bank1), and shift-mode hold +30.0 ps at SS and +10.7 ps at FF. The boundary check puts the four bank clock pins at FF within 1.1 ps of each other (146.6 to 147.7 ps, with the bank's 161.0 ps of insertion delay behind them), but its worst pairs (down to -59.2 ps at FF) end at clock gates, which sit a gate's delay ahead of the registers that they clock; the specification's 10 ps between a spine register and a bank port register has not yet been derived again for gates (design review, F-16 to F-18), and flat timing stays the criterion.
+- Flat timing of both levels' final netlists (T16 on E7) reads setup -35.9 ps at SS on the same `in_ready` path, hold +14.3 ps at SS and +2.9 ps at FF, the bank ports at FF with 10 ps of hold uncertainty from +62.1 ps (u_bank0) to -2.1 ps (u_bank1), and shift-mode hold +30.0 ps at SS and +10.7 ps at FF. The boundary check puts the four bank clock pins at FF within 1.1 ps of each other (146.6 to 147.7 ps, with the bank's 161.0 ps of insertion delay behind them). It now judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF the worst gate pair, -59.2 ps, is 46.3 ps of lead and 12.9 ps beyond it, no gate pair is late, and 52 of 435 are early beyond their limit by up to 9.0 ps. The register pairs reach -23.7 and +24.8 ps, with 1,053 of 5,160 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Flat timing stays the criterion.
 - The bank's sign-off run on E7 lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset), with passing scores of 26 of 30 and 18 of 20. The bench now has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`). A run of sign-off's bench and mutants checks on the bank with those cases, in a build folder of its own, caught 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
 - The review of the readback stage and the top's new clock distribution gave findings F-14 to F-21 (design review, section Findings from implementation). Open among them are the boundary's derate, its lead at SS and each bank's lead (F-16 to F-18), which flat timing and the boundary check judge on the routed top, and the top's insertion delays and chain order, which `make handoff` now writes but has not run for (F-21).
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
