@@ -23,7 +23,7 @@ Bank figures come from run E7, the post-route repair of bank run R10, and its si
 | Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS | 84.9 ps at SS, 72.2 ps at FF, none over | `make clock-slew` |
 | Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | every item passes | sign-off clocks check |
 | Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | every item passes; the port registers lay within 15.5 ps of their mean at SS on the tree stage's clock routes | same, and the tree stage's report |
-| Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 146.6 to 147.7 ps with the bank's 161.0 ps of insertion delay; pairs across the boundary down to -59.2 ps, all ending at clock gates; flat timing reads the bank ports' hold at FF with 10 ps of uncertainty down to -2.1 ps (u_bank1) | `make boundary-clock`, `make flat-timing` |
+| Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 146.6 to 147.7 ps with the bank's 161.0 ps of insertion delay; register pairs across the boundary at FF from -23.7 to +24.8 ps (1,053 of 5,160 over 10 ps); pairs that end at a clock gate, judged early by the gate's own lead plus 10 ps, down to 9.0 ps beyond it (52 of 435), none late; flat timing reads the bank ports' hold at FF with 10 ps of uncertainty down to -2.1 ps (u_bank1) | `make boundary-clock`, `make flat-timing` |
 | SLVT share | at most 25% of cells | 6.9% | 5.7% | `make targets` |
 | Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
