@@ -1,8 +1,9 @@
 # Hold and slew ECO on a routed level
 #
-# Sourced by each level's ECO script, which sets level, top_layer,
-# setup_margin, hold_margin and slew_margin. Starts from the base's final database and
-# its extraction, and writes 5_eco.odb, its extraction 5_eco.spef and
+# Sourced by each level's ECO script, which sets level, top_layer, the
+# repairs' setup_margin, hold_margin and slew_margin, and the routed checks'
+# margins and rounds. Starts from the base's final database and its
+# extraction, and writes 5_eco.odb, its extraction 5_eco.spef and
 # reports/eco_report.txt into OUT_DIR.
 
 source flow/platform.tcl
@@ -157,39 +158,80 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $clock_nets] clock nets held"
 
-# Print setup at the slow corner with the scan controls low, and hold at
-# the fast corner and the slew misses with them free
-proc eco_progress {label} {
+# Setup at the slow corner with the scan controls low, and hold at the
+# fast corner with them free, in ps
+proc eco_setup_wns {} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+  return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+}
+proc eco_hold_wns {} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
+  return [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+}
+
+# Print setup, hold and the slew misses
+proc eco_progress {label} {
+  set setup [eco_setup_wns]
   puts [format "eco: %s, setup wns %.1f ps, hold wns %.1f ps, %d pins over the slew limit" $label $setup \
-    [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}] [sta::max_slew_violation_count]]
+    [eco_hold_wns] [sta::max_slew_violation_count]]
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 # Repair setup with scan enable and scan mode held low, since the chains
 # do not shift at the functional clock. It resizes and buffers only: no pin
-# swaps, clones or removed buffers, which the revision does not allow.
-proc eco_repair_setup {} {
-  global block setup_margin added
+# swaps, clones or removed buffers, which the revision does not allow. A
+# repair that stops short of its margin can gain in a fresh call (P4's last
+# one from 11.8 to 13.3 ps), so it is called again while it gains, up to
+# three times.
+proc eco_repair_setup {margin} {
+  global block added
   set count [llength [$block getInsts]]
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 90 \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set wns [eco_setup_wns]
+  for {set call 1} {$call <= 3 && $wns < $margin} {incr call} {
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization 90 \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    set previous $wns
+    set wns [eco_setup_wns]
+    if {$wns < $previous + 0.1} {
+      break
+    }
+  }
   dict incr added setup [expr {[llength [$block getInsts]] - $count}]
 }
 
+# Repair hold with the scan controls free, keeping a setup margin. The
+# hold buffers serve this repair alone.
+proc eco_repair_hold {hold_margin setup_margin} {
+  global block added hold_buffers
+  set count [llength [$block getInsts]]
+  unset_dont_use $hold_buffers
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization 90 \
+    -max_buffer_percent 10
+  set_dont_use $hold_buffers
+  dict incr added hold [expr {[llength [$block getInsts]] - $count}]
+}
+
 # Repair slew and capacitance with the scan controls free, so that shift
-# paths get theirs too, and return the count of cells added
-proc eco_repair_slew {} {
-  global block slew_margin added
+# paths get theirs too, and return the count of cells added. Extra options
+# go to repair_design.
+proc eco_repair_slew {margin args} {
+  global block added
   set count [llength [$block getInsts]]
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin $slew_margin -cap_margin 10 -max_utilization 90
+  repair_design -slew_margin $margin -cap_margin 10 -max_utilization 90 {*}$args
   set count [expr {[llength [$block getInsts]] - $count}]
   dict incr added slew $count
   return $count
+}
+
+# repair_timing takes a routed design's parasitics from detailed routing,
+# and then builds its buffers from global routes that the incremental
+# router does not hold (RSZ-0074 on P4's routed bank). So the design never
+# counts as routed here: nets that a repair changes are estimated from
+# placement, and the others keep their extraction.
+proc design_is_routed {args} {
+  return 0
 }
 
 # Repair with the incremental router watching: slew first, then setup to
@@ -198,9 +240,9 @@ proc eco_repair_slew {} {
 global_route -start_incremental
 set added {slew 0 setup 0 hold 0}
 eco_progress before
-eco_repair_slew
+eco_repair_slew $slew_margin
 eco_progress "slew repaired"
-eco_repair_setup
+eco_repair_setup $setup_margin
 eco_progress "setup repaired"
 
 # Repair hold with the scan controls free, then slew on the hold buffers'
@@ -209,15 +251,9 @@ eco_progress "setup repaired"
 # again (fast hold from +12.0 to +3.1 ps in the E7 trial), so hold is
 # repaired again until slew repair adds nothing.
 for {set round 1} {$round <= 3} {incr round} {
-  set count [llength [$block getInsts]]
-  unset_dont_use $hold_buffers
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization 90 \
-    -max_buffer_percent 10
-  set_dont_use $hold_buffers
-  dict incr added hold [expr {[llength [$block getInsts]] - $count}]
+  eco_repair_hold $hold_margin $setup_margin
   eco_progress "hold repaired, round $round"
-  set repeaters [eco_repair_slew]
+  set repeaters [eco_repair_slew $slew_margin]
   eco_progress "slew repaired, round $round"
   if {!$repeaters} {
     break
@@ -225,7 +261,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Repair setup last, so that no later step spends its margin
-eco_repair_setup
+eco_repair_setup $setup_margin
 eco_progress "setup repaired again"
 foreach net $clock_nets {
   $net setDoNotTouch 0
@@ -233,75 +269,65 @@ foreach net $clock_nets {
 puts "eco: added [dict get $added slew] cells for slew, [dict get $added setup] for setup,\
   [dict get $added hold] for hold"
 
-# Lock every cell that kept its place and footprint, and legalise the rest
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [$inst isFixed]} {
-    continue
-  }
-  lassign [dict get $cells_before $name] master location orient
-  if {$location eq [$inst getLocation] && [eco_footprint $master] eq [eco_footprint [[$inst getMaster] getName]]} {
-    lappend locked [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach entry $locked {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
-
-# Count the changes to the base's cells
-lassign [eco_snapshot $block] cells_after nets_after
-set resized 0
-set moved 0
-set removed 0
-set reshaped {}
-dict for {name value} $cells_before {
-  lassign $value master location orient
-  if {![dict exists $cells_after $name]} {
-    incr removed
-    continue
-  }
-  lassign [dict get $cells_after $name] new_master new_location new_orient
-  if {$new_master ne $master} {
-    incr resized
-  }
-  if {$new_location ne $location || $new_orient ne $orient} {
-    incr moved
-    dict set reshaped $name 1
-  } elseif {[eco_footprint $new_master] ne [eco_footprint $master]} {
-    dict set reshaped $name 1
-  }
-}
-set new_cells [lmap name [dict keys $cells_after] {expr {[dict exists $cells_before $name] ? [continue] : $name}}]
-foreach name $new_cells {
-  dict set reshaped $name 1
-}
-puts "eco: [llength $new_cells] cells added, $resized resized, $moved moved and $removed removed of\
-  $base_cells base cells"
-
-# Count the nets whose pins changed, or that reach a cell that is new,
-# moved or of another footprint
-set touched {}
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-foreach name [dict keys $reshaped] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
+# Lock every cell that kept its place and footprint since a snapshot, and
+# legalise the rest, so that only new and resized cells move
+proc eco_legalise {cells_from} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_from $name] || [$inst isFixed]} {
+      continue
+    }
+    lassign [dict get $cells_from $name] master location orient
+    if {$location eq [$inst getLocation] && [eco_footprint $master] eq [eco_footprint [[$inst getMaster] getName]]} {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
     }
   }
+  detailed_placement
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
 }
-set clock_touched [llength [lmap name [dict keys $touched] \
+
+# The nets whose pins changed since a snapshot, or that reach a cell that
+# is new, moved or of another footprint
+proc eco_touched_nets {cells_from nets_from} {
+  global block
+  lassign [eco_snapshot $block] cells_now nets_now
+  set touched {}
+  dict for {name pins} $nets_now {
+    if {![dict exists $nets_from $name] || [dict get $nets_from $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  dict for {name value} $cells_now {
+    lassign $value master location orient
+    if {[dict exists $cells_from $name]} {
+      lassign [dict get $cells_from $name] old_master old_location old_orient
+      if {$location eq $old_location && $orient eq $old_orient \
+        && [eco_footprint $master] eq [eco_footprint $old_master]} {
+        continue
+      }
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $touched]
+}
+
+eco_legalise $cells_before
+set touched [eco_touched_nets $cells_before $nets_before]
+set clock_touched [llength [lmap name $touched \
   {expr {[[$block findNet $name] getSigType] eq "CLOCK" ? $name : [continue]}}]]
-puts "eco: [dict size $touched] nets touched, $clock_touched of them clock nets"
+puts "eco: [llength $touched] nets touched, $clock_touched of them clock nets"
 
 # Take the wires off a list of nets
 proc eco_unwire {block names} {
@@ -330,52 +356,208 @@ set unwired [eco_unwire $block \
 puts "eco: $unwired signal nets lost their wires, the clock nets keep theirs"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
-# Route every signal net in detail on its guides. The router can stop on a
-# pin that has no access point next to the new cells (DRT-1231); that pin's
-# net then loses its wires too, and the route starts again.
-set drc_report $report_dir/eco_drc.rpt
+# Route in detail on the guides, and return the number of tries. The
+# router can stop on a pin that has no access point next to the new cells
+# (DRT-1231), on a net that was not touched; that net then loses its wires
+# too, and the route starts again.
+proc eco_route {label} {
+  global block report_dir
+  set drc_report $report_dir/eco_drc.rpt
+  for {set try 1} {1} {incr try} {
+    file delete $drc_report
+    set failed [catch {tee -variable route_log [list detailed_route -output_drc $drc_report \
+      -drc_report_iter_step 10 -verbose 1]} message]
+    if {!$failed} {
+      break
+    }
+    set names {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      set split [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$split - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst ne "NULL"} {
+        lappend names [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]
+      }
+    }
+    if {![llength $names] || $try == 4} {
+      error $message
+    }
+    puts "eco: $label stopped on [join $names {, }] without an access point, so\
+      [eco_unwire $block $names] nets lose their wires"
+  }
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [llength [regexp -all -inline {violation type} [read $file]]]
+    close $file
+  }
+  puts "eco: $label left $violations router violations after $try tries"
+  if {$violations} {
+    error "eco: the router left $violations violations"
+  }
+  return $try
+}
+
+# Route every signal net in detail on its guides
+set route_tries [eco_route route]
+
+# Extract the routed wires in a session of their own, and time on them.
+# Extraction here would reorder every wire and drop the router's patches
+# (88,700 on P4's route), so the wires that the rounds keep would reach the
+# router changed. Nets that a repair then changes are estimated from
+# placement.
+proc eco_extract {} {
+  global out_dir report_dir
+  write_db $out_dir/5_eco.odb
+  exec env ODB=$out_dir/5_eco.odb SPEF=$out_dir/5_eco.spef openroad -no_init -threads 1 -exit \
+    eco/extract.tcl >& $report_dir/eco_extract.log
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/5_eco.spef
+  }
+}
+
+# The pins over the routed slew margin and their slews, with the scan
+# controls free
+proc eco_routed_slew_pins {} {
+  global routed_slew_margin
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  set text [sta::redirect_string_end]
+  if {![regexp {\n\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $text line limit]} {
+    return {}
+  }
+  set_max_transition [expr {$limit * (1.0 - $routed_slew_margin / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  return [lmap {line pin slew} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} \
+    $text] {list $pin $slew}]
+}
+
+# Repair slew on the nets of those pins alone, every other signal net
+# held, to the first repairs' margin and a longest wire. The repair sees
+# each net on a placement estimate, which put some of P4's routed
+# input-register nets at half their extracted slew (port_data[202]/D at
+# 55.0 ps for 105.6 ps, on 55 um of M6), and left them as they were. The
+# longest wire makes it buffer them. Returns the number of those nets.
+proc eco_repair_routed_slew {pins} {
+  global block slew_margin routed_wire_length
+  set names {}
+  foreach {pin slew} [concat {*}$pins] {
+    set object [get_pins -quiet $pin]
+    if {$object ne ""} {
+      set net [[sta::sta_to_db_pin $object] getNet]
+    } else {
+      set net [[sta::sta_to_db_port [get_ports $pin]] getNet]
+    }
+    dict set names [$net getName] 1
+  }
+  if {![dict size $names]} {
+    return 0
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $names [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  eco_repair_slew $slew_margin -max_wire_length $routed_wire_length
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  return [dict size $names]
+}
+
+# Check the route on its extraction. Where pins are over the routed slew
+# margin, or setup or hold is under its routed target, repair those on the
+# new wires, route again only the nets that changed and keep every other
+# wire, then check again. P4 routed every signal net again after its
+# repairs, which took two input registers' nets over the limit (121.2 ps)
+# and 10.2 ps of setup, where the repairs had seen the old wires.
+set rounds {}
 for {set round 1} {1} {incr round} {
-  file delete $drc_report
-  set failed [catch {tee -variable route_log [list detailed_route -output_drc $drc_report \
-    -drc_report_iter_step 10 -verbose 1]} message]
-  if {!$failed} {
+  eco_extract
+  eco_constraints func
+  set slew_pins [eco_routed_slew_pins]
+  set setup [eco_setup_wns]
+  set hold [eco_hold_wns]
+  set check [format "%d pins over the routed slew margin%s, setup wns %.1f ps, hold wns %.1f ps" \
+    [llength $slew_pins] [join [lmap entry [lrange $slew_pins 0 3] {format " %s %.1f ps" {*}$entry}] ,] \
+    $setup $hold]
+  puts "eco: check $round on the routed wires: $check"
+  if {![llength $slew_pins] && $setup >= $routed_setup_target && $hold >= $routed_hold_target} {
+    lappend rounds "Check $round: $check, met"
     break
   }
-  set names {}
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    set split [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst ne "NULL"} {
-      lappend names [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]
-    }
+  if {$round > $routed_rounds} {
+    lappend rounds "Check $round: $check, no round left"
+    break
   }
-  if {![llength $names] || $round == 4} {
-    error $message
-  }
-  puts "eco: route round $round stopped on [join $names {, }] without an access point, so\
-    [eco_unwire $block $names] nets lose their wires"
-}
-set violations 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set violations [llength [regexp -all -inline {violation type} [read $file]]]
-  close $file
-}
-puts "eco: $violations router violations after $round rounds"
-if {$violations} {
-  error "eco: the router left $violations violations"
-}
-set route_rounds $round
-check_antennas -report_file $report_dir/eco_antennas.rpt
-write_db $out_dir/5_eco.odb
 
-# Count the nets whose wires differ from the base's. Extraction drops the
-# router's patches from the wires in the session, so this comes first.
+  # Repair what missed, with the clock nets held
+  lassign [eco_snapshot $block] cells_round nets_round
+  set count [llength [$block getInsts]]
+  global_route -start_incremental
+  foreach net $clock_nets {
+    $net setDoNotTouch 1
+  }
+  set steps [list "slew on [eco_repair_routed_slew $slew_pins] nets"]
+  if {$setup < $routed_setup_target} {
+    eco_repair_setup $routed_setup_margin
+    lappend steps [format "setup to %.1f ps" [eco_setup_wns]]
+  }
+  if {$hold < $routed_hold_target} {
+    eco_repair_hold $routed_hold_margin $routed_setup_margin
+    lappend steps [format "hold to %.1f ps" [eco_hold_wns]] \
+      "slew on [eco_repair_routed_slew [eco_routed_slew_pins]] nets after it"
+  }
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+  eco_legalise $cells_round
+
+  # Route again only the nets that changed
+  set names [eco_touched_nets $cells_round $nets_round]
+  set unwired [eco_unwire $block $names]
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+  set tries [eco_route "round $round"]
+  set note [format "Round %d: %s; %d cells added, %d nets routed again in %d tries" $round [join $steps ", "] \
+    [expr {[llength [$block getInsts]] - $count}] $unwired $tries]
+  puts "eco: $note"
+  lappend rounds "Check $round: $check" $note
+}
+check_antennas -report_file $report_dir/eco_antennas.rpt
+
+# Count the changes to the base's cells, and the nets whose wires differ
+# from the base's
 lassign [eco_snapshot $block] cells_final nets_final wires_final
+set resized 0
+set moved 0
+set removed 0
+dict for {name value} $cells_before {
+  lassign $value master location orient
+  if {![dict exists $cells_final $name]} {
+    incr removed
+    continue
+  }
+  lassign [dict get $cells_final $name] new_master new_location new_orient
+  if {$new_master ne $master} {
+    incr resized
+  }
+  if {$new_location ne $location || $new_orient ne $orient} {
+    incr moved
+  }
+}
+set new_cells [lmap name [dict keys $cells_final] {expr {[dict exists $cells_before $name] ? [continue] : $name}}]
+puts "eco: [llength $new_cells] cells added, $resized resized, $moved moved and $removed removed of\
+  $base_cells base cells"
 set rerouted 0
 dict for {name wire} $wires_final {
   if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire} {
@@ -383,13 +565,7 @@ dict for {name wire} $wires_final {
   }
 }
 
-# Extract the new wires and time the result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_eco.spef
-}
+# Time the result on the last check's extraction
 set after [eco_timing after]
 eco_constraints func
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
@@ -448,10 +624,13 @@ set lines [list "ECO report of $level, production revision" \
     $hold_share $hold_count $hold_area $logic_area $new_hold [eco_verdict [expr {$hold_share < 10.0}]]] \
   [format "%-44s %.2f%% (%d of %d cells), limit 25%%, %s" "SLVT share of cells" [expr {100.0 * $slvt / $logic_count}] \
     $slvt $logic_count [eco_verdict [expr {100.0 * $slvt / $logic_count <= 25.0}]]] \
-  [format "%-44s %d (%d clock nets)" "Nets whose pins or cells changed" [dict size $touched] $clock_touched] \
+  [format "%-44s %d (%d clock nets)" "Nets whose pins or cells changed" [llength $touched] $clock_touched] \
   [format "%-44s %d" "Signal nets routed again" $unwired] \
   [format "%-44s %d" "Nets whose wires differ from the base" $rerouted] \
-  [format "%-44s %d, no violation left" "Detailed routes" $route_rounds] "" \
+  [format "%-44s %d, no violation left" "Tries of the first detailed route" $route_tries] "" \
+  "Checks and rounds on the routed wires (a pin over [expr {100 - $routed_slew_margin}]% of the slew limit,\
+setup under $routed_setup_target ps or hold under $routed_hold_target ps starts a round)" \
+  {*}$rounds "" \
   "Timing on extracted wires, in ps, with 10 ps of hold uncertainty and 110 ps of maximum transition" "" \
   [eco_row "" before after]]
 foreach mode {func shift} {

@@ -20,4 +20,19 @@ set slew_margin 25
 # wires: 6.6 ps in run P2, 9.8 ps in E7 and 14.4 ps in E5.
 set setup_margin 15
 
+# After the route, a pin over 99 ps (10% under the limit), setup under 5 ps
+# or hold under 5 ps starts a round on the routed wires. It repairs those
+# pins' nets to the slew margin above with wires of 35 um at most, setup to
+# 12 ps and hold to 8 ps, and routes again only what changed. P4's route
+# left seven pins over 99 ps, on wires of 55 to 70 um, and setup at 1.6 ps.
+# A trial round on P4's route repaired setup to 10.6 ps, and its new wires
+# took 5.3 ps of that.
+set routed_slew_margin 10
+set routed_wire_length 35
+set routed_setup_target 5
+set routed_setup_margin 12
+set routed_hold_target 5
+set routed_hold_margin 8
+set routed_rounds 3
+
 source eco/eco.tcl
