@@ -6,13 +6,16 @@ of maximum transition in place of 150 ps, at SS with 5% OCV and hold also at FF.
 holds both. ``make eco-bank`` runs ``eco/tsn_bank.tcl`` on the bank's final database and its extraction
 (``build/tsn_bank/6_final.odb`` and ``.spef``) and writes ``build/tsn_bank_eco``: ``5_eco.odb``, its extraction and
 ``reports/eco_report.txt``, then fill, netlist, SPEF and GDS as ``6_final.*`` through ``flow/finish.tcl``. ``make
-views-bank-eco`` writes the bank's views in the revision, one corner a session. The ECO runs at a fixed 4 threads.
+views-bank-eco`` writes the bank's views in the revision, one corner a session. The ECO runs at a fixed 8 threads
+(P1 to P3 ran at 4).
 
-The script takes the fill out and times the base on its own extraction. It repairs slew 15% under the limit, then
-setup with resizing and buffers only (no pin swaps, clones or removed buffers), then hold 12 ps over the new
-uncertainty, with the clock nets held and registers, clock gates and macros kept in their cells. Cells that kept
-their place and footprint are locked through legalisation, so only new and resized cells move. Every signal net is
-then routed again on the kept global-route guides, while the clock nets keep their wires.
+The script takes the fill out and times the base on its own extraction. It repairs slew under the limit (15% under in
+P2 and P3, 25% from P4), then setup with resizing and buffers only (no pin swaps, clones or removed buffers), then hold
+12 ps over the new uncertainty, with the clock nets held and registers, clock gates and macros kept in their cells.
+Cells that kept their place and footprint are locked through legalisation, so only new and resized cells move. Every
+signal net is then routed again on the kept global-route guides, while the clock nets keep their wires. From run P5 on,
+the script then checks the new wires and repairs what misses in up to three rounds, each of which routes again only
+the nets that it changed.
 
 These runs started from bank run E6, copied from the last full build into the ECO's build folder.
 
@@ -246,7 +249,7 @@ Sign-off of P3
 --------------
 
 ``make -o gds-bank -o eco-bank -o views-bank-eco signoff-bank-eco SIGNOFF_CORES=3 SIGNOFF_FLAGS=--record`` on P3
-(excerpt in ``runs/signoff_tsn_bank-eco.txt``) gave::
+(excerpt in ``runs/signoff_tsn_bank-eco.txt`` of commit 8ee17f8) gave::
 
     FAIL  electrical   11 of 13 items passed, 702 s
             fail slew/func/SS: 1 pins over; worst port_data[96]$_DFF_P_/D 0.1144 ns (at most 0.11)
@@ -331,3 +334,128 @@ Its sign-off run (``make signoff-bank-eco``, excerpt in ``runs/signoff_tsn_bank-
 revision's rows of ``runs/signoff.csv``) gives SIGNOFF FAIL with 28 checks passed, among them lock, frozen, equiv
 against E7's final netlist, slack (setup +1.6 ps at SS, hold met with 10 ps at every corner), IR, DRC, LVS and the
 mutants. Electrical fails on the two pins above, in both modes.
+
+Run P5
+------
+
+P5 is ``make -o gds-bank eco-bank views-bank-eco`` with the script of commit 7c73c82 on E7, at 8 threads, in a build
+folder of its own that holds copies of E7's stage files. The repairs before the route are P4's, with one change: a
+setup repair that stops short of its margin is called again while it gains, up to three times. The last one reached
+13.3 ps in its second call instead of P4's 11.8 ps. A third call gained nothing, nor did a second call of the first
+setup repair (14.5 ps), since the worst path ends at the enable of the clock gate
+``u_scheduler.u_queue.u_skid.g_entry[0].u_gate.u_icg``, whose cell the revision keeps.
+
+After the route, the script extracts the new wires and checks them. A pin over 99 ps (10% under the limit), setup under
+5 ps or hold under 5 ps at FF starts a round on the routed wires. The round repairs the nets of those pins alone, with
+every other signal net held, to the 25% slew margin and with wires of 35 um at most. It repairs setup to 12 ps and hold
+to 8 ps where they missed. It then routes again only the nets whose pins changed or that reach a new, moved or resized
+cell, keeps every other wire, and checks again. There are at most three rounds. Trials on P4's route, outside the
+build, decided four points:
+
+- Extraction reorders every wire that it reads and drops the router's patches, about 88,700 of them on P4's route. The
+  script therefore writes the database and extracts it in a session of its own (``eco/extract.tcl``), and the session
+  that routes keeps its wires as the router left them.
+- ``repair_timing`` on a routed design takes its parasitics from detailed routing and builds buffers from global
+  routes, which the incremental router does not hold. On P4's route it stopped with RSZ-0074. The script counts the
+  design as not routed, so that a net that a repair changes is estimated from placement and the others keep the
+  extraction.
+- The placement estimate put some routed input-register nets at half their extracted slew (``port_data[202]/D`` at
+  55.0 ps for 105.6 ps, on 55 um of M6), and slew repair left those nets as they were. The longest wire of 35 um makes
+  it buffer them.
+- A trial of two rounds on P4's route, before the longest wire, took its seven pins over 99 ps to none (worst 121.2 to
+  94.9 ps) and setup from +1.6 to +5.3 ps. Its first round repaired setup to 10.6 ps, and the new wires took 5.3 ps of
+  that, hence the 12 ps.
+
+P5's log, from the last repair before the route::
+
+    eco: setup repaired again, setup wns 13.3 ps, hold wns 12.0 ps, 0 pins over the slew limit
+    eco: added 2086 cells for slew, 52 for setup, 1631 for hold
+    eco: route left 0 router violations after 1 tries
+    eco: check 1 on the routed wires: 7 pins over the routed slew margin port_data[155]$_DFF_P_/D 122.2 ps,
+      port_data[45]$_DFF_P_/D 111.5 ps, port_data[213]$_DFF_P_/D 104.8 ps, port_data[63]$_DFF_P_/D 104.1 ps,
+      setup wns 4.9 ps, hold wns 10.2 ps
+    [INFO RSZ-0037] Found 6 long wires.
+    [INFO RSZ-0038] Inserted 10 buffers in 6 nets.
+    [INFO RSZ-0051] Resized 6 instances: 4 up, 0 up match, 0 down, 2 VT
+    eco: Round 1: slew on 6 nets, setup to 12.4 ps; 11 cells added, 19 nets routed again in 1 tries
+    eco: check 2 on the routed wires: 0 pins over the routed slew margin, setup wns 12.5 ps, hold wns 10.2 ps
+    eco: 3780 cells added, 476 resized, 192 moved and 0 removed of 54900 base cells
+
+The check line is wrapped here. The route after the repairs took 62 minutes (12,933 markers after the first pass,
+then 2,253, 1,832, 37, 2, 2 and 0), against P4's 65. It left the same two input registers over the limit as P4's, five
+more pins over 99 ps, and setup at +4.9 ps. One round took every pin under 99 ps and setup to +12.5 ps on its new wires. Its route took 23 minutes for
+19 nets (215 markers after the first pass, then 6, 6 and 0), because each pass of the router still covers the whole
+die. The stage took 100 minutes and peaked at 23.4 GB (the router's own peak was 22.9 GB). Fill, netlist, SPEF and
+GDS took 29 s, and the three views 107 s.
+
+=========================================  ==============  ==============  ==============
+Figure                                     P3              P4              P5
+=========================================  ==============  ==============  ==============
+Setup at SS                                +12.1 ps        +1.6 ps         +12.5 ps
+Hold at FF (10 ps)                         +9.5 ps         +9.5 ps         +10.2 ps
+Pins over 110 ps at SS                     1               2               0
+Worst slew at SS                           114.4 ps        121.2 ps        96.7 ps
+Cells added                                2,348           3,769           3,780
+Base cells moved                           0.053%          0.35%           0.35% (192)
+Hold-buffer share of cell area             5.87%           5.81%           5.81%
+SLVT share of cells                        6.82%           6.88%           6.90%
+Nets routed again after the full route     none            none            19
+Time of the ECO stage                      124 min (4)     75 min (8)      100 min (8)
+=========================================  ==============  ==============  ==============
+
+The time is at the thread count in parentheses. The worst setup path is the table loop's, from
+``u_table_loop.op_length_q[2]`` to the write data of ``u_table_loop.u_ranges_high.u_macro``. The worst hold path at FF
+is a scan path, ``u_beat_out.u_skid.entry[430]`` to ``out_data[173]$_DFF_P_/SI``. The worst slew is at
+``port_data[65]$_DFF_P_/D``.
+
+Own checks on P5, each run on ``build/tsn_bank_eco``:
+
+==============================  ============================================================  =======
+Check                           Result                                                        Verdict
+==============================  ============================================================  =======
+``make clock-slew``             worst 77.0 ps at SS, 62.9 ps at FF, 66.5 ps at TT, both       PASS
+                                modes, 9,798 clock pins, none over 110 ps
+``make targets``                utilization 54.1% (53 +/- 3%), SLVT 6.9%, hold buffers 5.8%   PASS
+``make scan-shift``             4 chains of 1,629 to 1,631 flops, each on ``core_clk``, 0     PASS
+                                wrong bits
+==============================  ============================================================  =======
+
+Sign-off of P5
+--------------
+
+``make -o gds-bank -o eco-bank -o views-bank-eco signoff-bank-eco SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` on P5
+(excerpt in ``runs/signoff_tsn_bank-eco.txt``, which also wrote the revision's rows of ``runs/signoff.csv``) gave::
+
+    PASS  electrical   13 of 13 items passed, 160 s
+    PASS  slack        36 of 36 items passed, 161 s
+    SIGNOFF PASS tsn_bank-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The bank's production revision is signed off. Every check passes: among them lock, frozen (ports, logic, clock tree,
+pins, pin order and outline, with no change), equiv (every output, register and macro input proved equal to E7's final
+netlist), electrical (no pin over 110 ps in any corner or mode), slack, clocks, IR drop (0.53% VDD, 0.49% VSS), routing,
+DRC, LVS, bench, gatesim, mutants and goals. The run took 24 minutes at 6 cores and peaked at 8.9 GB.
+
+=========================  ==============  ==============  ==============
+Sign-off figure            P3              P4              P5
+=========================  ==============  ==============  ==============
+Setup at SS                +12.1 ps        +1.6 ps         +12.5 ps
+Hold at SS                 +23.4 ps        +21.1 ps        +21.3 ps
+Hold at TT                 +17.0 ps        +17.1 ps        +17.6 ps
+Hold at FF                 +9.5 ps         +9.5 ps         +10.2 ps
+Pins over 110 ps at SS     1               2               0
+Moved cells                0.053%          0.35%           0.35%
+Power at TT, workload      44.64 mW        44.67 mW        44.67 mW
+Verdict                    FAIL            FAIL            PASS
+=========================  ==============  ==============  ==============
+
+Hold is with the revision's 10 ps of uncertainty. Sign-off reads the same setup, FF hold and worst slew as the flow's
+extraction.
+
+Open after P5
+-------------
+
+- The checks and rounds have run once on the bank, where one round served. A round's route costs 20 to 40 minutes
+  however few nets it routes, so three rounds can add two hours.
+- The last setup repair before the route stops at 13.3 ps against its 15 ps margin, at the clock gate enable above.
+  The round after the route repairs setup on the routed wires instead.
+- The top's ECO has not run. It sources the same script with the bank's targets for the rounds.

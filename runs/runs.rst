@@ -51,6 +51,7 @@ P1     tsn_bank  ECO        not read  not read    n/a     none      n/a    not r
 P2     tsn_bank  ECO        -6.2      -9.5        +8.9    none      0      7,518.2     Bank ECO of the production revision
 P3     tsn_bank  ECO        +12.1     0.0         +9.5    none      0      7,464.7     Bank ECO of the production revision
 P4     tsn_bank  ECO        +1.6      0.0         +9.5    none      0      7,618.7     Bank ECO of the production revision
+P5     tsn_bank  ECO        +12.5     0.0         +10.2   none      0      7,619.9     Bank ECO of the production revision
 T5     tsn_top   tree       -418.9    -45,241.7   -84.3   n/a       n/a    not read    Top clock tree and routing
 T6     tsn_top   tree       -1.4      -3.1        n/a     n/a       n/a    not read    Top clock tree and routing
 T7     tsn_top   tree       n/a       n/a         n/a     n/a       n/a    not read    Top clock tree and routing
@@ -81,8 +82,9 @@ outline, R10 the bank routed with K1's tree, and E7 its post-route repair, which
 (E1 to E6). T12 is the top placed on R10's views with the readback stage in the RTL and the floorplan derived for the
 taller bank.
 
-P1 and P2 are the production revision's ECO on E6, and P3 and P4 on E7, with 10 ps of hold uncertainty and 110 ps of maximum
-transition; P1 stopped in detailed routing. Their hold is at FF with the revision's uncertainty.
+P1 and P2 are the production revision's ECO on E6, and P3 to P5 on E7, with 10 ps of hold uncertainty and 110 ps of
+maximum transition; P1 stopped in detailed routing. Their hold is at FF with the revision's uncertainty. P5 also
+repairs on the routed wires after its route, and its sign-off run gives SIGNOFF PASS.
 
 T5 to T11 are trials of the top's planned clock tree on R9's placement, outside the build: T5 and T9 stop before the
 tree's timing repair, T6 stopped after its setup repair and T7 in its clock-net routing, and T11 is read after the first

@@ -4,22 +4,22 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_route.png" width="720" alt="Routed top of run T13: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The picture is the routed top of run T13 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off**. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7). The top's gives SIGNOFF FAIL (run T13): it misses setup by 98.8 ps in its release unit, and the slew limit.
+The picture is the routed top of run T13 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off**. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7), and so does the run of the bank's production revision at `tsn_bank-eco` (run P5). The top's gives SIGNOFF FAIL (run T13): it misses setup by 98.8 ps in its release unit, and the slew limit.
 
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt).
 - The top is built on that bank with a clock distribution planned from the floorplan (run T13): a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, balanced and judged on the clock nets' own routes, which the routing stage keeps. On the routed top the registers' clock arrivals spread over 54.3 ps at SS instead of R9's 143.2, the slowest clock pin is 84.9 ps instead of 185.2, and sign-off's clock checks pass. Its sign-off run (runs/signoff_tsn_top.txt) gives SIGNOFF FAIL with 24 checks passed. Setup misses by 98.8 ps at SS on 1,585 endpoints, all in the release unit, 465 pins are over the slew limit, hold misses by 1.7 ps at FF on 4 endpoints, and the IR drop stays a `tool:` row. Its macros check fails on a 6 nm difference between the routed and the final bank abstract, which the scripts have fixed since; its clocks check fails only on the pending row that R9 left.
-- The production revision's ECO on bank E7 (run P3) meets setup and hold with 10 ps of hold uncertainty and moves 0.05% of the cells, and its sign-off run fails on one pin at 114.4 ps against 110. Run P4, with slew repaired 25% under the limit, left two other pins over (121.2 ps) after its second route and +1.6 ps of setup. The top's ECO has not run, and the release is not made.
+- The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank-eco.txt). After its route it checks the new wires, and one round repaired the seven pins over 99 ps and setup on them and routed again only the 19 nets that changed: setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The earlier runs P3 and P4 had routed every signal net again as their last step and failed sign-off on one and two input registers over the limit. The top's ECO has not run, and the release is not made.
 - Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the scripts of commit 4bb8e9b (run T13), built in the same build folder on E7's views. The scripts have changed since in three ways that a new build takes in: the staging pair's SRAMs hang without a lead (run T14 read -81.5 ps routed on the same placement), the bank's abstract blocks whole layers, and the top's post-route repair survives an incremental route's overflow (run E8, which the build does not take).
 
 ## Targets and results
 
-Bank figures come from run E7, the post-route repair of bank run R10, and its sign-off run (commits 75f732c and c9aef07, see above). Top figures come from run T13 and its sign-off run (commit 4bb8e9b), built on E7's views in the same build folder. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+Bank figures come from run E7, the post-route repair of bank run R10, and its sign-off run (commits 75f732c and c9aef07, see above). Figures after the ECO come from the bank's production revision, run P5 on E7 with the ECO scripts of commit 7c73c82, and its sign-off run. Top figures come from run T13 and its sign-off run (commit 4bb8e9b), built on E7's views in the same build folder. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
 | Target | Limit | Bank (E7) | Top (T13) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps | -98.8 ps, 1,585 of 18,655 endpoints, all in the release unit | sign-off runs |
-| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +19.3 ps at SS, +9.0 ps at FF | +1.6 ps at SS, -1.7 ps at FF on 4 endpoints | same (SS from the flow's extraction) |
-| Max transition | 150 ps (110 ps after the ECO) | none over | 465 pins over at SS, 140 at TT, 97 at FF, worst 326.5 ps | same |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps, +12.5 ps after the ECO (run P5) | -98.8 ps, 1,585 of 18,655 endpoints, all in the release unit | sign-off runs |
+| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +19.3 ps at SS, +9.0 ps at FF; after the ECO (run P5, 10 ps) +21.3 ps at SS, +10.2 ps at FF | +1.6 ps at SS, -1.7 ps at FF on 4 endpoints | same (SS from the flow's extraction) |
+| Max transition | 150 ps (110 ps after the ECO) | none over; none over 110 ps after the ECO (run P5, worst 96.7 ps) | 465 pins over at SS, 140 at TT, 97 at FF, worst 326.5 ps | same |
 | Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS | 84.9 ps at SS, 61.1 ps at FF, none over | `make clock-slew` |
 | Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | every item passes | sign-off clocks check |
 | Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | every item passes; the port registers lay within 14.5 ps of their mean at SS on the tree stage's clock routes | same, and the tree stage's report |
@@ -27,7 +27,7 @@ Bank figures come from run E7, the post-route repair of bank run R10, and its si
 | SLVT share | at most 25% of cells | 6.9% | 8.5% | `make targets` |
 | Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
-| Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.9% after the ECO (run P3) | 1.2% (no ECO) | `make targets` |
+| Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.8% after the ECO (run P5) | 1.2% (no ECO) | `make targets` |
 | Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% | sign-off 5.65% VDD in u_bank3 and 5.96% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins); own check 1.81% VDD and 1.53% VSS at the top, 2.35% and 2.04% with the bank | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
 | DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
@@ -79,7 +79,7 @@ Open:
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. Its run P3 on bank E7 (record Bank ECO of the production revision) repairs setup last, with the scan controls low and 15 ps of margin over the second route. It reads setup +12.1 ps at SS and hold +9.5 ps at FF with 10 ps of uncertainty, moves 0.053% of the base's cells and leaves 5.9% of the cell area in hold buffers. Its sign-off run gives SIGNOFF FAIL on one pin over 110 ps (`port_data[96]$_DFF_P_/D`, 114.4 ps at SS) and passes the other 27 checks, equivalence with E7's final netlist among them. Run P4 repairs slew 25% under the limit, which took that pin in, but the second route left two other input registers of the bank over the limit (`port_data[155]` at 121.2 ps, `port_data[45]` at 112.0 ps) and setup at +1.6 ps; its sign-off run gives SIGNOFF FAIL on those two pins alone, with 28 checks passed (record Bank ECO of the production revision, runs/signoff_tsn_bank-eco_p4.txt). Both runs miss only on `port_data` registers, whose nets change most when every signal net is routed again; a slew step on the new wires after the route is what follows. The top's ECO has not run, and the release is not made.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off: run P5 on bank E7 (record Bank ECO of the production revision) gives SIGNOFF PASS with 29 checks passed, equivalence with E7's final netlist and the frozen placement among them, and leaves 5.8% of the cell area in hold buffers. Its check after the route and its round on the routed wires have run on the bank alone, and a round's route takes 20 to 40 minutes however few nets it routes. The top's ECO has not run, and the release is not made.
 
 ## Tools
 
