@@ -4,22 +4,22 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_route.png" width="720" alt="Routed top of run T16: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The picture is the routed top of run T16 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off**. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7). The top's gives SIGNOFF FAIL (run T16): it misses setup by 47.1 ps on 22 endpoints from bank 3's `in_ready`, the slew limit on 6 pins and the IR drop, which stays a `tool:` row, and its levels check fails because the bank's own run is older than the top's RTL change.
+The picture is the routed top of run T16 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off**. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7), and so does the run of the bank's production revision at `tsn_bank-eco` (run P5). The top's gives SIGNOFF FAIL (run T16): it misses setup by 47.1 ps on 22 endpoints from bank 3's `in_ready`, the slew limit on 6 pins and the IR drop, which stays a `tool:` row, and its levels check fails because the bank's own run is older than the top's RTL change.
 
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt).
 - The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, balanced and judged on the clock nets' own routes, which the routing stage keeps. Run T16 has the release arbiter's control rewritten for depth (section RTL freeze), incremental global routes that leave every net they do not touch on its route, wider repair margins at global route, and the top finished from its post-route repair. Its sign-off run (runs/signoff_tsn_top.txt) gives SIGNOFF FAIL with 25 checks passed, macros and clocks among them. The release unit no longer misses setup (T13 missed by 98.8 ps on 1,585 endpoints there). Setup misses by 47.1 ps at SS on 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers, hold passes in every corner and mode, 6 pins are over the slew limit (T13: 465), and the IR drop stays a `tool:` row. The skid stage's change that takes the bank's ready off those registers' data select (commit 9634503) came after T16 and is being built as run T17.
-- The production revision's ECO on bank E7 (run P3) meets setup and hold with 10 ps of hold uncertainty and moves 0.05% of the cells, and its sign-off run fails on one pin at 114.4 ps against 110. Run P4, with slew repaired 25% under the limit, left two other pins over (121.2 ps) after its second route and +1.6 ps of setup. The top's ECO has not run, and the release is not made.
+- The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank-eco.txt). After its route it checks the new wires, and one round repaired the seven pins over 99 ps and setup on them and routed again only the 19 nets that changed: setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The earlier runs P3 and P4 had routed every signal net again as their last step and failed sign-off on one and two input registers over the limit. The top's ECO has not run, and the release is not made.
 - Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the RTL of commit 9bfe154 and the scripts of commit 1347f2a (run T16), built in the same build folder on E7's views. The skid stage (commit 9634503) and the top's setup margins (50 ps at global route, 40 ps after it) have changed since.
 
 ## Targets and results
 
-Bank figures come from run E7, the post-route repair of bank run R10, and its sign-off run (commits 75f732c and c9aef07, see above). Top figures come from run T16 and its sign-off run (RTL of commit 9bfe154, scripts of commit 1347f2a), built on E7's views in the same build folder. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+Bank figures come from run E7, the post-route repair of bank run R10, and its sign-off run (commits 75f732c and c9aef07, see above). Figures after the ECO come from the bank's production revision, run P5 on E7 with the ECO scripts of commit 7c73c82, and its sign-off run. Top figures come from run T16 and its sign-off run (RTL of commit 9bfe154, scripts of commit 1347f2a), built on E7's views in the same build folder. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
 | Target | Limit | Bank (E7) | Top (T16) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps | -47.1 ps, 22 of 18,643 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers | sign-off runs |
-| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +19.3 ps at SS, +9.0 ps at FF | +16.0 ps at SS, +8.2 ps at FF | same (SS from the flow's extraction) |
-| Max transition | 150 ps (110 ps after the ECO) | none over | 6 pins over at SS, 2 at TT and FF, worst 200.8 ps | same |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps, +12.5 ps after the ECO (run P5) | -47.1 ps, 22 of 18,643 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers | sign-off runs |
+| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +19.3 ps at SS, +9.0 ps at FF; after the ECO (run P5, 10 ps) +21.3 ps at SS, +10.2 ps at FF | +16.0 ps at SS, +8.2 ps at FF | same (SS from the flow's extraction) |
+| Max transition | 150 ps (110 ps after the ECO) | none over; none over 110 ps after the ECO (run P5, worst 96.7 ps) | 6 pins over at SS, 2 at TT and FF, worst 200.8 ps | same |
 | Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS | 84.9 ps at SS, 72.2 ps at FF, none over | `make clock-slew` |
 | Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | every item passes | sign-off clocks check |
 | Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | every item passes; the port registers lay within 15.5 ps of their mean at SS on the tree stage's clock routes | same, and the tree stage's report |
@@ -27,7 +27,7 @@ Bank figures come from run E7, the post-route repair of bank run R10, and its si
 | SLVT share | at most 25% of cells | 6.9% | 5.7% | `make targets` |
 | Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
-| Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.9% after the ECO (run P3) | 1.4% (no ECO) | `make targets` |
+| Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.8% after the ECO (run P5) | 1.4% (no ECO) | `make targets` |
 | Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% | sign-off 5.65% VDD in u_bank3 and 5.96% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins), tried again on T16; own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
 | DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
@@ -77,7 +77,7 @@ Open:
 - Setup at the top: -47.1 ps at SS on T16, 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers `in_data[9xx]`. The path met setup at global route (+20.4 ps for the whole top) and lost 70 ps on the detailed wires. The post-route repair sized it to +12.5 ps on the old wires, and its detailed route of every signal net took that back. The skid stage now selects its data by the skid entry's valid bit, so a bank's ready drives only the stage's clock gates (commit 9634503), and the top's setup margins are wider (50 ps at global route, 40 ps in the post-route repair); run T17 is that build, and it is not finished here (record Top clock tree and routing).
 - Slew at the top: 6 pins over 150 ps at SS on T16 (T13: 465), worst 200.8 ps at the test enable of `u_release.u_return3.u_desc_gate`'s clock gates, which the post-route repair mended and its detailed route of every signal net lengthened again.
 - The top's sign-off levels check fails on T16 because the bank's own sign-off run (E7) is older than the top's RTL change, which its report counts among its inputs; the bank's run has to be made again with the current RTL.
-- The top's post-route repair routes every signal net again in detail on its kept guides, which moves long nets by tens of picoseconds (T16: -60 ps on bank 3's `in_ready` paths). A repair that routes only the nets it touched is being tried on the bank's ECO.
+- The top's post-route repair routes every signal net again in detail on its kept guides, which moves long nets by tens of picoseconds (T16: -60 ps on bank 3's `in_ready` paths). The bank's ECO now routes only the nets it touched in its rounds after the first route (run P5); the top's post-route repair does not yet.
 - IR drop at the top: sign-off reads 5.65% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on T16, as on T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - Flat timing of both levels' final netlists (T16 on E7) reads setup -35.9 ps at SS on the same `in_ready` path, hold +14.3 ps at SS and +2.9 ps at FF, the bank ports at FF with 10 ps of hold uncertainty from +62.1 ps (u_bank0) to -2.1 ps (u_bank1), and shift-mode hold +30.0 ps at SS and +10.7 ps at FF. The boundary check puts the four bank clock pins at FF within 1.1 ps of each other (146.6 to 147.7 ps, with the bank's 161.0 ps of insertion delay behind them). It now judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF the worst gate pair, -59.2 ps, is 46.3 ps of lead and 12.9 ps beyond it, no gate pair is late, and 52 of 435 are early beyond their limit by up to 9.0 ps. The register pairs reach -23.7 and +24.8 ps, with 1,053 of 5,160 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Flat timing stays the criterion.
 - The bank's sign-off run on E7 lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset), with passing scores of 26 of 30 and 18 of 20. The bench now has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`). A run of sign-off's bench and mutants checks on the bank with those cases, in a build folder of its own, caught 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
@@ -85,7 +85,7 @@ Open:
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. Its run P3 on bank E7 (record Bank ECO of the production revision) repairs setup last, with the scan controls low and 15 ps of margin over the second route. It reads setup +12.1 ps at SS and hold +9.5 ps at FF with 10 ps of uncertainty, moves 0.053% of the base's cells and leaves 5.9% of the cell area in hold buffers. Its sign-off run gives SIGNOFF FAIL on one pin over 110 ps (`port_data[96]$_DFF_P_/D`, 114.4 ps at SS) and passes the other 27 checks, equivalence with E7's final netlist among them. Run P4 repairs slew 25% under the limit, which took that pin in, but the second route left two other input registers of the bank over the limit (`port_data[155]` at 121.2 ps, `port_data[45]` at 112.0 ps) and setup at +1.6 ps; its sign-off run gives SIGNOFF FAIL on those two pins alone, with 28 checks passed (record Bank ECO of the production revision, runs/signoff_tsn_bank-eco_p4.txt). Both runs miss only on `port_data` registers, whose nets change most when every signal net is routed again; a slew step on the new wires after the route is what follows. The top's ECO has not run, and the release is not made.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off: run P5 on bank E7 (record Bank ECO of the production revision) gives SIGNOFF PASS with 29 checks passed, equivalence with E7's final netlist and the frozen placement among them, and leaves 5.8% of the cell area in hold buffers. Its check after the route and its round on the routed wires have run on the bank alone, and a round's route takes 20 to 40 minutes however few nets it routes. To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO has not run, and the release is not made.
 
 ## Tools
 
