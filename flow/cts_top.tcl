@@ -390,6 +390,25 @@ if {$step eq "build"} {
   dict for {region net} $tap_nets {
     build_heads $net [dict get $region_sinks $region]
   }
+
+  # Hang each gate and head on the tap of the region where it stands. A gate
+  # that placement left away from its registers moves to their middle when it
+  # is split, and kept its first region's tap: on run T17 the gate of
+  # u_release.u_verdicts stood 220 um from its tap, with 370 ps at its clock pin.
+  set moved_sinks 0
+  dict for {region net} $tap_nets {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set home [expr {min($regions - 1, max(0, int(double($x - $core_lx) * $regions / $width)))}]
+      if {$home != $region && [dict exists $tap_nets $home]} {
+        $iterm disconnect
+        $iterm connect [dict get $tap_nets $home]
+        incr moved_sinks
+      }
+    }
+  }
+  puts "cts: $moved_sinks gates and heads moved to the tap of the region where they stand"
   puts "cts: trunk of [llength $trunk_nets] nets, [dict size $tap_nets] taps, [llength $bank_pins] bank stubs,\
     $gate_splits gates added where registers lie more than [expr {$leaf_span / $dbu}] um apart,\
     $head_buffers heads of at most $gate_group free-running registers"
