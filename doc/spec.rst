@@ -321,7 +321,7 @@ The bank keeps its insertion delay short, because the top must lead every bank p
 
 The top's clock runs from the ``core_clk`` pin at the middle of the north edge into a trunk along the spine. The spine is a band about eight times as long as it is high, with the clock pin over its middle and registers along its whole length, so the trunk is a binary tree along one axis. From the middle it splits into equal arms to the middle of each half, each quarter and each eighth of the core's width. Every leaf region is then reached through the same cells and the same lengths of wire. A fishbone would reach the ends of the spine later than its middle by the delay of the spine's half length, which every rib would have to make up again. The trunk's buffers stand at fixed points taken from the core, bank and macro outlines, along the middle of the free band between the bank row and the spine macros, with repeaters at equal steps on arms longer than 100 um. Its nets take twice the spacing of the layer, at its own width, since twice the width is not a width that M6 and M7 allow. They are routed on M6 and M7 with the other clock nets, before any signal net.
 
-Each leaf region is about as wide as the spine is high. The tree builder drives it from its tap down to the clock gates and to head buffers, which stand in for gates in front of the free-running registers, so that every register is clocked through a tap tree and one gate or head. A gate or head clocks at most 24 registers, within 30 um, and a gate with more or with registers further apart is split into copies by location. The tree stage then routes the clock nets, before any signal net, and holds back the early gates and heads with small buffers at their clock inputs, on those routes. The target is the arrival that nine in ten registers reach at the slow corner, and a gate or head more than 12 ps ahead of it takes one more buffer a pass. The registers of the last tenth are not bound by that window, so the spread of the port registers and the lead of each bank are judged on the routed top by the checks of section Budgets. The SRAM clock pins are taken off the clock before the tree is built and hung again after the balancing and the delay line, each from a tap buffer that arrives early enough, with buffers in front of the pin until it leads the mean register arrival at the slow corner by about 40 ps, or, for the staging pair, reaches it. The hold-back never pads them, and the staging and policy macros are clocked without a gate. Scan chains are stitched again after the tree in the order of the clock leaves, so that the neighbours in a chain share a gate or head. The restitch keeps each clock's flops on the ``scan_in`` bits that its chains had, cuts them into chains of equal length but the last, and never takes a synchronizer flop, which stays a plain flop. Hold repair runs after it, and the scan shift check traces the chains of the final netlist. The routing stage routes every net once and then gives each clock net whose pins its tree-stage route still reaches that route again, so that the timing repairs at global routing and the detailed router work on the clock nets as the tree stage routed and judged them.
+Each leaf region is about as wide as the spine is high. The tree builder drives it from its tap down to the clock gates and to head buffers, which stand in for gates in front of the free-running registers, so that every register is clocked through a tap tree and one gate or head. A gate or head clocks at most 24 registers, within 30 um, and a gate with more or with registers further apart is split into copies by location. Each gate, copy and head then hangs on the tap of the leaf region where it stands, since a split moves a gate to the middle of its registers. The tree stage then routes the clock nets, before any signal net, and holds back the early gates and heads with small buffers at their clock inputs, on those routes. The target is the arrival that nine in ten registers reach at the slow corner, and a gate or head more than 12 ps ahead of it takes one more buffer a pass. The registers of the last tenth are not bound by that window, so the spread of the port registers and the lead of each bank are judged on the routed top by the checks of section Budgets. The SRAM clock pins are taken off the clock before the tree is built and hung again after the balancing and the delay line, each from a tap buffer that arrives early enough, with buffers in front of the pin until it leads the mean register arrival at the slow corner by about 40 ps, or, for the staging pair, reaches it. The hold-back never pads them, and the staging and policy macros are clocked without a gate. Scan chains are stitched again after the tree in the order of the clock leaves, so that the neighbours in a chain share a gate or head. The restitch keeps each clock's flops on the ``scan_in`` bits that its chains had, cuts them into chains of equal length but the last, and never takes a synchronizer flop, which stays a plain flop. Hold repair runs after it, and the scan shift check traces the chains of the final netlist. The routing stage routes every net once and then gives each clock net whose pins its tree-stage route still reaches that route again, so that the timing repairs at global routing and the detailed router work on the clock nets as the tree stage routed and judged them.
 
 The bank's clock insertion delay at the slow and fast corners is taken from its routed run and published with its views. The bank clock pins hang from a second tree of the same shape along the banks' edge, and a delay line at the root of the register trunk holds the top's registers back until the bank pins lead them by that delay at the fast corner, so that a spine register and the bank port register that it feeds are clocked within 10 ps of each other there. The bank's constraints give its ports a minimum input delay, so that the bank's own hold repair takes part of the boundary margin. The bank's timing model is written from the routed bank, one corner a session, from constraints without a clock driver.
 

@@ -68,6 +68,8 @@ T13    tsn_top   route      -98.8     -59,692.3   -1.7    none      0      not r
 T14    tsn_top   route      -81.5     -31,770.4   -1.8    none      0      not read    Top clock tree and routing
 E8     tsn_top   repair     -130.5    -57,780.4   +6.0    none      0      not read    Top clock tree and routing
 T16    tsn_top   repair     -47.6     -379.1      +4.0    none      0      6,280.7     Top clock tree and routing
+T17    tsn_top   route      +22.2     0.0         -2.2    none      0      not read    Top clock tree and routing
+T18    tsn_top   tree       -487.3    -1,668.9    -78.1   n/a       n/a    not read    Top clock tree and routing
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -100,6 +102,9 @@ T15 is T10's tree globally routed with the clock nets given the tree's routes ba
 global route's repairs. T13 is the top built by ``make route-top`` on bank R10 with the planned tree, T14 the same from
 T13's placement with the staging pair's SRAMs hung without a lead, in a build folder of its own, and E8 the top's
 post-route repair on T13, which the build does not take. T16 is the top built again by ``make gds-top`` with the
-release arbiter rewritten, finished from its post-route repair; its row reads the repair's extraction.
+release arbiter rewritten, finished from its post-route repair; its row reads the repair's extraction. T17 is the
+top built again with the skid stage's select and wider setup margins, in a build folder of its own, and T18 the tree
+stage's first session on T17's placement with each gate hung on the tap where it stands, outside the build, read
+before the tree's repairs.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

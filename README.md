@@ -7,9 +7,9 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 The picture is the routed top of run T16 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off**. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7), and so does the run of the bank's production revision at `tsn_bank-eco` (run P5). The top's gives SIGNOFF FAIL (run T16): it misses setup by 47.1 ps on 22 endpoints from bank 3's `in_ready`, the slew limit on 6 pins and the IR drop, which stays a `tool:` row, and its levels check fails because the bank's own run is older than the top's RTL change.
 
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt).
-- The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, balanced and judged on the clock nets' own routes, which the routing stage keeps. Run T16 has the release arbiter's control rewritten for depth (section RTL freeze), incremental global routes that leave every net they do not touch on its route, wider repair margins at global route, and the top finished from its post-route repair. Its sign-off run (runs/signoff_tsn_top.txt) gives SIGNOFF FAIL with 25 checks passed, macros and clocks among them. The release unit no longer misses setup (T13 missed by 98.8 ps on 1,585 endpoints there). Setup misses by 47.1 ps at SS on 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers, hold passes in every corner and mode, 6 pins are over the slew limit (T13: 465), and the IR drop stays a `tool:` row. The skid stage's change that takes the bank's ready off those registers' data select (commit 9634503) came after T16 and is being built as run T17.
+- The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, balanced and judged on the clock nets' own routes, which the routing stage keeps. Run T16 has the release arbiter's control rewritten for depth (section RTL freeze), incremental global routes that leave every net they do not touch on its route, wider repair margins at global route, and the top finished from its post-route repair. Its sign-off run (runs/signoff_tsn_top.txt) gives SIGNOFF FAIL with 25 checks passed, macros and clocks among them. The release unit no longer misses setup (T13 missed by 98.8 ps on 1,585 endpoints there). Setup misses by 47.1 ps at SS on 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers, hold passes in every corner and mode, 6 pins are over the slew limit (T13: 465), and the IR drop stays a `tool:` row. The skid stage's change that takes the bank's ready off those registers' data select (commit 9634503) came after T16: run T17, built with it, meets setup on its detailed wires (+22.2 ps), but its tree hung one clock gate on a far tap, which the tree stage now prevents (commit 46d5097).
 - The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank-eco.txt). After its route it checks the new wires, and one round repaired the seven pins over 99 ps and setup on them and routed again only the 19 nets that changed: setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The earlier runs P3 and P4 had routed every signal net again as their last step and failed sign-off on one and two input registers over the limit. The top's ECO has not run, and the release is not made.
-- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the RTL of commit 9bfe154 and the scripts of commit 1347f2a (run T16), built in the same build folder on E7's views. The skid stage (commit 9634503) and the top's setup margins (50 ps at global route, 40 ps after it) have changed since.
+- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the RTL of commit 9bfe154 and the scripts of commit 1347f2a (run T16), built in the same build folder on E7's views. The skid stage (commit 9634503), the top's setup margins (50 ps at global route, 40 ps after it) and the tree's tap assignment (commit 46d5097) have changed since.
 
 ## Targets and results
 
@@ -74,7 +74,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
-- Setup at the top: -47.1 ps at SS on T16, 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers `in_data[9xx]`. The path met setup at global route (+20.4 ps for the whole top) and lost 70 ps on the detailed wires. The post-route repair sized it to +12.5 ps on the old wires, and its detailed route of every signal net took that back. The skid stage now selects its data by the skid entry's valid bit, so a bank's ready drives only the stage's clock gates (commit 9634503), and the top's setup margins are wider (50 ps at global route, 40 ps in the post-route repair); run T17 is that build, and it is not finished here (record Top clock tree and routing).
+- Setup at the top: -47.1 ps at SS on T16, 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers `in_data[9xx]`. The path met setup at global route (+20.4 ps for the whole top) and lost 70 ps on the detailed wires. The post-route repair sized it to +12.5 ps on the old wires, and its detailed route of every signal net took that back. The skid stage now selects its data by the skid entry's valid bit, so a bank's ready drives only the stage's clock gates (commit 9634503), and the top's setup margins are wider (50 ps at global route, 40 ps in the post-route repair). Run T17, built with both, meets setup on its detailed wires with 22.2 ps to spare, but its tree hung one split clock gate on a tap 220 um away (370.5 ps at its clock pin, 140.1 ps of register spread), so it was not signed off. The tree stage now hangs each gate on the tap where it stands (commit 46d5097); its first session on T17's placement (trial T18) reads 33.7 ps of spread and 98.2 ps at the slowest clock pin. A top built and signed off with all three changes is the next step (record Top clock tree and routing).
 - Slew at the top: 6 pins over 150 ps at SS on T16 (T13: 465), worst 200.8 ps at the test enable of `u_release.u_return3.u_desc_gate`'s clock gates, which the post-route repair mended and its detailed route of every signal net lengthened again.
 - The top's sign-off levels check fails on T16 because the bank's own sign-off run (E7) is older than the top's RTL change, which its report counts among its inputs; the bank's run has to be made again with the current RTL.
 - The top's post-route repair routes every signal net again in detail on its kept guides, which moves long nets by tens of picoseconds (T16: -60 ps on bank 3's `in_ready` paths). The bank's ECO now routes only the nets it touched in its rounds after the first route (run P5); the top's post-route repair does not yet.
