@@ -76,7 +76,7 @@ Closed:
 Open:
 - Setup at the top: -47.1 ps at SS on T16, 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers `in_data[9xx]`. The path met setup at global route (+20.4 ps for the whole top) and lost 70 ps on the detailed wires. The post-route repair sized it to +12.5 ps on the old wires, and its detailed route of every signal net took that back. The skid stage now selects its data by the skid entry's valid bit, so a bank's ready drives only the stage's clock gates (commit 9634503), and the top's setup margins are wider (50 ps at global route, 40 ps in the post-route repair). Run T17, built with both, meets setup on its detailed wires with 22.2 ps to spare, but its tree hung one split clock gate on a tap 220 um away (370.5 ps at its clock pin, 140.1 ps of register spread), so it was not signed off. The tree stage now hangs each gate on the tap where it stands (commit 46d5097); its first session on T17's placement (trial T18) reads 33.7 ps of spread and 98.2 ps at the slowest clock pin. A top built and signed off with all three changes is the next step (record Top clock tree and routing).
 - Slew at the top: 6 pins over 150 ps at SS on T16 (T13: 465), worst 200.8 ps at the test enable of `u_release.u_return3.u_desc_gate`'s clock gates, which the post-route repair mended and its detailed route of every signal net lengthened again.
-- The top's sign-off levels check fails on T16 because the bank's own sign-off run (E7) is older than the top's RTL change, which its report counts among its inputs; the bank's run has to be made again with the current RTL.
+- The top's sign-off levels check fails on T16 because the bank's own sign-off run (E7) is older than the top's RTL change, which its report counts among its inputs; the bank's run on E7 with the current RTL, made in the build folder of run T17, gives SIGNOFF PASS with 28 checks passed, and the top's next sign-off run reads it there.
 - The top's post-route repair routes every signal net again in detail on its kept guides, which moves long nets by tens of picoseconds (T16: -60 ps on bank 3's `in_ready` paths). The bank's ECO now routes only the nets it touched in its rounds after the first route (run P5); the top's post-route repair does not yet.
 - IR drop at the top: sign-off reads 5.65% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on T16, as on T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - Flat timing of both levels' final netlists (T16 on E7) reads setup -35.9 ps at SS on the same `in_ready` path, hold +14.3 ps at SS and +2.9 ps at FF, the bank ports at FF with 10 ps of hold uncertainty from +62.1 ps (u_bank0) to -2.1 ps (u_bank1), and shift-mode hold +30.0 ps at SS and +10.7 ps at FF. The boundary check puts the four bank clock pins at FF within 1.1 ps of each other (146.6 to 147.7 ps, with the bank's 161.0 ps of insertion delay behind them). It now judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF the worst gate pair, -59.2 ps, is 46.3 ps of lead and 12.9 ps beyond it, no gate pair is late, and 52 of 435 are early beyond their limit by up to 9.0 ps. The register pairs reach -23.7 and +24.8 ps, with 1,053 of 5,160 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Flat timing stays the criterion.
