@@ -70,6 +70,7 @@ E8     tsn_top   repair     -130.5    -57,780.4   +6.0    none      0      not r
 T16    tsn_top   repair     -47.6     -379.1      +4.0    none      0      6,280.7     Top clock tree and routing
 T17    tsn_top   route      +22.2     0.0         -2.2    none      0      not read    Top clock tree and routing
 T18    tsn_top   tree       -487.3    -1,668.9    -78.1   n/a       n/a    not read    Top clock tree and routing
+T18    tsn_top   global     -75.9     -1,002.9    -6.6    none      n/a    not read    Top clock tree and routing
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -104,7 +105,8 @@ T13's placement with the staging pair's SRAMs hung without a lead, in a build fo
 post-route repair on T13, which the build does not take. T16 is the top built again by ``make gds-top`` with the
 release arbiter rewritten, finished from its post-route repair; its row reads the repair's extraction. T17 is the
 top built again with the skid stage's select and wider setup margins, in a build folder of its own, and T18 the tree
-stage's first session on T17's placement with each gate hung on the tap where it stands, outside the build, read
-before the tree's repairs.
+stage's first session on T17's placement with each gate hung on the tap where it stands, read before the tree's
+repairs; its second row is the same run carried on through the tree's repairs, read on the kept clock routes before
+the global route's repairs.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

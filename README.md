@@ -74,7 +74,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
-- Setup at the top: -47.1 ps at SS on T16, 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers `in_data[9xx]`. The path met setup at global route (+20.4 ps for the whole top) and lost 70 ps on the detailed wires. The post-route repair sized it to +12.5 ps on the old wires, and its detailed route of every signal net took that back. The skid stage now selects its data by the skid entry's valid bit, so a bank's ready drives only the stage's clock gates (commit 9634503), and the top's setup margins are wider (50 ps at global route, 40 ps in the post-route repair). Run T17, built with both, meets setup on its detailed wires with 22.2 ps to spare, but its tree hung one split clock gate on a tap 220 um away (370.5 ps at its clock pin, 140.1 ps of register spread), so it was not signed off. The tree stage now hangs each gate on the tap where it stands (commit 46d5097); its first session on T17's placement (trial T18) reads 33.7 ps of spread and 98.2 ps at the slowest clock pin. A top built and signed off with all three changes is the next step (record Top clock tree and routing).
+- Setup at the top: -47.1 ps at SS on T16, 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers `in_data[9xx]`. The path met setup at global route (+20.4 ps for the whole top) and lost 70 ps on the detailed wires. The post-route repair sized it to +12.5 ps on the old wires, and its detailed route of every signal net took that back. The skid stage now selects its data by the skid entry's valid bit, so a bank's ready drives only the stage's clock gates (commit 9634503), and the top's setup margins are wider (50 ps at global route, 40 ps in the post-route repair). Run T17, built with both, meets setup on its detailed wires with 22.2 ps to spare, but its tree hung one split clock gate on a tap 220 um away (370.5 ps at its clock pin, 140.1 ps of register spread), so it was not signed off. The tree stage now hangs each gate on the tap where it stands (commit 46d5097); its first session on T17's placement (trial T18) reads 33.7 ps of spread and 98.2 ps at the slowest clock pin, and T18 carried on reads -75.9 ps of setup on its kept clock routes before the global route's repairs, against T16's -161.3 ps; it has no detailed route yet. A top built and signed off with all three changes is the next step (record Top clock tree and routing).
 - Slew at the top: 6 pins over 150 ps at SS on T16 (T13: 465), worst 200.8 ps at the test enable of `u_release.u_return3.u_desc_gate`'s clock gates, which the post-route repair mended and its detailed route of every signal net lengthened again.
 - The top's sign-off levels check fails on T16 because the bank's own sign-off run (E7) is older than the top's RTL change, which its report counts among its inputs; the bank's run on E7 with the current RTL, made in the build folder of run T17, gives SIGNOFF PASS with 28 checks passed, and the top's next sign-off run reads it there.
 - The top's post-route repair routes every signal net again in detail on its kept guides, which moves long nets by tens of picoseconds (T16: -60 ps on bank 3's `in_ready` paths). The bank's ECO now routes only the nets it touched in its rounds after the first route (run P5); the top's post-route repair does not yet.
