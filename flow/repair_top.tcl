@@ -11,6 +11,7 @@
 
 source flow/clock_nets.tcl
 source flow/guides.tcl
+source flow/overflow.tcl
 set clock_ports [clock_source_ports]
 set repair_clock_guides [kept_clock_guides $block]
 puts "repair: [dict size $repair_clock_guides] clock nets keep the guides of the tree stage"

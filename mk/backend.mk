@@ -25,6 +25,9 @@ TOP_BACKEND = LEVEL=tsn_top OUT_DIR=$(TOP) TOP_LAYER=M7 BANK_VIEWS=$(BANK_ROUTE_
 TOP_BANK_VIEWS = $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_slow.lib \
   $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_fast.lib $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_insertion_slow.txt \
   $(BANK_ROUTE_VIEWS_DIR)/tsn_bank_insertion_fast.txt
+# Inputs of the top's stages from its global route on: the bank's views and
+# the incremental routes that keep untouched nets on their guides
+TOP_ROUTE_INPUTS = $(TOP_BANK_VIEWS) flow/overflow.tcl
 
 .PHONY: route-bank repair-bank gds-bank views-bank-route views-bank-routed
 .PHONY: route-top repair-top gds-top
@@ -116,15 +119,15 @@ route-top: place-top views-bank-route
 	$(call tree_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),$(TOP_TREE),3_place,4_1_cts,build)
 	$(call tree_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),$(TOP_TREE),4_1_cts,4_cts,repair)
 	$(STAGE) -s $(TOP)/5_0_grt.hash -o $(TOP)/5_0_grt.odb -l $(TOP)/5_0_grt.log \
-	  -i $(TOP)/4_cts.odb flow/route.tcl flow/route_top.tcl constraints/tsn_top.sdc $(BACKEND_COMMON) $(TOP_BANK_VIEWS) -- \
+	  -i $(TOP)/4_cts.odb flow/route.tcl flow/route_top.tcl constraints/tsn_top.sdc $(BACKEND_COMMON) $(TOP_ROUTE_INPUTS) -- \
 	  env $(TOP_ROUTE_BACKEND) ROUTE_STEP=all $(BACKEND_OPENROAD) flow/route_top.tcl
 	@grep '^grt: ' $(TOP)/5_0_grt.log
-	$(call route_stages,tsn_top,$(TOP),$(TOP_ROUTE_BACKEND),$(TOP_BANK_VIEWS),flow/route_top.tcl,5_0_grt)
+	$(call route_stages,tsn_top,$(TOP),$(TOP_ROUTE_BACKEND),$(TOP_ROUTE_INPUTS),flow/route_top.tcl,5_0_grt)
 
 # The top's post-route repair keeps the tree's clock routes through any
 # full route again, and then takes the bank's setup step
 repair-top: route-top
-	$(call repair_stage,tsn_top,$(TOP),$(TOP_ROUTE_BACKEND),$(TOP_BANK_VIEWS),flow/repair_top.tcl flow/repair_setup.tcl,$(REPAIR_HOLD_MARGIN),$(REPAIR_SETUP_MARGIN_TOP))
+	$(call repair_stage,tsn_top,$(TOP),$(TOP_ROUTE_BACKEND),$(TOP_ROUTE_INPUTS),flow/repair_top.tcl flow/repair_setup.tcl,$(REPAIR_HOLD_MARGIN),$(REPAIR_SETUP_MARGIN_TOP))
 
 # The top is finished from its post-route repair, whose incremental routes
 # leave the nets that it does not touch on their guides
