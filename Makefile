@@ -10,7 +10,7 @@ help:
 	@echo "make model     protocol model checks"
 	@echo "make signoff   every level to GDS, then sign-off and the own checks (make -j2 overlaps them)"
 	@echo "make gds-bank, make gds-top   one level to GDS"
-	@echo "make handoff   the hand-off views of both levels"
+	@echo "make handoff   the hand-off views of both levels in both revisions"
 	@echo "make dispatcher-proof   the proof behind the surviving dispatcher mutant"
 	@echo "make merge-gate-proof   the proof behind the surviving merge gate mutant of the bank"
 	@echo "make release-equiv-proof   the equivalence proof of the rewritten release arbiter"
