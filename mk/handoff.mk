@@ -20,7 +20,7 @@ HANDOFF_FROM_eco_tsn_top = $(TOP_ECO)
 HANDOFF_VIEWS_eco = $(BANK_ECO_VIEWS)
 HANDOFF_PIN_ORDER = $(TOP)/pin_order.txt
 
-# Name the run of each revision in its manifest (HANDOFF_RUN_eco=P5)
+# Name the run of each revision in its manifest (HANDOFF_RUN_eco=NAME)
 HANDOFF_RUN_base ?=
 HANDOFF_RUN_eco ?=
 
@@ -63,7 +63,7 @@ handoff_stamp = $(dir $(1))$(strip \
 # Add the stage's hash file to each pair: $(1) revision
 handoff_records = $(foreach pair,$(sort $(call handoff_sources,$(1))), \
   $(pair)=$(call handoff_stamp,$(lastword $(subst =, ,$(pair)))))
-handoff_stamps = $(sort $(foreach pair,$(call handoff_sources,$(1)),$(call handoff_stamp,$(lastword $(subst =, ,$(pair))))))
+handoff_stamps = $(sort $(foreach record,$(call handoff_records,$(1)),$(lastword $(subst =, ,$(record)))))
 
 # Write one mode's constraints as plain SDC. The project's SDC sources the
 # sign-off helper for its port budgets, which an integrator does not have,
@@ -157,7 +157,7 @@ done
   echo "their instance. Timing rests on SRAM models with a typical view only, so its"
   echo "figures are estimates."
   if [[ $$REVISION == eco ]]; then
-    echo "The SDC of this revision hold to 10 ps of hold uncertainty and a maximum"
+    echo "The SDC of this revision set 10 ps of hold uncertainty and a maximum"
     echo "transition of 110 ps. The ECO moves no pin, so pin_order.txt is the base's."
   fi
   echo
