@@ -101,15 +101,19 @@ The port registers inside the bank spread over 18 ps at FF, wider than the 10 ps
 
 The top publishes its own insertion delay with its views in the same way, one file a corner (``tsn_top_insertion_CORNER.txt``). For ``core_clk`` it is taken at the pin registers of the segment and release buses, from which the bus budgets of the specification count, and for ``reg_clk`` at the register port's pin registers. Each line gives the count of registers and their mean, earliest and latest arrival. The top's tree holds its registers back until the bank pins lead them by the bank's insertion delay, so these figures are larger than the bank's. You launch the segment bus and capture the release bus of each copy against these figures.
 
-=======================  ===============================================  ===============================================
-Corner                   ``core_clk`` at the bus pin registers            ``reg_clk`` at the register port's pin registers
-=======================  ===============================================  ===============================================
-Slow, typical and fast   From the routed top, see the hand-off manifest   From the routed top, see the hand-off manifest
-=======================  ===============================================  ===============================================
+=======================  =====================================================  =====================================================
+Corner                   ``core_clk`` at the bus pin registers                  ``reg_clk`` at the register port's pin registers
+=======================  =====================================================  =====================================================
+Slow, typical and fast   From the routed top, in the hand-off's ``tsn_top/``    From the routed top, in the hand-off's ``tsn_top/``
+=======================  =====================================================  =====================================================
 
-``make handoff`` writes these files from the top's final database. No routed top on the current bank exists yet, so no figure is given here.
+``make handoff`` writes these files from the final top of each revision. No routed top on the current bank exists yet, so no figure is given here.
 
 Views
 -----
 
 Two revisions are delivered. The base revision is the engineering sample, and the ECO revision, with the foundry's revised hold margin and slew limit, is the production stepping. Each revision comes with the GDS, the LEF abstract, Liberty timing models for each corner, the netlist, the SPEF and the SDC of both levels, and with the pin order above and the insertion delays of both levels. The top's scan chains are stitched again after its clock tree, so their order differs from the scan netlist. The hand-off therefore lists the flops of every chain in shift order from its ``scan_in`` bit (``scan_chains.txt``), traced on the final netlists of both levels, with each bank's flops under its instance name. Timing figures in these views rest on SRAM models with a typical view only and are estimates.
+
+``make handoff`` writes each revision into a folder of its own, ``build/handoff/base`` and ``build/handoff/eco``, with a folder for each level (``tsn_bank``, ``tsn_top``) and a manifest (``MANIFEST.txt``). ``make handoff-base`` or ``make handoff-eco`` writes one revision alone. The ECO revision's SDC set 10 ps of hold uncertainty and a maximum transition of 110 ps. Its bank views are those that its top was timed with, and its pin order is the base revision's, because the ECO moves no pin.
+
+The manifest names the checkout's commit and the run that the revision comes from, as given to make (``HANDOFF_RUN_base=NAME``, ``HANDOFF_RUN_eco=NAME``), or says that no run name was given. It lists every file with its size and SHA-256 checksum, and then each file's sources: the database or view that it was copied or written from, and the content hash of the flow stage that wrote that source. A stage's hash covers its command and the content of its inputs, so equal hashes mean the same command on the same inputs. ``make handoff`` stops when a file, a source or a stage's hash is missing.
