@@ -9,7 +9,10 @@
 # for the level and has written the congestion report, and that report
 # counts no more than overflow_limit gcells. Otherwise the level is routed
 # again in full, which must end without overflow, and the kept guides are
-# given back. On run T18 a congested incremental route wrote no report and
+# given back: guides names the global variable that holds them, read when
+# the full route ends, since the route script takes them after this is
+# sourced (with no kept guides the clock nets kept their detours through
+# run T18's final reports). On run T18 a congested incremental route wrote no report and
 # dropped the level's routes (EST-0005 at the next extraction), and the
 # report's absence had been read as no overflow. label starts the message.
 
@@ -55,6 +58,10 @@ proc route_again_on_overflow {label guides} {
     }
     puts "$::overflow_label the incremental route ended with congestion and $reason, so the level is routed again in full"
     grt_global_route {*}[lsearch -inline -all -not -exact $args -end_incremental]
-    restore_guides [ord::get_db_block] $::overflow_guides
+    if {![info exists $::overflow_guides]} {
+      error "$::overflow_label no kept guides in $::overflow_guides"
+    }
+    restore_guides [ord::get_db_block] [set $::overflow_guides]
+    puts "$::overflow_label [dict size [set $::overflow_guides]] clock nets keep their guides after the full route"
   }
 }

@@ -16,4 +16,4 @@ set clock_ports [clock_source_ports]
 set repair_clock_guides [kept_clock_guides $block]
 puts "repair: [dict size $repair_clock_guides] clock nets keep the guides of the tree stage"
 
-route_again_on_overflow repair: $repair_clock_guides
+route_again_on_overflow repair: ::repair_clock_guides

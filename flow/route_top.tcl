@@ -12,6 +12,6 @@
 
 source flow/guides.tcl
 source flow/overflow.tcl
-route_again_on_overflow grt: {}
+route_again_on_overflow grt: ::trunk_guides
 
 source flow/route.tcl
