@@ -30,7 +30,7 @@ TOP_BANK_VIEWS = $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK_ROUTE_VIEWS_DIR)/ts
 TOP_ROUTE_INPUTS = $(TOP_BANK_VIEWS) flow/overflow.tcl
 
 .PHONY: route-bank repair-bank gds-bank views-bank-route views-bank-routed
-.PHONY: route-top repair-top gds-top
+.PHONY: route-top repair-top rounds-top gds-top
 
 # One session of a level's clock tree: level, its folder, its environment,
 # extra inputs, its tree script followed by the scripts that only the tree
@@ -129,13 +129,22 @@ route-top: place-top views-bank-route
 repair-top: route-top
 	$(call repair_stage,tsn_top,$(TOP),$(TOP_ROUTE_BACKEND),$(TOP_ROUTE_INPUTS),flow/repair_top.tcl flow/repair_setup.tcl,$(REPAIR_HOLD_MARGIN),$(REPAIR_SETUP_MARGIN_TOP))
 
-# The top is finished from its post-route repair, whose incremental routes
-# leave the nets that it does not touch on their guides
-gds-top: repair-top
+# The top's rounds on its repaired wires: each repairs what the check on
+# the extraction finds and routes again only the nets that changed
+ROUNDS_INPUTS = flow/rounds.tcl flow/routed.tcl flow/extract.tcl flow/platform.tcl flow/bank_views.tcl
+rounds-top: repair-top
+	$(STAGE) -s $(TOP)/5_4_rounds.hash -o $(TOP)/5_4_rounds.odb -o $(TOP)/5_4_rounds.spef -l $(TOP)/5_4_rounds.log \
+	  -i $(TOP)/5_3_repair.odb $(TOP)/5_3_repair.spef $(ROUNDS_INPUTS) constraints/tsn_top.sdc $(TOP_BANK_VIEWS) -- \
+	  env $(TOP_BACKEND) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) $(BACKEND_OPENROAD) flow/rounds.tcl
+	@grep '^rounds: ' $(TOP)/5_4_rounds.log
+
+# The top is finished from its rounds, whose incremental routes leave the
+# nets that they do not touch on their guides
+gds-top: rounds-top
 	$(STAGE) -s $(TOP)/6_final.hash -o $(TOP)/6_final.odb -o $(TOP)/6_final.gds \
 	  -o $(TOP)/6_final.v -o $(TOP)/6_final.spef -l $(TOP)/6_final.log \
-	  -i $(TOP)/5_3_repair.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
-	  env $(TOP_BACKEND) ROUTED_STAGE=5_3_repair BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
+	  -i $(TOP)/5_4_rounds.odb $(BANK_ROUTE_VIEWS_DIR)/tsn_bank.lef $(BANK)/6_final.gds flow/finish.tcl flow/platform.tcl -- \
+	  env $(TOP_BACKEND) ROUTED_STAGE=5_4_rounds BANK_GDS=$(BANK)/6_final.gds PYTHON_EXE=$(PYTHON_EXE) $(BACKEND_OPENROAD) flow/finish.tcl
 	@grep '^finish: \|^stream: ' $(TOP)/6_final.log
 
 # Pictures of the routed levels for the records

@@ -7,7 +7,7 @@ ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
 BANK_ECO := $(BUILD)/tsn_bank_eco
 TOP_ECO := $(BUILD)/tsn_top_eco
 BANK_ECO_VIEWS := $(BANK_ECO)/views
-ECO_COMMON := eco/eco.tcl eco/extract.tcl flow/platform.tcl flow/bank_views.tcl /opt/signoff/sdc.tcl
+ECO_COMMON := eco/eco.tcl flow/routed.tcl flow/extract.tcl flow/platform.tcl flow/bank_views.tcl /opt/signoff/sdc.tcl
 TOP_BANK_ECO_VIEWS := $(BANK_ECO_VIEWS)/tsn_bank.lef $(BANK_ECO_VIEWS)/tsn_bank_slow.lib \
   $(BANK_ECO_VIEWS)/tsn_bank_fast.lib
 

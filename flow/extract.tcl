@@ -1,7 +1,8 @@
 # Extraction of a routed database
 #
-# The ECO runs it in a session of its own, because extraction reorders the
-# wires that it reads and drops the router's patches from them.
+# The rounds on routed wires run it in a session of its own, because
+# extraction reorders the wires that it reads and drops the router's
+# patches from them.
 
 source flow/platform.tcl
 

@@ -1,0 +1,88 @@
+# Rounds on the top's routed wires
+#
+# The post-route repair mends slew on placement estimates and then routes
+# every signal net again. On run T18 that left a spine net of 60 um from
+# one buffer at 188.0 ps at SS, where the repair had aimed 25% under the
+# 150 ps limit. This stage checks the repaired top on its extraction and,
+# where a pin is over 90% of the slew limit, or setup or hold is under its
+# target, repairs those on the routed wires with wires of 35 um at most,
+# routes again only the nets that changed and checks again, as the
+# production ECO does (flow/routed.tcl). Writes 5_4_rounds.odb and its
+# extraction 5_4_rounds.spef.
+
+source flow/platform.tcl
+set level $::env(LEVEL)
+set top_layer $::env(TOP_LAYER)
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set ::clock_tree_built 1
+
+# Read the kit at the slow and fast corners, and the repaired level
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach corner {slow fast} {
+  foreach lib [concat $cell_libs($corner) $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+source flow/bank_views.tcl
+read_db $out_dir/5_3_repair.odb
+set block [ord::get_db_block]
+
+# The shared repairs and rounds on the routed wires
+set routed_label rounds:
+set routed_stage 5_4_rounds
+source flow/routed.tcl
+
+# Time on the repair's extraction
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_3_repair.spef
+}
+set before [routed_timing before]
+
+# Repair in the functional mode, with the cells of the post-route repair.
+# Registers, clock gates and macros keep their cells.
+routed_constraints func
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set clock_nets [lmap net [$block getNets] \
+  {expr {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch] ? $net : [continue]}}]
+puts "rounds: [llength $clock_nets] clock nets held in each round"
+routed_keep_extraction
+set added {slew 0 setup 0 hold 0}
+
+# Margins: slew as the post-route repair's, the checks' as the ECO's
+set slew_margin $::env(REPAIR_SLEW_MARGIN)
+set routed_slew_margin 10
+set routed_wire_length 35
+set routed_setup_target 5
+set routed_setup_margin 12
+set routed_hold_target 5
+set routed_hold_margin 8
+set routed_rounds 3
+
+# Check, and repair and route again in rounds
+set rounds [routed_rounds]
+foreach line $rounds {
+  puts "rounds: $line"
+}
+check_antennas -report_file $report_dir/5_4_rounds_antennas.rpt
+
+# Report on the last check's extraction
+set after [routed_timing after]
+routed_constraints func
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/5_4_rounds_setup.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/5_4_rounds_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_4_rounds_electrical.txt
+puts "rounds: added [dict get $added slew] cells for slew, [dict get $added setup] for setup,\
+  [dict get $added hold] for hold"

@@ -1,0 +1,463 @@
+# Repairs and rounds on a routed level
+#
+# Sourced by the production ECO (eco/eco.tcl) and by the top's rounds on
+# its post-route repair (flow/rounds.tcl), with the routed level and its
+# extraction loaded. The sourcing script sets level, block, out_dir,
+# report_dir, the clock nets that the repairs hold (clock_nets), the hold
+# buffers, the repairs' slew_margin, the routed checks' margins, targets,
+# longest wire and rounds, the dict added, and routed_label, which starts
+# each message, and routed_stage, the database that the extraction writes
+# into out_dir.
+
+# Each cell's master, place and orientation, each signal net's pins, and
+# the length and entry count of its wire
+proc routed_snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  set wires {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+    set wire [$net getWire]
+    dict set wires [$net getName] [expr {$wire eq "NULL" ? "" : [list [$wire length] [$wire count]]}]
+  }
+  return [list $cells $nets $wires]
+}
+
+# A cell's size and pin shapes; a cell that keeps them keeps its wires
+proc routed_footprint {master_name} {
+  global routed_footprints
+  if {![info exists routed_footprints($master_name)]} {
+    set master [[ord::get_db] findMaster $master_name]
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    set routed_footprints($master_name) $shapes
+  }
+  return $routed_footprints($master_name)
+}
+
+# A standard cell that carries logic: no macro, tap, fill or decap
+proc routed_logic_cell {master} {
+  set type [$master getType]
+  return [expr {![$master isBlock] && $type ne "CORE_WELLTAP" && $type ne "CORE_SPACER" \
+    && ![string match ENDCAP* $type]}]
+}
+
+# Read the constraints of one mode, in the revision where REVISION is set
+proc routed_constraints {mode} {
+  global level
+  set ::env(MODE) $mode
+  set ::MODE $mode
+  read_sdc constraints/$level.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Setup and hold at both corners and the slew misses, in each mode as
+# the constraints hold it
+proc routed_timing {label} {
+  set figures {}
+  foreach mode {func shift} {
+    routed_constraints $mode
+    foreach corner {slow fast} {
+      set scene [sta::find_scene $corner]
+      foreach {check min_max} {setup max hold min} {
+        set wns [expr {[sta::worst_slack_scene $scene $min_max] * 1e12}]
+        set tns [expr {[sta::total_negative_slack_scene_cmd $scene $min_max] * 1e12}]
+        dict set figures $mode $corner $check [list $wns $tns]
+      }
+      puts [format "%s %s %s %s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $::routed_label $label $mode $corner \
+        {*}[dict get $figures $mode $corner setup] {*}[dict get $figures $mode $corner hold]]
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew
+    set text [sta::redirect_string_end]
+    set worst [list "" 0.0]
+    if {[regexp {\n(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+} $text line pin slew]} {
+      set worst [list $pin $slew]
+    }
+    dict set figures $mode slew [list [sta::max_slew_violation_count] {*}$worst]
+    puts [format "%s %s %s %d pins over the slew limit, worst %.1f ps at %s" $::routed_label $label $mode \
+      {*}[lrange [dict get $figures $mode slew] 0 0] [lindex $worst 1] [lindex $worst 0]]
+  }
+  return $figures
+}
+
+# Setup at the slow corner with the scan controls low, and hold at the
+# fast corner with them free, in ps
+proc routed_setup_wns {} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+}
+proc routed_hold_wns {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  return [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+}
+
+# Print setup, hold and the slew misses
+proc routed_progress {label} {
+  set setup [routed_setup_wns]
+  puts [format "%s %s, setup wns %.1f ps, hold wns %.1f ps, %d pins over the slew limit" $::routed_label $label $setup \
+    [routed_hold_wns] [sta::max_slew_violation_count]]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# Repair setup with scan enable and scan mode held low, since the chains
+# do not shift at the functional clock. It resizes and buffers only: no pin
+# swaps, clones or removed buffers, which the revision does not allow. A
+# repair that stops short of its margin can gain in a fresh call (P4's last
+# one from 11.8 to 13.3 ps), so it is called again while it gains, up to
+# three times.
+proc routed_repair_setup {margin} {
+  global block added
+  set count [llength [$block getInsts]]
+  set wns [routed_setup_wns]
+  for {set call 1} {$call <= 3 && $wns < $margin} {incr call} {
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization 90 \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    set previous $wns
+    set wns [routed_setup_wns]
+    if {$wns < $previous + 0.1} {
+      break
+    }
+  }
+  dict incr added setup [expr {[llength [$block getInsts]] - $count}]
+}
+
+# Repair hold with the scan controls free, keeping a setup margin. The
+# hold buffers serve this repair alone.
+proc routed_repair_hold {hold_margin setup_margin} {
+  global block added hold_buffers
+  set count [llength [$block getInsts]]
+  unset_dont_use $hold_buffers
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization 90 \
+    -max_buffer_percent 10
+  set_dont_use $hold_buffers
+  dict incr added hold [expr {[llength [$block getInsts]] - $count}]
+}
+
+# Repair slew and capacitance with the scan controls free, so that shift
+# paths get theirs too, and return the count of cells added. Extra options
+# go to repair_design.
+proc routed_repair_slew {margin args} {
+  global block added
+  set count [llength [$block getInsts]]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $margin -cap_margin 10 -max_utilization 90 {*}$args
+  set count [expr {[llength [$block getInsts]] - $count}]
+  dict incr added slew $count
+  return $count
+}
+
+# repair_timing takes a routed design's parasitics from detailed routing,
+# and then builds its buffers from global routes that the incremental
+# router does not hold (RSZ-0074 on P4's routed bank). So the design never
+# counts as routed here: nets that a repair changes are estimated from
+# placement, and the others keep their extraction. The repairing script
+# calls this ahead of its first repair.
+proc routed_keep_extraction {} {
+  proc ::design_is_routed {args} {
+    return 0
+  }
+}
+
+# Lock every cell that kept its place and footprint since a snapshot, and
+# legalise the rest, so that only new and resized cells move
+proc routed_legalise {cells_from} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_from $name] || [$inst isFixed]} {
+      continue
+    }
+    lassign [dict get $cells_from $name] master location orient
+    if {$location eq [$inst getLocation] && [routed_footprint $master] eq [routed_footprint [[$inst getMaster] getName]]} {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+}
+
+# The nets whose pins changed since a snapshot, or that reach a cell that
+# is new, moved or of another footprint
+proc routed_touched_nets {cells_from nets_from} {
+  global block
+  lassign [routed_snapshot $block] cells_now nets_now
+  set touched {}
+  dict for {name pins} $nets_now {
+    if {![dict exists $nets_from $name] || [dict get $nets_from $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  dict for {name value} $cells_now {
+    lassign $value master location orient
+    if {[dict exists $cells_from $name]} {
+      lassign [dict get $cells_from $name] old_master old_location old_orient
+      if {$location eq $old_location && $orient eq $old_orient \
+        && [routed_footprint $master] eq [routed_footprint $old_master]} {
+        continue
+      }
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $touched]
+}
+
+# Take the wires off a list of nets
+proc routed_unwire {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Route in detail on the guides, and return the number of tries. The
+# router can stop on a pin that has no access point next to the new cells
+# (DRT-1231), on a net that was not touched; that net then loses its wires
+# too, and the route starts again.
+proc routed_route {label} {
+  global block report_dir
+  set drc_report $report_dir/${::routed_stage}_drc.rpt
+  for {set try 1} {1} {incr try} {
+    file delete $drc_report
+    set failed [catch {tee -variable route_log [list detailed_route -output_drc $drc_report \
+      -drc_report_iter_step 10 -verbose 1]} message]
+    if {!$failed} {
+      break
+    }
+    set names {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      set split [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$split - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst ne "NULL"} {
+        lappend names [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]
+      }
+    }
+    if {![llength $names] || $try == 4} {
+      error $message
+    }
+    puts "$::routed_label $label stopped on [join $names {, }] without an access point, so\
+      [routed_unwire $block $names] nets lose their wires"
+  }
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [llength [regexp -all -inline {violation type} [read $file]]]
+    close $file
+  }
+  puts "$::routed_label $label left $violations router violations after $try tries"
+  if {$violations} {
+    error "$::routed_label the router left $violations violations"
+  }
+  return $try
+}
+
+
+# Extract the routed wires in a session of their own, and time on them.
+# Extraction here would reorder every wire and drop the router's patches
+# (88,700 on P4's route), so the wires that the rounds keep would reach the
+# router changed. Nets that a repair then changes are estimated from
+# placement.
+proc routed_extract {} {
+  global out_dir report_dir
+  write_db $out_dir/$::routed_stage.odb
+  exec env ODB=$out_dir/$::routed_stage.odb SPEF=$out_dir/$::routed_stage.spef openroad -no_init -threads 1 -exit \
+    flow/extract.tcl >& $report_dir/${::routed_stage}_extract.log
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/$::routed_stage.spef
+  }
+}
+
+# The pins over the routed slew margin and their slews, with the scan
+# controls free
+proc routed_slew_pins {} {
+  global routed_slew_margin
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  set text [sta::redirect_string_end]
+  if {![regexp {\n\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $text line limit]} {
+    return {}
+  }
+  set_max_transition [expr {$limit * (1.0 - $routed_slew_margin / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  return [lmap {line pin slew} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} \
+    $text] {list $pin $slew}]
+}
+
+# Repair slew on the nets of those pins alone, every other signal net
+# held, to the first repairs' margin and a longest wire. The repair sees
+# each net on a placement estimate, which put some of P4's routed
+# input-register nets at half their extracted slew (port_data[202]/D at
+# 55.0 ps for 105.6 ps, on 55 um of M6), and left them as they were. The
+# longest wire makes it buffer them. Returns the number of those nets.
+proc routed_repair_slew_pins {pins} {
+  global block slew_margin routed_wire_length
+  set names {}
+  foreach {pin slew} [concat {*}$pins] {
+    set object [get_pins -quiet $pin]
+    if {$object ne ""} {
+      set net [[sta::sta_to_db_pin $object] getNet]
+    } else {
+      set net [[sta::sta_to_db_port [get_ports $pin]] getNet]
+    }
+    dict set names [$net getName] 1
+  }
+  if {![dict size $names]} {
+    return 0
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $names [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  routed_repair_slew $slew_margin -max_wire_length $routed_wire_length
+
+  # Size up the drivers of those nets that stay over the margin on their
+  # extracted wires. The repair judges a net on its placement estimate,
+  # and passed T18's in_data[850], an INVx2 on 77 um and 21.0 fF that
+  # the extraction reads at 156.5 ps; sized to the slew on that load, the
+  # inverter became an INVx8 and the pin read 86.7 ps.
+  set sized 0
+  set sized_nets {}
+  foreach {pin slew} [concat {*}[routed_slew_pins]] {
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+      set object [get_ports $pin]
+    }
+    set sta_net [get_nets -of_objects $object]
+    set name [[sta::sta_to_db_net $sta_net] getName]
+    if {![dict exists $names $name] || [dict exists $sized_nets $name]} {
+      continue
+    }
+    dict set sized_nets $name 1
+    foreach driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} {
+        continue
+      }
+      rsz::resize_to_target_slew $driver
+      if {[[$inst getMaster] getName] ne $master} {
+        incr sized
+      }
+    }
+  }
+  puts "$::routed_label $sized drivers sized up to their nets' extracted load"
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  return [dict size $names]
+}
+
+# Check the route on its extraction. Where pins are over the routed slew
+# margin, or setup or hold is under its routed target, repair those on the
+# new wires, route again only the nets that changed and keep every other
+# wire, then check again. P4 routed every signal net again after its
+# repairs, which took two input registers' nets over the limit (121.2 ps)
+# and 10.2 ps of setup, where the repairs had seen the old wires. Returns
+# the checks and rounds, a line each.
+proc routed_rounds {} {
+  global block report_dir clock_nets routed_setup_target routed_setup_margin routed_hold_target \
+    routed_hold_margin routed_rounds
+  set rounds {}
+  for {set round 1} {1} {incr round} {
+    routed_extract
+    routed_constraints func
+    set slew_pins [routed_slew_pins]
+    set setup [routed_setup_wns]
+    set hold [routed_hold_wns]
+    set check [format "%d pins over the routed slew margin%s, setup wns %.1f ps, hold wns %.1f ps" \
+      [llength $slew_pins] [join [lmap entry [lrange $slew_pins 0 3] {format " %s %.1f ps" {*}$entry}] ,] \
+      $setup $hold]
+    puts "$::routed_label check $round on the routed wires: $check"
+    if {![llength $slew_pins] && $setup >= $routed_setup_target && $hold >= $routed_hold_target} {
+      lappend rounds "Check $round: $check, met"
+      break
+    }
+    if {$round > $routed_rounds} {
+      lappend rounds "Check $round: $check, no round left"
+      break
+    }
+
+    # Repair what missed, with the clock nets held
+    lassign [routed_snapshot $block] cells_round nets_round
+    set count [llength [$block getInsts]]
+    global_route -start_incremental
+    foreach net $clock_nets {
+      $net setDoNotTouch 1
+    }
+    set steps [list "slew on [routed_repair_slew_pins $slew_pins] nets"]
+    if {$setup < $routed_setup_target} {
+      routed_repair_setup $routed_setup_margin
+      lappend steps [format "setup to %.1f ps" [routed_setup_wns]]
+    }
+    if {$hold < $routed_hold_target} {
+      routed_repair_hold $routed_hold_margin $routed_setup_margin
+      lappend steps [format "hold to %.1f ps" [routed_hold_wns]] \
+        "slew on [routed_repair_slew_pins [routed_slew_pins]] nets after it"
+    }
+    foreach net $clock_nets {
+      $net setDoNotTouch 0
+    }
+    routed_legalise $cells_round
+
+    # Route again only the nets that changed
+    set names [routed_touched_nets $cells_round $nets_round]
+    set unwired [routed_unwire $block $names]
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${::routed_stage}_congestion.rpt
+    set tries [routed_route "round $round"]
+    set note [format "Round %d: %s; %d cells added, %d nets routed again in %d tries" $round [join $steps ", "] \
+      [expr {[llength [$block getInsts]] - $count}] $unwired $tries]
+    puts "$::routed_label $note"
+    lappend rounds "Check $round: $check" $note
+  }
+  return $rounds
+}
