@@ -251,8 +251,12 @@ proc routed_unwire {block names} {
 # Route in detail on the guides, and return the number of tries. The
 # router can stop on a pin that has no access point next to the new cells
 # (DRT-1231), on a net that was not touched; that net then loses its wires
-# too, and the route starts again.
-proc routed_route {label} {
+# too, and the route starts again. Where only the changed nets were to be
+# routed (partial), every signal net loses its wires instead, and the
+# level is routed in full on its guides: on T18's first round the router
+# stopped so on two scan nets in turn, and in its third try it crashed in
+# a guides-tiles pass (vector<bool>::_M_fill_insert).
+proc routed_route {label {partial 0}} {
   global block report_dir
   set drc_report $report_dir/${::routed_stage}_drc.rpt
   for {set try 1} {1} {incr try} {
@@ -276,6 +280,15 @@ proc routed_route {label} {
     }
     if {![llength $names] || $try == 4} {
       error $message
+    }
+    if {$partial} {
+      set partial 0
+      set ::routed_in_full 1
+      set signal_nets [lmap net [$block getNets] \
+        {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]
+      puts "$::routed_label $label stopped on [join $names {, }] without an access point, so every\
+        signal net loses its wires ([routed_unwire $block $signal_nets]) and the level is routed in full"
+      continue
     }
     puts "$::routed_label $label stopped on [join $names {, }] without an access point, so\
       [routed_unwire $block $names] nets lose their wires"
@@ -453,9 +466,15 @@ proc routed_rounds {} {
     set names [routed_touched_nets $cells_round $nets_round]
     set unwired [routed_unwire $block $names]
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${::routed_stage}_congestion.rpt
-    set tries [routed_route "round $round"]
-    set note [format "Round %d: %s; %d cells added, %d nets routed again in %d tries" $round [join $steps ", "] \
-      [expr {[llength [$block getInsts]] - $count}] $unwired $tries]
+    set ::routed_in_full 0
+    set tries [routed_route "round $round" 1]
+    if {$::routed_in_full} {
+      set routed_again "$unwired nets, then every signal net after a stop,"
+    } else {
+      set routed_again "$unwired nets"
+    }
+    set note [format "Round %d: %s; %d cells added, %s routed again in %d tries" $round [join $steps ", "] \
+      [expr {[llength [$block getInsts]] - $count}] $routed_again $tries]
     puts "$::routed_label $note"
     lappend rounds "Check $round: $check" $note
   }
