@@ -1,0 +1,41 @@
+Top ECO of the production revision
+==================================
+
+``make eco-top`` runs ``eco/tsn_top.tcl`` on the top's final database and its extraction, on the bank's views in the
+revision, and writes ``build/tsn_top_eco`` as the bank's ECO writes ``build/tsn_bank_eco`` (record Bank ECO of the
+production revision). The top's script holds the same steps with the top's margins: slew 15% under the revision's 110
+ps, setup 15 ps and hold 8 ps over the revision's uncertainty, and rounds on the routed wires that start where a pin
+is over 99 ps or setup or hold is under 5 ps.
+
+Trial P6: the script on T17
+---------------------------
+
+P6 ran the script of commit 600ed61 by hand, at 7 threads beside run T18, on top run T17's final database (a base
+with one clock-tree fault, record Top clock tree and routing) and bank ECO P5's views. It took 99 minutes on a machine
+loaded to about 15 threads, and its route and three rounds routed clean at their first try. From its report:
+
+==========================================  ==========================================================
+Figure                                      P6 (on T17)
+==========================================  ==========================================================
+Base standard cells                         44,105
+Cells added                                 2,085 (slew 1,918, setup 0, hold 167)
+Base cells resized                          113
+Base cells moved                            30, 0.07% against 3%
+Hold-buffer share of cell area              1.98% (166 added) against 10%
+SLVT share of cells                         5.01% against 25%
+Setup at SS, func                           +24.4 ps before, +20.9 ps after
+Hold at FF, func                            +2.1 ps before, +6.4 ps after
+Pins over 110 ps, func                      534 before, 25 after, worst 185.2 ps
+==========================================  ==========================================================
+
+The checks on the routed wires read 335 pins over 99 ps, then 71 after round 1 (243 cells), and 58 after rounds 2
+and 3. Round 3 repaired 33 nets and added no cell. The worst pins are the clock pins of the ``u_release.u_verdicts``
+gate, which T17's tree hung on a far tap and which the ECO may not change (185.2 ps), and data pins up to 128.0 ps on
+wires that the repair judged by their placement estimate. A trial session on T18's repaired top showed the same: the
+repair passed an INVx2 on 77 um of wire, 21.0 fF, whose load pin the extraction read at 156.5 ps, and sizing the
+inverter to the slew on its extracted load gave an INVx8 and 86.7 ps. The rounds now size up the driver of each net
+that stays over the margin after the repair (commit 998e609). The report's count of signal nets routed again read 0,
+because the rounds reused the name of the first route's count; with the rounds moved into ``flow/routed.tcl`` the
+report gives the first route's count.
+
+P6 is a trial on a base that is not signed off, and it has no sign-off run.
