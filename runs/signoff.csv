@@ -33,16 +33,16 @@ tsn_bank-eco,wire_length_um,417987
 tsn_top,bench_inorder_beat_rate_pct,100
 tsn_top,bench_inorder_latency_cycles,11
 tsn_top,bench_min_segment_rate_pct,100
-tsn_top,cell_area_um2,6280.66
+tsn_top,cell_area_um2,6222.15
 tsn_top,core_area_um2,172569
 tsn_top,die_area_um2,174664
 tsn_top,excepted_endpoints,820
 tsn_top,exceptions,8
-tsn_top,hold_slack_ns,0.008246
+tsn_top,hold_slack_ns,0.008625
 tsn_top,max_delays_ns,1.1198
 tsn_top,period_ns,1.1198
-tsn_top,power_mw,211.576
-tsn_top,setup_slack_ns,-0.047149
-tsn_top,synth_cells,26053
-tsn_top,timed_endpoints,38054
-tsn_top,wire_length_um,817827
+tsn_top,power_mw,210.81
+tsn_top,setup_slack_ns,0.042409
+tsn_top,synth_cells,26324
+tsn_top,timed_endpoints,38030
+tsn_top,wire_length_um,810437
