@@ -246,5 +246,5 @@ Faults found in later work are added here with the same columns.
    * - F-21
      - The integration notes published the bank's insertion delay but not the top's own, from the ``core_clk`` pin to the segment and release pin registers, from which the bus budgets of 504 and 448 ps count. The delay line adds about the bank's insertion to it. The chip needs that figure at SS and FF, with its spread, to launch the segment bus and capture the release bus of eight copies, and the ``reg_clk`` figure for the register pins. The chains are stitched again after the tree, so their order differs from the scan netlist, and the hand-off carried no chain description.
      - Moderate
-     - Fixed in the hand-off. The top's view sessions now write its insertion delay for each corner (``tsn_top_insertion_CORNER.txt``: count, mean, earliest and latest arrival of the bus pin registers on ``core_clk`` and of the register port's pin registers on ``reg_clk``), and ``make handoff`` traces the final netlists into ``scan_chains.txt``, each chain's flops in shift order. The integration notes give both, with the figures marked as coming from the routed top. Open until that run.
-     - ``make handoff`` on the routed top, which has not run. The measurement that both levels now share gives the published 265.3 ps at SS on bank E7's routed database, and on the placed top (run T12) it finds the 644 bus pin registers and the 79 register-port pin registers.
+     - Fixed in the hand-off. The top's view sessions now write its insertion delay for each corner (``tsn_top_insertion_CORNER.txt``: count, mean, earliest and latest arrival of the bus pin registers on ``core_clk`` and of the register port's pin registers on ``reg_clk``), and ``make handoff`` traces the final netlists into ``scan_chains.txt``, each chain's flops in shift order. The integration notes give both, with the top's figures from run T18.
+     - ``make handoff-base`` on the routed top T18 over bank E7 (3.5 minutes at 2 threads): the 644 bus pin registers at 479.7 ps at SS (462.1 to 503.7) and 299.2 ps at FF, the 79 register port pin registers at 262.4 ps at SS and 177.0 ps at FF, and ``scan_chains.txt`` traced from both final netlists. The measurement that both levels now share gives the published 265.3 ps at SS on bank E7's routed database, and on the placed top (run T12) it finds the 644 bus pin registers and the 79 register-port pin registers.

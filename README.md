@@ -2,27 +2,27 @@
 
 Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prevention ASIC. It takes TCP segments from the connection tracker as 64-bit descriptors with 256-bit payload beats, removes bytes that were already delivered, holds out-of-order data until the gap before it fills, and compares every retransmitted byte that overlaps buffered data. Each host's policy decides whether the old or the new copy stands, and every segment leaves for the inspection engine with a verdict descriptor. The block runs at 893 MHz in ASAP7, with four hardened flow banks of 256 slots each under one top, and 23 SRAM macros.
 
-<img src="runs/tsn_top_route.png" width="720" alt="Routed top of run T16: the spine with its macros and logic along the north, the four banks in a row below it">
+<img src="runs/tsn_top_route.png" width="720" alt="Routed top of run T18: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The picture is the routed top of run T16 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off**. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7), and so does the run of the bank's production revision at `tsn_bank-eco` (run P5). The top's gives SIGNOFF FAIL (run T16): it misses setup by 47.1 ps on 22 endpoints from bank 3's `in_ready`, the slew limit on 6 pins and the IR drop, which stays a `tool:` row, and its levels check fails because the bank's own run is older than the top's RTL change.
+The picture is the routed top of run T18 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off** at the top. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7), and so does the run of the bank's production revision at `tsn_bank-eco` (run P5). The top's run on T18 gives SIGNOFF OPEN with 28 checks passed: setup, hold, the slew limit, the clocks, DRC, LVS and the levels check pass, and only the IR check is open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in.
 
-- The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt).
-- The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, balanced and judged on the clock nets' own routes, which the routing stage keeps. Run T16 has the release arbiter's control rewritten for depth (section RTL freeze), incremental global routes that leave every net they do not touch on its route, wider repair margins at global route, and the top finished from its post-route repair. Its sign-off run (runs/signoff_tsn_top.txt) gives SIGNOFF FAIL with 25 checks passed, macros and clocks among them. The release unit no longer misses setup (T13 missed by 98.8 ps on 1,585 endpoints there). Setup misses by 47.1 ps at SS on 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers, hold passes in every corner and mode, 6 pins are over the slew limit (T13: 465), and the IR drop stays a `tool:` row. The skid stage's change that takes the bank's ready off those registers' data select (commit 9634503) came after T16: run T17, built with it, meets setup on its detailed wires (+22.2 ps), but its tree hung one clock gate on a far tap, which the tree stage now prevents (commit 46d5097).
-- The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank-eco.txt). After its route it checks the new wires, and one round repaired the seven pins over 99 ps and setup on them and routed again only the 19 nets that changed: setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The earlier runs P3 and P4 had routed every signal net again as their last step and failed sign-off on one and two input registers over the limit. The top's ECO has not run, and the release is not made.
-- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the RTL of commit 9bfe154 and the scripts of commit 1347f2a (run T16), built in the same build folder on E7's views. The skid stage (commit 9634503), the top's setup margins (50 ps at global route, 40 ps after it) and the tree's tap assignment (commit 46d5097) have changed since.
+- The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt), and again with the current RTL.
+- The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, each gate on the tap of the region where it stands, balanced and judged on the clock nets' own routes, which the routing stage keeps. Run T18 has the release arbiter's control rewritten for depth and the skid stage's select by the skid entry's valid bit (section RTL freeze), wider setup margins, and rounds on its routed wires after the post-route repair, each of which repairs what the check on the extraction finds and routes again only the nets that changed. Its sign-off run (runs/signoff_tsn_top.txt) reads setup +42.4 ps at SS, hold +8.6 ps, no pin over the slew limit (worst 134.3 ps in the flow's extraction), and every clock check passed.
+- The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank-eco.txt): setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The top's ECO ran as trial P6 on an earlier top (record Top ECO of the production revision) and is running on T18. The release is not made.
+- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the RTL of commit 9634503, the scripts of commit 600ed61 up to the post-route repair and of commit ab887d2 for the rounds (run T18), built in a build folder of its own on E7's views. The scripts have changed since: the top's global route gives its kept guides back right after a full route (commit 7654970), which changes that stage's reports, and the ECO's rounds moved into `flow/routed.tcl` with a step that sizes up drivers and a full route after a stop (commits 998e609 and ab887d2). The bank's ECO has not run again with them, and no build from a clean checkout has run with them, so they have not shown that they repeat these figures.
 
 ## Targets and results
 
-Bank figures come from run E7, the post-route repair of bank run R10, and its sign-off run (commits 75f732c and c9aef07, see above). Figures after the ECO come from the bank's production revision, run P5 on E7 with the ECO scripts of commit 7c73c82, and its sign-off run. Top figures come from run T16 and its sign-off run (RTL of commit 9bfe154, scripts of commit 1347f2a), built on E7's views in the same build folder. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+Bank figures come from run E7, the post-route repair of bank run R10, and its sign-off run (commits 75f732c and c9aef07, see above). Figures after the ECO come from the bank's production revision, run P5 on E7 with the ECO scripts of commit 7c73c82, and its sign-off run. Top figures come from run T18 and its sign-off run (RTL of commit 9634503, scripts of commits 600ed61 and ab887d2, sign-off at commit 00caf13), built on E7's views in a build folder of its own. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
-| Target | Limit | Bank (E7) | Top (T16) | Source |
+| Target | Limit | Bank (E7) | Top (T18) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps, +12.5 ps after the ECO (run P5) | -47.1 ps, 22 of 18,643 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers | sign-off runs |
-| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +19.3 ps at SS, +9.0 ps at FF; after the ECO (run P5, 10 ps) +21.3 ps at SS, +10.2 ps at FF | +16.0 ps at SS, +8.2 ps at FF | same (SS from the flow's extraction) |
-| Max transition | 150 ps (110 ps after the ECO) | none over; none over 110 ps after the ECO (run P5, worst 96.7 ps) | 6 pins over at SS, 2 at TT and FF, worst 200.8 ps | same |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps, +12.5 ps after the ECO (run P5) | +42.4 ps (`u_release.u_return3.data_valid` to `rel_desc[21]`) | sign-off runs |
+| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +19.3 ps at SS, +9.0 ps at FF; after the ECO (run P5, 10 ps) +21.3 ps at SS, +10.2 ps at FF | +24.7 ps at SS, +8.6 ps at FF | same |
+| Max transition | 150 ps (110 ps after the ECO) | none over; none over 110 ps after the ECO (run P5, worst 96.7 ps) | none over, worst 134.3 ps at SS | same |
 | Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS | 84.9 ps at SS, 72.2 ps at FF, none over | `make clock-slew` |
-| Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | every item passes | sign-off clocks check |
-| Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | every item passes; the port registers lay within 15.5 ps of their mean at SS on the tree stage's clock routes | same, and the tree stage's report |
+| Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | 49.9 ps | sign-off clocks check |
+| Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | 21.0 ps at SS for `core_clk`, 8.9 ps for `reg_clk` | same |
 | Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 146.6 to 147.7 ps with the bank's 161.0 ps of insertion delay; register pairs across the boundary at FF from -23.7 to +24.8 ps (1,053 of 5,160 over 10 ps); pairs that end at a clock gate, judged early by the gate's own lead plus 10 ps, down to 9.0 ps beyond it (52 of 435), none late; flat timing reads the bank ports' hold at FF with 10 ps of uncertainty down to -2.1 ps (u_bank1) | `make boundary-clock`, `make flat-timing` |
 | SLVT share | at most 25% of cells | 6.9% | 5.7% | `make targets` |
 | Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | `make targets` |
@@ -32,14 +32,14 @@ Bank figures come from run E7, the post-route repair of bank run R10, and its si
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
 | DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
 | Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,053 synthesized, 41,362 routed | sign-off size, `make targets` |
-| Power at TT, workload | none | 44.6 mW | 211.6 mW, each bank counted at E7's 44.6 mW | sign-off power |
+| Power at TT, workload | none | 44.6 mW | 210.8 mW, each bank counted at E7's 44.6 mW | sign-off power |
 | In-order beat rate | at least 99.5% | | 100% | bench run test=workload |
 | Minimum-size segment rate | at least 99.5% | | 100% | bench run test=workload |
 | In-order latency | at most 12 cycles | | 11 cycles | bench run test=workload |
 | Coverage | 90% of lines and branches | | lines 100%, branches 99.6% | sign-off coverage (CI) |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (the bank as its own level) | 30 of 30, 19 of 20 | sign-off mutants (CI) |
 
-The top's earlier routed runs R4, R7 and R9 read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps at the slowest clock pin, from a stock tree that was tuned on estimated wires (record Top clock tree and routing). T13 read 84.9 ps there, and its setup misses were in the release unit's logic, about 40 cells from a return stage's `data_valid` to the staging SRAM's write data. With that logic rewritten, T16's misses are on one kind of path: bank 3's `in_ready` runs 225 um west to the spine stage's control and back east to the 325 data registers whose select it drove.
+The top's earlier routed runs R4, R7 and R9 read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps at the slowest clock pin, from a stock tree that was tuned on estimated wires (record Top clock tree and routing). T13 read 84.9 ps there, and its setup misses were in the release unit's logic, about 40 cells from a return stage's `data_valid` to the staging SRAM's write data. With that logic rewritten, T16's misses were on one kind of path: bank 3's `in_ready` ran 225 um west to the spine stage's control and back east to the 325 data registers whose select it drove. With the skid stage's select changed, T18's worst path is again a return stage's `data_valid` to the release pins, with 42.4 ps to spare.
 
 Both levels are about twice their planned size (about 238,000 cells placed in all, against about 103,000). The bank's largest parts are the allocator's free-run search, the two byte funnels and the overlap and decision logic, and the top's are the registered handshakes of the spine. The compare width `CMP_BYTES` is 32, because at 16 the bank synthesized to more cells.
 
@@ -63,25 +63,23 @@ Closed:
 - The bank on its outline for 53%: 52.6% routed (`make targets`), a die of 26,690 um² within the specification's 25,900 to 27,500 um². Its tree is shorter and tighter (run R10): the published insertion delay fell from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF, and the register arrivals spread over 49 ps at SS instead of 74.
 - The bank's sign-off run on E7 gives SIGNOFF PASS: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, and every other check. Its own checks on E7 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS) and the routed targets.
 - The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree, global and detailed route write the same database twice, and SPEF and GDS are written without the time of writing (record Repeatability). Those pairs ran at 6 threads. The bank's tree stage has also run twice at the build's fixed 8 threads and wrote R10's tree both times, but the routing stages at 8 threads and the top have not been run twice.
-- Hand-off views of both levels from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the bank's insertion delays and the top's pin order. They were last written from the build of runs E6 and R9.
-- The top's clock distribution planned from the floorplan (`flow/cts_top.tcl`, specification, section Clock trees), built, judged and routed by `make route-top` (runs T13 and T16): on the detailed route the registers spread over 51.0 ps at SS and 34.0 ps at FF (T16), no clock pin is over 110 ps in any corner or mode (84.9 ps at SS), and sign-off's clock checks pass every item. The routing stage routes every net once and gives the clock nets the tree's routes back, so that the repairs at global routing and the detailed router see the tree as the tree stage judged it (trial T15: 40.4 ps of spread at global route against 95.9 ps without).
+- Hand-off views of both levels and both revisions from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the insertion delays of both levels, the top's scan chains and pin order, and a manifest that names each file's source and the hash of the stage that wrote it. The base revision's were written from bank E7 and top T18 (`make handoff-base`, 3.5 minutes), and the ECO revision's bank part from P5 in a trial; the ECO revision's top part has not run.
+- The top's clock distribution planned from the floorplan (`flow/cts_top.tcl`, specification, section Clock trees), built, judged and routed by `make route-top` (runs T13, T16 and T18), each gate and head on the tap of the region where it stands: on T18's detailed route the registers spread over 47.3 ps at SS and 27.1 ps at FF, the slowest clock pin reads 85.0 ps at SS, and sign-off's clock checks pass every item (register clock pins 49.9 ps at TT, port registers within 21.0 ps of their mean at SS). The routing stage routes every net once and gives the clock nets the tree's routes back, so that the repairs at global routing and the detailed router see the tree as the tree stage judged it (trial T15: 40.4 ps of spread at global route against 95.9 ps without).
 - The readback stage on the routed top: the register core's readback registers `u_reg_core.xfer_rdata` had +82.6 ps of setup at SS on T13, where R9 read -90.9 ps from `u_bank3/rb_rdata`.
 - The release unit's setup: the arbiter's control rewritten for depth (section RTL freeze, `make release-equiv-proof`) takes every release-unit endpoint out of T13's 1,585 misses; none is under zero on T16.
-- Hold at the top: T16 meets it in every corner and mode at sign-off (+8.2 ps at FF), with the global route's hold margin of 10 ps and the post-route repair's 8 ps.
-- The top's sign-off macros check passes on T16: the bank's abstract blocks each occupied layer over the whole die, so the routed and final abstracts are the same.
-- The top's incremental global routes keep every net they do not touch on its route: T16's four incremental routes left no gcell over capacity, and the post-route repair's detailed route runs on the kept guides.
+- Setup, hold and slew at the top: T18 meets them at sign-off in every corner and mode (setup +42.4 ps at SS, hold +8.6 ps at FF, worst slew 134.3 ps), with the skid stage's select, the global route's margins (30% slew, 10 ps hold, 50 ps setup), the post-route repair's 40 ps setup margin, and the rounds on the routed wires after it (`make rounds-top`), which took T18's 5 pins over the limit, up to 188.0 ps, to none.
+- The top's sign-off macros, levels, DRC and LVS checks pass on T18: the bank's abstract blocks each occupied layer over the whole die, so the routed and final abstracts are the same, and the bank's own run with the current RTL passes.
+- The top's incremental global routes keep every net they do not touch on its route where they end without congestion. They are judged by the router's own warning (GRT-0115); where one ends congested, the level is routed again in full and the clock nets get the tree's guides back, as on T18's second incremental route, whose congested end had left no report and no routes.
 - The top's own IR-drop check on the grid of the taller bank, with each bank fed at the top's M7 landings: 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank's own drop (T16 on E7, `make ir-drop`).
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
-- Setup at the top: -47.1 ps at SS on T16, 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers `in_data[9xx]`. The path met setup at global route (+20.4 ps for the whole top) and lost 70 ps on the detailed wires. The post-route repair sized it to +12.5 ps on the old wires, and its detailed route of every signal net took that back. The skid stage now selects its data by the skid entry's valid bit, so a bank's ready drives only the stage's clock gates (commit 9634503), and the top's setup margins are wider (50 ps at global route, 40 ps in the post-route repair). Run T17, built with both, meets setup on its detailed wires with 22.2 ps to spare, but its tree hung one split clock gate on a tap 220 um away (370.5 ps at its clock pin, 140.1 ps of register spread), so it was not signed off. The tree stage now hangs each gate on the tap where it stands (commit 46d5097); its first session on T17's placement (trial T18) reads 33.7 ps of spread and 98.2 ps at the slowest clock pin, and T18 carried on reads -75.9 ps of setup on its kept clock routes before the global route's repairs, against T16's -161.3 ps; it has no detailed route yet. A top built and signed off with all three changes is the next step (record Top clock tree and routing).
-- Slew at the top: 6 pins over 150 ps at SS on T16 (T13: 465), worst 200.8 ps at the test enable of `u_release.u_return3.u_desc_gate`'s clock gates, which the post-route repair mended and its detailed route of every signal net lengthened again.
-- The top's sign-off levels check fails on T16 because the bank's own sign-off run (E7) is older than the top's RTL change, which its report counts among its inputs; the bank's run on E7 with the current RTL, made in the build folder of run T17, gives SIGNOFF PASS with 28 checks passed, and the top's next sign-off run reads it there.
-- The top's post-route repair routes every signal net again in detail on its kept guides, which moves long nets by tens of picoseconds (T16: -60 ps on bank 3's `in_ready` paths). The bank's ECO now routes only the nets it touched in its rounds after the first route (run P5); the top's post-route repair does not yet.
+- One `make signoff` from a clean checkout has not run with the current scripts. The bank comes from runs R10 and E7 and the top from T18, each built by the make targets in a build folder of its own from the stage before, on scripts that have changed since in the ways named at the top of this page.
+- The top's rounds and the ECO's rounds route only the nets that they change, and the router can stop on a pin without an access point on a net they did not touch (DRT-1231). On T18's first round it did so twice, and its third try crashed in the router (`vector<bool>::_M_fill_insert`), so a round now routes the whole level on its guides after the first stop, which costs a full detailed route (27 minutes at the top).
 - IR drop at the top: sign-off reads 5.65% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on T16, as on T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - Flat timing of both levels' final netlists (T16 on E7) reads setup -35.9 ps at SS on the same `in_ready` path, hold +14.3 ps at SS and +2.9 ps at FF, the bank ports at FF with 10 ps of hold uncertainty from +62.1 ps (u_bank0) to -2.1 ps (u_bank1), and shift-mode hold +30.0 ps at SS and +10.7 ps at FF. The boundary check puts the four bank clock pins at FF within 1.1 ps of each other (146.6 to 147.7 ps, with the bank's 161.0 ps of insertion delay behind them). It now judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF the worst gate pair, -59.2 ps, is 46.3 ps of lead and 12.9 ps beyond it, no gate pair is late, and 52 of 435 are early beyond their limit by up to 9.0 ps. The register pairs reach -23.7 and +24.8 ps, with 1,053 of 5,160 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Flat timing stays the criterion.
 - The bank's sign-off run on E7 lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset), with passing scores of 26 of 30 and 18 of 20. The bench now has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`). A run of sign-off's bench and mutants checks on the bank with those cases, in a build folder of its own, caught 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
-- The review of the readback stage and the top's new clock distribution gave findings F-14 to F-21 (design review, section Findings from implementation). Open among them are the boundary's derate, its lead at SS and each bank's lead (F-16 to F-18), which flat timing and the boundary check judge on the routed top, and the top's insertion delays and chain order, which `make handoff` now writes but has not run for (F-21).
+- The review of the readback stage and the top's new clock distribution gave findings F-14 to F-21 (design review, section Findings from implementation). Open among them are the boundary's derate, its lead at SS and each bank's lead (F-16 to F-18), which flat timing and the boundary check judge on the routed top. The top's insertion delays and chain order (F-21) are written by the hand-off and given for T18 in the integration notes.
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
@@ -99,7 +97,8 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make synth` | Synthesis of both levels into `build/tsn_bank` and `build/tsn_top` |
 | `make place-bank`, `make place-top` | Floorplan, power grid and placement, with a timing report at SS |
 | `make gds-bank`, `make gds-top` | Clock tree, routing, fill and GDS of a level |
-| `make repair-bank`, `make repair-top` | The post-route repair of a level (`5_3_repair`, runs E1 to E8 and T16, which the records before E7 call the routed ECO): a setup step with sizes and thresholds, then slew and hold repair and a detailed route of every signal net on its kept guides; the build finishes both levels from it. At the top it also keeps the tree's clock routes |
+| `make repair-bank`, `make repair-top` | The post-route repair of a level (`5_3_repair`, runs E1 to E8 and T16, which the records before E7 call the routed ECO): a setup step with sizes and thresholds, then slew and hold repair and a detailed route of every signal net on its kept guides; the build finishes the bank from it. At the top it also keeps the tree's clock routes |
+| `make rounds-top` | The top's rounds on its repaired wires (`5_4_rounds`, run T18): each repairs the pins over 90% of the slew limit and setup or hold under 5 ps on the extraction, sizes up drivers on their extracted load, and routes again only the nets that changed; the build finishes the top from it |
 | `make eco-bank`, `make eco-top`, `make signoff-eco` | The production revision: the ECO of each level on its routed base database, into `build/tsn_bank_eco` and `build/tsn_top_eco`, and sign-off of both revisions' configurations |
 | `make handoff`, `make handoff-base`, `make handoff-eco` | The hand-off of both revisions, or of one, each in its own folder (`build/handoff/base`, `build/handoff/eco`): GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode, the insertion delays and scan chains, and the pin order of both levels, with a manifest. `HANDOFF_RUN_base=NAME` and `HANDOFF_RUN_eco=NAME` name each revision's run in its manifest |
 | `make -j2 signoff` | Every level from a clean checkout to GDS, then `signoff` on each level (the bank's beside the top's flow) and the own checks, with a table of results |
