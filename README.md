@@ -20,18 +20,18 @@ Bank figures come from run E7, the post-route repair of bank run R10, and its si
 | Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps, +12.5 ps after the ECO (run P5) | +42.4 ps (`u_release.u_return3.data_valid` to `rel_desc[21]`) | sign-off runs |
 | Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +19.3 ps at SS, +9.0 ps at FF; after the ECO (run P5, 10 ps) +21.3 ps at SS, +10.2 ps at FF | +24.7 ps at SS, +8.6 ps at FF | same |
 | Max transition | 150 ps (110 ps after the ECO) | none over; none over 110 ps after the ECO (run P5, worst 96.7 ps) | none over, worst 134.3 ps at SS | same |
-| Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS | 84.9 ps at SS, 72.2 ps at FF, none over | `make clock-slew` |
+| Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS | 85.0 ps at SS, 70.1 ps at FF, 77.3 ps at TT, none over | `make clock-slew` |
 | Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | 49.9 ps | sign-off clocks check |
 | Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | 21.0 ps at SS for `core_clk`, 8.9 ps for `reg_clk` | same |
 | Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 146.6 to 147.7 ps with the bank's 161.0 ps of insertion delay; register pairs across the boundary at FF from -23.7 to +24.8 ps (1,053 of 5,160 over 10 ps); pairs that end at a clock gate, judged early by the gate's own lead plus 10 ps, down to 9.0 ps beyond it (52 of 435), none late; flat timing reads the bank ports' hold at FF with 10 ps of uncertainty down to -2.1 ps (u_bank1) | `make boundary-clock`, `make flat-timing` |
-| SLVT share | at most 25% of cells | 6.9% | 5.7% | `make targets` |
+| SLVT share | at most 25% of cells | 6.9% | 4.4% | `make targets` |
 | Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
-| Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.8% after the ECO (run P5) | 1.4% (no ECO) | `make targets` |
+| Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.8% after the ECO (run P5) | 1.2% (no ECO) | `make targets` |
 | Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% | sign-off 5.65% VDD in u_bank3 and 5.96% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins), tried again on T16; own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
 | DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
-| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,053 synthesized, 41,362 routed | sign-off size, `make targets` |
+| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,324 synthesized, 41,106 routed | sign-off size, `make targets` |
 | Power at TT, workload | none | 44.6 mW | 210.8 mW, each bank counted at E7's 44.6 mW | sign-off power |
 | In-order beat rate | at least 99.5% | | 100% | bench run test=workload |
 | Minimum-size segment rate | at least 99.5% | | 100% | bench run test=workload |
