@@ -39,3 +39,35 @@ because the rounds reused the name of the first route's count; with the rounds m
 report gives the first route's count.
 
 P6 is a trial on a base that is not signed off, and it has no sign-off run.
+
+Run P8: the ECO on T18
+----------------------
+
+P8 is ``make eco-top`` on top run T18's final database (the base whose sign-off run is recorded in Top clock tree and
+routing) and bank ECO P5's views, with the scripts of commit ab887d2 (the rounds in ``flow/routed.tcl``, with the
+driver sizing and the full route after a stop), at 8 threads beside T18's sign-off run. It took 76 minutes to GDS, and its
+route and rounds routed clean at the first try. From its report:
+
+==========================================  ==========================================================
+Figure                                      P8 (on T18)
+==========================================  ==========================================================
+Base standard cells                         41,106
+Cells added                                 1,682 (slew 1,639, setup 0, hold 43)
+Base cells resized                          63
+Base cells moved                            21, 0.05% against 3%
+Hold-buffer share of cell area              1.26% (42 added) against 10%
+SLVT share of cells                         5.17% against 25%
+Signal nets routed again                    42,186 in the first route, then 175, 6 and 0 in the rounds
+Setup at SS, func                           +42.4 ps before, +36.8 ps after
+Hold at FF, func (10 ps of uncertainty)     +3.6 ps before, +5.9 ps after
+Hold at FF, shift                           +4.5 ps before, +8.5 ps after
+Pins over 110 ps                            307 before, 2 after, worst 121.7 ps
+==========================================  ==========================================================
+
+The checks on the routed wires read 240 pins over 99 ps (worst 199.1 ps, on the spine's skid registers), then 13
+after round 1 (222 cells) and 4 after round 2. Two of those stay over the limit: ``in_data[902]`` and ``in_data[889]``
+of bank 3's spine registers, at 121.7 and 117.1 ps on their D pins. Each is driven by an AO21x2, the largest AO21 of
+the library, over 24 and 27 um of wire that the extraction reads at 14.4 and 14.6 fF. The rounds judge such a net on
+its placement estimate, under the margin and under their 35 um wire limit, so they neither buffer it nor find a larger
+driver, and round 3 added no cell. It still called the detailed router with no net to route. The two
+pins stand in the pending list; a repair that buffers a net by its extracted load is the next step.
