@@ -23,12 +23,12 @@ Bank figures come from run E7, the post-route repair of bank run R10, and its si
 | Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS | 85.0 ps at SS, 70.1 ps at FF, 77.3 ps at TT, none over | `make clock-slew` |
 | Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | 49.9 ps | sign-off clocks check |
 | Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | 21.0 ps at SS for `core_clk`, 8.9 ps for `reg_clk` | same |
-| Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 146.6 to 147.7 ps with the bank's 161.0 ps of insertion delay; register pairs across the boundary at FF from -23.7 to +24.8 ps (1,053 of 5,160 over 10 ps); pairs that end at a clock gate, judged early by the gate's own lead plus 10 ps, down to 9.0 ps beyond it (52 of 435), none late; flat timing reads the bank ports' hold at FF with 10 ps of uncertainty down to -2.1 ps (u_bank1) | `make boundary-clock`, `make flat-timing` |
+| Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 144.9 to 147.1 ps with the bank's 161.0 ps of insertion delay; register pairs across the boundary at FF from -20.5 to +22.7 ps (458 of 3,860 over 10 ps); pairs that end at a clock gate, judged early by the gate's own lead plus 10 ps, down to 4.3 ps beyond it (11 of 428), none late; flat timing reads the bank ports' hold at FF with 10 ps of uncertainty down to -5.0 ps (u_bank2) | `make boundary-clock`, `make flat-timing` |
 | SLVT share | at most 25% of cells | 6.9% | 4.4% | `make targets` |
 | Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
 | Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.8% after the ECO (run P5) | 1.2% (no ECO) | `make targets` |
-| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% | sign-off 5.65% VDD in u_bank3 and 5.96% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins), tried again on T16; own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | sign-off ir check, `make ir-drop` |
+| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% | sign-off 5.64% VDD in u_bank3 and 5.95% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins), tried again on T18; own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
 | DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
 | Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,324 synthesized, 41,106 routed | sign-off size, `make targets` |
@@ -76,8 +76,8 @@ Closed:
 Open:
 - One `make signoff` from a clean checkout has not run with the current scripts. The bank comes from runs R10 and E7 and the top from T18, each built by the make targets in a build folder of its own from the stage before, on scripts that have changed since in the ways named at the top of this page.
 - The top's rounds and the ECO's rounds route only the nets that they change, and the router can stop on a pin without an access point on a net they did not touch (DRT-1231). On T18's first round it did so twice, and its third try crashed in the router (`vector<bool>::_M_fill_insert`), so a round now routes the whole level on its guides after the first stop, which costs a full detailed route (27 minutes at the top).
-- IR drop at the top: sign-off reads 5.65% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on T16, as on T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
-- Flat timing of both levels' final netlists (T16 on E7) reads setup -35.9 ps at SS on the same `in_ready` path, hold +14.3 ps at SS and +2.9 ps at FF, the bank ports at FF with 10 ps of hold uncertainty from +62.1 ps (u_bank0) to -2.1 ps (u_bank1), and shift-mode hold +30.0 ps at SS and +10.7 ps at FF. The boundary check puts the four bank clock pins at FF within 1.1 ps of each other (146.6 to 147.7 ps, with the bank's 161.0 ps of insertion delay behind them). It now judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF the worst gate pair, -59.2 ps, is 46.3 ps of lead and 12.9 ps beyond it, no gate pair is late, and 52 of 435 are early beyond their limit by up to 9.0 ps. The register pairs reach -23.7 and +24.8 ps, with 1,053 of 5,160 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Flat timing stays the criterion.
+- IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.95% VSS inside u_bank1 on T18, as on T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
+- Flat timing of both levels' final netlists (T18 on E7) reads setup +7.8 ps at SS, hold +2.8 ps at SS and -0.0 ps at FF on `u_bank2/out_data[132]` to `u_release.u_return2`'s skid register, where the top's sign-off run on the bank's views reads +8.6 ps; the bank ports at FF with 10 ps of hold uncertainty read from +54.7 ps (u_bank0) to -5.0 ps (u_bank2), and shift-mode hold +27.0 ps at SS and +9.5 ps at FF. The boundary check puts the four bank clock pins at FF within 2.2 ps of each other (144.9 to 147.1 ps, with the bank's 161.0 ps of insertion delay behind them). It judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 11 of 428 are early beyond their limit by up to 4.3 ps. The register pairs reach -20.5 and +22.7 ps, with 458 of 3,860 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Flat timing stays the criterion. The gap between flat timing and the bank's views at FF (8.6 ps against -0.0 ps here) is not yet explained.
 - The bank's sign-off run on E7 lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset), with passing scores of 26 of 30 and 18 of 20. The bench now has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`). A run of sign-off's bench and mutants checks on the bank with those cases, in a build folder of its own, caught 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
 - The review of the readback stage and the top's new clock distribution gave findings F-14 to F-21 (design review, section Findings from implementation). Open among them are the boundary's derate, its lead at SS and each bank's lead (F-16 to F-18), which flat timing and the boundary check judge on the routed top. The top's insertion delays and chain order (F-21) are written by the hand-off and given for T18 in the integration notes.
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
