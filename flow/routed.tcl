@@ -404,37 +404,6 @@ proc routed_repair_slew_pins {pins} {
     }
   }
   puts "$::routed_label $sized drivers sized up to their nets' extracted load"
-
-  # Buffer the nets that stay over with a third of the wire limit. Their
-  # estimate is short and under the margin, and their drivers are the
-  # largest of their kind: on P8's routed top an AO21x2 drove 24 um that
-  # the extraction reads at 14.4 fF, and its load pin at 121.7 ps.
-  set left {}
-  foreach {pin slew} [concat {*}[routed_slew_pins]] {
-    set object [get_pins -quiet $pin]
-    if {$object eq ""} {
-      set object [get_ports $pin]
-    }
-    set name [[sta::sta_to_db_net [get_nets -of_objects $object]] getName]
-    if {[dict exists $names $name]} {
-      dict set left $name 1
-    }
-  }
-  if {[dict size $left]} {
-    set also_held {}
-    foreach name [dict keys $names] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![dict exists $left $name] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend also_held $net
-      }
-    }
-    set count [routed_repair_slew $slew_margin -max_wire_length [expr {$routed_wire_length / 3.0}]]
-    foreach net $also_held {
-      $net setDoNotTouch 0
-    }
-    puts "$::routed_label [dict size $left] nets still over, buffered with $count cells at a third of the wire limit"
-  }
   foreach net $held {
     $net setDoNotTouch 0
   }
