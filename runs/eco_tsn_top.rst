@@ -71,3 +71,24 @@ the library, over 24 and 27 um of wire that the extraction reads at 14.4 and 14.
 its placement estimate, under the margin and under their 35 um wire limit, so they neither buffer it nor find a larger
 driver, and round 3 added no cell. It still called the detailed router with no net to route. The two
 pins stand in the pending list; a repair that buffers a net by its extracted load is the next step.
+
+Sign-off of P8
+~~~~~~~~~~~~~~
+
+The first run of the revision's configuration on the top (``make signoff-top-eco``, 52 minutes at 6 cores, with bank
+ECO P5's sign-off report copied into the build folder) gives SIGNOFF FAIL with 27 checks passed
+(runs/signoff_tsn_top-eco.txt). It passes equivalence of P8's netlist with T18's final netlist, the frozen table (6 of
+6: clock tree, pins, pin order, outline, ports, and the logic limited to sizes and added buffers), slack (setup +36.8
+ps, hold +5.9 ps with 10 ps of uncertainty), clocks, drc and lvs. Open is electrical, the two pins above, from the
+pending list. Two checks fail:
+
+- ir reads 5.65% VDD and 5.97% VSS, as the base does, but the base's ``tool:`` row (``tsn_top:ir:*``) does not cover
+  the revision's name, so the revision now has a row of its own. ``make ir-drop`` on P8 and P5's layouts passes
+  (1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank), as on the base.
+- levels fails because P5's sign-off run is older than the skid stage's RTL change, which its report counts among its
+  inputs. The bank's revision has to be signed off again with the current RTL, as the base bank was.
+
+A trial round on P8's database with one more step, which buffers a net still over after the driver sizing at a third
+of the wire limit, added 4 cells on the two nets, and its route of the changed nets then crashed in the router's
+guides-tiles pass (``vector<bool>::_M_fill_insert``), as T18's first round did after two stops. The step is not in
+the flow.

@@ -8,7 +8,7 @@ The picture is the routed top of run T18 on bank E7 (record Top clock tree and r
 
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt), and again with the current RTL.
 - The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, each gate on the tap of the region where it stands, balanced and judged on the clock nets' own routes, which the routing stage keeps. Run T18 has the release arbiter's control rewritten for depth and the skid stage's select by the skid entry's valid bit (section RTL freeze), wider setup margins, and rounds on its routed wires after the post-route repair, each of which repairs what the check on the extraction finds and routes again only the nets that changed. Its sign-off run (runs/signoff_tsn_top.txt) reads setup +42.4 ps at SS, hold +8.6 ps, no pin over the slew limit (worst 134.3 ps in the flow's extraction), and every clock check passed.
-- The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank-eco.txt): setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The top's ECO on T18 (run P8, record Top ECO of the production revision) takes 307 pins over 110 ps to 2 (121.7 and 117.1 ps, each an AO21x2 over 24 to 27 um that its rounds judge under the margin on their placement estimate), keeps setup at +36.8 ps and hold at FF at +5.9 ps with 10 ps of uncertainty, moves 0.05% of the base's cells and leaves 1.26% of the cell area in hold buffers. The release is not made.
+- The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank-eco.txt): setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The top's ECO on T18 (run P8, record Top ECO of the production revision) takes 307 pins over 110 ps to 2 (121.7 and 117.1 ps, each an AO21x2 over 24 to 27 um that its rounds judge under the margin on their placement estimate), keeps setup at +36.8 ps and hold at FF at +5.9 ps with 10 ps of uncertainty, moves 0.05% of the base's cells and leaves 1.26% of the cell area in hold buffers. Its first sign-off run gives SIGNOFF FAIL with 27 checks passed, equivalence with T18's final netlist and the frozen table among them (runs/signoff_tsn_top-eco.txt): besides the two pins, the IR check failed because the base's `tool:` row did not cover the revision's name, which now has its own, and the levels check because bank ECO P5's sign-off run predates the skid stage's RTL change. The release is not made.
 - Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the RTL of commit 9634503, the scripts of commit 600ed61 up to the post-route repair and of commit ab887d2 for the rounds (run T18), built in a build folder of its own on E7's views. The scripts have changed since: the top's global route gives its kept guides back right after a full route (commit 7654970), which changes that stage's reports, and the ECO's rounds moved into `flow/routed.tcl` with a step that sizes up drivers and a full route after a stop (commits 998e609 and ab887d2). The bank's ECO has not run again with them, and no build from a clean checkout has run with them, so they have not shown that they repeat these figures.
 
 ## Targets and results
@@ -83,7 +83,7 @@ Open:
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off: run P5 on bank E7 (record Bank ECO of the production revision) gives SIGNOFF PASS with 29 checks passed, equivalence with E7's final netlist and the frozen placement among them, and leaves 5.8% of the cell area in hold buffers. Its check after the route and its round on the routed wires have run on the bank alone, and a round's route takes 20 to 40 minutes however few nets it routes. To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on T18 (run P8) leaves 2 pins over 110 ps, which stand in the pending list; the rounds do not yet buffer a net by its extracted load. The release is not made.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off: run P5 on bank E7 (record Bank ECO of the production revision) gives SIGNOFF PASS with 29 checks passed, equivalence with E7's final netlist and the frozen placement among them, and leaves 5.8% of the cell area in hold buffers. Its check after the route and its round on the routed wires have run on the bank alone, and a round's route takes 20 to 40 minutes however few nets it routes. To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on T18 (run P8) leaves 2 pins over 110 ps, which stand in the pending list; the rounds do not yet buffer a net by its extracted load, and a trial of such a step crashed the router in its partial route. Its sign-off run gives SIGNOFF FAIL with 27 checks passed (IR, without its own `tool:` row then, and levels, on P5's run older than the skid stage's change). The bank's revision has to be signed off again with the current RTL, and has not run again with the current rounds. The release is not made.
 
 ## Tools
 
