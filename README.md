@@ -70,7 +70,7 @@ Closed:
 - Setup, hold and slew at the top: T18 meets them at sign-off in every corner and mode (setup +42.4 ps at SS, hold +8.6 ps at FF, worst slew 134.3 ps), with the skid stage's select, the global route's margins (30% slew, 10 ps hold, 50 ps setup), the post-route repair's 40 ps setup margin, and the rounds on the routed wires after it (`make rounds-top`), which took T18's 5 pins over the limit, up to 188.0 ps, to none.
 - The top's sign-off macros, levels, DRC and LVS checks pass on T18: the bank's abstract blocks each occupied layer over the whole die, so the routed and final abstracts are the same, and the bank's own run with the current RTL passes.
 - The top's incremental global routes keep every net they do not touch on its route where they end without congestion. They are judged by the router's own warning (GRT-0115); where one ends congested, the level is routed again in full and the clock nets get the tree's guides back, as on T18's second incremental route, whose congested end had left no report and no routes.
-- The top's own IR-drop check on the grid of the taller bank, with each bank fed at the top's M7 landings: 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank's own drop (T16 on E7, `make ir-drop`).
+- The top's own IR-drop check on the grid of the taller bank, with each bank fed at the top's M7 landings: 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank's own drop (T18 on E7, and the same on T16 and on the revision P8, `make ir-drop`).
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
@@ -97,7 +97,7 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make synth` | Synthesis of both levels into `build/tsn_bank` and `build/tsn_top` |
 | `make place-bank`, `make place-top` | Floorplan, power grid and placement, with a timing report at SS |
 | `make gds-bank`, `make gds-top` | Clock tree, routing, fill and GDS of a level |
-| `make repair-bank`, `make repair-top` | The post-route repair of a level (`5_3_repair`, runs E1 to E8 and T16, which the records before E7 call the routed ECO): a setup step with sizes and thresholds, then slew and hold repair and a detailed route of every signal net on its kept guides; the build finishes the bank from it. At the top it also keeps the tree's clock routes |
+| `make repair-bank`, `make repair-top` | The post-route repair of a level (`5_3_repair`, runs E1 to E8, T16 and T18, which the records before E7 call the routed ECO): a setup step with sizes and thresholds, then slew and hold repair and a detailed route of every signal net on its kept guides; the build finishes the bank from it. At the top it also keeps the tree's clock routes |
 | `make rounds-top` | The top's rounds on its repaired wires (`5_4_rounds`, run T18): each repairs the pins over 90% of the slew limit and setup or hold under 5 ps on the extraction, sizes up drivers on their extracted load, and routes again only the nets that changed; the build finishes the top from it |
 | `make eco-bank`, `make eco-top`, `make signoff-eco` | The production revision: the ECO of each level on its routed base database, into `build/tsn_bank_eco` and `build/tsn_top_eco`, and sign-off of both revisions' configurations |
 | `make handoff`, `make handoff-base`, `make handoff-eco` | The hand-off of both revisions, or of one, each in its own folder (`build/handoff/base`, `build/handoff/eco`): GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode, the insertion delays and scan chains, and the pin order of both levels, with a manifest. `HANDOFF_RUN_base=NAME` and `HANDOFF_RUN_eco=NAME` name each revision's run in its manifest |
