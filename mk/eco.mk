@@ -63,11 +63,14 @@ signoff-top-eco: SIGNOFF_OUT = $(ECO_SIGNOFF_OUT)
 signoff-top-eco: eco-top signoff-bank-eco
 	$(call signoff_level,tsn_top-eco)
 
-signoff-eco: signoff-bank-eco signoff-top-eco
+# The revision alone, with its own table
+signoff-eco: signoff-eco-results
+	@$(MAKE) --no-print-directory signoff-summary SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+
+signoff-eco-results: signoff-bank-eco signoff-top-eco
 	@cat $(ECO_SIGNOFF_OUT)/level_tsn_bank-eco.txt $(ECO_SIGNOFF_OUT)/level_tsn_top-eco.txt \
 	  > $(ECO_SIGNOFF_OUT)/levels.txt
 	@$(MAKE) --no-print-directory signoff-checks-eco SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
-	@$(MAKE) --no-print-directory signoff-summary SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
 # Run the own checks on the revision's layouts, each under the key
 # TARGET-LEVEL-eco in the pending list

@@ -44,13 +44,23 @@ endef
 
 .PHONY: signoff signoff-bank signoff-top signoff-checks signoff-summary
 
-# Build both levels to GDS, then judge them. The bank's sign-off run waits
-# only for its layout, so with make -j2 it goes beside the top's flow. The
-# own checks follow both.
-signoff: signoff-bank signoff-top
+# Build both levels to GDS in both revisions, then judge them. Each
+# sign-off run waits only for its layouts, so with make -j2 the bank's go
+# beside the top's flow. The own checks of each revision follow its levels,
+# and one table gives every result of both.
+signoff: signoff-base-results signoff-eco-results
+	@$(MAKE) --no-print-directory signoff-summary \
+	  SIGNOFF_RESULTS="$(SIGNOFF_LEVEL_RESULTS) $(SIGNOFF_OWN_RESULTS) $(ECO_SIGNOFF_OUT)/levels.txt $(ECO_SIGNOFF_OUT)/own.txt"
+
+.PHONY: signoff-base signoff-base-results signoff-eco-results
+
+# The base revision alone, with its own table
+signoff-base: signoff-base-results
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-base-results: signoff-bank signoff-top
 	@cat $(SIGNOFF_OUT)/level_tsn_bank.txt $(SIGNOFF_OUT)/level_tsn_top.txt > $(SIGNOFF_LEVEL_RESULTS)
 	@$(MAKE) --no-print-directory signoff-checks
-	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-bank: gds-bank views-bank-routed supply-points
 	$(call signoff_level,tsn_bank)
@@ -78,16 +88,16 @@ signoff-checks:
 	$(call signoff_own,boundary-clock,tsn_top,LEVEL=tsn_top)
 
 # Print one row a check, and fail if any check failed or none ran
+SIGNOFF_RESULTS ?= $(SIGNOFF_LEVEL_RESULTS) $(SIGNOFF_OWN_RESULTS)
 signoff-summary:
-	@rows=$$(cat $(SIGNOFF_LEVEL_RESULTS) $(SIGNOFF_OWN_RESULTS) 2>/dev/null || true); \
-	if [ -z "$$rows" ]; then \
-	  echo "signoff: no results in $(SIGNOFF_OUT)"; \
-	  exit 1; \
-	fi; \
+	@for file in $(SIGNOFF_RESULTS); do \
+	  if [ ! -s "$$file" ]; then echo "signoff: no results in $$file"; exit 1; fi; \
+	done; \
+	rows=$$(cat $(SIGNOFF_RESULTS)); \
 	{ \
-	  printf '%-16s %-10s %s\n' Check Level Result; \
+	  printf '%-16s %-12s %s\n' Check Level Result; \
 	  while IFS='|' read -r check level result shown; do \
-	    printf '%-16s %-10s %s\n' "$$check" "$$level" "$$shown"; \
+	    printf '%-16s %-12s %s\n' "$$check" "$$level" "$$shown"; \
 	  done <<< "$$rows"; \
 	} | tee $(SIGNOFF_OUT)/summary.txt; \
 	failed=$$(grep -c '^[^|]*|[^|]*|fail|' <<< "$$rows" || true); \
