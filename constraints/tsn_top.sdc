@@ -68,6 +68,12 @@ set_timing_derate -late 1.05
 # The fakeram macros have a typical view only, so their delays take a wider derate
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x256}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x256}]
+# A bank's timing view holds one delay an arc, its late one with the bank's own 5% derate, so its early delay is that
+# times 0.95 over 1.05. With the common 0.95, hold at the top read 13.9 ps on a path where flat timing reads 0.0 (run T18).
+set bank_views [get_lib_cells -quiet */tsn_bank]
+if {[llength $bank_views]} {
+  set_timing_derate -cell_delay -early 0.905 $bank_views
+}
 
 # Port budgets against the mean clock arrival
 set core_outside [at_mean_arrival core_clk]

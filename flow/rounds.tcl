@@ -59,14 +59,16 @@ puts "rounds: [llength $clock_nets] clock nets held in each round"
 routed_keep_extraction
 set added {slew 0 setup 0 hold 0}
 
-# Margins: slew as the post-route repair's, the checks' as the ECO's
+# Margins: slew as the post-route repair's, setup's as the ECO's, and
+# hold's as the post-route repair's, which leaves room for flat timing's
+# 10 ps at the bank ports
 set slew_margin $::env(REPAIR_SLEW_MARGIN)
 set routed_slew_margin 10
 set routed_wire_length 35
 set routed_setup_target 5
 set routed_setup_margin 12
-set routed_hold_target 5
-set routed_hold_margin 8
+set routed_hold_target 9
+set routed_hold_margin 12
 set routed_rounds 3
 
 # Check, and repair and route again in rounds

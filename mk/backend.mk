@@ -5,11 +5,14 @@ BACKEND_THREADS := 8
 BACKEND_OPENROAD = openroad -no_init -threads $(BACKEND_THREADS) -exit
 BACKEND_COMMON = flow/platform.tcl flow/bank_views.tcl flow/clock_nets.tcl flow/guides.tcl
 # The post-route repair mends hold to this margin over the constraints' uncertainty,
-# since a bank's hold reads 4 to 6 ps worse in flat timing than alone, and
-# slew to this share under the limit. The bank's margin is 4 ps more: with 8,
+# and slew to this share under the limit. The bank's margin is 12: with 8,
 # the repair's wires left 3.3 ps at FF as the flow extracts them and
-# sign-off read -0.6 ps on two input-port paths (trial E2).
-REPAIR_HOLD_MARGIN := 8
+# sign-off read -0.6 ps on two input-port paths (trial E2). The top's is 12
+# too, because flat timing holds the bank ports to 10 ps of uncertainty
+# where the base's constraints give 5, and a bank output's arc in its view
+# still reads 3.6 ps later than flat timing at FF (run T18's worst path,
+# with the bank's early derate in the top's constraints).
+REPAIR_HOLD_MARGIN := 12
 REPAIR_HOLD_MARGIN_BANK := 12
 # The slew margin is 25%: at 15% the second route left 8 pins up to 6.5 ps
 # over the limit (E6). Setup is repaired to 15 ps over the constraints.
@@ -114,7 +117,7 @@ views-bank-routed: gds-bank
 TOP_TREE = flow/cts_top.tcl flow/scan.tcl flow/clone_gates.tcl flow/mirror.tcl
 # The top's repairs at global route keep wider margins than the bank's
 # (flow/route_top.tcl)
-TOP_ROUTE_BACKEND = $(TOP_BACKEND) KEEP_CLOCK_ROUTES=1 GRT_SLEW_MARGIN=30 GRT_HOLD_MARGIN=10 GRT_SETUP_MARGIN=50
+TOP_ROUTE_BACKEND = $(TOP_BACKEND) KEEP_CLOCK_ROUTES=1 GRT_SLEW_MARGIN=30 GRT_HOLD_MARGIN=14 GRT_SETUP_MARGIN=50
 route-top: place-top views-bank-route
 	$(call tree_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),$(TOP_TREE),3_place,4_1_cts,build)
 	$(call tree_stage,tsn_top,$(TOP),$(TOP_BACKEND),$(TOP_BANK_VIEWS),$(TOP_TREE),4_1_cts,4_cts,repair)
