@@ -248,3 +248,8 @@ Faults found in later work are added here with the same columns.
      - Moderate
      - Fixed in the hand-off. The top's view sessions now write its insertion delay for each corner (``tsn_top_insertion_CORNER.txt``: count, mean, earliest and latest arrival of the bus pin registers on ``core_clk`` and of the register port's pin registers on ``reg_clk``), and ``make handoff`` traces the final netlists into ``scan_chains.txt``, each chain's flops in shift order. The integration notes give both, with the top's figures from run T18.
      - ``make handoff-base`` on the routed top T18 over bank E7 (3.5 minutes at 2 threads): the 644 bus pin registers at 479.7 ps at SS (462.1 to 503.7) and 299.2 ps at FF, the 79 register port pin registers at 262.4 ps at SS and 177.0 ps at FF, and ``scan_chains.txt`` traced from both final netlists. The measurement that both levels now share gives the published 265.3 ps at SS on bank E7's routed database, and on the placed top (run T12) it finds the 644 bus pin registers and the 79 register-port pin registers.
+   * - F-22
+     - A bank's Liberty view holds one delay for each arc. ``write_timing_model`` takes it from the bank's session with its 5% late derate, and the top then applies its own 0.95 early derate to that late figure. At FF the clock-to-output arc of ``u_bank2/out_data[132]`` reads 230.0 ps in the view, where flat timing reads 204.9 ps early. The top's hold on the bank outputs was therefore about 14 ps better than in flat timing. On run T18 that path read +13.9 ps on the views and -0.0 ps flat, while sign-off's worst hold at FF was +8.6 ps on another path. Bank output paths led flat timing's hold at both corners for this reason.
+     - Major
+     - Fixed in the top's constraints. The bank's cells take an early derate of 0.905, which is 0.95 over 1.05, and keep the common late derate. On T18 the path then reads +3.6 ps on the views against 0.0 flat, so 3.6 ps of the gap remains. The top's post-route repair and its rounds now mend hold to 12 ps over the uncertainty, and its global-route repairs to 14 ps. The integration notes tell the chip to derate the bank views the same way.
+     - Sign-off's sdc check on T18 with the new constraints passes (23 of 23 items). The next top run is judged by ``make flat-timing``, bank ports at FF with 10 ps included.

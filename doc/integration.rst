@@ -118,6 +118,8 @@ Views
 
 Two revisions are delivered. The base revision is the engineering sample, and the ECO revision, with the foundry's revised hold margin and slew limit, is the production stepping. Each revision comes with the GDS, the LEF abstract, Liberty timing models for each corner, the netlist, the SPEF and the SDC of both levels, and with the pin order above and the insertion delays of both levels. The top's scan chains are stitched again after its clock tree, so their order differs from the scan netlist. The hand-off therefore lists the flops of every chain in shift order from its ``scan_in`` bit (``scan_chains.txt``), traced on the final netlists of both levels, with each bank's flops under its instance name. Timing figures in these views rest on SRAM models with a typical view only and are estimates.
 
+Each arc of a bank's Liberty view holds one delay, the late one with the bank's own 5% derate in it. Time the bank instances in the chip with an early derate of 0.905 on their cell delays (0.95 over 1.05) and the common late derate, as the top's SDC does. With the common early derate alone, hold on the bank outputs reads about 14 ps better at FF than the bank's netlist gives. Even so the views remain 3.6 ps optimistic on the worst bank output path at FF, which the top's hold margins cover.
+
 ``make handoff`` writes each revision into a folder of its own, ``build/handoff/base`` and ``build/handoff/eco``, with a folder for each level (``tsn_bank``, ``tsn_top``) and a manifest (``MANIFEST.txt``). ``make handoff-base`` or ``make handoff-eco`` writes one revision alone. The ECO revision's SDC set 10 ps of hold uncertainty and a maximum transition of 110 ps. Its bank views are those that its top was timed with, and its pin order is the base revision's, because the ECO moves no pin.
 
 The manifest names the checkout's commit and the run that the revision comes from, as given to make (``HANDOFF_RUN_base=NAME``, ``HANDOFF_RUN_eco=NAME``), or says that no run name was given. It lists every file with its size and SHA-256 checksum, and then each file's sources: the database or view that it was copied or written from, and the content hash of the flow stage that wrote that source. A stage's hash covers its command and the content of its inputs, so equal hashes mean the same command on the same inputs. ``make handoff`` stops when a file, a source or a stage's hash is missing.
