@@ -248,23 +248,58 @@ proc routed_unwire {block names} {
   return $count
 }
 
+# The count of violations that the router's last iteration left, from its
+# log (DRT-0199); a route that prints none cannot be judged, and fails
+proc routed_violations {route_log} {
+  set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} $route_log]
+  if {![llength $counts]} {
+    error "$::routed_label the router printed no count of violations"
+  }
+  return [lindex $counts end]
+}
+
 # Route in detail on the guides, and return the number of tries. The
 # router can stop on a pin that has no access point next to the new cells
 # (DRT-1231), on a net that was not touched; that net then loses its wires
 # too, and the route starts again. Where only the changed nets were to be
-# routed (partial), every signal net loses its wires instead, and the
-# level is routed in full on its guides: on T18's first round the router
-# stopped so on two scan nets in turn, and in its third try it crashed in
-# a guides-tiles pass (vector<bool>::_M_fill_insert).
+# routed (partial), the route ends after its first three iterations
+# (-droute_end_iter 2; at 3 the router went on into a fourth), and if it
+# stops, fails or leaves violations, every signal net loses its wires and
+# the level is routed in full on its guides. On T18's first round the
+# router stopped so on two scan nets in turn, and in its third try it
+# crashed in its first guides-tiles iteration (vector<bool>::_M_fill_insert);
+# on P8's database a round that buffered 2 nets left 20 spacing violations
+# on M2 after three iterations, and crashed so in the fourth.
 proc routed_route {label {partial 0}} {
   global block report_dir
   set drc_report $report_dir/${::routed_stage}_drc.rpt
   for {set try 1} {1} {incr try} {
     file delete $drc_report
-    set failed [catch {tee -variable route_log [list detailed_route -output_drc $drc_report \
-      -drc_report_iter_step 10 -verbose 1]} message]
+    set options [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
+    if {$partial} {
+      lappend options -droute_end_iter 2
+    }
+    set route_log ""
+    set failed [catch {tee -variable route_log [list detailed_route {*}$options]} message]
     if {!$failed} {
-      break
+      set violations [routed_violations $route_log]
+      if {!($partial && $violations)} {
+        break
+      }
+    }
+    if {$partial} {
+      set partial 0
+      set ::routed_in_full 1
+      set signal_nets [lmap net [$block getNets] \
+        {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]
+      if {$failed} {
+        set reason "stopped ([string trim [lindex [split $message \n] 0]])"
+      } else {
+        set reason "left $violations violations after three iterations"
+      }
+      puts "$::routed_label $label $reason, so every signal net loses its wires\
+        ([routed_unwire $block $signal_nets]) and the level is routed in full"
+      continue
     }
     set names {}
     foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
@@ -281,23 +316,8 @@ proc routed_route {label {partial 0}} {
     if {![llength $names] || $try == 4} {
       error $message
     }
-    if {$partial} {
-      set partial 0
-      set ::routed_in_full 1
-      set signal_nets [lmap net [$block getNets] \
-        {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]
-      puts "$::routed_label $label stopped on [join $names {, }] without an access point, so every\
-        signal net loses its wires ([routed_unwire $block $signal_nets]) and the level is routed in full"
-      continue
-    }
     puts "$::routed_label $label stopped on [join $names {, }] without an access point, so\
       [routed_unwire $block $names] nets lose their wires"
-  }
-  set violations 0
-  if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set violations [llength [regexp -all -inline {violation type} [read $file]]]
-    close $file
   }
   puts "$::routed_label $label left $violations router violations after $try tries"
   if {$violations} {
@@ -404,6 +424,37 @@ proc routed_repair_slew_pins {pins} {
     }
   }
   puts "$::routed_label $sized drivers sized up to their nets' extracted load"
+
+  # Buffer the nets that stay over with a third of the wire limit. Their
+  # estimate is short and under the margin, and their drivers are the
+  # largest of their kind: on P8's routed top an AO21x2 drove 24 um that
+  # the extraction reads at 14.4 fF, and its load pin at 121.7 ps.
+  set left {}
+  foreach {pin slew} [concat {*}[routed_slew_pins]] {
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+      set object [get_ports $pin]
+    }
+    set name [[sta::sta_to_db_net [get_nets -of_objects $object]] getName]
+    if {[dict exists $names $name]} {
+      dict set left $name 1
+    }
+  }
+  if {[dict size $left]} {
+    set also_held {}
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![dict exists $left $name] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend also_held $net
+      }
+    }
+    set count [routed_repair_slew $slew_margin -max_wire_length [expr {$routed_wire_length / 3.0}]]
+    foreach net $also_held {
+      $net setDoNotTouch 0
+    }
+    puts "$::routed_label [dict size $left] nets still over, buffered with $count cells at a third of the wire limit"
+  }
   foreach net $held {
     $net setDoNotTouch 0
   }
