@@ -459,3 +459,14 @@ Open after P5
 - The last setup repair before the route stops at 13.3 ps against its 15 ps margin, at the clock gate enable above.
   The round after the route repairs setup on the routed wires instead.
 - The top's ECO has not run. It sources the same script with the bank's targets for the rounds.
+
+Sign-off of P5 with the skid stage's RTL
+----------------------------------------
+
+The skid stage's select changed in the RTL after P5's sign-off run, so the top's revision could not take P5's report in
+its levels check. ``make signoff-bank-eco THREADS=4`` ran sign-off again on P5's layout with the sign-off
+configuration and RTL of commit 9134291, in the build folder that holds T18 and P5 (runs/signoff_tsn_bank-eco.txt; the
+first run's excerpt is in the history of that file). It gives SIGNOFF PASS with 30 checks passed, 26 minutes at 4
+cores. The figures are those of the first run: setup +12.5 ps at SS, hold +10.2 ps at FF, 0.35% of the cells moved.
+P5's layout still comes from the ECO scripts of commit 7c73c82. The rounds have since moved into the shared script and
+gained steps, and the bank's ECO has not run on them.
