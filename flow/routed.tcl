@@ -269,7 +269,11 @@ proc routed_violations {route_log} {
 # router stopped so on two scan nets in turn, and in its third try it
 # crashed in its first guides-tiles iteration (vector<bool>::_M_fill_insert);
 # on P8's database a round that buffered 2 nets left 20 spacing violations
-# on M2 after three iterations, and crashed so in the fourth.
+# on M2 after three iterations, and crashed so in the fourth. The router
+# keeps its end iteration from one call to the next, so a full route sets
+# the default of 64 again: P9's full route after a partial one stopped
+# after three iterations with 1,742 violations.
+set routed_full_iterations 64
 proc routed_route {label {partial 0}} {
   global block report_dir
   set drc_report $report_dir/${::routed_stage}_drc.rpt
@@ -278,6 +282,8 @@ proc routed_route {label {partial 0}} {
     set options [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
     if {$partial} {
       lappend options -droute_end_iter 2
+    } else {
+      lappend options -droute_end_iter $::routed_full_iterations
     }
     set route_log ""
     set failed [catch {tee -variable route_log [list detailed_route {*}$options]} message]
