@@ -92,3 +92,25 @@ A trial round on P8's database with one more step, which buffers a net still ove
 of the wire limit, added 4 cells on the two nets, and its route of the changed nets then crashed in the router's
 guides-tiles pass (``vector<bool>::_M_fill_insert``), as T18's first round did after two stops. The step is not in
 the flow.
+
+Run P9: the ECO on T18 with the bank's early derate
+---------------------------------------------------
+
+P9 is ``make eco-top`` on T18 with the scripts of commit 5330492, on bank ECO P5's views, in T18's build folder. The
+top's constraints now give the bank's cells an early derate of 0.905 (design review F-22), so T18 read hold -1.8 ps at
+FF with 10 ps of uncertainty before the ECO, where P8 had read +3.6 ps. The repairs added 1,412 cells for slew and 97
+for hold and took hold at FF to +8.0 ps on the estimates, and the first route left no violation. The first check on
+the routed wires read 270 pins over 99 ps, the worst 185.1 ps at the ``SE`` pins of clock gates in
+``u_dispatch.u_spine3``, with setup +43.7 ps and hold +5.4 ps.
+
+Round 1 sized 8 drivers. Two scan-enable nets stayed over, and the buffering step put 385 cells on them at a third of
+the wire limit. The route of the changed nets left 345 violations after its three iterations, so every signal net lost
+its wires and the level was routed in full. That route stopped after three iterations with 1,742 violations, because
+the router keeps the end iteration of its last call, and the stage failed after 79 minutes. Commit fd1526a gives a
+full route the router's default of 64 iterations again. P9 has no database, and the ECO has not run again on T18.
+
+The trial round on P8's database with the same steps (commit 5330492's rounds, before the end iteration of three was
+given) left 20 violations after three iterations and crashed in the fourth, a guides-tiles iteration
+(``vector<bool>::_M_fill_insert``). The rounds caught the crash, took the wires off every signal net and began the
+full route, which ran two iterations before the trial was stopped to free memory for other runs.
+

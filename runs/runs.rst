@@ -76,6 +76,7 @@ T18    tsn_top   repair     +38.7     0.0         +8.2    none      0      6,220
 T18    tsn_top   rounds     +42.4     0.0         +8.6    none      0      6,222.1     Top clock tree and routing
 P6     tsn_top   ECO        +20.9     0.0         +6.4    none      0      not read    Top ECO of the production revision
 P8     tsn_top   ECO        +36.8     0.0         +5.9    none      0      not read    Top ECO of the production revision
+P9     tsn_top   ECO        not read  not read    n/a     n/a       n/a    not read    Top ECO of the production revision
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -117,6 +118,7 @@ folder of its own, after its global route was run again with the incremental rou
 congestion warning; the second incremental route was congested, so the global route's repairs ended with the level
 routed again in full, without overflow. Its rounds row is the stage on the repaired wires that ``make gds-top`` now
 finishes the top from, with its area from the sign-off run. P6 is the top's ECO on T17's final database, a trial outside the build, and P8 the top's ECO on T18 in T18's build
-folder.
+folder. P9 is the same with the bank's early derate in the top's constraints and the rounds' new route steps; it
+stopped in its first round with router violations left.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.
