@@ -4,12 +4,12 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_route.png" width="720" alt="Routed top of run T18: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The picture is the routed top of run T18 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off** at the top. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7), and so does the run of the bank's production revision at `tsn_bank-eco` (run P5). The top's run on T18 gives SIGNOFF OPEN with 28 checks passed: setup, hold, the slew limit, the clocks, DRC, LVS and the levels check pass, and only the IR check is open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in.
+The picture is the routed top of run T18 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off** at the top. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7), and so does the run of the bank's production revision at `tsn_bank-eco` (run P5, signed off again with the current RTL). The top's run on T18 gives SIGNOFF OPEN with 28 checks passed: setup, hold, the slew limit, the clocks, DRC, LVS and the levels check pass, and only the IR check is open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in.
 
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt), and again with the current RTL.
 - The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, each gate on the tap of the region where it stands, balanced and judged on the clock nets' own routes, which the routing stage keeps. Run T18 has the release arbiter's control rewritten for depth and the skid stage's select by the skid entry's valid bit (section RTL freeze), wider setup margins, and rounds on its routed wires after the post-route repair, each of which repairs what the check on the extraction finds and routes again only the nets that changed. Its sign-off run (runs/signoff_tsn_top.txt) reads setup +42.4 ps at SS, hold +8.6 ps, no pin over the slew limit (worst 134.3 ps in the flow's extraction), and every clock check passed.
-- The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank-eco.txt): setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The top's ECO on T18 (run P8, record Top ECO of the production revision) takes 307 pins over 110 ps to 2 (121.7 and 117.1 ps, each an AO21x2 over 24 to 27 um that its rounds judge under the margin on their placement estimate), keeps setup at +36.8 ps and hold at FF at +5.9 ps with 10 ps of uncertainty, moves 0.05% of the base's cells and leaves 1.26% of the cell area in hold buffers. Its first sign-off run gives SIGNOFF FAIL with 27 checks passed, equivalence with T18's final netlist and the frozen table among them (runs/signoff_tsn_top-eco.txt): besides the two pins, the IR check failed because the base's `tool:` row did not cover the revision's name, which now has its own, and the levels check because bank ECO P5's sign-off run predates the skid stage's RTL change. The release is not made.
-- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the RTL of commit 9634503, the scripts of commit 600ed61 up to the post-route repair and of commit ab887d2 for the rounds (run T18), built in a build folder of its own on E7's views. The scripts have changed since: the top's global route gives its kept guides back right after a full route (commit 7654970), which changes that stage's reports, and the ECO's rounds moved into `flow/routed.tcl` with a step that sizes up drivers and a full route after a stop (commits 998e609 and ab887d2). The bank's ECO has not run again with them, and no build from a clean checkout has run with them, so they have not shown that they repeat these figures.
+- The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 30 checks passed in its run with the current RTL (runs/signoff_tsn_bank-eco.txt): setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The top's ECO on T18 (run P8, record Top ECO of the production revision) takes 307 pins over 110 ps to 2 (121.7 and 117.1 ps, each an AO21x2 over 24 to 27 um that its rounds judge under the margin on their placement estimate), keeps setup at +36.8 ps and hold at FF at +5.9 ps with 10 ps of uncertainty, moves 0.05% of the base's cells and leaves 1.26% of the cell area in hold buffers. Its first sign-off run gives SIGNOFF FAIL with 27 checks passed, equivalence with T18's final netlist and the frozen table among them (runs/signoff_tsn_top-eco.txt): besides the two pins, the IR check failed because the base's `tool:` row did not cover the revision's name, which now has its own, and the levels check because bank ECO P5's sign-off run predated the skid stage's RTL change; P5 has since been signed off again. A bank's timing view holds the late delay of each arc, so the top read hold on the bank outputs about 14 ps better than flat timing (design review F-22), and the top's constraints now give the bank's cells an early derate of 0.905. With it, T18 reads hold -1.8 ps at FF with the revision's 10 ps, +3.2 ps with the base's 5 ps (the ECO's first timing in run P9). The top's ECO on T18 with the derate (run P9) stopped in its first round, because the router keeps the end iteration of its last call and the full route after a partial one stopped after three iterations. The release is not made.
+- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the RTL of commit 9634503, the scripts of commit 600ed61 up to the post-route repair and of commit ab887d2 for the rounds (run T18), built in a build folder of its own on E7's views. The scripts have changed since: the top's global route gives its kept guides back right after a full route (commit 7654970), which changes that stage's reports, and the ECO's rounds moved into `flow/routed.tcl` with a step that sizes up drivers and a full route after a stop (commits 998e609 and ab887d2). Since then the top's constraints derate the bank's cells early by 0.905 and the top's hold margins are 12 ps (commit 6d578ee), and a partial route in the rounds ends after three iterations and falls back to a full route (commits 5330492 and fd1526a). The bank's ECO has not run again with them, and no build from a clean checkout has finished with them, so they have not shown that they repeat these figures.
 
 ## Targets and results
 
@@ -74,16 +74,16 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
-- One `make signoff` from a clean checkout has not run with the current scripts. The bank comes from runs R10 and E7 and the top from T18, each built by the make targets in a build folder of its own from the stage before, on scripts that have changed since in the ways named at the top of this page.
-- The top's rounds and the ECO's rounds route only the nets that they change, and the router can stop on a pin without an access point on a net they did not touch (DRT-1231). On T18's first round it did so twice, and its third try crashed in the router (`vector<bool>::_M_fill_insert`), so a round now routes the whole level on its guides after the first stop, which costs a full detailed route (27 minutes at the top).
+- One `make signoff` from a clean checkout has not finished with the current scripts. The bank comes from runs R10 and E7 and the top from T18, each built by the make targets in a build folder of its own from the stage before, on scripts that have changed since in the ways named at the top of this page. `make signoff` now builds and judges both revisions; a clean build of it (run C1) is under way in a build folder of its own.
+- The top's rounds and the ECO's rounds route only the nets that they change, and the router can stop on a pin without an access point on a net they did not touch (DRT-1231). On T18's first round it did so twice, and its third try crashed in the router (`vector<bool>::_M_fill_insert`), so a round now routes the whole level on its guides after the first stop, which costs a full detailed route (27 minutes at the top). A partial route also ends after three iterations, and where it leaves violations or fails the level is routed in full; on P8's database the router crashed so in a fourth iteration, and the rounds caught the crash and began the full route.
 - IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.95% VSS inside u_bank1 on T18, as on T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
-- Flat timing of both levels' final netlists (T18 on E7) reads setup +7.8 ps at SS, hold +2.8 ps at SS and -0.0 ps at FF on `u_bank2/out_data[132]` to `u_release.u_return2`'s skid register, where the top's sign-off run on the bank's views reads +8.6 ps; the bank ports at FF with 10 ps of hold uncertainty read from +54.7 ps (u_bank0) to -5.0 ps (u_bank2), and shift-mode hold +27.0 ps at SS and +9.5 ps at FF. The boundary check puts the four bank clock pins at FF within 2.2 ps of each other (144.9 to 147.1 ps, with the bank's 161.0 ps of insertion delay behind them). It judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 11 of 428 are early beyond their limit by up to 4.3 ps. The register pairs reach -20.5 and +22.7 ps, with 458 of 3,860 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Flat timing stays the criterion. The gap between flat timing and the bank's views at FF (8.6 ps against -0.0 ps here) is not yet explained.
+- Flat timing of both levels' final netlists (T18 on E7) reads setup +7.8 ps at SS, hold +2.8 ps at SS and -0.0 ps at FF on `u_bank2/out_data[132]` to `u_release.u_return2`'s skid register, where the top's sign-off run on the bank's views reads +8.6 ps; the bank ports at FF with 10 ps of hold uncertainty read from +54.7 ps (u_bank0) to -5.0 ps (u_bank2), and shift-mode hold +27.0 ps at SS and +9.5 ps at FF. The boundary check puts the four bank clock pins at FF within 2.2 ps of each other (144.9 to 147.1 ps, with the bank's 161.0 ps of insertion delay behind them). It judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 11 of 428 are early beyond their limit by up to 4.3 ps. The register pairs reach -20.5 and +22.7 ps, with 458 of 3,860 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Against each bank's mean port-register arrival the top's registers of these pairs still read -15.0 to +16.2 ps (354 of 3,860 over 10 ps), so the top's own spread exceeds the target as well as the bank's. Flat timing stays the criterion. Its gap to the bank's views at FF (+13.9 ps on the views against -0.0 ps flat on this path) comes from the views' late arcs (design review F-22), which the top's constraints now correct; T18 was built before that.
 - The bank's sign-off run on E7 lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset), with passing scores of 26 of 30 and 18 of 20. The bench now has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`). A run of sign-off's bench and mutants checks on the bank with those cases, in a build folder of its own, caught 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
 - The review of the readback stage and the top's new clock distribution gave findings F-14 to F-21 (design review, section Findings from implementation). Open among them are the boundary's derate, its lead at SS and each bank's lead (F-16 to F-18), which flat timing and the boundary check judge on the routed top. The top's insertion delays and chain order (F-21) are written by the hand-off and given for T18 in the integration notes.
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off: run P5 on bank E7 (record Bank ECO of the production revision) gives SIGNOFF PASS with 29 checks passed, equivalence with E7's final netlist and the frozen placement among them, and leaves 5.8% of the cell area in hold buffers. Its check after the route and its round on the routed wires have run on the bank alone, and a round's route takes 20 to 40 minutes however few nets it routes. To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on T18 (run P8) leaves 2 pins over 110 ps, which stand in the pending list; the rounds do not yet buffer a net by its extracted load, and a trial of such a step crashed the router in its partial route. Its sign-off run gives SIGNOFF FAIL with 27 checks passed (IR, without its own `tool:` row then, and levels, on P5's run older than the skid stage's change). The bank's revision has to be signed off again with the current RTL, and has not run again with the current rounds. The release is not made.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off: run P5 on bank E7 (record Bank ECO of the production revision) gives SIGNOFF PASS with 29 checks passed, equivalence with E7's final netlist and the frozen placement among them, and leaves 5.8% of the cell area in hold buffers. Its check after the route and its round on the routed wires have run on the bank alone, and a round's route takes 20 to 40 minutes however few nets it routes. To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on T18 (run P8) leaves 2 pins over 110 ps, which stand in the pending list. Its sign-off run gives SIGNOFF FAIL with 27 checks passed (IR, without its own `tool:` row then, and levels, on P5's run older than the skid stage's change). P5 has been signed off again with the current RTL (SIGNOFF PASS, 30 checks passed), but has not run again with the current rounds. The rounds now buffer a net that stays over after its driver's sizing at a third of the wire limit; on P9 that step put 385 cells on two scan-enable nets, and P9 then stopped on the router's kept end iteration. The release is not made.
 
 ## Tools
 
