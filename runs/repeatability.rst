@@ -199,3 +199,30 @@ What was not checked
 - The fixed flow takes the fresh session's choice, which differs from R8's placement in two cells. Its detailed
   route read R8's figures, but the ECO, the top and the sign-off were not run on it, so the README's figures are
   repeated exactly only once the next build from an empty build folder has set them.
+
+The bank from an empty build folder (run C1)
+--------------------------------------------
+
+Run C1 is ``make -j2 signoff THREADS=8`` from an empty build folder, started on commit 9134291 and carried on at
+commits 6d578ee and fd1526a, whose changes reach only the top's stages and the rounds; none of the bank's stages
+changed its inputs between them. It built the bank from synthesis to its final database at 8 threads beside the top's
+synthesis and, later, its own ECO and the top's flow. Each of its bank databases up to the post-route repair is equal
+byte for byte to the one that the build folder of runs E7 and T18 holds, and so is the final netlist:
+
+==================  ===============================
+Bank file           C1 against E7's build folder
+==================  ===============================
+3_place.odb         equal
+5_route.odb         equal
+5_3_repair.odb      equal
+6_final.v           equal
+6_final.spef        differs in its ``*DATE`` line only
+6_final.gds         differs in its time fields only
+==================  ===============================
+
+E7's final stage ran before the finish script stopped writing the time into the SPEF and the GDS. A comparison of
+the two GDS files record by record finds differences only in the library's BGNLIB record and in 149 BGNSTR records,
+the records that carry the time of writing. The published insertion
+delays of C1's final views are E7's: 265.3 ps at SS, 162.1 ps at FF and 199.5 ps at TT. C1's sign-off run of the bank
+gives SIGNOFF PASS with 29 checks passed and E7's figures: setup +5.9 ps at SS, hold +9.0 ps at FF, 7,223.8 um² of
+cells.
