@@ -114,3 +114,10 @@ given) left 20 violations after three iterations and crashed in the fourth, a gu
 (``vector<bool>::_M_fill_insert``). The rounds caught the crash, took the wires off every signal net and began the
 full route, which ran two iterations before the trial was stopped to free memory for other runs.
 
+P10 is ``make eco-top`` again on T18 with commit fd1526a, whose full route sets the router's 64 iterations again. It
+read P9's figures at every step up to the partial route's 345 violations, and was then stopped in the first
+iteration of its full route by the kernel's out-of-memory killer (make's error 137, after 61 minutes). It ran beside
+the clean build's top route and bank ECO, three detailed routes at once with about 43 GB of the 47 GB in use, and had been given the highest out-of-memory score
+so that the clean build would keep its runs. P10 has no database either, and the ECO on T18 has not run to its end with
+the current rounds.
+

@@ -77,6 +77,12 @@ T18    tsn_top   rounds     +42.4     0.0         +8.6    none      0      6,222
 P6     tsn_top   ECO        +20.9     0.0         +6.4    none      0      not read    Top ECO of the production revision
 P8     tsn_top   ECO        +36.8     0.0         +5.9    none      0      not read    Top ECO of the production revision
 P9     tsn_top   ECO        not read  not read    n/a     n/a       n/a    not read    Top ECO of the production revision
+P10    tsn_top   ECO        not read  not read    n/a     n/a       n/a    not read    Top ECO of the production revision
+C1     tsn_bank  route      -0.8      -0.8        -1.4    none      0      not read    Repeatability
+C1     tsn_bank  repair     +5.9      0.0         +10.8   none      0      7,223.8     Repeatability
+C1     tsn_top   global     +16.5     0.0         +14.0   none      n/a    not read    Top clock tree and routing
+C1     tsn_top   route      +21.5     0.0         -2.1    none      0      not read    Top clock tree and routing
+C1     tsn_top   repair     +31.1     0.0         +12.3   none      0      not read    Top clock tree and routing
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -119,6 +125,9 @@ congestion warning; the second incremental route was congested, so the global ro
 routed again in full, without overflow. Its rounds row is the stage on the repaired wires that ``make gds-top`` now
 finishes the top from, with its area from the sign-off run. P6 is the top's ECO on T17's final database, a trial outside the build, and P8 the top's ECO on T18 in T18's build
 folder. P9 is the same with the bank's early derate in the top's constraints and the rounds' new route steps; it
-stopped in its first round with router violations left.
+stopped in its first round with router violations left, and P10, the same at commit fd1526a, was stopped in its
+round's full route by the kernel's out-of-memory killer. C1 is ``make -j2 signoff`` from an empty build folder (record
+Repeatability); its bank rows are equal to R10's route and E7's repair, and its top rows read the flow's own
+extraction with the bank's early derate in the top's constraints.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.
