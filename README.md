@@ -74,7 +74,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
-- One `make signoff` from a clean checkout has not finished with the current scripts. The bank comes from runs R10 and E7 and the top from T18, each built by the make targets in a build folder of its own from the stage before, on scripts that have changed since in the ways named at the top of this page. `make signoff` now builds and judges both revisions; a clean build of it (run C1) is under way in a build folder of its own.
+- One `make signoff` from a clean checkout has not finished with the current scripts. The bank comes from runs R10 and E7 and the top from T18, each built by the make targets in a build folder of its own from the stage before, on scripts that have changed since in the ways named at the top of this page. `make signoff` now builds and judges both revisions. A build of it from an empty build folder (run C1, record Repeatability) has run through the bank, whose databases up to the post-route repair and final netlist equal E7's byte for byte and whose sign-off run gives SIGNOFF PASS with E7's figures, and through the top's post-route repair, which reads setup +31.1 ps at SS and hold +12.3 ps at FF on the flow's extraction with the bank's early derate. Its top rounds, the bank's and the top's ECO and the remaining sign-off runs had not finished when these records were written.
 - The top's rounds and the ECO's rounds route only the nets that they change, and the router can stop on a pin without an access point on a net they did not touch (DRT-1231). On T18's first round it did so twice, and its third try crashed in the router (`vector<bool>::_M_fill_insert`), so a round now routes the whole level on its guides after the first stop, which costs a full detailed route (27 minutes at the top). A partial route also ends after three iterations, and where it leaves violations or fails the level is routed in full; on P8's database the router crashed so in a fourth iteration, and the rounds caught the crash and began the full route.
 - IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.95% VSS inside u_bank1 on T18, as on T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - Flat timing of both levels' final netlists (T18 on E7) reads setup +7.8 ps at SS, hold +2.8 ps at SS and -0.0 ps at FF on `u_bank2/out_data[132]` to `u_release.u_return2`'s skid register, where the top's sign-off run on the bank's views reads +8.6 ps; the bank ports at FF with 10 ps of hold uncertainty read from +54.7 ps (u_bank0) to -5.0 ps (u_bank2), and shift-mode hold +27.0 ps at SS and +9.5 ps at FF. The boundary check puts the four bank clock pins at FF within 2.2 ps of each other (144.9 to 147.1 ps, with the bank's 161.0 ps of insertion delay behind them). It judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 11 of 428 are early beyond their limit by up to 4.3 ps. The register pairs reach -20.5 and +22.7 ps, with 458 of 3,860 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Against each bank's mean port-register arrival the top's registers of these pairs still read -15.0 to +16.2 ps (354 of 3,860 over 10 ps), so the top's own spread exceeds the target as well as the bank's. Flat timing stays the criterion. Its gap to the bank's views at FF (+13.9 ps on the views against -0.0 ps flat on this path) comes from the views' late arcs (design review F-22), which the top's constraints now correct; T18 was built before that.
@@ -83,7 +83,7 @@ Open:
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off: run P5 on bank E7 (record Bank ECO of the production revision) gives SIGNOFF PASS with 29 checks passed, equivalence with E7's final netlist and the frozen placement among them, and leaves 5.8% of the cell area in hold buffers. Its check after the route and its round on the routed wires have run on the bank alone, and a round's route takes 20 to 40 minutes however few nets it routes. To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on T18 (run P8) leaves 2 pins over 110 ps, which stand in the pending list. Its sign-off run gives SIGNOFF FAIL with 27 checks passed (IR, without its own `tool:` row then, and levels, on P5's run older than the skid stage's change). P5 has been signed off again with the current RTL (SIGNOFF PASS, 30 checks passed), but has not run again with the current rounds. The rounds now buffer a net that stays over after its driver's sizing at a third of the wire limit; on P9 that step put 385 cells on two scan-enable nets, and P9 then stopped on the router's kept end iteration. The release is not made.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off: run P5 on bank E7 (record Bank ECO of the production revision) gives SIGNOFF PASS with 29 checks passed, equivalence with E7's final netlist and the frozen placement among them, and leaves 5.8% of the cell area in hold buffers. Its check after the route and its round on the routed wires have run on the bank alone, and a round's route takes 20 to 40 minutes however few nets it routes. To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on T18 (run P8) leaves 2 pins over 110 ps, which stand in the pending list. Its sign-off run gives SIGNOFF FAIL with 27 checks passed (IR, without its own `tool:` row then, and levels, on P5's run older than the skid stage's change). P5 has been signed off again with the current RTL (SIGNOFF PASS, 30 checks passed), but has not run again with the current rounds. The rounds now buffer a net that stays over after its driver's sizing at a third of the wire limit; on P9 that step put 385 cells on two scan-enable nets, and P9 then stopped on the router's kept end iteration. P10, with that fixed, was stopped by the out-of-memory killer beside the clean build's routes, so the ECO has not run to its end on T18 with the current rounds. A round's partial route that leaves violations costs a full route (27 to 45 minutes at the top), and it did so in P9, P10 and the clean build's bank ECO and top rounds. The release is not made.
 
 ## Tools
 
