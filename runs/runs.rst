@@ -84,6 +84,7 @@ C1     tsn_top   global     +16.5     0.0         +14.0   none      n/a    not r
 C1     tsn_top   route      +21.5     0.0         -2.1    none      0      not read    Top clock tree and routing
 C1     tsn_top   repair     +31.1     0.0         +12.3   none      0      not read    Top clock tree and routing
 C1     tsn_top   rounds     not read  not read    n/a     n/a       496    not read    Top clock tree and routing
+C1     tsn_bank  ECO        not read  not read    n/a     n/a       7      not read    Bank ECO of the production revision
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -130,6 +131,8 @@ stopped in its first round with router violations left, and P10, the same at com
 round's full route by the kernel's out-of-memory killer. C1 is ``make -j2 signoff`` from an empty build folder (record
 Repeatability); its bank rows are equal to R10's route and E7's repair, and its top rows read the flow's own
 extraction with the bank's early derate in the top's constraints. Its rounds stage failed: the first round's partial
-route stopped on DRT-1231, and the full route after it ended with 496 violations.
+route stopped on DRT-1231, and the full route after it ended with 496 violations. Its bank ECO failed the same way:
+the first round's partial route left 7 violations, and the full route after it kept those 7, shorts on M2 and M3
+beside the round's new nets, through 60 iterations.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.
