@@ -133,6 +133,6 @@ Repeatability); its bank rows are equal to R10's route and E7's repair, and its 
 extraction with the bank's early derate in the top's constraints. Its rounds stage failed: the first round's partial
 route stopped on DRT-1231, and the full route after it ended with 496 violations. Its bank ECO failed the same way:
 the first round's partial route left 7 violations, and the full route after it kept those 7, shorts on M2 and M3
-beside the round's new nets, through 60 iterations.
+on nets that the ECO added, through 60 iterations.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.
