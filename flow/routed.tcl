@@ -178,22 +178,39 @@ proc routed_keep_extraction {} {
 }
 
 # Lock every cell that kept its place and footprint since a snapshot, and
-# legalise the rest, so that only new and resized cells move
+# legalise the rest, so that only new and resized cells move. Those keep a
+# site free on each side while they are legalised. In C1's bank ECO the
+# first round's legalisation put five of its eleven new buffers against a
+# neighbour on their left. Four of those five carried all seven shorts
+# that a full route of 60 iterations kept; none of the six new buffers with
+# a free site beside them had one.
 proc routed_legalise {cells_from} {
   global block
   set locked {}
+  set free {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_from $name] || [$inst isFixed]} {
+    if {[$inst isFixed]} {
       continue
     }
-    lassign [dict get $cells_from $name] master location orient
-    if {$location eq [$inst getLocation] && [routed_footprint $master] eq [routed_footprint [[$inst getMaster] getName]]} {
-      lappend locked [list $inst [$inst getPlacementStatus]]
-      $inst setPlacementStatus LOCKED
+    if {[dict exists $cells_from $name]} {
+      lassign [dict get $cells_from $name] master location orient
+      if {$location eq [$inst getLocation] \
+        && [routed_footprint $master] eq [routed_footprint [[$inst getMaster] getName]]} {
+        lappend locked [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+        continue
+      }
     }
+    lappend free $inst
+  }
+  foreach inst $free {
+    dpl::set_padding_inst $inst 1 1
   }
   detailed_placement
+  foreach inst $free {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach entry $locked {
     lassign $entry inst status
     $inst setPlacementStatus $status
@@ -258,14 +275,35 @@ proc routed_violations {route_log} {
   return [lindex $counts end]
 }
 
+# The nets of the pins that the router found no access point for
+# (DRT-1231), from its log
+proc routed_access_nets {route_log} {
+  global block
+  set names {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst ne "NULL"} {
+      lappend names [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]
+    }
+  }
+  return $names
+}
+
 # Route in detail on the guides, and return the number of tries. The
-# router can stop on a pin that has no access point next to the new cells
-# (DRT-1231), on a net that was not touched; that net then loses its wires
-# too, and the route starts again. Where only the changed nets were to be
-# routed (partial), the route ends after its first three iterations
+# router can stop on a pin that has no access point (DRT-1231), on a net
+# that was not touched; that net then loses its wires too, and the route
+# starts again, up to four tries in each mode. In C1's top rounds the partial route
+# stopped so on in_data[940]$_DFF_P_/SE, whose cell and neighbours the
+# round had not moved. Where only the changed nets were to be routed
+# (partial), the route ends after its first three iterations
 # (-droute_end_iter 2; at 3 the router went on into a fourth), and if it
-# stops, fails or leaves violations, every signal net loses its wires and
-# the level is routed in full on its guides. On T18's first round the
+# fails otherwise or leaves violations, every signal net loses its wires
+# and the level is routed in full on its guides. On T18's first round the
 # router stopped so on two scan nets in turn, and in its third try it
 # crashed in its first guides-tiles iteration (vector<bool>::_M_fill_insert);
 # on P8's database a round that buffered 2 nets left 20 spacing violations
@@ -277,7 +315,9 @@ set routed_full_iterations 64
 proc routed_route {label {partial 0}} {
   global block report_dir
   set drc_report $report_dir/${::routed_stage}_drc.rpt
+  set mode_tries 0
   for {set try 1} {1} {incr try} {
+    incr mode_tries
     file delete $drc_report
     set options [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
     if {$partial} {
@@ -292,38 +332,29 @@ proc routed_route {label {partial 0}} {
       if {!($partial && $violations)} {
         break
       }
-    }
-    if {$partial} {
-      set partial 0
-      set ::routed_in_full 1
-      set signal_nets [lmap net [$block getNets] \
-        {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]
-      if {$failed} {
-        set reason "stopped ([string trim [lindex [split $message \n] 0]])"
-      } else {
-        set reason "left $violations violations after three iterations"
-      }
-      puts "$::routed_label $label $reason, so every signal net loses its wires\
-        ([routed_unwire $block $signal_nets]) and the level is routed in full"
-      continue
-    }
-    set names {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-      set split [string last / $pin]
-      set inst_name [string range $pin 0 [expr {$split - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst ne "NULL"} {
-        lappend names [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]
+    } else {
+      set names [routed_access_nets $route_log]
+      if {[llength $names] && $mode_tries < 4} {
+        puts "$::routed_label $label stopped on [join $names {, }] without an access point, so\
+          [routed_unwire $block $names] nets lose their wires"
+        continue
       }
     }
-    if {![llength $names] || $try == 4} {
+    if {!$partial} {
       error $message
     }
-    puts "$::routed_label $label stopped on [join $names {, }] without an access point, so\
-      [routed_unwire $block $names] nets lose their wires"
+    set partial 0
+    set mode_tries 0
+    set ::routed_in_full 1
+    set signal_nets [lmap net [$block getNets] \
+      {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]
+    if {$failed} {
+      set reason "stopped ([string trim [lindex [split $message \n] 0]])"
+    } else {
+      set reason "left $violations violations after three iterations"
+    }
+    puts "$::routed_label $label $reason, so every signal net loses its wires\
+      ([routed_unwire $block $signal_nets]) and the level is routed in full"
   }
   puts "$::routed_label $label left $violations router violations after $try tries"
   if {$violations} {
