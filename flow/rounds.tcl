@@ -6,9 +6,10 @@
 # 150 ps limit. This stage checks the repaired top on its extraction and,
 # where a pin is over 90% of the slew limit, or setup or hold is under its
 # target, repairs those on the routed wires with wires of 35 um at most,
-# routes again only the nets that changed and checks again, as the
-# production ECO does (flow/routed.tcl). Writes 5_4_rounds.odb and its
-# extraction 5_4_rounds.spef.
+# takes the wires off every signal net and checks again on a full route,
+# which flow/route_full.tcl makes in a session of its own (flow/rounds.sh
+# runs this script once a round, with ROUND set). Writes 5_4_rounds.odb and
+# its extraction 5_4_rounds.spef.
 
 source flow/platform.tcl
 set level $::env(LEVEL)
@@ -30,7 +31,12 @@ foreach corner {slow fast} {
   }
 }
 source flow/bank_views.tcl
-read_db $out_dir/5_3_repair.odb
+set round $::env(ROUND)
+if {$round == 1} {
+  read_db $out_dir/5_3_repair.odb
+} else {
+  read_db $out_dir/5_4_rounds_route[expr {$round - 1}].odb
+}
 set block [ord::get_db_block]
 
 # The shared repairs and rounds on the routed wires
@@ -38,13 +44,20 @@ set routed_label rounds:
 set routed_stage 5_4_rounds
 source flow/routed.tcl
 
-# Time on the repair's extraction
+# Time on the repair's extraction in the first round; later rounds take
+# the figures and lines of the rounds before them from the state file
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_3_repair.spef
+if {$round == 1} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/5_3_repair.spef
+  }
+  set before [routed_timing before]
+  set rounds {}
+  set added {slew 0 setup 0 hold 0}
+} else {
+  source $out_dir/5_4_rounds_state.tcl
 }
-set before [routed_timing before]
 
 # Repair in the functional mode, with the cells of the post-route repair.
 # Registers, clock gates and macros keep their cells.
@@ -57,7 +70,6 @@ set clock_nets [lmap net [$block getNets] \
   {expr {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch] ? $net : [continue]}}]
 puts "rounds: [llength $clock_nets] clock nets held in each round"
 routed_keep_extraction
-set added {slew 0 setup 0 hold 0}
 
 # Margins: slew as the post-route repair's, setup's as the ECO's, and
 # hold's as the post-route repair's, which leaves room for flat timing's
@@ -71,8 +83,33 @@ set routed_hold_target 9
 set routed_hold_margin 12
 set routed_rounds 3
 
-# Check, and repair and route again in rounds
-set rounds [routed_rounds]
+# Check, and where the check misses, repair and hand the level to a full
+# route in a session of its own. A partial route of the changed nets in
+# this session, and a full route after it, kept C1's first round at 577
+# violations; the full route in a session of its own left none.
+lassign [routed_check_round $round] check done steps count unwired
+lappend rounds $check
+if {!$done} {
+  set signal_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]
+  set all [routed_unwire $block $signal_nets]
+  set note [format "Round %d: %s; %d cells added, %d nets changed, every signal net (%d) routed again in a\
+    session of its own" $round $steps $count $unwired $all]
+  puts "rounds: $note"
+  lappend rounds $note
+  write_db $out_dir/5_4_rounds_round$round.odb
+  set file [open $out_dir/5_4_rounds_state.tcl w]
+  puts $file [list set before $before]
+  puts $file [list set rounds $rounds]
+  puts $file [list set added $added]
+  close $file
+  set file [open $out_dir/5_4_rounds.next w]
+  puts $file route
+  close $file
+  exit
+}
+set file [open $out_dir/5_4_rounds.next w]
+puts $file done
+close $file
 foreach line $rounds {
   puts "rounds: $line"
 }

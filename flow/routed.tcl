@@ -500,60 +500,72 @@ proc routed_repair_slew_pins {pins} {
 
 # Check the route on its extraction. Where pins are over the routed slew
 # margin, or setup or hold is under its routed target, repair those on the
-# new wires, route again only the nets that changed and keep every other
-# wire, then check again. P4 routed every signal net again after its
-# repairs, which took two input registers' nets over the limit (121.2 ps)
-# and 10.2 ps of setup, where the repairs had seen the old wires. Returns
-# the checks and rounds, a line each.
-proc routed_rounds {} {
+# new wires, and take the wires off the nets that changed, which the
+# incremental global route guides again; every other wire stays. P4 routed
+# every signal net again after its repairs, which took two input
+# registers' nets over the limit (121.2 ps) and 10.2 ps of setup, where the
+# repairs had seen the old wires. Returns the check's line and 1 where the
+# check ends the rounds, or the check's line, 0, and the round's steps,
+# cells added and nets unwired.
+proc routed_check_round {round} {
   global block report_dir clock_nets routed_setup_target routed_setup_margin routed_hold_target \
     routed_hold_margin routed_rounds
+  routed_extract
+  routed_constraints func
+  set slew_pins [routed_slew_pins]
+  set setup [routed_setup_wns]
+  set hold [routed_hold_wns]
+  set check [format "%d pins over the routed slew margin%s, setup wns %.1f ps, hold wns %.1f ps" \
+    [llength $slew_pins] [join [lmap entry [lrange $slew_pins 0 3] {format " %s %.1f ps" {*}$entry}] ,] \
+    $setup $hold]
+  puts "$::routed_label check $round on the routed wires: $check"
+  if {![llength $slew_pins] && $setup >= $routed_setup_target && $hold >= $routed_hold_target} {
+    return [list "Check $round: $check, met" 1]
+  }
+  if {$round > $routed_rounds} {
+    return [list "Check $round: $check, no round left" 1]
+  }
+
+  # Repair what missed, with the clock nets held
+  lassign [routed_snapshot $block] cells_round nets_round
+  set count [llength [$block getInsts]]
+  global_route -start_incremental
+  foreach net $clock_nets {
+    $net setDoNotTouch 1
+  }
+  set steps [list "slew on [routed_repair_slew_pins $slew_pins] nets"]
+  if {$setup < $routed_setup_target} {
+    routed_repair_setup $routed_setup_margin
+    lappend steps [format "setup to %.1f ps" [routed_setup_wns]]
+  }
+  if {$hold < $routed_hold_target} {
+    routed_repair_hold $routed_hold_margin $routed_setup_margin
+    lappend steps [format "hold to %.1f ps" [routed_hold_wns]] \
+      "slew on [routed_repair_slew_pins [routed_slew_pins]] nets after it"
+  }
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+  routed_legalise $cells_round
+
+  # Take the wires off the nets that changed, and guide them again
+  set names [routed_touched_nets $cells_round $nets_round]
+  set unwired [routed_unwire $block $names]
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${::routed_stage}_congestion.rpt
+  return [list "Check $round: $check" 0 [join $steps ", "] [expr {[llength [$block getInsts]] - $count}] $unwired]
+}
+
+# Checks and rounds in one session, each round routing again only the nets
+# that changed. Returns the checks and rounds, a line each.
+proc routed_rounds {} {
+  global block
   set rounds {}
   for {set round 1} {1} {incr round} {
-    routed_extract
-    routed_constraints func
-    set slew_pins [routed_slew_pins]
-    set setup [routed_setup_wns]
-    set hold [routed_hold_wns]
-    set check [format "%d pins over the routed slew margin%s, setup wns %.1f ps, hold wns %.1f ps" \
-      [llength $slew_pins] [join [lmap entry [lrange $slew_pins 0 3] {format " %s %.1f ps" {*}$entry}] ,] \
-      $setup $hold]
-    puts "$::routed_label check $round on the routed wires: $check"
-    if {![llength $slew_pins] && $setup >= $routed_setup_target && $hold >= $routed_hold_target} {
-      lappend rounds "Check $round: $check, met"
+    lassign [routed_check_round $round] check done steps count unwired
+    lappend rounds $check
+    if {$done} {
       break
     }
-    if {$round > $routed_rounds} {
-      lappend rounds "Check $round: $check, no round left"
-      break
-    }
-
-    # Repair what missed, with the clock nets held
-    lassign [routed_snapshot $block] cells_round nets_round
-    set count [llength [$block getInsts]]
-    global_route -start_incremental
-    foreach net $clock_nets {
-      $net setDoNotTouch 1
-    }
-    set steps [list "slew on [routed_repair_slew_pins $slew_pins] nets"]
-    if {$setup < $routed_setup_target} {
-      routed_repair_setup $routed_setup_margin
-      lappend steps [format "setup to %.1f ps" [routed_setup_wns]]
-    }
-    if {$hold < $routed_hold_target} {
-      routed_repair_hold $routed_hold_margin $routed_setup_margin
-      lappend steps [format "hold to %.1f ps" [routed_hold_wns]] \
-        "slew on [routed_repair_slew_pins [routed_slew_pins]] nets after it"
-    }
-    foreach net $clock_nets {
-      $net setDoNotTouch 0
-    }
-    routed_legalise $cells_round
-
-    # Route again only the nets that changed
-    set names [routed_touched_nets $cells_round $nets_round]
-    set unwired [routed_unwire $block $names]
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${::routed_stage}_congestion.rpt
     set ::routed_in_full 0
     set tries [routed_route "round $round" 1]
     if {$::routed_in_full} {
@@ -561,10 +573,10 @@ proc routed_rounds {} {
     } else {
       set routed_again "$unwired nets"
     }
-    set note [format "Round %d: %s; %d cells added, %s routed again in %d tries" $round [join $steps ", "] \
-      [expr {[llength [$block getInsts]] - $count}] $routed_again $tries]
+    set note [format "Round %d: %s; %d cells added, %s routed again in %d tries" $round $steps $count \
+      $routed_again $tries]
     puts "$::routed_label $note"
-    lappend rounds "Check $round: $check" $note
+    lappend rounds $note
   }
   return $rounds
 }

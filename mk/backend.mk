@@ -133,12 +133,12 @@ repair-top: route-top
 	$(call repair_stage,tsn_top,$(TOP),$(TOP_ROUTE_BACKEND),$(TOP_ROUTE_INPUTS),flow/repair_top.tcl flow/repair_setup.tcl,$(REPAIR_HOLD_MARGIN),$(REPAIR_SETUP_MARGIN_TOP))
 
 # The top's rounds on its repaired wires: each repairs what the check on
-# the extraction finds and routes again only the nets that changed
-ROUNDS_INPUTS = flow/rounds.tcl flow/routed.tcl flow/extract.tcl flow/platform.tcl flow/bank_views.tcl
+# the extraction finds, and a full route in a session of its own follows
+ROUNDS_INPUTS = flow/rounds.sh flow/rounds.tcl flow/route_full.tcl flow/routed.tcl flow/extract.tcl flow/platform.tcl flow/bank_views.tcl
 rounds-top: repair-top
 	$(STAGE) -s $(TOP)/5_4_rounds.hash -o $(TOP)/5_4_rounds.odb -o $(TOP)/5_4_rounds.spef -l $(TOP)/5_4_rounds.log \
 	  -i $(TOP)/5_3_repair.odb $(TOP)/5_3_repair.spef $(ROUNDS_INPUTS) constraints/tsn_top.sdc $(TOP_BANK_VIEWS) -- \
-	  env $(TOP_BACKEND) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) $(BACKEND_OPENROAD) flow/rounds.tcl
+	  env $(TOP_BACKEND) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) flow/rounds.sh $(BACKEND_OPENROAD)
 	@grep '^rounds: ' $(TOP)/5_4_rounds.log
 
 # The top is finished from its rounds, whose incremental routes leave the
