@@ -4,7 +4,10 @@
 # repairs' setup_margin, hold_margin and slew_margin, and the routed checks'
 # margins and rounds. Starts from the base's final database and its
 # extraction, and writes 5_eco.odb, its extraction 5_eco.spef and
-# reports/eco_report.txt into OUT_DIR.
+# reports/eco_report.txt into OUT_DIR. eco/eco.sh runs it once a round
+# (ROUND): the first session repairs and routes, and each round's repairs
+# are routed in a session of their own (flow/route_full.tcl), whose
+# database the next session checks.
 
 source flow/platform.tcl
 set base_dir $::env(BASE_DIR)
@@ -13,6 +16,7 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set ::env(REVISION) eco
 set ::clock_tree_built 1
+set eco_round $::env(ROUND)
 
 # Read the kit at the slow and fast corners, and the routed base
 define_corners slow fast
@@ -26,7 +30,11 @@ foreach corner {slow fast} {
   }
 }
 source flow/bank_views.tcl
-read_db $base_dir/6_final.odb
+if {$eco_round == 1} {
+  read_db $base_dir/6_final.odb
+} else {
+  read_db $out_dir/5_eco_route[expr {$eco_round - 1}].odb
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -34,23 +42,24 @@ set dbu [$block getDbUnitsPerMicron]
 set routed_label eco:
 set routed_stage 5_eco
 source flow/routed.tcl
-
-# Take the fill out; it goes in again after routing
-remove_fillers
-
-# Time on the base's extraction. Nets that the repairs add or change are
-# estimated from placement.
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $base_dir/6_final.spef
-}
-set before [routed_timing before]
-lassign [routed_snapshot $block] cells_before nets_before wires_before
-set base_cells 0
-dict for {name value} $cells_before {
-  if {[routed_logic_cell [[ord::get_db] findMaster [lindex $value 0]]]} {
-    incr base_cells
+
+# Take the fill out; it goes in again after routing. Time on the base's
+# extraction. Nets that the repairs add or change are estimated from
+# placement.
+if {$eco_round == 1} {
+  remove_fillers
+  foreach corner {slow fast} {
+    read_spef -corner $corner $base_dir/6_final.spef
+  }
+  set before [routed_timing before]
+  lassign [routed_snapshot $block] cells_before nets_before wires_before
+  set base_cells 0
+  dict for {name value} $cells_before {
+    if {[routed_logic_cell [[ord::get_db] findMaster [lindex $value 0]]]} {
+      incr base_cells
+    }
   }
 }
 
@@ -68,7 +77,6 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
     lappend clock_nets $net
   }
 }
@@ -77,63 +85,100 @@ puts "eco: [llength $clock_nets] clock nets held"
 # Keep the extraction through the repairs
 routed_keep_extraction
 
-# Repair with the incremental router watching: slew first, then setup to
-# its margin, so that hold repair, which keeps that margin, sees the slack
-# that the paths will have.
-global_route -start_incremental
-set added {slew 0 setup 0 hold 0}
-routed_progress before
-routed_repair_slew $slew_margin
-routed_progress "slew repaired"
-routed_repair_setup $setup_margin
-routed_progress "setup repaired"
-
-# Repair hold with the scan controls free, then slew on the hold buffers'
-# nets. A hold buffer can drive its wire over the limit (two at 143 ps in
-# P2), and the repeater that slew repair puts there speeds the path up
-# again (fast hold from +12.0 to +3.1 ps in the E7 trial), so hold is
-# repaired again until slew repair adds nothing.
-for {set round 1} {$round <= 3} {incr round} {
-  routed_repair_hold $hold_margin $setup_margin
-  routed_progress "hold repaired, round $round"
-  set repeaters [routed_repair_slew $slew_margin]
-  routed_progress "slew repaired, round $round"
-  if {!$repeaters} {
-    break
+# Later rounds take the first session's figures and the lines of the
+# rounds before them from the state file
+if {$eco_round > 1} {
+  source $out_dir/5_eco_state.tcl
+} else {
+  foreach net $clock_nets {
+    $net setDoNotTouch 1
   }
+
+  # Repair with the incremental router watching: slew first, then setup to
+  # its margin, so that hold repair, which keeps that margin, sees the slack
+  # that the paths will have.
+  global_route -start_incremental
+  set added {slew 0 setup 0 hold 0}
+  routed_progress before
+  routed_repair_slew $slew_margin
+  routed_progress "slew repaired"
+  routed_repair_setup $setup_margin
+  routed_progress "setup repaired"
+
+  # Repair hold with the scan controls free, then slew on the hold buffers'
+  # nets. A hold buffer can drive its wire over the limit (two at 143 ps in
+  # P2), and the repeater that slew repair puts there speeds the path up
+  # again (fast hold from +12.0 to +3.1 ps in the E7 trial), so hold is
+  # repaired again until slew repair adds nothing.
+  for {set round 1} {$round <= 3} {incr round} {
+    routed_repair_hold $hold_margin $setup_margin
+    routed_progress "hold repaired, round $round"
+    set repeaters [routed_repair_slew $slew_margin]
+    routed_progress "slew repaired, round $round"
+    if {!$repeaters} {
+      break
+    }
+  }
+
+  # Repair setup last, so that no later step spends its margin
+  routed_repair_setup $setup_margin
+  routed_progress "setup repaired again"
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+  puts "eco: added [dict get $added slew] cells for slew, [dict get $added setup] for setup,\
+    [dict get $added hold] for hold"
+
+  # Legalise the new and resized cells, and list the nets that they touch
+  routed_legalise $cells_before
+  set touched [routed_touched_nets $cells_before $nets_before]
+  set clock_touched [llength [lmap name $touched \
+    {expr {[[$block findNet $name] getSigType] eq "CLOCK" ? $name : [continue]}}]]
+  puts "eco: [llength $touched] nets touched, $clock_touched of them clock nets"
+
+  # Take the wires off every signal net, and keep those of the clock nets.
+  # Routing only the touched nets around the kept wires stopped in the
+  # router's third pass with DRT-1231 on an untouched net (trial P1), and
+  # left markers that its passes did not clear on the base's own repair
+  # (trial E1); a full route on the kept guides did neither (E2 to E6).
+  set unwired [routed_unwire $block \
+    [lmap net [$block getNets] {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]]
+  puts "eco: $unwired signal nets lost their wires, the clock nets keep theirs"
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+  # Route every signal net in detail on its guides
+  set route_tries [routed_route route]
+  set rounds {}
 }
 
-# Repair setup last, so that no later step spends its margin
-routed_repair_setup $setup_margin
-routed_progress "setup repaired again"
-foreach net $clock_nets {
-  $net setDoNotTouch 0
+# Check the route on its extraction, and where the check misses, repair
+# and hand the level to a full route in a session of its own. In C1's bank
+# ECO a partial route of a round's changed nets in the session of the first
+# route left 12 violations, and a full route after it in the same session
+# started from the router's state of the earlier routes (flow/route_full.tcl).
+lassign [routed_check_round $eco_round] check done steps count round_unwired
+lappend rounds $check
+if {!$done} {
+  set signal_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]
+  set all [routed_unwire $block $signal_nets]
+  set note [format "Round %d: %s; %d cells added, %d nets changed, every signal net (%d) routed again in a\
+    session of its own" $eco_round $steps $count $round_unwired $all]
+  puts "eco: $note"
+  lappend rounds $note
+  write_db $out_dir/5_eco_round$eco_round.odb
+  set file [open $out_dir/5_eco_state.tcl w]
+  foreach name {before cells_before wires_before base_cells added touched clock_touched unwired route_tries rounds} {
+    puts $file [list set $name [set $name]]
+  }
+  close $file
+  set file [open $out_dir/5_eco.next w]
+  puts $file route
+  close $file
+  exit
 }
-puts "eco: added [dict get $added slew] cells for slew, [dict get $added setup] for setup,\
-  [dict get $added hold] for hold"
-
-# Legalise the new and resized cells, and list the nets that they touch
-routed_legalise $cells_before
-set touched [routed_touched_nets $cells_before $nets_before]
-set clock_touched [llength [lmap name $touched \
-  {expr {[[$block findNet $name] getSigType] eq "CLOCK" ? $name : [continue]}}]]
-puts "eco: [llength $touched] nets touched, $clock_touched of them clock nets"
-
-# Take the wires off every signal net, and keep those of the clock nets.
-# Routing only the touched nets around the kept wires stopped in the
-# router's third pass with DRT-1231 on an untouched net (trial P1), and
-# left markers that its passes did not clear on the base's own repair
-# (trial E1); a full route on the kept guides did neither (E2 to E6).
-set unwired [routed_unwire $block \
-  [lmap net [$block getNets] {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]]
-puts "eco: $unwired signal nets lost their wires, the clock nets keep theirs"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
-
-# Route every signal net in detail on its guides
-set route_tries [routed_route route]
-
-# Check the route on its extraction, and repair and route again in rounds
-set rounds [routed_rounds]
+set file [open $out_dir/5_eco.next w]
+puts $file done
+close $file
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
 # Count the changes to the base's cells, and the nets whose wires differ
