@@ -42,14 +42,16 @@ set dbu [$block getDbUnitsPerMicron]
 set routed_label eco:
 set routed_stage 5_eco
 source flow/routed.tcl
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
 # Take the fill out; it goes in again after routing. Time on the base's
 # extraction. Nets that the repairs add or change are estimated from
 # placement.
 if {$eco_round == 1} {
   remove_fillers
+}
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+if {$eco_round == 1} {
   foreach corner {slow fast} {
     read_spef -corner $corner $base_dir/6_final.spef
   }
