@@ -75,7 +75,7 @@ Closed:
 
 Open:
 - One `make signoff` from a clean checkout has not finished with the current scripts. The bank comes from runs R10 and E7 and the top from T18, each built by the make targets in a build folder of its own from the stage before, on scripts that have changed since in the ways named at the top of this page. `make signoff` now builds and judges both revisions. A build of it from an empty build folder (run C1, record Repeatability) has run through the bank, whose databases up to the post-route repair and final netlist equal E7's byte for byte and whose sign-off run gives SIGNOFF PASS with E7's figures, and through the top's post-route repair, which reads setup +31.1 ps at SS and hold +12.3 ps at FF on the flow's extraction with the bank's early derate. Its top rounds then failed: the first round's partial route stopped on a pin without an access point (DRT-1231, `in_data[940]$_DFF_P_/SE`), and the full route after it stalled at 497 violations from its fifth iteration and ended with 496: 373 of them lie between x = 400 and 500 um and y = 140 and 200 um, and 208 are on nets that the round added. C1's bank ECO failed the same way: its first round's partial route left 7 violations, shorts on M2 and M3 on nets that the ECO added, and the full route after it kept them through 60 iterations. So the top's GDS, both ECOs and the remaining sign-off runs of C1 have not run, and the rounds' routes are the next thing to mend.
-- The top's rounds and the ECO's rounds route only the nets that they change, and the router can stop on a pin without an access point on a net they did not touch (DRT-1231). On T18's first round it did so twice, and its third try crashed in the router (`vector<bool>::_M_fill_insert`), so a round now routes the whole level on its guides after the first stop, which costs a full detailed route (27 minutes at the top). A partial route also ends after three iterations, and where it leaves violations or fails the level is routed in full; on P8's database the router crashed so in a fourth iteration, and the rounds caught the crash and began the full route.
+- The rounds on routed wires (the top's `make rounds-top` and both ECOs) now run one OpenROAD session a round (`flow/rounds.sh`, `eco/eco.sh`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The two drivers, `flow/rounds.sh` and `eco/eco.sh`, and the hand-off between sessions in `flow/rounds.tcl` and `eco/eco.tcl` are written twice; they are to be merged when the top's rounds next run, since a change to them starts those rounds again.
 - IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.95% VSS inside u_bank1 on T18, as on T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - Flat timing of both levels' final netlists (T18 on E7) reads setup +7.8 ps at SS, hold +2.8 ps at SS and -0.0 ps at FF on `u_bank2/out_data[132]` to `u_release.u_return2`'s skid register, where the top's sign-off run on the bank's views reads +8.6 ps; the bank ports at FF with 10 ps of hold uncertainty read from +54.7 ps (u_bank0) to -5.0 ps (u_bank2), and shift-mode hold +27.0 ps at SS and +9.5 ps at FF. The boundary check puts the four bank clock pins at FF within 2.2 ps of each other (144.9 to 147.1 ps, with the bank's 161.0 ps of insertion delay behind them). It judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 11 of 428 are early beyond their limit by up to 4.3 ps. The register pairs reach -20.5 and +22.7 ps, with 458 of 3,860 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Against each bank's mean port-register arrival the top's registers of these pairs still read -15.0 to +16.2 ps (354 of 3,860 over 10 ps), so the top's own spread exceeds the target as well as the bank's. Flat timing stays the criterion. Its gap to the bank's views at FF (+13.9 ps on the views against -0.0 ps flat on this path) comes from the views' late arcs (design review F-22), which the top's constraints now correct; T18 was built before that.
 - The bank's sign-off run on E7 lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset), with passing scores of 26 of 30 and 18 of 20. The bench now has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`). A run of sign-off's bench and mutants checks on the bank with those cases, in a build folder of its own, caught 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
