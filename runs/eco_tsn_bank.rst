@@ -470,3 +470,23 @@ first run's excerpt is in the history of that file). It gives SIGNOFF PASS with 
 cores. The figures are those of the first run: setup +12.5 ps at SS, hold +10.2 ps at FF, 0.35% of the cells moved.
 P5's layout still comes from the ECO scripts of commit 7c73c82. The rounds have since moved into the shared script and
 gained steps, and the bank's ECO has not run on them.
+
+The bank's ECO in the clean build C1
+------------------------------------
+
+C1's bank is equal to E7 up to its post-route repair (record Repeatability), so its ECO starts where P5 did. Its
+repairs repeat P5's (2,086 cells for slew, 52 for setup and 1,631 for hold, 3,769 as in P5), and its first route was clean. Its
+first check after the route found 7 pins over 99 ps (worst 122.2 ps at ``port_data[155]``), setup +4.9 ps and hold
++10.2 ps, and its first round's routes failed:
+
+- At commit fd1526a the round's partial route left 7 violations, shorts on M2 and M3, and the full route after it in
+  the same session kept the same 7 through 60 iterations. Four of the five new buffers that the round's legalisation
+  had put against a neighbour on their left carried all seven; none of the six with a free site beside them had one.
+- At commit b8ea962 the round's new and resized cells keep a free site on each side while they are legalised. The
+  ECO's first legalisation then moved its cells by up to 15.0 um, and the first route was clean again. The first
+  check found 16 pins over 99 ps (worst 125.3 ps) and setup +3.2 ps, and the round's partial route left 12
+  violations; its full route in the same session was stopped in its second iteration to free the machine.
+- At commit 044c638 the ECO runs one session a round (``eco/eco.sh``), as the top's rounds do (record Top clock tree
+  and routing: a detailed route in a session that has run one starts from the router's state of the earlier call).
+  That run stopped in its first repair with EST-0104, because the fill came out after the placement estimate; commit
+  79d2a1b takes it out first again.

@@ -85,6 +85,10 @@ C1     tsn_top   route      +21.5     0.0         -2.1    none      0      not r
 C1     tsn_top   repair     +31.1     0.0         +12.3   none      0      not read    Top clock tree and routing
 C1     tsn_top   rounds     not read  not read    n/a     n/a       496    not read    Top clock tree and routing
 C1     tsn_bank  ECO        not read  not read    n/a     n/a       7      not read    Bank ECO of the production revision
+C1     tsn_top   rounds     not read  not read    n/a     n/a       577    not read    Top clock tree and routing
+C1     tsn_bank  ECO        not read  not read    n/a     n/a       12     not read    Bank ECO of the production revision
+Q14    tsn_top   rounds     not read  not read    n/a     n/a       589    not read    Top clock tree and routing
+Q15    tsn_top   route      not read  not read    n/a     n/a       0      not read    Top clock tree and routing
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -133,6 +137,12 @@ Repeatability); its bank rows are equal to R10's route and E7's repair, and its 
 extraction with the bank's early derate in the top's constraints. Its rounds stage failed: the first round's partial
 route stopped on DRT-1231, and the full route after it ended with 496 violations. Its bank ECO failed the same way:
 the first round's partial route left 7 violations, and the full route after it kept those 7, shorts on M2 and M3
-on nets that the ECO added, through 60 iterations.
+on nets that the ECO added, through 60 iterations. The second C1 rows are the same stages at commit b8ea962, with a
+free site beside the rounds' new cells and a route that tries again without a net whose pin has no access point: the
+top's partial route left 577 violations and the full route after it in the same session kept the same 577 to its 64th
+iteration; the bank ECO's partial route left 12, and its full route was stopped in its second iteration to free the
+machine. Q14 is that top round again with the M2 adjustment of its incremental global route at 0.8, outside the
+build, read after its partial route; Q15 is the top round's database as it stood before its route, routed in full in a
+session of its own, outside the build.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

@@ -9,7 +9,7 @@ The picture is the routed top of run T18 on bank E7 (record Top clock tree and r
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt), and again with the current RTL.
 - The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, each gate on the tap of the region where it stands, balanced and judged on the clock nets' own routes, which the routing stage keeps. Run T18 has the release arbiter's control rewritten for depth and the skid stage's select by the skid entry's valid bit (section RTL freeze), wider setup margins, and rounds on its routed wires after the post-route repair, each of which repairs what the check on the extraction finds and routes again only the nets that changed. Its sign-off run (runs/signoff_tsn_top.txt) reads setup +42.4 ps at SS, hold +8.6 ps, no pin over the slew limit (worst 134.3 ps in the flow's extraction), and every clock check passed.
 - The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 30 checks passed in its run with the current RTL (runs/signoff_tsn_bank-eco.txt): setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The top's ECO on T18 (run P8, record Top ECO of the production revision) takes 307 pins over 110 ps to 2 (121.7 and 117.1 ps, each an AO21x2 over 24 to 27 um that its rounds judge under the margin on their placement estimate), keeps setup at +36.8 ps and hold at FF at +5.9 ps with 10 ps of uncertainty, moves 0.05% of the base's cells and leaves 1.26% of the cell area in hold buffers. Its first sign-off run gives SIGNOFF FAIL with 27 checks passed, equivalence with T18's final netlist and the frozen table among them (runs/signoff_tsn_top-eco.txt): besides the two pins, the IR check failed because the base's `tool:` row did not cover the revision's name, which now has its own, and the levels check because bank ECO P5's sign-off run predated the skid stage's RTL change; P5 has since been signed off again. A bank's timing view holds the late delay of each arc, so the top read hold on the bank outputs about 14 ps better than flat timing (design review F-22), and the top's constraints now give the bank's cells an early derate of 0.905. With it, T18 reads hold -1.8 ps at FF with the revision's 10 ps, +3.2 ps with the base's 5 ps (the ECO's first timing in run P9). The top's ECO on T18 with the derate (run P9) stopped in its first round, because the router keeps the end iteration of its last call and the full route after a partial one stopped after three iterations. The release is not made.
-- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the RTL of commit 9634503, the scripts of commit 600ed61 up to the post-route repair and of commit ab887d2 for the rounds (run T18), built in a build folder of its own on E7's views. The scripts have changed since: the top's global route gives its kept guides back right after a full route (commit 7654970), which changes that stage's reports, and the ECO's rounds moved into `flow/routed.tcl` with a step that sizes up drivers and a full route after a stop (commits 998e609 and ab887d2). Since then the top's constraints derate the bank's cells early by 0.905 and the top's hold margins are 12 ps (commit 6d578ee), and a partial route in the rounds ends after three iterations and falls back to a full route (commits 5330492 and fd1526a). The bank's ECO has not run again with them, and no build from a clean checkout has finished with them, so they have not shown that they repeat these figures.
+- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the RTL of commit 9634503, the scripts of commit 600ed61 up to the post-route repair and of commit ab887d2 for the rounds (run T18), built in a build folder of its own on E7's views. The scripts have changed since: the top's global route gives its kept guides back right after a full route (commit 7654970), which changes that stage's reports, and the ECO's rounds moved into `flow/routed.tcl` with a step that sizes up drivers and a full route after a stop (commits 998e609 and ab887d2). Since then the top's constraints derate the bank's cells early by 0.905 and the top's hold margins are 12 ps (commit 6d578ee), and a partial route in the rounds ends after three iterations and falls back to a full route (commits 5330492 and fd1526a). The rounds' new cells now keep a free site on each side while they are legalised (commit b8ea962), and the rounds run one session a round, each round's repairs routed in full in a session of their own (commits 39c6415, 044c638 and 79d2a1b). The bank's ECO has not run again with them, and no build from a clean checkout has finished with them, so they have not shown that they repeat these figures.
 
 ## Targets and results
 
@@ -74,7 +74,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
-- One `make signoff` from a clean checkout has not finished with the current scripts. The bank comes from runs R10 and E7 and the top from T18, each built by the make targets in a build folder of its own from the stage before, on scripts that have changed since in the ways named at the top of this page. `make signoff` now builds and judges both revisions. A build of it from an empty build folder (run C1, record Repeatability) has run through the bank, whose databases up to the post-route repair and final netlist equal E7's byte for byte and whose sign-off run gives SIGNOFF PASS with E7's figures, and through the top's post-route repair, which reads setup +31.1 ps at SS and hold +12.3 ps at FF on the flow's extraction with the bank's early derate. Its top rounds then failed: the first round's partial route stopped on a pin without an access point (DRT-1231, `in_data[940]$_DFF_P_/SE`), and the full route after it stalled at 497 violations from its fifth iteration and ended with 496: 373 of them lie between x = 400 and 500 um and y = 140 and 200 um, and 208 are on nets that the round added. C1's bank ECO failed the same way: its first round's partial route left 7 violations, shorts on M2 and M3 on nets that the ECO added, and the full route after it kept them through 60 iterations. So the top's GDS, both ECOs and the remaining sign-off runs of C1 have not run, and the rounds' routes are the next thing to mend.
+- One `make signoff` from a clean checkout has not finished with the current scripts. The bank comes from runs R10 and E7 and the top from T18, each built by the make targets in a build folder of its own from the stage before, on scripts that have changed since in the ways named at the top of this page. `make signoff` now builds and judges both revisions. A build of it from an empty build folder (run C1, record Repeatability) has run through the bank, whose databases up to the post-route repair and final netlist equal E7's byte for byte and whose sign-off run gives SIGNOFF PASS with E7's figures, and through the top's post-route repair, which reads setup +31.1 ps at SS and hold +12.3 ps at FF on the flow's extraction with the bank's early derate. Its top rounds failed first at commit fd1526a and again at b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing). With one session a round (commit 39c6415) the rounds went on: 60 pins over 135 ps at the first check (worst 203.2 ps), 5 after the first round (worst 145.6 ps, setup +39.9 ps, hold +12.1 ps at FF) and 1 after the second (135.8 ps, setup +39.8 ps, hold +12.3 ps), each round's full route clean in its own session; the third round's route was running when this page was written. C1's bank ECO failed at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal; it runs again at 79d2a1b. So the top's GDS, both ECOs and the top's sign-off runs of C1 have not finished. C1's bank sign-off run, made again at commit 044c638, gives SIGNOFF PASS with 29 checks passed.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) now run one OpenROAD session a round (`flow/rounds.sh`, `eco/eco.sh`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The two drivers, `flow/rounds.sh` and `eco/eco.sh`, and the hand-off between sessions in `flow/rounds.tcl` and `eco/eco.tcl` are written twice; they are to be merged when the top's rounds next run, since a change to them starts those rounds again.
 - IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.95% VSS inside u_bank1 on T18, as on T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - Flat timing of both levels' final netlists (T18 on E7) reads setup +7.8 ps at SS, hold +2.8 ps at SS and -0.0 ps at FF on `u_bank2/out_data[132]` to `u_release.u_return2`'s skid register, where the top's sign-off run on the bank's views reads +8.6 ps; the bank ports at FF with 10 ps of hold uncertainty read from +54.7 ps (u_bank0) to -5.0 ps (u_bank2), and shift-mode hold +27.0 ps at SS and +9.5 ps at FF. The boundary check puts the four bank clock pins at FF within 2.2 ps of each other (144.9 to 147.1 ps, with the bank's 161.0 ps of insertion delay behind them). It judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 11 of 428 are early beyond their limit by up to 4.3 ps. The register pairs reach -20.5 and +22.7 ps, with 458 of 3,860 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Against each bank's mean port-register arrival the top's registers of these pairs still read -15.0 to +16.2 ps (354 of 3,860 over 10 ps), so the top's own spread exceeds the target as well as the bank's. Flat timing stays the criterion. Its gap to the bank's views at FF (+13.9 ps on the views against -0.0 ps flat on this path) comes from the views' late arcs (design review F-22), which the top's constraints now correct; T18 was built before that.
