@@ -89,6 +89,7 @@ C1     tsn_top   rounds     not read  not read    n/a     n/a       577    not r
 C1     tsn_bank  ECO        not read  not read    n/a     n/a       12     not read    Bank ECO of the production revision
 Q14    tsn_top   rounds     not read  not read    n/a     n/a       589    not read    Top clock tree and routing
 Q15    tsn_top   route      not read  not read    n/a     n/a       0      not read    Top clock tree and routing
+C1     tsn_top   rounds     +36.6     0.0         +12.2   n/a       0      not read    Top clock tree and routing
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -143,6 +144,7 @@ top's partial route left 577 violations and the full route after it in the same 
 iteration; the bank ECO's partial route left 12, and its full route was stopped in its second iteration to free the
 machine. Q14 is that top round again with the M2 adjustment of its incremental global route at 0.8, outside the
 build, read after its partial route; Q15 is the top round's database as it stood before its route, routed in full in a
-session of its own, outside the build.
+session of its own, outside the build. The third C1 top rounds row is the stage at commit 39c6415, one session a
+round, read at its fourth check.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.
