@@ -74,7 +74,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
-- One `make signoff` from a clean checkout has not finished with the current scripts. The bank comes from runs R10 and E7 and the top from T18, each built by the make targets in a build folder of its own from the stage before, on scripts that have changed since in the ways named at the top of this page. `make signoff` now builds and judges both revisions. A build of it from an empty build folder (run C1, record Repeatability) has run through the bank, whose databases up to the post-route repair and final netlist equal E7's byte for byte and whose sign-off run gives SIGNOFF PASS with E7's figures, and through the top's post-route repair, which reads setup +31.1 ps at SS and hold +12.3 ps at FF on the flow's extraction with the bank's early derate. Its top rounds failed first at commit fd1526a and again at b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing). With one session a round (commit 39c6415) the rounds went on: 60 pins over 135 ps at the first check (worst 203.2 ps), 5 after the first round (worst 145.6 ps, setup +39.9 ps, hold +12.1 ps at FF) 1 after the second (135.8 ps, setup +39.8 ps, hold +12.3 ps) and none after the third (worst 134.2 ps against the limit of 150 ps, setup +36.6 ps at SS, hold +12.2 ps at FF on the flow's extraction), each round's full route clean in its own session; the stage took 117 minutes and added 39 cells. C1's bank ECO failed at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal; it runs again at 79d2a1b. C1's top has since been finished to its GDS (`make gds-top` at commit 2f7e25b: rows fully covered, 179 cells streamed, no error). Both ECOs and the top's sign-off run and own checks of C1 have not finished. C1's bank sign-off run, made again at commit 044c638, gives SIGNOFF PASS with 29 checks passed.
+- One `make signoff` from a clean checkout has not finished with the current scripts. The bank comes from runs R10 and E7 and the top from T18, each built by the make targets in a build folder of its own from the stage before, on scripts that have changed since in the ways named at the top of this page. `make signoff` now builds and judges both revisions. A build of it from an empty build folder (run C1, record Repeatability) has run through the bank, whose databases up to the post-route repair and final netlist equal E7's byte for byte and whose sign-off run gives SIGNOFF PASS with E7's figures, and through the top's post-route repair, which reads setup +31.1 ps at SS and hold +12.3 ps at FF on the flow's extraction with the bank's early derate. Its top rounds failed first at commit fd1526a and again at b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing). With one session a round (commit 39c6415) the rounds went on: 60 pins over 135 ps at the first check (worst 203.2 ps), 5 after the first round (worst 145.6 ps, setup +39.9 ps, hold +12.1 ps at FF) 1 after the second (135.8 ps, setup +39.8 ps, hold +12.3 ps) and none after the third (worst 134.2 ps against the limit of 150 ps, setup +36.6 ps at SS, hold +12.2 ps at FF on the flow's extraction), each round's full route clean in its own session; the stage took 117 minutes and added 39 cells. C1's bank ECO failed at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal; it runs again at 79d2a1b. C1's top has since been finished to its GDS (`make gds-top` at commit 79d2a1b: rows fully covered, 179 cells streamed, no error). Both ECOs and the top's sign-off run and own checks of C1 have not finished. C1's bank sign-off run, made again at commit 044c638, gives SIGNOFF PASS with 29 checks passed.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) now run one OpenROAD session a round (`flow/rounds.sh`, `eco/eco.sh`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The two drivers, `flow/rounds.sh` and `eco/eco.sh`, and the hand-off between sessions in `flow/rounds.tcl` and `eco/eco.tcl` are written twice; they are to be merged when the top's rounds next run, since a change to them starts those rounds again.
 - IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.95% VSS inside u_bank1 on T18, as on T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - Flat timing of both levels' final netlists (T18 on E7) reads setup +7.8 ps at SS, hold +2.8 ps at SS and -0.0 ps at FF on `u_bank2/out_data[132]` to `u_release.u_return2`'s skid register, where the top's sign-off run on the bank's views reads +8.6 ps; the bank ports at FF with 10 ps of hold uncertainty read from +54.7 ps (u_bank0) to -5.0 ps (u_bank2), and shift-mode hold +27.0 ps at SS and +9.5 ps at FF. The boundary check puts the four bank clock pins at FF within 2.2 ps of each other (144.9 to 147.1 ps, with the bank's 161.0 ps of insertion delay behind them). It judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 11 of 428 are early beyond their limit by up to 4.3 ps. The register pairs reach -20.5 and +22.7 ps, with 458 of 3,860 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Against each bank's mean port-register arrival the top's registers of these pairs still read -15.0 to +16.2 ps (354 of 3,860 over 10 ps), so the top's own spread exceeds the target as well as the bank's. Flat timing stays the criterion. Its gap to the bank's views at FF (+13.9 ps on the views against -0.0 ps flat on this path) comes from the views' late arcs (design review F-22), which the top's constraints now correct; T18 was built before that.
