@@ -221,17 +221,17 @@ Faults found in later work are added here with the same columns.
    * - F-16
      - The bank pins hang from a second tree that leaves the register trunk at its root buffer, ahead of the delay line, so both sides of every bank boundary are uncommon below that buffer. With the 5% derate on the clock paths (0.95 early, 1.05 late), a hold check at FF from a spine register into an ``in_`` port register carries 5% of each side's uncommon insertion. The two sides are about equal, so that is at least 16.2 ps, a tenth of the bank's own 161.9 ps, before the branch and the top's tree add theirs. The port register at 169.3 ps clocks 7.4 ps after the mean that the lead matches. With the ECO's 10 ps of hold uncertainty the check needs 33.6 ps plus the branch's share and the flop's hold time, against the 35 ps of data path in the specification, section Budgets, and the budget of 10 ps of skew counts none of this.
      - Moderate
-     - Real in the structure: the top's tree stage starts the bank branch and the register trunk from one root buffer and puts the delay line in front of the trunk alone. The specification, section Budgets, makes flat timing the criterion for the boundary and names the derate and the port-register spread that the skew target leaves out. On the routed top of run T16 the margin fails with the ECO's 10 ps. The worst path, from ``u_bank1/out_desc[51]`` to ``u_release.desc[115]``, has its two clock pins 3.9 ps apart at FF, so the derate and the uncertainty take the margin and the skew does not. The boundary check's pairs at clock gates, down to -59.2 ps at FF, are early captures, which add hold margin, so they are not this case. A change of the tree, such as tapping each bank pin below the delay line, has not been made, so the finding stays open.
+     - Real in the structure: the top's tree stage starts the bank branch and the register trunk from one root buffer and puts the delay line in front of the trunk alone. The specification, section Budgets, makes flat timing the criterion for the boundary and names the derate and the port-register spread that the skew target leaves out. On the routed top of run T16 the margin fails with the ECO's 10 ps. The worst path, from ``u_bank1/out_desc[51]`` to ``u_release.desc[115]``, has its two clock pins 3.9 ps apart at FF, so the derate and the uncertainty take the margin and the skew does not. The boundary check's pairs at clock gates, down to -59.2 ps at FF, are early captures, which add hold margin, so they are not this case. A change of the tree, such as tapping each bank pin below the delay line, has not been made, so the finding stays open. On the clean build C1, whose top's hold repair times the bank outputs with the early derate of F-22, flat timing's fast session reads the bank ports with the ECO's 10 ps at +12.0 ps on ``u_bank1`` and +10.5 ps on ``u_bank2`` at worst (record Top clock tree and routing). The tree is unchanged, so that margin rests on the hold repair's buffers.
      - ``make flat-timing``, its fast functional session: the line of each bank, worst hold through its ``in_``, ``out_`` and ``rb_`` ports with 10 ps of uncertainty, timed with the constraints' derate, whose pessimism is removed only on the clock path that both sides share, down to the root buffer. On top run R9 with bank E6 it read -29.8 ps on ``u_bank1``, and on T16 with bank E7 it reads -2.1 ps there and -0.0 ps on ``u_bank2``. ``make boundary-clock`` gives the skew of each pair at FF in its list of pairs.
    * - F-17
      - The lead of the bank pins is matched at FF to the bank's 161.9 ps. The delay line is made of cells at one point, while the bank's insertion also holds wire, so the line grows from FF to SS by more than the bank's factor of 1.636 (264.9 over 161.9), and the bank's port registers clock ahead of the spine registers at SS. An ``out_`` port register then launches well ahead of the spine register that captures it, and with the derate and the ECO's 10 ps, hold at SS needs more than the path has. The plan gave the boundary at FF alone.
      - Moderate
-     - Real. Trial T10 of the top's tree on its clock routes put the bank pins 27 to 30 ps further ahead at SS than the bank's delay, which is this case (record Top clock tree and routing). The specification, section Budgets, now gives flat timing at SS and FF as the criterion for the boundary and says why the lead grows at SS. On T16 the boundary check reads the register pairs of the bank outputs up to +24.8 ps at SS (late captures, ``u_bank1/out_data[16]`` to ``u_release.u_return1.u_beats.skid_data[16]``) against +13.0 ps at FF, and flat timing's hold at SS is +14.3 ps with the base's 5 ps. Every pair that ends at a clock gate is early at SS (the latest at -3.6 ps), so this case lies in the register pairs alone. Hold at SS with the ECO's 10 ps waits for the top's ECO, which has not run. Whether the bank's output ports need a minimum output delay for hold, or the delay line needs wire, is still open.
+     - Real. Trial T10 of the top's tree on its clock routes put the bank pins 27 to 30 ps further ahead at SS than the bank's delay, which is this case (record Top clock tree and routing). The specification, section Budgets, now gives flat timing at SS and FF as the criterion for the boundary and says why the lead grows at SS. On T16 the boundary check reads the register pairs of the bank outputs up to +24.8 ps at SS (late captures, ``u_bank1/out_data[16]`` to ``u_release.u_return1.u_beats.skid_data[16]``) against +13.0 ps at FF, and flat timing's hold at SS is +14.3 ps with the base's 5 ps. Every pair that ends at a clock gate is early at SS (the latest at -3.6 ps), so this case lies in the register pairs alone. Hold at SS with the ECO's 10 ps waits for the top's ECO, which has not run. Whether the bank's output ports need a minimum output delay for hold, or the delay line needs wire, is still open. On the clean build C1 flat timing's slow functional session reads hold +24.7 ps with the base's 5 ps; the revision's session with 10 ps waits for C1's top ECO.
      - ``make flat-timing``: the hold WNS of the slow functional session, which covers every path through a bank port with the base's 5 ps, and the same session of the ECO revision in ``make signoff-eco`` with 10 ps. ``make boundary-clock`` prints each bank's clock pin and insertion, and the worst register pair and the worst clock-gate pair in each direction at SS and FF, and judges them at FF by the limits of the specification, section Budgets.
    * - F-18
      - The tree stage holds back early gates and heads until nine in ten registers arrive together, and no rule binds the others. The spine registers above each bank and the bus pin registers carry the boundary skew and the bus budgets, so any of them in the outer tenth moves those margins one for one. One delay line at the root sets the lead of all four banks from one mean, so a difference between the spine registers above bank 0 and those above bank 3, or between the bank branch's four pins, is never corrected. The bank's insertion is published with no driver at its clock pin, while the bank branch drives the pin with its own transition, up to 110 ps at SS.
      - Moderate
-     - Partly a gap in the documents. The specification, section Clock trees, now gives the window (a gate or head more than 12 ps ahead of the arrival that nine in ten registers reach at SS takes another buffer) and says that the remaining spread and each bank's lead are judged on the routed top. The checks that judge them time the bank's clock pin with the bank branch driving it, since flat timing and the boundary check read the top's netlist and parasitics. One delay line for four banks is the design; a trim for each bank is added only if one bank misses. On the routed top of run T16 the four bank pins lie within 1.1 ps of each other at FF (146.6 to 147.7 ps), but the pairs across the boundary do not meet their limits there. The register pairs reach +24.8 ps (``in_data[65]`` to ``u_bank0/port_data[65]``) and -23.7 ps (``u_bank3/out_data[200]`` to ``u_release.data[968]``), with 1,053 of 5,160 over 10 ps. The pairs that end at a clock gate are never late (the latest at -5.0 ps), and 52 of 435 are early by more than their gate's lead and 10 ps, by up to 9.0 ps (``u_bank3/out_valid`` to ``u_release.u_return3.u_beats.u_main_gate.u_icg_clone5``, -40.3 ps at a lead of 21.3 ps). The bank's own port registers spread over 18 ps at FF (integration notes), so a tree that balances means cannot hold every pair within 10 ps. Whether the limit is read on the mean or each bank gets a trim stays open.
+     - Partly a gap in the documents. The specification, section Clock trees, now gives the window (a gate or head more than 12 ps ahead of the arrival that nine in ten registers reach at SS takes another buffer) and says that the remaining spread and each bank's lead are judged on the routed top. The checks that judge them time the bank's clock pin with the bank branch driving it, since flat timing and the boundary check read the top's netlist and parasitics. One delay line for four banks is the design; a trim for each bank is added only if one bank misses. On the routed top of run T16 the four bank pins lie within 1.1 ps of each other at FF (146.6 to 147.7 ps), but the pairs across the boundary do not meet their limits there. The register pairs reach +24.8 ps (``in_data[65]`` to ``u_bank0/port_data[65]``) and -23.7 ps (``u_bank3/out_data[200]`` to ``u_release.data[968]``), with 1,053 of 5,160 over 10 ps. The pairs that end at a clock gate are never late (the latest at -5.0 ps), and 52 of 435 are early by more than their gate's lead and 10 ps, by up to 9.0 ps (``u_bank3/out_valid`` to ``u_release.u_return3.u_beats.u_main_gate.u_icg_clone5``, -40.3 ps at a lead of 21.3 ps). The bank's own port registers spread over 18 ps at FF (integration notes), so a tree that balances means cannot hold every pair within 10 ps. Whether the limit is read on the mean or each bank gets a trim stays open. On the clean build C1 the register pairs at FF reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps, and 24 of 428 gate pairs are early beyond their limit by up to 5.2 ps, none late; flat timing, the criterion, passes in both modes at SS and FF. The 10 ps budget is not derived again from flat timing: what a boundary path needs of its skew is its own hold margin without the skew, which differs from path to path and includes the buffers that the hold repair put there, and a single figure from the specification's shortest path (about 35 ps at FF, less the flop's hold time, the ECO's 10 ps of uncertainty and the derate's share of at least 16.2 ps) comes out below 10 ps, not above it. The 10 ps therefore stays the tree's target, flat timing stays the criterion, and the boundary check's miss stays in the pending list.
      - The sign-off clocks check (port-register skew against the mean), ``make boundary-clock`` (each bank's clock pin, and its register pairs and clock-gate pairs at SS and FF, judged at FF by the limits of the specification, section Budgets, and seen to fail on a late register and on a late gate in ``make boundary-clock-fault``), flat timing at SS and FF, and the tree stage's report of each bank pin's lead against the mean register arrival at both corners.
    * - F-19
      - The top's chains are stitched again in leaf order after the tree. The scan pins sit at the west end, where the register port and its synchronizers lie. The restitch might end a chain on the first flop of a synchronizer, mix the register domain into the core chains or move chains to other pin bits, and its new connections need hold repair after it. The chain check of CI runs on the placed design, before the restitch.

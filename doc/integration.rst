@@ -101,14 +101,14 @@ The port registers inside the bank spread over 18 ps at FF, wider than the 10 ps
 
 The top publishes its own insertion delay with its views in the same way, one file a corner (``tsn_top_insertion_CORNER.txt``). For ``core_clk`` it is taken at the pin registers of the segment and release buses, from which the bus budgets of the specification count, and for ``reg_clk`` at the register port's pin registers. Each line gives the count of registers and their mean, earliest and latest arrival. The top's tree holds its registers back until the bank pins lead them by the bank's insertion delay, so these figures are larger than the bank's. You launch the segment bus and capture the release bus of each copy against these figures.
 
-The base revision's top (run T18 of record Top clock tree and routing in runs/, on bank run E7) gives these figures, as ``make handoff-base`` wrote them from its final database and extraction, in ps. The hand-off of each revision carries its own.
+The base revision's top (the clean build C1 of records Repeatability and Top clock tree and routing in runs/, whose bank equals run E7) gives these figures, as ``make handoff-base`` wrote them from its final database and extraction at commit 91bc28b, in ps. The hand-off of each revision carries its own. Run T18 gave 479.7, 365.2 and 299.2 ps for ``core_clk`` and 262.4, 208.4 and 177.0 ps for ``reg_clk``.
 
 =======================  =====================================================  =====================================================
 Corner                   ``core_clk`` at 644 bus pin registers                  ``reg_clk`` at 79 register port pin registers
 =======================  =====================================================  =====================================================
-Slow (SS)                479.7 (462.1 to 503.7)                                 262.4 (255.2 to 270.7)
-Typical (TT)             365.2 (353.6 to 382.6)                                 208.4 (202.4 to 215.9)
-Fast (FF)                299.2 (289.5 to 312.5)                                 177.0 (171.3 to 184.1)
+Slow (SS)                477.8 (461.0 to 501.1)                                 276.7 (267.0 to 287.5)
+Typical (TT)             363.5 (352.5 to 380.3)                                 221.1 (212.8 to 230.6)
+Fast (FF)                297.6 (288.7 to 310.3)                                 188.5 (180.6 to 197.3)
 =======================  =====================================================  =====================================================
 
 Each figure is the mean arrival, with the earliest and the latest in brackets. The top's own figures rest on SRAM models with a typical view only, so they are estimates.

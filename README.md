@@ -2,44 +2,46 @@
 
 Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prevention ASIC. It takes TCP segments from the connection tracker as 64-bit descriptors with 256-bit payload beats, removes bytes that were already delivered, holds out-of-order data until the gap before it fills, and compares every retransmitted byte that overlaps buffered data. Each host's policy decides whether the old or the new copy stands, and every segment leaves for the inspection engine with a verdict descriptor. The block runs at 893 MHz in ASAP7, with four hardened flow banks of 256 slots each under one top, and 23 SRAM macros.
 
-<img src="runs/tsn_top_route.png" width="720" alt="Routed top of run T18: the spine with its macros and logic along the north, the four banks in a row below it">
+<img src="runs/tsn_top_route.png" width="720" alt="Routed top of the clean build C1: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The picture is the routed top of run T18 on bank E7 (record Top clock tree and routing in runs/). The design is **not signed off** at the top. The bank's sign-off run gives SIGNOFF PASS at `tsn_bank` (run E7), and so does the run of the bank's production revision at `tsn_bank-eco` (run P5, signed off again with the current RTL). The top's run on T18 gives SIGNOFF OPEN with 28 checks passed: setup, hold, the slew limit, the clocks, DRC, LVS and the levels check pass, and only the IR check is open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in.
+The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the bank's is runs/tsn_bank_route.png). The base revision is **not signed off** at the top, by one `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes. Of the own checks on the same build, all pass but the bank boundary's clock skew, which stays open; flat timing, the boundary's criterion, passes. The production revision's ECO is being built again in C1, and its figures below come from earlier runs.
 
-- The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, which cut its published insertion delay from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF (run R10). Its post-route repair (run E7) repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. The bank's whole sign-off run on E7 gives SIGNOFF PASS with 28 checks passed (runs/signoff_tsn_bank.txt), and again with the current RTL.
-- The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, each gate on the tap of the region where it stands, balanced and judged on the clock nets' own routes, which the routing stage keeps. Run T18 has the release arbiter's control rewritten for depth and the skid stage's select by the skid entry's valid bit (section RTL freeze), wider setup margins, and rounds on its routed wires after the post-route repair, each of which repairs what the check on the extraction finds and routes again only the nets that changed. Its sign-off run (runs/signoff_tsn_top.txt) reads setup +42.4 ps at SS, hold +8.6 ps, no pin over the slew limit (worst 134.3 ps in the flow's extraction), and every clock check passed.
-- The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 30 checks passed in its run with the current RTL (runs/signoff_tsn_bank-eco.txt): setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The top's ECO on T18 (run P8, record Top ECO of the production revision) takes 307 pins over 110 ps to 2 (121.7 and 117.1 ps, each an AO21x2 over 24 to 27 um that its rounds judge under the margin on their placement estimate), keeps setup at +36.8 ps and hold at FF at +5.9 ps with 10 ps of uncertainty, moves 0.05% of the base's cells and leaves 1.26% of the cell area in hold buffers. Its first sign-off run gives SIGNOFF FAIL with 27 checks passed, equivalence with T18's final netlist and the frozen table among them (runs/signoff_tsn_top-eco.txt): besides the two pins, the IR check failed because the base's `tool:` row did not cover the revision's name, which now has its own, and the levels check because bank ECO P5's sign-off run predated the skid stage's RTL change; P5 has since been signed off again. A bank's timing view holds the late delay of each arc, so the top read hold on the bank outputs about 14 ps better than flat timing (design review F-22), and the top's constraints now give the bank's cells an early derate of 0.905. With it, T18 reads hold -1.8 ps at FF with the revision's 10 ps, +3.2 ps with the base's 5 ps (the ECO's first timing in run P9). The top's ECO on T18 with the derate (run P9) stopped in its first round, because the router keeps the end iteration of its last call and the full route after a partial one stopped after three iterations. The release is not made.
-- Bank figures come from the scripts of commit 75f732c for placement, the tree and routing (run R10) and of commit c9aef07 for the post-route repair (run E7). Commit 0f8d594 then moved cell mirroring into a session of its own (record Repeatability), which changes the bank's placement by a few flipped cells, so a build from a clean checkout gives bank figures near these and not equal to them. Top figures come from the RTL of commit 9634503, the scripts of commit 600ed61 up to the post-route repair and of commit ab887d2 for the rounds (run T18), built in a build folder of its own on E7's views. The scripts have changed since: the top's global route gives its kept guides back right after a full route (commit 7654970), which changes that stage's reports, and the ECO's rounds moved into `flow/routed.tcl` with a step that sizes up drivers and a full route after a stop (commits 998e609 and ab887d2). Since then the top's constraints derate the bank's cells early by 0.905 and the top's hold margins are 12 ps (commit 6d578ee), and a partial route in the rounds ends after three iterations and falls back to a full route (commits 5330492 and fd1526a). The rounds' new cells now keep a free site on each side while they are legalised (commit b8ea962), and the rounds run one session a round, each round's repairs routed in full in a session of their own (commits 39c6415, 044c638 and 79d2a1b). The bank's ECO has not run again with them, and no build from a clean checkout has finished with them, so they have not shown that they repeat these figures.
+- C1 is `make -j2 signoff THREADS=8` from an empty build folder, started at commit 9134291 and carried on at later commits. Each stage was built at the commit then checked out, and none of the finished stages' inputs differ at commit 91bc28b, where `make signoff-top` and `make signoff-checks` rebuilt nothing and judged the build. Its bank equals E7's build byte for byte up to the final netlist (record Repeatability). Its top was built by the make targets through synthesis, placement, the planned clock tree, routing, the post-route repair and the rounds on the routed wires, which at commit 39c6415 run one OpenROAD session a round, and finished to GDS at commit 79d2a1b.
+- The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, with a published insertion delay of 265.3 ps at SS and 162.1 ps at FF. Its post-route repair repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. Its sign-off run on C1 gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank.txt).
+- The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, each gate on the tap of the region where it stands, balanced and judged on the clock nets' own routes, which the routing stage keeps. Its constraints give the bank's cells an early derate of 0.905, because a bank's timing view holds the late delay of each arc (design review F-22). Its sign-off run on C1 (runs/signoff_tsn_top.txt) reads setup +35.8 ps at SS, hold +12.2 ps at FF, no pin over the slew limit (worst 134.2 ps), and every clock check passed. Flat timing of both final netlists passes in both modes at SS and FF, the bank ports at FF with the revision's 10 ps of hold uncertainty at +10.5 ps at worst.
+- The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 30 checks passed in its run with the current RTL (runs/signoff_tsn_bank-eco.txt): setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The top's ECO on T18 (run P8, record Top ECO of the production revision) takes 307 pins over 110 ps to 2 (121.7 and 117.1 ps), keeps setup at +36.8 ps and hold at FF at +5.9 ps with 10 ps of uncertainty, moves 0.05% of the base's cells and leaves 1.26% of the cell area in hold buffers; its sign-off run gave SIGNOFF FAIL with 27 checks passed (runs/signoff_tsn_top-eco.txt). T18 was built before the bank's early derate and before the rounds ran a session each. Both ECOs run again in C1 on its base. The release is not made.
 
 ## Targets and results
 
-Bank figures come from run E7, the post-route repair of bank run R10, and its sign-off run (commits 75f732c and c9aef07, see above). Figures after the ECO come from the bank's production revision, run P5 on E7 with the ECO scripts of commit 7c73c82, and its sign-off run. Top figures come from run T18 and its sign-off run (RTL of commit 9634503, scripts of commits 600ed61 and ab887d2, sign-off at commit 00caf13), built on E7's views in a build folder of its own. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+Base figures come from the clean build C1 and its sign-off runs and own checks, judged at commit 91bc28b (the bank's sign-off run at commit 044c638, on the same bank). The production revision's figures come from the bank's ECO run P5 on bank E7, which C1's bank equals, with the ECO scripts of commit 7c73c82, and from the top's ECO run P8 on T18; neither has run on C1 yet. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
-| Target | Limit | Bank (E7) | Top (T18) | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps, +12.5 ps after the ECO (run P5) | +42.4 ps (`u_release.u_return3.data_valid` to `rel_desc[21]`) | sign-off runs |
-| Hold at SS and FF | 5 ps uncertainty (10 ps after the ECO) | +19.3 ps at SS, +9.0 ps at FF; after the ECO (run P5, 10 ps) +21.3 ps at SS, +10.2 ps at FF | +24.7 ps at SS, +8.6 ps at FF | same |
-| Max transition | 150 ps (110 ps after the ECO) | none over; none over 110 ps after the ECO (run P5, worst 96.7 ps) | none over, worst 134.3 ps at SS | same |
-| Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS | 85.0 ps at SS, 70.1 ps at FF, 77.3 ps at TT, none over | `make clock-slew` |
-| Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | 49.9 ps | sign-off clocks check |
-| Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | 21.0 ps at SS for `core_clk`, 8.9 ps for `reg_clk` | same |
-| Bank boundary, spine against bank port register | 10 ps at FF | n/a | bank clock pins at FF from 144.9 to 147.1 ps with the bank's 161.0 ps of insertion delay; register pairs across the boundary at FF from -20.5 to +22.7 ps (458 of 3,860 over 10 ps); pairs that end at a clock gate, judged early by the gate's own lead plus 10 ps, down to 4.3 ps beyond it (11 of 428), none late; flat timing reads the bank ports' hold at FF with 10 ps of uncertainty down to -5.0 ps (u_bank2) | `make boundary-clock`, `make flat-timing` |
-| SLVT share | at most 25% of cells | 6.9% | 4.4% | `make targets` |
-| Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | `make targets` |
-| Channels between banks | at most 12 um | n/a | 8.64 um | `make targets` |
-| Hold buffers | under 10% of cell area after the ECO | 3.8% in E7, 5.8% after the ECO (run P5) | 1.2% (no ECO) | `make targets` |
-| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% | sign-off 5.64% VDD in u_bank3 and 5.95% VSS in u_bank1, a tool row (the bank's current lumped at its M6 pins), tried again on T18; own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | sign-off ir check, `make ir-drop` |
-| Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | sign-off routing check |
-| DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows (the check's sample), LVS pass the same way as the bank | sign-off drc, lvs |
-| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,324 synthesized, 41,106 routed | sign-off size, `make targets` |
-| Power at TT, workload | none | 44.6 mW | 210.8 mW, each bank counted at E7's 44.6 mW | sign-off power |
-| In-order beat rate | at least 99.5% | | 100% | bench run test=workload |
-| Minimum-size segment rate | at least 99.5% | | 100% | bench run test=workload |
-| In-order latency | at most 12 cycles | | 11 cycles | bench run test=workload |
-| Coverage | 90% of lines and branches | | lines 100%, branches 99.6% | sign-off coverage (CI) |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (the bank as its own level) | 30 of 30, 19 of 20 | sign-off mutants (CI) |
+| Target | Limit | Bank, base (C1) | Top, base (C1) | Bank, ECO (P5) | Top, ECO (P8) | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps | +35.8 ps (`rel_ready` to a release-pin clock gate) | +12.5 ps | +36.8 ps | sign-off runs |
+| Hold at SS and FF | 5 ps of uncertainty, 10 ps after the ECO | +19.3 ps at SS, +9.0 ps at FF | +26.3 ps at SS, +12.2 ps at FF | +21.3 ps at SS, +10.2 ps at FF | +5.9 ps at FF on T18, which predates the bank's early derate | same |
+| Max transition | 150 ps, 110 ps after the ECO | none over, worst 142.6 ps | none over, worst 134.2 ps | none over 110 ps, worst 96.7 ps | 2 over 110 ps (121.7 and 117.1 ps) | same |
+| Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS, 63.7 ps at FF, 67.5 ps at TT | 84.9 ps at SS, 68.0 ps at FF, 72.1 ps at TT (`core_clk`); `reg_clk` 83.5 ps at SS | not read | not read | `make clock-slew` |
+| Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | 50.4 ps | | | sign-off clocks check |
+| Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | 21.4 ps at SS for `core_clk`, 11.4 ps for `reg_clk` | | | same |
+| Bank boundary, spine against bank port register | 10 ps at FF | n/a | **open**: bank clock pins at FF from 146.6 to 149.1 ps with the bank's 161.0 ps of insertion delay; register pairs at FF from -20.5 to +25.4 ps (824 of 3,860 over 10 ps); 24 of 428 gate pairs early beyond their gate's lead and 10 ps, by up to 5.2 ps, none late | | | `make boundary-clock` |
+| Bank boundary timing | no negative slack, flat, SS and FF, both modes | n/a | setup +7.8 ps at SS; hold +24.7 ps at SS, +10.8 ps at FF; bank ports at FF with 10 ps of hold uncertainty +10.5 ps at worst (u_bank2); shift hold +29.6 and +12.7 ps | | | `make flat-timing` |
+| SLVT share | at most 25% of cells | 6.9% | 4.5% | | | `make targets` |
+| Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | | | `make targets` |
+| Channels between banks | at most 12 um | n/a | 8.64 um | | | `make targets` |
+| Hold buffers | under 10% of cell area after the ECO | 3.8% | 1.6% | 5.8% | 1.26% | `make targets`, ECO reports |
+| Cells moved by the ECO | at most 3% of the base's standard cells | | | 0.35% | 0.05% | ECO reports |
+| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.64% VDD in u_bank3 and 5.96% VSS in u_bank1, a `tool:` row (the bank's current lumped at its M6 pins); own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | | own check as the base (P8) | sign-off ir check, `make ir-drop` |
+| Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | | | sign-off routing check |
+| DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows, LVS pass the same way | | | sign-off drc, lvs |
+| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,324 synthesized, 41,478 routed | | | sign-off size, `make targets` |
+| Power at TT, workload | none | 44.6 mW | 210.9 mW, each bank counted at its own run's 44.6 mW | | | sign-off power |
+| In-order beat rate | at least 99.5% | | 100% | | | bench run test=workload |
+| Minimum-size segment rate | at least 99.5% | | 100% | | | bench run test=workload |
+| In-order latency | at most 12 cycles | | 11 cycles | | | bench run test=workload |
+| Coverage | 90% of lines and branches | lines and branches 100% | lines 100%, branches 99.6% | | | sign-off coverage (CI) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the bank as its own level) | 30 of 30, 19 of 20 | | | sign-off mutants (CI) |
 
-The top's earlier routed runs R4, R7 and R9 read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps at the slowest clock pin, from a stock tree that was tuned on estimated wires (record Top clock tree and routing). T13 read 84.9 ps there, and its setup misses were in the release unit's logic, about 40 cells from a return stage's `data_valid` to the staging SRAM's write data. With that logic rewritten, T16's misses were on one kind of path: bank 3's `in_ready` ran 225 um west to the spine stage's control and back east to the 325 data registers whose select it drove. With the skid stage's select changed, T18's worst path is again a return stage's `data_valid` to the release pins, with 42.4 ps to spare.
+The top's earlier routed runs R4, R7 and R9 read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps at the slowest clock pin, from a stock tree that was tuned on estimated wires (record Top clock tree and routing). T13 read 84.9 ps there, and its setup misses were in the release unit's logic, about 40 cells from a return stage's `data_valid` to the staging SRAM's write data. With that logic rewritten, T16's misses were on one kind of path: bank 3's `in_ready` ran 225 um west to the spine stage's control and back east to the 325 data registers whose select it drove. With the skid stage's select changed, T18's worst path is again a return stage's `data_valid` to the release pins, with 42.4 ps to spare. On C1 the worst setup path is `rel_ready` to a clock gate's enable in the release pins, with 35.8 ps to spare.
 
 Both levels are about twice their planned size (about 238,000 cells placed in all, against about 103,000). The bank's largest parts are the allocator's free-run search, the two byte funnels and the overlap and decision logic, and the top's are the registered handshakes of the spine. The compare width `CMP_BYTES` is 32, because at 16 the bank synthesized to more cells.
 
@@ -61,29 +63,30 @@ Closed:
 - RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL and on the synthesized and final netlists from three random starts and from all ones. The runs also pass on the RTL with the readback stage. The bench also checks at which `reg_clk` edge `reg_ack` rises for each kind of access, against the interface page, section Register port, and the rule of the specification, section Register access. All twelve runs pass that check on the RTL, and seven of them fail it on a copy of the RTL whose readback stage is bypassed. It has not yet run on the netlists.
 - Both levels from synthesis to GDS with the project's own stage scripts: scan stitching by location, floorplan, power grid to M9, placement, clock-gate cloning, clock trees with the SRAMs hung early and the bank pins hung early by the bank's insertion delay, global and detailed routing, the bank's post-route repair, fill and stream.
 - The bank on its outline for 53%: 52.6% routed (`make targets`), a die of 26,690 um² within the specification's 25,900 to 27,500 um². Its tree is shorter and tighter (run R10): the published insertion delay fell from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF, and the register arrivals spread over 49 ps at SS instead of 74.
-- The bank's sign-off run on E7 gives SIGNOFF PASS: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, and every other check. Its own checks on E7 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS) and the routed targets.
+- The bank's sign-off run on C1 gives SIGNOFF PASS with 29 checks passed: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, 30 of 30 and 19 of 20 mutants caught, lines and branches fully covered, and every other check. Its own checks on C1 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS), the routed targets and IR drop.
 - The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree, global and detailed route write the same database twice, and SPEF and GDS are written without the time of writing (record Repeatability). Those pairs ran at 6 threads. The bank's tree stage has also run twice at the build's fixed 8 threads and wrote R10's tree both times, but the routing stages at 8 threads and the top have not been run twice.
-- Hand-off views of both levels and both revisions from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the insertion delays of both levels, the top's scan chains and pin order, and a manifest that names each file's source and the hash of the stage that wrote it. The base revision's were written from bank E7 and top T18 (`make handoff-base`, 3.5 minutes), and the ECO revision's bank part from P5 in a trial; the ECO revision's top part has not run.
-- The top's clock distribution planned from the floorplan (`flow/cts_top.tcl`, specification, section Clock trees), built, judged and routed by `make route-top` (runs T13, T16 and T18), each gate and head on the tap of the region where it stands: on T18's detailed route the registers spread over 47.3 ps at SS and 27.1 ps at FF, the slowest clock pin reads 85.0 ps at SS, and sign-off's clock checks pass every item (register clock pins 49.9 ps at TT, port registers within 21.0 ps of their mean at SS). The routing stage routes every net once and gives the clock nets the tree's routes back, so that the repairs at global routing and the detailed router see the tree as the tree stage judged it (trial T15: 40.4 ps of spread at global route against 95.9 ps without).
+- Hand-off views of both levels and both revisions from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the insertion delays of both levels, the top's scan chains and pin order, and a manifest that names each file's source and the hash of the stage that wrote it. The base revision's were written from C1 (`make handoff-base` at commit 91bc28b), and the ECO revision's bank part from P5 in a trial; the ECO revision's top part has not run.
+- The top's clock distribution planned from the floorplan (`flow/cts_top.tcl`, specification, section Clock trees), built, judged and routed by `make route-top` (runs T13, T16, T18 and C1), each gate and head on the tap of the region where it stands: on T18's detailed route the registers spread over 47.3 ps at SS and 27.1 ps at FF, the slowest clock pin reads 85.0 ps at SS, and sign-off's clock checks pass every item, on T18 and on C1 (register clock pins 50.4 ps at TT, port registers within 21.4 ps of their mean at SS on C1). The routing stage routes every net once and gives the clock nets the tree's routes back, so that the repairs at global routing and the detailed router see the tree as the tree stage judged it (trial T15: 40.4 ps of spread at global route against 95.9 ps without).
 - The readback stage on the routed top: the register core's readback registers `u_reg_core.xfer_rdata` had +82.6 ps of setup at SS on T13, where R9 read -90.9 ps from `u_bank3/rb_rdata`.
 - The release unit's setup: the arbiter's control rewritten for depth (section RTL freeze, `make release-equiv-proof`) takes every release-unit endpoint out of T13's 1,585 misses; none is under zero on T16.
-- Setup, hold and slew at the top: T18 meets them at sign-off in every corner and mode (setup +42.4 ps at SS, hold +8.6 ps at FF, worst slew 134.3 ps), with the skid stage's select, the global route's margins (30% slew, 10 ps hold, 50 ps setup), the post-route repair's 40 ps setup margin, and the rounds on the routed wires after it (`make rounds-top`), which took T18's 5 pins over the limit, up to 188.0 ps, to none.
-- The top's sign-off macros, levels, DRC and LVS checks pass on T18: the bank's abstract blocks each occupied layer over the whole die, so the routed and final abstracts are the same, and the bank's own run with the current RTL passes.
+- Setup, hold and slew at the top: C1 meets them at sign-off in every corner and mode (setup +35.8 ps at SS, hold +12.2 ps at FF, worst slew 134.2 ps), as T18 did before it, with the skid stage's select, the global route's margins (30% slew, 10 ps hold, 50 ps setup), the post-route repair's 40 ps setup margin, the bank's early derate in the top's constraints, and the rounds on the routed wires after it (`make rounds-top`), which took C1's 60 pins over 135 ps, up to 203.2 ps, to none in three rounds, each routed in full in an OpenROAD session of its own (record Top clock tree and routing).
+- The top's sign-off macros, levels, DRC and LVS checks pass on C1, as on T18: the bank's abstract blocks each occupied layer over the whole die, so the routed and final abstracts are the same, and the levels check reads C1's bank run.
 - The top's incremental global routes keep every net they do not touch on its route where they end without congestion. They are judged by the router's own warning (GRT-0115); where one ends congested, the level is routed again in full and the clock nets get the tree's guides back, as on T18's second incremental route, whose congested end had left no report and no routes.
-- The top's own IR-drop check on the grid of the taller bank, with each bank fed at the top's M7 landings: 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank's own drop (T18 on E7, and the same on T16 and on the revision P8, `make ir-drop`).
+- The top's own IR-drop check on the grid of the taller bank, with each bank fed at the top's M7 landings: 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank's own drop (C1, and the same on T18, T16 and the revision P8, `make ir-drop`).
+- Flat timing of both levels' final netlists passes on C1 in both modes at SS and FF (`make flat-timing`): setup +7.8 ps at SS, hold +24.7 ps at SS and +10.8 ps at FF, shift-mode hold +29.6 and +12.7 ps, and the bank ports at FF with the revision's 10 ps of hold uncertainty from +58.9 ps (u_bank0) to +10.5 ps (u_bank2). T18, built before the bank's early derate, read -0.0 ps at FF and -5.0 ps on u_bank2's ports.
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
-- One `make signoff` from a clean checkout has not finished with the current scripts. The bank comes from runs R10 and E7 and the top from T18, each built by the make targets in a build folder of its own from the stage before, on scripts that have changed since in the ways named at the top of this page. `make signoff` now builds and judges both revisions. A build of it from an empty build folder (run C1, record Repeatability) has run through the bank, whose databases up to the post-route repair and final netlist equal E7's byte for byte and whose sign-off run gives SIGNOFF PASS with E7's figures, and through the top's post-route repair, which reads setup +31.1 ps at SS and hold +12.3 ps at FF on the flow's extraction with the bank's early derate. Its top rounds failed first at commit fd1526a and again at b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing). With one session a round (commit 39c6415) the rounds went on: 60 pins over 135 ps at the first check (worst 203.2 ps), 5 after the first round (worst 145.6 ps, setup +39.9 ps, hold +12.1 ps at FF) 1 after the second (135.8 ps, setup +39.8 ps, hold +12.3 ps) and none after the third (worst 134.2 ps against the limit of 150 ps, setup +36.6 ps at SS, hold +12.2 ps at FF on the flow's extraction), each round's full route clean in its own session; the stage took 117 minutes and added 39 cells. C1's bank ECO failed at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal; it runs again at 79d2a1b. C1's top has since been finished to its GDS (`make gds-top` at commit 79d2a1b: rows fully covered, 179 cells streamed, no error). Both ECOs and the top's sign-off run and own checks of C1 have not finished. C1's bank sign-off run, made again at commit 044c638, gives SIGNOFF PASS with 29 checks passed.
+- `make -j2 signoff` from an empty build folder (run C1) has built and judged the base revision of both levels: the bank gives SIGNOFF PASS and the top SIGNOFF OPEN on the IR `tool:` row alone, and of the own checks only the boundary's clock skew fails (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision has not finished in C1: its bank ECO failed at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal, and runs again at 79d2a1b; the bank's views in the revision, the top's ECO and both revision sign-off runs follow it.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) now run one OpenROAD session a round (`flow/rounds.sh`, `eco/eco.sh`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The two drivers, `flow/rounds.sh` and `eco/eco.sh`, and the hand-off between sessions in `flow/rounds.tcl` and `eco/eco.tcl` are written twice; they are to be merged when the top's rounds next run, since a change to them starts those rounds again.
-- IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.95% VSS inside u_bank1 on T18, as on T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
-- Flat timing of both levels' final netlists (T18 on E7) reads setup +7.8 ps at SS, hold +2.8 ps at SS and -0.0 ps at FF on `u_bank2/out_data[132]` to `u_release.u_return2`'s skid register, where the top's sign-off run on the bank's views reads +8.6 ps; the bank ports at FF with 10 ps of hold uncertainty read from +54.7 ps (u_bank0) to -5.0 ps (u_bank2), and shift-mode hold +27.0 ps at SS and +9.5 ps at FF. The boundary check puts the four bank clock pins at FF within 2.2 ps of each other (144.9 to 147.1 ps, with the bank's 161.0 ps of insertion delay behind them). It judges a pair that ends at a clock gate's enable by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 11 of 428 are early beyond their limit by up to 4.3 ps. The register pairs reach -20.5 and +22.7 ps, with 458 of 3,860 over 10 ps, so the check fails on both kinds (design review, F-16 to F-18). Against each bank's mean port-register arrival the top's registers of these pairs still read -15.0 to +16.2 ps (354 of 3,860 over 10 ps), so the top's own spread exceeds the target as well as the bank's. Flat timing stays the criterion. Its gap to the bank's views at FF (+13.9 ps on the views against -0.0 ps flat on this path) comes from the views' late arcs (design review F-22), which the top's constraints now correct; T18 was built before that.
-- The bank's sign-off run on E7 lists six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset), with passing scores of 26 of 30 and 18 of 20. The bench now has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`). A run of sign-off's bench and mutants checks on the bank with those cases, in a build folder of its own, caught 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
+- IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on C1, as on T18, T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
+- The bank boundary's clock skew (`make boundary-clock`) fails on C1. The four bank clock pins lie within 2.5 ps of each other at FF (146.6 to 149.1 ps, with the bank's 161.0 ps of insertion delay behind them). A pair that ends at a clock gate's enable is judged by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 24 of 428 are early beyond their limit by up to 5.2 ps. The register pairs reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps (T18: 458). The bank's own port registers spread over about 20 ps at FF, so a tree that balances the top's registers cannot hold every pair within 10 ps, and the top's registers of these pairs spread as well (design review, F-16 to F-18). Flat timing, the criterion, passes. The 10 ps budget has not been derived again: a budget from what flat timing needs is each path's own hold margin without its skew, and one figure from the specification's shortest path comes out below 10 ps (design review F-18). The miss stands in the pending list.
+- The bank's sign-off run on E6 listed six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset). The bench has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`), and C1's bank sign-off run catches 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
 - The review of the readback stage and the top's new clock distribution gave findings F-14 to F-21 (design review, section Findings from implementation). Open among them are the boundary's derate, its lead at SS and each bank's lead (F-16 to F-18), which flat timing and the boundary check judge on the routed top. The top's insertion delays and chain order (F-21) are written by the hand-off and given for T18 in the integration notes.
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off: run P5 on bank E7 (record Bank ECO of the production revision) gives SIGNOFF PASS with 29 checks passed, equivalence with E7's final netlist and the frozen placement among them, and leaves 5.8% of the cell area in hold buffers. Its check after the route and its round on the routed wires have run on the bank alone, and a round's route takes 20 to 40 minutes however few nets it routes. To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on T18 (run P8) leaves 2 pins over 110 ps, which stand in the pending list. Its sign-off run gives SIGNOFF FAIL with 27 checks passed (IR, without its own `tool:` row then, and levels, on P5's run older than the skid stage's change). P5 has been signed off again with the current RTL (SIGNOFF PASS, 30 checks passed), but has not run again with the current rounds. The rounds now buffer a net that stays over after its driver's sizing at a third of the wire limit; on P9 that step put 385 cells on two scan-enable nets, and P9 then stopped on the router's kept end iteration. P10, with that fixed, was stopped by the out-of-memory killer beside the clean build's routes, so the ECO has not run to its end on T18 with the current rounds. A round's partial route that leaves violations costs a full route (27 to 45 minutes at the top), and it did so in P9, P10 and the clean build's bank ECO and top rounds. The release is not made.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off: run P5 on bank E7 (record Bank ECO of the production revision) gives SIGNOFF PASS with 29 checks passed, equivalence with E7's final netlist and the frozen placement among them, and leaves 5.8% of the cell area in hold buffers. Its check after the route and its round on the routed wires have run on the bank alone, and a round's route takes 20 to 40 minutes however few nets it routes. To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on T18 (run P8) leaves 2 pins over 110 ps, which stand in the pending list. Its sign-off run gives SIGNOFF FAIL with 27 checks passed (IR, without its own `tool:` row then, and levels, on P5's run older than the skid stage's change). P5 has been signed off again with the current RTL (SIGNOFF PASS, 30 checks passed), but has not run again with the current rounds. The rounds now buffer a net that stays over after its driver's sizing at a third of the wire limit; on P9 that step put 385 cells on two scan-enable nets, and P9 then stopped on the router's kept end iteration. P10, with that fixed, was stopped by the out-of-memory killer beside the clean build's routes, so the ECO has not run to its end on T18 with the current rounds. The ECO's rounds now run one session a round, as the top's rounds do, and both ECOs are run again on C1. The release is not made.
 
 ## Tools
 
