@@ -101,7 +101,7 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make place-bank`, `make place-top` | Floorplan, power grid and placement, with a timing report at SS |
 | `make gds-bank`, `make gds-top` | Clock tree, routing, fill and GDS of a level |
 | `make repair-bank`, `make repair-top` | The post-route repair of a level (`5_3_repair`, runs E1 to E8, T16 and T18, which the records before E7 call the routed ECO): a setup step with sizes and thresholds, then slew and hold repair and a detailed route of every signal net on its kept guides; the build finishes the bank from it. At the top it also keeps the tree's clock routes |
-| `make rounds-top` | The top's rounds on its repaired wires (`5_4_rounds`, run T18): each repairs the pins over 90% of the slew limit and setup or hold under 5 ps on the extraction, sizes up drivers on their extracted load, and routes again only the nets that changed; the build finishes the top from it |
+| `make rounds-top` | The top's rounds on its repaired wires (`5_4_rounds`, runs T18 and C1): each round's session checks the extraction, repairs the pins over 90% of the slew limit, setup under 5 ps and hold under 9 ps, sizes up drivers on their extracted load and takes the wires off every signal net, and a session of its own routes them all again (`flow/rounds.sh`); the build finishes the top from it |
 | `make eco-bank`, `make eco-top`, `make signoff-eco` | The production revision: the ECO of each level on its routed base database, into `build/tsn_bank_eco` and `build/tsn_top_eco`, and sign-off of the revision's two configurations with its own checks |
 | `make handoff`, `make handoff-base`, `make handoff-eco` | The hand-off of both revisions, or of one, each in its own folder (`build/handoff/base`, `build/handoff/eco`): GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode, the insertion delays and scan chains, and the pin order of both levels, with a manifest. `HANDOFF_RUN_base=NAME` and `HANDOFF_RUN_eco=NAME` name each revision's run in its manifest |
 | `make -j2 signoff` | Both levels from a clean checkout to GDS in both revisions, then `signoff` on all four configurations (the bank's beside the top's flow) and the own checks of each revision, with one table of results; `make signoff-base` does the base revision alone |
