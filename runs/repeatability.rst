@@ -227,12 +227,12 @@ delays of C1's final views are E7's: 265.3 ps at SS, 162.1 ps at FF and 199.5 ps
 gives SIGNOFF PASS with 29 checks passed and E7's figures: setup +5.9 ps at SS, hold +9.0 ps at FF, 7,223.8 um² of
 cells.
 
-The top's routing stages run twice (run Q16)
---------------------------------------------
+The top's routing and repair stages run twice (run Q16)
+-------------------------------------------------------
 
-Run Q16 built the top's routing stages a second time at 8 threads, at commit 91bc28b, in a checkout and build folder
-of its own that held copies of C1's bank and of C1's top up to its tree (``make route-top THREADS=8``, at the lowest
-scheduling priority beside C1's bank ECO). The two tree stages found their inputs unchanged and were not run again.
+Run Q16 built the top's routing stages and its post-route repair a second time at 8 threads, at commit 91bc28b, in a checkout and build folder
+of its own that held copies of C1's bank and of C1's top up to its tree (``make route-top`` and ``make repair-top``,
+``THREADS=8``, at the lowest scheduling priority beside C1's bank ECO). The two tree stages found their inputs unchanged and were not run again.
 The stages that ran give files equal byte for byte to C1's:
 
 ==================  ===============================
@@ -242,9 +242,13 @@ Top file            Q16 against C1
 5_1_grt.odb         equal
 5_route.odb         equal
 5_route.spef        equal
+5_3_repair.odb      equal
+5_3_repair.spef     equal
 ==================  ===============================
 
 The detailed route took 54 minutes (0 violations after its iterations, the same figures as C1's: setup +21.5 ps at SS,
-hold -2.1 ps at FF on the flow's extraction before the post-route repair). With the bank's stages of C1 against E7
-above, every routing stage of both levels has now written the same database twice. The top's placement and tree
+hold -2.1 ps at FF on the flow's extraction before the post-route repair). The post-route repair took 45 minutes and read C1's figures
+too (setup +31.1 ps at SS, hold +12.3 ps at FF, 24 slew misses counted on its extraction). The rounds were not run
+a second time. With the bank's stages of C1 against E7
+above, every routing stage and post-route repair of both levels has now written the same database twice. The top's placement and tree
 stages have not been run twice; the bank's ran twice at 6 threads (above).

@@ -64,7 +64,7 @@ Closed:
 - Both levels from synthesis to GDS with the project's own stage scripts: scan stitching by location, floorplan, power grid to M9, placement, clock-gate cloning, clock trees with the SRAMs hung early and the bank pins hung early by the bank's insertion delay, global and detailed routing, the bank's post-route repair, fill and stream.
 - The bank on its outline for 53%: 52.6% routed (`make targets`), a die of 26,690 um² within the specification's 25,900 to 27,500 um². Its tree is shorter and tighter (run R10): the published insertion delay fell from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF, and the register arrivals spread over 49 ps at SS instead of 74.
 - The bank's sign-off run on C1 gives SIGNOFF PASS with 29 checks passed: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, 30 of 30 and 19 of 20 mutants caught, lines and branches fully covered, and every other check. Its own checks on C1 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS), the routed targets and IR drop.
-- The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree, global and detailed route write the same database twice, and SPEF and GDS are written without the time of writing (record Repeatability). Those pairs ran at 6 threads. The bank's tree stage has also run twice at the build's fixed 8 threads and wrote R10's tree both times, C1's bank equals E7's build byte for byte up to its final netlist, and the top's global and detailed route stages ran a second time at 8 threads on C1's tree (run Q16) and wrote C1's databases and SPEF byte for byte. The top's placement and tree stages have not been run twice.
+- The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree, global and detailed route write the same database twice, and SPEF and GDS are written without the time of writing (record Repeatability). Those pairs ran at 6 threads. The bank's tree stage has also run twice at the build's fixed 8 threads and wrote R10's tree both times, C1's bank equals E7's build byte for byte up to its final netlist, and the top's global and detailed route stages and its post-route repair ran a second time at 8 threads on C1's tree (run Q16) and wrote C1's databases and SPEF byte for byte. The top's placement, tree and rounds stages have not been run twice.
 - Hand-off views of both levels and both revisions from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the insertion delays of both levels, the top's scan chains and pin order, and a manifest that names each file's source and the hash of the stage that wrote it. The base revision's were written from C1 (`make handoff-base` at commit 91bc28b), and the ECO revision's bank part from P5 in a trial; the ECO revision's top part has not run.
 - The top's clock distribution planned from the floorplan (`flow/cts_top.tcl`, specification, section Clock trees), built, judged and routed by `make route-top` (runs T13, T16, T18 and C1), each gate and head on the tap of the region where it stands: on T18's detailed route the registers spread over 47.3 ps at SS and 27.1 ps at FF, the slowest clock pin reads 85.0 ps at SS, and sign-off's clock checks pass every item, on T18 and on C1 (register clock pins 50.4 ps at TT, port registers within 21.4 ps of their mean at SS on C1). The routing stage routes every net once and gives the clock nets the tree's routes back, so that the repairs at global routing and the detailed router see the tree as the tree stage judged it (trial T15: 40.4 ps of spread at global route against 95.9 ps without).
 - The readback stage on the routed top: the register core's readback registers `u_reg_core.xfer_rdata` had +82.6 ps of setup at SS on T13, where R9 read -90.9 ps from `u_bank3/rb_rdata`.
