@@ -490,3 +490,46 @@ first check after the route found 7 pins over 99 ps (worst 122.2 ps at ``port_da
   and routing: a detailed route in a session that has run one starts from the router's state of the earlier call).
   That run stopped in its first repair with EST-0104, because the fill came out after the placement estimate; commit
   79d2a1b takes it out first again.
+- At commit 79d2a1b (``make eco-bank THREADS=8``, run again from its start at commit 91bc28b, whose changes reach no
+  input of the stage) the ECO went through. Its first session repeated the repairs and the clean first route of
+  b8ea962 and found the same 16 pins over 99 ps at its first check. Three rounds followed, each routing every signal
+  net again in a session of its own, each route clean, and the fourth check met every target of the rounds. The
+  stage took 310 minutes at 8 threads, of which each full detailed route of the bank took 60 to 75 minutes.
+
+C1's bank ECO at commit 79d2a1b, from its report (``build/tsn_bank_eco/reports/eco_report.txt``)::
+
+    Base standard cells                          54900
+    Cells added                                  3790 (slew 2107, setup 52, hold 1631)
+    Base cells resized                           482
+    Base cells removed                           0
+    Base cells moved                             276 of 54900, 0.50%, limit 3% (1647 cells), PASS
+    Hold-buffer share of cell area               5.81% (4338 cells, 442.6 of 7621.0 um2; 1631 added), limit 10%, PASS
+    SLVT share of cells                          6.92% (4059 of 58690 cells), limit 25%, PASS
+    Nets whose pins or cells changed             7509 (0 clock nets)
+    Signal nets routed again                     54123
+    Tries of the first detailed route            1, no violation left
+
+    Check 1: 16 pins over the routed slew margin port_data[89]$_DFF_P_/D 125.3 ps, ..., setup wns 3.2 ps, hold wns 10.1 ps
+    Round 1: slew on 10 nets, setup to 12.2 ps; 15 cells added, 27 nets changed, every signal net (57845) routed again
+    Check 2: 1 pins over the routed slew margin port_data[45]$_DFF_P_/D 100.0 ps, setup wns 9.6 ps, hold wns 10.0 ps
+    Round 2: slew on 1 nets; 2 cells added, 1 nets changed, every signal net (57906) routed again
+    Check 3: 25 pins over the routed slew margin _56115_/A1 103.7 ps, ..., setup wns 8.5 ps, hold wns 10.3 ps
+    Round 3: slew on 2 nets; 4 cells added, 2 nets changed, every signal net (57907) routed again
+    Check 4: 0 pins over the routed slew margin, setup wns 7.0 ps, hold wns 9.3 ps, met
+
+                                               before          after
+    func slow setup WNS                           5.9            7.0
+    func slow hold WNS                           14.6           20.9
+    func fast hold WNS                            4.1            9.3
+    func pins over the slew limit                 191              0
+    func worst slew                             142.6           98.3
+    shift fast hold WNS                           7.7           11.4
+    shift worst slew                            142.6           98.3
+
+The rounds' lines are cut at the first pins and at "in a session of its own". Against P5 on the same base, C1's ECO
+moved 276 cells (0.50%) where P5 moved 192 (0.35%); the free site that each new and resized cell now keeps while it
+is legalised is the likely cause, which no run has measured alone. It ends with setup +7.0 ps on the flow's
+extraction where P5's sign-off run read +12.5 ps, and the hold-buffer share is the same (5.81% against 5.8%). A full route moves wires that no round touched: check 2 found
+one pin, at 100.0 ps, and check 3 after a round that changed one net found 25, up to 103.7 ps, all under the
+revision's 110 ps but over the rounds' 99 ps. The bank's views in the revision publish an insertion delay of 265.8 ps
+at SS, 162.6 ps at FF and 200.0 ps at TT (``make views-bank-eco``), against the base's 265.3, 162.1 and 199.5 ps.

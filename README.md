@@ -4,22 +4,22 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_route.png" width="720" alt="Routed top of the clean build C1: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the bank's is runs/tsn_bank_route.png). The base revision is **not signed off** at the top, by one `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes. Of the own checks on the same build, all pass but the bank boundary's clock skew, which stays open; flat timing, the boundary's criterion, passes. The production revision's ECO is being built again in C1, and its figures below come from earlier runs.
+The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the bank's is runs/tsn_bank_route.png). The base revision is **not signed off** at the top, by one `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes. Of the own checks on the same build, all pass but the bank boundary's clock skew, which stays open; flat timing, the boundary's criterion, passes. In the production revision, C1's bank ECO meets every target of the revision and every sign-off check but the record of its figures (below); the top's ECO on it had not finished at this landing, and the top's revision figures come from the earlier run P8 on T18.
 
 - C1 is `make -j2 signoff THREADS=8` from an empty build folder, started at commit 9134291 and carried on at later commits. Each stage was built at the commit then checked out, and none of the finished stages' inputs differ at commit 91bc28b, where `make signoff-top` and `make signoff-checks` rebuilt nothing and judged the build. Its bank equals E7's build byte for byte up to the final netlist (record Repeatability). Its top was built by the make targets through synthesis, placement, the planned clock tree, routing, the post-route repair and the rounds on the routed wires, which at commit 39c6415 run one OpenROAD session a round, and finished to GDS at commit 79d2a1b.
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, with a published insertion delay of 265.3 ps at SS and 162.1 ps at FF. Its post-route repair repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. Its sign-off run on C1 gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank.txt).
 - The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, each gate on the tap of the region where it stands, balanced and judged on the clock nets' own routes, which the routing stage keeps. Its constraints give the bank's cells an early derate of 0.905, because a bank's timing view holds the late delay of each arc (design review F-22). Its sign-off run on C1 (runs/signoff_tsn_top.txt) reads setup +35.8 ps at SS, hold +12.2 ps at FF, no pin over the slew limit (worst 134.2 ps), and every clock check passed. Flat timing of both final netlists passes in both modes at SS and FF, the bank ports at FF with the revision's 10 ps of hold uncertainty at +10.5 ps at worst.
-- The production revision's ECO on bank E7 (run P5) meets every target with 10 ps of hold uncertainty and 110 ps of maximum transition, and its sign-off run gives SIGNOFF PASS with 30 checks passed in its run with the current RTL (runs/signoff_tsn_bank-eco.txt): setup +12.5 ps at SS, hold +10.2 ps at FF, worst slew 96.7 ps, 0.35% of the base's cells moved. The top's ECO on T18 (run P8, record Top ECO of the production revision) takes 307 pins over 110 ps to 2 (121.7 and 117.1 ps), keeps setup at +36.8 ps and hold at FF at +5.9 ps with 10 ps of uncertainty, moves 0.05% of the base's cells and leaves 1.26% of the cell area in hold buffers; its sign-off run gave SIGNOFF FAIL with 27 checks passed (runs/signoff_tsn_top-eco.txt). T18 was built before the bank's early derate and before the rounds ran a session each. Both ECOs run again in C1 on its base. The release is not made.
+- The production revision's ECO on C1's bank (`make eco-bank` at commit 79d2a1b, record Bank ECO of the production revision) meets its targets with 10 ps of hold uncertainty and 110 ps of maximum transition: setup +7.0 ps at SS and hold +9.3 ps at FF in its sign-off run, no pin over 110 ps (worst 98.3 ps on the flow's extraction), 0.50% of the base's cells moved, 5.81% of the cell area in hold buffers, after three rounds on its routed wires that each routed every signal net again in a session of its own. Its sign-off run passed 29 checks, equivalence with the base's netlist, the frozen table, IR and DRC among them, and failed only the record check, whose moved-cells figure was P5's (0.35%, where C1 moved 0.50%); a run with `--record` renews it. The top's ECO on T18 (run P8, record Top ECO of the production revision) took 307 pins over 110 ps to 2 (121.7 and 117.1 ps), kept setup at +36.8 ps and hold at FF at +5.9 ps, moved 0.05% of the base's cells and left 1.26% of the cell area in hold buffers; its sign-off run gave SIGNOFF FAIL with 27 checks passed (runs/signoff_tsn_top-eco.txt). T18 was built before the bank's early derate and before the rounds ran a session each. The top's ECO on C1 was running at this landing. The release is not made.
 
 ## Targets and results
 
-Base figures come from the clean build C1 and its sign-off runs and own checks, judged at commit 91bc28b (the bank's sign-off run at commit 044c638, on the same bank). The production revision's figures come from the bank's ECO run P5 on bank E7, which C1's bank equals, with the ECO scripts of commit 7c73c82, and from the top's ECO run P8 on T18; neither has run on C1 yet. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+Base figures come from the clean build C1 and its sign-off runs and own checks, judged at commit 91bc28b (the bank's sign-off run at commit 044c638, on the same bank). The bank's revision figures come from C1's bank ECO (`make eco-bank` at commit 79d2a1b) and its sign-off run at commit 91bc28b. The top's revision figures come from the top's ECO run P8 on T18; the top's ECO has not finished on C1. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
-| Target | Limit | Bank, base (C1) | Top, base (C1) | Bank, ECO (P5) | Top, ECO (P8) | Source |
+| Target | Limit | Bank, base (C1) | Top, base (C1) | Bank, ECO (C1) | Top, ECO (P8) | Source |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps | +35.8 ps (`rel_ready` to a release-pin clock gate) | +12.5 ps | +36.8 ps | sign-off runs |
-| Hold at SS and FF | 5 ps of uncertainty, 10 ps after the ECO | +19.3 ps at SS, +9.0 ps at FF | +26.3 ps at SS, +12.2 ps at FF | +21.3 ps at SS, +10.2 ps at FF | +5.9 ps at FF on T18, which predates the bank's early derate | same |
-| Max transition | 150 ps, 110 ps after the ECO | none over, worst 142.6 ps | none over, worst 134.2 ps | none over 110 ps, worst 96.7 ps | 2 over 110 ps (121.7 and 117.1 ps) | same |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps | +35.8 ps (`rel_ready` to a release-pin clock gate) | +7.0 ps | +36.8 ps | sign-off runs |
+| Hold at SS and FF | 5 ps of uncertainty, 10 ps after the ECO | +19.3 ps at SS, +9.0 ps at FF | +26.3 ps at SS, +12.2 ps at FF | +9.3 ps at FF; +20.9 ps at SS on the flow's extraction | +5.9 ps at FF on T18, which predates the bank's early derate | same |
+| Max transition | 150 ps, 110 ps after the ECO | none over, worst 142.6 ps | none over, worst 134.2 ps | none over 110 ps, worst 98.3 ps on the flow's extraction | 2 over 110 ps (121.7 and 117.1 ps) | same |
 | Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS, 63.7 ps at FF, 67.5 ps at TT | 84.9 ps at SS, 68.0 ps at FF, 72.1 ps at TT (`core_clk`); `reg_clk` 83.5 ps at SS | not read | not read | `make clock-slew` |
 | Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | 50.4 ps | | | sign-off clocks check |
 | Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | 21.4 ps at SS for `core_clk`, 11.4 ps for `reg_clk` | | | same |
@@ -28,8 +28,8 @@ Base figures come from the clean build C1 and its sign-off runs and own checks, 
 | SLVT share | at most 25% of cells | 6.9% | 4.5% | | | `make targets` |
 | Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | | | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | | | `make targets` |
-| Hold buffers | under 10% of cell area after the ECO | 3.8% | 1.6% | 5.8% | 1.26% | `make targets`, ECO reports |
-| Cells moved by the ECO | at most 3% of the base's standard cells | | | 0.35% | 0.05% | ECO reports |
+| Hold buffers | under 10% of cell area after the ECO | 3.8% | 1.6% | 5.81% | 1.26% | `make targets`, ECO reports |
+| Cells moved by the ECO | at most 3% of the base's standard cells | | | 0.50% | 0.05% | ECO reports |
 | Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.64% VDD in u_bank3 and 5.96% VSS in u_bank1, a `tool:` row (the bank's current lumped at its M6 pins); own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | | own check as the base (P8) | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | | | sign-off routing check |
 | DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows, LVS pass the same way | | | sign-off drc, lvs |
@@ -77,7 +77,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
-- `make -j2 signoff` from an empty build folder (run C1) has built and judged the base revision of both levels: the bank gives SIGNOFF PASS and the top SIGNOFF OPEN on the IR `tool:` row alone, and of the own checks only the boundary's clock skew fails (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision has not finished in C1: its bank ECO failed at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal, and runs again at 79d2a1b; the bank's views in the revision, the top's ECO and both revision sign-off runs follow it.
+- `make -j2 signoff` from an empty build folder (run C1) has built and judged the base revision of both levels: the bank gives SIGNOFF PASS and the top SIGNOFF OPEN on the IR `tool:` row alone, and of the own checks only the boundary's clock skew fails (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision has not finished in C1: its bank ECO failed at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and first sign-off run followed (above). The top's ECO on it, the top's revision sign-off run and the revision's own checks have not finished.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) now run one OpenROAD session a round (`flow/rounds.sh`, `eco/eco.sh`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The two drivers, `flow/rounds.sh` and `eco/eco.sh`, and the hand-off between sessions in `flow/rounds.tcl` and `eco/eco.tcl` are written twice; they are to be merged when the top's rounds next run, since a change to them starts those rounds again.
 - IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on C1, as on T18, T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - The bank boundary's clock skew (`make boundary-clock`) fails on C1. The four bank clock pins lie within 2.5 ps of each other at FF (146.6 to 149.1 ps, with the bank's 161.0 ps of insertion delay behind them). A pair that ends at a clock gate's enable is judged by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 24 of 428 are early beyond their limit by up to 5.2 ps. The register pairs reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps (T18: 458). The bank's own port registers spread over about 20 ps at FF, so a tree that balances the top's registers cannot hold every pair within 10 ps, and the top's registers of these pairs spread as well (design review, F-16 to F-18). Flat timing, the criterion, passes. The 10 ps budget has not been derived again: a budget from what flat timing needs is each path's own hold margin without its skew, and one figure from the specification's shortest path comes out below 10 ps (design review F-18). The miss stands in the pending list.
@@ -86,7 +86,7 @@ Open:
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off: run P5 on bank E7 (record Bank ECO of the production revision) gives SIGNOFF PASS with 29 checks passed, equivalence with E7's final netlist and the frozen placement among them, and leaves 5.8% of the cell area in hold buffers. Its check after the route and its round on the routed wires have run on the bank alone, and a round's route takes 20 to 40 minutes however few nets it routes. To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on T18 (run P8) leaves 2 pins over 110 ps, which stand in the pending list. Its sign-off run gives SIGNOFF FAIL with 27 checks passed (IR, without its own `tool:` row then, and levels, on P5's run older than the skid stage's change). P5 has been signed off again with the current RTL (SIGNOFF PASS, 30 checks passed), but has not run again with the current rounds. The rounds now buffer a net that stays over after its driver's sizing at a third of the wire limit; on P9 that step put 385 cells on two scan-enable nets, and P9 then stopped on the router's kept end iteration. P10, with that fixed, was stopped by the out-of-memory killer beside the clean build's routes, so the ECO has not run to its end on T18 with the current rounds. The ECO's rounds now run one session a round, as the top's rounds do, and both ECOs are run again on C1. The release is not made.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off: run P5 on bank E7 (record Bank ECO of the production revision) gives SIGNOFF PASS with 29 checks passed, equivalence with E7's final netlist and the frozen placement among them, and leaves 5.8% of the cell area in hold buffers. Its check after the route and its round on the routed wires have run on the bank alone, and a round's route takes 20 to 40 minutes however few nets it routes. To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on T18 (run P8) leaves 2 pins over 110 ps, which stand in the pending list. Its sign-off run gives SIGNOFF FAIL with 27 checks passed (IR, without its own `tool:` row then, and levels, on P5's run older than the skid stage's change). P5 has been signed off again with the current RTL (SIGNOFF PASS, 30 checks passed), but has not run again with the current rounds. The rounds now buffer a net that stays over after its driver's sizing at a third of the wire limit; on P9 that step put 385 cells on two scan-enable nets, and P9 then stopped on the router's kept end iteration. P10, with that fixed, was stopped by the out-of-memory killer beside the clean build's routes, so the ECO has not run to its end on T18 with the current rounds. The ECO's rounds now run one session a round, as the top's rounds do. On C1's bank each round's full route moved wires that no round had touched: check 2 found 1 pin over the rounds' 99 ps, and check 3, after a round that changed one net, found 25 (up to 103.7 ps, all under the revision's 110 ps); the fourth check met the targets. A full route of the bank costs 60 to 75 minutes, so a round that changes a few nets costs as much as the first route. The release is not made.
 
 ## Tools
 
