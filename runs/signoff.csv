@@ -17,19 +17,19 @@ tsn_bank,wire_length_um,416812
 tsn_bank-eco,bench_inorder_beat_rate_pct,100
 tsn_bank-eco,bench_inorder_latency_cycles,11
 tsn_bank-eco,bench_min_segment_rate_pct,100
-tsn_bank-eco,cell_area_um2,7619.9
+tsn_bank-eco,cell_area_um2,7621.04
 tsn_bank-eco,core_area_um2,25987.4
 tsn_bank-eco,die_area_um2,26690.1
 tsn_bank-eco,excepted_endpoints,0
 tsn_bank-eco,exceptions,2
-tsn_bank-eco,hold_slack_ns,0.010216
-tsn_bank-eco,moved_cells_pct,0.349727
+tsn_bank-eco,hold_slack_ns,0.0093
+tsn_bank-eco,moved_cells_pct,0.502732
 tsn_bank-eco,period_ns,1.1198
-tsn_bank-eco,power_mw,44.6731
-tsn_bank-eco,setup_slack_ns,0.012464
+tsn_bank-eco,power_mw,44.6753
+tsn_bank-eco,setup_slack_ns,0.006952
 tsn_bank-eco,synth_cells,54900
 tsn_bank-eco,timed_endpoints,28282
-tsn_bank-eco,wire_length_um,417987
+tsn_bank-eco,wire_length_um,418450
 tsn_top,bench_inorder_beat_rate_pct,100
 tsn_top,bench_inorder_latency_cycles,11
 tsn_top,bench_min_segment_rate_pct,100

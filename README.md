@@ -4,12 +4,12 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_route.png" width="720" alt="Routed top of the clean build C1: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the bank's is runs/tsn_bank_route.png). The base revision is **not signed off** at the top, by one `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes. Of the own checks on the same build, all pass but the bank boundary's clock skew, which stays open; flat timing, the boundary's criterion, passes. In the production revision, C1's bank ECO meets every target of the revision and every sign-off check but the record of its figures (below); the top's ECO on it had not finished at this landing, and the top's revision figures come from the earlier run P8 on T18.
+The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the bank's is runs/tsn_bank_route.png). The base revision is **not signed off** at the top, by one `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes. Of the own checks on the same build, all pass but the bank boundary's clock skew, which stays open; flat timing, the boundary's criterion, passes. In the production revision, C1's bank ECO meets every target of the revision and its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` (29 checks passed); the top's ECO on it had not finished at this landing, and the top's revision figures come from the earlier run P8 on T18.
 
 - C1 is `make -j2 signoff THREADS=8` from an empty build folder, started at commit 9134291 and carried on at later commits. Each stage was built at the commit then checked out, and none of the finished stages' inputs differ at commit 91bc28b, where `make signoff-top` and `make signoff-checks` rebuilt nothing and judged the build. Its bank equals E7's build byte for byte up to the final netlist (record Repeatability). Its top was built by the make targets through synthesis, placement, the planned clock tree, routing, the post-route repair and the rounds on the routed wires, which at commit 39c6415 run one OpenROAD session a round, and finished to GDS at commit 79d2a1b.
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, with a published insertion delay of 265.3 ps at SS and 162.1 ps at FF. Its post-route repair repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. Its sign-off run on C1 gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank.txt).
 - The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, each gate on the tap of the region where it stands, balanced and judged on the clock nets' own routes, which the routing stage keeps. Its constraints give the bank's cells an early derate of 0.905, because a bank's timing view holds the late delay of each arc (design review F-22). Its sign-off run on C1 (runs/signoff_tsn_top.txt) reads setup +35.8 ps at SS, hold +12.2 ps at FF, no pin over the slew limit (worst 134.2 ps), and every clock check passed. Flat timing of both final netlists passes in both modes at SS and FF, the bank ports at FF with the revision's 10 ps of hold uncertainty at +10.5 ps at worst.
-- The production revision's ECO on C1's bank (`make eco-bank` at commit 79d2a1b, record Bank ECO of the production revision) meets its targets with 10 ps of hold uncertainty and 110 ps of maximum transition: setup +7.0 ps at SS and hold +9.3 ps at FF in its sign-off run, no pin over 110 ps (worst 98.3 ps on the flow's extraction), 0.50% of the base's cells moved, 5.81% of the cell area in hold buffers, after three rounds on its routed wires that each routed every signal net again in a session of its own. Its sign-off run passed 29 checks, equivalence with the base's netlist, the frozen table, IR and DRC among them, and failed only the record check, whose moved-cells figure was P5's (0.35%, where C1 moved 0.50%); a run with `--record` renews it. The top's ECO on T18 (run P8, record Top ECO of the production revision) took 307 pins over 110 ps to 2 (121.7 and 117.1 ps), kept setup at +36.8 ps and hold at FF at +5.9 ps, moved 0.05% of the base's cells and left 1.26% of the cell area in hold buffers; its sign-off run gave SIGNOFF FAIL with 27 checks passed (runs/signoff_tsn_top-eco.txt). T18 was built before the bank's early derate and before the rounds ran a session each. The top's ECO on C1 was running at this landing. The release is not made.
+- The production revision's ECO on C1's bank (`make eco-bank` at commit 79d2a1b, record Bank ECO of the production revision) meets its targets with 10 ps of hold uncertainty and 110 ps of maximum transition: setup +7.0 ps at SS and hold +9.3 ps at FF in its sign-off run, no pin over 110 ps (worst 98.3 ps on the flow's extraction), 0.50% of the base's cells moved, 5.81% of the cell area in hold buffers, after three rounds on its routed wires that each routed every signal net again in a session of its own. Its sign-off run gives SIGNOFF PASS with 29 checks passed, equivalence with the base's netlist, the frozen table, IR and DRC among them (runs/signoff_tsn_bank-eco.txt). The run before it failed only the record check, whose moved-cells figure was still P5's (0.35%, where C1 moved 0.50%); the run that passed wrote C1's figures to runs/signoff.csv with `--record`. The top's ECO on T18 (run P8, record Top ECO of the production revision) took 307 pins over 110 ps to 2 (121.7 and 117.1 ps), kept setup at +36.8 ps and hold at FF at +5.9 ps, moved 0.05% of the base's cells and left 1.26% of the cell area in hold buffers; its sign-off run gave SIGNOFF FAIL with 27 checks passed (runs/signoff_tsn_top-eco.txt). T18 was built before the bank's early derate and before the rounds ran a session each. The top's ECO on C1 was running at this landing. The release is not made.
 
 ## Targets and results
 
@@ -77,7 +77,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
-- `make -j2 signoff` from an empty build folder (run C1) has built and judged the base revision of both levels: the bank gives SIGNOFF PASS and the top SIGNOFF OPEN on the IR `tool:` row alone, and of the own checks only the boundary's clock skew fails (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision has not finished in C1: its bank ECO failed at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and first sign-off run followed (above). The top's ECO on it, the top's revision sign-off run and the revision's own checks have not finished.
+- `make -j2 signoff` from an empty build folder (run C1) has built and judged the base revision of both levels: the bank gives SIGNOFF PASS and the top SIGNOFF OPEN on the IR `tool:` row alone, and of the own checks only the boundary's clock skew fails (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision has not finished in C1: its bank ECO failed at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it, the top's revision sign-off run and the revision's own checks have not finished.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) now run one OpenROAD session a round (`flow/rounds.sh`, `eco/eco.sh`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The two drivers, `flow/rounds.sh` and `eco/eco.sh`, and the hand-off between sessions in `flow/rounds.tcl` and `eco/eco.tcl` are written twice; they are to be merged when the top's rounds next run, since a change to them starts those rounds again.
 - IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on C1, as on T18, T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - The bank boundary's clock skew (`make boundary-clock`) fails on C1. The four bank clock pins lie within 2.5 ps of each other at FF (146.6 to 149.1 ps, with the bank's 161.0 ps of insertion delay behind them). A pair that ends at a clock gate's enable is judged by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 24 of 428 are early beyond their limit by up to 5.2 ps. The register pairs reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps (T18: 458). The bank's own port registers spread over about 20 ps at FF, so a tree that balances the top's registers cannot hold every pair within 10 ps, and the top's registers of these pairs spread as well (design review, F-16 to F-18). Flat timing, the criterion, passes. The 10 ps budget has not been derived again: a budget from what flat timing needs is each path's own hold margin without its skew, and one figure from the specification's shortest path comes out below 10 ps (design review F-18). The miss stands in the pending list.
