@@ -113,6 +113,8 @@ Fast (FF)                297.6 (288.7 to 310.3)                                 
 
 Each figure is the mean arrival, with the earliest and the latest in brackets. The top's own figures rest on SRAM models with a typical view only, so they are estimates.
 
+The ECO revision keeps both clock trees, and its figures move by about a picosecond with the new wires around them. C1's revision, as ``make handoff-eco`` wrote it at commit e9bd470, gives 478.9 (460.7 to 503.0), 364.3 (352.1 to 381.6) and 298.2 (289.6 to 311.3) ps for ``core_clk`` at SS, TT and FF, and 277.6, 221.7 and 189.0 ps for ``reg_clk``; its bank publishes 265.8, 200.0 and 162.6 ps.
+
 Views
 -----
 

@@ -121,3 +121,91 @@ the clean build's top route and bank ECO, three detailed routes at once with abo
 so that the clean build would keep its runs. P10 has no database either, and the ECO on T18 has not run to its end with
 the current rounds.
 
+
+The top's ECO in the clean build C1
+-----------------------------------
+
+C1's top ECO is ``make eco-top THREADS=8`` on C1's top (signed off but for the IR ``tool:`` row, record Top clock tree
+and routing) and C1's bank ECO views, with the scripts of commit 79d2a1b, which the checkout at commit e9bd470 leaves
+unchanged. A first start at commit 79d2a1b was ended by the stop of a session in its first round's route; the stage
+started again from the beginning in the next session, and its first session repeated the first start's 21 lines of
+progress word for word up to that route: 1,554 cells for slew and 5 for hold, a clean first route, the same first check and the same
+first round. The stage took 194 minutes at 8 threads, beside the bank's release runs for its first 100 minutes; each round,
+its check and its full route took about 43 minutes, and every route was clean at its first try.
+
+C1's top ECO at commit e9bd470, from its report (``build/tsn_top_eco/reports/eco_report.txt``)::
+
+    Base standard cells                          41478
+    Cells added                                  2146 (slew 2139, setup 2, hold 5)
+    Base cells resized                           109
+    Base cells removed                           0
+    Base cells moved                             48 of 41478, 0.12%, limit 3% (1244 cells), PASS
+    Hold-buffer share of cell area               1.55% (990 cells, 100.6 of 6484.2 um2; 5 added), limit 10%, PASS
+    SLVT share of cells                          5.36% (2339 of 43624 cells), limit 25%, PASS
+    Nets whose pins or cells changed             3008 (0 clock nets)
+    Signal nets routed again                     42558
+    Tries of the first detailed route            1, no violation left
+
+    Check 1: 267 pins over the routed slew margin ..._u_icg_clone8_leaf1/SE 153.9 ps, ..., setup wns 27.7 ps, hold wns 7.8 ps
+    Round 1: slew on 151 nets; 514 cells added, 174 nets changed, every signal net (43943) routed again
+    Check 2: 49 pins over the routed slew margin place20743/A 110.0 ps, ..., setup wns -23.9 ps, hold wns 7.2 ps
+    Round 2: slew on 32 nets, setup to 13.7 ps; 49 cells added, 37 nets changed, every signal net (44562) routed again
+    Check 3: 35 pins over the routed slew margin _31196_/A2 107.1 ps, ..., setup wns 18.7 ps, hold wns 7.4 ps
+    Round 3: slew on 16 nets; 24 cells added, 17 nets changed, every signal net (44663) routed again
+    Check 4: 38 pins over the routed slew margin _28752_/A1 121.2 ps, _24736_/A1 121.1 ps, ..., setup wns 15.3 ps,
+             hold wns 6.9 ps, no round left
+
+                                               before          after
+    func slow setup WNS                          36.6           15.3
+    func slow hold WNS                           21.3           23.4
+    func fast hold WNS                            7.2            6.9
+    func pins over the slew limit                 354              2
+    func worst slew                             134.2          121.2
+    shift fast hold WNS                           8.4            8.4
+
+The rounds' lines are cut at the first pins and at "in a session of its own", and check 4's line is wrapped. Hold is
+with the revision's 10 ps of uncertainty, so +6.9 ps at FF meets it.
+
+Check 1's worst pins were the scan-enable pins of the clock gates in ``u_dispatch.u_spine3``, as on P9: round 1 sized
+19 drivers to their nets' extracted load and buffered the one net still over with 326 cells at a third of the wire
+limit, and its full route was clean. Check 2 then read setup -23.9 ps at SS into the release staging macro's write data
+(``u_release.u_staging.u_odd.u_macro/wd_in[138]``), on wires that the full route had changed, and round 2 repaired it
+with 2 buffers and 18 threshold swaps to +13.7 ps on those wires. Each round took its pins under 110 ps, and each
+full route moved other wires: check 3's worst pin read 107.1 ps, and after round 3's full route one net, ``net23344``, read
+121.2 ps at both of its loads; whether a round had touched it was not read. Its driver is ``place23345``, a BUFx3 of the base's
+placement, over about 78 um of wire (18.8 fF). The top has three rounds, so the ECO ended there with those two pins
+over 110 ps at SS. They stand in the pending list; at TT and FF no pin is over 110 ps.
+
+A probe on the revision's final database and extraction, by hand in OpenROAD's timer and outside the build, replaced
+that driver and read the two loads again on the same wires: 111.3 ps with a BUFx3 in SLVT, whose footprint is the same,
+100.5 ps with a BUFx4 in SLVT and 98.7 ps with a BUFx4f in SLVT; the hold slack through the net stays over 57 ps in each
+case. A larger buffer takes another footprint, so its two nets need new wires. A trial outside the build resized the
+driver to the BUFx4f in SLVT (it kept its place), took the wires off its two nets and routed them in a session of its
+own with ``flow/route_full.tcl``: the router stopped 8 minutes into its first iteration with DRT-1231 at a scan pin
+of a net that the trial had not touched (``u_release.u_return1.u_beats.skid_data[72]$_DFF_P_/SE``), as 'signoff help
+closing' warns. A second try with the rounds' route, which takes the wires off such nets and routes again, was
+running at this landing.
+
+Sign-off of C1's top ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-top-eco THREADS=8 SIGNOFF_FLAGS=--record`` at commit e9bd470, on C1's top and bank ECO (44 minutes),
+gives SIGNOFF OPEN with 28 checks passed (runs/signoff_tsn_top-eco.txt). Open are electrical, the two pins above, and
+IR, the ``tool:`` row of the base (VDD 5.65% at u_bank3, VSS 5.97% at u_bank1, as on the base). It passes equivalence
+of the ECO's netlist with C1's base netlist (8,122 of 8,122 registers, 376 outputs and 1,969 macro inputs), the frozen
+table (clock tree, pins, pin order, outline, ports and logic: no change), slack (setup +15.3 ps at SS, from
+``rel_valid`` to the staging macro's write data; hold +6.9 ps at FF and +23.4 ps at SS with 10 ps of uncertainty),
+clocks (port registers within 22.2 ps of their mean at SS, register clock pins 51.9 ps at TT), levels (it reads
+the bank's revision run, SIGNOFF PASS), DRC and LVS. The run wrote C1's revision figures to runs/signoff.csv with
+``--record``.
+
+The revision's own checks on C1 (``make signoff-checks-eco THREADS=8``, 37 minutes): scan shift at both levels,
+clock-tree slew at both levels (top 68.0 ps at FF and 72.1 ps at TT on ``core_clk``, 79.2 ps on ``reg_clk`` at TT;
+bank 77.7 ps at SS), targets at both levels, IR drop (1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the
+bank) and flat timing pass. Flat timing reads the bank ports at FF with 10 ps of hold uncertainty from +60.5 ps
+(u_bank0) to +9.4 ps (u_bank2, ``out_desc[12]`` to ``u_release.desc[140]``), and shift hold +24.8 ps at SS and +8.4
+ps at FF. The boundary check fails as on the base, since the ECO keeps the clock tree of both levels: at FF the
+register pairs read -23.6 to +26.4 ps (1,014 of 3,860 over 10 ps, where the base reads 824), and 40 of 428 gate
+pairs are early beyond their gate's lead and 10 ps, by up to 8.5 ps, none late. Which pairs moved, and why, was not read; the bank's insertion
+delay at FF reads 161.6 ps against 161.0 ps on the base, with its tree unchanged and the wires around it routed again. The check's
+row in the pending list was added after this run, which therefore printed FAIL for it.

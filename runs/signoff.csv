@@ -49,17 +49,17 @@ tsn_top,wire_length_um,810437
 tsn_top-eco,bench_inorder_beat_rate_pct,100
 tsn_top-eco,bench_inorder_latency_cycles,11
 tsn_top-eco,bench_min_segment_rate_pct,100
-tsn_top-eco,cell_area_um2,6407.18
+tsn_top-eco,cell_area_um2,6484.22
 tsn_top-eco,core_area_um2,172569
 tsn_top-eco,die_area_um2,174664
 tsn_top-eco,excepted_endpoints,820
 tsn_top-eco,exceptions,8
-tsn_top-eco,hold_slack_ns,0.005949
+tsn_top-eco,hold_slack_ns,0.006946
 tsn_top-eco,max_delays_ns,1.1198
-tsn_top-eco,moved_cells_pct,0.0510874
+tsn_top-eco,moved_cells_pct,0.115724
 tsn_top-eco,period_ns,1.1198
-tsn_top-eco,power_mw,211.318
-tsn_top-eco,setup_slack_ns,0.036837
-tsn_top-eco,synth_cells,41106
+tsn_top-eco,power_mw,211.459
+tsn_top-eco,setup_slack_ns,0.015335
+tsn_top-eco,synth_cells,41478
 tsn_top-eco,timed_endpoints,38030
-tsn_top-eco,wire_length_um,823370
+tsn_top-eco,wire_length_um,829877

@@ -4,42 +4,42 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_route.png" width="720" alt="Routed top of the clean build C1: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the bank's is runs/tsn_bank_route.png). The base revision is **not signed off** at the top, by one `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes. Of the own checks on the same build, all pass but the bank boundary's clock skew, which stays open; flat timing, the boundary's criterion, passes. In the production revision, C1's bank ECO meets every target of the revision and its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` (29 checks passed); the top's ECO on it had not finished at this landing, and the top's revision figures come from the earlier run P8 on T18.
+The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the bank's is runs/tsn_bank_route.png). The base revision is **not signed off** at the top, by one `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes. Of the own checks on the same build, all pass but the bank boundary's clock skew, which stays open; flat timing, the boundary's criterion, passes. In the production revision, C1's bank ECO meets every target of the revision and its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` (29 checks passed). C1's top ECO on it gives SIGNOFF OPEN at `tsn_top-eco` with 28 checks passed: open are the same IR `tool:` row and two pins of one net at 121.2 ps against the revision's 110 ps at SS, which read so after the ECO's last full route, with no round left. Under `signoff run --release` both bank configurations give SIGNOFF PASS. Release 1.0 is made with those items open (section Release).
 
 - C1 is `make -j2 signoff THREADS=8` from an empty build folder, started at commit 9134291 and carried on at later commits. Each stage was built at the commit then checked out, and none of the finished stages' inputs differ at commit 91bc28b, where `make signoff-top` and `make signoff-checks` rebuilt nothing and judged the build. Its bank equals E7's build byte for byte up to the final netlist (record Repeatability). Its top was built by the make targets through synthesis, placement, the planned clock tree, routing, the post-route repair and the rounds on the routed wires, which at commit 39c6415 run one OpenROAD session a round, and finished to GDS at commit 79d2a1b.
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, with a published insertion delay of 265.3 ps at SS and 162.1 ps at FF. Its post-route repair repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. Its sign-off run on C1 gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank.txt).
 - The top is built on that bank with a clock distribution planned from the floorplan: a binary trunk along the spine, a twin branch to the bank clock pins, gates and heads at the leaves, each gate on the tap of the region where it stands, balanced and judged on the clock nets' own routes, which the routing stage keeps. Its constraints give the bank's cells an early derate of 0.905, because a bank's timing view holds the late delay of each arc (design review F-22). Its sign-off run on C1 (runs/signoff_tsn_top.txt) reads setup +35.8 ps at SS, hold +12.2 ps at FF, no pin over the slew limit (worst 134.2 ps), and every clock check passed. Flat timing of both final netlists passes in both modes at SS and FF, the bank ports at FF with the revision's 10 ps of hold uncertainty at +10.5 ps at worst.
-- The production revision's ECO on C1's bank (`make eco-bank` at commit 79d2a1b, record Bank ECO of the production revision) meets its targets with 10 ps of hold uncertainty and 110 ps of maximum transition: setup +7.0 ps at SS and hold +9.3 ps at FF in its sign-off run, no pin over 110 ps (worst 98.3 ps on the flow's extraction), 0.50% of the base's cells moved, 5.81% of the cell area in hold buffers, after three rounds on its routed wires that each routed every signal net again in a session of its own. Its sign-off run gives SIGNOFF PASS with 29 checks passed, equivalence with the base's netlist, the frozen table, IR and DRC among them (runs/signoff_tsn_bank-eco.txt). The run before it failed only the record check, whose moved-cells figure was still P5's (0.35%, where C1 moved 0.50%); the run that passed wrote C1's figures to runs/signoff.csv with `--record`. The top's ECO on T18 (run P8, record Top ECO of the production revision) took 307 pins over 110 ps to 2 (121.7 and 117.1 ps), kept setup at +36.8 ps and hold at FF at +5.9 ps, moved 0.05% of the base's cells and left 1.26% of the cell area in hold buffers; its sign-off run gave SIGNOFF FAIL with 27 checks passed (runs/signoff_tsn_top-eco.txt). T18 was built before the bank's early derate and before the rounds ran a session each. The top's ECO on C1 was running at this landing. The release is not made.
+- The production revision's ECO on C1's bank (`make eco-bank` at commit 79d2a1b, record Bank ECO of the production revision) meets its targets with 10 ps of hold uncertainty and 110 ps of maximum transition: setup +7.0 ps at SS and hold +9.3 ps at FF in its sign-off run, no pin over 110 ps (worst 98.3 ps on the flow's extraction), 0.50% of the base's cells moved, 5.81% of the cell area in hold buffers, after three rounds on its routed wires that each routed every signal net again in a session of its own. Its sign-off run gives SIGNOFF PASS with 29 checks passed, equivalence with the base's netlist, the frozen table, IR and DRC among them (runs/signoff_tsn_bank-eco.txt). The run before it failed only the record check, whose moved-cells figure was still P5's (0.35%, where C1 moved 0.50%); the run that passed wrote C1's figures to runs/signoff.csv with `--record`. The top's ECO on C1 (`make eco-top` at commit e9bd470, record Top ECO of the production revision) took 354 pins over 110 ps to 2, the two loads of one net at 121.2 and 121.1 ps at SS (none over at TT or FF), kept setup at +15.3 ps at SS and hold at +6.9 ps at FF with 10 ps, moved 0.12% of the base's cells and left 1.55% of the cell area in hold buffers, after three rounds that each routed every signal net again. At the third check no pin read over 107.1 ps; after the third round's full route that net read 121.2 ps, and no round was left. Its sign-off run gives SIGNOFF OPEN with 28 checks passed, equivalence with C1's base netlist and the frozen table among them; open are the two pins, in the pending list, and IR, as the base's `tool:` row (runs/signoff_tsn_top-eco.txt). The revision's own checks pass but the boundary's clock skew, as on the base.
 
 ## Targets and results
 
-Base figures come from the clean build C1 and its sign-off runs and own checks, judged at commit 91bc28b (the bank's sign-off run at commit 044c638, on the same bank). The bank's revision figures come from C1's bank ECO (`make eco-bank` at commit 79d2a1b) and its sign-off run at commit 91bc28b. The top's revision figures come from the top's ECO run P8 on T18; the top's ECO has not finished on C1. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+Base figures come from the clean build C1 and its sign-off runs and own checks, judged at commit 91bc28b (the bank's sign-off run at commit 044c638, on the same bank). The bank's revision figures come from C1's bank ECO (`make eco-bank` at commit 79d2a1b) and its sign-off run at commit 91bc28b. The top's revision figures come from C1's top ECO (`make eco-top` at commit e9bd470) and its sign-off run and own checks at that commit. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
-| Target | Limit | Bank, base (C1) | Top, base (C1) | Bank, ECO (C1) | Top, ECO (P8) | Source |
+| Target | Limit | Bank, base (C1) | Top, base (C1) | Bank, ECO (C1) | Top, ECO (C1) | Source |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps | +35.8 ps (`rel_ready` to a release-pin clock gate) | +7.0 ps | +36.8 ps | sign-off runs |
-| Hold at SS and FF | 5 ps of uncertainty, 10 ps after the ECO | +19.3 ps at SS, +9.0 ps at FF | +26.3 ps at SS, +12.2 ps at FF | +9.3 ps at FF; +20.9 ps at SS on the flow's extraction | +5.9 ps at FF on T18, which predates the bank's early derate | same |
-| Max transition | 150 ps, 110 ps after the ECO | none over, worst 142.6 ps | none over, worst 134.2 ps | none over 110 ps, worst 98.3 ps on the flow's extraction | 2 over 110 ps (121.7 and 117.1 ps) | same |
-| Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS, 63.7 ps at FF, 67.5 ps at TT | 84.9 ps at SS, 68.0 ps at FF, 72.1 ps at TT (`core_clk`); `reg_clk` 83.5 ps at SS | not read | not read | `make clock-slew` |
-| Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | 50.4 ps | | | sign-off clocks check |
-| Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | 21.4 ps at SS for `core_clk`, 11.4 ps for `reg_clk` | | | same |
-| Bank boundary, spine against bank port register | 10 ps at FF | n/a | **open**: bank clock pins at FF from 146.6 to 149.1 ps with the bank's 161.0 ps of insertion delay; register pairs at FF from -20.5 to +25.4 ps (824 of 3,860 over 10 ps); 24 of 428 gate pairs early beyond their gate's lead and 10 ps, by up to 5.2 ps, none late | | | `make boundary-clock` |
-| Bank boundary timing | no negative slack, flat, SS and FF, both modes | n/a | setup +7.8 ps at SS; hold +24.7 ps at SS, +10.8 ps at FF; bank ports at FF with 10 ps of hold uncertainty +10.5 ps at worst (u_bank2); shift hold +29.6 and +12.7 ps | | | `make flat-timing` |
-| SLVT share | at most 25% of cells | 6.9% | 4.5% | | | `make targets` |
-| Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | | | `make targets` |
-| Channels between banks | at most 12 um | n/a | 8.64 um | | | `make targets` |
-| Hold buffers | under 10% of cell area after the ECO | 3.8% | 1.6% | 5.81% | 1.26% | `make targets`, ECO reports |
-| Cells moved by the ECO | at most 3% of the base's standard cells | | | 0.50% | 0.05% | ECO reports |
-| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.64% VDD in u_bank3 and 5.96% VSS in u_bank1, a `tool:` row (the bank's current lumped at its M6 pins); own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | | own check as the base (P8) | sign-off ir check, `make ir-drop` |
-| Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | | | sign-off routing check |
-| DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows, LVS pass the same way | | | sign-off drc, lvs |
-| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,324 synthesized, 41,478 routed | | | sign-off size, `make targets` |
-| Power at TT, workload | none | 44.6 mW | 210.9 mW, each bank counted at its own run's 44.6 mW | | | sign-off power |
-| In-order beat rate | at least 99.5% | | 100% | | | bench run test=workload |
-| Minimum-size segment rate | at least 99.5% | | 100% | | | bench run test=workload |
-| In-order latency | at most 12 cycles | | 11 cycles | | | bench run test=workload |
-| Coverage | 90% of lines and branches | lines and branches 100% | lines 100%, branches 99.6% | | | sign-off coverage (CI) |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the bank as its own level) | 30 of 30, 19 of 20 | | | sign-off mutants (CI) |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps | +35.8 ps (`rel_ready` to a release-pin clock gate) | +7.0 ps | +15.3 ps (`rel_valid` to the staging macro's write data) | sign-off runs |
+| Hold at SS and FF | 5 ps of uncertainty, 10 ps after the ECO | +19.3 ps at SS, +9.0 ps at FF | +26.3 ps at SS, +12.2 ps at FF | +9.3 ps at FF; +20.9 ps at SS on the flow's extraction | +23.4 ps at SS, +6.9 ps at FF | same |
+| Max transition | 150 ps, 110 ps after the ECO | none over, worst 142.6 ps | none over, worst 134.2 ps | none over 110 ps, worst 98.3 ps on the flow's extraction | **2 over 110 ps at SS** (121.2 and 121.1 ps, one net), pending; worst 101.9 ps at TT, 100.4 ps at FF | same |
+| Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS, 63.7 ps at FF, 67.5 ps at TT | 84.9 ps at SS, 68.0 ps at FF, 72.1 ps at TT (`core_clk`); `reg_clk` 83.5 ps at SS | 77.7 ps at SS, 63.4 ps at FF, 67.1 ps at TT | 85.0 ps at SS, 68.0 ps at FF, 72.1 ps at TT (`core_clk`); `reg_clk` 83.5 ps at SS | `make clock-slew` |
+| Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | 50.4 ps | 29.2 ps | 51.9 ps | sign-off clocks check |
+| Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | 21.4 ps at SS for `core_clk`, 11.4 ps for `reg_clk` | 19.1 ps at SS | 22.2 ps at SS for `core_clk`, 11.1 ps for `reg_clk` | same |
+| Bank boundary, spine against bank port register | 10 ps at FF | n/a | **open**: bank clock pins at FF from 146.6 to 149.1 ps with the bank's 161.0 ps of insertion delay; register pairs at FF from -20.5 to +25.4 ps (824 of 3,860 over 10 ps); 24 of 428 gate pairs early beyond their gate's lead and 10 ps, by up to 5.2 ps, none late | n/a | **open**: bank clock pins at FF from 146.5 to 149.1 ps with the bank's 161.6 ps; register pairs at FF from -23.6 to +26.4 ps (1,014 of 3,860 over 10 ps); 40 of 428 gate pairs early beyond their limit, by up to 8.5 ps, none late | `make boundary-clock` |
+| Bank boundary timing | no negative slack, flat, SS and FF, both modes | n/a | setup +7.8 ps at SS; hold +24.7 ps at SS, +10.8 ps at FF; bank ports at FF with 10 ps of hold uncertainty +10.5 ps at worst (u_bank2); shift hold +29.6 and +12.7 ps | n/a | setup +7.0 ps at SS; hold +19.9 ps at SS, +6.4 ps at FF, with 10 ps; bank ports at FF +9.4 ps at worst (u_bank2); shift hold +24.8 and +8.4 ps | `make flat-timing` |
+| SLVT share | at most 25% of cells | 6.9% | 4.5% | 6.9% | 5.4% | `make targets` |
+| Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | 54.1% of the same core | n/a | `make targets` |
+| Channels between banks | at most 12 um | n/a | 8.64 um | n/a | 8.64 um | `make targets` |
+| Hold buffers | under 10% of cell area after the ECO | 3.8% | 1.6% | 5.81% | 1.55% | `make targets`, ECO reports |
+| Cells moved by the ECO | at most 3% of the base's standard cells |  |  | 0.50% | 0.12% | ECO reports |
+| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.64% VDD in u_bank3 and 5.96% VSS in u_bank1, a `tool:` row (the bank's current lumped at its M6 pins); own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.65% VDD and 5.97% VSS, the same `tool:` row; own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | sign-off ir check, `make ir-drop` |
+| Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | M2 to M6 | M2 to M7 | sign-off routing check |
+| DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows, LVS pass the same way | DRC pass on 58 of 288 windows, LVS pass | DRC pass on 351 of 1,752 windows, LVS pass | sign-off drc, lvs |
+| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,324 synthesized, 41,478 routed | 58,690 placed | 43,624 placed | sign-off size, `make targets` |
+| Power at TT, workload | none | 44.6 mW | 210.9 mW, each bank counted at its own run's 44.6 mW | 44.7 mW | 211.5 mW | sign-off power |
+| In-order beat rate | at least 99.5% |  | 100% |  | 100% | bench run test=workload |
+| Minimum-size segment rate | at least 99.5% |  | 100% |  | 100% | bench run test=workload |
+| In-order latency | at most 12 cycles |  | 11 cycles |  | 11 cycles | bench run test=workload |
+| Coverage | 90% of lines and branches | lines and branches 100% | lines 100%, branches 99.6% | lines and branches 100% | lines 100%, branches 99.6% | sign-off coverage (CI) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the bank as its own level) | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants (CI) |
 
 The top's earlier routed runs R4, R7 and R9 read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps at the slowest clock pin, from a stock tree that was tuned on estimated wires (record Top clock tree and routing). T13 read 84.9 ps there, and its setup misses were in the release unit's logic, about 40 cells from a return stage's `data_valid` to the staging SRAM's write data. With that logic rewritten, T16's misses were on one kind of path: bank 3's `in_ready` ran 225 um west to the spine stage's control and back east to the 325 data registers whose select it drove. With the skid stage's select changed, T18's worst path is again a return stage's `data_valid` to the release pins, with 42.4 ps to spare. On C1 the worst setup path is `rel_ready` to a clock gate's enable in the release pins, with 35.8 ps to spare.
 
@@ -65,7 +65,7 @@ Closed:
 - The bank on its outline for 53%: 52.6% routed (`make targets`), a die of 26,690 um² within the specification's 25,900 to 27,500 um². Its tree is shorter and tighter (run R10): the published insertion delay fell from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF, and the register arrivals spread over 49 ps at SS instead of 74.
 - The bank's sign-off run on C1 gives SIGNOFF PASS with 29 checks passed: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, 30 of 30 and 19 of 20 mutants caught, lines and branches fully covered, and every other check. Its own checks on C1 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS), the routed targets and IR drop.
 - The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree, global and detailed route write the same database twice, and SPEF and GDS are written without the time of writing (record Repeatability). Those pairs ran at 6 threads. The bank's tree stage has also run twice at the build's fixed 8 threads and wrote R10's tree both times, C1's bank equals E7's build byte for byte up to its final netlist, and the top's global and detailed route stages and its post-route repair ran a second time at 8 threads on C1's tree (run Q16) and wrote C1's databases and SPEF byte for byte. The top's placement, tree and rounds stages have not been run twice.
-- Hand-off views of both levels and both revisions from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the insertion delays of both levels, the top's scan chains and pin order, and a manifest that names each file's source and the hash of the stage that wrote it. The base revision's were written from C1 (`make handoff-base` at commit 91bc28b), and the ECO revision's bank part from P5 in a trial; the ECO revision's top part has not run.
+- Hand-off views of both levels and both revisions from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the insertion delays of both levels, the top's scan chains and pin order, and a manifest that names each file's source and the hash of the stage that wrote it. The base revision's were written from C1 (`make handoff-base` at commit 91bc28b), and the ECO revision's from C1's bank and top ECO (`make handoff-eco HANDOFF_RUN_eco=C1` at commit e9bd470).
 - The top's clock distribution planned from the floorplan (`flow/cts_top.tcl`, specification, section Clock trees), built, judged and routed by `make route-top` (runs T13, T16, T18 and C1), each gate and head on the tap of the region where it stands: on T18's detailed route the registers spread over 47.3 ps at SS and 27.1 ps at FF, the slowest clock pin reads 85.0 ps at SS, and sign-off's clock checks pass every item, on T18 and on C1 (register clock pins 50.4 ps at TT, port registers within 21.4 ps of their mean at SS on C1). The routing stage routes every net once and gives the clock nets the tree's routes back, so that the repairs at global routing and the detailed router see the tree as the tree stage judged it (trial T15: 40.4 ps of spread at global route against 95.9 ps without).
 - The readback stage on the routed top: the register core's readback registers `u_reg_core.xfer_rdata` had +82.6 ps of setup at SS on T13, where R9 read -90.9 ps from `u_bank3/rb_rdata`.
 - The release unit's setup: the arbiter's control rewritten for depth (section RTL freeze, `make release-equiv-proof`) takes every release-unit endpoint out of T13's 1,585 misses; none is under zero on T16.
@@ -74,19 +74,20 @@ Closed:
 - The top's incremental global routes keep every net they do not touch on its route where they end without congestion. They are judged by the router's own warning (GRT-0115); where one ends congested, the level is routed again in full and the clock nets get the tree's guides back, as on T18's second incremental route, whose congested end had left no report and no routes.
 - The top's own IR-drop check on the grid of the taller bank, with each bank fed at the top's M7 landings: 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank's own drop (C1, and the same on T18, T16 and the revision P8, `make ir-drop`).
 - Flat timing of both levels' final netlists passes on C1 in both modes at SS and FF (`make flat-timing`): setup +7.8 ps at SS, hold +24.7 ps at SS and +10.8 ps at FF, shift-mode hold +29.6 and +12.7 ps, and the bank ports at FF with the revision's 10 ps of hold uncertainty from +58.9 ps (u_bank0) to +10.5 ps (u_bank2). T18, built before the bank's early derate, read -0.0 ps at FF and -5.0 ps on u_bank2's ports.
+- The production revision on C1 (records Bank ECO and Top ECO of the production revision, with each level's ECO report): the bank's ECO gives SIGNOFF PASS at `tsn_bank-eco`, and again under `signoff run --release`. The top's ECO meets every target of the revision but two pins of one net over 110 ps at SS (Open, below): its netlist is proved equivalent to C1's base netlist, the frozen table holds, 0.12% of the base's cells moved against 3%, 1.55% of the cell area is in hold buffers against 10%, setup is +15.3 ps at SS and hold +6.9 ps at FF with 10 ps. The revision's own checks pass at both levels (scan shift, clock-tree slew with the 110 ps limit, targets, IR drop, flat timing), but the boundary's clock skew, as on the base.
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
-- `make -j2 signoff` from an empty build folder (run C1) has built and judged the base revision of both levels: the bank gives SIGNOFF PASS and the top SIGNOFF OPEN on the IR `tool:` row alone, and of the own checks only the boundary's clock skew fails (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision has not finished in C1: its bank ECO failed at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it, the top's revision sign-off run and the revision's own checks have not finished.
+- `make -j2 signoff` from an empty build folder (run C1) has built and judged both revisions of both levels, stage by stage at the commits named here: the base bank gives SIGNOFF PASS and the base top SIGNOFF OPEN on the IR `tool:` row alone, the revision's bank SIGNOFF PASS and its top SIGNOFF OPEN on that row and two slew pins, and of the own checks only the boundary's clock skew fails in each revision (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision's bank ECO failed in C1 at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it went through at e9bd470 in 194 minutes, with two pins over 110 ps left (below), and its sign-off run, the revision's own checks and the revision's hand-off followed.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) now run one OpenROAD session a round (`flow/rounds.sh`, `eco/eco.sh`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The two drivers, `flow/rounds.sh` and `eco/eco.sh`, and the hand-off between sessions in `flow/rounds.tcl` and `eco/eco.tcl` are written twice; they are to be merged when the top's rounds next run, since a change to them starts those rounds again.
-- IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on C1, as on T18, T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
-- The bank boundary's clock skew (`make boundary-clock`) fails on C1. The four bank clock pins lie within 2.5 ps of each other at FF (146.6 to 149.1 ps, with the bank's 161.0 ps of insertion delay behind them). A pair that ends at a clock gate's enable is judged by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 24 of 428 are early beyond their limit by up to 5.2 ps. The register pairs reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps (T18: 458). The bank's own port registers spread over about 20 ps at FF, so a tree that balances the top's registers cannot hold every pair within 10 ps, and the top's registers of these pairs spread as well (design review, F-16 to F-18). Flat timing, the criterion, passes. The 10 ps budget has not been derived again: a budget from what flat timing needs is each path's own hold margin without its skew, and one figure from the specification's shortest path comes out below 10 ps (design review F-18). The miss stands in the pending list.
+- IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on C1 (5.65% and 5.97% on its revision), as on T18, T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
+- The bank boundary's clock skew (`make boundary-clock`) fails on C1. The four bank clock pins lie within 2.5 ps of each other at FF (146.6 to 149.1 ps, with the bank's 161.0 ps of insertion delay behind them). A pair that ends at a clock gate's enable is judged by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 24 of 428 are early beyond their limit by up to 5.2 ps. The register pairs reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps (T18: 458). The bank's own port registers spread over about 20 ps at FF, so a tree that balances the top's registers cannot hold every pair within 10 ps, and the top's registers of these pairs spread as well (design review, F-16 to F-18). Flat timing, the criterion, passes. On the revision, whose ECO keeps both trees, the register pairs reach -23.6 and +26.4 ps (1,014 of 3,860 over 10 ps) and 40 gate pairs are early beyond their limit by up to 8.5 ps; flat timing passes there too, the bank ports at FF with 10 ps at +9.4 ps at worst. The 10 ps budget has not been derived again: a budget from what flat timing needs is each path's own hold margin without its skew, and one figure from the specification's shortest path comes out below 10 ps (design review F-18). The miss stands in the pending list.
 - The bank's sign-off run on E6 listed six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset). The bench has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`), and C1's bank sign-off run catches 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
 - The review of the readback stage and the top's new clock distribution gave findings F-14 to F-21 (design review, section Findings from implementation). Open among them are the boundary's derate, its lead at SS and each bank's lead (F-16 to F-18), which flat timing and the boundary check judge on the routed top. The top's insertion delays and chain order (F-21) are written by the hand-off and given for T18 in the integration notes.
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off on C1 (SIGNOFF PASS, 29 checks passed, equivalence with the base's final netlist and the frozen placement among them, 5.81% of the cell area in hold buffers), as it was before on run P5 on bank E7 (record Bank ECO of the production revision). To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on T18 (run P8) leaves 2 pins over 110 ps, which stand in the pending list. Its sign-off run gives SIGNOFF FAIL with 27 checks passed (IR, without its own `tool:` row then, and levels, on P5's run older than the skid stage's change). P5 has been signed off again with the current RTL (SIGNOFF PASS, 30 checks passed), but has not run again with the current rounds. The rounds now buffer a net that stays over after its driver's sizing at a third of the wire limit; on P9 that step put 385 cells on two scan-enable nets, and P9 then stopped on the router's kept end iteration. P10, with that fixed, was stopped by the out-of-memory killer beside the clean build's routes, so the ECO has not run to its end on T18 with the current rounds. The ECO's rounds now run one session a round, as the top's rounds do. On C1's bank each round's full route moved wires that no round had touched: check 2 found 1 pin over the rounds' 99 ps, and check 3, after a round that changed one net, found 25 (up to 103.7 ps, all under the revision's 110 ps); the fourth check met the targets. A full route of the bank costs 60 to 75 minutes, so a round that changes a few nets costs as much as the first route. The release is not made.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off on C1 (SIGNOFF PASS, 29 checks passed, equivalence with the base's final netlist and the frozen placement among them, 5.81% of the cell area in hold buffers), as it was before on run P5 on bank E7 (record Bank ECO of the production revision). To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on C1 leaves 2 pins over 110 ps at SS, the two loads of one net (`net23344`, a BUFx3 of the base's placement over about 78 um of wire) at 121.2 ps. At check 3 no pin read over 107.1 ps; round 3 repaired 16 nets, and after its full route this net read 121.2 ps. The top has three rounds, so none was left (record Top ECO of the production revision). Earlier runs on T18 missed the same way: P8 left 2 pins over (121.7 and 117.1 ps), P9 stopped on the router's kept end iteration and P10 was stopped by the out-of-memory killer. A probe on C1's revision read the two loads at 111.3 ps with the driver swapped to SLVT in its own footprint, and at 98.7 ps with a BUFx4f in SLVT, which takes another footprint and so new wires on its two nets. A trial that routed those two nets in a session of its own stopped on DRT-1231 at a pin of a net that it had not touched; a second try with the rounds' route, which takes such nets' wires off and routes again, had not ended at this landing. A last step on the routed revision that sizes the few drivers still over and routes only their nets is the next attempt; it is not in the flow. On C1's bank each round's full route moved wires that no round had touched as well: check 2 found 1 pin over the rounds' 99 ps, and check 3, after a round that changed one net, found 25 (up to 103.7 ps, all under the revision's 110 ps); the fourth check met the targets. A full route of the bank costs 60 to 75 minutes, and of the top about 35, so a round that changes a few nets costs as much as the first route.
 
 ## Tools
 
