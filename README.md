@@ -89,6 +89,19 @@ Open:
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
 - The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off on C1 (SIGNOFF PASS, 29 checks passed, equivalence with the base's final netlist and the frozen placement among them, 5.81% of the cell area in hold buffers), as it was before on run P5 on bank E7 (record Bank ECO of the production revision). To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on C1 leaves 2 pins over 110 ps at SS, the two loads of one net (`net23344`, a BUFx3 of the base's placement over about 78 um of wire) at 121.2 ps. At check 3 no pin read over 107.1 ps; round 3 repaired 16 nets, and after its full route this net read 121.2 ps. The top has three rounds, so none was left (record Top ECO of the production revision). Earlier runs on T18 missed the same way: P8 left 2 pins over (121.7 and 117.1 ps), P9 stopped on the router's kept end iteration and P10 was stopped by the out-of-memory killer. A probe on C1's revision read the two loads at 111.3 ps with the driver swapped to SLVT in its own footprint, and at 98.7 ps with a BUFx4f in SLVT, which takes another footprint and so new wires on its two nets. A trial that routed those two nets in a session of its own stopped on DRT-1231 at a pin of a net that it had not touched; a second try with the rounds' route, which takes such nets' wires off and routes again, had not ended at this landing. A last step on the routed revision that sizes the few drivers still over and routes only their nets is the next attempt; it is not in the flow. On C1's bank each round's full route moved wires that no round had touched as well: check 2 found 1 pin over the rounds' 99 ps, and check 3, after a round that changed one net, found 25 (up to 103.7 ps, all under the revision's 110 ps); the fourth check met the targets. A full route of the bank costs 60 to 75 minutes, and of the top about 35, so a round that changes a few nets costs as much as the first route.
 
+## Release
+
+Release 1.0 is commit 652a180. It delivers both revisions of both levels as the clean build C1 built them (`make -j2 signoff`, continued through `make eco-top` and `make handoff`), with the hand-off views of each revision, and it is **not signed off at the top**. Each configuration's last sign-off run, and its run under the release bars, where one was made:
+
+| Configuration | Sign-off run on C1 | `signoff run --release` on C1, at commit e9bd470 |
+|---|---|---|
+| `tsn_bank` | SIGNOFF PASS, 29 checks passed (commit 044c638, runs/signoff_tsn_bank.txt) | SIGNOFF PASS, 29 checks passed (runs/signoff_tsn_bank_release.txt) |
+| `tsn_bank-eco` | SIGNOFF PASS, 29 checks passed (commit 91bc28b, runs/signoff_tsn_bank-eco.txt) | SIGNOFF PASS, 30 checks passed (runs/signoff_tsn_bank-eco_release.txt) |
+| `tsn_top` | SIGNOFF OPEN, 29 checks passed, open IR (`tool:` row) (commit 91bc28b, runs/signoff_tsn_top.txt) | not run: an open item fails a release run |
+| `tsn_top-eco` | SIGNOFF OPEN, 28 checks passed, open IR (`tool:` row) and electrical (2 pins over 110 ps at SS) (commit e9bd470, runs/signoff_tsn_top-eco.txt) | not run, for the same reason |
+
+Open at release 1.0, each with its row in `signoff/pending`: the IR check at the top in both revisions, a `tool:` row for which `make ir-drop` stands in and passes; the bank boundary's clock skew in both revisions, where flat timing, the criterion, passes; and in the production revision two pins of one net over 110 ps at SS (121.2 ps).
+
 ## Tools
 
 The build needs these tools on PATH, as the machine image provides them: `signoff` (the sign-off command, which judges every level), Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, SymbiYosys with z3 and ABC for `make dispatcher-proof` and `make merge-gate-proof`, and `rumur` for the protocol models (Debian package `rumur`, only for `make model`). The ASAP7 platform files are read where the installed flow keeps them (`$FLOW_HOME/platforms/asap7`), and nothing of them is copied here.
