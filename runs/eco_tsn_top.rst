@@ -183,8 +183,13 @@ case. A larger buffer takes another footprint, so its two nets need new wires. A
 driver to the BUFx4f in SLVT (it kept its place), took the wires off its two nets and routed them in a session of its
 own with ``flow/route_full.tcl``: the router stopped 8 minutes into its first iteration with DRT-1231 at a scan pin
 of a net that the trial had not touched (``u_release.u_return1.u_beats.skid_data[72]$_DFF_P_/SE``), as 'signoff help
-closing' warns. A second try with the rounds' route, which takes the wires off such nets and routes again, was
-running at this landing.
+closing' warns. A second try, with the rounds' route in a session of its own (``routed_route``
+with its partial route), took the wires off that scan-enable net as well after the same stop, and its partial route
+then left 31 violations after its three iterations, where the first iteration had read violations across the whole
+die. The route then turned to a full route in the same session, which keeps a partial route's violations (record Top
+clock tree and routing), and the trial was stopped there. Whether a routed database read again shows violations of its
+own to the router, before any net is changed, was not read. A same-footprint swap does not reach the limit either: with
+the driver in SLVT and the inverter before it in SLVT at INVx2 or INVx3, the loads read 111.2 and 111.1 ps.
 
 Sign-off of C1's top ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,4 +213,5 @@ ps at FF. The boundary check fails as on the base, since the ECO keeps the clock
 register pairs read -23.6 to +26.4 ps (1,014 of 3,860 over 10 ps, where the base reads 824), and 40 of 428 gate
 pairs are early beyond their gate's lead and 10 ps, by up to 8.5 ps, none late. Which pairs moved, and why, was not read; the bank's insertion
 delay at FF reads 161.6 ps against 161.0 ps on the base, with its tree unchanged and the wires around it routed again. The check's
-row in the pending list was added after this run, which therefore printed FAIL for it.
+row in the pending list was added after this run, which therefore printed FAIL for it; the same checks run again
+with the row print OPEN there (runs/signoff_summary.txt).

@@ -251,4 +251,32 @@ hold -2.1 ps at FF on the flow's extraction before the post-route repair). The p
 too (setup +31.1 ps at SS, hold +12.3 ps at FF, 24 slew misses counted on its extraction). The rounds were not run
 a second time. With the bank's stages of C1 against E7
 above, every routing stage and post-route repair of both levels has now written the same database twice. The top's placement and tree
-stages have not been run twice; the bank's ran twice at 6 threads (above).
+stages have not been run twice there; the bank's ran twice at 6 threads (above), and the top's in run Q17 (below).
+
+The top's placement and tree run twice (run Q17)
+------------------------------------------------
+
+Run Q17 built the top's placement and its two tree sessions a second time, at commit 91bc28b, in Q16's checkout and
+build folder, whose copies of C1's files up to the tree were equal to C1's byte for byte. The stage hashes of
+``3_place``, ``4_1_cts`` and ``4_cts`` were taken out of the folder, and ``make route-top THREADS=8`` ran at the
+lowest scheduling priority beside C1's own checks. Placement runs at 6 threads and the tree at 8, as in C1.
+
+==================  ============================================================================================
+Top file            Q17 against C1
+==================  ============================================================================================
+3_place.hash        equal (the same command on the same inputs)
+3_place.odb         equal, in 629 s
+4_1_cts.hash        equal
+4_1_cts.odb         **differs** in 17,514 bytes between byte 1,115,598 and byte 37,004,852 of 69,834,620, the
+                    size the same; its DEF, written by ``write_def`` from each database, is equal, and the stage's
+                    log is equal but for its times
+4_cts.odb           differs (its input differs); its log is equal but for its times, among them the same
+                    register spread of 28.6 ps at SS and the same bank clock arrivals
+==================  ============================================================================================
+
+So the first session of the top's tree writes a database that its DEF and its log cannot tell from C1's, but which is
+not the same file. The differing bytes lie in records that DEF does not carry, and many of them come in pairs four
+bytes apart. Which records they are was not read. The run was stopped when the
+global route began, because ``5_0_grt`` then no longer found its input unchanged, so whether those bytes change the
+route was not read. Until they are found, a clean build repeats the top's placement but is not shown to repeat its
+tree database, and every top stage after it takes the tree database's hash among its inputs.

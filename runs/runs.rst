@@ -95,6 +95,8 @@ Q16    tsn_top   route      +21.5     0.0         -2.1    none      0      not r
 Q16    tsn_top   repair     +31.1     0.0         +12.3   none      0      not read    Repeatability
 C1     tsn_bank  ECO        +7.0      0.0         +9.3    none      0      7,621.0     Bank ECO of the production revision
 C1     tsn_top   ECO        +15.3     0.0         +6.9    none      0      6,484.2     Top ECO of the production revision
+Q17    tsn_top   placement  +67.3     0.0         n/a     not read  n/a    5,467.2     Repeatability
+Q17    tsn_top   tree       +4.2      0.0         +5.0    n/a       n/a    not read    Repeatability
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -155,6 +157,8 @@ from commit 79d2a1b, which gives SIGNOFF OPEN on the IR check's ``tool:`` row al
 and its post-route repair run a second time on C1's tree, in a build folder of their own; they wrote C1's databases byte for byte. The last C1 bank ECO row is the stage at
 commit 79d2a1b, met at its fourth check, with setup and hold from its sign-off run (hold with the revision's 10 ps). The C1 top ECO row is
 ``make eco-top`` at commit e9bd470 on that bank ECO, ended at its fourth check with two pins over 110 ps and no round
-left, with setup and hold from its sign-off run (hold with the revision's 10 ps).
+left, with setup and hold from its sign-off run (hold with the revision's 10 ps). Q17 is the top's placement and tree built a
+second time on C1's inputs: the placed database is C1's byte for byte, and the tree's is not, though its DEF and its
+log figures are.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

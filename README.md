@@ -64,7 +64,7 @@ Closed:
 - Both levels from synthesis to GDS with the project's own stage scripts: scan stitching by location, floorplan, power grid to M9, placement, clock-gate cloning, clock trees with the SRAMs hung early and the bank pins hung early by the bank's insertion delay, global and detailed routing, the bank's post-route repair, fill and stream.
 - The bank on its outline for 53%: 52.6% routed (`make targets`), a die of 26,690 um² within the specification's 25,900 to 27,500 um². Its tree is shorter and tighter (run R10): the published insertion delay fell from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF, and the register arrivals spread over 49 ps at SS instead of 74.
 - The bank's sign-off run on C1 gives SIGNOFF PASS with 29 checks passed: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, 30 of 30 and 19 of 20 mutants caught, lines and branches fully covered, and every other check. Its own checks on C1 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS), the routed targets and IR drop.
-- The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree, global and detailed route write the same database twice, and SPEF and GDS are written without the time of writing (record Repeatability). Those pairs ran at 6 threads. The bank's tree stage has also run twice at the build's fixed 8 threads and wrote R10's tree both times, C1's bank equals E7's build byte for byte up to its final netlist, and the top's global and detailed route stages and its post-route repair ran a second time at 8 threads on C1's tree (run Q16) and wrote C1's databases and SPEF byte for byte. The top's placement, tree and rounds stages have not been run twice.
+- The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree, global and detailed route write the same database twice, and SPEF and GDS are written without the time of writing (record Repeatability). Those pairs ran at 6 threads. The bank's tree stage has also run twice at the build's fixed 8 threads and wrote R10's tree both times, C1's bank equals E7's build byte for byte up to its final netlist, and the top's global and detailed route stages and its post-route repair ran a second time at 8 threads on C1's tree (run Q16) and wrote C1's databases and SPEF byte for byte. The top's placement also ran a second time on C1's inputs (run Q17) and wrote C1's database byte for byte.
 - Hand-off views of both levels and both revisions from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the insertion delays of both levels, the top's scan chains and pin order, and a manifest that names each file's source and the hash of the stage that wrote it. The base revision's were written from C1 (`make handoff-base` at commit 91bc28b), and the ECO revision's from C1's bank and top ECO (`make handoff-eco HANDOFF_RUN_eco=C1` at commit e9bd470).
 - The top's clock distribution planned from the floorplan (`flow/cts_top.tcl`, specification, section Clock trees), built, judged and routed by `make route-top` (runs T13, T16, T18 and C1), each gate and head on the tap of the region where it stands: on T18's detailed route the registers spread over 47.3 ps at SS and 27.1 ps at FF, the slowest clock pin reads 85.0 ps at SS, and sign-off's clock checks pass every item, on T18 and on C1 (register clock pins 50.4 ps at TT, port registers within 21.4 ps of their mean at SS on C1). The routing stage routes every net once and gives the clock nets the tree's routes back, so that the repairs at global routing and the detailed router see the tree as the tree stage judged it (trial T15: 40.4 ps of spread at global route against 95.9 ps without).
 - The readback stage on the routed top: the register core's readback registers `u_reg_core.xfer_rdata` had +82.6 ps of setup at SS on T13, where R9 read -90.9 ps from `u_bank3/rb_rdata`.
@@ -80,6 +80,7 @@ Closed:
 Open:
 - `make -j2 signoff` from an empty build folder (run C1) has built and judged both revisions of both levels, stage by stage at the commits named here: the base bank gives SIGNOFF PASS and the base top SIGNOFF OPEN on the IR `tool:` row alone, the revision's bank SIGNOFF PASS and its top SIGNOFF OPEN on that row and two slew pins, and of the own checks only the boundary's clock skew fails in each revision (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision's bank ECO failed in C1 at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it went through at e9bd470 in 194 minutes, with two pins over 110 ps left (below), and its sign-off run, the revision's own checks and the revision's hand-off followed.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) now run one OpenROAD session a round (`flow/rounds.sh`, `eco/eco.sh`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The two drivers, `flow/rounds.sh` and `eco/eco.sh`, and the hand-off between sessions in `flow/rounds.tcl` and `eco/eco.tcl` are written twice; they are to be merged when the top's rounds next run, since a change to them starts those rounds again.
+- The top's tree stage does not repeat byte for byte: run Q17 built it a second time on C1's inputs, and its database differs from C1's in 17,514 bytes, while its DEF and its log's figures are equal (record Repeatability). Which records differ was not read, nor whether they change the route, so a clean build is not shown to repeat the top from its tree on. The top's rounds and ECO have not been run twice.
 - IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on C1 (5.65% and 5.97% on its revision), as on T18, T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - The bank boundary's clock skew (`make boundary-clock`) fails on C1. The four bank clock pins lie within 2.5 ps of each other at FF (146.6 to 149.1 ps, with the bank's 161.0 ps of insertion delay behind them). A pair that ends at a clock gate's enable is judged by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 24 of 428 are early beyond their limit by up to 5.2 ps. The register pairs reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps (T18: 458). The bank's own port registers spread over about 20 ps at FF, so a tree that balances the top's registers cannot hold every pair within 10 ps, and the top's registers of these pairs spread as well (design review, F-16 to F-18). Flat timing, the criterion, passes. On the revision, whose ECO keeps both trees, the register pairs reach -23.6 and +26.4 ps (1,014 of 3,860 over 10 ps) and 40 gate pairs are early beyond their limit by up to 8.5 ps; flat timing passes there too, the bank ports at FF with 10 ps at +9.4 ps at worst. The 10 ps budget has not been derived again: a budget from what flat timing needs is each path's own hold margin without its skew, and one figure from the specification's shortest path comes out below 10 ps (design review F-18). The miss stands in the pending list.
 - The bank's sign-off run on E6 listed six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset). The bench has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`), and C1's bank sign-off run catches 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
@@ -87,7 +88,7 @@ Open:
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
 - The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off on C1 (SIGNOFF PASS, 29 checks passed, equivalence with the base's final netlist and the frozen placement among them, 5.81% of the cell area in hold buffers), as it was before on run P5 on bank E7 (record Bank ECO of the production revision). To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on C1 leaves 2 pins over 110 ps at SS, the two loads of one net (`net23344`, a BUFx3 of the base's placement over about 78 um of wire) at 121.2 ps. At check 3 no pin read over 107.1 ps; round 3 repaired 16 nets, and after its full route this net read 121.2 ps. The top has three rounds, so none was left (record Top ECO of the production revision). Earlier runs on T18 missed the same way: P8 left 2 pins over (121.7 and 117.1 ps), P9 stopped on the router's kept end iteration and P10 was stopped by the out-of-memory killer. A probe on C1's revision read the two loads at 111.3 ps with the driver swapped to SLVT in its own footprint, and at 98.7 ps with a BUFx4f in SLVT, which takes another footprint and so new wires on its two nets. A trial that routed those two nets in a session of its own stopped on DRT-1231 at a pin of a net that it had not touched; a second try with the rounds' route, which takes such nets' wires off and routes again, had not ended at this landing. A last step on the routed revision that sizes the few drivers still over and routes only their nets is the next attempt; it is not in the flow. On C1's bank each round's full route moved wires that no round had touched as well: check 2 found 1 pin over the rounds' 99 ps, and check 3, after a round that changed one net, found 25 (up to 103.7 ps, all under the revision's 110 ps); the fourth check met the targets. A full route of the bank costs 60 to 75 minutes, and of the top about 35, so a round that changes a few nets costs as much as the first route.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off on C1 (SIGNOFF PASS, 29 checks passed, equivalence with the base's final netlist and the frozen placement among them, 5.81% of the cell area in hold buffers), as it was before on run P5 on bank E7 (record Bank ECO of the production revision). To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on C1 leaves 2 pins over 110 ps at SS, the two loads of one net (`net23344`, a BUFx3 of the base's placement over about 78 um of wire) at 121.2 ps. At check 3 no pin read over 107.1 ps; round 3 repaired 16 nets, and after its full route this net read 121.2 ps. The top has three rounds, so none was left (record Top ECO of the production revision). Earlier runs on T18 missed the same way: P8 left 2 pins over (121.7 and 117.1 ps), P9 stopped on the router's kept end iteration and P10 was stopped by the out-of-memory killer. A probe on C1's revision read the two loads at 111.3 ps with the driver swapped to SLVT in its own footprint, and at 98.7 ps with a BUFx4f in SLVT, which takes another footprint and so new wires on its two nets. A trial outside the build that routed only the resized driver's nets, in a session of its own, stopped on DRT-1231 at a pin of a net that it had not touched, and after taking that net's wires off as well its partial route left 31 violations after three iterations; the trial was stopped before the full route that follows in the same session. A last step on the routed revision that sizes the few drivers still over and routes only their nets is therefore not in the flow; a fourth round, or rounds that repair the pins just under the margin as well, are the next attempts. On C1's bank each round's full route moved wires that no round had touched as well: check 2 found 1 pin over the rounds' 99 ps, and check 3, after a round that changed one net, found 25 (up to 103.7 ps, all under the revision's 110 ps); the fourth check met the targets. A full route of the bank costs 60 to 75 minutes, and of the top about 35, so a round that changes a few nets costs as much as the first route.
 
 ## Release
 
