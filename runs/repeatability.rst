@@ -275,8 +275,15 @@ Top file            Q17 against C1
 ==================  ============================================================================================
 
 So the first session of the top's tree writes a database that its DEF and its log cannot tell from C1's, but which is
-not the same file. The differing bytes lie in records that DEF does not carry, and many of them come in pairs four
-bytes apart. Which records they are was not read. The run was stopped when the
+not the same file. A session of OpenROAD then read each database and wrote, in the database's own order, every net
+with its type, wire type, guides and non-default rule, and every instance with its placement status and flags. The
+two lists hold the same lines: sorted, they are equal. In the database's order they differ only in the 121 balancing
+buffers that the tree stage adds at the early gates and heads (``clkpad_*``) and their 121 nets (``clknet_pad_*``),
+which stand in another order in each database (in the first place where they differ, ``clknet_pad_417`` against
+``clknet_pad_380``). So both runs built the same buffers with the same names, places and connections, and the
+database keeps them in a different order. Which step orders them differently was not found; the buffers are added in
+passes over the gates and heads whose arrivals the stage measures, and some are taken off again. The run was stopped when the
 global route began, because ``5_0_grt`` then no longer found its input unchanged, so whether those bytes change the
-route was not read. Until they are found, a clean build repeats the top's placement but is not shown to repeat its
-tree database, and every top stage after it takes the tree database's hash among its inputs.
+route was not read. Later stages walk nets and instances in the database's order, so the order can reach the route;
+until it is fixed, a clean build repeats the top's placement but is not shown to repeat its tree database, and every
+top stage after it takes the tree database's hash among its inputs.

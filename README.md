@@ -80,7 +80,7 @@ Closed:
 Open:
 - `make -j2 signoff` from an empty build folder (run C1) has built and judged both revisions of both levels, stage by stage at the commits named here: the base bank gives SIGNOFF PASS and the base top SIGNOFF OPEN on the IR `tool:` row alone, the revision's bank SIGNOFF PASS and its top SIGNOFF OPEN on that row and two slew pins, and of the own checks only the boundary's clock skew fails in each revision (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision's bank ECO failed in C1 at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it went through at e9bd470 in 194 minutes, with two pins over 110 ps left (below), and its sign-off run, the revision's own checks and the revision's hand-off followed.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) now run one OpenROAD session a round (`flow/rounds.sh`, `eco/eco.sh`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The two drivers, `flow/rounds.sh` and `eco/eco.sh`, and the hand-off between sessions in `flow/rounds.tcl` and `eco/eco.tcl` are written twice; they are to be merged when the top's rounds next run, since a change to them starts those rounds again.
-- The top's tree stage does not repeat byte for byte: run Q17 built it a second time on C1's inputs, and its database differs from C1's in 17,514 bytes, while its DEF and its log's figures are equal (record Repeatability). Which records differ was not read, nor whether they change the route, so a clean build is not shown to repeat the top from its tree on. The top's rounds and ECO have not been run twice.
+- The top's tree stage does not repeat byte for byte: run Q17 built it a second time on C1's inputs, and its database differs from C1's in 17,514 bytes, while its DEF and its log's figures are equal (record Repeatability). The two databases hold the same 121 balancing buffers of the tree and their nets, with the same names, places and connections, in another order; which step orders them differently, and whether the order changes the route, was not found, so a clean build is not shown to repeat the top from its tree on. The top's rounds and ECO have not been run twice.
 - IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on C1 (5.65% and 5.97% on its revision), as on T18, T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - The bank boundary's clock skew (`make boundary-clock`) fails on C1. The four bank clock pins lie within 2.5 ps of each other at FF (146.6 to 149.1 ps, with the bank's 161.0 ps of insertion delay behind them). A pair that ends at a clock gate's enable is judged by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 24 of 428 are early beyond their limit by up to 5.2 ps. The register pairs reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps (T18: 458). The bank's own port registers spread over about 20 ps at FF, so a tree that balances the top's registers cannot hold every pair within 10 ps, and the top's registers of these pairs spread as well (design review, F-16 to F-18). Flat timing, the criterion, passes. On the revision, whose ECO keeps both trees, the register pairs reach -23.6 and +26.4 ps (1,014 of 3,860 over 10 ps) and 40 gate pairs are early beyond their limit by up to 8.5 ps; flat timing passes there too, the bank ports at FF with 10 ps at +9.4 ps at worst. The 10 ps budget has not been derived again: a budget from what flat timing needs is each path's own hold margin without its skew, and one figure from the specification's shortest path comes out below 10 ps (design review F-18). The miss stands in the pending list.
 - The bank's sign-off run on E6 listed six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset). The bench has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`), and C1's bank sign-off run catches 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
