@@ -118,8 +118,8 @@ set_output_delay {*}$reg_outside -max $scan_outside [get_ports {scan_out[19]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[19]}]
 
 # Resets
-# Both resets are asserted asynchronously and released through synchronizers, so they get a one-period bound.
-# The bound also covers core_rst_n closing seg_ready and rel_valid at the pins.
+# Both resets reach only the asynchronous pins of their synchronizers' first two flops, which are asserted at
+# once and released on the clock, so each gets a one-period bound.
 set_max_delay 1119.8 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # The reset bound has no hold side
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
