@@ -131,6 +131,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Log the database ids of each new clock cell and net. Two builds of this
+# stage on the same placement wrote the balancing buffers in another order in
+# the database (run Q17), and the ids show where the builds part.
+proc log_created {inst net} {
+  puts "cts: [$inst getName] is instance [$inst getId], [$net getName] is net [$net getId]"
+}
+proc log_destroyed {inst} {
+  puts "cts: [$inst getName] (instance [$inst getId]) removed"
+}
+
 # Put a clock cell on the free site nearest a point, fixed there
 proc place_clock_cell {name master_name x y} {
   set master [[ord::get_db] findMaster $master_name]
@@ -188,6 +198,7 @@ proc clock_buffer {name master_name x y input} {
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
+  log_created $inst $output
   return $output
 }
 
@@ -332,6 +343,7 @@ if {$step eq "build"} {
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
+    log_created $inst $output
     return $output
   }
 
@@ -829,6 +841,7 @@ proc tune_delay_line {} {
     dict set ::changed_nets [[[$last findITerm A] getNet] getName] 1
     $::delay_input disconnect
     $::delay_input connect [[$last findITerm A] getNet]
+    log_destroyed $last
     odb::dbInst_destroy $last
     odb::dbNet_destroy $delayed
     incr ::delay_buffers -1
@@ -952,6 +965,7 @@ if {$step eq "build"} {
   balance_heads [balance_target [head_arrivals slow]]
   tune_delay_line
   foreach pad $idle_pads {
+    log_destroyed $pad
     odb::dbInst_destroy $pad
   }
   foreach net [$block getNets] {
