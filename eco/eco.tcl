@@ -4,10 +4,10 @@
 # repairs' setup_margin, hold_margin and slew_margin, and the routed checks'
 # margins and rounds. Starts from the base's final database and its
 # extraction, and writes 5_eco.odb, its extraction 5_eco.spef and
-# reports/eco_report.txt into OUT_DIR. eco/eco.sh runs it once a round
-# (ROUND): the first session repairs and routes, and each round's repairs
-# are routed in a session of their own (flow/route_full.tcl), whose
-# database the next session checks.
+# reports/eco_report.txt into OUT_DIR. flow/rounds.sh runs it once a
+# round (ROUND): the first session repairs and routes, and each round's
+# repairs are routed in a session of their own (flow/route_full.tcl),
+# whose database the next session checks.
 
 source flow/platform.tcl
 set base_dir $::env(BASE_DIR)
@@ -17,31 +17,17 @@ file mkdir $report_dir
 set ::env(REVISION) eco
 set ::clock_tree_built 1
 set eco_round $::env(ROUND)
-
-# Read the kit at the slow and fast corners, and the routed base
-define_corners slow fast
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach corner {slow fast} {
-  foreach lib [concat $cell_libs($corner) $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
-source flow/bank_views.tcl
-if {$eco_round == 1} {
-  read_db $base_dir/6_final.odb
-} else {
-  read_db $out_dir/5_eco_route[expr {$eco_round - 1}].odb
-}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# The shared repairs and rounds on the routed wires
 set routed_label eco:
 set routed_stage 5_eco
 source flow/routed.tcl
+
+# Read the routed base, or the last round's route
+if {$eco_round == 1} {
+  routed_read_level $base_dir/6_final.odb
+} else {
+  routed_read_level $out_dir/5_eco_route[expr {$eco_round - 1}].odb
+}
+set dbu [$block getDbUnitsPerMicron]
 
 # Take the fill out; it goes in again after routing. Time on the base's
 # extraction. Nets that the repairs add or change are estimated from
@@ -65,27 +51,8 @@ if {$eco_round == 1} {
   }
 }
 
-# Repair in the functional mode. The hold buffers serve hold repair alone:
-# slew repair took HB1xp67 as a repeater on the critical path, at 44 to 52 ps
-# a stage (P2, and the E7 trial of the old order).
-routed_constraints func
-set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-
-# Keep the repairs off the clock nets. Registers, clock gates and macros
-# keep their cells, since none of them may be swapped for another.
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-    lappend clock_nets $net
-  }
-}
-puts "eco: [llength $clock_nets] clock nets held"
-
-# Keep the extraction through the repairs
-routed_keep_extraction
+# Repair with the hold buffers and the clock nets held
+routed_repair_settings
 
 # Later rounds take the first session's figures and the lines of the
 # rounds before them from the state file
@@ -154,33 +121,9 @@ if {$eco_round > 1} {
 }
 
 # Check the route on its extraction, and where the check misses, repair
-# and hand the level to a full route in a session of its own. In C1's bank
-# ECO a partial route of a round's changed nets in the session of the first
-# route left 12 violations, and a full route after it in the same session
-# started from the router's state of the earlier routes (flow/route_full.tcl).
-lassign [routed_check_round $eco_round] check done steps count round_unwired
-lappend rounds $check
-if {!$done} {
-  set signal_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]
-  set all [routed_unwire $block $signal_nets]
-  set note [format "Round %d: %s; %d cells added, %d nets changed, every signal net (%d) routed again in a\
-    session of its own" $eco_round $steps $count $round_unwired $all]
-  puts "eco: $note"
-  lappend rounds $note
-  write_db $out_dir/5_eco_round$eco_round.odb
-  set file [open $out_dir/5_eco_state.tcl w]
-  foreach name {before cells_before wires_before base_cells added touched clock_touched unwired route_tries rounds} {
-    puts $file [list set $name [set $name]]
-  }
-  close $file
-  set file [open $out_dir/5_eco.next w]
-  puts $file route
-  close $file
-  exit
-}
-set file [open $out_dir/5_eco.next w]
-puts $file done
-close $file
+# and hand the level to a full route in a session of its own
+routed_hand_off $eco_round [routed_check_round $eco_round] \
+  {before cells_before wires_before base_cells added touched clock_touched unwired route_tries rounds}
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
 # Count the changes to the base's cells, and the nets whose wires differ

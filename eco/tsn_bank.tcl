@@ -24,7 +24,7 @@ set setup_margin 15
 # or hold under 5 ps starts a round on the routed wires. It repairs those
 # pins' nets to the slew margin above with wires of 35 um at most, setup to
 # 12 ps and hold to 8 ps, and the level is routed again in full in a
-# session of its own (eco/eco.sh), which the next check judges. P4's route
+# session of its own (flow/rounds.sh), which the next check judges. P4's route
 # left seven pins over 99 ps, on wires of 55 to 70 um, and setup at 1.6 ps.
 # A trial round on P4's route repaired setup to 10.6 ps, and its new wires
 # took 5.3 ps of that.

@@ -1,30 +1,36 @@
 #!/usr/bin/env bash
-# The top's rounds on its routed wires, a session each
+# Rounds on a routed level, a session each
 #
-# Runs flow/rounds.tcl once a round, with the command given as arguments
-# (the OpenROAD command line). Where a round has repaired and taken the
-# wires off the signal nets, flow/route_full.tcl routes them in a session
-# of its own, and the next round checks that route. OUT_DIR and the
-# environment of flow/rounds.tcl come from the caller.
+# Runs SCRIPT once a round (ROUND set) with the OpenROAD command line that
+# follows it: the top's rounds on its post-route repair (flow/rounds.tcl)
+# or a level's production ECO (eco/LEVEL.tcl). Where a round has repaired
+# and taken the wires off the signal nets, flow/route_full.tcl routes them
+# in a session of its own, and the next round checks that route. STAGE
+# names the files of the hand-off in OUT_DIR. OUT_DIR and the environment
+# of the script come from the caller.
 
 set -euo pipefail
-(($#)) || { echo "usage: flow/rounds.sh OPENROAD_COMMAND..." >&2; exit 2; }
+(($# >= 4)) || { echo "usage: flow/rounds.sh LABEL STAGE SCRIPT OPENROAD_COMMAND..." >&2; exit 2; }
+label=$1
+stage=$2
+script=$3
+shift 3
 out=$OUT_DIR
-rm -f "$out"/5_4_rounds.next "$out"/5_4_rounds_state.tcl "$out"/5_4_rounds_round*.odb "$out"/5_4_rounds_route*.odb
+rm -f "$out/$stage.next" "$out/${stage}_state.tcl" "$out/${stage}"_round*.odb "$out/${stage}"_route*.odb
 round=1
 while :; do
-  ROUND=$round "$@" flow/rounds.tcl
-  next=$(cat "$out/5_4_rounds.next")
+  ROUND=$round "$@" "$script"
+  next=$(cat "$out/$stage.next")
   if [[ $next == done ]]; then
     break
   fi
   if [[ $next != route ]]; then
-    echo "rounds: round $round ended with '$next', neither done nor route" >&2
+    echo "$label: round $round ended with '$next', neither done nor route" >&2
     exit 1
   fi
-  ROUTE_IN=$out/5_4_rounds_round$round.odb ROUTE_OUT=$out/5_4_rounds_route$round.odb \
-    ROUTE_LABEL="rounds: round $round" "$@" flow/route_full.tcl
-  rm -f "$out/5_4_rounds_round$round.odb"
+  ROUTE_IN=$out/${stage}_round$round.odb ROUTE_OUT=$out/${stage}_route$round.odb \
+    ROUTE_LABEL="$label: round $round" "$@" flow/route_full.tcl
+  rm -f "$out/${stage}_round$round.odb"
   round=$((round + 1))
 done
-rm -f "$out"/5_4_rounds.next "$out"/5_4_rounds_state.tcl "$out"/5_4_rounds_route*.odb
+rm -f "$out/$stage.next" "$out/${stage}_state.tcl" "$out/${stage}"_route*.odb

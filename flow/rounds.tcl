@@ -18,31 +18,17 @@ set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
 set ::clock_tree_built 1
-
-# Read the kit at the slow and fast corners, and the repaired level
-define_corners slow fast
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach corner {slow fast} {
-  foreach lib [concat $cell_libs($corner) $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
-source flow/bank_views.tcl
-set round $::env(ROUND)
-if {$round == 1} {
-  read_db $out_dir/5_3_repair.odb
-} else {
-  read_db $out_dir/5_4_rounds_route[expr {$round - 1}].odb
-}
-set block [ord::get_db_block]
-
-# The shared repairs and rounds on the routed wires
 set routed_label rounds:
 set routed_stage 5_4_rounds
 source flow/routed.tcl
+
+# Read the repaired level, or the last round's route
+set round $::env(ROUND)
+if {$round == 1} {
+  routed_read_level $out_dir/5_3_repair.odb
+} else {
+  routed_read_level $out_dir/5_4_rounds_route[expr {$round - 1}].odb
+}
 
 # Time on the repair's extraction in the first round; later rounds take
 # the figures and lines of the rounds before them from the state file
@@ -59,17 +45,8 @@ if {$round == 1} {
   source $out_dir/5_4_rounds_state.tcl
 }
 
-# Repair in the functional mode, with the cells of the post-route repair.
-# Registers, clock gates and macros keep their cells.
-routed_constraints func
-set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-set clock_nets [lmap net [$block getNets] \
-  {expr {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch] ? $net : [continue]}}]
-puts "rounds: [llength $clock_nets] clock nets held in each round"
-routed_keep_extraction
+# Repair with the cells of the post-route repair
+routed_repair_settings
 
 # Margins: slew as the post-route repair's, setup's as the ECO's, and
 # hold's as the post-route repair's, which leaves room for flat timing's
@@ -84,32 +61,8 @@ set routed_hold_margin 12
 set routed_rounds 3
 
 # Check, and where the check misses, repair and hand the level to a full
-# route in a session of its own. A partial route of the changed nets in
-# this session, and a full route after it, kept C1's first round at 577
-# violations; the full route in a session of its own left none.
-lassign [routed_check_round $round] check done steps count unwired
-lappend rounds $check
-if {!$done} {
-  set signal_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]
-  set all [routed_unwire $block $signal_nets]
-  set note [format "Round %d: %s; %d cells added, %d nets changed, every signal net (%d) routed again in a\
-    session of its own" $round $steps $count $unwired $all]
-  puts "rounds: $note"
-  lappend rounds $note
-  write_db $out_dir/5_4_rounds_round$round.odb
-  set file [open $out_dir/5_4_rounds_state.tcl w]
-  puts $file [list set before $before]
-  puts $file [list set rounds $rounds]
-  puts $file [list set added $added]
-  close $file
-  set file [open $out_dir/5_4_rounds.next w]
-  puts $file route
-  close $file
-  exit
-}
-set file [open $out_dir/5_4_rounds.next w]
-puts $file done
-close $file
+# route in a session of its own
+routed_hand_off $round [routed_check_round $round] {before rounds added}
 foreach line $rounds {
   puts "rounds: $line"
 }

@@ -1,13 +1,83 @@
 # Repairs and rounds on a routed level
-#
-# Sourced by the production ECO (eco/eco.tcl) and by the top's rounds on
-# its post-route repair (flow/rounds.tcl), with the routed level and its
-# extraction loaded. The sourcing script sets level, block, out_dir,
-# report_dir, the clock nets that the repairs hold (clock_nets), the hold
-# buffers, the repairs' slew_margin, the routed checks' margins, targets,
-# longest wire and rounds, the dict added, and routed_label, which starts
-# each message, and routed_stage, the database that the extraction writes
-# into out_dir.
+
+# Sourced by the production ECO (eco/eco.tcl), the top's rounds on its
+# post-route repair (flow/rounds.tcl) and the full route between rounds
+# (flow/route_full.tcl). The sourcing script sets level, top_layer,
+# out_dir, report_dir, the repairs' slew_margin, the routed checks'
+# margins, targets, longest wire and rounds, the dict added, and
+# routed_label, which starts each message, and routed_stage, which names
+# the stage's files in out_dir.
+
+# Read the kit at the slow and fast corners, the bank's views and a level
+proc routed_read_level {db} {
+  global tech_lef cell_lefs macro_lefs cell_libs macro_libs
+  define_corners slow fast
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach corner {slow fast} {
+    foreach lib [concat $cell_libs($corner) $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  uplevel #0 {source flow/bank_views.tcl}
+  read_db $db
+  set ::block [ord::get_db_block]
+}
+
+# Repair in the functional mode. The hold buffers serve hold repair alone:
+# slew repair took HB1xp67 as a repeater on the critical path, at 44 to 52
+# ps a stage (P2, and the E7 trial of the old order). Registers, clock
+# gates and macros keep their cells, since none of them may be swapped for
+# another, and the repairs hold the clock nets (clock_nets).
+proc routed_repair_settings {} {
+  global block top_layer
+  routed_constraints func
+  set ::hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  set ::clock_nets [lmap net [$block getNets] \
+    {expr {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch] ? $net : [continue]}}]
+  puts "$::routed_label [llength $::clock_nets] clock nets held"
+  routed_keep_extraction
+}
+
+# Record a check in the list rounds. Where it missed, take the wires off
+# every signal net, save the level and the named variables for the next
+# session and stop, so that the full route runs in a session of its own.
+# A partial route of a round's changed nets in the session that repaired
+# them, and a full route after it in the same session, kept C1's first
+# round of the top at 577 violations and left 12 in its bank ECO; the full
+# route in a session of its own left none.
+proc routed_hand_off {round check saved} {
+  global block out_dir routed_stage rounds
+  lassign $check line done steps count unwired
+  lappend rounds $line
+  set next done
+  if {!$done} {
+    set signal_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "SIGNAL" ? [$net getName] : [continue]}}]
+    set all [routed_unwire $block $signal_nets]
+    set note [format "Round %d: %s; %d cells added, %d nets changed, every signal net (%d) routed again in a\
+      session of its own" $round $steps $count $unwired $all]
+    puts "$::routed_label $note"
+    lappend rounds $note
+    write_db $out_dir/${routed_stage}_round$round.odb
+    set file [open $out_dir/${routed_stage}_state.tcl w]
+    foreach name $saved {
+      puts $file [list set $name [set ::$name]]
+    }
+    close $file
+    set next route
+  }
+  set file [open $out_dir/$routed_stage.next w]
+  puts $file $next
+  close $file
+  if {$next eq "route"} {
+    exit
+  }
+}
 
 # Each cell's master, place and orientation, each signal net's pins, and
 # the length and entry count of its wire
@@ -553,30 +623,4 @@ proc routed_check_round {round} {
   set unwired [routed_unwire $block $names]
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${::routed_stage}_congestion.rpt
   return [list "Check $round: $check" 0 [join $steps ", "] [expr {[llength [$block getInsts]] - $count}] $unwired]
-}
-
-# Checks and rounds in one session, each round routing again only the nets
-# that changed. Returns the checks and rounds, a line each.
-proc routed_rounds {} {
-  global block
-  set rounds {}
-  for {set round 1} {1} {incr round} {
-    lassign [routed_check_round $round] check done steps count unwired
-    lappend rounds $check
-    if {$done} {
-      break
-    }
-    set ::routed_in_full 0
-    set tries [routed_route "round $round" 1]
-    if {$::routed_in_full} {
-      set routed_again "$unwired nets, then every signal net after a stop,"
-    } else {
-      set routed_again "$unwired nets"
-    }
-    set note [format "Round %d: %s; %d cells added, %s routed again in %d tries" $round $steps $count \
-      $routed_again $tries]
-    puts "$::routed_label $note"
-    lappend rounds $note
-  }
-  return $rounds
 }

@@ -138,7 +138,7 @@ ROUNDS_INPUTS = flow/rounds.sh flow/rounds.tcl flow/route_full.tcl flow/routed.t
 rounds-top: repair-top
 	$(STAGE) -s $(TOP)/5_4_rounds.hash -o $(TOP)/5_4_rounds.odb -o $(TOP)/5_4_rounds.spef -l $(TOP)/5_4_rounds.log \
 	  -i $(TOP)/5_3_repair.odb $(TOP)/5_3_repair.spef $(ROUNDS_INPUTS) constraints/tsn_top.sdc $(TOP_BANK_VIEWS) -- \
-	  env $(TOP_BACKEND) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) flow/rounds.sh $(BACKEND_OPENROAD)
+	  env $(TOP_BACKEND) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) flow/rounds.sh rounds 5_4_rounds flow/rounds.tcl $(BACKEND_OPENROAD)
 	@grep '^rounds: ' $(TOP)/5_4_rounds.log
 
 # The top is finished from its rounds, whose incremental routes leave the

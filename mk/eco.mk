@@ -7,7 +7,7 @@ ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
 BANK_ECO := $(BUILD)/tsn_bank_eco
 TOP_ECO := $(BUILD)/tsn_top_eco
 BANK_ECO_VIEWS := $(BANK_ECO)/views
-ECO_COMMON := eco/eco.sh eco/eco.tcl flow/route_full.tcl flow/routed.tcl flow/extract.tcl flow/platform.tcl \
+ECO_COMMON := flow/rounds.sh eco/eco.tcl flow/route_full.tcl flow/routed.tcl flow/extract.tcl flow/platform.tcl \
   flow/bank_views.tcl /opt/signoff/sdc.tcl
 TOP_BANK_ECO_VIEWS := $(BANK_ECO_VIEWS)/tsn_bank.lef $(BANK_ECO_VIEWS)/tsn_bank_slow.lib \
   $(BANK_ECO_VIEWS)/tsn_bank_fast.lib
@@ -21,7 +21,7 @@ define eco_stages
 	  -l $(3)/5_eco.log \
 	  -i $(2)/6_final.odb $(2)/6_final.spef eco/$(1).tcl constraints/$(1).sdc $(ECO_COMMON) $(5) -- \
 	  env BASE_DIR=$(2) OUT_DIR=$(3) BANK_VIEWS=$(4) TOP_LAYER=$(if $(filter tsn_top,$(1)),M7,M6) \
-	  eco/eco.sh eco/$(1).tcl $(ECO_OPENROAD)
+	  flow/rounds.sh eco 5_eco eco/$(1).tcl $(ECO_OPENROAD)
 	@grep '^eco_report: ' $(3)/5_eco.log
 	$(STAGE) -s $(3)/6_final.hash -o $(3)/6_final.odb -o $(3)/6_final.gds -o $(3)/6_final.v \
 	  -o $(3)/6_final.spef -l $(3)/6_final.log \
