@@ -20,7 +20,7 @@ A slot is opened in one of two ways:
 
 You must close a slot with the close command when its connection ends or times out. Closing is the only way to free data that is buffered behind a gap that never fills. A slot that is never closed holds its payload beats and range entries, and other slots of the same bank then see DROP_SPACE and DROP_RANGES verdicts. An open command on a slot that is still open also frees everything that the slot holds, so you can reuse a slot for a new connection without closing it first.
 
-A slot command is ordered against the segment bus. Segments that you send after ``reg_ack`` has risen are decided after the command, and segments accepted before ``reg_req`` rose are decided before it.
+A slot command is ordered against the segment bus. Segments whose first beat is accepted after ``reg_ack`` has risen are decided after the command, and segments whose first beat is accepted before ``reg_req`` rose are decided before it.
 
 Inspection engine
 -----------------

@@ -115,9 +115,9 @@ Address         Name         Access  Contents
 0x100           STATUS       RO      Bit 0 is 1 when the core is out of reset and the table sweep has finished.
 0x101           CMD_SEQ      RW      Sequence number used by an open command. Reset value 0.
 0x102           CMD          RW      A write issues a slot command: bits 9:0 slot, bits 17:16 opcode (1 open at CMD_SEQ, 2 close, 0 and 3 do nothing). Reads return the last value written.
-0x110           SEGMENTS     RO      Segments accepted on the segment bus
-0x111           FRAMING      RO      Segments with a framing error
-0x112           VERDICTS     RO      Verdicts sent on the release bus
+0x110           SEGMENTS     RO      Segments accepted on the segment bus, counted at the handshake of a segment's first beat
+0x111           FRAMING      RO      Segments with a framing error, counted before the FRAMING verdict leaves
+0x112           VERDICTS     RO      Verdicts sent on the release bus, counted at the handshake of a release's first beat
 0x120-0x13F     BANK         RO      Bank ``b`` counter ``k`` at ``0x120 + 8b + k``, below
 0x800-0xFFF     CONTEXT      RO      Bank ``b``, slot ``s``, word ``w`` at ``0x800 + 512b + 2s + w``, below
 ==============  ===========  ======  ========================================================================
@@ -135,6 +135,8 @@ k      Counter      Counts
 7      OCCUPANCY    payload-buffer beats in use now (a level, not a count)
 =====  ===========  ==================================================================
 
+Counters 0 to 6 count a verdict when the bank queues it for output, in verdict order, so a read can fall inside a release chain. OCCUPANCY follows the decisions.
+
 ======  ======================================================================================
 Word    Contents of a CONTEXT read
 ======  ======================================================================================
@@ -142,7 +144,7 @@ Word    Contents of a CONTEXT read
 1       Bit 0 valid (slot open), bits 15:8 duplicates, bits 23:16 buffered, bits 31:24 drops
 ======  ======================================================================================
 
-The per-slot counters in word 1 are 8 bits, wrap, and return to 0 when the slot is opened or closed. A closed slot reads N and the counters as they were left.
+The per-slot counters in word 1 are 8 bits, wrap, and return to 0 when the slot is opened or closed. Bits 7:1 of word 1 always read 0. A closed slot reads N and the counters as they were left. After the core reset's sweep every slot reads N = 0 and word 1 = 0.
 
 Requests that meet
 ------------------
@@ -152,9 +154,9 @@ Requests                                                       Outcome
 =============================================================  ==========================================================================================================
 Policy write against the lookup of the same host               A segment whose first beat is accepted after ``reg_ack`` rose uses the new value. One accepted before ``reg_req`` rose uses the old value. For one in between the order is free.
 Context read against a segment of the same slot                The read returns the row as it was before or after that segment's decision, never a mix. The order is free.
-Slot command against segments in flight                        Segments accepted before ``reg_req`` rose are decided before the command. Segments accepted after ``reg_ack`` rose are decided after it. For one in between the order is free.
+Slot command against segments in flight                        Segments whose first beat is accepted before ``reg_req`` rose are decided before the command. Segments whose first beat is accepted after ``reg_ack`` rose are decided after it. For one in between the order is free.
 Slot command against a buffered range being released           The command is decided after the release has been decided, because a chain of releases finishes before the bank decides anything else.
-Four banks with verdicts ready                                 The release arbiter serves the banks round robin, one whole release at a time. Verdicts of one bank keep their order. The order between banks is free.
+Four banks with verdicts ready                                 Verdicts of one bank keep their order. The release arbiter grants one whole release at a time, round robin among the banks whose next release is ready when it grants. While ``rel_ready`` is low it grants ahead into its output registers. Apart from that, the order between banks at the pins is free.
 Register access during the table sweep                         The access waits, and is acknowledged after the sweep.
 Segment bus during reset and sweep                             ``seg_ready`` and ``rel_valid`` are 0 from at most four ``core_clk`` cycles after the assertion of ``core_rst_n``, because the reset is retimed before synchronous logic reads it. ``seg_ready`` stays 0 until the sweep has finished.
 =============================================================  ==========================================================================================================
@@ -170,7 +172,7 @@ Port               Dir    Width  Function
 ``core_clk``       in     1      Core clock
 ``core_rst_n``     in     1      Reset from the top, already synchronized and registered; synchronous
 ``in_valid``       in     1      Input transfer valid
-``in_ready``       out    1      Input transfer accepted
+``in_ready``       out    1      Input transfer accepted. It is 0 during reset and until the bank's 256-cycle sweep has finished
 ``in_kind``        in     2      0 segment, 1 open, 2 close, 3 framing report, held on every beat
 ``in_desc``        in     64     Segment descriptor on the first beat; seq and slot for a command or report
 ``in_policy``      in     2      The host's policy bits, on the first beat of a segment
@@ -194,4 +196,4 @@ Port               Dir    Width  Function
 ``scan_out``       out    4      Scan chain outputs
 =================  =====  =====  ==========================================================================
 
-A segment on the input channel is exactly ``max(1, ceil(length / 32))`` beats long, because the top pads and cuts it. The k-th verdict descriptor on ``out_desc`` belongs to the k-th group of beats on ``out_data``, a group ending with ``out_last``. The top holds at most one ``rb_read`` outstanding, and it registers ``rb_rvalid`` and ``rb_rdata`` in a stage for each bank before its register core reads them. A command or a framing report is one beat and produces no beat and no descriptor, except that a framing report produces its verdict.
+A segment on the input channel is exactly ``max(1, ceil(length / 32))`` beats long, because the top pads and cuts it. The k-th verdict descriptor on ``out_desc`` belongs to the k-th group of beats on ``out_data``, a group ending with ``out_last``. The top holds at most one ``rb_read`` outstanding, and it registers ``rb_rvalid`` and ``rb_rdata`` in a stage for each bank before its register core reads them. A command is one beat and produces no beat and no descriptor. A framing report is one beat and produces its verdict with one beat of zeros.

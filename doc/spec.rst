@@ -241,8 +241,8 @@ Each of ``core_rst_n`` and ``reg_rst_n`` enters each domain through a synchroniz
      - Clears
      - Seen at the ports
    * - ``core_rst_n`` alone
-     - The whole core domain, including CMD_SEQ, CMD and every counter, and the register half of the handshake. After release each bank sweeps its context and interval tables, and the top sweeps the policy table back to its reset value, in 256 cycles.
-     - ``seg_ready`` is 0 from assertion until the sweep has finished, and ``rel_valid`` is 0 during reset. STATUS bit 0 reads 0 until the sweep has finished. An access in flight is completed whole or not at all, and one issued during the sweep is acknowledged after it.
+     - The whole core domain, including CMD_SEQ, CMD and every counter. In the register half, a request that still waits for the core is dropped within three ``reg_clk`` periods, and a ``reg_ack`` that has already risen stays 1 until the master lowers ``reg_req``, as the four-phase handshake requires. After release each bank sweeps its context and interval tables, and the top sweeps the policy table back to its reset value, in 256 cycles.
+     - ``seg_ready`` and ``rel_valid`` are 0 from at most four ``core_clk`` cycles after the assertion, and ``seg_ready`` stays 0 until the sweep has finished (interface page, section Requests that meet). An access in flight is completed whole or not at all. A request that is still up during the reset or the sweep is executed after the sweep and acknowledged then, so a STATUS read issued during the reset or the sweep is acknowledged after the sweep and reads bit 0 as 1.
    * - ``reg_rst_n`` alone
      - The register half of the handshake and, through its ``core_clk`` synchronizer, the core half's access state. Tables, slots, counters and pipelines keep their state, and so does the core half's record of a bank read or slot command still in a bank (section Register access).
      - ``reg_ack`` is 0 and traffic continues. After release the port ignores ``reg_req`` until it has sampled it low once, and the first access waits until an interrupted bank read or slot command has finished in its bank. An access in flight has taken effect or not, and software reads back its target to tell which.
@@ -252,7 +252,7 @@ Each of ``core_rst_n`` and ``reg_rst_n`` enters each domain through a synchroniz
 
 Both resets must be asserted for at least 30 ns. The bound comes from the register handshake, which either reset must clear in both domains. Take ``reg_rst_n`` alone. The register half takes the reset within three ``reg_clk`` periods, which is at most 30 ns, and only then drops the request that it holds toward the core. The low request reaches the core half's logic through the two-flop synchronizer within four ``core_clk`` periods, one of them for a metastable first sample. The core half's own copy of the reset keeps it in reset for at least four ``core_clk`` periods after release. The four core periods on each side cancel, which leaves three ``reg_clk`` periods. A shorter reset could let the core half leave reset while a request from before the reset still stood at its synchronizer, and the core half would then execute that access a second time.
 
-The same holds for ``core_rst_n``, whose ``reg_clk`` synchronizer also clears the register half within three periods. The acknowledge that crosses the other way enters a domain that stays in reset for at least four ``reg_clk`` periods after release, and sets no tighter bound. The core flops take the reset a few ``core_clk`` periods after assertion, the banks' flops after the registered stages, and the pipelines need far less than 30 ns.
+The same holds for ``core_rst_n``, whose ``reg_clk`` synchronizer drops a waiting request in the register half within three periods. The acknowledge that crosses the other way enters a domain that stays in reset for at least four ``reg_clk`` periods after release, and sets no tighter bound. The core flops take the reset a few ``core_clk`` periods after assertion, the banks' flops after the registered stages, and the pipelines need far less than 30 ns.
 
 Modes and scan
 ~~~~~~~~~~~~~~
