@@ -8,17 +8,7 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 
 # Read the kit at the slow and fast corners
-define_corners slow fast
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach corner {slow fast} {
-  foreach lib [concat $cell_libs($corner) $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
-source flow/bank_views.tcl
+read_kit_corners
 read_db $out_dir/3_place.odb
 set block [ord::get_db_block]
 

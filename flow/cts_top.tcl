@@ -12,17 +12,7 @@ set stop_after [expr {[info exists ::env(CTS_STOP)] ? $::env(CTS_STOP) : ""}]
 set step $::env(CTS_STEP)
 
 # Read the kit at the slow and fast corners
-define_corners slow fast
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach corner {slow fast} {
-  foreach lib [concat $cell_libs($corner) $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
-source flow/bank_views.tcl
+read_kit_corners
 if {$step eq "build"} {
   read_db $out_dir/3_place.odb
 } else {

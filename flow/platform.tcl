@@ -38,3 +38,19 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# Read the kit at the slow and fast corners, and the bank's views at the top
+proc read_kit_corners {} {
+  global tech_lef cell_lefs macro_lefs cell_libs macro_libs
+  define_corners slow fast
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach corner {slow fast} {
+    foreach lib [concat $cell_libs($corner) $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  uplevel #0 {source flow/bank_views.tcl}
+}

@@ -19,17 +19,7 @@ set hold_margin $::env(REPAIR_HOLD_MARGIN)
 set slew_margin $::env(REPAIR_SLEW_MARGIN)
 
 # Read the kit at the slow and fast corners, and the routed level
-define_corners slow fast
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach corner {slow fast} {
-  foreach lib [concat $cell_libs($corner) $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
-source flow/bank_views.tcl
+read_kit_corners
 read_db $out_dir/5_route.odb
 set block [ord::get_db_block]
 

@@ -8,20 +8,9 @@
 # routed_label, which starts each message, and routed_stage, which names
 # the stage's files in out_dir.
 
-# Read the kit at the slow and fast corners, the bank's views and a level
+# Read the kit, the bank's views and a level
 proc routed_read_level {db} {
-  global tech_lef cell_lefs macro_lefs cell_libs macro_libs
-  define_corners slow fast
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  foreach corner {slow fast} {
-    foreach lib [concat $cell_libs($corner) $macro_libs] {
-      read_liberty -corner $corner $lib
-    }
-  }
-  uplevel #0 {source flow/bank_views.tcl}
+  read_kit_corners
   read_db $db
   set ::block [ord::get_db_block]
 }
