@@ -89,7 +89,7 @@ Register port
 
 An access is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all of them until ``reg_ack`` rises. It then lowers ``reg_req``, and ``reg_ack`` falls after that. Read data is valid on ``reg_rdata`` while ``reg_ack`` is 1. Every access is acknowledged, including one to an unmapped address, which reads 0 and ignores writes. ``reg_ack`` rises only after the access has taken effect in the core: a write is in the table or register, and a slot command has updated the slot's context.
 
-The time to ``reg_ack`` follows from the two synchronizers of the handshake and the work in the core, which the specification, section Register access, gives in ``core_clk`` edges. In ``func``, count the ``reg_clk`` edge that first samples ``reg_req`` high as the first. The request reaches the core at the second edge, and ``reg_ack`` rises at the third edge after the core has acknowledged. ``reg_ack`` therefore rises at the fifth edge when the core's acknowledge comes less than one ``reg_clk`` period after the request reached the core, less the flop and wire delays, and at the sixth edge when it comes later. The core acknowledges at the phase p from the request to the first ``core_clk`` edge that takes it, plus two ``core_clk`` periods of synchronizer, plus the core's own edges that the specification gives. p lies between 0 and one ``core_clk`` period (1.12 ns). A first sample misses only when the request changed just before that edge, and p is then one period. The table gives the edge for a block out of reset and idle. A sample in the register half that misses adds one ``reg_clk`` period.
+The time to ``reg_ack`` follows from the two synchronizers of the handshake and the work in the core, which the specification, section Register access, gives in ``core_clk`` edges. In ``func``, count the ``reg_clk`` edge that first samples ``reg_req`` high as the first. The request reaches the core at the second edge, and ``reg_ack`` rises at the third edge after the core has acknowledged. ``reg_ack`` therefore rises at the fifth edge when the core's acknowledge comes less than one ``reg_clk`` period after the request reached the core, less the flop and wire delays, and at the sixth edge when it comes later. The core acknowledges at the phase p from the request to the first ``core_clk`` edge that takes it, plus two ``core_clk`` periods of synchronizer, plus the core's own edges that the specification gives. p lies between 0 and one ``core_clk`` period (1.12 ns). A first sample misses only when the request changed just before that edge, and p is then one period. The table gives the edge for a block out of reset and idle. A sample in the register half that misses adds one ``reg_clk`` period. After ``reg_req`` falls, ``reg_ack`` falls at the second edge, counting the edge that first samples ``reg_req`` low as the first.
 
 =============================================================  ===================================================================================
 Access                                                         ``reg_ack`` rises at
@@ -98,7 +98,8 @@ STATUS, CMD_SEQ, CMD, the top's counters, unmapped address     The fifth edge, a
 POLICY read                                                    The fifth edge, later while segment lookups hold the policy table
 BANK counter read                                              The fifth edge, because the core acknowledges it seven ``core_clk`` periods plus p after the request, at most 8.96 ns.
 CONTEXT read                                                   The fifth edge when p is below about 1 ns, less the flop and wire delays, because the core acknowledges it eight ``core_clk`` periods plus p after the request. The sixth edge otherwise, which includes every first sample in the core half that misses, and later while the bank's table loop is busy.
-POLICY write, slot command                                     Once the work that the specification, section Register access, names is done
+POLICY write                                                   The fifth edge, later while segments hold the policy table (specification, section Register access)
+Open or close command                                          The sixth edge, later while the bank holds the command
 =============================================================  ===================================================================================
 
 The master must lower ``reg_req`` while ``reg_rst_n`` is asserted. After ``reg_rst_n`` is released, the port ignores ``reg_req`` until it has sampled it low once, so a request that was held through the reset is never executed a second time. An access that a reset interrupted has taken effect or not, and software must read back its target to tell which. A bank read or slot command that ``reg_rst_n`` interrupts still finishes in its bank, and the first access after the release waits for it, so its ``reg_ack`` can come late while that bank is stalled. An access never takes the completion of an interrupted one as its own.
@@ -158,7 +159,7 @@ Slot command against segments in flight                        Segments whose fi
 Slot command against a buffered range being released           The command is decided after the release has been decided, because a chain of releases finishes before the bank decides anything else.
 Four banks with verdicts ready                                 Verdicts of one bank keep their order. The release arbiter grants one whole release at a time, round robin among the banks whose next release is ready when it grants. While ``rel_ready`` is low it grants ahead into its output registers. Apart from that, the order between banks at the pins is free.
 Register access during the table sweep                         The access waits, and is acknowledged after the sweep.
-Segment bus during reset and sweep                             ``seg_ready`` and ``rel_valid`` are 0 from at most four ``core_clk`` cycles after the assertion of ``core_rst_n``, because the reset is retimed before synchronous logic reads it. ``seg_ready`` stays 0 until the sweep has finished.
+Segment bus during reset and sweep                             ``seg_ready`` and ``rel_valid`` are 0 from at most four ``core_clk`` cycles after the assertion of ``core_rst_n``, because the reset is retimed before synchronous logic reads it. ``seg_ready`` stays 0 until the sweep has finished and rises at the 266th ``core_clk`` edge after the release, counting the first edge that samples ``core_rst_n`` high as the first.
 =============================================================  ==========================================================================================================
 
 Bank ports of ``tsn_bank``
@@ -189,7 +190,7 @@ Port               Dir    Width  Function
 ``rb_addr``        in     10     Bit 9 clear: context slot ``rb_addr[8:1]``, word ``rb_addr[0]``. Bit 9 set: counter ``rb_addr[2:0]``
 ``rb_rvalid``      out    1      One-cycle pulse with the read data
 ``rb_rdata``       out    32     Read data
-``rb_cmd_done``    out    1      One-cycle pulse when an open or close command has written the slot's row
+``rb_cmd_done``    out    1      One-cycle pulse when an open or close command has written the slot's row. On an idle bank it is set at the fourth edge after the command's input handshake, which is edge 0.
 ``scan_en``        in     1      Scan shift enable
 ``scan_mode``      in     1      Test mode
 ``scan_in``        in     4      Scan chain inputs
