@@ -242,7 +242,7 @@ Each of ``core_rst_n`` and ``reg_rst_n`` enters each domain through a synchroniz
      - Seen at the ports
    * - ``core_rst_n`` alone
      - The whole core domain, including CMD_SEQ, CMD and every counter. In the register half, a request that still waits for the core is dropped within three ``reg_clk`` periods, and a ``reg_ack`` that has already risen stays 1 until the master lowers ``reg_req``, as the four-phase handshake requires. After release each bank sweeps its context and interval tables, and the top sweeps the policy table back to its reset value, in 256 cycles.
-     - ``seg_ready`` and ``rel_valid`` are 0 from at most four ``core_clk`` cycles after the assertion, and ``seg_ready`` stays 0 until the sweep has finished (interface page, section Requests that meet). An access in flight is completed whole or not at all. A request that is still up during the reset or the sweep is executed after the sweep and acknowledged then, so a STATUS read issued during the reset or the sweep is acknowledged after the sweep and reads bit 0 as 1.
+     - ``seg_ready`` and ``rel_valid`` are 0 from at most four ``core_clk`` cycles after the assertion, and ``seg_ready`` stays 0 until the sweep has finished (interface page, section Requests that meet). An access in flight is completed whole or not at all. A request that is still up during the reset or the sweep is executed after the sweep and acknowledged then, so a STATUS read issued during the reset or the sweep is acknowledged after the sweep and reads bit 0 as 1. An open command still up then opens its slot at the reset value of CMD_SEQ, which is 0, even when it had started before the reset.
    * - ``reg_rst_n`` alone
      - The register half of the handshake and, through its ``core_clk`` synchronizer, the core half's access state. Tables, slots, counters and pipelines keep their state, and so does the core half's record of a bank read or slot command still in a bank (section Register access).
      - ``reg_ack`` is 0 and traffic continues. After release the port ignores ``reg_req`` until it has sampled it low once, and the first access waits until an interrupted bank read or slot command has finished in its bank. An access in flight has taken effect or not, and software reads back its target to tell which.
