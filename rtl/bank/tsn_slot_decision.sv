@@ -271,21 +271,23 @@ module tsn_slot_decision
   assign job_favor_new = policy[POLICY_FAVOR_NEW];
   assign job_compare   = policy[POLICY_COMPARE];
 
+  // A range that starts inside the segment can end 2060 bytes above the
+  // window's boundary (1037 + 1023), so its end takes one bit more than its start
   for (genvar i = 0; i < 4; i++) begin : g_read
     logic signed [11:0] range_low;
-    logic signed [11:0] range_high;
+    logic signed [12:0] range_high;
     logic signed [11:0] beat_point;
 
     assign range_low  = starts_inside[i] ? $signed(zero_point + 12'(start_offset[i]))
                                          : $signed(zero_point - 12'(seq_offset[i]));
-    assign range_high = range_low + $signed(12'(range_length[i]));
+    assign range_high = $signed({range_low[11], range_low}) + $signed({3'b000, range_length[i]});
     assign beat_point = $signed({7'd0, job_parity, 4'd0}) + range_low;
 
     // Read whole halves for a write-back inside a range, so that the bytes
     // around the segment are written back unchanged
     assign job_read_low[i]  = inside_one ? 11'd0 : starts_inside[i] ? 11'(range_low) : 11'(span_low);
     assign job_read_high[i] = inside_one ? {span_high[10:4] + 7'(span_high[3:0] != '0), 4'd0}
-                            : range_high > $signed({1'b0, span_high}) ? span_high
+                            : range_high > $signed({2'b00, span_high}) ? span_high
                             : 11'(range_high);
     assign job_read_base[i] = range_first[i] - 8'(beat_point >>> 5);
   end
