@@ -258,7 +258,8 @@ module tsn_release_scheduler
     assign pending[h] = touch & ~done[h];
   end
 
-  // Read the two halves of a window in turn with a 16-byte comparator
+  // Read the two halves of a window in turn with a 16-byte comparator, where
+  // the unit has a segment to compare
   logic [1:0][3:0] first_pending;
   logic            defer_upper;
 
@@ -266,7 +267,7 @@ module tsn_release_scheduler
     assign first_pending[h] = pending[h] & (~pending[h] + 4'd1);
   end
 
-  assign defer_upper = CMP_BYTES < 32 && first_pending[0] != '0;
+  assign defer_upper = CMP_BYTES < 32 && unit_input && first_pending[0] != '0;
   assign pick[0]     = first_pending[0];
   assign pick[1]     = defer_upper ? 4'd0 : first_pending[1];
   assign more[0]     = (pending[0] & ~pick[0]) != '0;
