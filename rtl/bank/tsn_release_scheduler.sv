@@ -212,15 +212,26 @@ module tsn_release_scheduler
   assign skip_now    = fresh ? ((unit_main && unit_kind != JOB_VERDICT) ? unit_skip[10:5] : 6'd0) : skip_left;
   assign pops_now    = fresh ? unit_pops : pops_left;
 
-  // Count the steps of the unit
+  // Count the steps of the unit, one a window
   logic [10:0] release_bytes;
   logic [5:0]  unit_steps;
   logic        last_step;
 
   assign release_bytes = unit_span_high - 11'(unit_span_low);
-  assign unit_steps    = (unit_kind == JOB_BUFFER && unit_release) ? 6'((release_bytes + 11'd31) >> 5) + 6'd1
-                                                             : 6'((unit_span_high + 11'd31) >> 5);
+  assign unit_steps    = 6'((unit_span_high + 11'd31) >> 5);
   assign last_step     = step == unit_steps - 6'd1;
+
+  // Find whether a release unit's last beat lies wholly in its last window.
+  // That beat, the tail, then leaves from the merged window in the cycle after
+  // the last merge, beside the next unit's first step, and the unit takes one
+  // step a beat. The verdict's length is the released byte count.
+  logic [4:0] last_offset;
+  logic [5:0] last_lane;
+  logic       unit_tail;
+
+  assign last_offset = unit_verdict[LEN_LSB +: 5] - 5'd1;
+  assign last_lane   = 6'(unit_span_low) + 6'(last_offset);
+  assign unit_tail   = unit_release && !last_lane[5];
 
   // Find the ranges under each half of the window; one read per half a cycle
   logic [10:0]      window_base;
@@ -332,6 +343,9 @@ module tsn_release_scheduler
   // Declare the merge and write-back stages
   logic             merge_valid;
   logic             merge_last;
+  logic             merge_tail;
+  logic [3:0]       merge_select;
+  logic [5:0]       merge_count;
   logic [1:0]       merge_write;
   logic [1:0][7:0]  merge_write_address;
   logic             merge_emit;
@@ -379,6 +393,19 @@ module tsn_release_scheduler
   assign beat_room    = beats_held < 3'(BEAT_SLOTS);
   assign verdict_room = verdicts_held < 3'(DESC_SLOTS);
 
+  // Take room for the tail in the cycle of its unit's last merge, or later
+  // while the queues are full. Until it leaves, the merged window must stay,
+  // so no step runs, and in its cycle no step emits and nothing cuts through.
+  logic tail_due;
+  logic tail_send;
+  logic tail_hold;
+  logic tail_valid;
+  logic tail_wait;
+
+  assign tail_due  = (merge_valid && merge_tail) || tail_wait;
+  assign tail_send = tail_due && beat_room && verdict_room;
+  assign tail_hold = tail_due && !tail_send;
+
   // Decide what the unit does this cycle
   logic        skipping;
   logic        skip_pop;
@@ -397,7 +424,7 @@ module tsn_release_scheduler
   assign completing    = more == '0;
   assign needs_beat    = pops_now != '0;
   assign emits_beat    = completing && (unit_release ? step != '0 : last_step);
-  assign emits_verdict = completing && last_step;
+  assign emits_verdict = completing && last_step && !unit_tail;
   assign pass_left     = 12'(unit_span_high) - 12'(window_base);
 
   always_comb begin
@@ -410,22 +437,22 @@ module tsn_release_scheduler
     if (head_valid) begin
       case (unit_kind)
         JOB_VERDICT: begin
-          direct_go      = !emitted && !merge_busy && beat_room && verdict_room;
+          direct_go      = !emitted && !merge_busy && !tail_valid && !tail_wait && beat_room && verdict_room;
           direct_verdict = direct_go;
           beat_pop       = needs_beat && beat_ready;
           finish         = (emitted || direct_go) && pops_now == 6'(beat_pop);
         end
         JOB_PASS: begin
-          direct_go      = !skipping && (!needs_beat || beat_ready) && !merge_busy && beat_room
-                        && (step != '0 || verdict_room);
+          direct_go      = !skipping && (!needs_beat || beat_ready) && !merge_busy && !tail_valid && !tail_wait
+                        && beat_room && (step != '0 || verdict_room);
           direct_verdict = direct_go && step == '0;
           beat_pop       = skip_pop || (direct_go && needs_beat);
           direct_count   = pass_left > 12'd32 ? 6'd32 : 6'(pass_left);
           finish         = direct_go && last_step;
         end
         default: begin
-          step_go  = !skipping && !hazard && (!(unit_input && needs_beat) || beat_ready)
-                  && (!emits_beat || beat_room) && (!emits_verdict || verdict_room);
+          step_go  = !skipping && !hazard && (!(unit_input && needs_beat) || beat_ready) && !tail_hold
+                  && (!emits_beat || (beat_room && !tail_due)) && (!emits_verdict || (verdict_room && !tail_due));
           beat_pop = skip_pop || (step_go && completing && unit_input && needs_beat);
           finish   = step_go && completing && last_step;
         end
@@ -508,6 +535,7 @@ module tsn_release_scheduler
   always_ff @(posedge merge_clk) begin
     step_complete   <= completing;
     merge_last         <= finish;
+    merge_tail         <= finish && unit_tail;
     step_parity     <= unit_parity;
     step_input      <= unit_input;
     step_favor_new  <= head.favor_new;
@@ -515,9 +543,9 @@ module tsn_release_scheduler
     step_cover      <= {half_cover[1], half_cover[0]};
     step_span       <= window_span;
     merge_emit         <= emits_beat;
-    release_count   <= step_count;
+    merge_count     <= step_count;
     merge_beat_last    <= step_beat_last;
-    release_select  <= unit_span_low;
+    merge_select    <= unit_span_low;
     merge_verdict_emit <= emits_verdict;
     merge_verdict      <= unit_verdict;
     for (int h = 0; h < 2; h++) begin
@@ -557,29 +585,68 @@ module tsn_release_scheduler
     end
   end
 
-  // Drive the release channels
+  // Form the verdict of a merge
   logic [63:0] final_verdict;
-  logic        release_verdict;
 
   always_comb begin
     final_verdict = merge_verdict;
     final_verdict[FLAG_LSB + FLAG_MISMATCH] = mismatch_seen || step_mismatch;
   end
 
-  assign beat_from_release = merge_done && merge_emit;
+  // Hold the tail's beat and verdict from its unit's last merge
+  logic [3:0]  tail_select;
+  logic [5:0]  tail_count;
+  logic [63:0] tail_verdict;
+  logic [4:0]  tail_lanes;
+  logic        tail_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_valid <= 1'b0;
+      tail_wait  <= 1'b0;
+    end else begin
+      tail_valid <= tail_send;
+      tail_wait  <= tail_hold;
+    end
+  end
+
+  tsn_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      ((merge_valid && merge_tail) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (tail_clk)
+  );
+
+  assign tail_lanes = merge_verdict[LEN_LSB +: 5];
+
+  always_ff @(posedge tail_clk) begin
+    tail_select  <= merge_select;
+    tail_count   <= {tail_lanes == '0, tail_lanes};
+    tail_verdict <= final_verdict;
+  end
+
+  // Drive the release channels, where a tail never meets a merge that emits
+  logic merge_release;
+  logic release_verdict;
+
+  assign merge_release     = merge_done && merge_emit;
   assign release_verdict   = merge_done && merge_verdict_emit;
+  assign beat_from_release = merge_release || tail_valid;
+  assign release_select    = tail_valid ? tail_select : merge_select;
+  assign release_count     = tail_valid ? tail_count : merge_count;
   assign beat_push         = beat_from_release || direct_go;
-  assign beat_last         = beat_from_release ? merge_beat_last : (unit_kind == JOB_VERDICT || last_step);
-  assign verdict_push      = release_verdict || direct_verdict;
-  assign verdict           = release_verdict ? final_verdict : unit_verdict;
+  assign beat_last         = tail_valid || (merge_release ? merge_beat_last : (unit_kind == JOB_VERDICT || last_step));
+  assign verdict_push      = release_verdict || tail_valid || direct_verdict;
+  assign verdict           = release_verdict ? final_verdict : tail_valid ? tail_verdict : unit_verdict;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_held    <= '0;
       verdicts_held <= '0;
     end else begin
-      beats_held    <= beats_held + 3'(direct_go || (step_go && emits_beat)) - 3'(beat_taken);
-      verdicts_held <= verdicts_held + 3'(direct_verdict || (step_go && emits_verdict)) - 3'(verdict_taken);
+      beats_held    <= beats_held + 3'(direct_go || (step_go && emits_beat) || tail_send) - 3'(beat_taken);
+      verdicts_held <= verdicts_held + 3'(direct_verdict || (step_go && emits_verdict) || tail_send)
+                     - 3'(verdict_taken);
     end
   end
 

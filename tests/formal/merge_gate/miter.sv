@@ -175,24 +175,32 @@ module miter (
                   a_scheduler.fresh, a_scheduler.phase, a_scheduler.skip_left, a_scheduler.pops_left,
                   a_scheduler.step, a_scheduler.done, a_scheduler.emitted, a_scheduler.chain_seq,
                   a_scheduler.merge_valid, a_scheduler.writeback_valid, a_scheduler.mismatch_seen,
-                  a_scheduler.beats_held, a_scheduler.verdicts_held, a_aligner.held_beat, a_aligner.segment}
+                  a_scheduler.beats_held, a_scheduler.verdicts_held, a_scheduler.tail_valid, a_scheduler.tail_wait,
+                  a_aligner.held_beat, a_aligner.segment}
               == {b_scheduler.u_queue.port_valid, b_scheduler.u_queue.port_data, b_scheduler.u_queue.u_skid.entry,
                   b_scheduler.u_queue.u_skid.read_pointer, b_scheduler.u_queue.u_skid.write_pointer,
                   b_scheduler.fresh, b_scheduler.phase, b_scheduler.skip_left, b_scheduler.pops_left,
                   b_scheduler.step, b_scheduler.done, b_scheduler.emitted, b_scheduler.chain_seq,
                   b_scheduler.merge_valid, b_scheduler.writeback_valid, b_scheduler.mismatch_seen,
-                  b_scheduler.beats_held, b_scheduler.verdicts_held, b_aligner.held_beat, b_aligner.segment};
+                  b_scheduler.beats_held, b_scheduler.verdicts_held, b_scheduler.tail_valid, b_scheduler.tail_wait,
+                  b_aligner.held_beat, b_aligner.segment};
     if (a_scheduler.merge_valid
-        && {a_scheduler.step_complete, a_scheduler.merge_last, a_scheduler.step_parity, a_scheduler.step_input,
+        && {a_scheduler.step_complete, a_scheduler.merge_last, a_scheduler.merge_tail, a_scheduler.step_parity,
+            a_scheduler.step_input,
             a_scheduler.step_favor_new, a_scheduler.step_compare, a_scheduler.step_cover, a_scheduler.step_span,
-            a_scheduler.merge_emit, a_scheduler.release_count, a_scheduler.merge_beat_last,
-            a_scheduler.release_select, a_scheduler.merge_verdict_emit, a_scheduler.merge_verdict,
+            a_scheduler.merge_emit, a_scheduler.merge_count, a_scheduler.merge_beat_last,
+            a_scheduler.merge_select, a_scheduler.merge_verdict_emit, a_scheduler.merge_verdict,
             a_scheduler.merge_write, a_scheduler.merge_write_address}
-           != {b_scheduler.step_complete, b_scheduler.merge_last, b_scheduler.step_parity, b_scheduler.step_input,
+           != {b_scheduler.step_complete, b_scheduler.merge_last, b_scheduler.merge_tail, b_scheduler.step_parity,
+               b_scheduler.step_input,
                b_scheduler.step_favor_new, b_scheduler.step_compare, b_scheduler.step_cover, b_scheduler.step_span,
-               b_scheduler.merge_emit, b_scheduler.release_count, b_scheduler.merge_beat_last,
-               b_scheduler.release_select, b_scheduler.merge_verdict_emit, b_scheduler.merge_verdict,
+               b_scheduler.merge_emit, b_scheduler.merge_count, b_scheduler.merge_beat_last,
+               b_scheduler.merge_select, b_scheduler.merge_verdict_emit, b_scheduler.merge_verdict,
                b_scheduler.merge_write, b_scheduler.merge_write_address})
+      state_same = 1'b0;
+    if ((a_scheduler.tail_valid || a_scheduler.tail_wait)
+        && {a_scheduler.tail_select, a_scheduler.tail_count, a_scheduler.tail_verdict}
+           != {b_scheduler.tail_select, b_scheduler.tail_count, b_scheduler.tail_verdict})
       state_same = 1'b0;
     if (loaded && {a_scheduler.merged_parity, a_scheduler.writeback_write, a_scheduler.writeback_address,
                    a_aligner.current}
@@ -202,9 +210,11 @@ module miter (
   end
 
   // The merged window reaches the outputs only through a released beat of a release unit
-  // after its first step, or through a write-back. Either comes after a merge step that
-  // followed the last reset. State that for the original's head, merge and write-back stages,
-  // with the step count at 0 while no unit is at the head.
+  // after its first step, through the tail beat that follows a unit's last merge, or through
+  // a write-back. Each comes after a merge step that followed the last reset. State that for
+  // the original's head, merge, tail and write-back stages, with the step count at 0 while no
+  // unit is at the head. The tail's bytes lie in the merged window alone, so the merge stage
+  // beside it, which may hold registers loaded in reset, never reaches the outputs.
   logic usage_ok;
 
   always_comb begin
@@ -212,7 +222,15 @@ module miter (
     if (a_scheduler.head_valid && a_scheduler.unit_kind[1] && a_scheduler.unit_release
         && a_scheduler.step != '0 && !loaded && !(a_scheduler.merge_valid && a_scheduler.step_complete))
       usage_ok = 1'b0;
-    if (a_scheduler.merge_valid && a_scheduler.merge_emit && a_scheduler.release_count != '0 && !loaded)
+    if (a_scheduler.merge_valid && a_scheduler.merge_emit && a_scheduler.merge_count != '0 && !loaded)
+      usage_ok = 1'b0;
+    if ((a_scheduler.tail_valid || a_scheduler.tail_wait) && !loaded)
+      usage_ok = 1'b0;
+    if ((a_scheduler.tail_valid || a_scheduler.tail_wait)
+        && 6'(a_scheduler.tail_select) + a_scheduler.tail_count > 6'd32)
+      usage_ok = 1'b0;
+    if (a_scheduler.merge_valid && a_scheduler.merge_tail
+        && 6'(a_scheduler.merge_select) + 6'(5'(a_scheduler.merge_verdict[36:32] - 5'd1)) > 6'd31)
       usage_ok = 1'b0;
     if (a_write_enable != '0 && !loaded)
       usage_ok = 1'b0;
