@@ -337,7 +337,7 @@ module tsn_release_scheduler
 
   assign span_first  = step == '0 ? unit_span_low : 4'd0;
   assign span_left   = 12'(unit_span_high) - 12'(window_base);
-  assign span_last   = span_left[11] ? 6'd0 : span_left > 12'd32 ? 6'd32 : 6'(span_left);
+  assign span_last   = span_left > 12'd32 ? 6'd32 : 6'(span_left);
   assign window_span = (32'hFFFF_FFFF << span_first) & 32'((33'd1 << span_last) - 33'd1);
 
   // Declare the merge and write-back stages
