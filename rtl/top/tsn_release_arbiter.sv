@@ -315,11 +315,12 @@ module tsn_release_arbiter
                     | (next_onehot[2] ? desc[2] : 64'd0) | (next_onehot[3] ? desc[3] : 64'd0);
   end
 
-  // Stage a beat whose descriptor is not here yet, or that follows a group staged before it. A beat of
-  // the release in progress is also staged while earlier beats of it wait in the region, so that the
-  // release ends with staged reads and the next staged release follows without a gap. A write shares
-  // the cycle with a read only in the other macro. The lead after this cycle's grant is read from the
-  // lead's own compares, so no adder stands in the path.
+  // Stage a beat whose descriptor is not here yet, or that follows a group staged before it. A beat
+  // whose descriptor waits for its grant, or of the release in progress, is also staged while earlier
+  // beats wait in the region. The bank then keeps returning beats while another bank is read out, and
+  // the release ends with staged reads, so the next staged release follows without a gap. A write
+  // shares the cycle with a read only in the other macro. The lead after this cycle's grant is read
+  // from the lead's own compares, so no adder stands in the path.
   assign read_parity = read_address[0];
 
   for (genvar b = 0; b < 4; b++) begin : g_stage
@@ -332,7 +333,8 @@ module tsn_release_arbiter
     assign stage_wanted[b] = data_valid[b]
                              && !count_full[b]
                              && ((grant[b] ? lead_neg_after_pop[b] : lead[b][6])
-                                 || ((grant[b] ? lead_minus_one[b] : lead_zero[b]) && !(desc_valid[b] && !grant[b]))
+                                 || ((grant[b] ? lead_minus_one[b] : lead_zero[b])
+                                     && (!(desc_valid[b] && !grant[b]) || !count_zero[b]))
                                  || ((grant[b] ? lead_zero[b] : lead_one[b]) && !count_zero[b]))
                              && !write_conflict[b];
   end
