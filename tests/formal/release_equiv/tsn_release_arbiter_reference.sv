@@ -1,8 +1,9 @@
 // Release arbiter reference
 
 // The release arbiter as it stood at commit 8ee17f8, before its control was written bank by bank
-// with one-hot selects. It is kept unchanged but for its module name as the reference of the
-// release arbiter equivalence proof.
+// with one-hot selects, kept as the reference of the release arbiter equivalence proof. Apart from
+// its module name it differs from that version only where both versions later changed together:
+// a beat whose descriptor waits for its grant is staged while earlier beats wait in the region.
 
 module tsn_release_arbiter_reference
   import tsn_pkg::*;
@@ -254,10 +255,11 @@ module tsn_release_arbiter_reference
     current_desc <= desc[next_bank];
   end
 
-  // Stage a beat whose descriptor is not here yet, or that follows a group staged before it. A beat of
-  // the release in progress is also staged while earlier beats of it wait in the region, so that the
-  // release ends with staged reads and the next staged release follows without a gap. A write shares
-  // the cycle with a read only in the other macro.
+  // Stage a beat whose descriptor is not here yet, or that follows a group staged before it. A beat
+  // whose descriptor waits for its grant, or of the release in progress, is also staged while earlier
+  // beats wait in the region. The bank then keeps returning beats while another bank is read out, and
+  // the release ends with staged reads, so the next staged release follows without a gap. A write
+  // shares the cycle with a read only in the other macro.
   assign read_parity = read_address[0];
 
   for (genvar b = 0; b < 4; b++) begin : g_stage
@@ -265,7 +267,8 @@ module tsn_release_arbiter_reference
     assign stage_wanted[b] = data_valid[b]
                              && count[b] != 6'd32
                              && (lead_after[b][6]
-                                 || (lead_after[b] == 7'd0 && !(desc_valid[b] && !desc_pop[b]))
+                                 || (lead_after[b] == 7'd0
+                                     && (!(desc_valid[b] && !desc_pop[b]) || count[b] != 6'd0))
                                  || (lead_after[b] == 7'd1 && count[b] != 6'd0))
                              && !(read_commit && write_pointer[b][0] == read_parity);
   end

@@ -128,7 +128,7 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make model` | Protocol model checks (outside CI) |
 | `make dispatcher-proof`, `make merge-gate-proof` | The proofs behind the surviving control mutants of the dispatcher's spacing (review finding F-8) and the bank's merge gate (F-13), outside CI. Each writes its mutant into the build folder, then runs and judges its SymbiYosys tasks through `tests/formal/tasks.sh`. The dispatcher proof took 48 minutes and the merge gate proof 11 minutes |
 
-`make release-equiv-proof` proves that the release arbiter, whose control was written again bank by bank after the freeze (commit 9bfe154), behaves as the version before it in every cycle. That version is kept as the reference in `tests/formal/release_equiv/`, and both are read with the same return stages, staging buffer and output pin stage. Yosys matches every register by name, takes each clock gate as the enable of its registers and gives both copies the same free read data from the staging macros. It then proves that both give the same outputs, next states and macro pins in every shared state, so they are equal from any common start. A copy whose staging writes are served in the reverse order must fail the same check. The run took 16 seconds.
+`make release-equiv-proof` proves that the release arbiter, whose control was written again bank by bank after the freeze (commit 9bfe154), behaves as the version before it in every cycle. That version is kept as the reference in `tests/formal/release_equiv/`, with the one later change that both versions took together (a beat whose descriptor waits for its grant is staged while earlier beats wait in its region), and both are read with the same return stages, staging buffer and output pin stage. Yosys matches every register by name, takes each clock gate as the enable of its registers and gives both copies the same free read data from the staging macros. It then proves that both give the same outputs, next states and macro pins in every shared state, so they are equal from any common start. A copy whose staging writes are served in the reverse order must fail the same check. The run took 48 seconds.
 
 Each stage saves a database in `build/<level>/` and is redone only when the content of its inputs changes. `build` may be a link to a cache folder. The routing stages run at a fixed 8 threads, because their results depend on the thread count. Cell mirroring runs in an OpenROAD session of its own, because in the session that placed the cells it flipped other cells in each run.
 
