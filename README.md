@@ -54,6 +54,7 @@ The RTL is frozen at commit b1c7f9c, in which each bank got a reset stage of its
 | A readback stage for each bank (`tsn_sideband_stage`, four instances `g_sideband[0..3].u_stage` in the top) registers `rb_rvalid` and `rb_rdata` ahead of the register core's select. Only the valid bit is reset, by the core reset. | The top's sign-off run on R9 reads -90.9 ps of setup at SS from `u_bank3/rb_rdata` to `u_reg_core.xfer_rdata`, a path across about 600 um of the top in one cycle (-142.4 ps on R7), and the design review's finding F-7 names `rb_rdata` among the bank ports that reach no register beside the bank. The design review records the change as finding F-9. | A BANK counter read is acknowledged in the core at edge 5 instead of 4, and a CONTEXT read at edge 6 instead of 5 on an idle bank (the specification, section Register access). At the pins `reg_ack` of a BANK read still rises at the fifth `reg_clk` edge, and that of a CONTEXT read on an idle bank at the fifth or sixth (the interface page, section Register port). The top synthesizes to 26,042 standard cells against 26,013, with 8,122 flops against 7,990. |
 | The release arbiter's control (`tsn_release_arbiter`) is written bank by bank with one-hot selects: the compares of each bank's count and lead are taken from the registers first, the lead after a grant is chosen from those compares instead of an adder, the staging write's conflict with a read is checked against each bank's read pointer, and the write data, pointers and last flags are selected by the one-hot write grant. The registers, their names and the behaviour are unchanged, cycle for cycle. | The top's sign-off run on T13 reads -98.8 ps of setup at SS on 1,585 endpoints, all in the release unit, through about 40 cells from a return stage's `data_valid` to the staging macros' write data (record Top clock tree and routing). | The staging write data arrive at 657.2 ps at SS on the synthesized top without wires, against 849.3 ps, and the worst `core_clk` slack at synthesis is 349.9 ps against 186.5. The top synthesizes to 26,053 standard cells against 26,042, with the same 8,122 flops. Sign-off's bench, coverage and mutants checks pass on the new RTL. |
 | The skid stage (`tsn_skid_stage`, in the top's input stage, dispatcher and release returns) selects its main entry's data by the skid entry's valid bit instead of by the pop from the skid entry. While the skid entry is full, ready is low, so no beat is pushed and the main entry loads only from the skid entry; an assertion holds that. The output's ready then reaches only the stage's clock gates. | The top's sign-off run on T16 reads -47.1 ps of setup at SS on 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers, whose data select the ready drove (record Top clock tree and routing). | The registers load the same values whenever their clock gates open in function mode; a main entry that is not valid may hold other data. The top synthesizes to 26,324 standard cells against 26,053, with the same 8,122 flops. Sign-off's bench, coverage and mutants checks pass on it (30 of 30, 19 of 20). |
+| The release arbiter (`tsn_release_arbiter`, `stage_wanted`) stages a beat whose descriptor waits at the spine for its grant while earlier beats of its group wait in the bank's staging region. Before, such a beat waited in the return stage until the release was granted. The reference of `make release-equiv-proof` takes the same change. | In-order segments that each cover a buffered range, spread over the four banks with `rel_ready` high, left the release bus at 86.1% to 92.0% of one beat a cycle and the segment bus at 85.9% to 91.6% (five random starts), against the requirements, section Function. Their descriptors are final only after the last compared beat, so a release waited for its round-robin turn with part of its beats staged, its bank's return stage held the next beat, and the bank stopped its input. | The same traffic leaves at 94.0% to 97.2% on the release bus and 93.4% to 95.6% on the segment bus. The rest is lost to the bank's idle step between release units and to staging writes that meet a read in the same macro. In-order traffic without overlap is unchanged. The staging write data arrive at 636.4 ps at SS on the synthesized top without wires, against 629.8 ps, and the worst `core_clk` slack at synthesis is 326.5 ps against 326.1. The top synthesizes to 26,378 standard cells against 26,324, with the same 8,122 flops. The equivalence proof passes on all 8,678 cells, and sign-off's bench, coverage and mutants checks pass (30 of 30, 19 of 20). |
 
 ## What is closed and what is open
 
