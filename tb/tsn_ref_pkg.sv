@@ -755,6 +755,26 @@ package tsn_ref_pkg;
       expect_verdict("head past 2^31", 0, 32'h8000_03DB, 0, BUFFERED | OVERLAP | MISMATCH);
       expect_value("head past 2^31", bank.find_entry(45, 32'h8000_03F9, 980, bank.range_first[45][0]), 0);
 
+      // An overlapped byte in the 33rd beat of a segment, with the range ending more than 2047
+      // bytes above the 16-byte boundary below the segment, in order and stored
+      bank.open_command(302, 32'h84A5_9904);
+      bank.segment(descriptor(32'h84A5_9904 + 32'd1022, 1023, 302, 0), 2'b10, fill(1023, 8'h00));
+      bank.segment(descriptor(32'h84A5_9904, 1023, 302, 0), 2'b10, fill(1023, 8'h01));
+      expect_verdicts("33rd beat in order", 2);
+      expect_verdict("33rd beat in order", 0, 32'h84A5_9904, 1023, OVERLAP | MISMATCH);
+      expect_verdict("33rd beat in order", 1, 32'h84A5_9904 + 32'd1023, 1022, RELEASE);
+      expect_byte("33rd beat in order", 1022, 8'h00);
+      bank.open_command(303, 32'h1000_0000);
+      bank.segment(descriptor(32'h1000_0049 + 32'd1022, 1022, 303, 0), 2'b10, fill(1022, 8'h00));
+      bank.segment(descriptor(32'h1000_0049, 1023, 303, 0), 2'b10, fill(1023, 8'h01));
+      expect_verdict("33rd beat stored", 0, 32'h1000_0049, 0, BUFFERED | OVERLAP | MISMATCH);
+      bank.segment(descriptor(32'h1000_0000, 73, 303, 0), 2'b10, fill(73, 8'h00));
+      expect_verdicts("33rd beat stored", 3);
+      expect_verdict("33rd beat stored", 1, 32'h1000_0049, 1023, RELEASE);
+      expect_verdict("33rd beat stored", 2, 32'h1000_0049 + 32'd1023, 1021, RELEASE);
+      expect_byte("33rd beat stored", 1024 + 1022, 8'h00);
+      expect_byte("33rd beat stored", 1024 + 1021, 8'hfe);
+
       // Next fit wraps to the lowest run, and a full buffer drops
       bank.reset();
       for (int i = 0; i < 7; i++)
