@@ -10,10 +10,14 @@ package tsn_ref_pkg;
     bit [63:0]    desc;
     byte unsigned data[$];
     longint       stamp;
+    longint       finish;
+    longint       ordinal;
 
     function new();
       desc = '0;
       stamp = 0;
+      finish = 0;
+      ordinal = 0;
     endfunction
 
     function int length();

@@ -247,8 +247,10 @@ module tsn_tb;
       if (seg_valid && seg_ready && current != null) begin
         if (current_beat == 0) begin
           first_beats++;
+          current.first_cycle = cycle;
           segment_accepted(current);
         end
+        current.last_cycle = cycle;
         current_beat++;
         if (current_beat == current.beats)
           current = null;
@@ -366,6 +368,8 @@ module tsn_tb;
     if (beats_released == mark_count)
       mark_cycle = cycle;
     if (rel_last || release_beat == release_beats) begin
+      release_now.finish = cycle;
+      release_now.ordinal = bank_verdicts_seen[release_now.desc[BANK_MSB:BANK_LSB]]++;
       verdicts_sent++;
       for (int f = 0; f < 12; f++)
         flag_counts[f] += longint'(release_now.desc[FLAG_LSB + f]);
@@ -374,6 +378,23 @@ module tsn_tb;
         release_log.push_back(release_now);
       release_now = null;
     end
+  endfunction
+
+  // Beats at each bank's output port, which only the own bench logs, and the compare width
+  // that it built the banks with
+  bit     bank_probes = 1'b0;
+  int     compare_bytes = 32;
+  longint bank_verdicts_seen[BANKS];
+  longint bank_group_first[BANKS][$];
+  longint bank_group_last[BANKS][$];
+  bit     bank_group_open[BANKS];
+
+  function automatic void bank_beat(int bank, bit last);
+    if (!bank_group_open[bank])
+      bank_group_first[bank].push_back(cycle);
+    bank_group_open[bank] = !last;
+    if (last)
+      bank_group_last[bank].push_back(cycle);
   endfunction
 
   // Outputs in reset and in the sweep
@@ -422,8 +443,13 @@ module tsn_tb;
 
   // A core reset clears the tables, counters and registers of the core
   function automatic void core_state_lost();
-    foreach (checkers[b])
+    foreach (checkers[b]) begin
       checkers[b].restart();
+      bank_verdicts_seen[b] = 0;
+      bank_group_first[b].delete();
+      bank_group_last[b].delete();
+      bank_group_open[b] = 1'b0;
+    end
     foreach (policy_table[w])
       policy_table[w] = 32'hAAAA_AAAA;
     cmd_seq_value = '0;
@@ -1097,6 +1123,8 @@ module tsn_tb;
     if (100.0 * real'(b0) / real'(t0) < 99.5)
       fail("favor-new go-back retransmissions leave below one beat a cycle");
 
+    release_rates(4);
+
     // Mixed traffic with reordering and retransmissions
     $display("workload: mixed traffic");
     slots.delete();
@@ -1347,6 +1375,8 @@ module tsn_tb;
     end
     wait_quiet();
     check_occupancy(2);
+
+    overlap_cases('{seed % 2, seed % 2 + 2});
 
     $display("reorder: more scrambled windows");
     scrambled_rounds(slots, 2, 3000, 1023, 0);
@@ -2361,11 +2391,13 @@ module tsn_tb;
   localparam bit [11:0] BUFFERED = 12'h008;
   localparam bit [11:0] RELEASE_BUF = 12'h010;
   localparam bit [11:0] OVERLAP = 12'h020;
+  localparam bit [11:0] MISMATCH = 12'h040;
   localparam bit [11:0] FAVOR_NEW = 12'h080;
   localparam bit [11:0] DROP_RANGES = 12'h100;
   localparam bit [11:0] DROP_SPACE = 12'h200;
 
   tsn_verdict wanted[$];
+  tsn_verdict checked[$];
 
   function automatic void want(int slot, bit [31:0] seq, int length, bit [11:0] flags);
     tsn_verdict verdict;
@@ -2391,6 +2423,7 @@ module tsn_tb;
       if (i < seen.size() && seen[i].desc != wanted[i].desc)
         fail($sformatf("%s: verdict %0d is %s, expected %s", name, i, seen[i].image(), wanted[i].image()));
     wanted.delete();
+    checked = seen;
   endtask
 
   task automatic expect_occupancy(input int bank, input int beats, input string name);
@@ -2777,6 +2810,403 @@ module tsn_tb;
     end
   endtask
 
+  // Overlapped byte in the 33rd beat of a segment, counted from the 16-byte boundary below its
+  // first byte. The range that holds it ends more than 2047 bytes above that boundary.
+  task automatic overlap_last_beat(input int bank, input bit favor_new);
+    int           slot;
+    bit [31:0]    next;
+    bit [31:0]    start;
+    bit [11:0]    flags;
+    byte unsigned kept;
+    tsn_seg_item  range;
+    tsn_seg_item  item;
+    tsn_seg_item  pieces[$];
+    string        name;
+    flags = OVERLAP | MISMATCH | (favor_new ? FAVOR_NEW : NO_FLAGS);
+
+    // Send an in-order segment at lane 4 whose byte 1022 lies over the first byte of a range
+    slot = bank_slot(bank, 244 + int'(favor_new));
+    flow_host[slot] = favor_new ? 191 : 190;
+    name = $sformatf("in order at lane 4, %s, bank %0d", favor_new ? "favor-new" : "favor-old", bank);
+    $display("overlap: 33rd beat, %s", name);
+    next = ($urandom & ~32'd31) | 32'd4;
+    slot_command(CMD_OPEN, slot, next);
+    range = segment(slot, next + 32'd1022, 1023);
+    item = segment(slot, next, 1023);
+    item.payload[1022] = range.payload[0] ^ 8'h5a;
+    send(range);
+    send(item);
+    want(slot, next + 32'd1022, 0, BUFFERED);
+    want(slot, next, 1023, flags);
+    want(slot, next + 32'd1023, 1022, RELEASE_BUF);
+    check_wanted({"overlap in the 33rd beat, ", name}, slot);
+    kept = favor_new ? item.payload[1022] : range.payload[0];
+    if (checked.size() > 1 && checked[1].data.size() == 1023 && checked[1].data[1022] != kept)
+      fail($sformatf("overlap in the 33rd beat, %s: released byte 1022 is %02h, expected %02h", name,
+                     checked[1].data[1022], kept));
+    flow_next[slot] = next + 32'd2045;
+    check_occupancy(bank);
+
+    // Store a segment at lane 9 over the head of a range that starts 1022 bytes above it
+    slot = bank_slot(bank, 246 + int'(favor_new));
+    flow_host[slot] = favor_new ? 191 : 190;
+    name = $sformatf("stored at lane 9, %s, bank %0d", favor_new ? "favor-new" : "favor-old", bank);
+    $display("overlap: 33rd beat, %s", name);
+    next = $urandom;
+    start = ((next + 32'd3000) & ~32'd31) | 32'd9;
+    slot_command(CMD_OPEN, slot, next);
+    range = segment(slot, start + 32'd1022, 1022);
+    item = segment(slot, start, 1023);
+    item.payload[1022] = range.payload[0] ^ 8'h5a;
+    send(range);
+    send(item);
+    want(slot, start + 32'd1022, 0, BUFFERED);
+    want(slot, start, 0, BUFFERED | flags);
+
+    // Fill the hole, which releases the new range and the rest of the old one
+    go_back(slot, next, start, pieces);
+    foreach (pieces[k]) begin
+      send(pieces[k]);
+      want(slot, pieces[k].desc[SEQ_MSB:SEQ_LSB], pieces[k].length(), NO_FLAGS);
+    end
+    want(slot, start, 1023, RELEASE_BUF);
+    want(slot, start + 32'd1023, 1021, RELEASE_BUF);
+    check_wanted({"overlap in the 33rd beat, ", name}, slot);
+    kept = favor_new ? item.payload[1022] : range.payload[0];
+    if (checked.size() > 1 && checked[checked.size() - 2].data.size() == 1023 &&
+        checked[checked.size() - 2].data[1022] != kept)
+      fail($sformatf("overlap in the 33rd beat, %s: released byte 1022 of the new range is %02h, expected %02h",
+                     name, checked[checked.size() - 2].data[1022], kept));
+    flow_next[slot] = start + 32'd2044;
+    check_occupancy(bank);
+  endtask
+
+  task automatic overlap_cases(input int banks[$]);
+    set_policy(190, 2'b10);
+    set_policy(191, 2'b11);
+    keep_logs = 1'b1;
+    release_log.delete();
+    foreach (banks[i]) begin
+      overlap_last_beat(banks[i], 1'b0);
+      overlap_last_beat(banks[i], 1'b1);
+    end
+    keep_logs = 1'b0;
+    release_log.delete();
+    accept_cycles.delete();
+    accept_slots.delete();
+  endtask
+
+  // A unit of read data: the bytes that leave, and the part of them read from the payload buffer
+  typedef struct {
+    bit [31:0] seq;
+    int        length;
+    bit [31:0] read_seq;
+    int        read_length;
+    int        window_cycles;
+  } release_unit_t;
+
+  // Windows of 32 bytes, each from a 16-byte boundary, that the read part takes
+  function automatic int read_windows(release_unit_t unit);
+    if (unit.read_length == 0)
+      return 0;
+    return (int'(unit.read_seq[3:0]) + unit.read_length + 31) / 32;
+  endfunction
+
+  function automatic int read_beats(release_unit_t unit);
+    return (unit.read_length + 31) / 32;
+  endfunction
+
+  function automatic int unit_beats(release_unit_t unit);
+    return unit.length == 0 ? 1 : (unit.length + 31) / 32;
+  endfunction
+
+  // Idle cycles that the macros force on a unit, its windows' cycles less its beats
+  function automatic int forced_idle(release_unit_t unit);
+    int idle;
+    idle = unit.window_cycles * read_windows(unit) - read_beats(unit);
+    return idle > 0 ? idle : 0;
+  endfunction
+
+  // Beats, cycles and idle cycles beyond the rule, for each figure
+  longint rate_beats[string];
+  longint rate_cycles[string];
+  longint rate_excess[string];
+
+  function automatic void judge_span(string name, string figure, longint beats, longint span, longint allowed);
+    longint idle;
+    idle = span - beats;
+    $display("release rate: %s: %0d beats in %0d cycles, %0d idle, %0d allowed", name, beats, span, idle, allowed);
+    if (!rate_beats.exists(figure)) begin
+      rate_beats[figure] = 0;
+      rate_cycles[figure] = 0;
+      rate_excess[figure] = 0;
+    end
+    rate_beats[figure] += beats;
+    rate_cycles[figure] += span;
+    if (idle > allowed) begin
+      rate_excess[figure] += idle - allowed;
+      fail($sformatf("release rate: %s: %0d idle cycles where the rule allows %0d", name, idle, allowed));
+    end
+  endfunction
+
+  function automatic void print_rates();
+    foreach (rate_beats[figure]) begin
+      $display("FIGURE %s_beat_rate_pct %0.2f", figure, 100.0 * real'(rate_beats[figure]) / real'(rate_cycles[figure]));
+      $display("FIGURE %s_idle_beyond_rule_cycles %0d", figure, rate_excess[figure]);
+    end
+    rate_beats.delete();
+    rate_cycles.delete();
+    rate_excess.delete();
+  endfunction
+
+  // Whole releases of one bank that left back to back, at the release bus and at the bank's
+  // output. Each unit may leave the idle cycles that its windows force, and no more.
+  function automatic void judge_units(string name, string figure, tsn_verdict releases[$], release_unit_t units[$]);
+    int     bank;
+    longint beats;
+    longint allowed;
+    longint span;
+    bank = int'(releases[0].desc[BANK_MSB:BANK_LSB]);
+    beats = 0;
+    allowed = 0;
+    foreach (units[u]) begin
+      beats += longint'(unit_beats(units[u]));
+      allowed += longint'(forced_idle(units[u]));
+    end
+    foreach (releases[i])
+      if (releases[i].ordinal != releases[0].ordinal + i || int'(releases[i].desc[BANK_MSB:BANK_LSB]) != bank) begin
+        fail($sformatf("release rate: %s: another verdict of the bank left between the measured ones", name));
+        return;
+      end
+    span = releases[releases.size() - 1].finish - releases[0].stamp + 1;
+    judge_span({name, ", release bus"}, figure, beats, span, allowed);
+    if (bank_probes) begin
+      longint last;
+      last = releases[releases.size() - 1].ordinal;
+      if (last >= longint'(bank_group_last[bank].size())) begin
+        fail($sformatf("release rate: %s: the bank's output shows %0d releases", name, bank_group_last[bank].size()));
+        return;
+      end
+      span = bank_group_last[bank][last] - bank_group_first[bank][releases[0].ordinal] + 1;
+      judge_span({name, ", bank output"}, {"bank_", figure}, beats, span, allowed);
+    end
+  endfunction
+
+  // The verdicts of some slots in the order in which they left, with the flag given
+  function automatic void take_releases(int slots[$], int flag, ref tsn_verdict found[$]);
+    found.delete();
+    foreach (release_log[i])
+      if (int'(release_log[i].desc[SLOT_MSB:SLOT_LSB]) inside {slots} && release_log[i].desc[FLAG_LSB + flag])
+        found.push_back(release_log[i]);
+    release_log.delete();
+  endfunction
+
+  // Four buffered ranges released by a one-byte segment. An aligned chain has every range
+  // start at a 16-byte boundary, so that each reads exactly its beats and no idle cycle is allowed.
+  task automatic release_chain(input int bank, input int index, input bit aligned);
+    int            slot;
+    int            lengths[4];
+    bit [31:0]     next;
+    bit [31:0]     at;
+    release_unit_t units[$];
+    tsn_verdict    found[$];
+    string         name;
+    slot = bank_slot(bank, index);
+
+    // Open the slot so that N + 1 lies at the lane wanted
+    if (aligned)
+      send_in_order(slot, 16 + int'((32'd15 - flow_next[slot]) & 32'd15));
+    else
+      send_in_order(slot, pick(1, 40));
+    next = flow_next[slot];
+
+    // Store four ranges from N + 1 on, then send the one-byte segment at N
+    at = next + 32'd1;
+    foreach (lengths[k]) begin
+      release_unit_t unit;
+      lengths[k] = aligned ? 16 * pick(57, 63) : pick(900, 1023);
+      send(segment(slot, at, lengths[k]));
+      unit = '{seq: at, length: lengths[k], read_seq: at, read_length: lengths[k], window_cycles: 1};
+      units.push_back(unit);
+      at += 32'(lengths[k]);
+    end
+    wait_quiet();
+    release_log.delete();
+    send(segment(slot, next, 1));
+    flow_next[slot] = at;
+    wait_quiet();
+
+    // Judge the four releases
+    take_releases('{slot}, FLAG_RELEASE_BUF, found);
+    name = $sformatf("chain on bank %0d, first range at lane %0d, lengths %0d %0d %0d %0d", bank, (next + 32'd1) % 32,
+                     lengths[0], lengths[1], lengths[2], lengths[3]);
+    if (found.size() != 4)
+      fail($sformatf("release rate: %s: %0d releases", name, found.size()));
+    else
+      judge_units(name, aligned ? "release_chain_aligned" : "release_chain", found, units);
+  endtask
+
+  // In-order segments of 13 beats back to back on one bank, each over a range that it covers
+  // but for its first and last byte. The ranges start at 16-byte boundaries, so no idle cycle is
+  // allowed at 32 bytes, and two cycles a window at 16.
+  task automatic overlap_stream(input int bank, input int first_index);
+    int            slots[$];
+    release_unit_t units[$];
+    tsn_verdict    found[$];
+    tsn_verdict    window[$];
+    release_unit_t middle[$];
+
+    // Open six slots with N + 1 at a 16-byte boundary and store two ranges in each
+    for (int i = 0; i < 6; i++) begin
+      int slot;
+      slot = bank_slot(bank, first_index + i);
+      slots.push_back(slot);
+      send_in_order(slot, 16 + int'((32'd15 - flow_next[slot]) & 32'd15));
+    end
+    foreach (slots[i])
+      for (int round = 0; round < 2; round++)
+        send(segment(slots[i], flow_next[slots[i]] + 32'(416 * round + 1), 414));
+    wait_quiet();
+
+    // Send the twelve segments back to back
+    release_log.delete();
+    for (int round = 0; round < 2; round++)
+      foreach (slots[i]) begin
+        release_unit_t unit;
+        unit = '{seq: flow_next[slots[i]], length: 416, read_seq: flow_next[slots[i]] + 32'd1, read_length: 414,
+                 window_cycles: compare_bytes < 32 ? 2 : 1};
+        units.push_back(unit);
+        send_in_order(slots[i], 416);
+      end
+    wait_quiet();
+    take_releases(slots, FLAG_OVERLAP, found);
+    if (found.size() != units.size()) begin
+      fail($sformatf("release rate: overlap stream on bank %0d: %0d releases", bank, found.size()));
+      return;
+    end
+
+    // Judge all but the first and the last
+    for (int u = 1; u + 1 < units.size(); u++) begin
+      window.push_back(found[u]);
+      middle.push_back(units[u]);
+    end
+    judge_units($sformatf("%0d overlapped segments of 13 beats on bank %0d", middle.size(), bank), "overlap_stream",
+                window, middle);
+  endtask
+
+  // In-order segments on four banks, six slots each, over ranges [n + 1, n + len - 1), the
+  // longest first and the rest in random order. Idle cycles beyond the windows less beats of
+  // the units in the window fail, on the release bus and on the segment bus.
+  task automatic overlap_four_banks(input int first_index);
+    int            slots[$];
+    int            lengths[$];
+    int            order[$];
+    tsn_seg_item   items[$];
+    release_unit_t units[$];
+    tsn_verdict    found[$];
+    longint        beats;
+    longint        forced;
+    longint        span;
+    int            longest;
+
+    // Open six slots a bank and store a range [n + 1, n + len - 1) in each
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 6; i++) begin
+        int slot;
+        slot = bank_slot(b, first_index + i);
+        slots.push_back(slot);
+        lengths.push_back(pick(97, 996));
+        send_in_order(slot, pick(1, 40));
+      end
+    foreach (slots[i])
+      send(segment(slots[i], flow_next[slots[i]] + 32'd1, lengths[i] - 2));
+    wait_quiet();
+
+    // Send the segments, the longest first and the rest in a random order
+    longest = 0;
+    foreach (lengths[i])
+      if (lengths[i] > lengths[longest])
+        longest = i;
+    foreach (slots[i])
+      if (i != longest)
+        order.push_back(i);
+    order.shuffle();
+    order.push_front(longest);
+    release_log.delete();
+    foreach (order[k]) begin
+      int            i;
+      release_unit_t unit;
+      i = order[k];
+      unit = '{seq: flow_next[slots[i]], length: lengths[i], read_seq: flow_next[slots[i]] + 32'd1,
+               read_length: lengths[i] - 2, window_cycles: compare_bytes < 32 ? 2 : 1};
+      units.push_back(unit);
+      items.push_back(segment(slots[i], flow_next[slots[i]], lengths[i]));
+      flow_next[slots[i]] += 32'(lengths[i]);
+      send(items[k]);
+    end
+    wait_quiet();
+    take_releases(slots, FLAG_OVERLAP, found);
+    if (found.size() != units.size()) begin
+      fail($sformatf("release rate: overlaps on four banks: %0d releases", found.size()));
+      return;
+    end
+
+    // Judge the release bus from the third release to the third last
+    beats = 0;
+    forced = 0;
+    for (int k = 2; k + 2 < found.size(); k++)
+      foreach (units[u])
+        if (units[u].seq == found[k].desc[SEQ_MSB:SEQ_LSB] && units[u].length == found[k].length()) begin
+          beats += longint'(unit_beats(units[u]));
+          forced += longint'(forced_idle(units[u]));
+        end
+    span = found[found.size() - 3].finish - found[2].stamp + 1;
+    judge_span($sformatf("%0d overlapped segments on four banks, release bus", found.size() - 4), "overlap_four_banks",
+               beats, span, forced);
+
+    // Judge the segment bus from the third segment to the third last
+    beats = 0;
+    forced = 0;
+    for (int k = 2; k + 2 < items.size(); k++) begin
+      beats += longint'(items[k].beats);
+      forced += longint'(forced_idle(units[k]));
+    end
+    span = items[items.size() - 3].last_cycle - items[2].first_cycle + 1;
+    judge_span($sformatf("%0d overlapped segments on four banks, segment bus", items.size() - 4),
+               "overlap_four_banks_input", beats, span, forced);
+  endtask
+
+  // Release rates of read data, with rel_ready high
+  task automatic release_rates(input int chains);
+    keep_logs = 1'b1;
+    release_log.delete();
+    $display("release rate: chains of four buffered ranges, CMP_BYTES %0d", compare_bytes);
+    for (int c = 0; c < chains; c++)
+      release_chain(c % BANKS, 100 + c, c % 2 == 1);
+    $display("release rate: in-order overlapped segments back to back on one bank");
+    overlap_stream(1, 90);
+    $display("release rate: in-order overlapped segments on four banks");
+    overlap_four_banks(80);
+    print_rates();
+    keep_logs = 1'b0;
+    release_log.delete();
+    accept_cycles.delete();
+    accept_slots.delete();
+  endtask
+
+  task automatic test_overlap();
+    power_on();
+    ready_low = 1'b0;
+    overlap_cases('{0, 1, 2, 3});
+  endtask
+
+  task automatic test_rates();
+    power_on();
+    ready_low = 1'b0;
+    ready_percent = 100;
+    release_rates(12);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2789,6 +3219,8 @@ module tsn_tb;
       "reset": test_reset();
       "random": test_random();
       "model": test_model();
+      "overlap": test_overlap();
+      "rates": test_rates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2800,8 +3232,11 @@ module tsn_tb;
     void'($urandom(seed));
     foreach (checkers[b])
       checkers[b] = new(b);
-    foreach (bank_first_beats[b])
+    foreach (bank_first_beats[b]) begin
       bank_first_beats[b] = 0;
+      bank_verdicts_seen[b] = 0;
+      bank_group_open[b] = 1'b0;
+    end
     ack_checker = new(REG_PERIOD);
     foreach (policy_table[w])
       policy_table[w] = 32'hAAAA_AAAA;

@@ -13,6 +13,8 @@ package tsn_tb_pkg;
     int           gap;
     int           bubble_percent;
     bit           measure;
+    longint       first_cycle;
+    longint       last_cycle;
 
     function new(bit [63:0] desc);
       this.desc = desc;
@@ -20,6 +22,8 @@ package tsn_tb_pkg;
       gap = 0;
       bubble_percent = 0;
       measure = 0;
+      first_cycle = 0;
+      last_cycle = 0;
     endfunction
 
     function int length();
