@@ -7,6 +7,7 @@ THREADS ?= 4
 .PHONY: help
 help:
 	@echo "make test      the checks that CI runs"
+	@echo "make bench-own   the top's bench with bank probes, at both compare widths"
 	@echo "make model     protocol model checks"
 	@echo "make signoff   every level to GDS, then sign-off and the own checks (make -j2 overlaps them)"
 	@echo "make gds-bank, make gds-top   one level to GDS"

@@ -397,6 +397,10 @@ module tsn_tb;
       bank_group_last[bank].push_back(cycle);
   endfunction
 
+`ifdef TSN_OWN_BENCH
+`include "tsn_own_bench.svh"
+`endif
+
   // Outputs in reset and in the sweep
   longint reset_low_edges = 0;
   longint edges_since_release = 0;
