@@ -51,6 +51,7 @@ step top-synthesis make synth-top THREADS="$threads"
 step top-early signoff_step build/ci/top_early.log run signoff/tsn_top.toml -D bank_views=build/tsn_bank --early build/tsn_top/1_synth.v \
   --out build/ci/top_early
 step fourstate make fourstate
+step bench-own make bench-own THREADS=4
 step fourstate-fault make fourstate-fault
 
 echo "ci: waiting for the bench, coverage and mutants"
