@@ -45,7 +45,7 @@ build() {
   rtl_files="$build_dir/rtl/pkg/tsn_pkg.sv $(ls "$build_dir"/rtl/common/*.sv "$build_dir"/rtl/bank/*.sv \
     "$build_dir"/rtl/top/*.sv | tr '\n' ' ')"
 
-  # Compile without optimisation, because the runs are short and the bench's test process
+  # Compile without optimization, because the runs are short and the bench's test process
   # makes one C++ file of over 10 MB
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
     --x-initial unique --x-assign unique -j "$jobs" --output-groups "$jobs" --output-split-cfuncs 1000 \
