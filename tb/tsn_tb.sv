@@ -380,16 +380,21 @@ module tsn_tb;
     end
   endfunction
 
-  // Beats at each bank's output port, which only the own bench logs, and the compare width
-  // that it built the banks with
+  // Beats at each bank's output port and the cycles in which the arbiter holds one, which only
+  // the own bench logs, and the compare width that it built the banks with
   bit     bank_probes = 1'b0;
   int     compare_bytes = 32;
   longint bank_verdicts_seen[BANKS];
   longint bank_group_first[BANKS][$];
   longint bank_group_last[BANKS][$];
   bit     bank_group_open[BANKS];
+  longint bank_held[BANKS][$];
 
-  function automatic void bank_beat(int bank, bit last);
+  function automatic void bank_port(int bank, bit valid, bit ready, bit last);
+    if (valid && !ready)
+      bank_held[bank].push_back(cycle);
+    if (!valid || !ready)
+      return;
     if (!bank_group_open[bank])
       bank_group_first[bank].push_back(cycle);
     bank_group_open[bank] = !last;
@@ -453,6 +458,7 @@ module tsn_tb;
       bank_group_first[b].delete();
       bank_group_last[b].delete();
       bank_group_open[b] = 1'b0;
+      bank_held[b].delete();
     end
     foreach (policy_table[w])
       policy_table[w] = 32'hAAAA_AAAA;
@@ -2964,7 +2970,8 @@ module tsn_tb;
   endfunction
 
   // Whole releases of one bank that left back to back, at the release bus and at the bank's
-  // output. Each unit may leave the idle cycles that its windows force, and no more.
+  // output. Each unit may leave the idle cycles that its windows force, and no more. At the bank
+  // an idle cycle is one with out_valid low, so cycles in which the arbiter holds a beat are left out.
   function automatic void judge_units(string name, string figure, tsn_verdict releases[$], release_unit_t units[$]);
     int     bank;
     longint beats;
@@ -2986,13 +2993,21 @@ module tsn_tb;
     judge_span({name, ", release bus"}, figure, beats, span, allowed);
     if (bank_probes) begin
       longint last;
+      longint first;
+      int     held;
       last = releases[releases.size() - 1].ordinal;
       if (last >= longint'(bank_group_last[bank].size())) begin
         fail($sformatf("release rate: %s: the bank's output shows %0d releases", name, bank_group_last[bank].size()));
         return;
       end
-      span = bank_group_last[bank][last] - bank_group_first[bank][releases[0].ordinal] + 1;
-      judge_span({name, ", bank output"}, {"bank_", figure}, beats, span, allowed);
+      first = bank_group_first[bank][releases[0].ordinal];
+      span = bank_group_last[bank][last] - first + 1;
+      held = 0;
+      foreach (bank_held[bank][i])
+        if (bank_held[bank][i] >= first && bank_held[bank][i] <= bank_group_last[bank][last])
+          held++;
+      judge_span($sformatf("%s, bank output, %0d cycles held by out_ready left out", name, held), {"bank_", figure},
+                 beats, span - held, allowed);
     end
   endfunction
 
