@@ -48,6 +48,8 @@ module tsn_release_arbiter
   logic [3:0][4:0]         read_pointer;
   logic [3:0][6:0]         lead;
   logic [127:0]            last_flags;
+  logic [127:0]            skip_flags;
+  logic [3:0][2:0]         skip_count;
   logic [1:0]              last_writer;
 
   // Selection and commit
@@ -173,7 +175,10 @@ module tsn_release_arbiter
   logic [3:0]              current_onehot;
   logic [3:0]              last_writer_onehot;
   logic [3:0]              count_zero;
+  logic [3:0]              count_one;
   logic [3:0]              count_full;
+  logic [3:0]              count_two_free;
+  logic [3:0]              skip_allowed;
   logic [3:0]              lead_zero;
   logic [3:0]              lead_one;
   logic [3:0]              lead_minus_one;
@@ -187,7 +192,13 @@ module tsn_release_arbiter
   logic [3:0]              write_grant;
   logic [3:0]              write_select;
   logic [3:0]              write_conflict;
+  logic [3:0][4:0]         write_target;
+  logic [3:0][1:0]         write_step;
+  logic [3:0][1:0]         read_step;
+  logic [3:0]              skip_taken;
+  logic [3:0]              skip_passed;
   logic [3:0]              last_at_read;
+  logic [3:0]              skip_after_read;
   logic                    room_read;
   logic                    room_cut;
   logic [4:0]              read_pointer_selected;
@@ -198,12 +209,16 @@ module tsn_release_arbiter
       current_onehot[b]     = (current == 2'(b));
       last_writer_onehot[b] = (last_writer == 2'(b));
       count_zero[b]         = (count[b] == 6'd0);
+      count_one[b]          = (count[b] == 6'd1);
       count_full[b]         = (count[b] == 6'd32);
+      count_two_free[b]     = (count[b] <= 6'd30);
+      skip_allowed[b]       = count_two_free[b] && !skip_count[b][2];
       lead_zero[b]          = (lead[b] == 7'd0);
       lead_one[b]           = (lead[b] == 7'd1);
       lead_minus_one[b]     = (lead[b] == 7'h7f);
       lead_neg_after_pop[b] = lead[b][6] ^ (&lead[b][5:0]);
       last_at_read[b]       = last_flags[{2'(b), read_pointer[b]}];
+      skip_after_read[b]    = !count_zero[b] && !count_one[b] && skip_flags[{2'(b), read_pointer[b] + 5'd1}];
     end
   end
 
@@ -318,9 +333,16 @@ module tsn_release_arbiter
   // Stage a beat whose descriptor is not here yet, or that follows a group staged before it. A beat
   // whose descriptor waits for its grant, or of the release in progress, is also staged while earlier
   // beats wait in the region. The bank then keeps returning beats while another bank is read out, and
-  // the release ends with staged reads, so the next staged release follows without a gap. A write
-  // shares the cycle with a read only in the other macro. The lead after this cycle's grant is read
-  // from the lead's own compares, so no adder stands in the path.
+  // the release ends with staged reads, so the next staged release follows without a gap. The lead
+  // after this cycle's grant is read from the lead's own compares, so no adder stands in the path.
+  //
+  // A write whose address lies in the macro of this cycle's read skips that address and takes the
+  // next one, in the other macro. The skipped address is flagged, and the read pointer steps over
+  // it. Holding the write instead stalls the bank for a cycle, and each idle read cycle at a release
+  // boundary flips the parity of a region that is written and read at once. A region holds at most
+  // four skipped addresses. It then still takes 28 beats, and with the five beats that the return
+  // stage and the bank's out queue hold, the last beat of a 32-beat release and its descriptor
+  // leave the bank before the release needs its grant.
   assign read_parity = read_address[0];
 
   for (genvar b = 0; b < 4; b++) begin : g_stage
@@ -336,7 +358,8 @@ module tsn_release_arbiter
                                  || ((grant[b] ? lead_minus_one[b] : lead_zero[b])
                                      && (!(desc_valid[b] && !grant[b]) || !count_zero[b]))
                                  || ((grant[b] ? lead_zero[b] : lead_one[b]) && !count_zero[b]))
-                             && !write_conflict[b];
+                             && (!write_conflict[b] || skip_allowed[b]);
+    assign write_target[b] = write_conflict[b] ? write_pointer[b] + 5'd1 : write_pointer[b];
   end
 
   // Round robin over the staging writes, starting after the bank that wrote last
@@ -363,7 +386,7 @@ module tsn_release_arbiter
     write_pointer_selected = '0;
     write_data = '0;
     for (int b = 0; b < 4; b++) begin
-      write_pointer_selected = write_pointer_selected | (write_select[b] ? write_pointer[b] : 5'd0);
+      write_pointer_selected = write_pointer_selected | (write_select[b] ? write_target[b] : 5'd0);
       write_data = write_data | (write_select[b] ? data[b] : 256'd0);
     end
   end
@@ -376,6 +399,21 @@ module tsn_release_arbiter
     end
   end
 
+  // Count addresses, a skipped one included. The read pointer passes a skipped address with the
+  // read before it, or at once when the skip leaves the region's only address.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      skip_taken[b] = write_grant[b] && write_conflict[b];
+      skip_passed[b] = read_bank[b] ? skip_after_read[b] : skip_taken[b] && count_zero[b];
+      write_step[b] = write_grant[b] ? (write_conflict[b] ? 2'd2 : 2'd1) : 2'd0;
+      if (read_bank[b]) begin
+        read_step[b] = skip_after_read[b] ? 2'd2 : 2'd1;
+      end else begin
+        read_step[b] = {1'b0, skip_passed[b]};
+      end
+    end
+  end
+
   // Region and lead bookkeeping
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -383,20 +421,14 @@ module tsn_release_arbiter
       write_pointer <= '0;
       read_pointer <= '0;
       lead <= '0;
+      skip_count <= '0;
       last_writer <= 2'd3;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (write_grant[b] && !read_bank[b]) begin
-          count[b] <= count[b] + 6'd1;
-        end else if (!write_grant[b] && read_bank[b]) begin
-          count[b] <= count[b] - 6'd1;
-        end
-        if (write_grant[b]) begin
-          write_pointer[b] <= write_pointer[b] + 5'd1;
-        end
-        if (read_bank[b]) begin
-          read_pointer[b] <= read_pointer[b] + 5'd1;
-        end
+        count[b] <= count[b] + 6'(write_step[b]) - 6'(read_step[b]);
+        write_pointer[b] <= write_pointer[b] + 5'(write_step[b]);
+        read_pointer[b] <= read_pointer[b] + 5'(read_step[b]);
+        skip_count[b] <= skip_count[b] + 3'(skip_taken[b]) - 3'(skip_passed[b]);
         case ({desc_pop[b], data_pop[b] && data_last[b]})
           2'b10:   lead[b] <= lead[b] + 7'd1;
           2'b01:   lead[b] <= lead[b] - 7'd1;
@@ -412,8 +444,13 @@ module tsn_release_arbiter
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       for (int p = 0; p < 32; p++) begin
-        if (write_grant[b] && write_pointer[b] == 5'(p)) begin
+        if (write_grant[b] && write_target[b] == 5'(p)) begin
           last_flags[b * 32 + p] <= data_last[b];
+        end
+        if (write_grant[b] && write_pointer[b] == 5'(p)) begin
+          skip_flags[b * 32 + p] <= write_conflict[b];
+        end else if (write_grant[b] && write_target[b] == 5'(p)) begin
+          skip_flags[b * 32 + p] <= 1'b0;
         end
       end
     end
@@ -466,6 +503,14 @@ module tsn_release_arbiter
 
   // A beat cut through is never also staged, because cutting needs a lead of 1
   assert property (@(posedge clk) disable iff (reset) !(cut_commit && write_enable && writer == active_bank));
+
+  // A skip never meets the read of its own region's next address
+  assert property (@(posedge clk) disable iff (reset)
+                   !(|(read_bank & count_one & write_grant & write_conflict)));
+
+  // Skipped addresses stay at four or fewer in each region
+  assert property (@(posedge clk) disable iff (reset)
+                   skip_count[0] <= 3'd4 && skip_count[1] <= 3'd4 && skip_count[2] <= 3'd4 && skip_count[3] <= 3'd4);
 
   // Leads stay between -32 and 1
   assert property (@(posedge clk) disable iff (reset)
