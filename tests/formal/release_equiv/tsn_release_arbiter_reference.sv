@@ -3,7 +3,8 @@
 // The release arbiter as it stood at commit 8ee17f8, before its control was written bank by bank
 // with one-hot selects, kept as the reference of the release arbiter equivalence proof. Apart from
 // its module name it differs from that version only where both versions later changed together:
-// a beat whose descriptor waits for its grant is staged while earlier beats wait in the region.
+// a beat whose descriptor waits for its grant is staged while earlier beats wait in the region, and
+// a staging write that meets the read's macro skips to the next address.
 
 module tsn_release_arbiter_reference
   import tsn_pkg::*;
@@ -53,6 +54,8 @@ module tsn_release_arbiter_reference
   logic [3:0][4:0]         read_pointer;
   logic [3:0][6:0]         lead;
   logic [127:0]            last_flags;
+  logic [127:0]            skip_flags;
+  logic [3:0][2:0]         skip_count;
   logic [1:0]              last_writer;
 
   // Selection and commit
@@ -78,6 +81,8 @@ module tsn_release_arbiter_reference
   // Staging writes
   logic [3:0][6:0]         lead_after;
   logic [3:0]              stage_wanted;
+  logic                    write_skip;
+  logic [3:0]              skip_passed;
   logic                    write_enable;
   logic [1:0]              writer;
   logic [6:0]              write_address;
@@ -259,7 +264,8 @@ module tsn_release_arbiter_reference
   // whose descriptor waits for its grant, or of the release in progress, is also staged while earlier
   // beats wait in the region. The bank then keeps returning beats while another bank is read out, and
   // the release ends with staged reads, so the next staged release follows without a gap. A write
-  // shares the cycle with a read only in the other macro.
+  // that meets the read's macro skips to the next address, in the other macro, while the region
+  // has room for both and holds fewer than four skipped addresses.
   assign read_parity = read_address[0];
 
   for (genvar b = 0; b < 4; b++) begin : g_stage
@@ -270,7 +276,8 @@ module tsn_release_arbiter_reference
                                  || (lead_after[b] == 7'd0
                                      && (!(desc_valid[b] && !desc_pop[b]) || count[b] != 6'd0))
                                  || (lead_after[b] == 7'd1 && count[b] != 6'd0))
-                             && !(read_commit && write_pointer[b][0] == read_parity);
+                             && (!(read_commit && write_pointer[b][0] == read_parity)
+                                 || (count[b] <= 6'd30 && skip_count[b] < 3'd4));
   end
 
   always_comb begin
@@ -284,12 +291,24 @@ module tsn_release_arbiter_reference
     end
   end
 
-  assign write_address = {writer, write_pointer[writer]};
+  assign write_skip = read_commit && write_pointer[writer][0] == read_parity;
+  assign write_address = {writer, write_pointer[writer] + 5'(write_skip)};
   assign write_data = data[writer];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       data_pop[b] = (cut_commit && active_bank == 2'(b)) || (write_enable && writer == 2'(b));
+    end
+  end
+
+  // A read passes the skipped address behind its beat, and a skip into an empty region passes its own
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      if (read_commit && active_bank == 2'(b)) begin
+        skip_passed[b] = count[b] >= 6'd2 && skip_flags[{2'(b), read_pointer[b] + 5'd1}];
+      end else begin
+        skip_passed[b] = write_enable && writer == 2'(b) && write_skip && count[b] == 6'd0;
+      end
     end
   end
 
@@ -300,20 +319,22 @@ module tsn_release_arbiter_reference
       write_pointer <= '0;
       read_pointer <= '0;
       lead <= '0;
+      skip_count <= '0;
       last_writer <= 2'd3;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (write_enable && writer == 2'(b) && !(read_commit && active_bank == 2'(b))) begin
-          count[b] <= count[b] + 6'd1;
-        end else if (!(write_enable && writer == 2'(b)) && read_commit && active_bank == 2'(b)) begin
-          count[b] <= count[b] - 6'd1;
-        end
+        automatic logic [1:0] written = 2'd0;
+        automatic logic [1:0] passed = {1'b0, skip_passed[b]};
         if (write_enable && writer == 2'(b)) begin
-          write_pointer[b] <= write_pointer[b] + 5'd1;
+          written = write_skip ? 2'd2 : 2'd1;
         end
         if (read_commit && active_bank == 2'(b)) begin
-          read_pointer[b] <= read_pointer[b] + 5'd1;
+          passed = passed + 2'd1;
         end
+        count[b] <= count[b] + 6'(written) - 6'(passed);
+        write_pointer[b] <= write_pointer[b] + 5'(written);
+        read_pointer[b] <= read_pointer[b] + 5'(passed);
+        skip_count[b] <= skip_count[b] + 3'(written == 2'd2) - 3'(skip_passed[b]);
         lead[b] <= lead_after[b] - {6'd0, data_pop[b] && data_last[b]};
       end
       if (write_enable) begin
@@ -325,6 +346,10 @@ module tsn_release_arbiter_reference
   always_ff @(posedge clk) begin
     if (write_enable) begin
       last_flags[write_address] <= data_last[writer];
+      skip_flags[write_address] <= 1'b0;
+    end
+    if (write_enable && write_skip) begin
+      skip_flags[{writer, write_pointer[writer]}] <= 1'b1;
     end
   end
 
