@@ -233,6 +233,16 @@ module tsn_release_scheduler
   assign last_lane   = 6'(unit_span_low) + 6'(last_offset);
   assign unit_tail   = unit_release && !last_lane[5];
 
+  // Send the verdict of a released range with its first beat, since it is
+  // final at the decision. The arbiter can then pass the release on at once
+  // instead of staging it until its last beat. A unit of one step sends it
+  // with its tail.
+  logic early_verdict;
+  logic tail_verdict_due;
+
+  assign early_verdict    = !unit_main && unit_steps != 6'd1;
+  assign tail_verdict_due = unit_tail && !early_verdict;
+
   // Find the ranges under each half of the window; one read per half a cycle
   logic [10:0]      window_base;
   logic [1:0][3:0]  pending;
@@ -344,6 +354,7 @@ module tsn_release_scheduler
   logic             merge_valid;
   logic             merge_last;
   logic             merge_tail;
+  logic             merge_tail_verdict;
   logic [3:0]       merge_select;
   logic [5:0]       merge_count;
   logic [1:0]       merge_write;
@@ -402,6 +413,9 @@ module tsn_release_scheduler
   logic tail_valid;
   logic tail_wait;
 
+  logic tail_with_verdict;
+  logic tail_verdict_push;
+
   assign tail_due  = (merge_valid && merge_tail) || tail_wait;
   assign tail_send = tail_due && beat_room && verdict_room;
   assign tail_hold = tail_due && !tail_send;
@@ -424,7 +438,7 @@ module tsn_release_scheduler
   assign completing    = more == '0;
   assign needs_beat    = pops_now != '0;
   assign emits_beat    = completing && (unit_release ? step != '0 : last_step);
-  assign emits_verdict = completing && last_step && !unit_tail;
+  assign emits_verdict = completing && (early_verdict ? step == 6'd1 : last_step && !unit_tail);
   assign pass_left     = 12'(unit_span_high) - 12'(window_base);
 
   always_comb begin
@@ -536,6 +550,7 @@ module tsn_release_scheduler
     step_complete   <= completing;
     merge_last         <= finish;
     merge_tail         <= finish && unit_tail;
+    merge_tail_verdict <= finish && tail_verdict_due;
     step_parity     <= unit_parity;
     step_input      <= unit_input;
     step_favor_new  <= head.favor_new;
@@ -620,10 +635,14 @@ module tsn_release_scheduler
   assign tail_lanes = merge_verdict[LEN_LSB +: 5];
 
   always_ff @(posedge tail_clk) begin
+    tail_with_verdict <= merge_tail_verdict;
     tail_select  <= merge_select;
     tail_count   <= {tail_lanes == '0, tail_lanes};
     tail_verdict <= final_verdict;
   end
+
+  // Count the tail's verdict where the unit did not send it with its first beat
+  assign tail_verdict_push = tail_send && (tail_wait ? tail_with_verdict : merge_tail_verdict);
 
   // Drive the release channels, where a tail never meets a merge that emits
   logic merge_release;
@@ -636,7 +655,7 @@ module tsn_release_scheduler
   assign release_count     = tail_valid ? tail_count : merge_count;
   assign beat_push         = beat_from_release || direct_go;
   assign beat_last         = tail_valid || (merge_release ? merge_beat_last : (unit_kind == JOB_VERDICT || last_step));
-  assign verdict_push      = release_verdict || tail_valid || direct_verdict;
+  assign verdict_push      = release_verdict || (tail_valid && tail_with_verdict) || direct_verdict;
   assign verdict           = release_verdict ? final_verdict : tail_valid ? tail_verdict : unit_verdict;
 
   always_ff @(posedge clk) begin
@@ -645,7 +664,7 @@ module tsn_release_scheduler
       verdicts_held <= '0;
     end else begin
       beats_held    <= beats_held + 3'(direct_go || (step_go && emits_beat) || tail_send) - 3'(beat_taken);
-      verdicts_held <= verdicts_held + 3'(direct_verdict || (step_go && emits_verdict) || tail_send)
+      verdicts_held <= verdicts_held + 3'(direct_verdict || (step_go && emits_verdict) || tail_verdict_push)
                      - 3'(verdict_taken);
     end
   end

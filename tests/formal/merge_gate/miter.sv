@@ -185,13 +185,15 @@ module miter (
                   b_scheduler.beats_held, b_scheduler.verdicts_held, b_scheduler.tail_valid, b_scheduler.tail_wait,
                   b_aligner.held_beat, b_aligner.segment};
     if (a_scheduler.merge_valid
-        && {a_scheduler.step_complete, a_scheduler.merge_last, a_scheduler.merge_tail, a_scheduler.step_parity,
+        && {a_scheduler.step_complete, a_scheduler.merge_last, a_scheduler.merge_tail,
+            a_scheduler.merge_tail_verdict, a_scheduler.step_parity,
             a_scheduler.step_input,
             a_scheduler.step_favor_new, a_scheduler.step_compare, a_scheduler.step_cover, a_scheduler.step_span,
             a_scheduler.merge_emit, a_scheduler.merge_count, a_scheduler.merge_beat_last,
             a_scheduler.merge_select, a_scheduler.merge_verdict_emit, a_scheduler.merge_verdict,
             a_scheduler.merge_write, a_scheduler.merge_write_address}
-           != {b_scheduler.step_complete, b_scheduler.merge_last, b_scheduler.merge_tail, b_scheduler.step_parity,
+           != {b_scheduler.step_complete, b_scheduler.merge_last, b_scheduler.merge_tail,
+               b_scheduler.merge_tail_verdict, b_scheduler.step_parity,
                b_scheduler.step_input,
                b_scheduler.step_favor_new, b_scheduler.step_compare, b_scheduler.step_cover, b_scheduler.step_span,
                b_scheduler.merge_emit, b_scheduler.merge_count, b_scheduler.merge_beat_last,
@@ -199,8 +201,9 @@ module miter (
                b_scheduler.merge_write, b_scheduler.merge_write_address})
       state_same = 1'b0;
     if ((a_scheduler.tail_valid || a_scheduler.tail_wait)
-        && {a_scheduler.tail_select, a_scheduler.tail_count, a_scheduler.tail_verdict}
-           != {b_scheduler.tail_select, b_scheduler.tail_count, b_scheduler.tail_verdict})
+        && {a_scheduler.tail_with_verdict, a_scheduler.tail_select, a_scheduler.tail_count, a_scheduler.tail_verdict}
+           != {b_scheduler.tail_with_verdict, b_scheduler.tail_select, b_scheduler.tail_count,
+               b_scheduler.tail_verdict})
       state_same = 1'b0;
     if (loaded && {a_scheduler.merged_parity, a_scheduler.writeback_write, a_scheduler.writeback_address,
                    a_aligner.current}
