@@ -417,7 +417,8 @@ module tsn_tb;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      reset_low_edges++;
+      if ($realtime > core_reset_fall)
+        reset_low_edges++;
       edges_since_release = 0;
       if (core_reset_fell && reset_low_edges > 4 && seg_ready)
         fail("seg_ready is 1 four cycles into reset");
@@ -435,9 +436,16 @@ module tsn_tb;
   // synchronizers need one more edge to clear from a random state.
   always @(negedge core_rst_n) begin
     core_reset_fell = 1'b1;
-    core_reset_fall = $realtime;
     core_state_lost();
   end
+
+  // Assert the core reset. The time is recorded before the change, so that a core_clk edge in
+  // the same time step is never counted as a cycle in reset, whichever process runs first. The
+  // synchronizer samples the old value at such an edge.
+  function automatic void assert_core_reset();
+    core_reset_fall = $realtime;
+    core_rst_n = 1'b0;
+  endfunction
 
   always @(posedge core_rst_n)
     core_reset_rise = $realtime;
@@ -731,7 +739,7 @@ module tsn_tb;
   // Resets
   task automatic core_reset(input real length_ns);
     #(pick(1, 997) * 0.001);
-    core_rst_n = 1'b0;
+    assert_core_reset();
     #(length_ns);
     core_rst_n = 1'b1;
   endtask
@@ -745,7 +753,7 @@ module tsn_tb;
 
   task automatic both_resets(input real length_ns);
     #(pick(1, 997) * 0.001);
-    core_rst_n = 1'b0;
+    assert_core_reset();
     reg_rst_n = 1'b0;
     #(length_ns);
     core_rst_n = 1'b1;
@@ -932,7 +940,7 @@ module tsn_tb;
 
   // Start-up and the end of a run
   task automatic power_on();
-    core_rst_n = 1'b0;
+    assert_core_reset();
     reg_rst_n = 1'b0;
     #(RESET_NS + 5.0);
     core_rst_n = 1'b1;
@@ -2143,7 +2151,7 @@ module tsn_tb;
     // Counters right after the sweep, with rel_ready low through reset
     $display("reset: counters right after the first sweep");
     ready_low = 1'b1;
-    core_rst_n = 1'b0;
+    assert_core_reset();
     reg_rst_n = 1'b0;
     #(RESET_NS + 3.0);
     fork
