@@ -2923,25 +2923,29 @@ module tsn_tb;
     int        window_cycles;
   } release_unit_t;
 
-  // Windows of 32 bytes, each from a 16-byte boundary, that the read part takes
-  function automatic int read_windows(release_unit_t unit);
-    if (unit.read_length == 0)
+  // Steps of 32 bytes from the 16-byte boundary below the first byte
+  function automatic int windows(bit [31:0] first, int length);
+    if (length == 0)
       return 0;
-    return (int'(unit.read_seq[3:0]) + unit.read_length + 31) / 32;
-  endfunction
-
-  function automatic int read_beats(release_unit_t unit);
-    return (unit.read_length + 31) / 32;
+    return (int'(first[3:0]) + length + 31) / 32;
   endfunction
 
   function automatic int unit_beats(release_unit_t unit);
     return unit.length == 0 ? 1 : (unit.length + 31) / 32;
   endfunction
 
-  // Idle cycles that the macros force on a unit, its windows' cycles less its beats
+  // Idle cycles that the macros force on a unit. Every unit takes one cycle a step over its
+  // released bytes, whether or not its last step reads the buffer. A unit that compares at
+  // 16 bytes takes two cycles for each window of its read part instead.
   function automatic int forced_idle(release_unit_t unit);
     int idle;
-    idle = unit.window_cycles * read_windows(unit) - read_beats(unit);
+    int compared;
+    idle = windows(unit.seq, unit.length) - (unit.length + 31) / 32;
+    if (unit.window_cycles > 1 && unit.read_length > 0) begin
+      compared = unit.window_cycles * windows(unit.read_seq, unit.read_length) - (unit.read_length + 31) / 32;
+      if (compared > idle)
+        idle = compared;
+    end
     return idle > 0 ? idle : 0;
   endfunction
 
@@ -3074,8 +3078,8 @@ module tsn_tb;
   endtask
 
   // In-order segments of 13 beats back to back on one bank, each over a range that it covers
-  // but for its first and last byte. The ranges start at 16-byte boundaries, so no idle cycle is
-  // allowed at 32 bytes, and two cycles a window at 16.
+  // but for its first and last byte. Each segment starts 15 bytes above a 16-byte boundary, so
+  // it takes 14 steps and one idle cycle at 32 bytes, and two cycles a read window at 16.
   task automatic overlap_stream(input int bank, input int first_index);
     int            slots[$];
     release_unit_t units[$];
@@ -3122,8 +3126,8 @@ module tsn_tb;
   endtask
 
   // In-order segments on four banks, six slots each, over ranges [n + 1, n + len - 1), the
-  // longest first and the rest in random order. Idle cycles beyond the windows less beats of
-  // the units in the window fail, on the release bus and on the segment bus.
+  // longest first and the rest in random order. Idle cycles beyond those that the units' steps
+  // force are judged on the release bus and on the segment bus.
   task automatic overlap_four_banks(input int first_index);
     int            slots[$];
     int            lengths[$];
