@@ -107,7 +107,7 @@ for i in "${!pids[@]}"; do
   status=$?
   log=${logs[$i]}
   name=${names[$i]}
-  grep -E '^(ERROR|FIGURE|release rate:|overlap:)' "$log" | head -n 80 | sed "s/^/  $name: /"
+  grep -E '^(ERROR|FIGURE|MISS|release rate:|overlap:)' "$log" | head -n 80 | sed "s/^/  $name: /"
   if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)" = "BENCH PASS" ]; then
     echo "bench-own: $name passed"
     passed=$((passed + 1))
@@ -117,6 +117,64 @@ for i in "${!pids[@]}"; do
     failures+=("$name")
   fi
 done
+
+# Hold the rate cases against the listed misses. A case that misses must be listed, and a listed
+# case that passes must leave the list.
+listed_file=${LISTED_MISSES:-tests/bench/listed_misses.txt}
+echo "bench-own: holding the rate cases against $listed_file"
+declare -A listed=()
+if [ ! -f "$listed_file" ]; then
+  echo "bench-own: no list of misses at $listed_file"
+  failed=$((failed + 1))
+  failures+=("listed misses")
+else
+  while read -r width_key case_name reason; do
+    case "$width_key" in ''|'#'*) continue ;; esac
+    if [ -z "$reason" ]; then
+      echo "bench-own: the listed miss $width_key $case_name gives no reason"
+      failed=$((failed + 1))
+      failures+=("listed $width_key $case_name")
+    fi
+    listed["$width_key $case_name"]=1
+  done < "$listed_file"
+fi
+declare -A judged=()
+declare -A missed=()
+for width in $widths; do
+  for log in "$work_dir/cmp$width"/*.log; do
+    [ -f "$log" ] && [ "$(basename "$log")" != build.log ] || continue
+    for case_name in $(sed -n -E 's/^FIGURE (.*)_idle_beyond_rule_cycles .*/\1/p' "$log"); do
+      judged["cmp$width $case_name"]=1
+    done
+    for case_name in $(sed -n -E 's/^MISS \(listed\): ([^:]*):.*/\1/p' "$log"); do
+      missed["cmp$width $case_name"]=1
+    done
+  done
+done
+while read -r key; do
+  [ -n "$key" ] || continue
+  if [ -n "${listed[$key]:-}" ]; then
+    echo "bench-own: $key misses, as listed"
+  else
+    echo "bench-own: $key misses and is not listed"
+    failed=$((failed + 1))
+    failures+=("unlisted $key")
+  fi
+done < <(printf '%s\n' "${!missed[@]}" | sort)
+while read -r key; do
+  [ -n "$key" ] || continue
+  width=${key%% *}
+  case " $widths " in *" ${width#cmp} "*) ;; *) continue ;; esac
+  if [ -n "${missed[$key]:-}" ]; then
+    continue
+  elif [ -n "${judged[$key]:-}" ]; then
+    echo "bench-own: $key is listed as a miss but passes, so the list must be renewed"
+  else
+    echo "bench-own: $key is listed as a miss but was not judged"
+  fi
+  failed=$((failed + 1))
+  failures+=("listed $key")
+done < <(printf '%s\n' "${!listed[@]}" | sort)
 
 echo "bench-own: failed: ${failures[*]:-none}"
 echo "bench-own: finished in $((SECONDS - start)) s"

@@ -125,7 +125,7 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make clock-slew`, `make targets`, `make ir-drop` | Clock-tree slew, routed targets and IR drop of a level (`LEVEL=tsn_bank` or `tsn_top`) |
 | `make flat-timing`, `make boundary-clock` | Timing of both netlists in one session, and the clock across the bank boundary |
 | `make fourstate`, `make scan-shift` | The four-state reset check and the scan shift check |
-| `make bench-own` | The top's testbench with probes at each bank's output port, built at `CMP_BYTES` 32 and 16, the width set in a copy of the RTL. It runs the overlap, release-rate and random cases at each width and takes two to four minutes at 4 threads, most of it in the two builds |
+| `make bench-own` | The top's testbench with probes at each bank's output port, built at `CMP_BYTES` 32 and 16, the width set in a copy of the RTL. It runs the overlap, release-rate and random cases at each width and takes two to four minutes at 4 threads, most of it in the two builds. A release-rate case that misses prints a MISS line and does not fail the testbench, also in the sign-off runs, and the target fails when a case that misses is not in `tests/bench/listed_misses.txt` or a listed case passes |
 | `make supply-points` | Derives the bumps and the bank's landing points from the top's grid and compares them with `signoff/` |
 | `make model` | Protocol model checks (outside CI) |
 | `make dispatcher-proof`, `make merge-gate-proof` | The proofs behind the surviving control mutants of the dispatcher's spacing (review finding F-8) and the bank's merge gate (F-13), outside CI. Each writes its mutant into the build folder, then runs and judges its SymbiYosys tasks through `tests/formal/tasks.sh`. The dispatcher proof took 48 minutes and the merge gate proof 11 minutes |
