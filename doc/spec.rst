@@ -157,12 +157,14 @@ Stored segment that becomes a new range  overlapped beats   its new range
 Release of a buffered range              the range's beats  none
 =======================================  =================  ================================
 
-A read and a write of one beat take two cycles, so a stored segment that must both read and write the buffer, such as an out-of-order favor-new overlap, runs at half rate. With ``CMP_BYTES`` at 16, every overlapped beat takes two cycles. Releases from the buffer and stores into it contend for the port, and the bank stalls its input while they do. All other traffic keeps one beat a cycle.
+A read and a write of one beat take two cycles, so a stored segment that must both read and write the buffer, such as an out-of-order favor-new overlap, runs at half rate. With ``CMP_BYTES`` at 16, every overlapped beat takes two cycles. Releases from the buffer and stores into it contend for the port, and the bank stalls its input while they do. All other traffic keeps one beat a cycle, within the bounds below.
+
+A range is written in 32-byte steps from the 16-byte boundary below its first byte, so a stored segment can take one cycle more than its beats. A release reads a range in the same steps, and an in-order overlapped segment is merged in them. For L released bytes whose first byte lies s bytes above that boundary, this takes ``ceil((s + L) / 32)`` cycles, one a step, and each released beat is formed from two consecutive steps. That is one cycle more than the ``ceil(L / 32)`` beats when the last step holds fewer than 16 bytes. In a chain those bytes lie in the macro that also holds the first bytes of the next range, so the extra cycle cannot overlap the next release. Releases of a chain and in-order overlapped segments follow each other without any other idle cycle at the bank's output. This holds at both compare widths for releases, which have no compare.
 
 Release path
 ~~~~~~~~~~~~
 
-The bank returns beats and descriptors on separate channels. A descriptor is final at the decision for a segment without overlap and after the last compared beat otherwise. The release arbiter serves the banks round robin, one whole release at a time. It keeps beats in the staging buffer until their descriptor is final, and it cuts through to the output pin registers when the staging buffer is empty and the descriptor is ready. The staging buffer holds 128 beats in two 64x256 macros, one for even and one for odd beat addresses, so that a write and a read can proceed in the same cycle.
+The bank returns beats and descriptors on separate channels. The verdict of a segment without overlap and of a released range is final at the decision, and the bank sends its descriptor with the first beat. Every other descriptor is final after the last compared beat and leaves with the last beat of its group. The release arbiter serves the banks round robin, one whole release at a time. It keeps beats in the staging buffer until their descriptor has arrived and their release is granted, and it cuts through to the output pin registers when the bank's part of the staging buffer is empty and the descriptor is ready. The staging buffer holds 128 beats in two 64x256 macros, one for even and one for odd beat addresses, so that a write and a read can proceed in the same cycle. A write whose address lies in the macro of the same cycle's read takes the next address instead, in the other macro, and the read steps over the skipped address. Each bank's part holds at most four skipped addresses, after which such a write waits a cycle.
 
 Register access
 ~~~~~~~~~~~~~~~
