@@ -57,6 +57,7 @@ step fourstate-fault make fourstate-fault
 echo "ci: waiting for the bench, coverage and mutants"
 step top-function wait "$function_pid"
 cat build/ci/top_function.out
+step bench-misses tests/bench/check_misses.sh build/ci/top_function/bench
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
