@@ -4,7 +4,9 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_route.png" width="720" alt="Routed top of the clean build C1: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the bank's is runs/tsn_bank_route.png). The base revision is **not signed off** at the top, by one `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes. Of the own checks on the same build, all pass but the bank boundary's clock skew, which stays open; flat timing, the boundary's criterion, passes. In the production revision, C1's bank ECO meets every target of the revision and its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` (29 checks passed). C1's top ECO on it gives SIGNOFF OPEN at `tsn_top-eco` with 28 checks passed: open are the same IR `tool:` row and two pins of one net at 121.2 ps against the revision's 110 ps at SS, which read so after the ECO's last full route, with no round left. Under `signoff run --release` both bank configurations give SIGNOFF PASS. Release 1.0 is made with those items open (section Release).
+The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. The current RTL therefore has **no layout and no sign-off** yet. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, whose layout inputs equal this commit's), had reached only the bank's first stages when this commit landed (runs/runs.rst). Everything below that rests on a layout (the figures of C1, its sign-off runs and release 1.0) describes the RTL before the change, as at commit 053e6f4.
+
+The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the bank's is runs/tsn_bank_route.png). On C1, the base revision is **not signed off** at the top, by one `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes. Of the own checks on the same build, all pass but the bank boundary's clock skew, which stays open; flat timing, the boundary's criterion, passes. In the production revision, C1's bank ECO meets every target of the revision and its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` (29 checks passed). C1's top ECO on it gives SIGNOFF OPEN at `tsn_top-eco` with 28 checks passed: open are the same IR `tool:` row and two pins of one net at 121.2 ps against the revision's 110 ps at SS, which read so after the ECO's last full route, with no round left. Under `signoff run --release` both bank configurations give SIGNOFF PASS. Release 1.0 is made with those items open (section Release).
 
 - C1 is `make -j2 signoff THREADS=8` from an empty build folder, started at commit 9134291 and carried on at later commits. Each stage was built at the commit then checked out, and none of the finished stages' inputs differ at commit 91bc28b, where `make signoff-top` and `make signoff-checks` rebuilt nothing and judged the build. Its bank equals E7's build byte for byte up to the final netlist (record Repeatability). Its top was built by the make targets through synthesis, placement, the planned clock tree, routing, the post-route repair and the rounds on the routed wires, which at commit 39c6415 run one OpenROAD session a round, and finished to GDS at commit 79d2a1b.
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, with a published insertion delay of 265.3 ps at SS and 162.1 ps at FF. Its post-route repair repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. Its sign-off run on C1 gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank.txt).
@@ -13,7 +15,7 @@ The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the
 
 ## Targets and results
 
-Base figures come from the clean build C1 and its sign-off runs and own checks, judged at commit 91bc28b (the bank's sign-off run at commit 044c638, on the same bank). The bank's revision figures come from C1's bank ECO (`make eco-bank` at commit 79d2a1b) and its sign-off run at commit 91bc28b. The top's revision figures come from C1's top ECO (`make eco-top` at commit e9bd470) and its sign-off run and own checks at that commit. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+The table's figures are of the RTL before the change of section RTL freeze, at commit 053e6f4, because the current RTL has no layout yet. Base figures come from the clean build C1 and its sign-off runs and own checks, judged at commit 91bc28b (the bank's sign-off run at commit 044c638, on the same bank). The bank's revision figures come from C1's bank ECO (`make eco-bank` at commit 79d2a1b) and its sign-off run at commit 91bc28b. The top's revision figures come from C1's top ECO (`make eco-top` at commit e9bd470) and its sign-off run and own checks at that commit. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
 | Target | Limit | Bank, base (C1) | Top, base (C1) | Bank, ECO (C1) | Top, ECO (C1) | Source |
 |---|---|---|---|---|---|---|
@@ -55,13 +57,16 @@ The RTL is frozen at commit b1c7f9c, in which each bank got a reset stage of its
 | The release arbiter's control (`tsn_release_arbiter`) is written bank by bank with one-hot selects: the compares of each bank's count and lead are taken from the registers first, the lead after a grant is chosen from those compares instead of an adder, the staging write's conflict with a read is checked against each bank's read pointer, and the write data, pointers and last flags are selected by the one-hot write grant. The registers, their names and the behaviour are unchanged, cycle for cycle. | The top's sign-off run on T13 reads -98.8 ps of setup at SS on 1,585 endpoints, all in the release unit, through about 40 cells from a return stage's `data_valid` to the staging macros' write data (record Top clock tree and routing). | The staging write data arrive at 657.2 ps at SS on the synthesized top without wires, against 849.3 ps, and the worst `core_clk` slack at synthesis is 349.9 ps against 186.5. The top synthesizes to 26,053 standard cells against 26,042, with the same 8,122 flops. Sign-off's bench, coverage and mutants checks pass on the new RTL. |
 | The skid stage (`tsn_skid_stage`, in the top's input stage, dispatcher and release returns) selects its main entry's data by the skid entry's valid bit instead of by the pop from the skid entry. While the skid entry is full, ready is low, so no beat is pushed and the main entry loads only from the skid entry; an assertion holds that. The output's ready then reaches only the stage's clock gates. | The top's sign-off run on T16 reads -47.1 ps of setup at SS on 22 endpoints, all from `u_bank3/in_ready` to bank 3's spine registers, whose data select the ready drove (record Top clock tree and routing). | The registers load the same values whenever their clock gates open in function mode; a main entry that is not valid may hold other data. The top synthesizes to 26,324 standard cells against 26,053, with the same 8,122 flops. Sign-off's bench, coverage and mutants checks pass on it (30 of 30, 19 of 20). |
 | The release arbiter (`tsn_release_arbiter`, `stage_wanted`) stages a beat whose descriptor waits at the spine for its grant while earlier beats of its group wait in the bank's staging region. Before, such a beat waited in the return stage until the release was granted. The reference of `make release-equiv-proof` takes the same change. | In-order segments that each cover a buffered range, spread over the four banks with `rel_ready` high, left the release bus at 86.1% to 92.0% of one beat a cycle and the segment bus at 85.9% to 91.6% (five random starts), against the requirements, section Function. Their descriptors are final only after the last compared beat, so a release waited for its round-robin turn with part of its beats staged, its bank's return stage held the next beat, and the bank stopped its input. | The same traffic leaves at 94.0% to 97.2% on the release bus and 93.4% to 95.6% on the segment bus. The rest is lost to the bank's idle step between release units and to staging writes that meet a read in the same macro. In-order traffic without overlap is unchanged. The staging write data arrive at 636.4 ps at SS on the synthesized top without wires, against 629.8 ps, and the worst `core_clk` slack at synthesis is 326.5 ps against 326.1. The top synthesizes to 26,378 standard cells against 26,324, with the same 8,122 flops. The equivalence proof passes on all 8,678 cells, and sign-off's bench, coverage and mutants checks pass (30 of 30, 19 of 20). |
+| The slot decision (`tsn_slot_decision`, generate block `g_read`) forms a range's end in the read windows (`range_high`) in 13 signed bits instead of 12. | The reorder runs' new cases failed: an in-order segment of 1,023 bytes at lane 4 whose one overlapped byte lies in its 33rd beat, under favor-old with the compare on, left with OVERLAP and without MISMATCH and released the new byte, and a stored segment over the head of a range 1,022 bytes above it got BUFFERED and OVERLAP without MISMATCH, against the specification, section Segments. The range's end (up to 1,037 + 1,023) wrapped negative, so the release scheduler never read the range's beats under the segment's last window. | Both cases give the specified flags and bytes at compare widths of 32 and 16, under both policies. The bank's cells are given with the next change. |
+| The release scheduler (`tsn_release_scheduler`) gives a unit that releases read data (an in-order overlapped segment or a released range of a chain) one step a 32-byte window, where it took one step more than its beats. Where the unit's last beat lies wholly in its last window, that beat and the verdict leave one cycle after the unit's last merge (the tail), from registers of their own, beside the next unit's first step. A released range sends its verdict with its first beat, since it compares nothing. At a compare width of 16, only a unit that carries a segment reads the two halves of a window in turn (`defer_upper`). | The workload run's new release-rate cases and `make bench-own` failed on commit 053e6f4. They count the idle cycles beyond those that the specification, section Payload buffer, gives for each unit. Release chains of four ranges of 900 to 1,023 bytes left the bank at 97.6% of one beat a cycle, with an idle cycle between releases, and at a compare width of 16 at about 50%. In-order overlapped segments on four banks left the release bus with 45 idle cycles where the rule allows 3. With the bank mended, the release bus still idled for one or two cycles between the releases of a chain, since the arbiter starts a release only once its descriptor is at the spine, and the bank sent a released range's descriptor with its last beat. The requirements ask for one beat a cycle for in-order traffic, section Function, and for half rate at 16 only on overlapping bytes, section Size. | Releases and in-order overlapped segments take the cycles that the specification, section Payload buffer, gives (one a window), at both widths, on the bank's output and on the release bus: the chains of the workload run leave at 99.59% of one beat a cycle and the chains whose ranges start on 16-byte boundaries at 100%, with no idle cycle beyond that rule (bench on commit a31f9af). The bank synthesizes to 49,435 standard cells against 47,987, with 6,596 flops against 6,522, and its worst slack at synthesis is 141.0 ps against 122.4, still on the table loop's compare. `make merge-gate-proof` relates the tail's registers between the design and the mutant. |
+| The release arbiter (`tsn_release_arbiter`) lets a staging write whose address lies in the macro of the same cycle's read take the next address, in the other macro, and flags the skipped address (`skip_flags`), over which the read pointer steps. A bank's region holds at most four skipped addresses, after which the write waits a cycle as before. The reference of `make release-equiv-proof` takes the same change. | After the change above, in-order overlapped segments on four banks still left the release bus at 94% to 97% of one beat a cycle in the workload run (11 idle cycles where the rule allows 4). A staging write that met the read's macro lost its cycle, about once at every switch between releases, and with those conflicts taken away by a dual-port stand-in (a trial outside the repository) the arbiter gave 100%. | The same traffic leaves at 100% on the release bus and 99.71% on the segment bus, with no idle cycle beyond the rule (bench on commit a31f9af). The staging write data arrive at 657.7 ps at SS on the synthesized top without wires, against 636.4 ps, and the worst `core_clk` slack at synthesis is 327.1 ps. The top synthesizes to 27,620 standard cells, with 8,262 flops against 8,122. The equivalence proof passes on all 8,820 cells, and the copy whose staging writes are served in the reverse order still fails. |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, integration notes (with the bump plan and the bank's published insertion delay) and the design review table (doc/).
 - The Murphi message and pipeline models pass, and each of their nine broken variants fails (`make model`).
-- RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL and on the synthesized and final netlists from three random starts and from all ones. The runs also pass on the RTL with the readback stage. The bench also checks at which `reg_clk` edge `reg_ack` rises for each kind of access, against the interface page, section Register port, and the rule of the specification, section Register access. All twelve runs pass that check on the RTL, and seven of them fail it on a copy of the RTL whose readback stage is bypassed. It has not yet run on the netlists.
+- RTL of both levels at full size, and a self-checking testbench with a reference model whose twelve runs pass on the RTL and on the synthesized and final netlists from three random starts and from all ones. The runs also pass on the RTL with the readback stage. The bench also checks at which `reg_clk` edge `reg_ack` rises for each kind of access, against the interface page, section Register port, and the rule of the specification, section Register access. All twelve runs pass that check on the RTL, and seven of them fail it on a copy of the RTL whose readback stage is bypassed. It has not yet run on the netlists. The current RTL's twelve runs pass on the RTL (commit a31f9af, sign-off's bench, coverage and mutants checks); its netlists wait for its layout.
 - Both levels from synthesis to GDS with the project's own stage scripts: scan stitching by location, floorplan, power grid to M9, placement, clock-gate cloning, clock trees with the SRAMs hung early and the bank pins hung early by the bank's insertion delay, global and detailed routing, the bank's post-route repair, fill and stream.
 - The bank on its outline for 53%: 52.6% routed (`make targets`), a die of 26,690 um² within the specification's 25,900 to 27,500 um². Its tree is shorter and tighter (run R10): the published insertion delay fell from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF, and the register arrivals spread over 49 ps at SS instead of 74.
 - The bank's sign-off run on C1 gives SIGNOFF PASS with 29 checks passed: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, 30 of 30 and 19 of 20 mutants caught, lines and branches fully covered, and every other check. Its own checks on C1 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS), the routed targets and IR drop.
@@ -79,21 +84,21 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof and the release arbiter equivalence proof.
 
 Open:
+- The current RTL has no layout and no sign-off. Its clean build C2 started at commit a31f9af and was stopped when this commit landed (runs/runs.rst); both revisions of both levels need their layout, the production ECO on the new base and their sign-off runs again, and this README's figures then come from C2.
 - `make -j2 signoff` from an empty build folder (run C1) has built and judged both revisions of both levels, stage by stage at the commits named here: the base bank gives SIGNOFF PASS and the base top SIGNOFF OPEN on the IR `tool:` row alone, the revision's bank SIGNOFF PASS and its top SIGNOFF OPEN on that row and two slew pins, and of the own checks only the boundary's clock skew fails in each revision (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision's bank ECO failed in C1 at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it went through at e9bd470 in 194 minutes, with two pins over 110 ps left (below), and its sign-off run, the revision's own checks and the revision's hand-off followed.
-- The rounds on routed wires (the top's `make rounds-top` and both ECOs) now run one OpenROAD session a round (`flow/rounds.sh`, `eco/eco.sh`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The two drivers, `flow/rounds.sh` and `eco/eco.sh`, and the hand-off between sessions in `flow/rounds.tcl` and `eco/eco.tcl` are written twice; they are to be merged when the top's rounds next run, since a change to them starts those rounds again.
-- The top's tree stage does not repeat byte for byte: run Q17 built it a second time on C1's inputs, and its database differs from C1's in 17,514 bytes, while its DEF and its log's figures are equal (record Repeatability). The two databases hold the same 121 balancing buffers of the tree and their nets, with the same names, places and connections, in another order; which step orders them differently, and whether the order changes the route, was not found, so a clean build is not shown to repeat the top from its tree on. The top's rounds and ECO have not been run twice.
+- The rounds on routed wires (the top's `make rounds-top` and both ECOs) run one OpenROAD session a round, through one driver (`flow/rounds.sh`) and one hand-off between sessions (`routed_hand_off` in `flow/routed.tcl`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The top's rounds and both ECOs were written as two drivers when C1 ran them; the merged driver has not run yet, and C2 is the first build to run it.
+- The top's tree stage does not repeat byte for byte: run Q17 built it a second time on C1's inputs, and its database differs from C1's in 17,514 bytes, while its DEF and its log's figures are equal (record Repeatability). The two databases hold the same 121 balancing buffers of the tree and their nets, with the same names, places and connections, in another order; which step orders them differently, and whether the order changes the route, was not found, so a clean build is not shown to repeat the top from its tree on. The top's rounds and ECO have not been run twice. The tree stage now logs the database id of every clock cell and net that it creates and of every cell that it removes, so that two builds show where their order parts; no build has run it yet.
 - IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on C1 (5.65% and 5.97% on its revision), as on T18, T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - The bank boundary's clock skew (`make boundary-clock`) fails on C1. The four bank clock pins lie within 2.5 ps of each other at FF (146.6 to 149.1 ps, with the bank's 161.0 ps of insertion delay behind them). A pair that ends at a clock gate's enable is judged by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 24 of 428 are early beyond their limit by up to 5.2 ps. The register pairs reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps (T18: 458). The bank's own port registers spread over about 20 ps at FF, so a tree that balances the top's registers cannot hold every pair within 10 ps, and the top's registers of these pairs spread as well (design review, F-16 to F-18). Flat timing, the criterion, passes. On the revision, whose ECO keeps both trees, the register pairs reach -23.6 and +26.4 ps (1,014 of 3,860 over 10 ps) and 40 gate pairs are early beyond their limit by up to 8.5 ps; flat timing passes there too, the bank ports at FF with 10 ps at +9.4 ps at worst. The 10 ps budget has not been derived again: a budget from what flat timing needs is each path's own hold margin without its skew, and one figure from the specification's shortest path comes out below 10 ps (design review F-18). The miss stands in the pending list.
 - The bank's sign-off run on E6 listed six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset). The bench has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`), and C1's bank sign-off run catches 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
 - The review of the readback stage and the top's new clock distribution gave findings F-14 to F-21 (design review, section Findings from implementation). Open among them are the boundary's derate, its lead at SS and each bank's lead (F-16 to F-18), which flat timing and the boundary check judge on the routed top. The top's insertion delays and chain order (F-21) are written by the hand-off and given for T18 in the integration notes.
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
 - One control mutant of the top survives: the dispatcher's start spacing (`rtl/top/tsn_dispatcher.sv`, `since_start`), which the input stage and the bank's own read spacing make redundant at the ports (review finding F-8, `make dispatcher-proof`). The design is kept as it is.
-- The stage scripts repeat the lines that read the kit. The clock-net walk and the driver search are already shared (`flow/clock_nets.tcl`), by both levels' trees, routing, the top's post-route repair and scan.
-- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off on C1 (SIGNOFF PASS, 29 checks passed, equivalence with the base's final netlist and the frozen placement among them, 5.81% of the cell area in hold buffers), as it was before on run P5 on bank E7 (record Bank ECO of the production revision). To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on C1 leaves 2 pins over 110 ps at SS, the two loads of one net (`net23344`, a BUFx3 of the base's placement over about 78 um of wire) at 121.2 ps. At check 3 no pin read over 107.1 ps; round 3 repaired 16 nets, and after its full route this net read 121.2 ps. The top has three rounds, so none was left (record Top ECO of the production revision). Earlier runs on T18 missed the same way: P8 left 2 pins over (121.7 and 117.1 ps), P9 stopped on the router's kept end iteration and P10 was stopped by the out-of-memory killer. A probe on C1's revision read the two loads at 111.3 ps with the driver swapped to SLVT in its own footprint, and at 98.7 ps with a BUFx4f in SLVT, which takes another footprint and so new wires on its two nets. A trial outside the build that routed only the resized driver's nets, in a session of its own, stopped on DRT-1231 at a pin of a net that it had not touched, and after taking that net's wires off as well its partial route left 31 violations after three iterations; the trial was stopped before the full route that follows in the same session. A last step on the routed revision that sizes the few drivers still over and routes only their nets is therefore not in the flow; a fourth round, or rounds that repair the pins just under the margin as well, are the next attempts. On C1's bank each round's full route moved wires that no round had touched as well: check 2 found 1 pin over the rounds' 99 ps, and check 3, after a round that changed one net, found 25 (up to 103.7 ps, all under the revision's 110 ps); the fourth check met the targets. A full route of the bank costs 60 to 75 minutes, and of the top about 35, so a round that changes a few nets costs as much as the first route.
+- The production revision: `eco/` holds the ECO script of each level on its routed base (`make eco-bank`, `make eco-top`), and `signoff/tsn_bank-eco.toml` and `signoff/tsn_top-eco.toml` its sign-off configurations with a `[frozen]` table and a 10 ps hold entry. The bank's revision is signed off on C1 (SIGNOFF PASS, 29 checks passed, equivalence with the base's final netlist and the frozen placement among them, 5.81% of the cell area in hold buffers), as it was before on run P5 on bank E7 (record Bank ECO of the production revision). To repair on the routed database, the ECO script redefines OpenROAD's `design_is_routed` procedure to return 0, so that `repair_timing` keeps the parasitics it was given (it stopped with RSZ-0074 otherwise); that overrides a procedure of the tool and stays a workaround. The top's ECO on C1 leaves 2 pins over 110 ps at SS, the two loads of one net (`net23344`, a BUFx3 of the base's placement over about 78 um of wire) at 121.2 ps. At check 3 no pin read over 107.1 ps; round 3 repaired 16 nets, and after its full route this net read 121.2 ps. The top has three rounds, so none was left (record Top ECO of the production revision). Earlier runs on T18 missed the same way: P8 left 2 pins over (121.7 and 117.1 ps), P9 stopped on the router's kept end iteration and P10 was stopped by the out-of-memory killer. A probe on C1's revision read the two loads at 111.3 ps with the driver swapped to SLVT in its own footprint, and at 98.7 ps with a BUFx4f in SLVT, which takes another footprint and so new wires on its two nets. A trial outside the build that routed only the resized driver's nets, in a session of its own, stopped on DRT-1231 at a pin of a net that it had not touched, and after taking that net's wires off as well its partial route left 31 violations after three iterations; the trial was stopped before the full route that follows in the same session. A last step on the routed revision that sizes the few drivers still over and routes only their nets is therefore not in the flow; a fourth round, or rounds that repair the pins just under the margin as well, are the next attempts. The top's ECO now repairs hold to 12 ps and slew to 25% under the limit in its first session (`eco/tsn_top.tcl`), the margins of the base's post-route repair at the top, where C1's ran with 8 ps and 15%; it has not run with them yet. On C1's bank each round's full route moved wires that no round had touched as well: check 2 found 1 pin over the rounds' 99 ps, and check 3, after a round that changed one net, found 25 (up to 103.7 ps, all under the revision's 110 ps); the fourth check met the targets. A full route of the bank costs 60 to 75 minutes, and of the top about 35, so a round that changes a few nets costs as much as the first route.
 
 ## Release
 
-Release 1.0 is commit 652a180. It delivers both revisions of both levels as the clean build C1 built them (`make -j2 signoff`, continued through `make eco-top` and `make handoff`), with the hand-off views of each revision, and it is **not signed off at the top**. Each configuration's last sign-off run, and its run under the release bars, where one was made:
+Release 1.0 is commit 652a180, before the RTL change of section RTL freeze, whose mends it does not contain. It delivers both revisions of both levels as the clean build C1 built them (`make -j2 signoff`, continued through `make eco-top` and `make handoff`), with the hand-off views of each revision, and it is **not signed off at the top**. Each configuration's last sign-off run, and its run under the release bars, where one was made:
 
 | Configuration | Sign-off run on C1 | `signoff run --release` on C1, at commit e9bd470 |
 |---|---|---|
