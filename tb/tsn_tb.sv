@@ -3085,20 +3085,24 @@ module tsn_tb;
 
   // In-order segments of 13 beats back to back on one bank, each over a range that it covers
   // but for its first and last byte. Each segment starts 15 bytes above a 16-byte boundary, so
-  // it takes 14 steps and one idle cycle at 32 bytes, and two cycles a read window at 16.
-  task automatic overlap_stream(input int bank, input int first_index);
+  // it takes 14 steps and one idle cycle at 32 bytes, and two cycles a read window at 16. An
+  // aligned stream starts each segment at a boundary, so its 13 steps allow no idle cycle at 32.
+  task automatic overlap_stream(input int bank, input int first_index, input bit aligned);
     int            slots[$];
     release_unit_t units[$];
     tsn_verdict    found[$];
     tsn_verdict    window[$];
     release_unit_t middle[$];
+    bit [31:0]     lane;
+    string         name;
+    lane = aligned ? 32'd0 : 32'd15;
 
-    // Open six slots with N + 1 at a 16-byte boundary and store two ranges in each
+    // Open six slots with N at the lane wanted and store two ranges in each
     for (int i = 0; i < 6; i++) begin
       int slot;
       slot = bank_slot(bank, first_index + i);
       slots.push_back(slot);
-      send_in_order(slot, 16 + int'((32'd15 - flow_next[slot]) & 32'd15));
+      send_in_order(slot, 16 + int'((lane - flow_next[slot]) & 32'd15));
     end
     foreach (slots[i])
       for (int round = 0; round < 2; round++)
@@ -3117,8 +3121,9 @@ module tsn_tb;
       end
     wait_quiet();
     take_releases(slots, FLAG_OVERLAP, found);
+    name = $sformatf("overlapped segments of 13 beats at lane %0d on bank %0d", lane, bank);
     if (found.size() != units.size()) begin
-      fail($sformatf("release rate: overlap stream on bank %0d: %0d releases", bank, found.size()));
+      fail($sformatf("release rate: %s: %0d releases", name, found.size()));
       return;
     end
 
@@ -3127,7 +3132,7 @@ module tsn_tb;
       window.push_back(found[u]);
       middle.push_back(units[u]);
     end
-    judge_units($sformatf("%0d overlapped segments of 13 beats on bank %0d", middle.size(), bank), "overlap_stream",
+    judge_units($sformatf("%0d %s", middle.size(), name), aligned ? "overlap_stream_aligned" : "overlap_stream",
                 window, middle);
   endtask
 
@@ -3221,7 +3226,9 @@ module tsn_tb;
     for (int c = 0; c < chains; c++)
       release_chain(c % BANKS, 100 + c, c % 2 == 1);
     $display("release rate: in-order overlapped segments back to back on one bank");
-    overlap_stream(1, 90);
+    overlap_stream(1, 90, 1'b0);
+    $display("release rate: aligned in-order overlapped segments back to back on one bank");
+    overlap_stream(2, 90, 1'b1);
     $display("release rate: in-order overlapped segments on four banks");
     overlap_four_banks(80);
     print_rates();
