@@ -97,6 +97,10 @@ C1     tsn_bank  ECO        +7.0      0.0         +9.3    none      0      7,621
 C1     tsn_top   ECO        +15.3     0.0         +6.9    none      0      6,484.2     Top ECO of the production revision
 Q17    tsn_top   placement  +67.3     0.0         n/a     not read  n/a    5,467.2     Repeatability
 Q17    tsn_top   tree       +4.2      0.0         +5.0    n/a       n/a    not read    Repeatability
+C2a    tsn_bank  placement  +0.9      0.0         n/a     not read  n/a    6,721.7     Repeatability
+C2a    tsn_bank  tree       +0.4      0.0         -5.6    n/a       n/a    not read    Repeatability
+C2a    tsn_bank  grt        -1.2      -1.6        -0.9    none      n/a    not read    Repeatability
+C2     tsn_bank  placement  +1.2      0.0         n/a     not read  n/a    6,705.4     Repeatability
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -160,5 +164,12 @@ commit 79d2a1b, met at its fourth check, with setup and hold from its sign-off r
 left, with setup and hold from its sign-off run (hold with the revision's 10 ps). Q17 is the top's placement and tree built a
 second time on C1's inputs: the placed database is C1's byte for byte, and the tree's is not, though its DEF and its
 log figures are.
+
+C2 is ``make -j2 signoff THREADS=8`` from an empty build folder at commit a31f9af, on the RTL after the change that the
+README's section RTL freeze lists, with the merged round driver and the top tree stage's log of database ids. It was
+stopped when the session landed. C2a is its first start, at commit 4afa0b0, on the RTL before the bank's early verdict
+of a released range and the arbiter's skipped staging addresses; it was stopped in the bank's detailed route when
+those changes came. The placement rows read the placement summary after the clock gates are cloned, the tree row the
+tree stage's final report and the global route row the stage's final report; hold is the worse of SS and FF there.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.
