@@ -83,7 +83,7 @@ Closed:
 - The top's own IR-drop check on the grid of the taller bank, with each bank fed at the top's M7 landings: 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank's own drop (C1, and the same on T18, T16 and the revision P8, `make ir-drop`).
 - Flat timing of both levels' final netlists passes on C1 in both modes at SS and FF (`make flat-timing`): setup +7.8 ps at SS, hold +24.7 ps at SS and +10.8 ps at FF, shift-mode hold +29.6 and +12.7 ps, and the bank ports at FF with the revision's 10 ps of hold uncertainty from +58.9 ps (u_bank0) to +10.5 ps (u_bank2). T18, built before the bank's early derate, read -0.0 ps at FF and -5.0 ps on u_bank2's ports.
 - The production revision on C1 (records Bank ECO and Top ECO of the production revision, with each level's ECO report): the bank's ECO gives SIGNOFF PASS at `tsn_bank-eco`, and again under `signoff run --release`. The top's ECO meets every target of the revision but two pins of one net over 110 ps at SS (Open, below): its netlist is proved equivalent to C1's base netlist, the frozen table holds, 0.12% of the base's cells moved against 3%, 1.55% of the cell area is in hold buffers against 10%, setup is +15.3 ps at SS and hold +6.9 ps at FF with 10 ps. The revision's own checks pass at both levels (scan shift, clock-tree slew with the 110 ps limit, targets, IR drop, flat timing), but the boundary's clock skew, as on the base.
-- The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof, the release arbiter equivalence proof, and the hold of the release-rate cases against the listed misses (`make bench-own` and `tests/bench/check_misses.sh` in CI), which fail on an unlisted miss and on a listed case that passes.
+- The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof, the release arbiter equivalence proof, and the hold of the release-rate cases against the listed misses (`make bench-own` and `tests/bench/check_misses.sh` in CI), which fail on an unlisted miss, and in `make bench-own` also on a listed case that passes.
 
 Open:
 - The current RTL has no layout and no sign-off. Its clean build C2 started at commit a31f9af and was stopped when this commit landed (runs/runs.rst); both revisions of both levels need their layout, the production ECO on the new base and their sign-off runs again, and this README's figures then come from C2.
