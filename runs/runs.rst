@@ -101,6 +101,8 @@ C2a    tsn_bank  placement  +0.9      0.0         n/a     not read  n/a    6,721
 C2a    tsn_bank  tree       +0.4      0.0         -5.6    n/a       n/a    not read    Repeatability
 C2a    tsn_bank  grt        -1.2      -1.6        -0.9    none      n/a    not read    Repeatability
 C2     tsn_bank  placement  +1.2      0.0         n/a     not read  n/a    6,705.4     Repeatability
+C2     tsn_bank  tree       +2.7      0.0         -0.7    n/a       n/a    not read    Repeatability
+C2     tsn_bank  grt        -4.8      -4.8        -1.9    none      n/a    not read    Repeatability
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -167,7 +169,9 @@ log figures are.
 
 C2 is ``make -j2 signoff THREADS=8`` from an empty build folder at commit a31f9af, on the RTL after the change that the
 README's section RTL freeze lists, with the merged round driver and the top tree stage's log of database ids. It was
-stopped when the session landed. C2a is its first start, at commit 4afa0b0, on the RTL before the bank's early verdict
+in the bank's detailed route when this record was written, and no later stage of it is recorded. Its tree stage reads an
+insertion delay of 305.7 ps at SS and 179.0 ps at FF, against 302.3 and 177.2 ps for K1's tree on R10's placement.
+C2a is its first start, at commit 4afa0b0, on the RTL before the bank's early verdict
 of a released range and the arbiter's skipped staging addresses; it was stopped in the bank's detailed route when
 those changes came. The placement rows read the placement summary after the clock gates are cloned, the tree row the
 tree stage's final report and the global route row the stage's final report; hold is the worse of SS and FF there.

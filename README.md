@@ -4,7 +4,7 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_route.png" width="720" alt="Routed top of the clean build C1: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. The current RTL therefore has **no layout and no sign-off** yet. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, whose layout inputs equal this commit's), had reached only the bank's first stages when this commit landed (runs/runs.rst). Everything below that rests on a layout (the figures of C1, its sign-off runs and release 1.0) describes the RTL before the change, as at commit 053e6f4.
+The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. The current RTL therefore has **no layout and no sign-off** yet. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, whose layout inputs equal this commit's), was in the bank's detailed route when this commit was made (runs/runs.rst), and no configuration of it is signed off. Everything below that rests on a layout (the figures of C1, its sign-off runs and release 1.0) describes the RTL before the change, as at commit 053e6f4.
 
 The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the bank's is runs/tsn_bank_route.png). On C1, the base revision is **not signed off** at the top, by one `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes. Of the own checks on the same build, all pass but the bank boundary's clock skew, which stays open; flat timing, the boundary's criterion, passes. In the production revision, C1's bank ECO meets every target of the revision and its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` (29 checks passed). C1's top ECO on it gives SIGNOFF OPEN at `tsn_top-eco` with 28 checks passed: open are the same IR `tool:` row and two pins of one net at 121.2 ps against the revision's 110 ps at SS, which read so after the ECO's last full route, with no round left. Under `signoff run --release` both bank configurations give SIGNOFF PASS. Release 1.0 is made with those items open (section Release).
 
@@ -86,7 +86,7 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof, the release arbiter equivalence proof, and the hold of the release-rate cases against the listed misses (`make bench-own` and `tests/bench/check_misses.sh` in CI), which fail on an unlisted miss, and in `make bench-own` also on a listed case that passes.
 
 Open:
-- The current RTL has no layout and no sign-off. Its clean build C2 started at commit a31f9af and was stopped when this commit landed (runs/runs.rst); both revisions of both levels need their layout, the production ECO on the new base and their sign-off runs again, and this README's figures then come from C2.
+- The current RTL has no layout and no sign-off. Its clean build C2 started at commit a31f9af and was in the bank's detailed route when this commit was made (runs/runs.rst); both revisions of both levels need their layout, the production ECO on the new base and their sign-off runs again, and this README's figures then come from C2.
 - `make -j2 signoff` from an empty build folder (run C1) has built and judged both revisions of both levels, stage by stage at the commits named here: the base bank gives SIGNOFF PASS and the base top SIGNOFF OPEN on the IR `tool:` row alone, the revision's bank SIGNOFF PASS and its top SIGNOFF OPEN on that row and two slew pins, and of the own checks only the boundary's clock skew fails in each revision (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision's bank ECO failed in C1 at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it went through at e9bd470 in 194 minutes, with two pins over 110 ps left (below), and its sign-off run, the revision's own checks and the revision's hand-off followed.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) run one OpenROAD session a round, through one driver (`flow/rounds.sh`) and one hand-off between sessions (`routed_hand_off` in `flow/routed.tcl`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The top's rounds and both ECOs were written as two drivers when C1 ran them; the merged driver has not run yet, and C2 is the first build to run it.
 - The top's tree stage does not repeat byte for byte: run Q17 built it a second time on C1's inputs, and its database differs from C1's in 17,514 bytes, while its DEF and its log's figures are equal (record Repeatability). The two databases hold the same 121 balancing buffers of the tree and their nets, with the same names, places and connections, in another order; which step orders them differently, and whether the order changes the route, was not found, so a clean build is not shown to repeat the top from its tree on. The top's rounds and ECO have not been run twice. The tree stage now logs the database id of every clock cell and net that it creates and of every cell that it removes, so that two builds show where their order parts; no build has run it yet.
