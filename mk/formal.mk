@@ -1,6 +1,6 @@
 # Formal checks, outside CI
 
-.PHONY: dispatcher-proof merge-gate-proof release-equiv-proof
+.PHONY: dispatcher-proof merge-gate-proof release-equiv-proof skip-flag-proof
 
 # Input stage and dispatcher against a copy whose start spacing is cut out. Plain traffic must
 # prove equal, and slot commands and framing reports must show the difference. Two cores.
@@ -18,3 +18,10 @@ merge-gate-proof:
 # whose staging writes are served in the reverse order must show a difference. Two cores.
 release-equiv-proof:
 	tests/formal/release_equiv/run.sh $(BUILD)/release_equiv_proof
+
+# Release arbiter against its surviving mutant, which inverts bit 0 of bank 2's write target in
+# the compare that clears a skip flag, with the compare's address free. Every output and staging
+# macro pin must prove equal by k-induction, and a copy whose skip flag is set at the wrong
+# address and a copy whose read stops on a skipped address must each show a difference. Two cores.
+skip-flag-proof:
+	tests/formal/skip_flag/run.sh $(BUILD)/skip_flag_proof
