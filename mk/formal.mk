@@ -22,6 +22,7 @@ release-equiv-proof:
 # Release arbiter against its surviving mutant, which inverts bit 0 of bank 2's write target in
 # the compare that clears a skip flag, with the compare's address free. Every output and staging
 # macro pin must prove equal by k-induction, and a copy whose skip flag is set at the wrong
-# address and a copy whose read stops on a skipped address must each show a difference. Two cores.
+# address and a copy whose read stops on a skipped address must each show a difference. Three
+# cores at most.
 skip-flag-proof:
 	tests/formal/skip_flag/run.sh $(BUILD)/skip_flag_proof

@@ -8,10 +8,10 @@
 # proved on the shared model holds for the copies. Registers named on the command line stay
 # apart, for a relation of the miter's own.
 #
-# With --start NAME the copies keep their own registers and share only their start state: while
-# the miter's register NAME is low, in the first cycle, the gate's readers see the gold's
-# registers. Bounded checks for a difference then unroll two copies that hashing merges up to
-# the difference.
+# With --assume CLOCK the comparison is assumed instead, one cycle late, through a register on
+# CLOCK. A bounded check for a difference at the miter's outputs then keeps to traces in which
+# the shared registers have followed both copies so far, and any difference that it finds is one
+# of the two copies.
 
 import json
 import re
@@ -24,9 +24,9 @@ def parameter(value):
 
 def main():
     arguments = sys.argv[1:]
-    start = None
-    if arguments[0] == "--start":
-        start = arguments[1]
+    clock = None
+    if arguments[0] == "--assume":
+        clock = arguments[1]
         arguments = arguments[2:]
     source, target, gold, gate = arguments[:4]
     apart = set()
@@ -106,26 +106,6 @@ def main():
             sys.exit(f"share-state: no gold register for {gate_names[0][0]}[{gate_names[0][1]}]")
         pairs[bit] = match
 
-    # Let the gate read the gold's registers in the first cycle alone
-    if start is not None:
-        started = netnames[start]["bits"]
-        gate_bits = list(pairs)
-        shared = list(range(next_bit, next_bit + len(gate_bits)))
-        next_bit += len(gate_bits)
-        reader = dict(zip(gate_bits, shared))
-        for cell_name, cell in cells.items():
-            for pin, bits in cell["connections"].items():
-                if cell["port_directions"].get(pin) == "input":
-                    cell["connections"][pin] = [reader.get(bit, bit) for bit in bits]
-        cells["share_state$start"] = {
-            "hide_name": 0, "type": "$mux", "parameters": {"WIDTH": parameter(len(gate_bits))}, "attributes": {},
-            "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
-            "connections": {"A": [pairs[bit] for bit in gate_bits], "B": gate_bits, "S": started, "Y": shared},
-        }
-        print(f"share-state: {len(pairs)} register bits start shared, {kept} start apart")
-        json.dump(design, open(target, "w"), indent=1)
-        return
-
     # Assert that both copies load the same value into every shared register. The comparison is
     # built on the copies' own registers and then redirected with every other reader.
     gold_bits = []
@@ -147,12 +127,24 @@ def main():
         "attributes": {}, "port_directions": {"A": "input", "B": "input", "Y": "output"},
         "connections": {"A": gold_bits, "B": gate_bits, "Y": [same]},
     }
-    cells["share_state$assert"] = {
-        "hide_name": 0, "type": "$assert", "parameters": {},
+    netnames["next_state_same"] = {"hide_name": 0, "bits": [same], "attributes": {}}
+    check = "$assert"
+    if clock is not None:
+        held = next_bit
+        next_bit += 1
+        cells["share_state$held"] = {
+            "hide_name": 0, "type": "$dff", "parameters": {"CLK_POLARITY": "1", "WIDTH": parameter(1)},
+            "attributes": {}, "port_directions": {"CLK": "input", "D": "input", "Q": "output"},
+            "connections": {"CLK": netnames[clock]["bits"], "D": [same], "Q": [held]},
+        }
+        netnames["next_state_was_same"] = {"hide_name": 0, "bits": [held], "attributes": {"init": "1"}}
+        check = "$assume"
+        same = held
+    cells["share_state$check"] = {
+        "hide_name": 0, "type": check, "parameters": {},
         "attributes": {"keep": parameter(1), "src": "share_state.py"},
         "port_directions": {"A": "input", "EN": "input"}, "connections": {"A": [same], "EN": ["1"]},
     }
-    netnames["next_state_same"] = {"hide_name": 0, "bits": [same], "attributes": {}}
 
     # Read the gold register wherever the gate's register was read, and leave the gate's own
     # output unread
@@ -167,7 +159,8 @@ def main():
         cells[cell_name]["connections"]["Q"][position] = next_bit
         next_bit += 1
 
-    print(f"share-state: {len(pairs)} register bits shared, {kept} kept apart")
+    print(f"share-state: {len(pairs)} register bits shared, {kept} kept apart, next states "
+          + ("assumed equal" if clock else "asserted equal"))
 
     json.dump(design, open(target, "w"), indent=1)
 

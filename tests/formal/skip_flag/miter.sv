@@ -158,8 +158,7 @@ module miter (
 
   // Relate the flags of the two copies. They agree at every live address after the read
   // pointer, where the read may consult them, except at the write that follows a skipped
-  // address. The read steps over the skipped address, so it never consults that flag before the
-  // address is written again.
+  // address. The read consults that flag only from the skipped address, which it steps over.
   logic flags_related;
 
   always_comb begin

@@ -55,20 +55,33 @@ write_copy tsn_release_arbiter_held_mutant "Release arbiter with a held read poi
   "$work_dir/tsn_release_arbiter_mutant.sv" -e "s/^module tsn_release_arbiter_mutant\$/module tsn_release_arbiter_held_mutant/" \
   -e "s/^$held_line\$/$held_change/"
 
-# Elaborate the miter for each task, turn the clock gates into enables and give the copies one
-# register for each pair but bank 2's skip flags. The RTL's own assertions are left out, and
-# undefined values and the staging macros' read data become free.
+# Elaborate the miter for each task and turn the clock gates into enables. The RTL's own
+# assertions are left out, and undefined values and the staging macros' read data become free.
+# The copies then share every register but the ones kept apart. The proof and the tasks on its
+# model assert that the copies load the same next state into each shared register. The tasks
+# that look for a difference at the pins assume it one cycle late instead, and keep bank 2's
+# region bookkeeping apart as well, so that a pin difference that they find is one of the two
+# copies.
 sources=("$root/rtl/pkg/tsn_pkg.sv" "$root/rtl/common/tsn_clock_gate.sv" "$here/../icg_blackbox.v"
          "$here/fakeram_free.v" "$root/rtl/top/tsn_skid_stage.sv" "$root/rtl/top/tsn_return_stage.sv"
          "$root/rtl/top/tsn_output_stage.sv" "$root/rtl/top/tsn_event_counter.sv" "$root/rtl/top/tsn_sram_64x256.sv"
          "$root/rtl/top/tsn_staging_buffer.sv" "$original" "$work_dir"/tsn_release_arbiter_*.sv "$here/miter.sv")
-for task in proof set held stale; do
+flags="b_arbiter.skip_flags[95:64]"
+region=("b_arbiter.count[17:12]" "b_arbiter.read_pointer[14:10]" "b_arbiter.skip_count[8:6]")
+for task in proof set set_pins held stale; do
+  mode=()
+  apart=("$flags")
   case $task in
     proof) defines="-DGOLD=tsn_release_arbiter -DGATE=tsn_release_arbiter_mutant" ;;
     set) defines="-DGOLD=tsn_release_arbiter -DGATE=tsn_release_arbiter_set" ;;
-    held) defines="-DGOLD=tsn_release_arbiter_held -DGATE=tsn_release_arbiter_held_mutant" ;;
+    set_pins) defines="-DGOLD=tsn_release_arbiter -DGATE=tsn_release_arbiter_set -DPINS_ONLY" ;;
+    held) defines="-DGOLD=tsn_release_arbiter_held -DGATE=tsn_release_arbiter_held_mutant -DPINS_ONLY" ;;
     stale) defines="-DGOLD=tsn_release_arbiter -DGATE=tsn_release_arbiter_mutant -DSTALE" ;;
   esac
+  if [ "$task" = set_pins ] || [ "$task" = held ]; then
+    mode=(--assume clk)
+    apart+=("${region[@]}")
+  fi
   echo "skip-flag-proof: elaborating the miter for $task"
   if ! yosys -q -l "$work_dir/$task.elaborate.log" -p "read_slang $defines ${sources[*]} --top miter; \
        hierarchy -top miter; proc; flatten; chformal -remove t:\$check a:src=*miter.sv* %d; opt_clean; \
@@ -78,8 +91,8 @@ for task in proof set held stale; do
     exit 1
   fi
   if ! python3 "$here/../gate_to_enable.py" "$work_dir/$task.gated.json" "$work_dir/$task.enabled.json" \
-     || ! python3 "$here/../share_state.py" "$work_dir/$task.enabled.json" "$work_dir/$task.json" \
-          a_arbiter b_arbiter "b_arbiter.skip_flags[95:64]"; then
+     || ! python3 "$here/../share_state.py" "${mode[@]}" "$work_dir/$task.enabled.json" "$work_dir/$task.json" \
+          a_arbiter b_arbiter "${apart[@]}"; then
     echo "SKIP FLAG PROOF FAIL"
     exit 1
   fi
@@ -91,21 +104,24 @@ sby_file=skip_flag.sby
 failed=0
 source "$here/../tasks.sh"
 
+# Start the proof, which takes about a minute and a half, and run the other tasks beside it
 start=$(date +%s)
 echo "skip-flag-proof: starting proof (smtbmc z3, k-induction)"
-run_task proof 5400 &
+run_task proof 3600 &
 proof=$!
-for task in set held stale; do
+for task in set set_pins held stale; do
   echo "skip-flag-proof: starting $task (smtbmc z3)"
   run_task "$task" 1800
 done
 wait "$proof"
 echo "skip-flag-proof: all tasks finished after $(( $(date +%s) - start )) s"
 
-# Judge each task against what it must show
+# Judge each task against what it must show. The tasks at the pins must fail at the miter's
+# comparison of outputs and macro pins.
 judge proof PASS 'successful proof by k-induction'
 judge set FAIL 'failed assertion .* step [0-9]+'
-judge held FAIL 'failed assertion .* step [0-9]+'
+judge set_pins FAIL 'failed assertion .* at .*miter\.sv:[0-9.-]* step [0-9]+'
+judge held FAIL 'failed assertion .* at .*miter\.sv:[0-9.-]* step [0-9]+'
 judge stale PASS 'reached cover statement .* step [0-9]+'
 
 if [ "$failed" -ne 0 ]; then

@@ -43,7 +43,7 @@ The table's figures are of the RTL before the change of section RTL freeze, at c
 | Coverage | 90% of lines and branches | lines and branches 100% | lines 100%, branches 99.6% | lines and branches 100% | lines 100%, branches 99.6% | sign-off coverage (CI) |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the bank as its own level) | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants (CI) |
 
-On the current RTL, sign-off's bench, coverage and mutants checks pass at both levels (commit a31f9af): the in-order latency is 11 cycles and the in-order and minimum-size rates 100%, the favor-new go-back retransmissions leave at 100%, and every release-rate case of the workload run keeps the specification's steps (section Payload buffer) with no idle cycle beyond them: release chains at 99.59% and 100% with their ranges on 16-byte boundaries, in-order overlapped segments on four banks at 100% on the release bus and 99.71% on the segment bus, and on one bank at 93.53% where each segment takes one step more than its beats. The aligned stream added after it (commit 353a728) leaves at 100%. Coverage reads 100% of lines and 99.6% of branches at the top and 100% of both at the bank; the mutants checks catch 29 of 30 and 19 of 20 at the top and 30 of 30 and 19 of 20 at the bank. The top's new survivor inverts a bit of the address compare that clears the skip flag at a skipping write's target (`rtl/top/tsn_release_arbiter.sv`, `skip_flags`). No test reaches it: the read consults a flag only at the address after its own, and a skipping write's target always follows an address that was skipped, which the read steps over, so the flag is written again in a later lap before it is read. A monitor in a copy of the bench that kept flags by the mutant's rule beside the real ones saw no difference in 40,271 reads of the flags over the twelve runs, 8,417 of them over skipped addresses. That is a finding from reasoning and simulation, not a proof. `make bench-own` lists two misses, the four-bank in-order overlaps at 32 in its own draw (`tests/bench/listed_misses.txt`): a bank's part of the staging buffer (32 addresses, at most four of them skipped) filled, or ran out of skips while it was read, so its staging write waited and the bank and the segment bus lost a cycle each time.
+On the current RTL, sign-off's bench, coverage and mutants checks pass at both levels (commit a31f9af): the in-order latency is 11 cycles and the in-order and minimum-size rates 100%, the favor-new go-back retransmissions leave at 100%, and every release-rate case of the workload run keeps the specification's steps (section Payload buffer) with no idle cycle beyond them: release chains at 99.59% and 100% with their ranges on 16-byte boundaries, in-order overlapped segments on four banks at 100% on the release bus and 99.71% on the segment bus, and on one bank at 93.53% where each segment takes one step more than its beats. The aligned stream added after it (commit 353a728) leaves at 100%. Coverage reads 100% of lines and 99.6% of branches at the top and 100% of both at the bank; the mutants checks catch 29 of 30 and 19 of 20 at the top and 30 of 30 and 19 of 20 at the bank. The top's new survivor inverts a bit of the address compare that clears the skip flag at a skipping write's target (`rtl/top/tsn_release_arbiter.sv`, `skip_flags`). No test reaches it: the read consults a flag only at the address after its own, and a skipping write's target always follows an address that was skipped, which the read steps over, so the flag is written again in a later lap before it is read. A monitor in a copy of the bench that kept flags by the mutant's rule beside the real ones saw no difference in 40,271 reads of the flags over the twelve runs, 8,417 of them over skipped addresses. `make skip-flag-proof` proves it: the arbiter with the mutant equals the arbiter at every output and staging macro pin in every cycle after a reset, for every input sequence and for the compare of each of the 32 addresses (below). `make bench-own` lists two misses, the four-bank in-order overlaps at 32 in its own draw (`tests/bench/listed_misses.txt`): a bank's part of the staging buffer (32 addresses, at most four of them skipped) filled, or ran out of skips while it was read, so its staging write waited and the bank and the segment bus lost a cycle each time.
 
 The top's earlier routed runs R4, R7 and R9 read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps at the slowest clock pin, from a stock tree that was tuned on estimated wires (record Top clock tree and routing). T13 read 84.9 ps there, and its setup misses were in the release unit's logic, about 40 cells from a return stage's `data_valid` to the staging SRAM's write data. With that logic rewritten, T16's misses were on one kind of path: bank 3's `in_ready` ran 225 um west to the spine stage's control and back east to the 325 data registers whose select it drove. With the skid stage's select changed, T18's worst path is again a return stage's `data_valid` to the release pins, with 42.4 ps to spare. On C1 the worst setup path is `rel_ready` to a clock gate's enable in the release pins, with 35.8 ps to spare.
 
@@ -83,7 +83,7 @@ Closed:
 - The top's own IR-drop check on the grid of the taller bank, with each bank fed at the top's M7 landings: 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank's own drop (C1, and the same on T18, T16 and the revision P8, `make ir-drop`).
 - Flat timing of both levels' final netlists passes on C1 in both modes at SS and FF (`make flat-timing`): setup +7.8 ps at SS, hold +24.7 ps at SS and +10.8 ps at FF, shift-mode hold +29.6 and +12.7 ps, and the bank ports at FF with the revision's 10 ps of hold uncertainty from +58.9 ps (u_bank0) to +10.5 ps (u_bank2). T18, built before the bank's early derate, read -0.0 ps at FF and -5.0 ps on u_bank2's ports.
 - The production revision on C1 (records Bank ECO and Top ECO of the production revision, with each level's ECO report): the bank's ECO gives SIGNOFF PASS at `tsn_bank-eco`, and again under `signoff run --release`. The top's ECO meets every target of the revision but two pins of one net over 110 ps at SS (Open, below): its netlist is proved equivalent to C1's base netlist, the frozen table holds, 0.12% of the base's cells moved against 3%, 1.55% of the cell area is in hold buffers against 10%, setup is +15.3 ps at SS and hold +6.9 ps at FF with 10 ps. The revision's own checks pass at both levels (scan shift, clock-tree slew with the 110 ps limit, targets, IR drop, flat timing), but the boundary's clock skew, as on the base.
-- The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof, the release arbiter equivalence proof, and the hold of the release-rate cases against the listed misses (`make bench-own` and `tests/bench/check_misses.sh` in CI), which fail on an unlisted miss, and in `make bench-own` also on a listed case that passes.
+- The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof, the release arbiter equivalence proof, the skip flag proof, and the hold of the release-rate cases against the listed misses (`make bench-own` and `tests/bench/check_misses.sh` in CI), which fail on an unlisted miss, and in `make bench-own` also on a listed case that passes.
 
 Open:
 - The current RTL has no layout and no sign-off. Its clean build C2 started at commit a31f9af and was in the bank's detailed route when this commit was made (runs/runs.rst); both revisions of both levels need their layout, the production ECO on the new base and their sign-off runs again, and this README's figures then come from C2.
@@ -113,7 +113,7 @@ Open at release 1.0, each with its row in `signoff/pending`: the IR check at the
 
 ## Tools
 
-The build needs these tools on PATH, as the machine image provides them: `signoff` (the sign-off command, which judges every level), Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, SymbiYosys with z3 and ABC for `make dispatcher-proof` and `make merge-gate-proof`, and `rumur` for the protocol models (Debian package `rumur`, only for `make model`). The ASAP7 platform files are read where the installed flow keeps them (`$FLOW_HOME/platforms/asap7`), and nothing of them is copied here.
+The build needs these tools on PATH, as the machine image provides them: `signoff` (the sign-off command, which judges every level), Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, SymbiYosys with z3 and ABC for `make dispatcher-proof`, `make merge-gate-proof` and `make skip-flag-proof`, and `rumur` for the protocol models (Debian package `rumur`, only for `make model`). The ASAP7 platform files are read where the installed flow keeps them (`$FLOW_HOME/platforms/asap7`), and nothing of them is copied here.
 
 ## Use
 
@@ -136,8 +136,13 @@ The build needs these tools on PATH, as the machine image provides them: `signof
 | `make supply-points` | Derives the bumps and the bank's landing points from the top's grid and compares them with `signoff/` |
 | `make model` | Protocol model checks (outside CI) |
 | `make dispatcher-proof`, `make merge-gate-proof` | The proofs behind the surviving control mutants of the dispatcher's spacing (review finding F-8) and the bank's merge gate (F-13), outside CI. Each writes its mutant into the build folder, then runs and judges its SymbiYosys tasks through `tests/formal/tasks.sh`. The dispatcher proof took 48 minutes and the merge gate proof 11 minutes |
+| `make skip-flag-proof` | The proof behind the top's surviving mutant in the arbiter's skip flag clear, outside CI, judged the same way. It took 4 minutes on at most three cores |
 
 `make release-equiv-proof` proves that the release arbiter, whose control was written again bank by bank after the freeze (commit 9bfe154), behaves as the version before it in every cycle. That version is kept as the reference in `tests/formal/release_equiv/`, with the one later change that both versions took together (a beat whose descriptor waits for its grant is staged while earlier beats wait in its region), and both are read with the same return stages, staging buffer and output pin stage. Yosys matches every register by name, takes each clock gate as the enable of its registers and gives both copies the same free read data from the staging macros. It then proves that both give the same outputs, next states and macro pins in every shared state, so they are equal from any common start. A copy whose staging writes are served in the reverse order must fail the same check. The run took 48 seconds.
+
+`make skip-flag-proof` proves that the release arbiter with its surviving mutant, bit 0 of bank 2's write target inverted in the compare that clears a skip flag at a skipping write's target, equals the arbiter at every output and at every pin of both staging macros. Sign-off mutates the compare of one address and does not say which, so the mutant copy takes the address from the miter, where it is free and constant, and one proof covers all 32. The two copies start in reset from a common state, except that bank 2's skip flags, which have no reset, may start different. After that every input of the arbiter is free, the reset and `scan_mode` included, so the proof needs nothing of the rest of the top. The staging macros are free as well, but return the same data to both copies, because their pins stay equal. Each clock gate is taken as the enable of its registers (`tests/formal/gate_to_enable.py`).
+
+The copies differ only in bank 2's skip flags, so the miter (`tests/formal/skip_flag/`) keeps one register for every other pair (`tests/formal/share_state.py`) and asserts that both copies load the same next state into it. It also states what the arbiter keeps in bank 2's region: the count matches the pointers, the read pointer rests on an address that was written, and a skipped address is never the last live address nor followed by another skipped address. The two copies' flags may then differ at a live address only where the address before it was skipped, because the read steps over that address and consults no other flag at the one that follows it. smtbmc with z3 proves this by k-induction at depth 2 in about 90 seconds. Without the region's rules and the relation of the flags, the induction fails. Four tasks show that the check can fail, and the script demands each result. A copy whose compare that sets a skip flag is mutated the same way fails the proof's model six cycles after the reset. With the two copies kept apart in bank 2's region and the shared registers assumed equal one cycle late, that copy differs at a macro pin seven cycles after the reset. A copy of the arbiter and of the mutant whose read pointer stays on an address skipped while its region was empty differs at a macro pin six cycles after the reset, since that read consults the stale flag. A cover reaches a live flag that the copies hold differently while bank 2 is read.
 
 Each stage saves a database in `build/<level>/` and is redone only when the content of its inputs changes. `build` may be a link to a cache folder. The routing stages run at a fixed 8 threads, because their results depend on the thread count. Cell mirroring runs in an OpenROAD session of its own, because in the session that placed the cells it flipped other cells in each run.
 
