@@ -104,7 +104,16 @@ def main():
                 break
         if match is None:
             sys.exit(f"share-state: no gold register for {gate_names[0][0]}[{gate_names[0][1]}]")
+        gate_cell = cells[cell_name]
+        gold_cell = cells[register[match][0]]
+        if (gate_cell["connections"]["CLK"], gate_cell["parameters"]["CLK_POLARITY"]) \
+           != (gold_cell["connections"]["CLK"], gold_cell["parameters"]["CLK_POLARITY"]):
+            sys.exit(f"share-state: {gate_names[0][0]} and its gold register have different clocks")
         pairs[bit] = match
+
+    # Every register bit named to stay apart must exist
+    if kept != len(apart):
+        sys.exit(f"share-state: {len(apart)} register bits were named to stay apart, but {kept} were found")
 
     # Assert that both copies load the same value into every shared register. The comparison is
     # built on the copies' own registers and then redirected with every other reader.
