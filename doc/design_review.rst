@@ -253,3 +253,8 @@ Faults found in later work are added here with the same columns.
      - Major
      - Fixed in the top's constraints. The bank's cells take an early derate of 0.905, which is 0.95 over 1.05, and keep the common late derate. On T18 the path then reads +3.6 ps on the views against 0.0 flat, so 3.6 ps of the gap remains. The top's post-route repair and its rounds now mend hold to 12 ps over the uncertainty, and its global-route repairs to 14 ps. The integration notes tell the chip to derate the bank views the same way.
      - Sign-off's sdc check on T18 with the new constraints passes (23 of 23 items). The next top run is judged by ``make flat-timing``, bank ports at FF with 10 ps included.
+   * - F-23
+     - The release arbiter clears a bank's skip flag at the target of a write that skips an address, and a control mutant that inverts bit 0 of bank 2's write target in that clear survives every testbench run. The mutant leaves the target's flag as it was and clears a flag beside it instead. The read consults a flag only at the address after its own, and a skipping write's target always follows an address that was skipped, which the read steps over. A stale flag can stay in the region through a further lap when the same address is a skip target again, but it is never consulted.
+     - Minor
+     - Kept. A proof of the arbiter against the mutant (``make skip-flag-proof``) finds every output and every staging macro pin equal in every cycle after a reset, for every input sequence and for the compare of each of the 32 addresses, by k-induction with the region's own rules and the relation between the two copies' flags. A copy whose set of a skip flag is mutated the same way, and a copy whose read stays on a skipped address, each show a difference at a macro pin.
+     - Mutant runs of the top's sign-off, which list the survivor, and ``make skip-flag-proof``.
