@@ -447,11 +447,45 @@ if {$step eq "build"} {
     $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
   }
 
-  # Build the tap trees down to the gates and heads, whose leaves stand already
+  # Move a gate or head that shares its clock pin's place with another a site
+  # east. The tree builder clocks one sink a place and leaves the others
+  # unconnected: on run C2 two split gates of the release pins, one of slot 0
+  # and one of slot 1, stood on the same spot, and one lost its clock.
   set tap_names [lmap net [dict values $tap_nets] {$net getName}]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set places [dict create]
+  set tree_sinks {}
+  set shifted 0
+  foreach name [concat $tap_names $other_roots] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend tree_sinks $iterm
+      set inst [$iterm getInst]
+      lassign [$iterm getAvgXY] found x y
+      while {[dict exists $places $x,$y]} {
+        lassign [$inst getLocation] inst_x inst_y
+        $inst setLocation [expr {$inst_x + $site_width}] $inst_y
+        lassign [$iterm getAvgXY] found x y
+        incr shifted
+      }
+      dict set places $x,$y 1
+    }
+  }
+  puts "cts: $shifted site steps to give each of [llength $tree_sinks] gates and heads a clock pin place of its own"
+
+  # Build the tap trees down to the gates and heads, whose leaves stand already
   clock_tree_synthesis -clk_nets [concat $tap_names $other_roots] -buf_list $leaf_cells \
     -root_buf [lindex $leaf_cells end] -sink_clustering_enable -sink_clustering_size 6 \
     -sink_clustering_max_diameter 30 -apply_ndr none -dont_use_dummy_load
+
+  # Stop on a gate or head that the tree builder left without a clock
+  foreach iterm $tree_sinks {
+    if {[$iterm getNet] eq "NULL"} {
+      error "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock after the tap trees"
+    }
+  }
 
   # Read the constraints again, so that port budgets follow the built tree
   set ::clock_tree_built 1
