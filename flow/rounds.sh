@@ -16,8 +16,24 @@ stage=$2
 script=$3
 shift 3
 out=$OUT_DIR
-rm -f "$out/$stage.next" "$out/${stage}_state.tcl" "$out/${stage}"_round*.odb "$out/${stage}"_route*.odb
+resume=$out/$stage.resume
+
+# Resume after the last full route of an earlier run of the same inputs
+# (STAGE_HASH from flow/stage.sh), with the state that that route followed.
+# A level's full route can take two hours, and a session ends all runs.
 round=1
+if [[ -n ${STAGE_HASH:-} && -f $resume ]]; then
+  read -r hash last < "$resume"
+  if [[ $hash == "$STAGE_HASH" && -f $out/${stage}_route$last.odb && -f $out/${stage}_state$last.tcl ]]; then
+    cp "$out/${stage}_state$last.tcl" "$out/${stage}_state.tcl"
+    round=$((last + 1))
+    echo "$label: resuming at round $round on the full route of round $last, which an earlier run of the same inputs made"
+  fi
+fi
+if ((round == 1)); then
+  rm -f "$resume" "$out/$stage.next" "$out/${stage}"_state*.tcl "$out/${stage}"_round*.odb "$out/${stage}"_route*.odb
+fi
+
 while :; do
   ROUND=$round "$@" "$script"
   next=$(cat "$out/$stage.next")
@@ -31,6 +47,12 @@ while :; do
   ROUTE_IN=$out/${stage}_round$round.odb ROUTE_OUT=$out/${stage}_route$round.odb \
     ROUTE_LABEL="$label: round $round" "$@" flow/route_full.tcl
   rm -f "$out/${stage}_round$round.odb"
+
+  # Keep the state that the next round starts from, for a resume
+  cp "$out/${stage}_state.tcl" "$out/${stage}_state$round.tcl"
+  if [[ -n ${STAGE_HASH:-} ]]; then
+    echo "$STAGE_HASH $round" > "$resume"
+  fi
   round=$((round + 1))
 done
-rm -f "$out/$stage.next" "$out/${stage}_state.tcl" "$out/${stage}"_route*.odb
+rm -f "$resume" "$out/$stage.next" "$out/${stage}"_state*.tcl "$out/${stage}"_route*.odb

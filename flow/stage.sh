@@ -63,7 +63,9 @@ if $current && [[ -f $stamp ]] && [[ $(cat "$stamp") == "$hash" ]]; then
   exit 0
 fi
 
-# Run the command
+# Run the command, which may read the hash of its inputs to resume an
+# earlier run of the same inputs
+export STAGE_HASH=$hash
 rm -f "$stamp"
 mkdir -p "$(dirname "$stamp")"
 echo "stage $name: running $*"
