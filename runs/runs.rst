@@ -103,6 +103,11 @@ C2a    tsn_bank  grt        -1.2      -1.6        -0.9    none      n/a    not r
 C2     tsn_bank  placement  +1.2      0.0         n/a     not read  n/a    6,705.4     Repeatability
 C2     tsn_bank  tree       +2.7      0.0         -0.7    n/a       n/a    not read    Repeatability
 C2     tsn_bank  grt        -4.8      -4.8        -1.9    none      n/a    not read    Repeatability
+C2     tsn_bank  route      +4.1      0.0         +1.6    none      0      not read    Repeatability
+C2     tsn_bank  repair     +9.5      0.0         +7.8    none      0      7,343.1     Repeatability
+C2     tsn_top   placement  +62.9     0.0         n/a     not read  n/a    5,632.2     Repeatability
+C2     tsn_top   tree       +0.9      0.0         +5.0    n/a       n/a    not read    Repeatability
+C2     tsn_top   global     +48.0     0.0         +13.0   none      n/a    not read    Repeatability
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -168,10 +173,16 @@ second time on C1's inputs: the placed database is C1's byte for byte, and the t
 log figures are.
 
 C2 is ``make -j2 signoff THREADS=8`` from an empty build folder at commit a31f9af, on the RTL after the change that the
-README's section RTL freeze lists, with the merged round driver and the top tree stage's log of database ids. It was
-in the bank's detailed route when this record was written, and no later stage of it is recorded. Its tree stage reads an
-insertion delay of 305.7 ps at SS and 179.0 ps at FF, against 302.3 and 177.2 ps for K1's tree on R10's placement.
-C2a is its first start, at commit 4afa0b0, on the RTL before the bank's early verdict
+README's section RTL freeze lists, with the merged round driver and the top tree stage's log of database ids, carried
+on at later commits whose changes reach no finished stage's inputs. Its bank's detailed route took 123 minutes at 8
+threads and its post-route repair, which routed every signal net again, 130 minutes, against 42 to 55 and about 45 for
+R8, R10 and C1's bank on the machine of their time. Its tree stage reads an insertion delay of 305.7 ps at SS and 179.0
+ps at FF, against 302.3 and 177.2 ps for K1's tree on R10's placement. The top's first tree session failed at commit
+74baca1: the scan restitch found a split clock gate of the release pins (``u_slot0_gate.u_icg_clone3_leaf3``) with no
+clock. It stood on the same spot as a split gate of slot 1, and the tree builder, given both as sinks of one tap,
+clocked one of them and left the other's clock pin unconnected. From commit 32f0fa0 the stage moves such a gate a site
+east before the tap trees are built (one site step on C2) and stops on any gate or head left without a clock; a copy
+with the move taken out stops there on C2's placement. The top's rows are that stage and the ones after it. The bank's repair row is its post-route repair's extraction, with the logic-cell area of ``make targets`` on the final bank. Its sign-off run (``make signoff-bank THREADS=8`` at commit 4a28b2d, runs/signoff_tsn_bank_c2.txt) passed 28 checks and failed ``record`` alone, because runs/signoff.csv still held C1's figures: 12 new bench figures were not in it, and the synthesized cells (49,435 against 47,987) and the wire length (436,221 um against 416,810) moved by more than 2%. The run read setup +8.6 ps at SS, hold +7.8 ps at FF and +21.4 ps at SS, a worst slew of 127.6 ps, IR drop of 0.53% VDD and 0.49% VSS, 0 DRC violations, 44.7 mW at TT on the workload, 30 of 30 and 19 of 20 mutants caught. The picture of C2's routed bank is runs/tsn_bank_route_c2.png (``flow/picture.tcl`` on its final database). C2a is its first start, at commit 4afa0b0, on the RTL before the bank's early verdict
 of a released range and the arbiter's skipped staging addresses; it was stopped in the bank's detailed route when
 those changes came. The placement rows read the placement summary after the clock gates are cloned, the tree row the
 tree stage's final report and the global route row the stage's final report; hold is the worse of SS and FF there.
