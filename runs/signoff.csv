@@ -2,18 +2,30 @@ name,figure,value
 tsn_bank,bench_inorder_beat_rate_pct,100
 tsn_bank,bench_inorder_latency_cycles,11
 tsn_bank,bench_min_segment_rate_pct,100
-tsn_bank,cell_area_um2,7223.81
+tsn_bank,bench_overlap_four_banks_beat_rate_pct,100
+tsn_bank,bench_overlap_four_banks_idle_beyond_rule_cycles,0
+tsn_bank,bench_overlap_four_banks_input_beat_rate_pct,99.11
+tsn_bank,bench_overlap_four_banks_input_idle_beyond_rule_cycles,0
+tsn_bank,bench_overlap_stream_aligned_beat_rate_pct,100
+tsn_bank,bench_overlap_stream_aligned_idle_beyond_rule_cycles,0
+tsn_bank,bench_overlap_stream_beat_rate_pct,93.53
+tsn_bank,bench_overlap_stream_idle_beyond_rule_cycles,0
+tsn_bank,bench_release_chain_aligned_beat_rate_pct,100
+tsn_bank,bench_release_chain_aligned_idle_beyond_rule_cycles,0
+tsn_bank,bench_release_chain_beat_rate_pct,99.59
+tsn_bank,bench_release_chain_idle_beyond_rule_cycles,0
+tsn_bank,cell_area_um2,7343.07
 tsn_bank,core_area_um2,25987.4
 tsn_bank,die_area_um2,26690.1
 tsn_bank,excepted_endpoints,0
 tsn_bank,exceptions,2
-tsn_bank,hold_slack_ns,0.008961
+tsn_bank,hold_slack_ns,0.007839
 tsn_bank,period_ns,1.1198
-tsn_bank,power_mw,44.6113
-tsn_bank,setup_slack_ns,0.005903
-tsn_bank,synth_cells,47987
-tsn_bank,timed_endpoints,28282
-tsn_bank,wire_length_um,416812
+tsn_bank,power_mw,44.7361
+tsn_bank,setup_slack_ns,0.008563
+tsn_bank,synth_cells,49435
+tsn_bank,timed_endpoints,28582
+tsn_bank,wire_length_um,436221
 tsn_bank-eco,bench_inorder_beat_rate_pct,100
 tsn_bank-eco,bench_inorder_latency_cycles,11
 tsn_bank-eco,bench_min_segment_rate_pct,100
