@@ -109,6 +109,8 @@ C2     tsn_top   placement  +62.9     0.0         n/a     not read  n/a    5,632
 C2     tsn_top   tree       +0.9      0.0         +5.0    n/a       n/a    not read    Repeatability
 C2     tsn_top   global     +48.0     0.0         +13.0   none      n/a    not read    Repeatability
 C2     tsn_top   route      +3.2      0.0         +5.7    none      0      not read    Repeatability
+C2     tsn_top   repair     +33.2     0.0         +11.4   none      0      not read    Repeatability
+C2     tsn_top   rounds     +41.8     0.0         +10.3   n/a       0      not read    Repeatability
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -185,7 +187,7 @@ clocked one of them and left the other's clock pin unconnected. From commit 32f0
 east before the tap trees are built (one site step on C2) and stops on any gate or head left without a clock; a copy
 with the move taken out stops there on C2's placement. The top's rows are that stage and the ones after it. The bank's repair row is its post-route repair's extraction, with the logic-cell area of ``make targets`` on the final bank. Its sign-off run (``make signoff-bank THREADS=8`` at commit 4a28b2d, runs/signoff_tsn_bank_c2.txt) passed 28 checks and failed ``record`` alone, because runs/signoff.csv still held C1's figures: 12 new bench figures were not in it, and the synthesized cells (49,435 against 47,987) and the wire length (436,221 um against 416,810) moved by more than 2%. The run read setup +8.6 ps at SS, hold +7.8 ps at FF and +21.4 ps at SS, a worst slew of 127.6 ps, IR drop of 0.53% VDD and 0.49% VSS, 0 DRC violations, 44.7 mW at TT on the workload, 30 of 30 and 19 of 20 mutants caught. The same run again with ``--record`` (``SIGNOFF_FLAGS=--record``, runs/signoff_tsn_bank_c2_record.txt) read the same figures, wrote them to runs/signoff.csv and gives SIGNOFF PASS with 28 checks passed, ``record`` not applicable in a recording run. The picture of C2's routed bank is runs/tsn_bank_route_c2.png (``flow/picture.tcl`` on its final database). C2a is its first start, at commit 4afa0b0, on the RTL before the bank's early verdict
 of a released range and the arbiter's skipped staging addresses; it was stopped in the bank's detailed route when
-those changes came. The placement rows read the placement summary after the clock gates are cloned, the tree row the
+those changes came. The top's repair row reads its post-route repair's extraction, and its rounds row the stage's fourth check, after three rounds that each routed every signal net again, with three pins over the rounds' margin of 135 ps (worst 137.3 ps) and none over the 150 ps limit. The placement rows read the placement summary after the clock gates are cloned, the tree row the
 tree stage's final report and the global route row the stage's final report; hold is the worse of SS and FF there.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

@@ -4,7 +4,7 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_route.png" width="720" alt="Routed top of the clean build C1: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, carried on at later commits whose changes reach no finished stage's inputs, runs/runs.rst), has laid out the bank on the current RTL, and the bank's sign-off run on C2 gives **SIGNOFF PASS** at `tsn_bank` with 28 checks passed, in a run with `--record` that wrote C2's figures to runs/signoff.csv (runs/signoff_tsn_bank_c2_record.txt). The run before it failed `record` alone, on C1's figures in that file (runs/signoff_tsn_bank_c2.txt: setup +8.6 ps at SS, hold +7.8 ps at FF, no pin over the slew limit, IR 0.53% VDD and 0.49% VSS, DRC and LVS pass, 30 of 30 and 19 of 20 mutants caught). Its own checks on C2 pass but IR drop, which reads the top's final layout and waits for it. The top of C2 is routed (no router violation, setup +3.2 ps at SS and hold +5.7 ps at FF on the flow's extraction, before its post-route repair), and its repair, rounds, GDS and sign-off are still to run, as is the production ECO on the current RTL. So the current RTL is signed off at `tsn_bank` alone, and the target table below still holds C1's figures, of commit 053e6f4's RTL, as do the sections on sign-off, ECO and release 1.0.
+The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, carried on at later commits whose changes reach no finished stage's inputs, runs/runs.rst), has laid out the bank on the current RTL, and the bank's sign-off run on C2 gives **SIGNOFF PASS** at `tsn_bank` with 28 checks passed, in a run with `--record` that wrote C2's figures to runs/signoff.csv (runs/signoff_tsn_bank_c2_record.txt). The run before it failed `record` alone, on C1's figures in that file (runs/signoff_tsn_bank_c2.txt: setup +8.6 ps at SS, hold +7.8 ps at FF, no pin over the slew limit, IR 0.53% VDD and 0.49% VSS, DRC and LVS pass, 30 of 30 and 19 of 20 mutants caught). Its own checks on C2 pass but IR drop, which reads the top's final layout and waits for it. The top of C2 is routed (no router violation, setup +3.2 ps at SS and hold +5.7 ps at FF on the flow's extraction) and repaired after the route (setup +33.2 ps at SS, hold +11.4 ps at FF, 10 pins over the rounds' slew margin of 90% of the limit, worst 189.4 ps). Its rounds on the routed wires (three, each routing every signal net again in about 70 minutes at 8 threads, with no router violation left) ended at the fourth check with no pin over the 150 ps limit, three clock-gate enable pins of one skid gate over the rounds' margin of 135 ps (worst 137.3 ps) and no round left, setup +41.8 ps at SS and hold +10.3 ps at FF on the flow's extraction; the top is finished to GDS (`make gds-top`), and its sign-off run and own checks have not run yet. The production ECO of C2's bank (`make eco-bank THREADS=8`) repaired 348 pins over 110 ps and reached setup +15.2 ps and hold +12.0 ps on placement estimates; its first full route left 62 pins over its routed margin and setup at -10.9 ps, its first round's full route left 26 pins over the margin (worst 102.2 ps against 110) with setup +14.2 ps and hold +9.4 ps, and its second round's full route was running at this writing. The top's ECO on the current RTL has not started. So the current RTL is signed off at `tsn_bank` alone, and the target table below still holds C1's figures, of commit 053e6f4's RTL, as do the sections on sign-off, ECO and release 1.0.
 
 The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the bank's is runs/tsn_bank_route.png). On C1, the base revision is **not signed off** at the top, by one `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes. Of the own checks on the same build, all pass but the bank boundary's clock skew, which stays open; flat timing, the boundary's criterion, passes. In the production revision, C1's bank ECO meets every target of the revision and its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` (29 checks passed). C1's top ECO on it gives SIGNOFF OPEN at `tsn_top-eco` with 28 checks passed: open are the same IR `tool:` row and two pins of one net at 121.2 ps against the revision's 110 ps at SS, which read so after the ECO's last full route, with no round left. Under `signoff run --release` both bank configurations give SIGNOFF PASS. Release 1.0 is made with those items open (section Release).
 
@@ -86,9 +86,9 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof, the release arbiter equivalence proof, the skip flag proof, and the hold of the release-rate cases against the listed misses (`make bench-own` and `tests/bench/check_misses.sh` in CI), which fail on an unlisted miss, and in `make bench-own` also on a listed case that passes.
 
 Open:
-- The current RTL's layout (run C2, runs/runs.rst): the bank is routed and finished to GDS, and its sign-off run gives SIGNOFF PASS with `--record`, which wrote its figures to runs/signoff.csv; the run before it failed `record` alone, since that file still held C1's figures (synthesized cells, wire length and the new bench figures). The bank's own checks pass (scan shift, clock-tree slew 90.6 ps at SS, 82.6 ps at FF, 84.8 ps at TT, routed targets at 53.0% utilization, 6.7% SLVT and 3.7% hold buffers) but IR drop, which feeds the bank at the top's M7 landings and so reads the top's final database, which does not exist yet; that check failed for want of it and is not counted. The top is routed, before its post-route repair (placement +62.9 ps, tree +0.9 ps and +5.0 ps of hold, global route +48.0 ps and +13.0 ps of hold at FF, detailed route with no router violation at +3.2 ps and +5.7 ps of hold at FF). Both levels' production ECO, the top's sign-off and own checks, and both revisions' hand-off on the current RTL are still to run, and this README's table then comes from C2.
+- The current RTL's layout (run C2, runs/runs.rst): the bank is routed and finished to GDS, and its sign-off run gives SIGNOFF PASS with `--record`, which wrote its figures to runs/signoff.csv; the run before it failed `record` alone, since that file still held C1's figures (synthesized cells, wire length and the new bench figures). The bank's own checks pass (scan shift, clock-tree slew 90.6 ps at SS, 82.6 ps at FF, 84.8 ps at TT, routed targets at 53.0% utilization, 6.7% SLVT and 3.7% hold buffers) but IR drop, which feeds the bank at the top's M7 landings and so reads the top's final database, which does not exist yet; that check failed for want of it and is not counted. The top is routed and repaired (placement +62.9 ps, tree +0.9 ps and +5.0 ps of hold, global route +48.0 ps and +13.0 ps of hold at FF, detailed route with no router violation at +3.2 ps and +5.7 ps of hold at FF, post-route repair +33.2 ps and +11.4 ps of hold at FF), and its rounds ended at +41.8 ps and +10.3 ps of hold at FF with no pin over the slew limit (worst 137.3 ps); it is finished to GDS, and its sign-off run and own checks, both levels' production ECO (the bank's in its first round) and both revisions' hand-off on the current RTL are still to run, and this README's table then comes from C2.
 - `make -j2 signoff` from an empty build folder (run C1) has built and judged both revisions of both levels, stage by stage at the commits named here: the base bank gives SIGNOFF PASS and the base top SIGNOFF OPEN on the IR `tool:` row alone, the revision's bank SIGNOFF PASS and its top SIGNOFF OPEN on that row and two slew pins, and of the own checks only the boundary's clock skew fails in each revision (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision's bank ECO failed in C1 at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it went through at e9bd470 in 194 minutes, with two pins over 110 ps left (below), and its sign-off run, the revision's own checks and the revision's hand-off followed.
-- The rounds on routed wires (the top's `make rounds-top` and both ECOs) run one OpenROAD session a round, through one driver (`flow/rounds.sh`) and one hand-off between sessions (`routed_hand_off` in `flow/routed.tcl`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The top's rounds and both ECOs were written as two drivers when C1 ran them; the merged driver has not run yet, and C2 is the first build to run it. On this machine a full detailed route of the bank took 123 and 130 minutes in C2 (60 to 75 in C1), so a level's rounds can outlast a session. The driver now resumes after the last full route of an earlier run of the same inputs, with the state that the next round starts from, kept beside each route; a trial with a stand-in for OpenROAD resumed from the same state as an uninterrupted run and started again from the first round on changed inputs, and no layout has resumed yet.
+- The rounds on routed wires (the top's `make rounds-top` and both ECOs) run one OpenROAD session a round, through one driver (`flow/rounds.sh`) and one hand-off between sessions (`routed_hand_off` in `flow/routed.tcl`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The top's rounds and both ECOs were written as two drivers when C1 ran them; C2 is the first build to run the merged driver, whose top rounds routed in full three times without a router violation left, and whose bank ECO routed twice, with a third route running at this writing. On this machine a full detailed route of the bank took 123 and 130 minutes in C2 (60 to 75 in C1), so a level's rounds can outlast a session. The driver now resumes after the last full route of an earlier run of the same inputs, with the state that the next round starts from, kept beside each route; a trial with a stand-in for OpenROAD resumed from the same state as an uninterrupted run and started again from the first round on changed inputs, and no layout has resumed yet.
 - The top's tree stage does not repeat byte for byte: run Q17 built it a second time on C1's inputs, and its database differs from C1's in 17,514 bytes, while its DEF and its log's figures are equal (record Repeatability). The two databases hold the same 121 balancing buffers of the tree and their nets, with the same names, places and connections, in another order; which step orders them differently, and whether the order changes the route, was not found, so a clean build is not shown to repeat the top from its tree on. The top's rounds and ECO have not been run twice. The tree stage now logs the database id of every clock cell and net that it creates and of every cell that it removes, so that two builds show where their order parts; C2 ran it once, and no second build has been compared with it.
 - IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on C1 (5.65% and 5.97% on its revision), as on T18, T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - The bank boundary's clock skew (`make boundary-clock`) fails on C1. The four bank clock pins lie within 2.5 ps of each other at FF (146.6 to 149.1 ps, with the bank's 161.0 ps of insertion delay behind them). A pair that ends at a clock gate's enable is judged by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 24 of 428 are early beyond their limit by up to 5.2 ps. The register pairs reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps (T18: 458). The bank's own port registers spread over about 20 ps at FF, so a tree that balances the top's registers cannot hold every pair within 10 ps, and the top's registers of these pairs spread as well (design review, F-16 to F-18). Flat timing, the criterion, passes. On the revision, whose ECO keeps both trees, the register pairs reach -23.6 and +26.4 ps (1,014 of 3,860 over 10 ps) and 40 gate pairs are early beyond their limit by up to 8.5 ps; flat timing passes there too, the bank ports at FF with 10 ps at +9.4 ps at worst. The 10 ps budget has not been derived again: a budget from what flat timing needs is each path's own hold margin without its skew, and one figure from the specification's shortest path comes out below 10 ps (design review F-18). The miss stands in the pending list.
