@@ -45,19 +45,31 @@ tsn_bank-eco,wire_length_um,418450
 tsn_top,bench_inorder_beat_rate_pct,100
 tsn_top,bench_inorder_latency_cycles,11
 tsn_top,bench_min_segment_rate_pct,100
-tsn_top,cell_area_um2,6222.15
+tsn_top,bench_overlap_four_banks_beat_rate_pct,100
+tsn_top,bench_overlap_four_banks_idle_beyond_rule_cycles,0
+tsn_top,bench_overlap_four_banks_input_beat_rate_pct,99.11
+tsn_top,bench_overlap_four_banks_input_idle_beyond_rule_cycles,0
+tsn_top,bench_overlap_stream_aligned_beat_rate_pct,100
+tsn_top,bench_overlap_stream_aligned_idle_beyond_rule_cycles,0
+tsn_top,bench_overlap_stream_beat_rate_pct,93.53
+tsn_top,bench_overlap_stream_idle_beyond_rule_cycles,0
+tsn_top,bench_release_chain_aligned_beat_rate_pct,100
+tsn_top,bench_release_chain_aligned_idle_beyond_rule_cycles,0
+tsn_top,bench_release_chain_beat_rate_pct,99.59
+tsn_top,bench_release_chain_idle_beyond_rule_cycles,0
+tsn_top,cell_area_um2,6424.24
 tsn_top,core_area_um2,172569
 tsn_top,die_area_um2,174664
 tsn_top,excepted_endpoints,820
 tsn_top,exceptions,8
-tsn_top,hold_slack_ns,0.008625
+tsn_top,hold_slack_ns,0.01028
 tsn_top,max_delays_ns,1.1198
 tsn_top,period_ns,1.1198
-tsn_top,power_mw,210.81
-tsn_top,setup_slack_ns,0.042409
-tsn_top,synth_cells,26324
-tsn_top,timed_endpoints,38030
-tsn_top,wire_length_um,810437
+tsn_top,power_mw,211.64
+tsn_top,setup_slack_ns,0.041844
+tsn_top,synth_cells,27620
+tsn_top,timed_endpoints,38608
+tsn_top,wire_length_um,812309
 tsn_top-eco,bench_inorder_beat_rate_pct,100
 tsn_top-eco,bench_inorder_latency_cycles,11
 tsn_top-eco,bench_min_segment_rate_pct,100
