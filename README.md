@@ -2,11 +2,11 @@
 
 Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prevention ASIC. It takes TCP segments from the connection tracker as 64-bit descriptors with 256-bit payload beats, removes bytes that were already delivered, holds out-of-order data until the gap before it fills, and compares every retransmitted byte that overlaps buffered data. Each host's policy decides whether the old or the new copy stands, and every segment leaves for the inspection engine with a verdict descriptor. The block runs at 893 MHz in ASAP7, with four hardened flow banks of 256 slots each under one top, and 23 SRAM macros.
 
-<img src="runs/tsn_top_route.png" width="720" alt="Routed top of the clean build C1: the spine with its macros and logic along the north, the four banks in a row below it">
+<img src="runs/tsn_top_route_c2.png" width="720" alt="Routed top of the clean build C2: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, carried on at later commits whose changes reach no finished stage's inputs, runs/runs.rst), has laid out the bank on the current RTL, and the bank's sign-off run on C2 gives **SIGNOFF PASS** at `tsn_bank` with 28 checks passed, in a run with `--record` that wrote C2's figures to runs/signoff.csv (runs/signoff_tsn_bank_c2_record.txt). The run before it failed `record` alone, on C1's figures in that file (runs/signoff_tsn_bank_c2.txt: setup +8.6 ps at SS, hold +7.8 ps at FF, no pin over the slew limit, IR 0.53% VDD and 0.49% VSS, DRC and LVS pass, 30 of 30 and 19 of 20 mutants caught). Its own checks on C2 pass but IR drop, which reads the top's final layout and waits for it. The top of C2 is routed (no router violation, setup +3.2 ps at SS and hold +5.7 ps at FF on the flow's extraction) and repaired after the route (setup +33.2 ps at SS, hold +11.4 ps at FF, 10 pins over the rounds' slew margin of 90% of the limit, worst 189.4 ps). Its rounds on the routed wires (three, each routing every signal net again in about 70 minutes at 8 threads, with no router violation left) ended at the fourth check with no pin over the 150 ps limit, three clock-gate enable pins of one skid gate over the rounds' margin of 135 ps (worst 137.3 ps) and no round left, setup +41.8 ps at SS and hold +10.3 ps at FF on the flow's extraction; the top is finished to GDS (`make gds-top`), and its sign-off run and own checks have not run yet. The production ECO of C2's bank (`make eco-bank THREADS=8`) repaired 348 pins over 110 ps and reached setup +15.2 ps and hold +12.0 ps on placement estimates; its first full route left 62 pins over its routed margin and setup at -10.9 ps, its first round's full route left 26 pins over the margin (worst 102.2 ps against 110) with setup +14.2 ps and hold +9.4 ps, and its second round's full route was running at this writing. The top's ECO on the current RTL has not started. So the current RTL is signed off at `tsn_bank` alone, and the target table below still holds C1's figures, of commit 053e6f4's RTL, as do the sections on sign-off, ECO and release 1.0.
+The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, carried on at later commits whose changes reach no finished stage's inputs, runs/runs.rst), has laid out both levels on the current RTL, and the picture above is its routed top (runs/tsn_top_route_c2.png; the bank's is runs/tsn_bank_route_c2.png). On C2 the base revision is **not signed off** at the top, by one `tool:` row, as on C1: the bank's sign-off run gives **SIGNOFF PASS** at `tsn_bank` with 28 checks passed (runs/signoff_tsn_bank_c2_record.txt), and the top's gives SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR check open, the `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes (runs/signoff_tsn_top_c2_record.txt: setup +41.8 ps at SS, hold +10.3 ps at FF, no pin over the slew limit, worst 137.3 ps, DRC and LVS pass, 29 of 30 and 19 of 20 mutants caught). Both runs were made with `--record` and wrote C2's figures to runs/signoff.csv, which held C1's. Of the own checks on C2 (`make signoff-checks` at commit 5af986d), all pass but the bank boundary's clock skew, which stays open as on C1; flat timing, the boundary's criterion, passes. The production ECO of C2's bank (`make eco-bank THREADS=8`, in two sessions, the second resuming after the second round's full route) meets the revision's targets on the flow's extraction after three rounds: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS and hold +9.5 ps at FF with 10 ps of hold uncertainty, 0.46% of the base's cells moved and 5.59% of the cell area in hold buffers; its sign-off run and the top's ECO on it were running at this writing. So the target table's base columns come from C2, and its ECO columns, like the sections on the production revision and release 1.0, still hold C1's figures, of commit 053e6f4's RTL.
 
-The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the bank's is runs/tsn_bank_route.png). On C1, the base revision is **not signed off** at the top, by one `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open, as a `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes. Of the own checks on the same build, all pass but the bank boundary's clock skew, which stays open; flat timing, the boundary's criterion, passes. In the production revision, C1's bank ECO meets every target of the revision and its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` (29 checks passed). C1's top ECO on it gives SIGNOFF OPEN at `tsn_top-eco` with 28 checks passed: open are the same IR `tool:` row and two pins of one net at 121.2 ps against the revision's 110 ps at SS, which read so after the ECO's last full route, with no round left. Under `signoff run --release` both bank configurations give SIGNOFF PASS. Release 1.0 is made with those items open (section Release).
+C1's routed top is runs/tsn_top_route.png, and its bank's runs/tsn_bank_route.png. On C1, the base revision is **not signed off** at the top, by the same `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open. Of the own checks on the same build, all pass but the bank boundary's clock skew. In the production revision, C1's bank ECO meets every target of the revision and its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` (29 checks passed). C1's top ECO on it gives SIGNOFF OPEN at `tsn_top-eco` with 28 checks passed: open are the same IR `tool:` row and two pins of one net at 121.2 ps against the revision's 110 ps at SS, which read so after the ECO's last full route, with no round left. Under `signoff run --release` both bank configurations give SIGNOFF PASS. Release 1.0 is made with those items open (section Release).
 
 - C1 is `make -j2 signoff THREADS=8` from an empty build folder, started at commit 9134291 and carried on at later commits. Each stage was built at the commit then checked out, and none of the finished stages' inputs differ at commit 91bc28b, where `make signoff-top` and `make signoff-checks` rebuilt nothing and judged the build. Its bank equals E7's build byte for byte up to the final netlist (record Repeatability). Its top was built by the make targets through synthesis, placement, the planned clock tree, routing, the post-route repair and the rounds on the routed wires, which at commit 39c6415 run one OpenROAD session a round, and finished to GDS at commit 79d2a1b.
 - The bank has its outline for 53% (a die of 174.96 x 152.55 um), its clock pin in the middle of the port edge and its clock gates cloned for every 40 registers, with a published insertion delay of 265.3 ps at SS and 162.1 ps at FF. Its post-route repair repairs setup to a 15 ps margin with sizes and thresholds, and slew to a 25% margin. Its sign-off run on C1 gives SIGNOFF PASS with 29 checks passed (runs/signoff_tsn_bank.txt).
@@ -15,39 +15,39 @@ The picture is the routed top of the clean build C1 (runs/tsn_top_route.png; the
 
 ## Targets and results
 
-The table's figures are of the RTL before the change of section RTL freeze, at commit 053e6f4, because the current RTL has no layout yet. Base figures come from the clean build C1 and its sign-off runs and own checks, judged at commit 91bc28b (the bank's sign-off run at commit 044c638, on the same bank). The bank's revision figures come from C1's bank ECO (`make eco-bank` at commit 79d2a1b) and its sign-off run at commit 91bc28b. The top's revision figures come from C1's top ECO (`make eco-top` at commit e9bd470) and its sign-off run and own checks at that commit. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+The base columns are of the current RTL: they come from the clean build C2, its sign-off runs with `--record` (the bank's at commit 4a28b2d, the top's at commit bc5e53d) and its own checks (`make signoff-checks` at commit 5af986d). The ECO columns are still of the RTL before the change of section RTL freeze, at commit 053e6f4, because C2's production revision has not been signed off yet: the bank's revision figures come from C1's bank ECO (`make eco-bank` at commit 79d2a1b) and its sign-off run at commit 91bc28b. The top's revision figures come from C1's top ECO (`make eco-top` at commit e9bd470) and its sign-off run and own checks at that commit. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
-| Target | Limit | Bank, base (C1) | Top, base (C1) | Bank, ECO (C1) | Top, ECO (C1) | Source |
+| Target | Limit | Bank, base (C2) | Top, base (C2) | Bank, ECO (C1) | Top, ECO (C1) | Source |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +5.9 ps | +35.8 ps (`rel_ready` to a release-pin clock gate) | +7.0 ps | +15.3 ps (`rel_valid` to the staging macro's write data) | sign-off runs |
-| Hold at SS and FF | 5 ps of uncertainty, 10 ps after the ECO | +19.3 ps at SS, +9.0 ps at FF | +26.3 ps at SS, +12.2 ps at FF | +9.3 ps at FF; +20.9 ps at SS on the flow's extraction | +23.4 ps at SS, +6.9 ps at FF | same |
-| Max transition | 150 ps, 110 ps after the ECO | none over, worst 142.6 ps | none over, worst 134.2 ps | none over 110 ps, worst 98.3 ps on the flow's extraction | **2 over 110 ps at SS** (121.2 and 121.1 ps, one net), pending; worst 101.9 ps at TT, 100.4 ps at FF | same |
-| Clock-tree transition, every pin, corner and mode | 110 ps | 78.4 ps at SS, 63.7 ps at FF, 67.5 ps at TT | 84.9 ps at SS, 68.0 ps at FF, 72.1 ps at TT (`core_clk`); `reg_clk` 83.5 ps at SS | 77.7 ps at SS, 63.4 ps at FF, 67.1 ps at TT | 85.0 ps at SS, 68.0 ps at FF, 72.1 ps at TT (`core_clk`); `reg_clk` 83.5 ps at SS | `make clock-slew` |
-| Register clock pins at TT (sign-off) | 60 ps | 29.7 ps | 50.4 ps | 29.2 ps | 51.9 ps | sign-off clocks check |
-| Port-register skew (sign-off) | 56 ps of the mean | 18.6 ps at SS | 21.4 ps at SS for `core_clk`, 11.4 ps for `reg_clk` | 19.1 ps at SS | 22.2 ps at SS for `core_clk`, 11.1 ps for `reg_clk` | same |
-| Bank boundary, spine against bank port register | 10 ps at FF | n/a | **open**: bank clock pins at FF from 146.6 to 149.1 ps with the bank's 161.0 ps of insertion delay; register pairs at FF from -20.5 to +25.4 ps (824 of 3,860 over 10 ps); 24 of 428 gate pairs early beyond their gate's lead and 10 ps, by up to 5.2 ps, none late | n/a | **open**: bank clock pins at FF from 146.5 to 149.1 ps with the bank's 161.6 ps; register pairs at FF from -23.6 to +26.4 ps (1,014 of 3,860 over 10 ps); 40 of 428 gate pairs early beyond their limit, by up to 8.5 ps, none late | `make boundary-clock` |
-| Bank boundary timing | no negative slack, flat, SS and FF, both modes | n/a | setup +7.8 ps at SS; hold +24.7 ps at SS, +10.8 ps at FF; bank ports at FF with 10 ps of hold uncertainty +10.5 ps at worst (u_bank2); shift hold +29.6 and +12.7 ps | n/a | setup +7.0 ps at SS; hold +19.9 ps at SS, +6.4 ps at FF, with 10 ps; bank ports at FF +9.4 ps at worst (u_bank2); shift hold +24.8 and +8.4 ps | `make flat-timing` |
-| SLVT share | at most 25% of cells | 6.9% | 4.5% | 6.9% | 5.4% | `make targets` |
-| Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 52.6% of a 25,987 um² core, die 26,690 um² | n/a | 54.1% of the same core | n/a | `make targets` |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +8.6 ps (`core_rst_n` to a clock gate of the byte aligner) | +41.8 ps (`u_release.lead[3]` to the staging macro's write data) | +7.0 ps | +15.3 ps (`rel_valid` to the staging macro's write data) | sign-off runs |
+| Hold at SS and FF | 5 ps of uncertainty, 10 ps after the ECO | +21.4 ps at SS, +7.8 ps at FF | +26.8 ps at SS, +10.3 ps at FF | +9.3 ps at FF; +20.9 ps at SS on the flow's extraction | +23.4 ps at SS, +6.9 ps at FF | same |
+| Max transition | 150 ps, 110 ps after the ECO | none over, worst 127.6 ps | none over, worst 137.3 ps at FF (136.4 ps at SS), a clock gate's enable in `u_release.u_return1` | none over 110 ps, worst 98.3 ps on the flow's extraction | **2 over 110 ps at SS** (121.2 and 121.1 ps, one net), pending; worst 101.9 ps at TT, 100.4 ps at FF | same |
+| Clock-tree transition, every pin, corner and mode | 110 ps | 90.6 ps at SS, 82.6 ps at FF, 84.8 ps at TT | 85.1 ps at SS, 69.6 ps at FF, 73.5 ps at TT (`core_clk`); `reg_clk` 82.2 ps at SS | 77.7 ps at SS, 63.4 ps at FF, 67.1 ps at TT | 85.0 ps at SS, 68.0 ps at FF, 72.1 ps at TT (`core_clk`); `reg_clk` 83.5 ps at SS | `make clock-slew` |
+| Register clock pins at TT (sign-off) | 60 ps | 41.8 ps | 51.8 ps | 29.2 ps | 51.9 ps | sign-off clocks check |
+| Port-register skew (sign-off) | 56 ps of the mean | 23.3 ps at SS | 21.4 ps at SS for `core_clk`, 4.3 ps for `reg_clk` | 19.1 ps at SS | 22.2 ps at SS for `core_clk`, 11.1 ps for `reg_clk` | same |
+| Bank boundary, spine against bank port register | 10 ps at FF | n/a | **open**: bank clock pins at FF from 148.1 to 150.2 ps with the bank's 162.7 ps of insertion delay; register pairs at FF from -26.9 to +27.2 ps (1,035 of 3,860 over 10 ps); 34 of 429 gate pairs early beyond their gate's lead and 10 ps, by up to 7.2 ps, none late | n/a | **open**: bank clock pins at FF from 146.5 to 149.1 ps with the bank's 161.6 ps; register pairs at FF from -23.6 to +26.4 ps (1,014 of 3,860 over 10 ps); 40 of 428 gate pairs early beyond their limit, by up to 8.5 ps, none late | `make boundary-clock` |
+| Bank boundary timing | no negative slack, flat, SS and FF, both modes | n/a | setup +13.6 ps at SS; hold +21.4 ps at SS, +7.8 ps at FF; bank ports at FF with 10 ps of hold uncertainty +9.8 ps at worst (u_bank2); shift hold +28.4 and +12.4 ps | n/a | setup +7.0 ps at SS; hold +19.9 ps at SS, +6.4 ps at FF, with 10 ps; bank ports at FF +9.4 ps at worst (u_bank2); shift hold +24.8 and +8.4 ps | `make flat-timing` |
+| SLVT share | at most 25% of cells | 6.7% | 3.2% | 6.9% | 5.4% | `make targets` |
+| Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 53.0% of a 25,987 um² core, die 26,690 um² | n/a | 54.1% of the same core | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | n/a | 8.64 um | `make targets` |
-| Hold buffers | under 10% of cell area after the ECO | 3.8% | 1.6% | 5.81% | 1.55% | `make targets`, ECO reports |
+| Hold buffers | under 10% of cell area after the ECO | 3.7% | 1.7% | 5.81% | 1.55% | `make targets`, ECO reports |
 | Cells moved by the ECO | at most 3% of the base's standard cells |  |  | 0.50% | 0.12% | ECO reports |
-| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.64% VDD in u_bank3 and 5.96% VSS in u_bank1, a `tool:` row (the bank's current lumped at its M6 pins); own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.65% VDD and 5.97% VSS, the same `tool:` row; own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | sign-off ir check, `make ir-drop` |
+| Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.66% VDD in u_bank3 and 5.97% VSS in u_bank1, a `tool:` row (the bank's current lumped at its M6 pins); own check 1.79% VDD and 1.51% VSS at the top, 2.39% and 2.09% with the bank (0.60% and 0.58%) | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.65% VDD and 5.97% VSS, the same `tool:` row; own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | M2 to M6 | M2 to M7 | sign-off routing check |
 | DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows, LVS pass the same way | DRC pass on 58 of 288 windows, LVS pass | DRC pass on 351 of 1,752 windows, LVS pass | sign-off drc, lvs |
-| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 47,987 synthesized, 54,900 routed | 26,324 synthesized, 41,478 routed | 58,690 placed | 43,624 placed | sign-off size, `make targets` |
-| Power at TT, workload | none | 44.6 mW | 210.9 mW, each bank counted at its own run's 44.6 mW | 44.7 mW | 211.5 mW | sign-off power |
+| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 49,435 synthesized, 56,255 routed | 27,620 synthesized, 42,847 routed | 58,690 placed | 43,624 placed | sign-off size, `make targets` |
+| Power at TT, workload | none | 44.7 mW | 211.6 mW, each bank counted at its own run's 44.74 mW | 44.7 mW | 211.5 mW | sign-off power |
 | In-order beat rate | at least 99.5% |  | 100% |  | 100% | bench run test=workload |
 | Minimum-size segment rate | at least 99.5% |  | 100% |  | 100% | bench run test=workload |
 | In-order latency | at most 12 cycles |  | 11 cycles |  | 11 cycles | bench run test=workload |
 | Coverage | 90% of lines and branches | lines and branches 100% | lines 100%, branches 99.6% | lines and branches 100% | lines 100%, branches 99.6% | sign-off coverage (CI) |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the bank as its own level) | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants (CI) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the bank as its own level) | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants (CI) |
 
 On the current RTL, sign-off's bench, coverage and mutants checks pass at both levels (commit a31f9af): the in-order latency is 11 cycles and the in-order and minimum-size rates 100%, the favor-new go-back retransmissions leave at 100%, and every release-rate case of the workload run keeps the specification's steps (section Payload buffer) with no idle cycle beyond them: release chains at 99.59% and 100% with their ranges on 16-byte boundaries, in-order overlapped segments on four banks at 100% on the release bus and 99.71% on the segment bus, and on one bank at 93.53% where each segment takes one step more than its beats. The aligned stream added after it (commit 353a728) leaves at 100%. Coverage reads 100% of lines and 99.6% of branches at the top and 100% of both at the bank; the mutants checks catch 29 of 30 and 19 of 20 at the top and 30 of 30 and 19 of 20 at the bank. The top's new survivor inverts a bit of the address compare that clears the skip flag at a skipping write's target (`rtl/top/tsn_release_arbiter.sv`, `skip_flags`). No test reaches it: the read consults a flag only at the address after its own, and a skipping write's target always follows an address that was skipped, which the read steps over, so a flag that the mutant leaves stale is never consulted (design review F-23). A monitor in a copy of the bench that kept flags by the mutant's rule beside the real ones saw no difference in 40,271 reads of the flags over the twelve runs, 8,417 of them over skipped addresses. `make skip-flag-proof` proves it: the arbiter with the mutant equals the arbiter at every output and staging macro pin in every cycle after a reset, for every input sequence and for the compare of each of the 32 addresses (below). `make bench-own` lists two misses, the four-bank in-order overlaps at 32 in its own draw (`tests/bench/listed_misses.txt`): a bank's part of the staging buffer (32 addresses, at most four of them skipped) filled, or ran out of skips while it was read, so its staging write waited and the bank and the segment bus lost a cycle each time.
 
 The top's earlier routed runs R4, R7 and R9 read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps at the slowest clock pin, from a stock tree that was tuned on estimated wires (record Top clock tree and routing). T13 read 84.9 ps there, and its setup misses were in the release unit's logic, about 40 cells from a return stage's `data_valid` to the staging SRAM's write data. With that logic rewritten, T16's misses were on one kind of path: bank 3's `in_ready` ran 225 um west to the spine stage's control and back east to the 325 data registers whose select it drove. With the skid stage's select changed, T18's worst path is again a return stage's `data_valid` to the release pins, with 42.4 ps to spare. On C1 the worst setup path is `rel_ready` to a clock gate's enable in the release pins, with 35.8 ps to spare.
 
-Both levels are about twice their planned size (about 238,000 cells placed in all, against about 103,000). The bank's largest parts are the allocator's free-run search, the two byte funnels and the overlap and decision logic, and the top's are the registered handshakes of the spine. The compare width `CMP_BYTES` is 32, because at 16 the bank synthesized to more cells.
+Both levels are two to three times their planned size (on C2, 56,255 logic cells in each routed bank and 42,847 at the top, 267,867 in all with the four banks, against about 103,000 placed; about 238,000 placed on C1). The bank's largest parts are the allocator's free-run search, the two byte funnels and the overlap and decision logic, and the top's are the registered handshakes of the spine. The compare width `CMP_BYTES` is 32, because at 16 the bank synthesized to more cells.
 
 ## RTL freeze
 
@@ -84,14 +84,15 @@ Closed:
 - Flat timing of both levels' final netlists passes on C1 in both modes at SS and FF (`make flat-timing`): setup +7.8 ps at SS, hold +24.7 ps at SS and +10.8 ps at FF, shift-mode hold +29.6 and +12.7 ps, and the bank ports at FF with the revision's 10 ps of hold uncertainty from +58.9 ps (u_bank0) to +10.5 ps (u_bank2). T18, built before the bank's early derate, read -0.0 ps at FF and -5.0 ps on u_bank2's ports.
 - The production revision on C1 (records Bank ECO and Top ECO of the production revision, with each level's ECO report): the bank's ECO gives SIGNOFF PASS at `tsn_bank-eco`, and again under `signoff run --release`. The top's ECO meets every target of the revision but two pins of one net over 110 ps at SS (Open, below): its netlist is proved equivalent to C1's base netlist, the frozen table holds, 0.12% of the base's cells moved against 3%, 1.55% of the cell area is in hold buffers against 10%, setup is +15.3 ps at SS and hold +6.9 ps at FF with 10 ps. The revision's own checks pass at both levels (scan shift, clock-tree slew with the 110 ps limit, targets, IR drop, flat timing), but the boundary's clock skew, as on the base.
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof, the release arbiter equivalence proof, the skip flag proof, and the hold of the release-rate cases against the listed misses (`make bench-own` and `tests/bench/check_misses.sh` in CI), which fail on an unlisted miss, and in `make bench-own` also on a listed case that passes.
+- The current RTL's base revision on the clean build C2 (runs/runs.rst): both levels routed, repaired and finished to GDS, the bank's sign-off run gives SIGNOFF PASS at `tsn_bank` with 28 checks passed, and the top's SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR `tool:` row open (setup +41.8 ps at SS, hold +10.3 ps at FF, worst slew 137.3 ps, equivalence with the synthesized netlist, DRC and LVS pass), both with `--record`. Its own checks pass (scan shift through the bank's 4 and the top's 20 chains, four-state reset, clock-tree slew, routed targets, IR drop 1.79% VDD and 1.51% VSS at the top and 2.39% and 2.09% with the bank, flat timing with the bank ports at FF at +9.8 ps at worst with 10 ps of hold uncertainty) but the boundary's clock skew (Open, below). Its bank's production ECO (`make eco-bank THREADS=8`) ends its fourth check with every target of the revision met on the flow's extraction: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS, hold +9.5 ps at FF with 10 ps, 260 of 56,255 base cells moved (0.46%), 5.59% of the cell area in hold buffers.
 
 Open:
-- The current RTL's layout (run C2, runs/runs.rst): the bank is routed and finished to GDS, and its sign-off run gives SIGNOFF PASS with `--record`, which wrote its figures to runs/signoff.csv; the run before it failed `record` alone, since that file still held C1's figures (synthesized cells, wire length and the new bench figures). The bank's own checks pass (scan shift, clock-tree slew 90.6 ps at SS, 82.6 ps at FF, 84.8 ps at TT, routed targets at 53.0% utilization, 6.7% SLVT and 3.7% hold buffers) but IR drop, which feeds the bank at the top's M7 landings and so reads the top's final database, which does not exist yet; that check failed for want of it and is not counted. The top is routed and repaired (placement +62.9 ps, tree +0.9 ps and +5.0 ps of hold, global route +48.0 ps and +13.0 ps of hold at FF, detailed route with no router violation at +3.2 ps and +5.7 ps of hold at FF, post-route repair +33.2 ps and +11.4 ps of hold at FF), and its rounds ended at +41.8 ps and +10.3 ps of hold at FF with no pin over the slew limit (worst 137.3 ps); it is finished to GDS, and its sign-off run and own checks, both levels' production ECO (the bank's in its first round) and both revisions' hand-off on the current RTL are still to run, and this README's table then comes from C2.
+- The current RTL's production revision (run C2, runs/runs.rst): the bank's ECO meets the revision's targets on the flow's extraction (above), and its sign-off run, the top's ECO on it, the top's revision sign-off run, the revision's own checks and both revisions' hand-off on the current RTL are still to run. Until then the table's ECO columns and the sections on the production revision and release 1.0 hold C1's figures, of the RTL before the change of section RTL freeze. The bank's synthesis log of C2 (`build/tsn_bank/1_synth.log`) was overwritten by a sign-off run started with `THREADS=6`, whose synthesis command therefore differed and ran again until it was stopped; its netlist and reports were not touched, and the stamp was written again from the same command and inputs at `THREADS=8`. The make targets put `THREADS` into the synthesis command, so every target on a built tree must be called with the build's `THREADS=8` (`SIGNOFF_CORES` sets the sign-off run's cores).
 - `make -j2 signoff` from an empty build folder (run C1) has built and judged both revisions of both levels, stage by stage at the commits named here: the base bank gives SIGNOFF PASS and the base top SIGNOFF OPEN on the IR `tool:` row alone, the revision's bank SIGNOFF PASS and its top SIGNOFF OPEN on that row and two slew pins, and of the own checks only the boundary's clock skew fails in each revision (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision's bank ECO failed in C1 at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it went through at e9bd470 in 194 minutes, with two pins over 110 ps left (below), and its sign-off run, the revision's own checks and the revision's hand-off followed.
-- The rounds on routed wires (the top's `make rounds-top` and both ECOs) run one OpenROAD session a round, through one driver (`flow/rounds.sh`) and one hand-off between sessions (`routed_hand_off` in `flow/routed.tcl`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The top's rounds and both ECOs were written as two drivers when C1 ran them; C2 is the first build to run the merged driver, whose top rounds routed in full three times without a router violation left, and whose bank ECO routed twice, with a third route running at this writing. On this machine a full detailed route of the bank took 123 and 130 minutes in C2 (60 to 75 in C1), so a level's rounds can outlast a session. The driver now resumes after the last full route of an earlier run of the same inputs, with the state that the next round starts from, kept beside each route; a trial with a stand-in for OpenROAD resumed from the same state as an uninterrupted run and started again from the first round on changed inputs, and no layout has resumed yet.
+- The rounds on routed wires (the top's `make rounds-top` and both ECOs) run one OpenROAD session a round, through one driver (`flow/rounds.sh`) and one hand-off between sessions (`routed_hand_off` in `flow/routed.tcl`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The top's rounds and both ECOs were written as two drivers when C1 ran them; C2 is the first build to run the merged driver, whose top rounds and bank ECO each routed in full three times after their first route, without a router violation left. On this machine a full detailed route of the bank took 123 and 130 minutes in C2 (60 to 75 in C1), so a level's rounds can outlast a session. The driver now resumes after the last full route of an earlier run of the same inputs, with the state that the next round starts from, kept beside each route; a trial with a stand-in for OpenROAD resumed from the same state as an uninterrupted run and started again from the first round on changed inputs. C2's bank ECO is the first layout that resumed: its second session resumed at round 3 on the second round's full route, which the session before had left, and met the targets at the fourth check.
 - The top's tree stage does not repeat byte for byte: run Q17 built it a second time on C1's inputs, and its database differs from C1's in 17,514 bytes, while its DEF and its log's figures are equal (record Repeatability). The two databases hold the same 121 balancing buffers of the tree and their nets, with the same names, places and connections, in another order; which step orders them differently, and whether the order changes the route, was not found, so a clean build is not shown to repeat the top from its tree on. The top's rounds and ECO have not been run twice. The tree stage now logs the database id of every clock cell and net that it creates and of every cell that it removes, so that two builds show where their order parts; C2 ran it once, and no second build has been compared with it.
-- IR drop at the top: sign-off reads 5.64% VDD inside u_bank3 and 5.96% VSS inside u_bank1 on C1 (5.65% and 5.97% on its revision), as on T18, T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
-- The bank boundary's clock skew (`make boundary-clock`) fails on C1. The four bank clock pins lie within 2.5 ps of each other at FF (146.6 to 149.1 ps, with the bank's 161.0 ps of insertion delay behind them). A pair that ends at a clock gate's enable is judged by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 24 of 428 are early beyond their limit by up to 5.2 ps. The register pairs reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps (T18: 458). The bank's own port registers spread over about 20 ps at FF, so a tree that balances the top's registers cannot hold every pair within 10 ps, and the top's registers of these pairs spread as well (design review, F-16 to F-18). Flat timing, the criterion, passes. On the revision, whose ECO keeps both trees, the register pairs reach -23.6 and +26.4 ps (1,014 of 3,860 over 10 ps) and 40 gate pairs are early beyond their limit by up to 8.5 ps; flat timing passes there too, the bank ports at FF with 10 ps at +9.4 ps at worst. The 10 ps budget has not been derived again: a budget from what flat timing needs is each path's own hold margin without its skew, and one figure from the specification's shortest path comes out below 10 ps (design review F-18). The miss stands in the pending list.
+- IR drop at the top: sign-off reads 5.66% VDD inside u_bank3 and 5.97% VSS inside u_bank1 on C2, and 5.64% and 5.96% on C1 (5.65% and 5.97% on its revision), as on T18, T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
+- The bank boundary's clock skew (`make boundary-clock`) fails on C2 and on C1. On C2 the bank clock pins lie at FF from 148.1 to 150.2 ps with the bank's 162.7 ps of insertion delay, the register pairs reach -26.9 and +27.2 ps (1,035 of 3,860 over 10 ps), and 34 of 429 gate pairs are early beyond their limit by up to 7.2 ps, none late; flat timing passes, the bank ports at FF with 10 ps of hold uncertainty at +9.8 ps at worst. On C1: The four bank clock pins lie within 2.5 ps of each other at FF (146.6 to 149.1 ps, with the bank's 161.0 ps of insertion delay behind them). A pair that ends at a clock gate's enable is judged by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 24 of 428 are early beyond their limit by up to 5.2 ps. The register pairs reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps (T18: 458). The bank's own port registers spread over about 20 ps at FF, so a tree that balances the top's registers cannot hold every pair within 10 ps, and the top's registers of these pairs spread as well (design review, F-16 to F-18). Flat timing, the criterion, passes. On the revision, whose ECO keeps both trees, the register pairs reach -23.6 and +26.4 ps (1,014 of 3,860 over 10 ps) and 40 gate pairs are early beyond their limit by up to 8.5 ps; flat timing passes there too, the bank ports at FF with 10 ps at +9.4 ps at worst. The 10 ps budget has not been derived again: a budget from what flat timing needs is each path's own hold margin without its skew, and one figure from the specification's shortest path comes out below 10 ps (design review F-18). The miss stands in the pending list.
 - The bank's sign-off run on E6 listed six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset). The bench has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`), and C1's bank sign-off run catches 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
 - The review of the readback stage and the top's new clock distribution gave findings F-14 to F-21 (design review, section Findings from implementation). Open among them are the boundary's derate, its lead at SS and each bank's lead (F-16 to F-18), which flat timing and the boundary check judge on the routed top. The top's insertion delays and chain order (F-21) are written by the hand-off and given for T18 in the integration notes.
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
