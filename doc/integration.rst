@@ -87,7 +87,7 @@ Clocks and timing
 
 ``core_clk`` runs at 893 MHz and ``reg_clk`` at 100 MHz, asynchronous to it. In scan shift both run at 100 MHz. The port budgets are in the specification, section Budgets, and count from the mean clock arrival at the port registers.
 
-Each bank's clock insertion delay is published from the routed bank with its views, one figure a corner, as the mean clock arrival at the 681 registers next to the bank's data ports, on extracted wires and without a driver at the clock pin. ``make views-bank-routed`` writes it beside the timing models (``tsn_bank_insertion_CORNER.txt``). The top's clock tree hangs each bank clock pin early by the fast-corner figure, so that the spine registers and the bank port registers that they feed clock together at FF. The current bank (run R10 of record Bank clock tree and routing in runs/, whose routed views the top's tree uses) gives the figures below. The final views after its post-route repair (run E7), which the hand-off carries, give 265.3, 199.5 and 162.1 ps, within half a picosecond of them:
+Each bank's clock insertion delay is published from the routed bank with its views, one figure a corner, as the mean clock arrival at the 681 registers next to the bank's data ports, on extracted wires and without a driver at the clock pin. ``make views-bank-routed`` writes it beside the timing models (``tsn_bank_insertion_CORNER.txt``). The top's clock tree hangs each bank clock pin early by the fast-corner figure, so that the spine registers and the bank port registers that they feed clock together at FF. The current bank (run R10 of record Bank clock tree and routing in runs/, whose routed views the top's tree uses) gives the figures below. The final views after its post-route repair (run E7) gave 265.3, 199.5 and 162.1 ps, within half a picosecond of them, and those of the clean build C2 on the current RTL, which its hand-off carries, give 263.5, 198.0 and 160.7 ps:
 
 ========================  ==========================  ==========================
 Corner                    Bank insertion delay        Port registers from
@@ -101,19 +101,19 @@ The port registers inside the bank spread over 18 ps at FF, wider than the 10 ps
 
 The top publishes its own insertion delay with its views in the same way, one file a corner (``tsn_top_insertion_CORNER.txt``). For ``core_clk`` it is taken at the pin registers of the segment and release buses, from which the bus budgets of the specification count, and for ``reg_clk`` at the register port's pin registers. Each line gives the count of registers and their mean, earliest and latest arrival. The top's tree holds its registers back until the bank pins lead them by the bank's insertion delay, so these figures are larger than the bank's. You launch the segment bus and capture the release bus of each copy against these figures.
 
-The base revision's top (the clean build C1 of records Repeatability and Top clock tree and routing in runs/, whose bank equals run E7) gives these figures, as ``make handoff-base`` wrote them from its final database and extraction at commit 91bc28b, in ps. The hand-off of each revision carries its own. Run T18 gave 479.7, 365.2 and 299.2 ps for ``core_clk`` and 262.4, 208.4 and 177.0 ps for ``reg_clk``.
+The base revision's top on the current RTL (the clean build C2 of record Repeatability in runs/) gives these figures, as ``make handoff-base`` wrote them from its final database and extraction at commit ada98fa, in ps. The hand-off of each revision carries its own. The clean build C1, on the RTL before the changes after the freeze, gave 477.8, 363.5 and 297.6 ps for ``core_clk`` and 276.7, 221.1 and 188.5 ps for ``reg_clk`` (``make handoff-base`` at commit 91bc28b), and run T18 479.7, 365.2 and 299.2 ps and 262.4, 208.4 and 177.0 ps.
 
 =======================  =====================================================  =====================================================
 Corner                   ``core_clk`` at 644 bus pin registers                  ``reg_clk`` at 79 register port pin registers
 =======================  =====================================================  =====================================================
-Slow (SS)                477.8 (461.0 to 501.1)                                 276.7 (267.0 to 287.5)
-Typical (TT)             363.5 (352.5 to 380.3)                                 221.1 (212.8 to 230.6)
-Fast (FF)                297.6 (288.7 to 310.3)                                 188.5 (180.6 to 197.3)
+Slow (SS)                482.0 (464.8 to 507.1)                                 253.1 (248.5 to 256.3)
+Typical (TT)             366.5 (354.5 to 383.2)                                 199.8 (196.3 to 203.8)
+Fast (FF)                299.9 (290.0 to 311.9)                                 168.8 (165.8 to 172.9)
 =======================  =====================================================  =====================================================
 
 Each figure is the mean arrival, with the earliest and the latest in brackets. The top's own figures rest on SRAM models with a typical view only, so they are estimates.
 
-The ECO revision keeps both clock trees, and its figures move by about a picosecond with the new wires around them. C1's revision, as ``make handoff-eco`` wrote it at commit e9bd470, gives 478.9 (460.7 to 503.0), 364.3 (352.1 to 381.6) and 298.2 (289.6 to 311.3) ps for ``core_clk`` at SS, TT and FF, and 277.6, 221.7 and 189.0 ps for ``reg_clk``; its bank publishes 265.8, 200.0 and 162.6 ps.
+The ECO revision keeps both clock trees, and its figures move by about a picosecond with the new wires around them. C2's revision has no hand-off yet. C1's revision, as ``make handoff-eco`` wrote it at commit e9bd470, gives 478.9 (460.7 to 503.0), 364.3 (352.1 to 381.6) and 298.2 (289.6 to 311.3) ps for ``core_clk`` at SS, TT and FF, and 277.6, 221.7 and 189.0 ps for ``reg_clk``; its bank publishes 265.8, 200.0 and 162.6 ps.
 
 Views
 -----

@@ -73,7 +73,7 @@ Closed:
 - The bank on its outline for 53%: 52.6% routed (`make targets`), a die of 26,690 um² within the specification's 25,900 to 27,500 um². Its tree is shorter and tighter (run R10): the published insertion delay fell from 298.1 to 264.9 ps at SS and from 186.1 to 161.9 ps at FF, and the register arrivals spread over 49 ps at SS instead of 74.
 - The bank's sign-off run on C1 gives SIGNOFF PASS with 29 checks passed: setup +5.9 ps at SS, hold +9.0 ps at FF, no pin over the slew limit, 30 of 30 and 19 of 20 mutants caught, lines and branches fully covered, and every other check. Its own checks on C1 pass: scan shift through the four chains, the clock tree's slowest pin (78.4 ps at SS), the routed targets and IR drop.
 - The stages repeat: placement flipped other cells in each run of the session that placed them, and the flow now mirrors cells in a session of its own, after which placement, the tree, global and detailed route write the same database twice, and SPEF and GDS are written without the time of writing (record Repeatability). Those pairs ran at 6 threads. The bank's tree stage has also run twice at the build's fixed 8 threads and wrote R10's tree both times, C1's bank equals E7's build byte for byte up to its final netlist, and the top's global and detailed route stages and its post-route repair ran a second time at 8 threads on C1's tree (run Q16) and wrote C1's databases and SPEF byte for byte. The top's placement also ran a second time on C1's inputs (run Q17) and wrote C1's database byte for byte.
-- Hand-off views of both levels and both revisions from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the insertion delays of both levels, the top's scan chains and pin order, and a manifest that names each file's source and the hash of the stage that wrote it. The base revision's were written from C1 (`make handoff-base` at commit 91bc28b), and the ECO revision's from C1's bank and top ECO (`make handoff-eco HANDOFF_RUN_eco=C1` at commit e9bd470).
+- Hand-off views of both levels and both revisions from the final databases (`make handoff`): GDS, LEF, Liberty at SS, FF and TT (each written in a session of its own), netlist, SPEF, plain SDC for each mode, the insertion delays of both levels, the top's scan chains and pin order, and a manifest that names each file's source and the hash of the stage that wrote it. The base revision's were written from C2 on the current RTL (`make handoff-base THREADS=8 HANDOFF_RUN_base=C2` at commit ada98fa; from C1 at commit 91bc28b before), and the ECO revision's from C1's bank and top ECO (`make handoff-eco HANDOFF_RUN_eco=C1` at commit e9bd470), since C2's revision is not finished.
 - The top's clock distribution planned from the floorplan (`flow/cts_top.tcl`, specification, section Clock trees), built, judged and routed by `make route-top` (runs T13, T16, T18 and C1), each gate and head on the tap of the region where it stands: on T18's detailed route the registers spread over 47.3 ps at SS and 27.1 ps at FF, the slowest clock pin reads 85.0 ps at SS, and sign-off's clock checks pass every item, on T18 and on C1 (register clock pins 50.4 ps at TT, port registers within 21.4 ps of their mean at SS on C1). The routing stage routes every net once and gives the clock nets the tree's routes back, so that the repairs at global routing and the detailed router see the tree as the tree stage judged it (trial T15: 40.4 ps of spread at global route against 95.9 ps without). The tree builder clocks one sink a place, so the stage moves a gate or head that shares its clock pin's place with another a site east before the tap trees are built, and stops on any gate or head left without a clock (on C2's placement two split gates of the release pins stood on one spot, and one lost its clock).
 - The readback stage on the routed top: the register core's readback registers `u_reg_core.xfer_rdata` had +82.6 ps of setup at SS on T13, where R9 read -90.9 ps from `u_bank3/rb_rdata`.
 - The release unit's setup: the arbiter's control rewritten for depth (section RTL freeze, `make release-equiv-proof`) takes every release-unit endpoint out of T13's 1,585 misses; none is under zero on T16.
@@ -87,7 +87,7 @@ Closed:
 - The current RTL's base revision on the clean build C2 (runs/runs.rst): both levels routed, repaired and finished to GDS, the bank's sign-off run gives SIGNOFF PASS at `tsn_bank` with 28 checks passed, and the top's SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR `tool:` row open (setup +41.8 ps at SS, hold +10.3 ps at FF, worst slew 137.3 ps, equivalence with the synthesized netlist, DRC and LVS pass), both with `--record`. Its own checks pass (scan shift through the bank's 4 and the top's 20 chains, four-state reset, clock-tree slew, routed targets, IR drop 1.79% VDD and 1.51% VSS at the top and 2.39% and 2.09% with the bank, flat timing with the bank ports at FF at +9.8 ps at worst with 10 ps of hold uncertainty) but the boundary's clock skew (Open, below). Its bank's production ECO (`make eco-bank THREADS=8`) ends its fourth check with every target of the revision met on the flow's extraction: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS, hold +9.5 ps at FF with 10 ps, 260 of 56,255 base cells moved (0.46%), 5.59% of the cell area in hold buffers.
 
 Open:
-- The current RTL's production revision (run C2, runs/runs.rst): the bank's ECO meets the revision's targets on the flow's extraction (above), and its sign-off run, the top's ECO on it, the top's revision sign-off run, the revision's own checks and both revisions' hand-off on the current RTL are still to run. Until then the table's ECO columns and the sections on the production revision and release 1.0 hold C1's figures, of the RTL before the change of section RTL freeze. The bank's synthesis log of C2 (`build/tsn_bank/1_synth.log`) was overwritten by a sign-off run started with `THREADS=6`, whose synthesis command therefore differed and ran again until it was stopped; its netlist and reports were not touched, and the stamp was written again from the same command and inputs at `THREADS=8`. The make targets put `THREADS` into the synthesis command, so every target on a built tree must be called with the build's `THREADS=8` (`SIGNOFF_CORES` sets the sign-off run's cores).
+- The current RTL's production revision (run C2, runs/runs.rst): the bank's ECO meets the revision's targets on the flow's extraction (above), and its sign-off run, the top's ECO on it, the top's revision sign-off run, the revision's own checks and the revision's hand-off on the current RTL are still to run; the base revision's hand-off is written from C2 (`make handoff-base`, Closed). Until then the table's ECO columns and the sections on the production revision and release 1.0 hold C1's figures, of the RTL before the change of section RTL freeze. The bank's synthesis log of C2 (`build/tsn_bank/1_synth.log`) was overwritten by a sign-off run started with `THREADS=6`, whose synthesis command therefore differed and ran again until it was stopped; its netlist and reports were not touched, and the stamp was written again from the same command and inputs at `THREADS=8`. The make targets put `THREADS` into the synthesis command, so every target on a built tree must be called with the build's `THREADS=8` (`SIGNOFF_CORES` sets the sign-off run's cores).
 - `make -j2 signoff` from an empty build folder (run C1) has built and judged both revisions of both levels, stage by stage at the commits named here: the base bank gives SIGNOFF PASS and the base top SIGNOFF OPEN on the IR `tool:` row alone, the revision's bank SIGNOFF PASS and its top SIGNOFF OPEN on that row and two slew pins, and of the own checks only the boundary's clock skew fails in each revision (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision's bank ECO failed in C1 at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it went through at e9bd470 in 194 minutes, with two pins over 110 ps left (below), and its sign-off run, the revision's own checks and the revision's hand-off followed.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) run one OpenROAD session a round, through one driver (`flow/rounds.sh`) and one hand-off between sessions (`routed_hand_off` in `flow/routed.tcl`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The top's rounds and both ECOs were written as two drivers when C1 ran them; C2 is the first build to run the merged driver, whose top rounds and bank ECO each routed in full three times after their first route, without a router violation left. On this machine a full detailed route of the bank took 123 and 130 minutes in C2 (60 to 75 in C1), so a level's rounds can outlast a session. The driver now resumes after the last full route of an earlier run of the same inputs, with the state that the next round starts from, kept beside each route; a trial with a stand-in for OpenROAD resumed from the same state as an uninterrupted run and started again from the first round on changed inputs. C2's bank ECO is the first layout that resumed: its second session resumed at round 3 on the second round's full route, which the session before had left, and met the targets at the fourth check.
 - The top's tree stage does not repeat byte for byte: run Q17 built it a second time on C1's inputs, and its database differs from C1's in 17,514 bytes, while its DEF and its log's figures are equal (record Repeatability). The two databases hold the same 121 balancing buffers of the tree and their nets, with the same names, places and connections, in another order; which step orders them differently, and whether the order changes the route, was not found, so a clean build is not shown to repeat the top from its tree on. The top's rounds and ECO have not been run twice. The tree stage now logs the database id of every clock cell and net that it creates and of every cell that it removes, so that two builds show where their order parts; C2 ran it once, and no second build has been compared with it.
