@@ -193,6 +193,6 @@ of a released range and the arbiter's skipped staging addresses; it was stopped 
 those changes came. The top's repair row reads its post-route repair's extraction, and its rounds row the stage's fourth check, after three rounds that each routed every signal net again, with three pins over the rounds' margin of 135 ps (worst 137.3 ps) and none over the 150 ps limit. The placement rows read the placement summary after the clock gates are cloned, the tree row the
 tree stage's final report and the global route row the stage's final report; hold is the worse of SS and FF there.
 
-The C2 sign-off rows are each level's sign-off run with ``--record``: the bank's at commit 4a28b2d (above), the top's (``make signoff-top THREADS=6 SIGNOFF_FLAGS=--record`` with the bank's run, the layouts and the views taken as made, at commit bc5e53d, runs/signoff_tsn_top_c2_record.txt), which gives SIGNOFF OPEN with 28 checks passed and only the IR check open, on its ``tool:`` row (5.66% VDD in u_bank3 and 5.97% VSS in u_bank1, against 5.64% and 5.96% on C1), and wrote the top's figures to runs/signoff.csv. Their area is the logic-cell area of ``make targets``. The own checks (``make signoff-checks THREADS=6`` at commit 5af986d) pass but ``boundary-clock``, which stays open in the pending list. The picture of C2's routed top is runs/tsn_top_route_c2.png. The C2 bank ECO row is ``make eco-bank THREADS=8`` on C2's final bank, in two sessions: the first ran the ECO's first session, its first full route and rounds 1 and 2 with their full routes (about 2 hours each beside the top's runs), and ended with the session; the second, on the same inputs, resumed at round 3 on round 2's full route, through ``flow/rounds.sh``'s resume, repaired one net, routed every signal net again and met the revision's targets at its fourth check: setup +9.8 ps at SS and hold +9.5 ps at FF with 10 ps of hold uncertainty on the flow's extraction, no pin over 110 ps (worst 97.6 ps), 260 of 56,255 base cells moved and 5.59% of the cell area in hold buffers; its area is the ECO report's cell area. Its sign-off run and the top's ECO on it were running when these rows were written.
+The C2 sign-off rows are each level's sign-off run with ``--record``: the bank's at commit 4a28b2d (above), the top's (``make signoff-top THREADS=6 SIGNOFF_FLAGS=--record`` with the bank's run, the layouts and the views taken as made, at commit bc5e53d, runs/signoff_tsn_top_c2_record.txt), which gives SIGNOFF OPEN with 28 checks passed and only the IR check open, on its ``tool:`` row (5.66% VDD in u_bank3 and 5.97% VSS in u_bank1, against 5.64% and 5.96% on C1), and wrote the top's figures to runs/signoff.csv. Their area is the logic-cell area of ``make targets``. The own checks (``make signoff-checks THREADS=6`` at commit 5af986d) pass but ``boundary-clock``, which stays open in the pending list. The picture of C2's routed top is runs/tsn_top_route_c2.png. The C2 bank ECO row is ``make eco-bank THREADS=8`` on C2's final bank, in two sessions: the first ran the ECO's first session, its first full route and rounds 1 and 2 with their full routes (about 2 hours each beside the top's runs), and ended with the session; the second, on the same inputs, resumed at round 3 on round 2's full route, through ``flow/rounds.sh``'s resume, repaired one net, routed every signal net again and met the revision's targets at its fourth check: setup +9.8 ps at SS and hold +9.5 ps at FF with 10 ps of hold uncertainty on the flow's extraction, no pin over 110 ps (worst 97.6 ps), 260 of 56,255 base cells moved and 5.59% of the cell area in hold buffers; its area is the ECO report's cell area. Its sign-off run (``make signoff-bank-eco THREADS=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` at commit ada98fa, runs/signoff_tsn_bank-eco_c2_record.txt) gives SIGNOFF PASS with 29 checks passed and read the same setup, hold (+19.8 ps at SS) and worst slew; it wrote the revision bank's figures to runs/signoff.csv. The top's ECO on it was running when these rows were written.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

@@ -29,19 +29,31 @@ tsn_bank,wire_length_um,436221
 tsn_bank-eco,bench_inorder_beat_rate_pct,100
 tsn_bank-eco,bench_inorder_latency_cycles,11
 tsn_bank-eco,bench_min_segment_rate_pct,100
-tsn_bank-eco,cell_area_um2,7621.04
+tsn_bank-eco,bench_overlap_four_banks_beat_rate_pct,100
+tsn_bank-eco,bench_overlap_four_banks_idle_beyond_rule_cycles,0
+tsn_bank-eco,bench_overlap_four_banks_input_beat_rate_pct,99.11
+tsn_bank-eco,bench_overlap_four_banks_input_idle_beyond_rule_cycles,0
+tsn_bank-eco,bench_overlap_stream_aligned_beat_rate_pct,100
+tsn_bank-eco,bench_overlap_stream_aligned_idle_beyond_rule_cycles,0
+tsn_bank-eco,bench_overlap_stream_beat_rate_pct,93.53
+tsn_bank-eco,bench_overlap_stream_idle_beyond_rule_cycles,0
+tsn_bank-eco,bench_release_chain_aligned_beat_rate_pct,100
+tsn_bank-eco,bench_release_chain_aligned_idle_beyond_rule_cycles,0
+tsn_bank-eco,bench_release_chain_beat_rate_pct,99.59
+tsn_bank-eco,bench_release_chain_idle_beyond_rule_cycles,0
+tsn_bank-eco,cell_area_um2,7761.71
 tsn_bank-eco,core_area_um2,25987.4
 tsn_bank-eco,die_area_um2,26690.1
 tsn_bank-eco,excepted_endpoints,0
 tsn_bank-eco,exceptions,2
-tsn_bank-eco,hold_slack_ns,0.0093
-tsn_bank-eco,moved_cells_pct,0.502732
+tsn_bank-eco,hold_slack_ns,0.009505
+tsn_bank-eco,moved_cells_pct,0.462181
 tsn_bank-eco,period_ns,1.1198
-tsn_bank-eco,power_mw,44.6753
-tsn_bank-eco,setup_slack_ns,0.006952
-tsn_bank-eco,synth_cells,54900
-tsn_bank-eco,timed_endpoints,28282
-tsn_bank-eco,wire_length_um,418450
+tsn_bank-eco,power_mw,44.8019
+tsn_bank-eco,setup_slack_ns,0.009832
+tsn_bank-eco,synth_cells,56255
+tsn_bank-eco,timed_endpoints,28582
+tsn_bank-eco,wire_length_um,437338
 tsn_top,bench_inorder_beat_rate_pct,100
 tsn_top,bench_inorder_latency_cycles,11
 tsn_top,bench_min_segment_rate_pct,100

@@ -4,7 +4,7 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_route_c2.png" width="720" alt="Routed top of the clean build C2: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, carried on at later commits whose changes reach no finished stage's inputs, runs/runs.rst), has laid out both levels on the current RTL, and the picture above is its routed top (runs/tsn_top_route_c2.png; the bank's is runs/tsn_bank_route_c2.png). On C2 the base revision is **not signed off** at the top, by one `tool:` row, as on C1: the bank's sign-off run gives **SIGNOFF PASS** at `tsn_bank` with 28 checks passed (runs/signoff_tsn_bank_c2_record.txt), and the top's gives SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR check open, the `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes (runs/signoff_tsn_top_c2_record.txt: setup +41.8 ps at SS, hold +10.3 ps at FF, no pin over the slew limit, worst 137.3 ps, DRC and LVS pass, 29 of 30 and 19 of 20 mutants caught). Both runs were made with `--record` and wrote C2's figures to runs/signoff.csv, which held C1's. Of the own checks on C2 (`make signoff-checks` at commit 5af986d), all pass but the bank boundary's clock skew, which stays open as on C1; flat timing, the boundary's criterion, passes. The production ECO of C2's bank (`make eco-bank THREADS=8`, in two sessions, the second resuming after the second round's full route) meets the revision's targets on the flow's extraction after three rounds: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS and hold +9.5 ps at FF with 10 ps of hold uncertainty, 0.46% of the base's cells moved and 5.59% of the cell area in hold buffers; its sign-off run and the top's ECO on it were running at this writing. So the target table's base columns come from C2, and its ECO columns, like the sections on the production revision and release 1.0, still hold C1's figures, of commit 053e6f4's RTL.
+The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, carried on at later commits whose changes reach no finished stage's inputs, runs/runs.rst), has laid out both levels on the current RTL, and the picture above is its routed top (runs/tsn_top_route_c2.png; the bank's is runs/tsn_bank_route_c2.png). On C2 the base revision is **not signed off** at the top, by one `tool:` row, as on C1: the bank's sign-off run gives **SIGNOFF PASS** at `tsn_bank` with 28 checks passed (runs/signoff_tsn_bank_c2_record.txt), and the top's gives SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR check open, the `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes (runs/signoff_tsn_top_c2_record.txt: setup +41.8 ps at SS, hold +10.3 ps at FF, no pin over the slew limit, worst 137.3 ps, DRC and LVS pass, 29 of 30 and 19 of 20 mutants caught). Both runs were made with `--record` and wrote C2's figures to runs/signoff.csv, which held C1's. Of the own checks on C2 (`make signoff-checks` at commit 5af986d), all pass but the bank boundary's clock skew, which stays open as on C1; flat timing, the boundary's criterion, passes. The production ECO of C2's bank (`make eco-bank THREADS=8`, in two sessions, the second resuming after the second round's full route) meets the revision's targets on the flow's extraction after three rounds: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS and hold +9.5 ps at FF with 10 ps of hold uncertainty, 0.46% of the base's cells moved and 5.59% of the cell area in hold buffers, and its sign-off run gives **SIGNOFF PASS** at `tsn_bank-eco` with 29 checks passed, equivalence with the synthesized netlist and the frozen table among them (runs/signoff_tsn_bank-eco_c2_record.txt, with `--record`). The top's ECO on it was running at this writing. So the target table's base columns and the bank's ECO column come from C2, and the top's ECO column, like the sections on the production revision and release 1.0, still holds C1's figures, of commit 053e6f4's RTL.
 
 C1's routed top is runs/tsn_top_route.png, and its bank's runs/tsn_bank_route.png. On C1, the base revision is **not signed off** at the top, by the same `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open. Of the own checks on the same build, all pass but the bank boundary's clock skew. In the production revision, C1's bank ECO meets every target of the revision and its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` (29 checks passed). C1's top ECO on it gives SIGNOFF OPEN at `tsn_top-eco` with 28 checks passed: open are the same IR `tool:` row and two pins of one net at 121.2 ps against the revision's 110 ps at SS, which read so after the ECO's last full route, with no round left. Under `signoff run --release` both bank configurations give SIGNOFF PASS. Release 1.0 is made with those items open (section Release).
 
@@ -15,28 +15,28 @@ C1's routed top is runs/tsn_top_route.png, and its bank's runs/tsn_bank_route.pn
 
 ## Targets and results
 
-The base columns are of the current RTL: they come from the clean build C2, its sign-off runs with `--record` (the bank's at commit 4a28b2d, the top's at commit bc5e53d) and its own checks (`make signoff-checks` at commit 5af986d). The ECO columns are still of the RTL before the change of section RTL freeze, at commit 053e6f4, because C2's production revision has not been signed off yet: the bank's revision figures come from C1's bank ECO (`make eco-bank` at commit 79d2a1b) and its sign-off run at commit 91bc28b. The top's revision figures come from C1's top ECO (`make eco-top` at commit e9bd470) and its sign-off run and own checks at that commit. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+The base columns are of the current RTL: they come from the clean build C2, its sign-off runs with `--record` (the bank's at commit 4a28b2d, the top's at commit bc5e53d) and its own checks (`make signoff-checks` at commit 5af986d). The bank's revision figures come from C2's bank ECO (`make eco-bank THREADS=8`), its sign-off run with `--record` at commit ada98fa and its own checks (`make scan-shift`, `make clock-slew` and `make targets` on the revision's bank, at commit ada98fa). The top's ECO column is still of the RTL before the change of section RTL freeze, at commit 053e6f4, because C2's top ECO has not finished: the top's revision figures come from C1's top ECO (`make eco-top` at commit e9bd470) and its sign-off run and own checks at that commit. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
-| Target | Limit | Bank, base (C2) | Top, base (C2) | Bank, ECO (C1) | Top, ECO (C1) | Source |
+| Target | Limit | Bank, base (C2) | Top, base (C2) | Bank, ECO (C2) | Top, ECO (C1) | Source |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +8.6 ps (`core_rst_n` to a clock gate of the byte aligner) | +41.8 ps (`u_release.lead[3]` to the staging macro's write data) | +7.0 ps | +15.3 ps (`rel_valid` to the staging macro's write data) | sign-off runs |
-| Hold at SS and FF | 5 ps of uncertainty, 10 ps after the ECO | +21.4 ps at SS, +7.8 ps at FF | +26.8 ps at SS, +10.3 ps at FF | +9.3 ps at FF; +20.9 ps at SS on the flow's extraction | +23.4 ps at SS, +6.9 ps at FF | same |
-| Max transition | 150 ps, 110 ps after the ECO | none over, worst 127.6 ps | none over, worst 137.3 ps at FF (136.4 ps at SS), a clock gate's enable in `u_release.u_return1` | none over 110 ps, worst 98.3 ps on the flow's extraction | **2 over 110 ps at SS** (121.2 and 121.1 ps, one net), pending; worst 101.9 ps at TT, 100.4 ps at FF | same |
-| Clock-tree transition, every pin, corner and mode | 110 ps | 90.6 ps at SS, 82.6 ps at FF, 84.8 ps at TT | 85.1 ps at SS, 69.6 ps at FF, 73.5 ps at TT (`core_clk`); `reg_clk` 82.2 ps at SS | 77.7 ps at SS, 63.4 ps at FF, 67.1 ps at TT | 85.0 ps at SS, 68.0 ps at FF, 72.1 ps at TT (`core_clk`); `reg_clk` 83.5 ps at SS | `make clock-slew` |
-| Register clock pins at TT (sign-off) | 60 ps | 41.8 ps | 51.8 ps | 29.2 ps | 51.9 ps | sign-off clocks check |
-| Port-register skew (sign-off) | 56 ps of the mean | 23.3 ps at SS | 21.4 ps at SS for `core_clk`, 4.3 ps for `reg_clk` | 19.1 ps at SS | 22.2 ps at SS for `core_clk`, 11.1 ps for `reg_clk` | same |
+| Core clock, setup at SS | 893 MHz (1.1198 ns), WNS >= 0 | +8.6 ps (`core_rst_n` to a clock gate of the byte aligner) | +41.8 ps (`u_release.lead[3]` to the staging macro's write data) | +9.8 ps (`u_table_loop.op_kind_q[1]` to a range macro's write data) | +15.3 ps (`rel_valid` to the staging macro's write data) | sign-off runs |
+| Hold at SS and FF | 5 ps of uncertainty, 10 ps after the ECO | +21.4 ps at SS, +7.8 ps at FF | +26.8 ps at SS, +10.3 ps at FF | +19.8 ps at SS, +9.5 ps at FF, with 10 ps | +23.4 ps at SS, +6.9 ps at FF | same |
+| Max transition | 150 ps, 110 ps after the ECO | none over, worst 127.6 ps | none over, worst 137.3 ps at FF (136.4 ps at SS), a clock gate's enable in `u_release.u_return1` | none over 110 ps, worst 97.6 ps at SS | **2 over 110 ps at SS** (121.2 and 121.1 ps, one net), pending; worst 101.9 ps at TT, 100.4 ps at FF | same |
+| Clock-tree transition, every pin, corner and mode | 110 ps | 90.6 ps at SS, 82.6 ps at FF, 84.8 ps at TT | 85.1 ps at SS, 69.6 ps at FF, 73.5 ps at TT (`core_clk`); `reg_clk` 82.2 ps at SS | 82.9 ps at SS, 75.2 ps at FF, 77.2 ps at TT | 85.0 ps at SS, 68.0 ps at FF, 72.1 ps at TT (`core_clk`); `reg_clk` 83.5 ps at SS | `make clock-slew` |
+| Register clock pins at TT (sign-off) | 60 ps | 41.8 ps | 51.8 ps | 44.6 ps | 51.9 ps | sign-off clocks check |
+| Port-register skew (sign-off) | 56 ps of the mean | 23.3 ps at SS | 21.4 ps at SS for `core_clk`, 4.3 ps for `reg_clk` | 23.7 ps at SS | 22.2 ps at SS for `core_clk`, 11.1 ps for `reg_clk` | same |
 | Bank boundary, spine against bank port register | 10 ps at FF | n/a | **open**: bank clock pins at FF from 148.1 to 150.2 ps with the bank's 162.7 ps of insertion delay; register pairs at FF from -26.9 to +27.2 ps (1,035 of 3,860 over 10 ps); 34 of 429 gate pairs early beyond their gate's lead and 10 ps, by up to 7.2 ps, none late | n/a | **open**: bank clock pins at FF from 146.5 to 149.1 ps with the bank's 161.6 ps; register pairs at FF from -23.6 to +26.4 ps (1,014 of 3,860 over 10 ps); 40 of 428 gate pairs early beyond their limit, by up to 8.5 ps, none late | `make boundary-clock` |
 | Bank boundary timing | no negative slack, flat, SS and FF, both modes | n/a | setup +13.6 ps at SS; hold +21.4 ps at SS, +7.8 ps at FF; bank ports at FF with 10 ps of hold uncertainty +9.8 ps at worst (u_bank2); shift hold +28.4 and +12.4 ps | n/a | setup +7.0 ps at SS; hold +19.9 ps at SS, +6.4 ps at FF, with 10 ps; bank ports at FF +9.4 ps at worst (u_bank2); shift hold +24.8 and +8.4 ps | `make flat-timing` |
-| SLVT share | at most 25% of cells | 6.7% | 3.2% | 6.9% | 5.4% | `make targets` |
-| Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 53.0% of a 25,987 um² core, die 26,690 um² | n/a | 54.1% of the same core | n/a | `make targets` |
+| SLVT share | at most 25% of cells | 6.7% | 3.2% | 6.7% | 5.4% | `make targets` |
+| Partition utilization (routed) | 53% within 3 points, die 25,900 to 27,500 um² | 53.0% of a 25,987 um² core, die 26,690 um² | n/a | 54.6% of the same core | n/a | `make targets` |
 | Channels between banks | at most 12 um | n/a | 8.64 um | n/a | 8.64 um | `make targets` |
-| Hold buffers | under 10% of cell area after the ECO | 3.7% | 1.7% | 5.81% | 1.55% | `make targets`, ECO reports |
-| Cells moved by the ECO | at most 3% of the base's standard cells |  |  | 0.50% | 0.12% | ECO reports |
+| Hold buffers | under 10% of cell area after the ECO | 3.7% | 1.7% | 5.6% | 1.55% | `make targets`, ECO reports |
+| Cells moved by the ECO | at most 3% of the base's standard cells |  |  | 0.46% | 0.12% | ECO reports |
 | Static IR drop | 3% a rail: bank 1.0%, top 2.0% | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.66% VDD in u_bank3 and 5.97% VSS in u_bank1, a `tool:` row (the bank's current lumped at its M6 pins); own check 1.79% VDD and 1.51% VSS at the top, 2.39% and 2.09% with the bank (0.60% and 0.58%) | sign-off 0.53% VDD, 0.49% VSS | sign-off 5.65% VDD and 5.97% VSS, the same `tool:` row; own check 1.79% VDD and 1.51% VSS at the top, 2.32% and 2.02% with the bank | sign-off ir check, `make ir-drop` |
 | Routing layers | bank M6, top M7, M8/M9 power | M2 to M6 | M2 to M7 | M2 to M6 | M2 to M7 | sign-off routing check |
 | DRC and LVS | clean | DRC pass on 58 of the die's 288 windows (the check's sample), LVS pass (it traces metal to the cells' pins, ASAP7 has no deck) | DRC pass on 351 of the die's 1,752 windows, LVS pass the same way | DRC pass on 58 of 288 windows, LVS pass | DRC pass on 351 of 1,752 windows, LVS pass | sign-off drc, lvs |
-| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 49,435 synthesized, 56,255 routed | 27,620 synthesized, 42,847 routed | 58,690 placed | 43,624 placed | sign-off size, `make targets` |
-| Power at TT, workload | none | 44.7 mW | 211.6 mW, each bank counted at its own run's 44.74 mW | 44.7 mW | 211.5 mW | sign-off power |
+| Cells | about 22,000 a bank, 15,000 at the top, 103,000 placed | 49,435 synthesized, 56,255 routed | 27,620 synthesized, 42,847 routed | 60,152 routed | 43,624 placed | sign-off size, `make targets` |
+| Power at TT, workload | none | 44.7 mW | 211.6 mW, each bank counted at its own run's 44.74 mW | 44.8 mW | 211.5 mW | sign-off power |
 | In-order beat rate | at least 99.5% |  | 100% |  | 100% | bench run test=workload |
 | Minimum-size segment rate | at least 99.5% |  | 100% |  | 100% | bench run test=workload |
 | In-order latency | at most 12 cycles |  | 11 cycles |  | 11 cycles | bench run test=workload |
@@ -84,10 +84,10 @@ Closed:
 - Flat timing of both levels' final netlists passes on C1 in both modes at SS and FF (`make flat-timing`): setup +7.8 ps at SS, hold +24.7 ps at SS and +10.8 ps at FF, shift-mode hold +29.6 and +12.7 ps, and the bank ports at FF with the revision's 10 ps of hold uncertainty from +58.9 ps (u_bank0) to +10.5 ps (u_bank2). T18, built before the bank's early derate, read -0.0 ps at FF and -5.0 ps on u_bank2's ports.
 - The production revision on C1 (records Bank ECO and Top ECO of the production revision, with each level's ECO report): the bank's ECO gives SIGNOFF PASS at `tsn_bank-eco`, and again under `signoff run --release`. The top's ECO meets every target of the revision but two pins of one net over 110 ps at SS (Open, below): its netlist is proved equivalent to C1's base netlist, the frozen table holds, 0.12% of the base's cells moved against 3%, 1.55% of the cell area is in hold buffers against 10%, setup is +15.3 ps at SS and hold +6.9 ps at FF with 10 ps. The revision's own checks pass at both levels (scan shift, clock-tree slew with the 110 ps limit, targets, IR drop, flat timing), but the boundary's clock skew, as on the base.
 - The project's own checks, each seen to fail on a bad input: four-state reset, scan shift, floorplan, clock-tree slew, routed targets, IR drop with the bank fed at the top's M7 landings, flat timing, the bank boundary clock, the dispatcher spacing proof, the merge gate proof, the release arbiter equivalence proof, the skip flag proof, and the hold of the release-rate cases against the listed misses (`make bench-own` and `tests/bench/check_misses.sh` in CI), which fail on an unlisted miss, and in `make bench-own` also on a listed case that passes.
-- The current RTL's base revision on the clean build C2 (runs/runs.rst): both levels routed, repaired and finished to GDS, the bank's sign-off run gives SIGNOFF PASS at `tsn_bank` with 28 checks passed, and the top's SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR `tool:` row open (setup +41.8 ps at SS, hold +10.3 ps at FF, worst slew 137.3 ps, equivalence with the synthesized netlist, DRC and LVS pass), both with `--record`. Its own checks pass (scan shift through the bank's 4 and the top's 20 chains, four-state reset, clock-tree slew, routed targets, IR drop 1.79% VDD and 1.51% VSS at the top and 2.39% and 2.09% with the bank, flat timing with the bank ports at FF at +9.8 ps at worst with 10 ps of hold uncertainty) but the boundary's clock skew (Open, below). Its bank's production ECO (`make eco-bank THREADS=8`) ends its fourth check with every target of the revision met on the flow's extraction: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS, hold +9.5 ps at FF with 10 ps, 260 of 56,255 base cells moved (0.46%), 5.59% of the cell area in hold buffers.
+- The current RTL's base revision on the clean build C2 (runs/runs.rst): both levels routed, repaired and finished to GDS, the bank's sign-off run gives SIGNOFF PASS at `tsn_bank` with 28 checks passed, and the top's SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR `tool:` row open (setup +41.8 ps at SS, hold +10.3 ps at FF, worst slew 137.3 ps, equivalence with the synthesized netlist, DRC and LVS pass), both with `--record`. Its own checks pass (scan shift through the bank's 4 and the top's 20 chains, four-state reset, clock-tree slew, routed targets, IR drop 1.79% VDD and 1.51% VSS at the top and 2.39% and 2.09% with the bank, flat timing with the bank ports at FF at +9.8 ps at worst with 10 ps of hold uncertainty) but the boundary's clock skew (Open, below). Its bank's production ECO (`make eco-bank THREADS=8`) ends its fourth check with every target of the revision met on the flow's extraction: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS, hold +9.5 ps at FF with 10 ps, 260 of 56,255 base cells moved (0.46%), 5.59% of the cell area in hold buffers. Its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` with 29 checks passed (with `--record`, at commit ada98fa), and the revision bank's own checks pass (scan shift, clock-tree slew 82.9 ps at SS, routed targets at 54.6% utilization).
 
 Open:
-- The current RTL's production revision (run C2, runs/runs.rst): the bank's ECO meets the revision's targets on the flow's extraction (above), and its sign-off run, the top's ECO on it, the top's revision sign-off run, the revision's own checks and the revision's hand-off on the current RTL are still to run; the base revision's hand-off is written from C2 (`make handoff-base`, Closed). Until then the table's ECO columns and the sections on the production revision and release 1.0 hold C1's figures, of the RTL before the change of section RTL freeze. The bank's synthesis log of C2 (`build/tsn_bank/1_synth.log`) was overwritten by a sign-off run started with `THREADS=6`, whose synthesis command therefore differed and ran again until it was stopped; its netlist and reports were not touched, and the stamp was written again from the same command and inputs at `THREADS=8`. The make targets put `THREADS` into the synthesis command, so every target on a built tree must be called with the build's `THREADS=8` (`SIGNOFF_CORES` sets the sign-off run's cores).
+- The current RTL's production revision (run C2, runs/runs.rst): the bank's ECO is signed off (Closed), and the top's ECO on it, the top's revision sign-off run, the revision's own checks and the revision's hand-off on the current RTL are still to run; the base revision's hand-off is written from C2 (`make handoff-base`, Closed). Until then the table's top ECO column and the sections on the production revision and release 1.0 hold C1's figures, of the RTL before the change of section RTL freeze. The bank's synthesis log of C2 (`build/tsn_bank/1_synth.log`) was overwritten by a sign-off run started with `THREADS=6`, whose synthesis command therefore differed and ran again until it was stopped; its netlist and reports were not touched, and the stamp was written again from the same command and inputs at `THREADS=8`. The make targets put `THREADS` into the synthesis command, so every target on a built tree must be called with the build's `THREADS=8` (`SIGNOFF_CORES` sets the sign-off run's cores).
 - `make -j2 signoff` from an empty build folder (run C1) has built and judged both revisions of both levels, stage by stage at the commits named here: the base bank gives SIGNOFF PASS and the base top SIGNOFF OPEN on the IR `tool:` row alone, the revision's bank SIGNOFF PASS and its top SIGNOFF OPEN on that row and two slew pins, and of the own checks only the boundary's clock skew fails in each revision (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision's bank ECO failed in C1 at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it went through at e9bd470 in 194 minutes, with two pins over 110 ps left (below), and its sign-off run, the revision's own checks and the revision's hand-off followed.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) run one OpenROAD session a round, through one driver (`flow/rounds.sh`) and one hand-off between sessions (`routed_hand_off` in `flow/routed.tcl`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The top's rounds and both ECOs were written as two drivers when C1 ran them; C2 is the first build to run the merged driver, whose top rounds and bank ECO each routed in full three times after their first route, without a router violation left. On this machine a full detailed route of the bank took 123 and 130 minutes in C2 (60 to 75 in C1), so a level's rounds can outlast a session. The driver now resumes after the last full route of an earlier run of the same inputs, with the state that the next round starts from, kept beside each route; a trial with a stand-in for OpenROAD resumed from the same state as an uninterrupted run and started again from the first round on changed inputs. C2's bank ECO is the first layout that resumed: its second session resumed at round 3 on the second round's full route, which the session before had left, and met the targets at the fourth check.
 - The top's tree stage does not repeat byte for byte: run Q17 built it a second time on C1's inputs, and its database differs from C1's in 17,514 bytes, while its DEF and its log's figures are equal (record Repeatability). The two databases hold the same 121 balancing buffers of the tree and their nets, with the same names, places and connections, in another order; which step orders them differently, and whether the order changes the route, was not found, so a clean build is not shown to repeat the top from its tree on. The top's rounds and ECO have not been run twice. The tree stage now logs the database id of every clock cell and net that it creates and of every cell that it removes, so that two builds show where their order parts; C2 ran it once, and no second build has been compared with it.
