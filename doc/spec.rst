@@ -159,7 +159,7 @@ Release of a buffered range              the range's beats  none
 
 A read and a write of one beat take two cycles, so a stored segment that must both read and write the buffer, such as an out-of-order favor-new overlap, runs at half rate. With ``CMP_BYTES`` at 16, every overlapped beat takes two cycles. Releases from the buffer and stores into it contend for the port, and the bank stalls its input while they do. All other traffic keeps one beat a cycle, within the bounds below.
 
-A range is written in 32-byte steps from the 16-byte boundary below its first byte, so a stored segment can take one cycle more than its beats. A release reads a range in the same steps, and an in-order overlapped segment is merged in them. For L released bytes whose first byte lies s bytes above that boundary, this takes ``ceil((s + L) / 32)`` cycles, one a step, and each released beat is formed from two consecutive steps. That is one cycle more than the ``ceil(L / 32)`` beats when the last step holds fewer than 16 bytes. In a chain those bytes lie in the macro that also holds the first bytes of the next range, so the extra cycle cannot overlap the next release. Releases of a chain and in-order overlapped segments follow each other without any other idle cycle at the bank's output. This holds at both compare widths for releases, which have no compare.
+A range is written in 32-byte steps from the 16-byte boundary below its first byte, so a stored segment can take one cycle more than its beats. A release reads a range in the same steps, and an in-order overlapped segment is merged in them. For L released bytes whose first byte lies s bytes above that boundary, this takes ``ceil((s + L) / 32)`` cycles, one a step, and each released beat is formed from two consecutive steps. That is one cycle more than the ``ceil(L / 32)`` beats exactly when ``s + L > 32 * ceil(L / 32)``, that is, when the bytes of the last beat reach into one more step. In a chain those bytes lie in the macro that also holds the first bytes of the next range, so the extra cycle cannot overlap the next release. Releases of a chain and in-order overlapped segments follow each other without any other idle cycle at the bank's output. This holds at both compare widths for releases, which have no compare.
 
 Release path
 ~~~~~~~~~~~~
