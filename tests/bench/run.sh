@@ -107,7 +107,8 @@ for i in "${!pids[@]}"; do
   status=$?
   log=${logs[$i]}
   name=${names[$i]}
-  grep -E '^(ERROR|FIGURE|MISS|release rate:|overlap:)' "$log" | head -n 80 | sed "s/^/  $name: /"
+  grep -E '^(ERROR|release rate:|overlap:)' "$log" | head -n 80 | sed "s/^/  $name: /"
+  grep -E '^(FIGURE|MISS)' "$log" | sed "s/^/  $name: /"
   if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)" = "BENCH PASS" ]; then
     echo "bench-own: $name passed"
     passed=$((passed + 1))
