@@ -1141,7 +1141,7 @@ module tsn_tb;
     if (100.0 * real'(b0) / real'(t0) < 99.5)
       fail("favor-new go-back retransmissions leave below one beat a cycle");
 
-    release_rates(4);
+    release_rates(4, 2);
 
     // Mixed traffic with reordering and retransmissions
     $display("workload: mixed traffic");
@@ -2914,13 +2914,16 @@ module tsn_tb;
     accept_slots.delete();
   endtask
 
-  // A unit of read data: the bytes that leave, and the part of them read from the payload buffer
+  // A unit of the bank's output: the bytes that leave, the part of them read from the payload
+  // buffer, and whether it leaves straight from the input (a segment without overlap or a verdict
+  // of length 0)
   typedef struct {
     bit [31:0] seq;
     int        length;
     bit [31:0] read_seq;
     int        read_length;
     int        window_cycles;
+    bit        direct;
   } release_unit_t;
 
   // Steps of 32 bytes from the 16-byte boundary below the first byte
@@ -2934,12 +2937,15 @@ module tsn_tb;
     return unit.length == 0 ? 1 : (unit.length + 31) / 32;
   endfunction
 
-  // Idle cycles that the macros force on a unit. Every unit takes one cycle a step over its
-  // released bytes, whether or not its last step reads the buffer. A unit that compares at
-  // 16 bytes takes two cycles for each window of its read part instead.
+  // Idle cycles that the macros force on a unit. Every unit that reads takes one cycle a step over
+  // its released bytes, whether or not its last step reads the buffer. A unit that compares at
+  // 16 bytes takes two cycles for each window of its read part instead. A direct unit takes its
+  // beats, and a segment of fewer than three beats the three cycles of the start spacing.
   function automatic int forced_idle(release_unit_t unit);
     int idle;
     int compared;
+    if (unit.direct)
+      return unit_beats(unit) < 3 ? 3 - unit_beats(unit) : 0;
     idle = windows(unit.seq, unit.length) - (unit.length + 31) / 32;
     if (unit.window_cycles > 1 && unit.read_length > 0) begin
       compared = unit.window_cycles * windows(unit.read_seq, unit.read_length) - (unit.read_length + 31) / 32;
@@ -3029,11 +3035,27 @@ module tsn_tb;
     end
   endfunction
 
-  // The verdicts of some slots in the order in which they left, with the flag given
+  // Segments that entered back to back, at the segment bus, each with the idle cycles of its unit
+  function automatic void judge_segments(string name, string figure, tsn_seg_item items[$], release_unit_t units[$]);
+    longint beats;
+    longint allowed;
+    longint span;
+    beats = 0;
+    allowed = 0;
+    foreach (items[k]) begin
+      beats += longint'(items[k].beats);
+      allowed += longint'(forced_idle(units[k]));
+    end
+    span = items[items.size() - 1].last_cycle - items[0].first_cycle + 1;
+    judge_span({name, ", segment bus"}, figure, beats, span, allowed);
+  endfunction
+
+  // The verdicts of some slots in the order in which they left, with the flag given, or all of
+  // them for a flag of -1
   function automatic void take_releases(int slots[$], int flag, ref tsn_verdict found[$]);
     found.delete();
     foreach (release_log[i])
-      if (int'(release_log[i].desc[SLOT_MSB:SLOT_LSB]) inside {slots} && release_log[i].desc[FLAG_LSB + flag])
+      if (int'(release_log[i].desc[SLOT_MSB:SLOT_LSB]) inside {slots} && (flag < 0 || release_log[i].desc[FLAG_LSB + flag]))
         found.push_back(release_log[i]);
     release_log.delete();
   endfunction
@@ -3063,7 +3085,7 @@ module tsn_tb;
       release_unit_t unit;
       lengths[k] = aligned ? 16 * pick(57, 63) : pick(900, 1023);
       send(segment(slot, at, lengths[k]));
-      unit = '{seq: at, length: lengths[k], read_seq: at, read_length: lengths[k], window_cycles: 1};
+      unit = '{seq: at, length: lengths[k], read_seq: at, read_length: lengths[k], window_cycles: 1, direct: 1'b0};
       units.push_back(unit);
       at += 32'(lengths[k]);
     end
@@ -3115,7 +3137,7 @@ module tsn_tb;
       foreach (slots[i]) begin
         release_unit_t unit;
         unit = '{seq: flow_next[slots[i]], length: 416, read_seq: flow_next[slots[i]] + 32'd1, read_length: 414,
-                 window_cycles: compare_bytes < 32 ? 2 : 1};
+                 window_cycles: compare_bytes < 32 ? 2 : 1, direct: 1'b0};
         units.push_back(unit);
         send_in_order(slots[i], 416);
       end
@@ -3136,10 +3158,13 @@ module tsn_tb;
                 window, middle);
   endtask
 
-  // In-order segments on four banks, six slots each, over ranges [n + 1, n + len - 1), the
-  // longest first and the rest in random order. Idle cycles beyond those that the units' steps
-  // force are judged on the release bus and on the segment bus.
-  task automatic overlap_four_banks(input int first_index);
+  // In-order segments on some banks, six slots each, over ranges [n + 1, n + len - 1) with len
+  // from the shortest given to 996, the longest first and the rest in random order, so that no
+  // release waits for a longer segment after it. Idle cycles beyond those that the units' steps
+  // force are judged on the release bus and on the segment bus, leaving out the margin's first and
+  // last segments, whose releases on several banks wait for their round-robin turn.
+  task automatic overlap_banks(input int banks[$], input int first_index, input int margin, input int shortest,
+                               input string figure);
     int            slots[$];
     int            lengths[$];
     int            order[$];
@@ -3150,14 +3175,16 @@ module tsn_tb;
     longint        forced;
     longint        span;
     int            longest;
+    string         where;
+    where = banks.size() == BANKS ? "four banks" : $sformatf("bank %0d", banks[0]);
 
     // Open six slots a bank and store a range [n + 1, n + len - 1) in each
-    for (int b = 0; b < BANKS; b++)
+    foreach (banks[b])
       for (int i = 0; i < 6; i++) begin
         int slot;
-        slot = bank_slot(b, first_index + i);
+        slot = bank_slot(banks[b], first_index + i);
         slots.push_back(slot);
-        lengths.push_back(pick(97, 996));
+        lengths.push_back(pick(shortest, 996));
         send_in_order(slot, pick(1, 40));
       end
     foreach (slots[i])
@@ -3180,7 +3207,7 @@ module tsn_tb;
       release_unit_t unit;
       i = order[k];
       unit = '{seq: flow_next[slots[i]], length: lengths[i], read_seq: flow_next[slots[i]] + 32'd1,
-               read_length: lengths[i] - 2, window_cycles: compare_bytes < 32 ? 2 : 1};
+               read_length: lengths[i] - 2, window_cycles: compare_bytes < 32 ? 2 : 1, direct: 1'b0};
       units.push_back(unit);
       items.push_back(segment(slots[i], flow_next[slots[i]], lengths[i]));
       flow_next[slots[i]] += 32'(lengths[i]);
@@ -3189,37 +3216,162 @@ module tsn_tb;
     wait_quiet();
     take_releases(slots, FLAG_OVERLAP, found);
     if (found.size() != units.size()) begin
-      fail($sformatf("release rate: overlaps on four banks: %0d releases", found.size()));
+      fail($sformatf("release rate: overlaps on %s: %0d releases", where, found.size()));
       return;
     end
 
-    // Judge the release bus from the third release to the third last
+    // Judge the release bus without the first and last releases of the margin
     beats = 0;
     forced = 0;
-    for (int k = 2; k + 2 < found.size(); k++)
+    for (int k = margin; k + margin < found.size(); k++)
       foreach (units[u])
         if (units[u].seq == found[k].desc[SEQ_MSB:SEQ_LSB] && units[u].length == found[k].length()) begin
           beats += longint'(unit_beats(units[u]));
           forced += longint'(forced_idle(units[u]));
         end
-    span = found[found.size() - 3].finish - found[2].stamp + 1;
-    judge_span($sformatf("%0d overlapped segments on four banks, release bus", found.size() - 4), "overlap_four_banks",
+    span = found[found.size() - 1 - margin].finish - found[margin].stamp + 1;
+    judge_span($sformatf("%0d overlapped segments on %s, release bus", found.size() - 2 * margin, where), figure,
                beats, span, forced);
 
-    // Judge the segment bus from the third segment to the third last
+    // Judge the segment bus over the same segments
     beats = 0;
     forced = 0;
-    for (int k = 2; k + 2 < items.size(); k++) begin
+    for (int k = margin; k + margin < items.size(); k++) begin
       beats += longint'(items[k].beats);
       forced += longint'(forced_idle(units[k]));
     end
-    span = items[items.size() - 3].last_cycle - items[2].first_cycle + 1;
-    judge_span($sformatf("%0d overlapped segments on four banks, segment bus", items.size() - 4),
-               "overlap_four_banks_input", beats, span, forced);
+    span = items[items.size() - 1 - margin].last_cycle - items[margin].first_cycle + 1;
+    judge_span($sformatf("%0d overlapped segments on %s, segment bus", items.size() - 2 * margin, where),
+               {figure, "_input"}, beats, span, forced);
+  endtask
+
+  // Queue an in-order segment of a slot, with its unit. A covering segment merges the range
+  // [n + 1, n + length - 1) that is stored under it, and any other leaves directly.
+  function automatic void queue_unit(int slot, int length, bit covers, ref tsn_seg_item items[$],
+                                     ref release_unit_t units[$]);
+    release_unit_t unit;
+    unit = '{seq: flow_next[slot], length: length, read_seq: flow_next[slot] + 32'd1,
+             read_length: covers ? length - 2 : 0, window_cycles: compare_bytes < 32 ? 2 : 1, direct: !covers};
+    units.push_back(unit);
+    items.push_back(segment(slot, flow_next[slot], length));
+    flow_next[slot] += 32'(length);
+    send(items[items.size() - 1]);
+  endfunction
+
+  // Judge a bank's verdicts at the release bus, the bank's output and the segment bus
+  task automatic judge_direct(input string name, input string figure, input int slots[$], input tsn_seg_item items[$],
+                              input release_unit_t units[$]);
+    tsn_verdict found[$];
+    take_releases(slots, -1, found);
+    if (found.size() != units.size()) begin
+      fail($sformatf("release rate: %s: %0d verdicts for %0d segments", name, found.size(), units.size()));
+      return;
+    end
+    judge_units(name, figure, found, units);
+    judge_segments(name, {figure, "_input"}, items, units);
+  endtask
+
+  // Sixteen segments of 12 beats back to back on one bank, each on a 32-byte boundary, in the
+  // order X1, Y1, X2 and so on to Y8. Each Xi covers a range [n + 1, n + 383) and Yi has no
+  // overlap. With the verdicts set, a segment of length 0 on Yi's slot comes between Xi and Yi.
+  // No unit takes a step more than its beats, so only the cycles that the compare width and the
+  // start spacing force are allowed.
+  task automatic direct_after_overlap(input int bank, input int first_index, input bit verdicts, input string figure);
+    int            x_slots[$];
+    int            y_slots[$];
+    int            slots[$];
+    tsn_seg_item   items[$];
+    release_unit_t units[$];
+
+    // Open the sixteen slots on 32-byte boundaries and store a range in each Xi
+    for (int i = 0; i < 16; i++) begin
+      int slot;
+      slot = bank_slot(bank, first_index + i);
+      slots.push_back(slot);
+      if (i % 2 == 0)
+        x_slots.push_back(slot);
+      else
+        y_slots.push_back(slot);
+      send_in_order(slot, 32 + int'((32'd0 - flow_next[slot]) & 32'd31));
+    end
+    foreach (x_slots[i])
+      send(segment(x_slots[i], flow_next[x_slots[i]] + 32'd1, 382));
+    wait_quiet();
+
+    // Send the segments back to back
+    release_log.delete();
+    for (int i = 0; i < 8; i++) begin
+      queue_unit(x_slots[i], 384, 1'b1, items, units);
+      if (verdicts)
+        queue_unit(y_slots[i], 0, 1'b0, items, units);
+      queue_unit(y_slots[i], 384, 1'b0, items, units);
+    end
+    wait_quiet();
+    judge_direct($sformatf("%0d segments of 12 beats on bank %0d, alternately overlapped%s", items.size(), bank,
+                           verdicts ? " and of length 0, each before one without overlap" : " and without overlap"),
+                 figure, slots, items, units);
+  endtask
+
+  // Rounds of 36 in-order segments back to back on six slots of one bank, alternately covering
+  // a range [n + 1, n + len - 1) of at most 12 beats and without overlap, each slot's own
+  // segments alternating as well. Each round begins with a covering segment of 12 beats, so
+  // that no later release waits for its descriptor.
+  task automatic direct_after_overlap_random(input int bank, input int first_index, input int rounds,
+                                             input string figure);
+    int            slots[$];
+    int            lengths[6][6];
+    bit            covers[6][6];
+    int            sent[6];
+    bit            want_cover;
+    tsn_seg_item   items[$];
+    release_unit_t units[$];
+    for (int i = 0; i < 6; i++)
+      slots.push_back(bank_slot(bank, first_index + i));
+    for (int round = 0; round < rounds; round++) begin
+
+      // Plan six segments a slot, half of the slots starting with a covering one, and store the ranges
+      foreach (slots[i]) begin
+        bit [31:0] at;
+        at = flow_next[slots[i]];
+        sent[i] = 0;
+        for (int k = 0; k < 6; k++) begin
+          lengths[i][k] = i == 0 && k == 0 ? pick(353, 384) : pick(65, 384);
+          covers[i][k] = (i + k) % 2 == 0;
+          if (covers[i][k])
+            send(segment(slots[i], at + 32'd1, lengths[i][k] - 2));
+          at += 32'(lengths[i][k]);
+        end
+      end
+      wait_quiet();
+
+      // Send them, alternating the kinds where the slots' own orders allow
+      release_log.delete();
+      items.delete();
+      units.delete();
+      want_cover = 1'b1;
+      for (int n = 0; n < 36; n++) begin
+        int candidates[$];
+        int i;
+        foreach (slots[j])
+          if (sent[j] < 6 && covers[j][sent[j]] == want_cover)
+            candidates.push_back(j);
+        if (candidates.size() == 0)
+          foreach (slots[j])
+            if (sent[j] < 6)
+              candidates.push_back(j);
+        i = n == 0 ? 0 : candidates[pick(0, candidates.size() - 1)];
+        queue_unit(slots[i], lengths[i][sent[i]], covers[i][sent[i]], items, units);
+        want_cover = !covers[i][sent[i]];
+        sent[i]++;
+      end
+      wait_quiet();
+      judge_direct($sformatf("round %0d of 36 segments on bank %0d, alternately overlapped and without overlap", round,
+                             bank), figure, slots, items, units);
+    end
   endtask
 
   // Release rates of read data, with rel_ready high
-  task automatic release_rates(input int chains);
+  task automatic release_rates(input int chains, input int rounds);
     keep_logs = 1'b1;
     release_log.delete();
     $display("release rate: chains of four buffered ranges, CMP_BYTES %0d", compare_bytes);
@@ -3230,7 +3382,18 @@ module tsn_tb;
     $display("release rate: aligned in-order overlapped segments back to back on one bank");
     overlap_stream(2, 90, 1'b1);
     $display("release rate: in-order overlapped segments on four banks");
-    overlap_four_banks(80);
+    overlap_banks('{0, 1, 2, 3}, 80, 2, 97, "overlap_four_banks");
+    $display("release rate: segments without overlap after in-order overlapped segments on one bank");
+    direct_after_overlap(3, 120, 1'b0, "cut_through_after_overlap");
+    $display("release rate: verdicts of length 0 after in-order overlapped segments on one bank");
+    direct_after_overlap(0, 120, 1'b1, "empty_after_overlap");
+    $display("release rate: random rounds of overlapped segments and segments without overlap on one bank");
+    direct_after_overlap_random(1, 140, rounds, "cut_through_after_overlap_random");
+    $display("release rate: rounds of in-order overlapped segments on four banks and on one bank");
+    for (int round = 0; round < rounds; round++) begin
+      overlap_banks('{0, 1, 2, 3}, 150, 2, 97, "overlap_four_banks_rounds");
+      overlap_banks('{2}, 160, 0, 865, "overlap_one_bank_rounds");
+    end
     print_rates();
     keep_logs = 1'b0;
     release_log.delete();
@@ -3248,7 +3411,7 @@ module tsn_tb;
     power_on();
     ready_low = 1'b0;
     ready_percent = 100;
-    release_rates(12);
+    release_rates(12, 8);
   endtask
 
   task automatic run_test();
