@@ -43,7 +43,7 @@ The base columns are of the current RTL: they come from the clean build C2, its 
 | Coverage | 90% of lines and branches | lines and branches 100% | lines 100%, branches 99.6% | lines and branches 100% | lines 100%, branches 99.6% | sign-off coverage (CI) |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the bank as its own level) | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants (CI) |
 
-On the current RTL, sign-off's bench, coverage and mutants checks pass at both levels (commit a31f9af): the in-order latency is 11 cycles and the in-order and minimum-size rates 100%, the favor-new go-back retransmissions leave at 100%, and every release-rate case of the workload run keeps the specification's steps (section Payload buffer) with no idle cycle beyond them: release chains at 99.59% and 100% with their ranges on 16-byte boundaries, in-order overlapped segments on four banks at 100% on the release bus and 99.71% on the segment bus, and on one bank at 93.53% where each segment takes one step more than its beats. The aligned stream added after it (commit 353a728) leaves at 100%. Coverage reads 100% of lines and 99.6% of branches at the top and 100% of both at the bank; the mutants checks catch 29 of 30 and 19 of 20 at the top and 30 of 30 and 19 of 20 at the bank. The top's new survivor inverts a bit of the address compare that clears the skip flag at a skipping write's target (`rtl/top/tsn_release_arbiter.sv`, `skip_flags`). No test reaches it: the read consults a flag only at the address after its own, and a skipping write's target always follows an address that was skipped, which the read steps over, so a flag that the mutant leaves stale is never consulted (design review F-23). A monitor in a copy of the bench that kept flags by the mutant's rule beside the real ones saw no difference in 40,271 reads of the flags over the twelve runs, 8,417 of them over skipped addresses. `make skip-flag-proof` proves it: the arbiter with the mutant equals the arbiter at every output and staging macro pin in every cycle after a reset, for every input sequence and for the compare of each of the 32 addresses (below). `make bench-own` lists two misses, the four-bank in-order overlaps at 32 in its own draw (`tests/bench/listed_misses.txt`): a bank's part of the staging buffer (32 addresses, at most four of them skipped) filled, or ran out of skips while it was read, so its staging write waited and the bank and the segment bus lost a cycle each time.
+On the current RTL, sign-off's bench, coverage and mutants checks pass at both levels (commit a31f9af): the in-order latency is 11 cycles and the in-order and minimum-size rates 100%, the favor-new go-back retransmissions leave at 100%, and every release-rate case of the workload run keeps the specification's steps (section Payload buffer) with no idle cycle beyond them: release chains at 99.59% and 100% with their ranges on 16-byte boundaries, in-order overlapped segments on four banks at 100% on the release bus and 99.71% on the segment bus, and on one bank at 93.53% where each segment takes one step more than its beats. The aligned stream added after it (commit 353a728) leaves at 100%. Coverage reads 100% of lines and 99.6% of branches at the top and 100% of both at the bank; the mutants checks catch 29 of 30 and 19 of 20 at the top and 30 of 30 and 19 of 20 at the bank. The top's new survivor inverts a bit of the address compare that clears the skip flag at a skipping write's target (`rtl/top/tsn_release_arbiter.sv`, `skip_flags`). No test reaches it: the read consults a flag only at the address after its own, and a skipping write's target always follows an address that was skipped, which the read steps over, so a flag that the mutant leaves stale is never consulted (design review F-23). A monitor in a copy of the bench that kept flags by the mutant's rule beside the real ones saw no difference in 40,271 reads of the flags over the twelve runs, 8,417 of them over skipped addresses. `make skip-flag-proof` proves it: the arbiter with the mutant equals the arbiter at every output and staging macro pin in every cycle after a reset, for every input sequence and for the compare of each of the 32 addresses (below). `make bench-own` lists the misses of its rate cases in `tests/bench/listed_misses.txt`. The four-bank in-order overlaps miss at 32 in its own draw, in one round and in rounds: a bank's part of the staging buffer (32 addresses, at most four of them skipped) filled, or ran out of skips while it was read, so its staging write waited and the bank and the segment bus lost a cycle each time. Six overlapped segments of 865 to 996 bytes on one bank miss by one cycle on the segment bus in its rounds. An in-order segment without overlap that follows an overlapped one misses at both widths: X1, Y1 to X8, Y8 of 12 beats each on one bank take 206 cycles for 192 beats on both buses at 32, because each Yi waits in the bank's beat queue for the merged unit's last merge and tail beat, the queue fills and the segment bus stops two cycles. In the sign-off bench that case and its random rounds miss at 32, and `tests/bench/check_misses.sh` finds them listed. Segments of length 0 after overlapped ones keep the rule at both widths.
 
 The top's earlier routed runs R4, R7 and R9 read -101.7, -142.4 and -110.0 ps of setup and 184.6, 259.8 and 185.2 ps at the slowest clock pin, from a stock tree that was tuned on estimated wires (record Top clock tree and routing). T13 read 84.9 ps there, and its setup misses were in the release unit's logic, about 40 cells from a return stage's `data_valid` to the staging SRAM's write data. With that logic rewritten, T16's misses were on one kind of path: bank 3's `in_ready` ran 225 um west to the spine stage's control and back east to the 325 data registers whose select it drove. With the skid stage's select changed, T18's worst path is again a return stage's `data_valid` to the release pins, with 42.4 ps to spare. On C1 the worst setup path is `rel_ready` to a clock gate's enable in the release pins, with 35.8 ps to spare.
 
