@@ -201,7 +201,7 @@ Figure                      Goal           Measured over
 ``inorder_latency_cycles``  at most 12     The largest latency of an in-order segment without overlap or contention, on every bank
 ==========================  =============  =====================================================================================================================================
 
-The same run prints two figures for each release-rate case: the beat rate (``NAME_beat_rate_pct``) and the idle cycles beyond the steps that section Payload buffer gives each unit (``NAME_idle_beyond_rule_cycles``), which must be 0. The cases are release chains (``release_chain``, and ``release_chain_aligned`` with every range on a 16-byte boundary), in-order overlapped segments back to back on one bank (``overlap_stream`` 15 bytes above a 16-byte boundary, and ``overlap_stream_aligned`` on it) in-order overlapped segments on four banks, judged on the release bus (``overlap_four_banks``) and on the segment bus (``overlap_four_banks_input``), and the same in rounds on four banks and on one bank (``overlap_four_banks_rounds``, ``overlap_one_bank_rounds``). Three more cases mix in units that leave without a read, each judged on both buses: in-order segments without overlap that each follow an overlapped one on one bank (``cut_through_after_overlap``, and ``cut_through_after_overlap_random`` in random rounds), and segments of length 0 that follow overlapped ones (``empty_after_overlap``). Such a unit may take only its beats, and a segment of fewer than three beats the three cycles of the start spacing. The segment bus figures carry the suffix ``_input``. Every case runs with ``rel_ready`` high and is judged over a steady window.
+The same run prints two figures for each release-rate case: the beat rate (``NAME_beat_rate_pct``) and the idle cycles beyond the steps that section Payload buffer gives each unit (``NAME_idle_beyond_rule_cycles``), which must be 0. The cases are release chains (``release_chain``, and ``release_chain_aligned`` with every range on a 16-byte boundary), in-order overlapped segments back to back on one bank (``overlap_stream`` 15 bytes above a 16-byte boundary, and ``overlap_stream_aligned`` on it), in-order overlapped segments on four banks, judged on the release bus (``overlap_four_banks``) and on the segment bus (``overlap_four_banks_input``), and the same in rounds on four banks and on one bank (``overlap_four_banks_rounds``, ``overlap_one_bank_rounds``). Three more cases mix in units that leave without a read, each judged on both buses: in-order segments without overlap that each follow an overlapped one on one bank (``cut_through_after_overlap``, and ``cut_through_after_overlap_random`` in random rounds), and segments of length 0 that follow overlapped ones (``empty_after_overlap``). Such a unit may take only its beats, and a segment of fewer than three beats the three cycles of the start spacing. The segment bus figures carry the suffix ``_input``. Every case runs with ``rel_ready`` high and is judged over a steady window.
 
 Memories
 --------
