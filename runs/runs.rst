@@ -114,18 +114,30 @@ C2     tsn_top   rounds     +41.8     0.0         +10.3   n/a       0      not r
 C2     tsn_bank  sign-off   +8.6      0.0         +7.8    none      0      7,343.1     Repeatability
 C2     tsn_top   sign-off   +41.8     0.0         +10.3   none      0      6,424.2     Repeatability
 C2     tsn_bank  ECO        +9.8      0.0         +9.5    none      0      7,761.7     Bank ECO of the production revision
-C3     tsn_bank  placement  +1.2      0.0         n/a     not read  n/a    6,705.4     Repeatability
+C3     tsn_bank  placement  +1.2      0.0         n/a     not read  n/a    not read    Repeatability
 C3     tsn_bank  tree       +2.7      0.0         -0.7    n/a       n/a    not read    Repeatability
 C3     tsn_bank  grt        -4.8      -4.8        -1.9    none      n/a    not read    Repeatability
 C3     tsn_bank  route      +4.1      0.0         +1.6    none      0      not read    Repeatability
 C3     tsn_bank  repair     +9.5      0.0         +7.8    none      0      not read    Repeatability
-C3     tsn_top   placement  +62.9     0.0         n/a     not read  n/a    5,632.2     Repeatability
+C3     tsn_top   placement  +62.9     0.0         n/a     not read  n/a    not read    Repeatability
 C3     tsn_top   tree       +0.9      0.0         +5.0    n/a       n/a    not read    Repeatability
 C3     tsn_top   global     +48.0     0.0         +13.0   none      n/a    not read    Repeatability
 C3     tsn_top   route      +2.9      0.0         +5.5    none      0      not read    Repeatability
 C3     tsn_top   repair     +25.1     0.0         +11.5   none      0      not read    Repeatability
 C3     tsn_top   rounds     +12.3     0.0         +11.8   n/a       0      not read    Repeatability
 C3     tsn_bank  ECO        -10.9     not read    +9.3    n/a       0      not read    Bank ECO of the production revision
+C4     tsn_bank  placement  +1.2      0.0         n/a     not read  n/a    not read    Repeatability
+C4     tsn_bank  tree       +2.7      0.0         -0.7    n/a       n/a    not read    Repeatability
+C4     tsn_bank  grt        -4.8      -4.8        -1.9    none      n/a    not read    Repeatability
+C4     tsn_bank  route      +4.1      0.0         +1.6    none      0      not read    Repeatability
+C4     tsn_bank  repair     +9.5      0.0         +7.8    none      0      not read    Repeatability
+C4     tsn_top   placement  +62.9     0.0         n/a     not read  n/a    not read    Repeatability
+C4     tsn_top   tree       +0.9      0.0         +5.0    n/a       n/a    not read    Repeatability
+C4     tsn_top   global     +48.0     0.0         +13.0   none      n/a    not read    Repeatability
+C4     tsn_top   route      -5.0      -7.7        +7.4    none      0      not read    Repeatability
+C4     tsn_top   repair     +26.7     0.0         +9.2    none      0      not read    Repeatability
+C4     tsn_bank  ECO        -10.9     not read    +9.3    n/a       0      not read    Bank ECO of the production revision
+C4     tsn_top   rounds     +13.6     0.0         +10.5   n/a       0      not read    Repeatability
 =====  ========  =========  ========  ==========  ======  ========  =====  ==========  ===================
 
 Hold is the worse of SS and FF on the extracted wires, as the flow's own extraction reads it. R5 and R7 were built by
@@ -208,5 +220,7 @@ tree stage's final report and the global route row the stage's final report; hol
 The C2 sign-off rows are each level's sign-off run with ``--record``: the bank's at commit 4a28b2d (above), the top's (``make signoff-top THREADS=6 SIGNOFF_FLAGS=--record`` with the bank's run, the layouts and the views taken as made, at commit bc5e53d, runs/signoff_tsn_top_c2_record.txt), which gives SIGNOFF OPEN with 28 checks passed and only the IR check open, on its ``tool:`` row (5.66% VDD in u_bank3 and 5.97% VSS in u_bank1, against 5.64% and 5.96% on C1), and wrote the top's figures to runs/signoff.csv. Their area is the logic-cell area of ``make targets``. The own checks (``make signoff-checks THREADS=6`` at commit 5af986d) pass but ``boundary-clock``, which stays open in the pending list. The picture of C2's routed top is runs/tsn_top_route_c2.png. The C2 bank ECO row is ``make eco-bank THREADS=8`` on C2's final bank, in two sessions: the first ran the ECO's first session, its first full route and rounds 1 and 2 with their full routes (about 2 hours each beside the top's runs), and ended with the session; the second, on the same inputs, resumed at round 3 on round 2's full route, through ``flow/rounds.sh``'s resume, repaired one net, routed every signal net again and met the revision's targets at its fourth check: setup +9.8 ps at SS and hold +9.5 ps at FF with 10 ps of hold uncertainty on the flow's extraction, no pin over 110 ps (worst 97.6 ps), 260 of 56,255 base cells moved and 5.59% of the cell area in hold buffers; its area is the ECO report's cell area. Its sign-off run (``make signoff-bank-eco THREADS=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` at commit ada98fa, runs/signoff_tsn_bank-eco_c2_record.txt) gives SIGNOFF PASS with 29 checks passed and read the same setup, hold (+19.8 ps at SS) and worst slew; it wrote the revision bank's figures to runs/signoff.csv. The top's ECO on it had not finished when C2's build folder was lost (below).
 
 C3 is ``make -j2 eco-top THREADS=8`` from an empty build folder at commit 1d9665c, whose stage inputs equal those of C2's finished stages, made because the machine that held C2's build folder was replaced and the folder was lost with it. Its bank repeated C2's figures at every stage through the post-route repair (49,435 synthesized cells), its detailed route in 29 minutes and its post-route repair in 50, where C2 took 123 and 130. Its top repeated C2's placement, tree and global route figures and parted from C2 at the detailed route (setup +2.9 ps and hold +5.5 ps at FF, against +3.2 and +5.7 ps), so C2's top is not repeated from its detailed route on. The top's post-route repair read setup +25.1 ps and hold +25.5 ps at SS and +11.5 ps at FF, with 2 pins over the repair's slew margin. Its rounds row is the second check: the first found 24 pins over the rounds' margin (worst 197.1 ps) and the second 1 (137.5 ps). The bank ECO row is its first check on the first full route after the ECO's first session (2,299 slew, 8 setup and 1,568 hold cells added, no router violation left): setup -10.9 ps and hold +9.3 ps at FF with 10 ps, 62 pins over the rounds' margin (worst 130.2 ps). The machine was replaced again while the top's second round and the bank ECO's first round were in their full routes, and C3's build folder was lost.
+
+C4 is ``make -j2 eco-top THREADS=8`` from an empty build folder at commit 33e01c7, made because C3's build folder was lost with its machine as well. Its bank repeated C2's and C3's figures at every stage through the post-route repair, its detailed route and its post-route repair in 55 minutes each. Its top repeated their placement, tree and global route figures and parted from both at the detailed route: setup -5.0 ps at SS (TNS -7.7 ps) and hold +7.4 ps at FF, against +3.2 and +5.7 ps on C2 and +2.9 and +5.5 ps on C3. Three builds of the top's detailed route on the same inputs at 8 threads have so given three results. The post-route repair read setup +26.7 ps and hold +24.4 ps at SS and +9.2 ps at FF, with 12 pins over the repair's slew margin. Its rounds row is the second check: the first found 18 pins over the rounds' margin (worst 187.9 ps), setup +16.6 ps and hold +10.6 ps, and the second 1 pin (135.1 ps), setup +13.6 ps and hold +10.5 ps. Its bank ECO repeated C3's first session (2,299 slew, 8 setup and 1,568 hold cells) and C3's first check (62 pins over the rounds' margin, worst 130.2 ps, setup -10.9 ps and hold +9.3 ps at FF with 10 ps). Both levels were in their rounds' full routes when these rows were written, and the top's ECO had not started.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.

@@ -4,7 +4,7 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_route_c2.png" width="720" alt="Routed top of the clean build C2: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, carried on at later commits whose changes reach no finished stage's inputs, runs/runs.rst), has laid out both levels on the current RTL, and the picture above is its routed top (runs/tsn_top_route_c2.png; the bank's is runs/tsn_bank_route_c2.png). On C2 the base revision is **not signed off** at the top, by one `tool:` row, as on C1: the bank's sign-off run gives **SIGNOFF PASS** at `tsn_bank` with 28 checks passed (runs/signoff_tsn_bank_c2_record.txt), and the top's gives SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR check open, the `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes (runs/signoff_tsn_top_c2_record.txt: setup +41.8 ps at SS, hold +10.3 ps at FF, no pin over the slew limit, worst 137.3 ps, DRC and LVS pass, 29 of 30 and 19 of 20 mutants caught). Both runs were made with `--record` and wrote C2's figures to runs/signoff.csv, which held C1's. Of the own checks on C2 (`make signoff-checks` at commit 5af986d), all pass but the bank boundary's clock skew, which stays open as on C1; flat timing, the boundary's criterion, passes. The production ECO of C2's bank (`make eco-bank THREADS=8`, in two sessions, the second resuming after the second round's full route) meets the revision's targets on the flow's extraction after three rounds: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS and hold +9.5 ps at FF with 10 ps of hold uncertainty, 0.46% of the base's cells moved and 5.59% of the cell area in hold buffers, and its sign-off run gives **SIGNOFF PASS** at `tsn_bank-eco` with 29 checks passed, equivalence with the synthesized netlist and the frozen table among them (runs/signoff_tsn_bank-eco_c2_record.txt, with `--record`). The top's ECO on it was running at this writing. So the target table's base columns and the bank's ECO column come from C2, and the top's ECO column, like the sections on the production revision and release 1.0, still holds C1's figures, of commit 053e6f4's RTL.
+The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, carried on at later commits whose changes reach no finished stage's inputs, runs/runs.rst), has laid out both levels on the current RTL, and the picture above is its routed top (runs/tsn_top_route_c2.png; the bank's is runs/tsn_bank_route_c2.png). On C2 the base revision is **not signed off** at the top, by one `tool:` row, as on C1: the bank's sign-off run gives **SIGNOFF PASS** at `tsn_bank` with 28 checks passed (runs/signoff_tsn_bank_c2_record.txt), and the top's gives SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR check open, the `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes (runs/signoff_tsn_top_c2_record.txt: setup +41.8 ps at SS, hold +10.3 ps at FF, no pin over the slew limit, worst 137.3 ps, DRC and LVS pass, 29 of 30 and 19 of 20 mutants caught). Both runs were made with `--record` and wrote C2's figures to runs/signoff.csv, which held C1's. Of the own checks on C2 (`make signoff-checks` at commit 5af986d), all pass but the bank boundary's clock skew, which stays open as on C1; flat timing, the boundary's criterion, passes. The production ECO of C2's bank (`make eco-bank THREADS=8`, in two sessions, the second resuming after the second round's full route) meets the revision's targets on the flow's extraction after three rounds: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS and hold +9.5 ps at FF with 10 ps of hold uncertainty, 0.46% of the base's cells moved and 5.59% of the cell area in hold buffers, and its sign-off run gives **SIGNOFF PASS** at `tsn_bank-eco` with 29 checks passed, equivalence with the synthesized netlist and the frozen table among them (runs/signoff_tsn_bank-eco_c2_record.txt, with `--record`). The top's ECO on it did not finish: C2's build folder, with its databases and the top ECO's rounds, was lost when the machine that held it was replaced, and so was the folder of its repeat C3. The clean build C4 (`make -j2 eco-top THREADS=8` from an empty build folder at commit 33e01c7) makes C2's stages again on the same inputs, and at this writing its bank is finished with C2's figures at every stage, its top has parted from C2 at the detailed route (setup -5.0 ps at SS before the post-route repair, against +3.2 ps) and is in its rounds, and its bank ECO, with C3's figures at its first check, is in its rounds (runs/runs.rst). The top's ECO waits for both, and C4's top has no sign-off run of its own. So the last finished production top is still C1's, of commit 053e6f4's RTL, which lacks the mend of the 33rd beat and loses that overlap compare. The target table's base columns and the bank's ECO column come from C2, and the top's ECO column, like the sections on the production revision and release 1.0, still holds C1's figures.
 
 C1's routed top is runs/tsn_top_route.png, and its bank's runs/tsn_bank_route.png. On C1, the base revision is **not signed off** at the top, by the same `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open. Of the own checks on the same build, all pass but the bank boundary's clock skew. In the production revision, C1's bank ECO meets every target of the revision and its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` (29 checks passed). C1's top ECO on it gives SIGNOFF OPEN at `tsn_top-eco` with 28 checks passed: open are the same IR `tool:` row and two pins of one net at 121.2 ps against the revision's 110 ps at SS, which read so after the ECO's last full route, with no round left. Under `signoff run --release` both bank configurations give SIGNOFF PASS. Release 1.0 is made with those items open (section Release).
 
@@ -15,7 +15,7 @@ C1's routed top is runs/tsn_top_route.png, and its bank's runs/tsn_bank_route.pn
 
 ## Targets and results
 
-The base columns are of the current RTL: they come from the clean build C2, its sign-off runs with `--record` (the bank's at commit 4a28b2d, the top's at commit bc5e53d) and its own checks (`make signoff-checks` at commit 5af986d). The bank's revision figures come from C2's bank ECO (`make eco-bank THREADS=8`), its sign-off run with `--record` at commit ada98fa and its own checks (`make scan-shift`, `make clock-slew` and `make targets` on the revision's bank, at commit ada98fa). The top's ECO column is still of the RTL before the change of section RTL freeze, at commit 053e6f4, because C2's top ECO has not finished: the top's revision figures come from C1's top ECO (`make eco-top` at commit e9bd470) and its sign-off run and own checks at that commit. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
+The base columns are of the current RTL: they come from the clean build C2, its sign-off runs with `--record` (the bank's at commit 4a28b2d, the top's at commit bc5e53d) and its own checks (`make signoff-checks` at commit 5af986d). The bank's revision figures come from C2's bank ECO (`make eco-bank THREADS=8`), its sign-off run with `--record` at commit ada98fa and its own checks (`make scan-shift`, `make clock-slew` and `make targets` on the revision's bank, at commit ada98fa). The top's ECO column is still of the RTL before the change of section RTL freeze, at commit 053e6f4, because no top ECO of the current RTL has finished (C2's build folder was lost before its top ECO ended): the top's revision figures come from C1's top ECO (`make eco-top` at commit e9bd470) and its sign-off run and own checks at that commit. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 34 ps of setup uncertainty, hold also at FF, on extracted wires. Figures that rest on the fakeram macros are estimates, because the macros have a typical timing view only.
 
 | Target | Limit | Bank, base (C2) | Top, base (C2) | Bank, ECO (C2) | Top, ECO (C1) | Source |
 |---|---|---|---|---|---|---|
@@ -63,6 +63,16 @@ The RTL is frozen at commit b1c7f9c, in which each bank got a reset stage of its
 | The release scheduler (`tsn_release_scheduler`) gives a unit that releases read data (an in-order overlapped segment or a released range of a chain) one step a 32-byte window, where it took one step more than its beats. Where the unit's last beat lies wholly in its last window, that beat and the verdict leave one cycle after the unit's last merge (the tail), from registers of their own, beside the next unit's first step. A released range sends its verdict with its first beat, since it compares nothing. At a compare width of 16, only a unit that carries a segment reads the two halves of a window in turn (`defer_upper`). | The workload run's new release-rate cases and `make bench-own` failed on commit 053e6f4. They count the idle cycles beyond those that the specification, section Payload buffer, gives for each unit. Release chains of four ranges of 900 to 1,023 bytes left the bank at 97.6% of one beat a cycle, with an idle cycle between releases, and at a compare width of 16 at about 50%. In-order overlapped segments on four banks left the release bus with 45 idle cycles where the rule allows 3. With the bank mended, the release bus still idled for one or two cycles between the releases of a chain, since the arbiter starts a release only once its descriptor is at the spine, and the bank sent a released range's descriptor with its last beat. The requirements ask for one beat a cycle for in-order traffic, section Function, and for half rate at 16 only on overlapping bytes, section Size. | Releases and in-order overlapped segments take the cycles that the specification, section Payload buffer, gives (one a window), at both widths, on the bank's output and on the release bus: the chains of the workload run leave at 99.59% of one beat a cycle and the chains whose ranges start on 16-byte boundaries at 100%, with no idle cycle beyond that rule (bench on commit a31f9af). The bank synthesizes to 49,435 standard cells against 47,987, with 6,596 flops against 6,522, and its worst slack at synthesis is 141.0 ps against 122.4, still on the table loop's compare. `make merge-gate-proof` relates the tail's registers between the design and the mutant. |
 | The release arbiter (`tsn_release_arbiter`) lets a staging write whose address lies in the macro of the same cycle's read take the next address, in the other macro, and flags the skipped address (`skip_flags`), over which the read pointer steps. A bank's region holds at most four skipped addresses, after which the write waits a cycle as before. The reference of `make release-equiv-proof` takes the same change. | After the change above, in-order overlapped segments on four banks still left the release bus at 94% to 97% of one beat a cycle in the workload run (11 idle cycles where the rule allows 4). A staging write that met the read's macro lost its cycle, about once at every switch between releases, and with those conflicts taken away by a dual-port stand-in (a trial outside the repository) the arbiter gave 100%. | The same traffic leaves at 100% on the release bus and 99.71% on the segment bus, with no idle cycle beyond the rule (bench on commit a31f9af). The staging write data arrive at 657.7 ps at SS on the synthesized top without wires, against 636.4 ps, and the worst `core_clk` slack at synthesis is 327.1 ps. The top synthesizes to 27,620 standard cells, with 8,262 flops against 8,122. The equivalence proof passes on all 8,820 cells, and the copy whose staging writes are served in the reverse order still fails. |
 
+The in-order release rates of the listed misses (section Targets and results) have a mend that is written and not applied. It stands as a patch series on commit 33e01c7's RTL in `patches/release-rates/` (apply it with `git am`), outside the build and CI, because the production top of the current RTL must be finished and signed off before the RTL changes again. It changes the following:
+
+| Unit | Change |
+|---|---|
+| Release scheduler (`tsn_release_scheduler`) | A segment without overlap or a verdict of length 0 that starts while a merging unit still holds the merge stages runs through those stages (`unit_late`) instead of waiting for them to drain. A trimmed segment without overlap whose last byte lies in the input beat of its first forms its windows from the head beat and the one behind it (`input_ahead`), so it takes exactly its input beats. |
+| Release arbiter (`tsn_release_arbiter`) | The staging buffer is one pool of 128 addresses, in which each bank keeps its staged beats as a linked list, with a spare address in each macro, instead of four fixed parts of 32 with skipped addresses. |
+| Bank and return stage | Four verdict slots at the bank's output instead of three, and two descriptor entries for each bank at the spine. |
+
+With the series applied, `make bench-own` reads no idle cycle beyond the steps in every listed case at both compare widths (`cut_through_after_overlap` at 32 from 14/14/14 to 0/0/0 on the release bus, the segment bus and the bank's output, its random rounds from 200/223/215 to 0/0/0, `overlap_four_banks_rounds` from 12/18 to 0/0), the list of misses is empty, and sign-off's bench check passes at both levels with an in-order latency of 11 cycles and both rates at 100%. It costs the top about 23% more standard-cell area at synthesis (34,770 cells against 27,620, 9,480 flops against 8,262), and the staging write data arrive 40.6 ps later at SS without wires (698.3 ps). The fourth verdict slot was needed by an intermediate step of the series, and the final series does not wait for it in the rate cases. The series also brings the miter of `make merge-gate-proof` to the scheduler's new ports, where the proof passes and its two negative tasks still fail, and retires `make release-equiv-proof` and `make skip-flag-proof`, whose reference and mutant describe the fixed parts and skip flags that it removes. No proof of the pool's own bookkeeping stands in for them yet. On the series before its testbench patches, sign-off's coverage check reads 100% of lines and 99.6% of branches at the top and 100% of both at the bank, and its mutants check catches 30 of 30 and 17 of 20 at the top. Its testbench patches make the workload run fail above the specification's 12 cycles of in-order latency, check the beats that each judged rate case releases against its units, and add the case `empty_between_overlaps` (verdicts of length 0 between in-order overlapped segments on one bank). On the whole series the bank's mutants check catches 29 of 30 and 19 of 20, the mutant that sends every segment through the merge stages among them (13 cycles of latency), and the top's bench check passes with 11 cycles; the top's mutants check has not run on it. Three survivors remain. At the bank, a late verdict of length 0 that waits for the merge stages to drain (`tsn_release_scheduler`, the late verdict's step) costs about two cycles, which the start spacing that the specification allows a short unit already covers, so no case judged by its steps can catch it. At the top, a link write held enabled (`tsn_release_arbiter`) rewrites only the link of a bank's last staged beat, which the next beat of that bank writes again before any read (argued, not proved), and a free-address search that never offers one address leaves the pool at 127 beats, which no stated figure judges. One testbench patch also changes the stimulus of a case that the failing tests set: the random rounds of `cut_through_after_overlap` open their slots before the first round, where before that round's covering segments left trimmed and its idle count came out negative (-7 on the bank's output). The case as first written is to be restored with the count mended before the series lands.
+
 ## What is closed and what is open
 
 Closed:
@@ -87,12 +97,13 @@ Closed:
 - The current RTL's base revision on the clean build C2 (runs/runs.rst): both levels routed, repaired and finished to GDS, the bank's sign-off run gives SIGNOFF PASS at `tsn_bank` with 28 checks passed, and the top's SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR `tool:` row open (setup +41.8 ps at SS, hold +10.3 ps at FF, worst slew 137.3 ps, equivalence with the synthesized netlist, DRC and LVS pass), both with `--record`. Its own checks pass (scan shift through the bank's 4 and the top's 20 chains, four-state reset, clock-tree slew, routed targets, IR drop 1.79% VDD and 1.51% VSS at the top and 2.39% and 2.09% with the bank, flat timing with the bank ports at FF at +9.8 ps at worst with 10 ps of hold uncertainty) but the boundary's clock skew (Open, below). Its bank's production ECO (`make eco-bank THREADS=8`) ends its fourth check with every target of the revision met on the flow's extraction: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS, hold +9.5 ps at FF with 10 ps, 260 of 56,255 base cells moved (0.46%), 5.59% of the cell area in hold buffers. Its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` with 29 checks passed (with `--record`, at commit ada98fa), and the revision bank's own checks pass (scan shift, clock-tree slew 82.9 ps at SS, routed targets at 54.6% utilization).
 
 Open:
-- The current RTL's production revision (run C2, runs/runs.rst): the bank's ECO is signed off (Closed), and the top's ECO on it, the top's revision sign-off run, the revision's own checks and the revision's hand-off on the current RTL are still to run; the base revision's hand-off is written from C2 (`make handoff-base`, Closed). Until then the table's top ECO column and the sections on the production revision and release 1.0 hold C1's figures, of the RTL before the change of section RTL freeze. The bank's synthesis log of C2 (`build/tsn_bank/1_synth.log`) was overwritten by a sign-off run started with `THREADS=6`, whose synthesis command therefore differed and ran again until it was stopped; its netlist and reports were not touched, and the stamp was written again from the same command and inputs at `THREADS=8`. The make targets put `THREADS` into the synthesis command, so every target on a built tree must be called with the build's `THREADS=8` (`SIGNOFF_CORES` sets the sign-off run's cores).
+- The current RTL's production revision (runs C2 to C4, runs/runs.rst): C2's bank ECO is signed off (Closed), and a top ECO on the current RTL, its revision sign-off run, the revision's own checks and the revision's hand-off are still to run. C2's build folder and that of its repeat C3 were lost with the machines that held them, each before the top's ECO could start or end, and C4 makes the stages again (at this writing the bank finished, the top and the bank ECO in their rounds). The chain from an empty build folder to the top's ECO took longer than a session on this machine (C4's bank detailed route and post-route repair took 55 minutes each, against 29 and 50 in C3), and a lost build folder starts it again. The base revision's hand-off is written from C2 (`make handoff-base`, Closed), whose top C4 does not repeat from the detailed route on. Until then the table's top ECO column and the sections on the production revision and release 1.0 hold C1's figures, of the RTL before the change of section RTL freeze. The bank's synthesis log of C2 (`build/tsn_bank/1_synth.log`) was overwritten by a sign-off run started with `THREADS=6`, whose synthesis command therefore differed and ran again until it was stopped; its netlist and reports were not touched, and the stamp was written again from the same command and inputs at `THREADS=8`. The make targets put `THREADS` into the synthesis command, so every target on a built tree must be called with the build's `THREADS=8` (`SIGNOFF_CORES` sets the sign-off run's cores).
 - `make -j2 signoff` from an empty build folder (run C1) has built and judged both revisions of both levels, stage by stage at the commits named here: the base bank gives SIGNOFF PASS and the base top SIGNOFF OPEN on the IR `tool:` row alone, the revision's bank SIGNOFF PASS and its top SIGNOFF OPEN on that row and two slew pins, and of the own checks only the boundary's clock skew fails in each revision (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision's bank ECO failed in C1 at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it went through at e9bd470 in 194 minutes, with two pins over 110 ps left (below), and its sign-off run, the revision's own checks and the revision's hand-off followed.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) run one OpenROAD session a round, through one driver (`flow/rounds.sh`) and one hand-off between sessions (`routed_hand_off` in `flow/routed.tcl`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The top's rounds and both ECOs were written as two drivers when C1 ran them; C2 is the first build to run the merged driver, whose top rounds and bank ECO each routed in full three times after their first route, without a router violation left. On this machine a full detailed route of the bank took 123 and 130 minutes in C2 (60 to 75 in C1), so a level's rounds can outlast a session. The driver now resumes after the last full route of an earlier run of the same inputs, with the state that the next round starts from, kept beside each route; a trial with a stand-in for OpenROAD resumed from the same state as an uninterrupted run and started again from the first round on changed inputs. C2's bank ECO is the first layout that resumed: its second session resumed at round 3 on the second round's full route, which the session before had left, and met the targets at the fourth check.
 - The top's tree stage does not repeat byte for byte: run Q17 built it a second time on C1's inputs, and its database differs from C1's in 17,514 bytes, while its DEF and its log's figures are equal (record Repeatability). The two databases hold the same 121 balancing buffers of the tree and their nets, with the same names, places and connections, in another order; which step orders them differently, and whether the order changes the route, was not found, so a clean build is not shown to repeat the top from its tree on. The top's rounds and ECO have not been run twice. The tree stage now logs the database id of every clock cell and net that it creates and of every cell that it removes, so that two builds show where their order parts; C2 ran it once, and no second build has been compared with it.
 - IR drop at the top: sign-off reads 5.66% VDD inside u_bank3 and 5.97% VSS inside u_bank1 on C2, and 5.64% and 5.96% on C1 (5.65% and 5.97% on its revision), as on T18, T16 and T13, because it puts each bank's whole current at the middle of its M6 supply pins and counts the bank's own straps again; it stands as a `tool:` row in the pending list, and the own check `make ir-drop` stands in and passes (above).
 - The bank boundary's clock skew (`make boundary-clock`) fails on C2 and on C1. On C2 the bank clock pins lie at FF from 148.1 to 150.2 ps with the bank's 162.7 ps of insertion delay, the register pairs reach -26.9 and +27.2 ps (1,035 of 3,860 over 10 ps), and 34 of 429 gate pairs are early beyond their limit by up to 7.2 ps, none late; flat timing passes, the bank ports at FF with 10 ps of hold uncertainty at +9.8 ps at worst. On C1: The four bank clock pins lie within 2.5 ps of each other at FF (146.6 to 149.1 ps, with the bank's 161.0 ps of insertion delay behind them). A pair that ends at a clock gate's enable is judged by the specification's rule for gates (section Budgets): 10 ps late, and early by the gate's lead over its registers and 10 ps more. At FF no gate pair is late and 24 of 428 are early beyond their limit by up to 5.2 ps. The register pairs reach -20.5 and +25.4 ps, with 824 of 3,860 over 10 ps (T18: 458). The bank's own port registers spread over about 20 ps at FF, so a tree that balances the top's registers cannot hold every pair within 10 ps, and the top's registers of these pairs spread as well (design review, F-16 to F-18). Flat timing, the criterion, passes. On the revision, whose ECO keeps both trees, the register pairs reach -23.6 and +26.4 ps (1,014 of 3,860 over 10 ps) and 40 gate pairs are early beyond their limit by up to 8.5 ps; flat timing passes there too, the bank ports at FF with 10 ps at +9.4 ps at worst. The 10 ps budget has not been derived again: a budget from what flat timing needs is each path's own hold margin without its skew, and one figure from the specification's shortest path comes out below 10 ps (design review F-18). The miss stands in the pending list.
+- The testbench prints the in-order latency of the workload run and does not fail when it exceeds the specification's 12 cycles. Sign-off's goals check judges that figure in a full sign-off run, but the mutants check, which reads only the bench's verdict, does not. A mutant of the release-rate mend (section RTL freeze), which sends every segment through the merge stages, reads 13 cycles and survives for that reason. The check that fails the bench above 12 cycles is written with that mend's series and is not in the current testbench. A release-rate case that misses prints a MISS line and does not fail the bench either, and the in-order and minimum-size rates are printed without a check against the specification's 99.5%, so only sign-off's goals check and the project's own `make bench-own` judge them.
 - The bank's sign-off run on E6 listed six surviving mutants (18, 24 and 28 in the allocator's `release_mask`, 20 in the overlap unit's `range_start`, and in control 100, `rb_cmd_done` inverted, and 102, the merge gate's enable in reset). The bench has cases for the first five, which the design review lists as findings F-10 to F-12 (entry frees and empty trims in a full buffer in `test=stall`, release chains across 2^32 in `test=reorder`, a context read after the `reg_ack` of a command under back-pressure in `test=command`), and C1's bank sign-off run catches 30 of 30 and 19 of 20. Mutant 102 still survives, and the design is kept as it is (review finding F-13). `make merge-gate-proof` proves that the release scheduler and the byte aligner with the mutant equal the design at every signal that leaves them for the rest of the bank, counting the payload macros' write address and data only while their half is written.
 - The review of the readback stage and the top's new clock distribution gave findings F-14 to F-21 (design review, section Findings from implementation). Open among them are the boundary's derate, its lead at SS and each bank's lead (F-16 to F-18), which flat timing and the boundary check judge on the routed top. The top's insertion delays and chain order (F-21) are written by the hand-off and given for T18 in the integration notes.
 - Two bank ports, `out_dready` and `rb_cmd_done`, are not registered next to their pins (review finding F-7). `rb_cmd_done` has +191.0 ps of setup at SS on R9 into `u_reg_core.command_outstanding`.
