@@ -4,7 +4,7 @@ Hingham-TSN is a TCP stream normalizer for one 200 GbE port of an intrusion-prev
 
 <img src="runs/tsn_top_route_c2.png" width="720" alt="Routed top of the clean build C2: the spine with its macros and logic along the north, the four banks in a row below it">
 
-The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, carried on at later commits whose changes reach no finished stage's inputs, runs/runs.rst), has laid out both levels on the current RTL, and the picture above is its routed top (runs/tsn_top_route_c2.png; the bank's is runs/tsn_bank_route_c2.png). On C2 the base revision is **not signed off** at the top, by one `tool:` row, as on C1: the bank's sign-off run gives **SIGNOFF PASS** at `tsn_bank` with 28 checks passed (runs/signoff_tsn_bank_c2_record.txt), and the top's gives SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR check open, the `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes (runs/signoff_tsn_top_c2_record.txt: setup +41.8 ps at SS, hold +10.3 ps at FF, no pin over the slew limit, worst 137.3 ps, DRC and LVS pass, 29 of 30 and 19 of 20 mutants caught). Both runs were made with `--record` and wrote C2's figures to runs/signoff.csv, which held C1's. Of the own checks on C2 (`make signoff-checks` at commit 5af986d), all pass but the bank boundary's clock skew, which stays open as on C1; flat timing, the boundary's criterion, passes. The production ECO of C2's bank (`make eco-bank THREADS=8`, in two sessions, the second resuming after the second round's full route) meets the revision's targets on the flow's extraction after three rounds: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS and hold +9.5 ps at FF with 10 ps of hold uncertainty, 0.46% of the base's cells moved and 5.59% of the cell area in hold buffers, and its sign-off run gives **SIGNOFF PASS** at `tsn_bank-eco` with 29 checks passed, equivalence with the synthesized netlist and the frozen table among them (runs/signoff_tsn_bank-eco_c2_record.txt, with `--record`). The top's ECO on it did not finish: C2's build folder, with its databases and the top ECO's rounds, was lost when the machine that held it was replaced, and so was the folder of its repeat C3. The clean build C4 (`make -j2 eco-top THREADS=8` from an empty build folder at commit 33e01c7) makes C2's stages again on the same inputs, and at this writing its bank is finished with C2's figures at every stage, its top has parted from C2 at the detailed route (setup -5.0 ps at SS before the post-route repair, against +3.2 ps) and is in its rounds, and its bank ECO, with C3's figures at its first check, is in its rounds (runs/runs.rst). The top's ECO waits for both, and C4's top has no sign-off run of its own. So the last finished production top is still C1's, of commit 053e6f4's RTL, which lacks the mend of the 33rd beat and loses that overlap compare. The target table's base columns and the bank's ECO column come from C2, and the top's ECO column, like the sections on the production revision and release 1.0, still holds C1's figures.
+The RTL changed after the clean build C1, to mend three defects that the testbench now catches (section RTL freeze): an overlapped byte in the 33rd beat of a long segment was neither compared nor merged, releases of buffered ranges and in-order overlapped segments lost cycles between units at the bank and in the release arbiter, and at a compare width of 16 the bank released buffered ranges at half rate. Its clean build, run C2 (`make -j2 signoff THREADS=8` from an empty build folder at commit a31f9af, carried on at later commits whose changes reach no finished stage's inputs, runs/runs.rst), has laid out both levels on the current RTL, and the picture above is its routed top (runs/tsn_top_route_c2.png; the bank's is runs/tsn_bank_route_c2.png). On C2 the base revision is **not signed off** at the top, by one `tool:` row, as on C1: the bank's sign-off run gives **SIGNOFF PASS** at `tsn_bank` with 28 checks passed (runs/signoff_tsn_bank_c2_record.txt), and the top's gives SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR check open, the `tool:` row of the pending list, for which the own check `make ir-drop` stands in and passes (runs/signoff_tsn_top_c2_record.txt: setup +41.8 ps at SS, hold +10.3 ps at FF, no pin over the slew limit, worst 137.3 ps, DRC and LVS pass, 29 of 30 and 19 of 20 mutants caught). Both runs were made with `--record` and wrote C2's figures to runs/signoff.csv, which held C1's. Of the own checks on C2 (`make signoff-checks` at commit 5af986d), all pass but the bank boundary's clock skew, which stays open as on C1; flat timing, the boundary's criterion, passes. The production ECO of C2's bank (`make eco-bank THREADS=8`, in two sessions, the second resuming after the second round's full route) meets the revision's targets on the flow's extraction after three rounds: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS and hold +9.5 ps at FF with 10 ps of hold uncertainty, 0.46% of the base's cells moved and 5.59% of the cell area in hold buffers, and its sign-off run gives **SIGNOFF PASS** at `tsn_bank-eco` with 29 checks passed, equivalence with the synthesized netlist and the frozen table among them (runs/signoff_tsn_bank-eco_c2_record.txt, with `--record`). The top's ECO on it did not finish: C2's build folder, with its databases and the top ECO's rounds, was lost when the machine that held it was replaced, and so was the folder of its repeat C3. The clean build C4 (`make -j2 eco-top THREADS=8` from an empty build folder at commit 33e01c7) makes C2's stages again on the same inputs, and at this writing its bank is finished with C2's figures at every stage, its top parted from C2 at the detailed route (setup -5.0 ps at SS before the post-route repair, against +3.2 ps) and met its rounds' margin at the third check (setup +16.5 ps at SS, hold +10.0 ps at FF, worst slew 133.1 ps, on the flow's extraction), and its bank ECO, with C3's figures at its first check, is in its rounds (runs/runs.rst). The top's ECO waits for the bank ECO, and C4's top has no sign-off run of its own. So the last finished production top is still C1's, of commit 053e6f4's RTL, which lacks the mend of the 33rd beat and loses that overlap compare. The target table's base columns and the bank's ECO column come from C2, and the top's ECO column, like the sections on the production revision and release 1.0, still holds C1's figures.
 
 C1's routed top is runs/tsn_top_route.png, and its bank's runs/tsn_bank_route.png. On C1, the base revision is **not signed off** at the top, by the same `tool:` row: the bank's sign-off run gives SIGNOFF PASS at `tsn_bank`, and the top's gives SIGNOFF OPEN with 29 checks passed and only the IR check open. Of the own checks on the same build, all pass but the bank boundary's clock skew. In the production revision, C1's bank ECO meets every target of the revision and its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` (29 checks passed). C1's top ECO on it gives SIGNOFF OPEN at `tsn_top-eco` with 28 checks passed: open are the same IR `tool:` row and two pins of one net at 121.2 ps against the revision's 110 ps at SS, which read so after the ECO's last full route, with no round left. Under `signoff run --release` both bank configurations give SIGNOFF PASS. Release 1.0 is made with those items open (section Release).
 
@@ -97,7 +97,7 @@ Closed:
 - The current RTL's base revision on the clean build C2 (runs/runs.rst): both levels routed, repaired and finished to GDS, the bank's sign-off run gives SIGNOFF PASS at `tsn_bank` with 28 checks passed, and the top's SIGNOFF OPEN at `tsn_top` with 28 checks passed and only the IR `tool:` row open (setup +41.8 ps at SS, hold +10.3 ps at FF, worst slew 137.3 ps, equivalence with the synthesized netlist, DRC and LVS pass), both with `--record`. Its own checks pass (scan shift through the bank's 4 and the top's 20 chains, four-state reset, clock-tree slew, routed targets, IR drop 1.79% VDD and 1.51% VSS at the top and 2.39% and 2.09% with the bank, flat timing with the bank ports at FF at +9.8 ps at worst with 10 ps of hold uncertainty) but the boundary's clock skew (Open, below). Its bank's production ECO (`make eco-bank THREADS=8`) ends its fourth check with every target of the revision met on the flow's extraction: no pin over 110 ps (worst 97.6 ps), setup +9.8 ps at SS, hold +9.5 ps at FF with 10 ps, 260 of 56,255 base cells moved (0.46%), 5.59% of the cell area in hold buffers. Its sign-off run gives SIGNOFF PASS at `tsn_bank-eco` with 29 checks passed (with `--record`, at commit ada98fa), and the revision bank's own checks pass (scan shift, clock-tree slew 82.9 ps at SS, routed targets at 54.6% utilization).
 
 Open:
-- The current RTL's production revision (runs C2 to C4, runs/runs.rst): C2's bank ECO is signed off (Closed), and a top ECO on the current RTL, its revision sign-off run, the revision's own checks and the revision's hand-off are still to run. C2's build folder and that of its repeat C3 were lost with the machines that held them, each before the top's ECO could start or end, and C4 makes the stages again (at this writing the bank finished, the top and the bank ECO in their rounds). The chain from an empty build folder to the top's ECO took longer than a session on this machine (C4's bank detailed route and post-route repair took 55 minutes each, against 29 and 50 in C3), and a lost build folder starts it again. The base revision's hand-off is written from C2 (`make handoff-base`, Closed), whose top C4 does not repeat from the detailed route on. Until then the table's top ECO column and the sections on the production revision and release 1.0 hold C1's figures, of the RTL before the change of section RTL freeze. The bank's synthesis log of C2 (`build/tsn_bank/1_synth.log`) was overwritten by a sign-off run started with `THREADS=6`, whose synthesis command therefore differed and ran again until it was stopped; its netlist and reports were not touched, and the stamp was written again from the same command and inputs at `THREADS=8`. The make targets put `THREADS` into the synthesis command, so every target on a built tree must be called with the build's `THREADS=8` (`SIGNOFF_CORES` sets the sign-off run's cores).
+- The current RTL's production revision (runs C2 to C4, runs/runs.rst): C2's bank ECO is signed off (Closed), and a top ECO on the current RTL, its revision sign-off run, the revision's own checks and the revision's hand-off are still to run. C2's build folder and that of its repeat C3 were lost with the machines that held them, each before the top's ECO could start or end, and C4 makes the stages again (at this writing both base levels are finished and the bank ECO is in its second round). The chain from an empty build folder to the top's ECO took longer than a session on this machine (C4's bank detailed route and post-route repair took 55 minutes each, against 29 and 50 in C3), and a lost build folder starts it again. The base revision's hand-off is written from C2 (`make handoff-base`, Closed), whose top C4 does not repeat from the detailed route on. Until then the table's top ECO column and the sections on the production revision and release 1.0 hold C1's figures, of the RTL before the change of section RTL freeze. The bank's synthesis log of C2 (`build/tsn_bank/1_synth.log`) was overwritten by a sign-off run started with `THREADS=6`, whose synthesis command therefore differed and ran again until it was stopped; its netlist and reports were not touched, and the stamp was written again from the same command and inputs at `THREADS=8`. The make targets put `THREADS` into the synthesis command, so every target on a built tree must be called with the build's `THREADS=8` (`SIGNOFF_CORES` sets the sign-off run's cores).
 - `make -j2 signoff` from an empty build folder (run C1) has built and judged both revisions of both levels, stage by stage at the commits named here: the base bank gives SIGNOFF PASS and the base top SIGNOFF OPEN on the IR `tool:` row alone, the revision's bank SIGNOFF PASS and its top SIGNOFF OPEN on that row and two slew pins, and of the own checks only the boundary's clock skew fails in each revision (below). Its rounds failed first at commits fd1526a and b8ea962, each time because a full detailed route after a partial one in the same session kept the partial route's violations (496, then 577; record Top clock tree and routing), and went through at commit 39c6415 with one session a round. The production revision's bank ECO failed in C1 at fd1526a and b8ea962 the same way (7, then 12 violations left, record Bank ECO of the production revision), and at 044c638 on the order of the fill's removal. At 79d2a1b it went through in 310 minutes (three rounds, each a full route of 60 to 75 minutes), and its views and sign-off run followed (SIGNOFF PASS, above). The top's ECO on it went through at e9bd470 in 194 minutes, with two pins over 110 ps left (below), and its sign-off run, the revision's own checks and the revision's hand-off followed.
 - The rounds on routed wires (the top's `make rounds-top` and both ECOs) run one OpenROAD session a round, through one driver (`flow/rounds.sh`) and one hand-off between sessions (`routed_hand_off` in `flow/routed.tcl`): a session checks the route on its extraction, repairs what missed, takes the wires off every signal net and writes its database, and a full detailed route in a session of its own (`flow/route_full.tcl`) routes it for the next session's check. A second detailed route in one session starts from the router's state of the first: in C1's top rounds a full route after a partial one kept the partial route's 577 violations through 64 iterations, and the same database routed in a session of its own ended with none (record Top clock tree and routing). Each round therefore costs a full route, 30 to 40 minutes at the top. The top's rounds and both ECOs were written as two drivers when C1 ran them; C2 is the first build to run the merged driver, whose top rounds and bank ECO each routed in full three times after their first route, without a router violation left. On this machine a full detailed route of the bank took 123 and 130 minutes in C2 (60 to 75 in C1), so a level's rounds can outlast a session. The driver now resumes after the last full route of an earlier run of the same inputs, with the state that the next round starts from, kept beside each route; a trial with a stand-in for OpenROAD resumed from the same state as an uninterrupted run and started again from the first round on changed inputs. C2's bank ECO is the first layout that resumed: its second session resumed at round 3 on the second round's full route, which the session before had left, and met the targets at the fourth check.
 - The top's tree stage does not repeat byte for byte: run Q17 built it a second time on C1's inputs, and its database differs from C1's in 17,514 bytes, while its DEF and its log's figures are equal (record Repeatability). The two databases hold the same 121 balancing buffers of the tree and their nets, with the same names, places and connections, in another order; which step orders them differently, and whether the order changes the route, was not found, so a clean build is not shown to repeat the top from its tree on. The top's rounds and ECO have not been run twice. The tree stage now logs the database id of every clock cell and net that it creates and of every cell that it removes, so that two builds show where their order parts; C2 ran it once, and no second build has been compared with it.
