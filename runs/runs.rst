@@ -221,6 +221,6 @@ The C2 sign-off rows are each level's sign-off run with ``--record``: the bank's
 
 C3 is ``make -j2 eco-top THREADS=8`` from an empty build folder at commit 1d9665c, whose stage inputs equal those of C2's finished stages, made because the machine that held C2's build folder was replaced and the folder was lost with it. Its bank repeated C2's figures at every stage through the post-route repair (49,435 synthesized cells), its detailed route in 29 minutes and its post-route repair in 50, where C2 took 123 and 130. Its top repeated C2's placement, tree and global route figures and parted from C2 at the detailed route (setup +2.9 ps and hold +5.5 ps at FF, against +3.2 and +5.7 ps), so C2's top is not repeated from its detailed route on. The top's post-route repair read setup +25.1 ps and hold +25.5 ps at SS and +11.5 ps at FF, with 2 pins over the repair's slew margin. Its rounds row is the second check: the first found 24 pins over the rounds' margin (worst 197.1 ps) and the second 1 (137.5 ps). The bank ECO row is its first check on the first full route after the ECO's first session (2,299 slew, 8 setup and 1,568 hold cells added, no router violation left): setup -10.9 ps and hold +9.3 ps at FF with 10 ps, 62 pins over the rounds' margin (worst 130.2 ps). The machine was replaced again while the top's second round and the bank ECO's first round were in their full routes, and C3's build folder was lost.
 
-C4 is ``make -j2 eco-top THREADS=8`` from an empty build folder at commit 33e01c7, made because C3's build folder was lost with its machine as well. Its bank repeated C2's and C3's figures at every stage through the post-route repair, its detailed route and its post-route repair in 55 minutes each. Its top repeated their placement, tree and global route figures and parted from both at the detailed route: setup -5.0 ps at SS (TNS -7.7 ps) and hold +7.4 ps at FF, against +3.2 and +5.7 ps on C2 and +2.9 and +5.5 ps on C3. Three builds of the top's detailed route on the same inputs at 8 threads have so given three results. The post-route repair read setup +26.7 ps and hold +24.4 ps at SS and +9.2 ps at FF, with 12 pins over the repair's slew margin. Its rounds row is the third check, which met the rounds' margin after two rounds that each routed every signal net again: the first check found 18 pins over the margin (worst 187.9 ps), setup +16.6 ps and hold +10.6 ps, the second 1 pin (135.1 ps), setup +13.6 ps and hold +10.5 ps, and the third none, setup +16.5 ps at SS and hold +10.0 ps at FF, the worst slew 133.1 ps. Its bank ECO repeated C3's first session (2,299 slew, 8 setup and 1,568 hold cells) and C3's first check (62 pins over the rounds' margin, worst 130.2 ps, setup -10.9 ps and hold +9.3 ps at FF with 10 ps). Its row is the second check, after round 1 repaired 11 nets and every signal net was routed again: 26 pins over the rounds' margin, none over the revision's 110 ps (worst 102.2 ps), setup +14.2 ps and hold +9.4 ps at FF with 10 ps. When these rows were written the bank ECO was in its second round's full route, and the top's ECO, which waits for it, had not started.
+C4 is ``make -j2 eco-top THREADS=8`` from an empty build folder at commit 33e01c7, made because C3's build folder was lost with its machine as well. Its bank repeated C2's and C3's figures at every stage through the post-route repair, its detailed route and its post-route repair in 55 minutes each. Its top repeated their placement, tree and global route figures and parted from both at the detailed route: setup -5.0 ps at SS (TNS -7.7 ps) and hold +7.4 ps at FF, against +3.2 and +5.7 ps on C2 and +2.9 and +5.5 ps on C3. Three builds of the top's detailed route on the same inputs at 8 threads have so given three results. The post-route repair read setup +26.7 ps and hold +24.4 ps at SS and +9.2 ps at FF, with 12 pins over the repair's slew margin. Its rounds row is the third check, which met the rounds' margin after two rounds that each routed every signal net again: the first check found 18 pins over the margin (worst 187.9 ps), setup +16.6 ps and hold +10.6 ps, the second 1 pin (135.1 ps), setup +13.6 ps and hold +10.5 ps, and the third none, setup +16.5 ps at SS and hold +10.0 ps at FF, the worst slew 133.1 ps. Its bank ECO repeated C3's first session (2,299 slew, 8 setup and 1,568 hold cells) and C3's first check (62 pins over the rounds' margin, worst 130.2 ps, setup -10.9 ps and hold +9.3 ps at FF with 10 ps). Its row is the second check, after round 1 repaired 11 nets and every signal net was routed again: 26 pins over the rounds' margin, none over the revision's 110 ps (worst 102.2 ps), setup +14.2 ps and hold +9.4 ps at FF with 10 ps. The picture of C4's routed top is runs/tsn_top_route_c4.png, drawn by ``flow/picture.tcl`` on its final database. When these rows were written the bank ECO was in its second round's full route, and the top's ECO, which waits for it, had not started.
 
 The synthesis runs that set ``CMP_BYTES`` are recorded under Synthesis and the compare width.
